@@ -1,0 +1,112 @@
+# ==============================================================================
+# config.mk : layout flow settings for mctl
+# ==============================================================================
+
+MCTL_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = mctl
+export DESIGN_NICKNAME = mctl
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x16_c2_bm_bist \
+              RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Pads must never stand in for buffers.
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The netlist comes from the team's synthesis step (flow.mk), not from Yosys.
+export SYNTH_NETLIST_FILES = $(MCTL_NETLIST)
+export SDC_FILE            = $(MCTL_SDC)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The die follows the synthesized area at the target utilization until its
+# width is frozen here (um)
+export OUTLINE_WIDTH           =
+export CORE_UTILIZATION_TARGET = 52
+export CORE_ASPECT             = 1.5
+export CORE_MARGIN             = 17.5
+export NOTCH_WIDTH_SHARE       = 0.35
+export NOTCH_HEIGHT_SHARE      = 0.40
+export MACRO_CHANNEL           = 61
+export MACRO_HALO              = 10
+export ARM_CORRIDOR            = 100
+
+export PRE_FLOORPLAN_TCL   = $(MCTL_FLOW)/floorplan.tcl
+export MAKE_TRACKS         = $(MCTL_FLOW)/tracks.tcl
+export FASTROUTE_TCL       = $(MCTL_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(MCTL_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MCTL_FLOW)/macro_place.tcl
+export PDN_TCL             = $(MCTL_FLOW)/pdn.tcl
+
+# The stock macro placer only adds halo blockages around the fixed SRAMs
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+
+# Synthesis buffers are rebuilt by placement and repair
+export REMOVE_ABC_BUFFERS = 1
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCTL_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(MCTL_FLOW)/pin_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(MCTL_FLOW)/place_checks.tcl
+
+export IO_PLACER_H            = Metal3
+export IO_PLACER_V            = Metal2
+export PLACE_DENSITY          = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN      = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the leaves of the tree too.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# Port budgets follow the tree: the constraints are read again once it is
+# built, and timing is repaired after that in POST_CTS_TCL.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(MCTL_FLOW)/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Decap cells break rule M1.b next to some cells, so fill is plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS = 1

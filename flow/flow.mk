@@ -1,0 +1,232 @@
+# ==============================================================================
+# flow.mk : synthesis and layout stages, rebuilt by content
+# ==============================================================================
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 4
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+FLOW_TOP  ?= mctl
+RTL_FILES ?= $(FLOW_ROOT)/rtl/mctl_pkg.sv \
+             $(filter-out %/mctl_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+FLOW_SDC  ?= $(FLOW_ROOT)/constraints/flow.sdc
+
+# The constraints source their neighbours, which count as inputs too
+FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+
+PLATFORM_DIR_IHP = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SRAMS       = RM_IHPSG13_2P_256x32_c2_bm_bist \
+                   RM_IHPSG13_2P_256x16_c2_bm_bist \
+                   RM_IHPSG13_1P_256x16_c2_bm_bist \
+                   RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Standard cells first: the first library gives the units
+SYNTH_LIBS_SLOW = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+SYNTH_LEF_FILES = $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef \
+                  $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef \
+                  $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+SYNTH_BARRED    = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# ------------------------------------------------------------------------------
+# Folders and stage products
+# ------------------------------------------------------------------------------
+
+FLOW_SYNTH   = $(FLOW_BUILD)/synth
+FLOW_NETLIST = $(FLOW_SYNTH)/$(FLOW_TOP).v
+FLOW_STAMPS  = $(FLOW_BUILD)/stamps
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(FLOW_TOP)/base
+FLOW_LOGS    = $(FLOW_BUILD)/logs/ihp-sg13g2/$(FLOW_TOP)/base
+FLOW_CONFIG  = $(FLOW_ROOT)/flow/config.mk
+
+# The stock flow copies the constraints into its results folder and reads
+# them there, where the files that they source are not. It gets a one-line
+# entry that sources them where they are.
+FLOW_SDC_ENTRY = $(FLOW_BUILD)/constraints.sdc
+
+# The stock flow, run one stage at a time through its do- targets, which
+# redo a step unconditionally; whether a stage runs is decided here.
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(FLOW_CONFIG) \
+            WORK_HOME=$(FLOW_BUILD) \
+            OPENROAD_EXE=$(OPENROAD_EXE) \
+            NUM_CORES=$(FLOW_THREADS) \
+            MCTL_NETLIST=$(FLOW_NETLIST) \
+            MCTL_SDC=$(FLOW_SDC_ENTRY)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage's stamp lists the checksums of everything that it reads. It is
+# rewritten only when that list changes, so its date moves with the content
+# of the inputs and never with their dates alone.
+flow_section = awk -v name='$(1)' '{ line[NR] = $$0 } END { for (i = 2; i < NR; i++) { \
+                 if (line[i-1] ~ /^\# -+$$/ && line[i+1] ~ /^\# -+$$/) on = (line[i] == "\# " name); \
+                 if (on) print line[i] } }' $(FLOW_CONFIG)
+
+define flow_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@{ sha256sum $(1); $(foreach section,$(2),$(call flow_section,$(section));) echo '$(3)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+.PHONY: flow-always
+flow-always:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(FLOW_NETLIST)
+
+$(FLOW_STAMPS)/synth.sum: flow-always
+	$(call flow_stamp,$(RTL_FILES) $(FLOW_SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS_SLOW) $(SYNTH_LEF_FILES),,$(FLOW_TOP) $(SYNTH_BARRED))
+
+$(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sum
+	@mkdir -p $(FLOW_SYNTH)
+	rm -rf $(FLOW_SYNTH)/stages
+	SYNTH_TOP=$(FLOW_TOP) \
+	SYNTH_FILES="$(RTL_FILES)" \
+	SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_LIBS="$(SYNTH_LIBS_SLOW)" \
+	SYNTH_LEFS="$(SYNTH_LEF_FILES)" \
+	SYNTH_DONT_USE="$(SYNTH_BARRED)" \
+	SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_NETLIST=$@ \
+	SYNTH_STAGES=$(FLOW_SYNTH)/stages \
+	SYNTH_REPORTS=$(FLOW_SYNTH) \
+	$(SYNTH_CMD) > $(FLOW_SYNTH)/synth.log 2>&1 || { tail -20 $(FLOW_SYNTH)/synth.log; exit 1; }
+	@grep -h "cells\|area\|slack" $(FLOW_SYNTH)/synth.log | tail -4
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastroute.tcl \
+                    scan_swap.tcl macro_place.tcl pdn.tcl)
+FLOORPLAN_STEPS = do-yosys do-1_synth do-floorplan
+
+.PHONY: floorplan
+floorplan: $(FLOW_BUILD)/floorplan.def
+
+$(FLOW_STAMPS)/floorplan.sum: $(FLOW_NETLIST) flow-always
+	$(call flow_stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOORPLAN_HOOKS),Libraries Synthesis Floorplan,$(OPENROAD_EXE) $(FLOORPLAN_STEPS))
+
+$(FLOW_BUILD)/floorplan.def: $(FLOW_STAMPS)/floorplan.sum
+	echo "source $(FLOW_SDC)" > $(FLOW_SDC_ENTRY)
+	$(ORFS_MAKE) $(FLOORPLAN_STEPS)
+	FLOW_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_DEF=$@ $(PNR_CMD) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/2_write_def.log
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pin_place.tcl place_checks.tcl)
+PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+              do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: place
+place: $(FLOW_BUILD)/place.def
+
+$(FLOW_STAMPS)/place.sum: $(FLOW_BUILD)/floorplan.def flow-always
+	$(call flow_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(PLACE_HOOKS),Libraries Placement,$(PLACE_STEPS))
+
+# The stock step copies the floorplan's constraints, written before the
+# chains were stitched; the entry reads them afresh, so later stages find
+# the scan ports too.
+$(FLOW_BUILD)/place.def: $(FLOW_STAMPS)/place.sum
+	$(ORFS_MAKE) $(PLACE_STEPS)
+	cp $(FLOW_SDC_ENTRY) $(FLOW_RESULTS)/3_place.sdc
+	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$@ FLOW_VERILOG=$(FLOW_BUILD)/place.v \
+	$(PNR_CMD) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/3_write_def.log
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+.PHONY: cts
+cts: $(FLOW_BUILD)/cts.def
+
+$(FLOW_STAMPS)/cts.sum: $(FLOW_BUILD)/place.def flow-always
+	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_SDC_FILES),Libraries Clock tree,do-cts)
+
+$(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts.sum
+	$(ORFS_MAKE) do-cts
+	FLOW_DB=$(FLOW_RESULTS)/4_cts.odb FLOW_DEF=$@ $(PNR_CMD) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/4_write_def.log
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+.PHONY: route
+route: $(FLOW_BUILD)/route.def
+
+$(FLOW_STAMPS)/route.sum: $(FLOW_BUILD)/cts.def flow-always
+	$(call flow_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_ROOT)/flow/fastroute.tcl,Libraries Routing,do-route)
+
+$(FLOW_BUILD)/route.def: $(FLOW_STAMPS)/route.sum
+	$(ORFS_MAKE) do-route
+	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DEF=$@ $(PNR_CMD) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/5_write_def.log
+
+# ------------------------------------------------------------------------------
+# Finishing and GDS
+# ------------------------------------------------------------------------------
+
+.PHONY: gds
+gds: $(FLOW_BUILD)/final.def
+
+$(FLOW_STAMPS)/final.sum: $(FLOW_BUILD)/route.def flow-always
+	$(call flow_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc,Libraries Routing Reports,do-finish do-gds)
+
+$(FLOW_BUILD)/final.def: $(FLOW_STAMPS)/final.sum
+	$(ORFS_MAKE) do-finish do-gds
+	FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_DEF=$@ $(PNR_CMD) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/6_write_def.log
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = python3 $(FLOW_ROOT)/scripts/check_floorplan.py --settings $(FLOW_CONFIG) \
+                  --lef $(filter-out %/sg13g2_tech.lef,$(SYNTH_LEF_FILES))
+FLOORPLAN_BAD   = $(FLOW_ROOT)/tests/cases/floorplan_bad.def
+
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_BUILD)/place.def
+	$(CHECK_FLOORPLAN) --floorplan $(FLOW_BUILD)/floorplan.def --placed $(FLOW_BUILD)/place.def
+
+# The check must fail on a layout with known faults, and name each of them
+.PHONY: check-floorplan-fails
+check-floorplan-fails:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_BAD) --placed $(FLOORPLAN_BAD) \
+	    > $(FLOW_BUILD)/check_floorplan_bad.log; then \
+	  echo "check_floorplan passed a bad layout"; exit 1; fi
+	@for item in orientation channel corridor "pin sides" layers "scan chains"; do \
+	  grep -q "^FAIL $$item:" $(FLOW_BUILD)/check_floorplan_bad.log || \
+	  { echo "check_floorplan missed the bad $$item"; exit 1; }; done
+	@echo "check_floorplan fails on $(notdir $(FLOORPLAN_BAD)) as it should"
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The newest stage DEF, unless one is named
+PICTURE_DEF ?= $(shell ls -t $(wildcard $(addprefix $(FLOW_BUILD)/,floorplan.def place.def cts.def route.def final.def)) /dev/null | head -1)
+
+.PHONY: picture
+picture:
+	@test "$(PICTURE_DEF)" != /dev/null || { echo "picture: no stage DEF in $(FLOW_BUILD)"; exit 1; }
+	PICTURE_LEFS="$(SYNTH_LEF_FILES)" PICTURE_DEF=$(PICTURE_DEF) PICTURE_RESOLUTION=2.0 \
+	PICTURE_PNG=$(basename $(PICTURE_DEF)).png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit $(FLOW_ROOT)/flow/picture.tcl > $(basename $(PICTURE_DEF))_picture.log 2>&1
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)

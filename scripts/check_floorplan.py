@@ -1,0 +1,420 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py : placed layout against the floorplan and scan targets
+# ==============================================================================
+
+import argparse
+import re
+import sys
+
+UTILIZATION_PCT = 52.0
+UTILIZATION_TOLERANCE = 1.0
+ASPECT = 1.5
+NOTCH_WIDTH_SHARE = 0.35
+NOTCH_HEIGHT_SHARE = 0.40
+SHAPE_TOLERANCE = 0.01
+CHANNEL_UM = 60.0
+CORRIDOR_UM = 550.0
+ARM_CORRIDOR_UM = 100.0
+EDGE_UM = 2.0
+TOP_SIGNAL_LAYER = "Metal5"
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SCAN_CHAINS = 8
+SYNC_FIRST_STAGE = re.compile(r"[./]sync_stage1(\[\d+\])?(\$|$)")
+
+# SRAMs top to bottom in the column and bottom to top in the arm
+COLUMN = [("RM_IHPSG13_2P_256x32_c2_bm_bist", "u_rpath/u_rbuf_hi/u_ram"),
+          ("RM_IHPSG13_2P_256x32_c2_bm_bist", "u_rpath/u_rbuf_lo/u_ram"),
+          ("RM_IHPSG13_2P_256x32_c2_bm_bist", "u_wpath/u_wbuf_hi/u_ram"),
+          ("RM_IHPSG13_2P_256x32_c2_bm_bist", "u_wpath/u_wbuf_lo/u_ram")]
+ARM = [("RM_IHPSG13_1P_256x48_c2_bm_bist", "u_scrub/u_event_log/u_ram"),
+       ("RM_IHPSG13_2P_256x16_c2_bm_bist", "u_wpath/u_wbuf_tag/u_ram"),
+       ("RM_IHPSG13_1P_256x16_c2_bm_bist", "u_scrub/u_ce_table/u_ram")]
+
+# Port patterns and the edge each must sit on
+PIN_SIDES = [
+    (r"axi_r", "north corridor"),
+    (r"axi_(aw|w|ar|b)", "north arm"),
+    (r"(clk_core|rst_core_n)$", "north corridor"),
+    (r"(lane[01]_|rck[01]$)", "south"),
+    (r"(lane2_|rck2$|sd_|clk_mem$|rst_mem_n$)", "notch wall"),
+    (r"(ahb_|hclk$|hresetn$|scan_|test_mode$)", "west"),
+]
+
+PASS_THROUGH = {"A": ("X", "Y"), "CLK": ("GCLK",)}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(lines, start, end):
+    """Yields the '- ... ;' statements of one DEF section as word lists."""
+    inside, words = False, []
+    for line in lines:
+        if line.startswith(start):
+            inside = True
+            continue
+        if line.startswith(end):
+            return
+        if inside:
+            words += line.split()
+            if words and words[-1] == ";":
+                yield words
+                words = []
+
+
+def read_def(path):
+    lines = open(path).read().splitlines()
+    design = {"die": [], "rows": [], "components": {}, "pins": {}, "blockages": [],
+              "nets": {}, "routed_layers": set(), "scale": 1000.0}
+    for line in lines:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            design["scale"] = float(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            numbers = [float(n) for n in re.findall(r"-?\d+", line)]
+            design["die"] = list(zip(numbers[0::2], numbers[1::2]))
+        elif words[:1] == ["ROW"]:
+            design["rows"].append((words[2], float(words[3]), float(words[4]), int(words[7]),
+                                   float(words[11])))
+    scale = design["scale"]
+    design["die"] = [(x / scale, y / scale) for x, y in design["die"]]
+    design["rows"] = [(site, x / scale, y / scale, count, step / scale)
+                      for site, x, y, count, step in design["rows"]]
+
+    for words in statements(lines, "COMPONENTS", "END COMPONENTS"):
+        name, master = words[1].replace("\\", ""), words[2]
+        place = None
+        for keyword in ("PLACED", "FIXED", "FIRM", "COVER"):
+            if keyword in words:
+                at = words.index(keyword)
+                place = (float(words[at + 2]) / scale, float(words[at + 3]) / scale, words[at + 5])
+        design["components"][name] = (master, place)
+
+    for words in statements(lines, "PINS", "END PINS"):
+        name = words[1].replace("\\", "")
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        layers = [words[i + 1] for i, word in enumerate(words) if word == "LAYER"]
+        place = None
+        for keyword in ("PLACED", "FIXED", "COVER"):
+            if keyword in words:
+                at = words.index(keyword)
+                place = (float(words[at + 2]) / scale, float(words[at + 3]) / scale)
+        design["pins"][name] = (use, layers, place)
+
+    for words in statements(lines, "BLOCKAGES", "END BLOCKAGES"):
+        if words[1] == "PLACEMENT" and "RECT" in words:
+            at = words.index("RECT")
+            box = [float(words[at + i]) / scale for i in (2, 3, 6, 7)]
+            design["blockages"].append(("SOFT" in words, box))
+
+    for words in statements(lines, "NETS", "END NETS"):
+        name = words[1].replace("\\", "")
+        pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        design["nets"][name] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+        for i, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER") and i + 1 < len(words) \
+                    and not words[i + 1].startswith("("):
+                design["routed_layers"].add(words[i + 1])
+    return design
+
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+def outline(design):
+    """Die size, notch wall, notch top and the core box of a notched die."""
+    die = design["die"]
+    width = max(x for x, _ in die)
+    height = max(y for _, y in die)
+    wall = max(x for x, y in die if y == 0)
+    notch = min(y for x, y in die if x == width)
+    rows = design["rows"]
+    core = (min(r[1] for r in rows), min(r[2] for r in rows),
+            max(r[1] + r[3] * r[4] for r in rows), max(r[2] for r in rows) + 3.78)
+    return width, height, wall, notch, core
+
+
+def find_sram(design, master, path):
+    """The one instance of the master whose name has the unit, wrapper and macro of the path."""
+    levels = path.split("/")
+    pattern = re.compile("^" + levels[0] + r"[./](.*[./])?" + r"[./]".join(levels[1:]) + "$")
+    found = [name for name, (cell, _) in design["components"].items()
+             if cell == master and pattern.match(name)]
+    return found[0] if len(found) == 1 else None
+
+
+def box_of(design, sizes, name):
+    master, place = design["components"][name]
+    width, height = sizes[master]
+    if place[2] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (place[0], place[1], place[0] + width, place[1] + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covered(box, blockages):
+    return any(soft and inner[0] <= box[0] + 0.01 and inner[1] <= box[1] + 0.01
+               and inner[2] >= box[2] - 0.01 and inner[3] >= box[3] - 0.01
+               for soft, inner in blockages)
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, good, name, text):
+        print(f"{'PASS' if good else 'FAIL'} {name}: {text}")
+        self.failed += not good
+
+
+def check_outline(report, design):
+    width, height, wall, notch, _ = outline(design)
+    report.item(len(design["die"]) == 6, "outline", f"{len(design['die'])} corners, notched rectangle has 6")
+    report.item(abs(width / height - ASPECT) <= ASPECT * SHAPE_TOLERANCE, "outline",
+                f"die {width:.1f} x {height:.1f} um, aspect {width / height:.3f}")
+    report.item(abs((width - wall) / width - NOTCH_WIDTH_SHARE) <= SHAPE_TOLERANCE
+                and abs(notch / height - NOTCH_HEIGHT_SHARE) <= SHAPE_TOLERANCE, "outline",
+                f"notch {(width - wall) / width:.3f} of width by {notch / height:.3f} of height")
+
+
+def check_utilization(report, design, sizes):
+    width, height, wall, notch, core = outline(design)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) - (width - wall) * notch
+    used = sum(sizes[master][0] * sizes[master][1]
+               for master, _ in design["components"].values()
+               if not master.startswith(("sg13g2_fill", "sg13g2_decap")))
+    percent = 100.0 * used / core_area
+    report.item(abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE, "utilization",
+                f"{percent:.1f}% of {core_area / 1e6:.3f} mm2 at the floorplan")
+
+
+def check_macros(report, design, sizes, settings):
+    width, height, wall, notch, core = outline(design)
+    macros = {name: box_of(design, sizes, name)
+              for name, (master, _) in design["components"].items()
+              if master.startswith("RM_IHPSG13")}
+    column_names = [find_sram(design, master, path) for master, path in COLUMN]
+    arm_names = [find_sram(design, master, path) for master, path in ARM]
+    found = [name for name in column_names + arm_names if name]
+    report.item(len(macros) == 7 and len(set(found)) == 7, "macros",
+                f"{len(macros)} SRAMs placed, {len(set(found))} of 7 found by name")
+    for name in macros:
+        want = "N" if name in column_names else "FS"
+        orient = design["components"][name][1][2]
+        report.item(orient == want, "orientation", f"{name} {orient}, wants {want}")
+    if len(set(found)) != 7:
+        return
+
+    # Column: flush west, return buffer above write buffer, channels below
+    column = [macros[name] for name in column_names]
+    for name, box in zip(column_names, column):
+        report.item(abs(box[0] - core[0]) <= EDGE_UM, "column", f"{name} west edge at {box[0]:.1f} um")
+    for upper, lower, name in zip(column, column[1:] + [None], column_names):
+        floor = lower[3] if lower else core[1]
+        gap = upper[1] - floor
+        channel = (upper[0], upper[1] - CHANNEL_UM, upper[2], upper[1])
+        report.item(gap >= CHANNEL_UM, "channel", f"{gap:.1f} um below {name}")
+        report.item(covered(channel, design["blockages"]), "channel",
+                    f"soft blockage under {name}")
+
+    # Corridor between the column and the arm holds no macro
+    column_east = max(box[2] for box in column)
+    corridor = (column_east, notch, wall, core[3])
+    report.item(wall - column_east >= CORRIDOR_UM, "corridor",
+                f"{wall - column_east:.1f} um between column and arm")
+    report.item(not any(overlaps(corridor, box) for box in macros.values()), "corridor",
+                "no macro in the corridor")
+
+    # Arm: event log on the notch, then tag and CE table, flush east, pins up
+    arm = [macros[name] for name in arm_names]
+    core_wall = wall - core[0]
+    report.item(abs(arm[0][1] - (notch + core[1])) <= EDGE_UM, "arm",
+                f"{arm_names[0]} bottom at {arm[0][1]:.1f} um, notch edge at {notch + core[1]:.1f} um")
+    for lower, upper, name in zip(arm, arm[1:] + [None], arm_names):
+        ceiling = upper[1] if upper else core[3]
+        report.item(abs(lower[2] - core[2]) <= EDGE_UM, "arm", f"{name} east edge at {lower[2]:.1f} um")
+        report.item(ceiling - lower[3] >= CHANNEL_UM, "channel", f"{ceiling - lower[3]:.1f} um above {name}")
+        report.item(covered((lower[0], lower[3], lower[2], lower[3] + CHANNEL_UM), design["blockages"]),
+                    "channel", f"soft blockage over {name}")
+    for name, box in zip(arm_names[1:], arm[1:]):
+        report.item(box[0] - core_wall >= ARM_CORRIDOR_UM, "arm corridor",
+                    f"{box[0] - core_wall:.1f} um west of {name}")
+
+    # Keep-out: no cell within the halo of a macro
+    halo = float(settings.get("MACRO_HALO", "0"))
+    inside = 0
+    for name, (master, place) in design["components"].items():
+        if name in macros or place is None or master not in sizes:
+            continue
+        cell = box_of(design, sizes, name)
+        inside += any(overlaps(cell, (m[0] - halo, m[1] - halo, m[2] + halo, m[3] + halo))
+                      for m in macros.values())
+    report.item(halo > 0 and inside == 0, "keep-out", f"{inside} cells within {halo} um of an SRAM")
+
+
+def check_pins(report, design, sizes):
+    width, height, wall, notch, core = outline(design)
+    column = [find_sram(design, master, path) for master, path in COLUMN]
+    column_east = max((box_of(design, sizes, name)[2] for name in column if name), default=core[0])
+    edges = {
+        "north corridor": lambda x, y: abs(y - height) <= EDGE_UM and column_east <= x <= wall,
+        "north arm": lambda x, y: abs(y - height) <= EDGE_UM and wall <= x <= width,
+        "south": lambda x, y: abs(y) <= EDGE_UM and x <= wall,
+        "notch wall": lambda x, y: abs(x - wall) <= EDGE_UM and y <= notch,
+        "west": lambda x, y: abs(x) <= EDGE_UM and y <= notch,
+    }
+    misplaced, counted = [], 0
+    for name, (use, layers, place) in design["pins"].items():
+        if use in ("POWER", "GROUND"):
+            continue
+        side = next((side for pattern, side in PIN_SIDES if re.match(pattern, name)), None)
+        counted += 1
+        if side is None or place is None or not edges[side](*place):
+            misplaced.append(f"{name} ({side or 'no side'})")
+    report.item(not misplaced, "pin sides",
+                f"{counted - len(misplaced)} of {counted} on their edge" +
+                (f", off: {', '.join(misplaced[:5])}" if misplaced else ""))
+
+
+def check_layers(report, design, settings):
+    report.item(settings.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER, "layers",
+                f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}")
+    high_pins = [name for name, (use, layers, _) in design["pins"].items()
+                 if use not in ("POWER", "GROUND") and set(layers) - set(SIGNAL_LAYERS)]
+    report.item(not high_pins, "layers", f"{len(high_pins)} signal pins above {TOP_SIGNAL_LAYER}")
+    high_wires = design["routed_layers"] - set(SIGNAL_LAYERS)
+    report.item(not high_wires, "layers", f"signal wires on {sorted(high_wires) or 'signal layers only'}")
+
+
+def check_scan(report, design):
+    masters = {name: master for name, (master, _) in design["components"].items()}
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+
+    def loads(net):
+        return [(inst, pin) for inst, pin in design["nets"].get(net, []) if pin not in OUTPUT_PINS]
+
+    def follow(net, wanted, inverted=False):
+        """Loads of the net through buffers and inverter pairs that match wanted."""
+        found = []
+        for inst, pin in loads(net):
+            master = masters.get(inst, "")
+            if wanted(inst, pin) and not inverted:
+                found.append((inst, pin))
+            elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                found += follow(net_of.get((inst, "X")), wanted, inverted)
+            elif re.match(r"sg13g2_inv", master) and pin == "A":
+                found += follow(net_of.get((inst, "Y")), wanted, not inverted)
+        return found
+
+    def clock_port(inst):
+        net, hops = net_of.get((inst, "CLK")), 0
+        while net and hops < 64:
+            driver = [(i, p) for i, p in design["nets"][net] if p in OUTPUT_PINS or i == "PIN"]
+            ports = [p for i, p in design["nets"][net] if i == "PIN"]
+            if ports:
+                return ports[0]
+            if not driver:
+                return None
+            inst, pin = driver[0]
+            source = next((i for i, outs in PASS_THROUGH.items() if pin in outs), None)
+            net, hops = net_of.get((inst, source)), hops + 1
+        return None
+
+    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
+    plain = [name for name, master in masters.items() if re.match(r"sg13g2_dfrbpq?_", master)]
+    is_scan_data = lambda inst, pin: inst in flops and pin == "SCD"
+    chains, reached = 0, set()
+    for index in range(SCAN_CHAINS):
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        order = []
+        while net:
+            step = follow(net, is_scan_data)
+            if len(step) != 1:
+                break
+            order.append(step[0][0])
+            net = net_of.get((step[0][0], "Q"))
+        scan_out = lambda inst, pin: inst == "PIN" and pin.startswith("scan_out")
+        ends = [pin for inst, pin in follow(net, scan_out)]
+        for inst, pin in follow(net, lambda inst, pin: masters.get(inst, "").startswith("sg13g2_and2")):
+            ends += [pin for _, pin in follow(net_of.get((inst, "X")), scan_out)]
+        clocks = {clock_port(flop) for flop in order}
+        good = bool(order) and ends == [f"scan_out[{index}]"] and len(clocks) == 1 and None not in clocks \
+            and not SYNC_FIRST_STAGE.search(order[-1])
+        chains += good
+        reached.update(order)
+        report.item(good, "scan chain",
+                    f"{index}: {len(order)} flops, clock {'/'.join(sorted(map(str, clocks)))}, "
+                    f"ends at {ends or 'nothing'}" + (f" from {order[-1]}" if order else ""))
+    report.item(chains == SCAN_CHAINS, "scan chains", f"{chains} of {SCAN_CHAINS} complete")
+    report.item(reached == flops and not plain, "scan chains",
+                f"{len(reached)} of {len(flops)} scan flops on chains, {len(plain)} flops without scan")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a layout to its floorplan and scan targets.")
+    parser.add_argument("--settings", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--floorplan", required=True, help="DEF at the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of cells and SRAMs")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(args.settings)
+        sizes = read_lef_sizes(args.lef)
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        check_outline(report, placed)
+        check_utilization(report, floorplan, sizes)
+        check_macros(report, placed, sizes, settings)
+        check_pins(report, placed, sizes)
+        check_layers(report, placed, settings)
+        check_scan(report, placed)
+    except (OSError, KeyError, ValueError, IndexError, TypeError) as error:
+        report.item(False, "check", f"could not run: {type(error).__name__} {error}")
+    print(f"{'FAIL' if report.failed else 'PASS'} floorplan: {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
