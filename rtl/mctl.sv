@@ -298,6 +298,11 @@ module mctl #(
   logic [8:0]          retired_count;
   logic [5:0]          irq_events;
 
+  // Crossing FIFOs' core sides wait for the launcher's flush; scan owns them in test mode
+  logic                xing_rst_n;
+
+  assign xing_rst_n = core_rst_n & (~xing_hold | test_mode);
+
   // ===========================================================================
   // Units
   // ===========================================================================
@@ -469,11 +474,12 @@ module mctl #(
   );
 
   mctl_launch u_launch (
+    .test_mode        (test_mode),
     .clk_mem          (clk_mem),
     .mem_rst_n        (mem_rst_n),
     .core_rst_mem_n   (core_rst_mem_n),
     .clk_core         (clk_core),
-    .opf_wr_rst_n     (core_rst_n & ~xing_hold),
+    .opf_wr_rst_n     (xing_rst_n),
     .op_valid         (op_valid),
     .op_full          (op_full),
     .op_data          (op_data),
@@ -524,10 +530,12 @@ module mctl #(
     .lane2_ck         (lane2_ck)
   );
 
-  mctl_rpath u_rpath (
+  mctl_rpath #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_rpath (
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
-    .xing_rst_n      (core_rst_n & ~xing_hold),
+    .xing_rst_n      (xing_rst_n),
     .mem_rst_core_n  (mem_rst_core_n),
     .rck             (rck),
     .lane_rst_n      (lane_rst_n),
@@ -583,7 +591,9 @@ module mctl #(
     .dside_data      (dside_data)
   );
 
-  mctl_scrub u_scrub (
+  mctl_scrub #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_scrub (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .cfg_patrol       (cfg_patrol),

@@ -45,6 +45,11 @@ module mctl_async_fifo #(
   logic [DEPTH_LOG2:0] rd_pointer_at_wr;
   logic [WIDTH-1:0]    storage [DEPTH];
 
+  logic [DEPTH_LOG2:0] rd_pointer;
+  logic [DEPTH_LOG2:0] rd_pointer_gray;
+  logic [DEPTH_LOG2:0] wr_pointer_gray_at_rd;
+  logic [DEPTH_LOG2:0] wr_pointer_at_rd;
+
   assign rd_pointer_at_wr = from_gray(rd_pointer_gray_at_wr);
   assign wr_full          = (wr_pointer[DEPTH_LOG2] != rd_pointer_at_wr[DEPTH_LOG2])
                          && (wr_pointer[DEPTH_LOG2-1:0] == rd_pointer_at_wr[DEPTH_LOG2-1:0]);
@@ -77,10 +82,6 @@ module mctl_async_fifo #(
   // Read side
   // ---------------------------------------------------------------------------
 
-  logic [DEPTH_LOG2:0] rd_pointer;
-  logic [DEPTH_LOG2:0] rd_pointer_gray;
-  logic [DEPTH_LOG2:0] wr_pointer_gray_at_rd;
-  logic [DEPTH_LOG2:0] wr_pointer_at_rd;
 
   assign wr_pointer_at_rd = from_gray(wr_pointer_gray_at_rd);
   assign rd_count         = wr_pointer_at_rd - rd_pointer;
