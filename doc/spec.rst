@@ -1,0 +1,1521 @@
+.. =============================================================================
+.. spec.rst : specification, floorplan and clocking of mctl
+.. =============================================================================
+
+============================
+Carnlough-MCTL specification
+============================
+
+1 Design
+========
+
+Carnlough-MCTL is the only main-memory controller of a radiation-tolerant quad-core spacecraft
+processor. It takes 64-byte line requests from the L2 cache over AXI4 with 64-bit data and keeps
+the lines in twelve x8 SDR SDRAMs on a 96-bit bus, which is split into three 32-bit lanes. Every
+96-bit beat holds two interleaved RS(12,8) codewords over GF(16). Each device carries one 4-bit
+symbol of each codeword, so a failed device costs one symbol per codeword, and each codeword still
+corrects two. A patrol scrubber reads every line at a guaranteed rate and writes corrected lines
+back. It keeps a corrected-error table per region and an event log, which software reads over an
+AHB-Lite register port.
+
+The block is one flat level, top module ``mctl``, in IHP SG13G2 at a 133 MHz core clock. It holds
+seven SRAM macros and about 31,000 placed cells. The parameter ``QUEUE_DEPTH`` of ``mctl`` sets the
+depth of the command queue and moves the size most. It is 16, and 8 to 24 are allowed.
+
+1.1 Memory organization
+-----------------------
+
+The SDRAM is twelve 256 Mb x8 devices with 4 banks, 8192 rows and 1024 columns, which give 256 MiB
+of protected data. A line is one BL8 burst of eight 96-bit beats. The AXI byte address is used as
+the table below shows.
+
+.. list-table:: Use of the AXI byte address
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Use
+   * - [5:0]
+     - byte in the line, with [5:3] the beat of the line
+   * - [12:6]
+     - line column, giving the SDRAM column {addr[12:6], 3'b000}
+   * - [14:13]
+     - bank
+   * - [27:15]
+     - row
+   * - [27:6]
+     - line address (22 bits)
+   * - [27:20]
+     - region of 1 MiB (256 regions)
+
+The last line (line address 22'h3FFFFF, bank 3, row 8191, column 1016) is reserved for read
+calibration. AXI cannot reach it, and the scrubber never visits it.
+
+1.2 Units and data flow
+-----------------------
+
+The units below are the instances of the top. Each is one module file. SRAMs, clock gates and
+synchronisers sit behind the wrappers ``mctl_sram_*``, ``mctl_clock_gate``, ``mctl_sync``,
+``mctl_reset_sync`` and ``mctl_async_fifo``.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 10 16 58
+
+   * - Unit
+     - Instance
+     - Clock
+     - Function
+   * - AXI front end
+     - u_axi
+     - clk_core
+     - register slices on all five channels, burst check, W beat addresses, in-order B queue,
+       R register
+   * - Write path
+     - u_wpath
+     - clk_core, clk_mem
+     - write buffer of 32 lines, byte tags, merge port, RS encoder, error injection
+   * - Scheduler
+     - u_sched
+     - clk_core
+     - command queue of QUEUE_DEPTH entries, hazard match, picker, bank row copy, refresh,
+       operation stream, write-buffer lines, replay
+   * - Launcher
+     - u_launch
+     - clk_mem
+     - operation FIFO read side, SDRAM initialization, calibration and fill, command expansion with
+       timing counters, output registers, forwarded clocks, read tokens
+   * - Read path
+     - u_rpath
+     - rck0 to rck2, clk_core
+     - capture registers and FIFOs per lane, calibration compare, lane alignment, two codeword
+       decoders, return buffer, bypass and R generator
+   * - Scrubber
+     - u_scrub
+     - clk_core
+     - patrol and hotspot walks, CE table, event log, counters
+   * - Register port
+     - u_regs
+     - hclk, clk_core
+     - AHB-Lite slave, request crossing, register file, interrupt
+
+A write is accepted into the queue together with a free write-buffer line. Its W beats fill that
+line through port A on clk_core. A line whose 64 bytes were all written is ready at once. A line
+with any byte left unwritten becomes a read-modify-write (RMW). Its entry first reads the line, and
+the corrected old data is written into the buffer line for the bytes that the master did not
+write. When the entry issues, the launcher reads the line through port B on clk_mem, encodes each
+beat and drives it. A beat that the master did not touch at all is masked with DQM.
+
+A read is accepted into the queue together with a slot of the R order, which is also its
+return-buffer line. The SDRAM data is captured per lane on its return clock rckN, crosses into
+clk_core through the lane's FIFO, and is popped when all three lanes hold a beat. The decoder takes
+one beat per clk_core cycle and never stalls. A line goes to the R register directly (bypass) or
+through the return buffer.
+
+A scrub is accepted together with a write-buffer line reserved for its write-back. It reads the
+line, and only when the decode corrected an error and found no DE in any beat does it write the
+corrected line back through that buffer line.
+
+The scheduler sends one operation per issue (READ, WRITE or REFRESH, with bank, row, column and
+buffer line) through a four-deep crossing FIFO to the launcher. The launcher executes the
+operations strictly in that order. The SDRAM therefore sees the issue order, and the scheduler's
+copy of the open rows stays exact.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed below. Their names are the SDC clock names and the port names.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Source and logic
+   * - clk_core
+     - 7.5 ns
+     - 40 ns
+     - Chip clock network. AXI front end, write path port A, scheduler, read path after the
+       capture FIFOs, scrubber, register file.
+   * - clk_mem
+     - 10 ns
+     - 40 ns
+     - Pad, asynchronous to all others. Launcher, write-buffer port B, encoder, output registers.
+   * - lane0_ck, lane1_ck, lane2_ck
+     - 10 ns
+     - 40 ns
+     - Generated on each output port as clk_mem inverted (180 degrees). Forwarded clock of one lane.
+   * - rck0, rck1, rck2
+     - 10 ns
+     - 40 ns
+     - Board return clock of one lane, phase unknown. Capture register and capture FIFO write
+       side of that lane.
+   * - hclk
+     - 20 ns
+     - 40 ns
+     - Fabric clock, asynchronous. AHB-Lite front end.
+
+The setup uncertainty is 0.25 ns on clk_core, 0.3 ns on clk_mem, the lane clocks and rck, and
+0.5 ns on hclk. The hold uncertainty is 50 ps on every clock. Cell and net delays carry a 5%
+derate in both directions.
+
+2.2 Modes
+---------
+
+There are two modes. In ``func`` the inputs scan_en and test_mode are 0. In ``shift`` both are 1,
+and every clock runs at 40 ns (25 MHz). There are eight scan chains, and each stays inside one clock
+domain and needs no lockup latch. Chains 0 to 2 are on clk_core, chain 3 on clk_mem, chains 4
+to 6 on rck0 to rck2 and chain 7 on hclk. scan_out is gated by test_mode and is constant 0 in
+func. In test_mode every reset synchroniser is bypassed, and the scan ports control the resets
+directly.
+
+2.3 Resets
+----------
+
+There are three reset inputs, each active low. rst_core_n serves clk_core, rst_mem_n clk_mem and
+the rck domains, and hresetn hclk. Each is asserted asynchronously and released through a two-flop
+reset synchroniser (``mctl_reset_sync``) in every domain that needs it. The synchronisers of the
+top are listed below.
+
+.. list-table:: Reset synchronisers
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Signal
+     - Clock
+     - Source and use
+   * - core_rst_n
+     - clk_core
+     - rst_core_n, for every clk_core register
+   * - mem_rst_n
+     - clk_mem
+     - rst_mem_n, for every clk_mem register
+   * - h_rst_n
+     - hclk
+     - hresetn, for the AHB front end
+   * - core_rst_mem_n
+     - clk_mem
+     - rst_core_n as seen by clk_mem. It flushes the launcher and clears its cold, calibration
+       and fill flags.
+   * - mem_rst_core_n
+     - clk_core
+     - rst_mem_n as seen by clk_core. It holds the crossings and starts the replay.
+   * - h_rst_core_n
+     - clk_core
+     - hresetn as seen by clk_core. It restarts the register request toggles.
+   * - core_rst_h_n
+     - hclk
+     - rst_core_n as seen by hclk. It ends register accesses with ERROR.
+   * - lane_rst_n[N]
+     - rckN
+     - lane_clear_n, a clk_mem register of the launcher. It clears lane N's window and FIFO write
+       side.
+   * - lane_cal_rst_n[N]
+     - rckN
+     - rst_core_n. It clears lane N's calibration results.
+
+A crossing FIFO is cleared on both sides when either side is reset. The clk_mem side of the
+operation FIFO and the clk_core sides of the operation FIFO, the three capture FIFOs and the read
+tag FIFO stay in reset until the launcher has finished its flush (section 3.4). Section 6 gives
+what a reset of one domain alone does.
+
+3 Units and pipelines
+=====================
+
+3.1 AXI front end
+-----------------
+
+Every channel is registered at the pins, and every AXI output is a flop. AW and AR have a pin
+register and a request register, with the burst check between them. Their ready is registered as
+"one of the two registers will be free next cycle", which takes at most two requests in three
+cycles, ample for lines of eight beats. W and R have two-entry slices (a main and a skid register)
+with a registered ready. The R slice's registered ready is r_free, the read path's permission to
+load a beat, so axi_rready never reaches the read path combinationally. B has one output register.
+The ready outputs of AW, AR and W are low in reset and from one cycle after the scheduler stops
+accepting (sched_ready low). A request already in a slice waits there.
+
+The burst check runs on the pin register. A burst is legal when its size is at most 8 bytes, it is
+INCR or WRAP, it stays inside one 64-byte line, and it does not address the reserved line. An INCR
+burst may start unaligned, and its later beats are aligned to the size. A WRAP burst must start
+aligned to its size, have 2, 4, 8 or 16 beats, and wrap within at most 64 bytes. An illegal AW is
+answered inside u_axi. Its W beats are drained and its B is SLVERR, in its place in the B queue. An
+illegal AR goes to the scheduler, takes no queue slot, and takes its place in the R order, where it
+gets len + 1 SLVERR beats.
+
+A queue of four accepted AW bursts gives the W beats their buffer line and their beat addresses.
+W beats wait in their slice until their AW has been accepted. WLAST ends a burst, and no beat
+count is checked. The B queue holds 36 entries in AW acceptance order for all IDs. Its head
+leaves when the last W beat of its burst has been taken and its result has arrived from the
+scheduler.
+
+3.2 Write path
+--------------
+
+The write buffer holds 32 lines of eight 64-bit beats in two 256x32 macros (low and high word) and
+an 8-bit byte tag per beat in a 256x16 macro. The tag marks the bytes that the master wrote. Port A
+is on clk_core and port B on clk_mem.
+
+On each W beat u_wpath writes the data with the strobes as bit mask and writes the beat's tag. On
+the last beat it clears the tags of the beats that the burst did not reach, one per cycle, because
+they still hold tags of the line's previous use. It then reports the line to the scheduler, as
+full when all 64 bytes were written and as partial otherwise.
+
+Port A has several users, and the decoder side cannot stall. The order of priority is listed
+below. W fill waits in every cycle in which a higher user needs the port, and axi_wready falls
+when the W slice fills meanwhile.
+
+.. list-table:: Users of write-buffer port A, in priority
+   :header-rows: 1
+   :widths: 28 72
+
+   * - User
+     - Access
+   * - RMW merge tag read
+     - Cycle c, when the beat is in E0. Reads the tag of {line, beat}.
+   * - RMW merge write
+     - Cycle c + 3, when the beat is in E3. Writes the corrected data to the bytes whose tag bit
+       is 0, at the address read three cycles earlier.
+   * - Scrub write-back
+     - When the beat is in E3. Writes all bytes and sets the tag to 8'hFF.
+   * - Tag clear
+     - After the last W beat of a burst, for beats the burst did not reach.
+   * - W fill
+     - Data with the strobes as mask, and the accumulated tag of the beat.
+
+Because the merge beats arrive one per cycle, the tag read of beat k + 3 and the merge write of
+beat k share a cycle. Both fit because the tag and data macros are separate. A scrub write-back makes
+no tag read.
+
+Port B is read by the launcher two cycles ahead of each beat. The encoder forms the parity of both
+codewords and places the 96-bit word on the devices (section 8). Error injection then XORs the
+word when armed. The beat's DQM is all ones when its tag is zero, and all zeros otherwise. A
+write-buffer line is written completely through port A before its WRITE enters the operation FIFO,
+and it is released only after that burst has been driven (and, for an AXI write, its B has been
+sent). The data therefore crosses clock domains inside the macro and is stable whenever port B
+reads it.
+
+Error injection uses INJECT and CTRL.INJ_ARM. The arm state is taken at beat 0 of every burst, so a
+burst is injected whole or not at all. In the beats selected by the beat mask, every device in the
+device mask gets its low nibble (codeword A) XORed with INJECT[15:12] and its high nibble
+(codeword B) with INJECT[19:16]. Only WRITE operations from the queue are injected, never the
+calibration or fill writes.
+
+3.3 Scheduler
+-------------
+
+The queue has QUEUE_DEPTH slots. Each slot holds the kind (read, write or scrub), the state, the
+line, one buffer line (the write-buffer line of a write or scrub, the return-buffer line of a
+read), a retry flag and a row-hit flag.
+
+One request is accepted per clk_core cycle. A due patrol scrub goes first. AW and AR then take
+turns when both can go, and a hotspot scrub goes only when neither can. A request is taken only
+when everything it needs is free, which is a slot (AW, legal AR, scrub), a write-buffer line (AW,
+scrub) and room in the R order (every AR). The free slot and the free write-buffer line are chosen
+one cycle ahead, and a resource freed in cycle t can be given out from cycle t + 2. Acceptance needs
+CTRL.ENABLE, the launcher in RUN, no held crossing and no memory reset. sched_ready is the
+registered copy of that condition and is STATUS.READY.
+
+In the accepting cycle the incoming line is compared with every valid slot that is not done for
+ordering. A read or scrub records the older writes and scrubs of its line, and a write records
+every older entry of its line. The result is one row of a QUEUE_DEPTH x (QUEUE_DEPTH - 1)
+dependency matrix, and a bit clears when the slot it points at is done or freed. Section 9 gives the
+rules.
+
+The picker chooses the oldest ready entry. A ready entry that hits an open row may pass the oldest
+ready entry only while the count of such passes in a row is below SCHED.AGE_CAP. The count clears
+when the oldest ready entry is picked. AGE_CAP = 0 gives strict age order. Ready means
+read-ready, with room for another READ, or write-ready, with no dependency bit set.
+
+One operation register sits between the picker and the operation FIFO. REFRESH has priority into
+it, then the replay, then the picker. At most eight READs may be between their push and their line
+result. The scheduler keeps a copy of the open row of each bank, updated at each push, in which a
+READ or WRITE opens its row and REFRESH closes all banks.
+
+The refresh counter reloads from TIMING1[23:8] (clk_core cycles). It runs while the launcher is in
+RUN and no crossing is held. Each expiry sends one REFRESH operation and one refresh tick to the
+scrubber.
+
+A write-buffer line has two flags, waiting for B (AXI writes only) and waiting for drive. The
+launcher returns a Gray count of WRITE bursts driven. Each step of it frees the oldest issued write
+in a FIFO of issue order, which also clears the drive flag of its line. A line is free when both
+flags are clear. A write slot stays valid until its WRITE is reported driven, so that it can be
+replayed after a memory reset.
+
+The life of each kind of entry is listed below.
+
+.. list-table:: Entry life
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Kind
+     - States and end
+   * - AXI read
+     - Read-ready, then READ issued. Freed when its first READ decodes without DE or when its
+       retry decodes. On DE it becomes read-ready again with the retry flag.
+   * - Full-line write
+     - Waits for its W beats, becomes write-ready at the full-line report (B OKAY sent), issues
+       its WRITE, and is freed when the burst is reported driven.
+   * - RMW
+     - Waits for its W beats, becomes read-ready at the partial report and issues its merge read.
+       A result without DE makes it write-ready (B OKAY), and it is freed when its WRITE is
+       driven. On DE it is freed at once, its line is released and B is SLVERR.
+   * - Scrub
+     - Read-ready, then READ issued. On CE it becomes write-ready and is freed when its
+       write-back is driven. On NONE or DE it is freed with its line.
+
+3.4 Launcher
+------------
+
+The launcher is a sequence of modes on clk_mem. They are listed in the order in which they
+normally run.
+
+.. list-table:: Launcher modes
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Action and exit
+   * - FLUSH
+     - Entered at a memory reset and whenever the core is in reset or holds the crossings, after
+       the burst in progress. Waits until the data of its last READ has landed (CL + 14 cycles),
+       issues PRECHARGE ALL if a bank is open, clears the WRITE count, then sets flush_done and
+       clears the lanes. Leaves when the core is out of reset and no longer holds the crossings.
+   * - IDLE
+     - Waits for the synchronised CTRL.ENABLE, then goes to INIT.
+   * - INIT
+     - Raises CKE. Waits TIMING2[15:0] cycles for a cold start, or 256 cycles otherwise. Then
+       PRECHARGE ALL, eight AUTO REFRESH tRFC apart, and LOAD MODE REGISTER (BL8, sequential, CL).
+       Goes to CAL unless calibration is done, else to FILL when a fill is due, else to RUN.
+   * - CAL
+     - Read calibration (section 3.5). Then FILL when a fill is due, else RUN.
+   * - FILL
+     - Writes zero codewords to lines 0 to FILL_LINES - 1 in line order, then RUN.
+   * - RUN
+     - Executes the operation FIFO strictly in order. Clearing CTRL.ENABLE returns it to IDLE once
+       the FIFO is empty and the last command has finished.
+
+The launcher keeps three flags that only rst_core_n clears, which record that the first
+initialization, the calibration and the fill are done. A cold start (power-up wait) and a fill
+run only in the first initialization after a core reset, and only when CTRL.COLD or CTRL.FILL asks
+for them. In CAL and FILL the launcher issues its own AUTO REFRESH every TIMING2[31:16] clk_mem
+cycles. In RUN refresh comes only as REFRESH operations from the scheduler.
+
+Each READ or WRITE becomes a PRECHARGE if another row of its bank is open, an ACTIVE if the bank is
+closed, and then the column command. Rows stay open after an access (open page). A REFRESH is a
+PRECHARGE ALL if any bank is open, then AUTO REFRESH. The distances that the counters enforce are
+listed below, in clk_mem cycles.
+
+.. list-table:: Command distances
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - From, to
+     - Distance
+     - Source
+   * - ACTIVE to READ or WRITE
+     - tRCD
+     - TIMING0[7:4]
+   * - ACTIVE to PRECHARGE
+     - tRAS
+     - TIMING0[20:16]
+   * - ACTIVE to ACTIVE, same bank
+     - tRC
+     - TIMING0[25:21]
+   * - PRECHARGE to ACTIVE or AUTO REFRESH
+     - tRP
+     - TIMING0[11:8]
+   * - AUTO REFRESH to any command
+     - tRFC
+     - TIMING1[7:0]
+   * - LOAD MODE REGISTER to any command
+     - tMRD
+     - TIMING0[29:26]
+   * - READ or WRITE to next column command
+     - 8
+     - BL8
+   * - READ to PRECHARGE
+     - 8
+     - BL8
+   * - WRITE to PRECHARGE
+     - tWR + 7
+     - TIMING0[15:12] after the last beat
+   * - READ to WRITE (tRTW)
+     - CL + 9
+     - section 12.6
+
+A timing field of 0 acts as 1. CL is 3 when TIMING0[1:0] is 3 and 2 for any other value.
+
+A WRITE is committed three cycles before its command, when its column and turnaround distances
+allow. The launcher then reads port B one beat per cycle, and the encoded beat is registered into
+the DQ output registers two cycles later. Beat 0 leaves with the WRITE command and beats 1 to 7
+follow in the next seven cycles. The output enables are high for exactly those eight cycles. DQM
+carries the beat's mask during a write. It is low from a READ command until CL + 8 cycles after it,
+and high otherwise, because the read DQM latency is two cycles. A burst counts as driven one cycle
+after its last beat has left, and the count crosses to the scheduler as a 6-bit Gray code. Only
+WRITE operations from the FIFO count, never calibration or fill writes.
+
+Every READ toggles tok_rise on the clk_mem edge that puts the READ on the pins. tok_fall copies it
+on the following falling edge. Both go to the three lanes.
+
+The launcher and the write path keep clk_mem copies of TIMING0, TIMING1[7:0], TIMING2, FILL_LINES,
+CTRL.COLD and CTRL.FILL. The copies load in every clk_mem cycle in which the launcher is in IDLE or
+has finished its FLUSH, and they are frozen from INIT to the end of the next FLUSH. rst_core_n does
+not clear them, so a core reset cannot change a setting under a running burst. The INJECT copy
+loads whenever the synchronised CTRL.INJ_ARM is 0 or the launcher idles.
+
+3.5 Read capture and calibration
+--------------------------------
+
+Each lane has a capture register on every rising rck edge, three token synchronisers and a capture
+FIFO of eight 32-bit words. The synchronisers take tok_rise on the rising rck edge, tok_rise on the
+falling rck edge (for the phase measurement only) and tok_fall on the rising edge. After a lane
+reset, toggles are ignored for three rck cycles.
+
+A READ's toggle of the chosen token opens the lane's capture window. The first beat pushed is the
+DQ sampled 2 + d rck edges after the edge at which the first synchroniser stage sampled the
+toggle, where d (0 to 3) is the lane delay. A window is exactly eight beats, and the next window may
+start right after the eighth beat, which lets READs come eight cycles apart. E0 pops a beat when all
+three FIFOs hold one.
+
+Read calibration runs after the first initialization that follows a core reset. Its steps are
+listed below.
+
+.. list-table:: Calibration steps
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Action
+   * - Pattern
+     - One WRITE of the fixed pattern to the reserved line. Byte b of device d is
+       ({d[3:0], b[2:0], d[0] ^ b[0]}) XOR 8'hA5, so every device byte differs between beats and
+       between devices.
+   * - Phase measurement
+     - 64 tokens, eight cycles apart, without READs. For every tok_rise toggle a lane notes whether
+       its falling-edge sampler saw it no later than its rising-edge sampler ("falling first") or
+       not ("rising first").
+   * - Edge choice
+     - A lane uses tok_fall if every measured toggle was "rising first", and tok_rise otherwise.
+   * - Trials
+     - For each delay 0 to 3, eight READs of the reserved line. In every window each device's
+       byte of each beat is compared with the pattern.
+   * - Choice
+     - A delay passes when it saw reads and at least two of the lane's four devices matched all
+       eight beats of every read. The lane takes the smallest passing delay. When none passes, the
+       lane fails, keeps delay 0 and raises CAL_FAIL.
+
+The results (delay, edge, fail flag and the devices that matched) are registers in the lane's rck
+domain. Only rst_core_n clears them, and they are read as static values after CAL_DONE. A slipped
+lane replaces four symbols in each codeword, and about a fifth of such patterns decode as a wrong
+correction, so calibration margin, not the code, protects against slips.
+
+The two-edge measurement only tells in which half of the rck period the toggle lands. Section 13.6
+gives the margin that the chosen rule really leaves, which is a known open weakness.
+
+3.6 Read pipeline
+-----------------
+
+Decoding takes five clk_core edges from the crossing FIFO to the AXI R register. The registers at
+each edge are listed below.
+
+.. list-table:: Read pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Register
+   * - E0
+     - aligned 96-bit beat popped from the three lane FIFOs
+   * - E1
+     - syndromes S0 to S3 of each codeword, data symbols 4 to 11
+   * - E2
+     - search coefficients D, N1, N2, value terms A and B, flags (all zero, two errors,
+       coefficients valid)
+   * - E3
+     - roots over 15 positions, error values, corrected 64-bit data, class, count and corrected
+       positions
+   * - E4
+     - AXI R register (bypass) or return-buffer write, line result registers, merge or write-back
+       data for the write buffer
+
+The two-error locator is searched as D + N1 x + N2 x^2 with D = S1^2 + S0 S2, N1 = S1 S2 + S0 S3 and
+N2 = S1 S3 + S2^2, and the search needs no division. The error value at X = a^j is A X + B with
+A = S0 D / N1 and B = (S1^3 + S0^2 S3) / N1. With D = 0 the same search runs on S0 + S1 x and the
+value is S0. The result is bit-exact with the closed form of section 8.3.
+
+The return buffer holds 32 lines in two 256x32 macros. Each R-order slot keeps the burst (ID,
+offset, length, size, wrap, illegal flag), a count of leading line beats that are final, and an
+8-bit mask of beats that leave with SLVERR. The bypass is decided once per line at beat 0. The
+whole line may bypass only when it is a first read, beat 0 is not DE, its slot is the head of the
+R order with nothing of it sent, the R register is free, and the burst is INCR or WRAP of eight
+beats of eight bytes starting at offset 0. A later beat bypasses only while the R register is free
+and no beat of the line went to the buffer. The first beat that cannot bypass ends the bypass for
+the rest of the line. Buffer beats have priority into the R register, which keeps the beats in
+order.
+
+Narrow or shorter bursts always go through the buffer. The R generator walks the burst's
+addresses over the buffered line (INCR in aligned steps of the size, WRAP within (len + 1) << size
+bytes) and sends the 64-bit word of the line beat addr[5:3] for every transfer. A beat is sent when
+its line beat is final. A slot is freed when its last R beat has been loaded and its whole line is
+final.
+
+A first read that decodes DE stops its line at the first DE beat. Later beats of that read are
+dropped. The retry writes the buffer only from that beat on, and R resumes there. No beat is
+ever sent twice. A beat that is DE again in the retry leaves with SLVERR and zero data.
+
+After beat 7 leaves E3, the read path reports the line result to the scheduler and the scrubber.
+The class is NONE, CE or DE for the scheduler. For the scrubber, DE on a retry, an RMW read or a
+scrub read is UE. The beat mask marks beats with a correction or a detection, the device is the
+lowest corrected position in the line (F for none), and the count is the sum of corrected symbols.
+An RMW or scrub result is reported only after its last write into the write buffer.
+
+3.7 Scrubber
+------------
+
+The patrol walk visits lines 0 to 22'h3FFFFE in order and wraps. One line becomes due every
+SCRUB.PATROL_DIV refresh intervals (0 acts as 1). A due line takes the next free queue slot ahead
+of AR, and load cannot starve it. The walk reads the CE table once per region and skips a retired
+region whole. Patrol starts only while the controller runs (STATUS.READY).
+
+The hotspot walk gives hot regions extra visits. Hot regions take turns line by line, one line of a
+region and then the next hot region in table order at the same offset. The offset moves on when the
+turn wraps past region 255. A hotspot line is requested only while the queue holds fewer than
+QUEUE_DEPTH / 2 entries and the budget of the current window is not spent, and it is accepted only
+in a cycle in which neither AW nor AR can be. The budget starts at 0 after a core reset and is
+reloaded to SCRUB.HOT_QUOTA at the end of every window of SCRUB.HOT_WINDOW refresh intervals (0
+acts as 1). A due patrol line replaces a waiting hotspot request.
+
+Line results enter a two-entry queue. The bookkeeping takes one line at a time. A CE or UE line
+reads the region's table entry, adds the line's corrected-symbol count, sets the hot or retired
+bit, and writes the entry back. This takes six clk_core cycles, or four when the previous line was
+in the same region and its entry is taken from a bypass register. A DE line is only logged. The
+table entry holds a 10-bit saturating CE count, a hot bit, a retired bit and the device of the
+last CE. The retired state is kept only in this bit, which the walks read once per region. The
+table port serves, in priority, the clear walk, the bookkeeping, the CE_DATA register and the
+region reads of the walks. After a core reset both macros are written with empty entries over 256
+cycles before any line result is taken.
+
+3.8 Register port
+-----------------
+
+The AHB-Lite slave runs on hclk. Each access captures its address, direction and byte strobes in
+the address phase and its write data one cycle later, then toggles a request to clk_core. The
+held words are stable while clk_core samples them. In clk_core the register file performs the
+access one cycle after the toggle is seen and toggles an acknowledge back, with read data held
+for hclk. The AHB data phase takes wait states until the acknowledge arrives, six in a unit test at
+the nominal clocks. A register write has taken effect in clk_core before its access completes.
+IDLE and BUSY transfers get a zero-wait OKAY. While the core is in reset, an access is not launched
+and ends with a two-cycle ERROR, and a core reset during the wait also ends the access with ERROR,
+so the bus never hangs. The interrupt is a clk_core level, synchronised into hclk.
+
+4 Memories
+==========
+
+The seven macros are the kit's own. Their use is listed below.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 24 32 14 30
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents and ports
+   * - u_wpath/u_wbuf_lo, u_wpath/u_wbuf_hi
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - Write-buffer data, low and high word of 32 lines x 8 beats. A writes on clk_core, B reads
+       on clk_mem.
+   * - u_wpath/u_wbuf_tag
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 420.0 x 137.0
+     - Write-buffer byte tags (bits 7:0 used). A reads and writes on clk_core, B reads on clk_mem.
+   * - u_rpath/u_rbuf_lo, u_rpath/u_rbuf_hi
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - Return buffer, low and high word of 32 lines x 8 beats. A writes and B reads, both on
+       clk_core.
+   * - u_scrub/u_ce_table
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.8
+     - CE table, one entry per region, on clk_core
+   * - u_scrub/u_event_log
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.5 x 118.8
+     - event log, 256 entries of 48 bits, on clk_core
+
+The macro instance inside every wrapper is named ``u_ram``. The access time at the slow corner is
+5.3 ns. Every DOUT is therefore registered at the macro's pins with no logic between, and read data
+is usable after the second edge. A_DLY and B_DLY are tied to 1 and the BIST pins are tied off. These
+ties (about 870 BIST and DLY pins and about 290 unused port inputs) and the delay cells that SRAM
+input hold needs at the fast corner (about 450 nets, since the input hold of about 0.96 ns exceeds
+a flop's 0.47 ns clock-to-Q) come to about 1,600 cells. They are in the cell budget, and their room
+is in the macro channels.
+
+5 Clock-domain crossings
+========================
+
+Every crossing is listed below. Each crossing path is bounded by set_max_delay of 7.5 ns with
+set_false_path -hold. The bits of a Gray pointer bus must arrive within 1.0 ns of each other.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 14 14 42 30
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - clk_core
+     - clk_mem
+     - operation FIFO words and write pointer
+     - words qualified by the synchronised Gray pointer
+   * - clk_mem
+     - clk_core
+     - operation FIFO read pointer, count of WRITE bursts driven
+     - Gray synchroniser
+   * - clk_mem
+     - clk_core
+     - flush_done, launcher status levels (run, init, calibration, fill, idle)
+     - two-flop synchroniser
+   * - clk_core
+     - clk_mem
+     - xing_hold, CTRL.ENABLE, CTRL.INJ_ARM
+     - two-flop synchroniser
+   * - clk_mem
+     - rckN
+     - tok_rise (on both rck edges) and tok_fall
+     - two-flop synchroniser
+   * - clk_mem
+     - rckN
+     - lane_clear_n
+     - reset synchroniser
+   * - rckN
+     - clk_core
+     - capture FIFO words and write pointer
+     - words qualified by the synchronised Gray pointer
+   * - clk_core
+     - rckN
+     - capture FIFO read pointer
+     - Gray synchroniser
+   * - hclk
+     - clk_core
+     - register request toggle, held address, direction, strobes and write data
+     - toggle synchroniser, words qualified
+   * - clk_core
+     - hclk
+     - acknowledge toggle, held read data, interrupt level
+     - toggle synchroniser with qualified words, level synchroniser
+   * - clk_core
+     - clk_mem, rckN
+     - TIMING0, TIMING1, TIMING2, FILL_LINES, CTRL.COLD, CTRL.FILL, INJECT
+     - static, copied only while the launcher idles or INJ_ARM is 0
+   * - clk_mem
+     - rckN
+     - cal_mode, cal_measure, cal_trial, cal_choose
+     - static, changed only with settle waits of 16 cycles around them
+   * - rckN
+     - clk_core
+     - lane delay, edge, fail flag, matching devices
+     - static, read only after CAL_DONE
+   * - reset ports
+     - every domain
+     - reset release
+     - reset synchroniser
+
+Note that cal_measure and cal_choose are clk_mem levels used without a synchroniser in the rck
+domain. They are static by construction (each changes only after a settle wait, and the lane takes
+its results while the level holds), and the crossing check lists them as static.
+
+6 Resets of one domain
+======================
+
+A reset of one domain alone acts as listed below. While a domain is in reset, no port behind it
+accepts a transfer.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - rst_core_n
+     - The queue, buffers, registers, counters, CE table and log are cleared and AXI ready is low.
+       The launcher finishes the burst in progress, drops operations that have not started, waits
+       for its last READ to land, precharges all banks and idles. Only then does it acknowledge,
+       so the core sides of the crossing FIFOs are cleared after the last beat has landed. The
+       calibration results and the launcher's flags are cleared. Writes that had B but whose burst
+       had not been driven are lost, and every line holds either its old or its new content. After
+       release software must configure and enable again, which runs a warm initialization and
+       calibration.
+   * - rst_mem_n
+     - The launcher, output registers and lanes are cleared. The outputs go idle at once (CKE
+       low, cs_n high, dq_oe low, DQM high). The core keeps every write that got B until its burst
+       is reported driven, answers every outstanding AXI read in R order with SLVERR for the beats
+       not yet sent, sends merge and scrub READs again later, and holds AXI ready low. After
+       release the launcher runs FLUSH and a warm initialization, the scheduler replays the
+       unreported writes in their original order, and AXI is accepted again. The calibration
+       results and the clk_core registers are kept.
+   * - hresetn
+     - The AHB front end is cleared. A register access in flight either completed in clk_core or
+       never started. Configuration and counters keep their values.
+
+During the replay REFRESH may come between replayed WRITEs, and new requests are accepted, but the
+picker issues nothing new until the replay has been pushed.
+
+No refresh is issued while rst_core_n or rst_mem_n is asserted, nor while the launcher idles, so
+the data is kept only if the time without refresh stays under eight refresh intervals (section
+12.10). A memory reset during FILL ends the fill. FILL_DONE then stays 0 and the fill is not
+resumed until the next core reset.
+
+A warm initialization waits 256 clk_mem cycles with CKE high, then issues PRECHARGE ALL, eight AUTO
+REFRESH and LOAD MODE REGISTER, without the power-up wait.
+
+The AHB front end is released two hclk cycles after hresetn rises, through its reset synchroniser.
+While it is in reset it drives ahb_readyout low, so an address phase started in the first cycle after
+hresetn rises is held by the master until the front end is out of reset, and is then taken. Note that
+AHB-Lite asks for HREADYOUT high during reset. It is low here because no transfer can be in progress
+while hresetn is asserted, and a high level would let the master's first transfer pass unseen.
+
+7 Error handling
+================
+
+7.1 Error classes
+-----------------
+
+The error classes and their minimal actions follow the reference document "Space Memory &
+Interconnect for Spacecraft Electronics", section "Handling strategy", and its scrubbing, quota and
+containment rules follow its section "Scrubbing & fault containment". The classes of this design
+are listed below.
+
+.. list-table:: Error classes
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Class
+     - Detection
+     - Action
+   * - CE
+     - one or two symbol errors in every erroneous codeword of the line, all corrected
+     - The data is corrected and the region's CE count grows by the line's corrected-symbol
+       count. One event is logged per line unless the device repeats. The region becomes hot at
+       the threshold.
+   * - DE
+     - non-zero syndromes and no consistent locator in some codeword of a first AXI read
+     - The read is issued once more. The DE is counted and logged with action "retry issued".
+   * - UE
+     - DE again on the retry, or DE in an RMW or scrub read
+     - The beat gets SLVERR, or for an RMW the line is not written and B is SLVERR, or for a
+       scrub there is no write-back. The region is marked retired, and the UE is counted, logged
+       and signalled by interrupt.
+
+A line's class is DE if any beat is DE, else CE if any beat is CE, else NONE. A DE in any beat
+cancels the whole line's RMW write or scrub write-back, so suspect data is never given fresh
+parity. The action by source is listed below.
+
+.. list-table:: Action by source and class
+   :header-rows: 1
+   :widths: 14 24 24 38
+
+   * - Source
+     - CE
+     - DE
+     - Logged action code
+   * - read
+     - data corrected
+     - retry issued
+     - CE 0 (corrected), DE 1 (retry issued)
+   * - retry
+     - data corrected
+     - UE, beat SLVERR, region retired
+     - CE 0, UE 3 (region retired)
+   * - RMW
+     - merged and written
+     - UE, write cancelled, B SLVERR, region retired
+     - CE 0, UE 2 (write cancelled)
+   * - scrub
+     - written back
+     - UE, write-back cancelled, region retired
+     - CE 4 (written back), UE 2 (write cancelled)
+
+A line without error is never logged. A retired region is marked in the table and skipped by both
+walks. AXI requests to it are still served.
+
+7.2 Scrub quota, hotspot and retire rules
+-----------------------------------------
+
+Patrol scrubbing visits every line outside retired regions at a guaranteed rate of one line every
+PATROL_DIV refresh intervals, by default one line per 7.8 us. A whole pass of 4,194,303 lines
+then takes about 32.7 s (derived). A region becomes hot when its CE count reaches HOT_THRESHOLD
+(16 by default). Its hot bit then stays set until a core reset, and IRQ_STATUS.HOTSPOT is raised
+once. Hot regions get extra visits, bounded by HOT_QUOTA lines (8) per window of HOT_WINDOW
+refresh intervals (64) and gated by queue occupancy below half. A region is retired at its first
+UE, which raises IRQ_STATUS.RETIRE once.
+
+7.3 Event log
+-------------
+
+The event log is circular, 256 entries of 48 bits, and holds one entry per line event. The entry
+holds the timestamp in refresh intervals (counted in RUN since the last core reset, wrapping at 16
+bits), the class, the source, the region, the beat mask, the failing device, the line's
+corrected-symbol count and the action. The layout is given in the interface specification.
+
+A CE from the device that the region's table entry holds as its last CE device only adds to the
+count, with no entry. When the log is full, a new entry replaces the oldest unread one, except that
+a CE never replaces an unread UE, and the CE is dropped. Every entry that is dropped or replaced
+increments DROP_COUNT and sets IRQ_STATUS.DROPPED.
+
+8 RS(12,8) code
+===============
+
+8.1 Field and generator
+-----------------------
+
+The field is GF(16) with the primitive polynomial x^4 + x + 1 (0x13) and a = 2. The code is
+RS(12,8) with t = 2 and the generator roots a^0 to a^3:
+
+   g(x) = (x + 1)(x + a)(x + a^2)(x + a^3) = x^4 + a^12 x^3 + a^4 x^2 + x + a^6
+
+which is the coefficient vector (g0 .. g4) = (12, 1, 3, 15, 1). A codeword has symbols c[0] to
+c[11], c[j] being the coefficient of x^j. It is systematic, with data at positions 4 to 11 and
+parity at 0 to 3, c(x) = m(x) x^4 + (m(x) x^4 mod g(x)) with m(x) = sum of d[k] x^k, so
+c[4 + k] = d[k].
+
+8.2 Symbol to device map
+------------------------
+
+A 64-bit AXI beat D[63:0] forms two codewords. Codeword A carries D[31:0] and codeword B carries
+D[63:32]. Data symbol k of A is D[4k+3:4k] and data symbol k of B is D[32+4k+3:32+4k]. The
+devices carry the symbols as listed below.
+
+.. list-table:: Symbol to device map
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Device d
+     - Lane
+     - Pins
+     - Contents
+   * - 0 to 3
+     - 0
+     - lane0_dq[8(d%4)+7 : 8(d%4)]
+     - parity c[d] of A (low nibble) and of B (high nibble)
+   * - 4 to 7
+     - 1
+     - lane1_dq[8(d%4)+7 : 8(d%4)]
+     - data c[d] of A (low nibble) and of B (high nibble)
+   * - 8 to 11
+     - 2
+     - lane2_dq[8(d%4)+7 : 8(d%4)]
+     - data c[d] of A (low nibble) and of B (high nibble)
+
+The bus word is W[95:0] = {lane2_dq, lane1_dq, lane0_dq}, device d is W[8d+7:8d], and
+laneL_dqm[d%4] masks device d. Every codeword spreads over all three lanes, and the decoder needs all
+96 bits at once.
+
+8.3 Decoder classification
+--------------------------
+
+The syndromes are S_i = c(a^i) of the received word for i = 0 to 3. Each codeword is classified by
+the closed form below, which the reference model and the RTL share bit for bit.
+
+1. All S_i are 0. The class is NONE and the data is as received.
+2. D = S1 S1 + S0 S2 is not 0 (two-error hypothesis). Then L1 = (S1 S2 + S0 S3) / D and
+   L2 = (S1 S3 + S2 S2) / D. Position j (0 to 11) is an error position when
+   1 + L1 a^-j + L2 a^-2j = 0. With exactly two positions j1 < j2, X1 = a^j1 and X2 = a^j2,
+   Y1 = (S1 + S0 X2) / (X1 + X2) and Y2 = S0 + Y1 must both be non-zero. The class is then CE with
+   two corrected symbols. Otherwise it is DE.
+3. D is 0 (one-error hypothesis). S0 must be non-zero, X = S1 / S0 must equal a^j with j in 0 to
+   11, and S2 = S1 X and S3 = S2 X must hold. The class is then CE with one corrected symbol
+   (c[j] XOR S0). Otherwise it is DE.
+
+A DE codeword keeps its received data symbols. A beat's class is the worse of its two codewords,
+and its corrected-symbol count is their sum.
+
+9 Ordering
+==========
+
+9.1 Hazards and done for ordering
+---------------------------------
+
+In the accepting cycle a request's line address is compared with every valid entry that is not
+done for ordering. It then follows the older entries of its line that the table below names, and
+it issues only after every entry that it follows is done for ordering.
+
+.. list-table:: Entries followed
+   :header-rows: 1
+   :widths: 30 70
+
+   * - New entry
+     - Older entries of the same line that it follows
+   * - read, scrub
+     - every full write, RMW and scrub
+   * - full write, RMW
+     - every entry (read, full write, RMW, scrub)
+
+An entry is done for ordering at the point listed below.
+
+.. list-table:: Done for ordering
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Entry
+     - Done for ordering
+   * - full-line write
+     - its WRITE has been picked (pick order is SDRAM order)
+   * - RMW
+     - its WRITE has been picked, or it was cancelled by a DE
+   * - scrub
+     - its write-back WRITE has been picked, or its decode needed none
+   * - read
+     - its first read decoded with no DE, or its retry decoded with any result, or a memory
+       reset ended it
+
+Because the launcher keeps the issue order, the SDRAM sees this order for each line. A retry can
+never see a later write, because a read with a DE is not done until its retry has decoded. A write
+behind a read whose retry ends in UE still issues once that retry has decoded. A scrub write-back
+can never overwrite a newer write, because later requests to its line follow the scrub until it is
+done. Requests to different lines are picked oldest first, except for the row-hit passes bounded by
+AGE_CAP.
+
+9.2 Responses
+-------------
+
+B of a full-line write is ready when its last beat is in the write buffer. B of a partial write is
+ready once its merge read has decoded, with SLVERR on a DE. B responses of all IDs leave through
+one in-order queue in AW acceptance order, and a UE of one write is never charged to another. R
+returns whole bursts, in AR acceptance order for all IDs, which is stricter than AXI requires.
+
+9.3 Ordering models
+-------------------
+
+The request ordering is model-checked with two Murphi models, which run under ``make model``. The
+message model covers one line with a read, a full write, a partial write and a scrub, a four-deep
+operation FIFO, two beats per line, at most two DE events, the in-order B queue and rst_mem_n with
+replay. The pipeline model steps the command queue cycle by cycle with three slots, two lines in
+one bank (for row hits and misses), AGE_CAP = 1, a two-deep FIFO and its dependency, age and B
+tables. Both check that memory never holds suspect data and holds every acknowledged write when
+idle, that the master never sees an R or B it does not expect, that no WRITE leaves from a released
+or foreign buffer line, and that every request completes. A message that a state does not expect
+is an error.
+Each model also runs with each of its rules removed in turn (FAULT 1 to 8 and 1 to 5), and a run
+that does not find the resulting error fails. Neither model holds refresh or rst_core_n, and
+neither counts time in nanoseconds.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a 1.5:1 rectangle of width W and height H with its southeast corner notched by
+0.35 W x 0.4 H for the PROM and I/O controller, which shares the memory pad bank. The die is a
+rectilinear polygon. The core lies 17.76 um (37 sites) inside the east and west edges and 18.9 um
+(5 rows) inside the north and south edges, notch walls included. The core is sized from the first
+synthesis at 52% utilization, counted as standard-cell plus macro area over the notched core area,
+and the outline width is then frozen. Section 12.1 derives the sizes.
+
+The parts of the outline are named as follows. The south arm is the part west of the notch, below
+0.4 H. The north band is the full width above 0.4 H. The narrow arm is the north band above the
+notch. The corridor is the north band between the macro column and the narrow arm.
+
+10.2 Regions
+------------
+
+The contents of each region are listed below, in the order of the data flow.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - North band, narrow arm
+     - AXI AW, W, AR and B slices under their pins on the north edge, the scrubber, and three
+       macros against the east edge (section 10.3). At least 100 um of logic corridor is left on
+       the arm's west side beside every macro but the lowest.
+   * - Corridor
+     - R register and R slice under the axi_r pins, scheduler and queue, write-buffer and
+       return-buffer control, RMW merge and register file. It holds no macro and is the only
+       north-south path past the macro column.
+   * - Macro column
+     - the four 256x32 macros against the west edge of the north band (section 10.3)
+   * - South arm
+     - Lane 0 and lane 1 I/O registers and capture FIFOs under their pins on the south edge. Lane
+       2 and command registers along the notch wall. Launcher and encoder at the arm's east end,
+       beside the command pins. Alignment and decoder in the middle, between the three lanes. No
+       macros.
+   * - West edge, south arm part
+     - AHB pins, hclk, hresetn and the scan ports, with the AHB front end beside them
+
+10.3 Macro placement and channels
+---------------------------------
+
+Macros are placed R0 or MX only, never rotated, and are fixed by a script that finds each by its
+master and its path. A hard blockage of 10 um surrounds every macro, and a soft placement blockage
+of 61 um covers each macro's pin channel. The placement is listed below.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Macros, from top
+     - Orientation
+     - Place and channel
+   * - u_rbuf_hi, u_rbuf_lo, u_wbuf_hi, u_wbuf_lo
+     - R0
+     - Stacked against the west core edge from the north core edge down. Each has its pins on its
+       bottom edge, facing a 61 um channel below it that opens east into the corridor. The lowest
+       channel opens onto the south arm.
+   * - u_event_log, u_wbuf_tag, u_ce_table (from bottom)
+     - MX
+     - Stacked against the east core edge from the notch top up, with the event log at the
+       bottom against the notch edge. MX turns their pins up, to face a 61 um channel above each
+       that opens west into the arm's corridor.
+
+Because Metal5 is horizontal and TopMetal1 carries only power, no signal crosses a macro from north
+to south. Every route past the column uses the corridor.
+
+10.4 Pin edges
+--------------
+
+The pins are placed by interface, as listed below.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Pins
+   * - North, over the corridor
+     - axi_r*, rst_core_n, and clk_core at the corridor's middle
+   * - North, over the narrow arm
+     - axi_aw*, axi_w*, axi_ar*, axi_b*
+   * - South, west half of the south arm
+     - lane0_*, rck0
+   * - South, east half of the south arm
+     - lane1_*, rck1
+   * - Notch west wall, from south to north
+     - lane 2 byte by byte with rck2 and lane2_ck in the middle, then clk_mem, rst_mem_n and the
+       command pins sd_*, nearest to the launcher
+   * - West, beside the south arm
+     - ahb_*, hclk, hresetn, scan_en, test_mode, scan_in, scan_out
+
+The notch-wall pins are placed one Metal3 spacing inside the wall by the pin script, because the
+pin placer treats the notch as an obstruction. Edge pins use Metal3 on vertical edges and Metal2
+on horizontal edges.
+
+10.5 Power grid and layers
+--------------------------
+
+Signals are routed on Metal1 to Metal5. Power uses Metal1, Metal5, TopMetal1 and TopMetal2. The
+grid has Metal1 followpin rails under the rows, tied to TopMetal1 straps (2.2 um wide, 75.6 um
+pitch), which TopMetal2 straps of the same size cross. Over every SRAM, Metal5 straps (2.0 um
+wide, 12 um pitch) cross the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and connect up
+to TopMetal1. The SRAM periphery and array supplies both come from VDD. The block's supply pins are
+on TopMetal2. The static IR drop limit is 3% per rail.
+
+11 Clock trees
+==============
+
+Each clock root is at its pin, and each tree is built for the loads of its domain. The trees are
+listed below.
+
+.. list-table:: Clock trees
+   :header-rows: 1
+   :widths: 14 20 46 10 10
+
+   * - Clock
+     - Root
+     - Structure
+     - Skew
+     - Insertion
+   * - clk_core
+     - north edge, corridor middle
+     - balanced over the corridor, macro column, narrow arm and south arm
+     - 0.7 ns
+     - 2.7 ns
+   * - clk_mem
+     - notch wall
+     - One branch point near the south arm's east end. From it the command leaf and one leaf
+       group per lane are balanced, and a further branch serves port B of the write-buffer
+       macros.
+     - 0.5 ns
+     - 3.5 ns
+   * - rck0 to rck2
+     - among the lane's pins
+     - Local to the lane, with the capture registers on the earliest leaves.
+     - 0.5 ns
+     - 3.5 ns
+   * - hclk
+     - west edge
+     - local to the AHB front end
+     - none set
+     - none set
+
+Each lane's leaf group clocks that lane's output registers and its forwarded-clock cell together.
+The forwarded clock leaves through a 2-input mux whose select is clk_mem (A0 tied high, A1 tied
+low), which inverts the clock. Its select-to-output delay follows the output register's
+clock-to-Q (about 0.5 ns at the slow corner, against about 0.07 ns for a bare inverter), so data
+and clock leave the pins together. The three muxes are kept unsized. The clk_core branch point is
+at the clk_core pin over the corridor, near the R strip and the scheduler.
+
+12 Sizes and margins
+====================
+
+The figures of this section are derived from the requirements, the kit's macro views and typical
+cell delays of the slow corner. None rests on a layout or timing run. Figures marked as estimates
+rest on assumed cell delays or wire lengths.
+
+12.1 Die and core
+-----------------
+
+The macros take 0.542 mm2 (four of 702.8 x 137.0 um, one of 420.0 x 137.0 um, one of 236.8 x
+118.8 um and one of 596.5 x 118.8 um). The standard cells are estimated at 0.65 mm2, tie and hold
+cells included. At 52% the notched core therefore needs (0.65 + 0.542) / 0.52 = 2.29 mm2. With
+margins mx = 17.76 um and my = 18.9 um, the notched core area is
+
+   (W - 2 mx)(W / 1.5 - 2 my) - 0.35 W x 0.4 W / 1.5 = 2.29 mm2
+
+which gives the outline below.
+
+.. list-table:: Derived outline (cells estimated at 0.65 mm2)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - Die W x H
+     - 2,053 x 1,369 um
+   * - Notch
+     - 718.5 x 547.4 um
+   * - Notched core
+     - 2.29 mm2
+   * - South arm (core), width x height
+     - 1,298.9 x 547.4 um
+   * - North band (core) height
+     - 783.4 um
+   * - Narrow arm width
+     - 718.5 um
+   * - Corridor width, column edge to narrow arm
+     - 596.1 um
+   * - Macro column, four macros and four channels
+     - 791.9 um
+   * - Narrow arm stack, three macros and three channels
+     - 557.5 um
+
+The four macros and the three channels between them take 730.9 um of the 783.4 um band, and the
+lowest channel reaches 8.5 um into the south arm. Beside the arm's macros the corridor is 122 um
+(event log, which needs none), 298.5 um (tag macro) and 481.7 um (CE table). The die scales with
+the square root of the final cell area, and the utilization is checked on the floorplan.
+
+12.2 SRAM access
+----------------
+
+A clk_core read of a macro has 7.5 - 0.25 = 7.25 ns. The slow-corner access of 5.3 ns, its 5%
+derate (0.27 ns) and the setup of the capturing flop (about 0.2 ns) leave about 1.5 ns for the
+wire from DOUT and the local skew between macro and flop. That is too little for logic with its
+wire, and every DOUT is registered at the macro's pins. A read addressed at edge e is usable after
+edge e + 1. Port B of the write buffer on clk_mem has 9.7 ns and is registered the same way.
+
+12.3 AXI and AHB ports
+----------------------
+
+An AXI input is given 2.8 ns of the 7.5 ns period outside the block, counted from the mean clock
+arrival at the registers. The path from the pin to the register's setup therefore has
+7.5 - 2.8 - 0.25 = 4.45 ns, and an output has the same 4.45 ns from the register's clock to the
+pin. A flop's clock-to-Q (about 0.5 ns), its setup (about 0.2 ns) and a buffered wire of about
+1 mm (about 1 ns, estimate) leave about 2.7 ns. A register at the pins meets this with room, while
+the logic behind the pins (burst check, acceptance choice, hazard match) needs several nanoseconds
+more. Every AXI output therefore comes from a flop, and every AXI input reaches a flop through a
+few gates at most. The R slice sits under the axi_r pins, near the clk_core root.
+
+An AHB input or output is given 9 ns of 20 ns, which leaves 20 - 9 - 0.5 = 10.5 ns inside. The
+AHB front end sits beside its pins on the west edge, and this budget is not binding.
+
+12.4 DQ input window
+--------------------
+
+A read beat at the pins is valid from 4.5 ns after an rck edge to 1.5 ns after the next edge, and
+is captured on that next edge. This is an input delay of 4.5 ns maximum and 1.5 ns minimum against
+the rck pin. Let x be the rck insertion to the capture flop minus the DQ input path to it. Setup
+has 10 - 4.5 - 0.3 + x - t_setup, which is positive for x above about -5.0 ns. Hold needs
+1.5 - 0.05 - x - t_hold to be positive, so x must stay under about 1.3 ns at every corner.
+
+Hold is the binding side. The rck tree is therefore local to its lane, and the capture registers
+take its earliest leaves. This keeps x under 1.3 ns without delay cells on the 96 DQ inputs.
+
+12.5 DQ and command output window, lane spread
+----------------------------------------------
+
+DQ, DQM, the output enables and the command must be valid 3.5 ns before and 1.5 ns after each
+forwarded edge at the pins. The output registers launch on the rising clk_mem edge at t = 0, and
+laneN_ck rises at the falling edge at t = 5 ns, in the middle of the 10 ns data eye. Let y be the
+clock path to an output register plus its clock-to-Q and output path, minus the clock path through
+the forwarded-clock mux to laneN_ck. Setup needs 5 - 3.5 - 0.3 - y to be positive, which puts y
+below 1.2 ns. Hold needs 10 - 5 - 1.5 - 0.05 + y to be positive, which puts y above -3.45 ns.
+Setup binds, and its 1.2 ns must cover the clk_mem leaf skew between the output registers and the
+mux, the mismatch of mux delay and clock-to-Q, and 5% OCV on the unshared part of both paths.
+
+The command is timed against all three forwarded clocks. Its registers sit beside the command pins
+on the notch wall, about 1.3 mm from lane 0's clock mux. The command leaf and the three lane groups
+therefore hang from one branch point, and each lane group holds its own mux. y then stays within
+1.2 ns for every lane.
+
+Every pin of a lane, the forwarded clock included, must switch within 0.8 ns of the others. The
+spread is the leaf skew within the lane group (at most 0.5 ns), the mux-to-clock-to-Q mismatch
+(about 0.1 ns, estimate), the inverter after the DQM flops, which reset high (about 0.1 to 0.2 ns),
+and the differences of the output wires, which stay short because the registers sit under their
+pins. The project's own spread script measures it per lane.
+
+12.6 Read-to-write turnaround
+-----------------------------
+
+The data of a READ occupies the bus from CL to CL + 7 cycles after the command, and the device
+releases the bus after the edge CL + 8. A WRITE carries beat 0 with its command. A WRITE at
+CL + 9 cycles after the READ (tRTW) therefore leaves cycle CL + 8 idle, and the DQ bus never has
+two drivers, even with the forwarded clock's half-cycle offset and the device's turn-off time. With
+CL 2 the distance is 11 cycles, with CL 3 it is 12.
+
+12.7 Capture delay range
+------------------------
+
+The token leaves on the READ edge (t = 0). Let p be the time of the tok_rise toggle after the
+last rising rck edge, and let r be the time from the device's CL edge (the falling clk_mem edge at
+t = 10 CL + 5 ns, which the device sees as its rising edge CL cycles after the READ) to the rck edge
+that captures beat 0, both taken at the pins. The capture edge is an rck edge, so
+10 m - p = 10 CL + 5 + r for the rck edge number m counted from the last edge before t = 0.
+
+With tok_rise chosen (p below 5 ns) the first stage samples the toggle at edge 1, and the window
+opens 2 + d edges later, which gives d = m - 3. With tok_fall chosen (p above 5 ns) the toggle
+arrives at 5 ns, the first stage samples it at edge 2, and d = m - 4. In both cases the relation
+above gives
+
+   d = CL - 2 + floor(r / 10 ns)
+
+CL 2 thus uses delays 0 to 3 for r below 40 ns, and CL 3 uses delays 1 to 3 for r below 30 ns. A
+board round trip of 0 to 2 cycles fits both, with a cycle to spare for CL 3. A longer return path
+would need a delay of 4, which the lanes do not have, and calibration would then report a failed
+lane. This range is derived, not simulated across board delays.
+
+12.8 CE bookkeeping
+-------------------
+
+At peak one line is read every 8 clk_mem cycles, which is 80 ns or 80 / 7.5 = 10.7 clk_core
+cycles. The bookkeeping of a CE or UE line takes six cycles (take, table read, registered read
+data, sum, new entry, write), or four when the same-region bypass holds the entry, and the log write
+takes one cycle on its own macro. One failed device, which gives two CEs in every beat and 16 per
+line, therefore takes 6 of 10.7 cycles per line (56%), and 4 (38%) for lines of one region in a
+row. The two-entry result queue absorbs a line result that arrives during the previous line's
+write. Bookkeeping per codeword would have needed about 32 cycles per line. The repeat-device rule
+keeps such a device to one log entry per region.
+
+12.9 Throughput
+---------------
+
+Peak throughput is one 64-byte BL8 burst per 8 clk_mem cycles, which is 800 MB/s. The goal is 80%
+of peak for sequential reads with refresh and patrol scrubbing on, which is 640 MB/s or one line
+per 10 clk_mem cycles on average. The losses at the default settings are estimated below, for
+tRCD = tRP = 2 and tRFC = 7.
+
+.. list-table:: Sequential read losses (estimate)
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Cause
+     - Cost
+     - Share
+   * - Refresh, every 780 cycles
+     - PRECHARGE ALL, tRP, tRFC, ACTIVE, tRCD, about 11 cycles
+     - 1.4%
+   * - Patrol line, every 780 cycles
+     - 8 cycles of burst and about 8 cycles of row change out and back
+     - 2.1%
+   * - Bank change, every 128 lines (1,024 cycles)
+     - ACTIVE and tRCD, with PRECHARGE and tRP when another row is open, about 4 cycles
+     - 0.4%
+   * - Total
+     -
+     - about 3.9%
+
+The READ limit of eight outstanding covers 640 ns, which is more than the estimated 250 ns from a
+READ push to its line result. The R channel carries 8 bytes per clk_core cycle (1,067 MB/s), above
+the peak. Sequential reads should therefore reach about 96% of peak (estimate), provided the
+master keeps about six lines outstanding. The workload run of the testbench measures the figure
+and prints it as ``FIGURE seq_read_pct``, with patrol on and, in one phase, a failed device.
+
+12.10 Refresh retention
+-----------------------
+
+The SDRAM needs 8192 refreshes in 64 ms, one per 7.81 us. The defaults give 7.8 us, as 1,040
+clk_core cycles (TIMING1[23:8]) in RUN and 780 clk_mem cycles (TIMING2[31:16]) in CAL and FILL. Up
+to eight AUTO REFRESH may be postponed, and the eight AUTO REFRESH of a warm initialization make
+them up. The time without refresh must therefore stay under 8 x 7.8 = 62.4 us. After rst_mem_n
+the recovery until the first AUTO REFRESH (reset synchroniser, FLUSH, handshake, 256-cycle wait,
+PRECHARGE ALL) takes about 2.7 us. A memory reset therefore keeps the data if it lasts less than
+about 59 us. After rst_core_n, or after CTRL.ENABLE is cleared, refresh resumes only when software
+sets ENABLE, and software must set it within the same budget.
+
+12.11 Hazard match
+------------------
+
+The hazard match compares the incoming 22-bit line with every queue entry in the accepting cycle,
+which is QUEUE_DEPTH x 22 = 352 bit compares at 16 entries (528 at 24). Its inputs are registered
+request lines. The path is a 3:1 mux of the requests (about 0.35 ns), a buffer tree to QUEUE_DEPTH
+comparators (about 0.3 ns), an XOR (about 0.3 ns), a 22-input AND in three levels (about 0.7 ns),
+the mask with valid, not done and kind (about 0.25 ns), and the setup of the dependency row (about
+0.2 ns) after a clock-to-Q of about 0.5 ns. With about 1 ns for the acceptance choice that steers
+the mux, this is about 3.6 ns of the 7.25 ns (estimate), and 24 entries add about 0.4 ns.
+
+12.12 Cells
+-----------
+
+The cell budget is about 31,000 placed cells, listed below. The locked ceiling is 62,000.
+
+.. list-table:: Cell budget
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Budget
+     - Trial synthesis
+   * - Command queue at 16 entries
+     - 6,500
+     - not yet measured
+   * - Read path
+     - 8,500
+     - 14,250 (12,090 with clock gating)
+   * - Other units
+     - 10,000
+     - 7,580 for u_axi, u_scrub and u_regs alone
+   * - SRAM ties and hold cells
+     - 1,600
+     - not yet measured
+   * - Buffers and repair
+     - about 4,400
+     - not yet measured
+   * - Total
+     - about 31,000
+     - about 32,000 to 36,000
+
+The trial figures come from synthesis of the RTL before freeze and are not recorded runs. The read
+path exceeds its share because it holds about 2,600 storage flops (capture FIFOs 768, R-order
+bursts 704, slot state 384, tags 312, pipeline about 420), and without clock gating each enabled
+flop costs two more cells. Clock gating of enabled registers in synthesis saves about 2,200 cells.
+
+13 Review cases
+===============
+
+This section states how the design answers the open review cases.
+
+13.1 Calibration with a failed device
+-------------------------------------
+
+Each device of a lane is compared separately, and a delay passes when at least two of the four
+devices matched all eight beats of every read at that delay. One dead device, or two, therefore do
+not stop calibration. The pattern differs between beats and devices, and a wrong delay never makes
+two devices match. CAL_RESULT shows the devices that matched at the chosen delay, which tells
+software of a dead device at once.
+
+13.2 Memory fill after cold start
+---------------------------------
+
+After a cold start the SDRAM holds random data, which would decode as DE and UE on first reads and
+under patrol. With CTRL.FILL set in the first enable after a core reset, the launcher writes zero
+codewords (zero data has zero parity) to lines 0 to FILL_LINES - 1 after calibration and before AXI
+or patrol starts. The default FILL_LINES is 22'h3FFFFF, every line but the reserved one. A full
+fill takes about 0.35 s (4,194,303 bursts of 8 cycles, plus refresh and bank changes, derived).
+STATUS.READY rises only after the fill.
+
+13.3 Settings and calibration after a core reset
+------------------------------------------------
+
+The launcher and the write path use clk_mem copies of their settings, loaded only while the
+launcher idles and frozen from INIT to the end of the next FLUSH (section 3.4). A core reset
+therefore cannot change a setting under a running burst. The calibration results and the
+calibration-done flag are cleared by rst_core_n, and calibration runs again in the next enable after
+every core reset. A memory reset alone keeps them, and the block recovers without calibrating.
+
+13.4 No beat returned twice after a retry
+-----------------------------------------
+
+When the first read of a bypassed line meets a DE, R stops at that beat, and the slot records how
+many leading beats are final. The retry writes the return buffer only from that beat on, and R
+resumes there from the buffer. Beats already sent are never sent again, and buffered good beats of
+the first read are kept.
+
+13.5 A read that ends in UE is done for ordering
+------------------------------------------------
+
+A read is done for ordering when its first read decodes with no DE, when its retry has decoded with
+any result (UE included), or when a memory reset ended it. A write behind a read whose retry ends
+in UE therefore issues after that retry, and the read's DE beats leave with SLVERR.
+
+13.6 Token launch edge
+----------------------
+
+The token launch edge is a known open weakness. Let p be the time of the tok_rise toggle at the
+rising-edge synchroniser after the last rising rck edge (period T = 10 ns). tok_fall arrives at
+p + 5 ns. A token's margin is its distance to the nearest rising rck edge. tok_rise therefore has
+m = min(p, 10 - p) and tok_fall has 5 - m. One of them always has at least 2.5 ns.
+
+The two-edge measurement only tells whether p lies in (0, 5) ("falling first") or in (5, 10)
+("rising first"). Around 0 and around 5 there is a mixed zone of width a, the jitter plus the skew
+between the two samplers, which is up to about 0.5 ns with the 0.5 ns rck skew. The chosen rule
+(tok_fall only when every toggle was "rising first") gives the margins below.
+
+.. list-table:: Margin of the chosen token
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Measurement
+     - Token
+     - Margin
+   * - clean "falling first", p in (a, 5 - a)
+     - tok_rise
+     - p, from a to 5 - a
+   * - clean "rising first", p in (5 + a, 10 - a)
+     - tok_fall
+     - p - 5, from a to 5 - a
+   * - mixed, p near 5
+     - tok_rise
+     - about 5 ns
+   * - mixed, p near 0 (or 10)
+     - tok_rise
+     - about 0 ns
+
+The rule therefore guarantees only about a (0.5 ns), and nothing in the mixed zone at 0. Over a
+uniform board phase the margin is uniform between 0 and 5 ns, and it reaches 2.5 ns in only half of
+the phases. No rule on this measurement does better, because the cases p and p + 5 look the same to
+both samplers. The trial reads catch a marginal token only statistically, since its window moves by
+one rck cycle between reads. A token 50 ps from the sampling edge passes eight of eight trial reads
+with a probability of about 0.66.
+
+A finer measurement needs a sample of the toggle a quarter period (2.5 ns) after the rising edge.
+That takes a 90-degree copy of rck (a doubled clock or a DLL), or a copy of the token delayed by
+about T/4 with the delay itself calibrated against the period, since a cell chain varies about
+two-fold over corners. With the quadrant known, choosing tok_rise for p in (2.5, 7.5) and tok_fall
+otherwise would give at least 2.5 ns minus a. This is not built.
+
+14 Verification and sign-off
+============================
+
+The specification and a Python reference model of the RS code, the error classes and the ordering
+rules come before the RTL. The model writes the encoder and decoder vectors in tests/cases/. The
+self-checking testbench is written from this specification, independently of the RTL, and has
+its own SDRAM model with timing checks, an AXI master and an AHB driver. It runs the sustained
+workload, a test of each reset alone in mid-traffic with an access in the first cycle after it
+ends, and a test or run for every finding in doc/design_review.rst.
+
+Sign-off is the installed ``signoff`` command, configured in signoff/mctl.toml with the locked
+limits. The project's own scripts cover the scan shift through every chain, the four-state reset
+simulation, the skew and insertion of each tree, the lane pin spread, the Gray bus spread and the
+floorplan targets.
+
+No figure in this specification comes from a layout, timing or sign-off run. The results of the
+model runs are not yet recorded here.
