@@ -43,7 +43,17 @@ set_flatten_separator .
 # Design
 # ------------------------------------------------------------------------------
 
-read_rtl -top $top -ignore_assertions {*}[setting SYNTH_FILES]
+# Optional: parameters of the top (QUEUE_DEPTH=8) and units kept apart, the
+# latter only for counting cells by unit
+set parameters {}
+foreach assignment [expr { [info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : "" }] {
+  lappend parameters -parameter $assignment
+}
+if { [info exists ::env(SYNTH_UNITS)] && [string trim $::env(SYNTH_UNITS)] ne "" } {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_UNITS)
+}
+
+read_rtl -top $top -ignore_assertions {*}$parameters {*}[setting SYNTH_FILES]
 # The constraints source the sign-off helper for port delays
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
@@ -57,3 +67,4 @@ write_netlist $netlist
 write_register_record $report_dir/registers.tsv
 report_results
 report_cell_usage > $report_dir/cells.txt
+report_cell_usage -flat > $report_dir/cells_flat.txt

@@ -26,22 +26,25 @@ PNR_CMD       = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit
 # ------------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its working folder:
-# run it in the real folder, with reference, netlist and stages one folder
-# below. The scan outputs are taken off the reference, as the RTL ties them
-# low and the layout drives them from the chains.
+# it runs in the real folder, with reference, netlist and stages one folder
+# below. The layout's scan outputs stay, gated by test_mode, which the job
+# holds at 0 like the RTL's tied outputs.
 EQCHECK_EXE       ?= eqcheck
-EQCHECK_REF_CMD    = $(SYNTH_EXE) ref --remove-port scan_out
+EQCHECK_REF_CMD    = $(SYNTH_EXE) ref --ignore-assertions
 EQCHECK_CMD        = $(EQCHECK_EXE) --config
 EQCHECK_CLOCKS     = clk_core clk_mem rck0 rck1 rck2 hclk
-EQCHECK_BUDGET_S  ?= 1200
+EQCHECK_BUDGET_S  ?= 600
+EQCHECK_VERDICT    = Verdict:
 
 eqcheck_comma := ,
 eqcheck_space := $(subst ,, )
 eqcheck_list   = [$(subst $(eqcheck_space),$(eqcheck_comma) ,$(patsubst %,'%',$(strip $(1))))]
 
 # Job file; $(1) reference, $(2) netlist, $(3) stages folder, $(4) libraries.
-# With several clocks the pulse rule is off, so crossings are not judged
-# here; scan and test mode are held in their functional state.
+# The RTL reads past the end of some arrays, which gives x, so registers are
+# free and the reference's x may take any value. With several clocks the
+# pulse rule is off, so crossings are not judged here; scan and test mode
+# are held in their functional state.
 define EQCHECK_JOB
 input_paths:
   - ['$(1)', '$(1).boxes']
@@ -58,6 +61,8 @@ constants: {scan_en: 0, test_mode: 0}
 hints: ['$(3)']
 threads: $(FLOW_THREADS)
 budget_wall_s: $(EQCHECK_BUDGET_S)
+report_json: report.json
+log_file: check.log
 endef
 
 # ------------------------------------------------------------------------------
