@@ -26,8 +26,10 @@ source $::mctl::folder/clocks.tcl
 # hold on both. Sign-off times each mode on its own with func.sdc and
 # shift.sdc, which hold them by case analysis. Both change only while the
 # tester holds the clocks, so they are bounded like the reset ports, which
-# keeps their buffer trees short, and have no hold check.
+# keeps their buffer trees short, and have no hold check. The bound needs
+# a start, which the core clock gives.
 set test_controls [get_ports {scan_en test_mode}]
+set_input_delay 0.0 -clock clk_core $test_controls
 set_max_delay 7.5 -ignore_clock_latency -from $test_controls
 set_false_path -hold -from $test_controls
 

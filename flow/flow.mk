@@ -33,6 +33,12 @@ SYNTH_LEF_FILES = $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef \
                   $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
 SYNTH_BARRED    = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
+# Top parameters (QUEUE_DEPTH=8), and the units that a counting run keeps
+# apart; the flow's own netlist is flat and uses the RTL's defaults
+SYNTH_PARAMETERS ?=
+SYNTH_UNITS      ?=
+COUNT_UNITS       = mctl_axi mctl_wpath mctl_sched mctl_launch mctl_rpath mctl_scrub mctl_regs
+
 # ------------------------------------------------------------------------------
 # Folders and stage products
 # ------------------------------------------------------------------------------
@@ -87,12 +93,14 @@ flow-always:
 synth: $(FLOW_NETLIST)
 
 $(FLOW_STAMPS)/synth.sum: flow-always
-	$(call flow_stamp,$(RTL_FILES) $(FLOW_SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS_SLOW) $(SYNTH_LEF_FILES),,$(FLOW_TOP) $(SYNTH_BARRED))
+	$(call flow_stamp,$(RTL_FILES) $(FLOW_SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBS_SLOW) $(SYNTH_LEF_FILES),,$(FLOW_TOP) $(SYNTH_BARRED) $(SYNTH_PARAMETERS) $(SYNTH_UNITS))
 
 $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sum
 	@mkdir -p $(FLOW_SYNTH)
 	rm -rf $(FLOW_SYNTH)/stages
 	SYNTH_TOP=$(FLOW_TOP) \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_UNITS="$(SYNTH_UNITS)" \
 	SYNTH_FILES="$(RTL_FILES)" \
 	SYNTH_SDC=$(FLOW_SDC) \
 	SYNTH_LIBS="$(SYNTH_LIBS_SLOW)" \
@@ -188,6 +196,59 @@ $(FLOW_STAMPS)/final.sum: $(FLOW_BUILD)/route.def flow-always
 $(FLOW_BUILD)/final.def: $(FLOW_STAMPS)/final.sum
 	$(ORFS_MAKE) do-finish do-gds
 	FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_DEF=$@ $(PNR_CMD) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/6_write_def.log
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The placement's netlist, scan chains included, against the RTL
+FLOW_EQUIVALENCE = $(FLOW_BUILD)/equivalence
+
+.PHONY: equivalence
+equivalence: $(FLOW_BUILD)/place.def
+	rm -rf $(FLOW_EQUIVALENCE)
+	mkdir -p $(FLOW_EQUIVALENCE)/in
+	cp $(FLOW_BUILD)/place.v $(FLOW_EQUIVALENCE)/in/netlist.v
+	cp -r $(FLOW_SYNTH)/stages $(FLOW_EQUIVALENCE)/in/stages
+	$(EQCHECK_REF_CMD) --top $(FLOW_TOP) $(addprefix --lib ,$(SYNTH_LIBS_SLOW)) \
+	  --findings $(FLOW_EQUIVALENCE)/in/reference.found -o $(FLOW_EQUIVALENCE)/in/reference.v \
+	  $(RTL_FILES) > $(FLOW_EQUIVALENCE)/reference.log 2>&1 || { tail -20 $(FLOW_EQUIVALENCE)/reference.log; exit 1; }
+	$(file >$(FLOW_BUILD)/equivalence.yaml,$(call EQCHECK_JOB,in/reference.v,in/netlist.v,in/stages,$(SYNTH_LIBS_SLOW)))
+	cp $(FLOW_BUILD)/equivalence.yaml $(FLOW_EQUIVALENCE)/job.yaml
+	cd $$(realpath $(FLOW_EQUIVALENCE)) && $(EQCHECK_CMD) job.yaml > run.log 2>&1 \
+	  || { grep "$(EQCHECK_VERDICT)" run.log || tail -20 run.log; exit 1; }
+	@grep "$(EQCHECK_VERDICT)" $(FLOW_EQUIVALENCE)/run.log
+
+# ------------------------------------------------------------------------------
+# Timing by mode and corner
+# ------------------------------------------------------------------------------
+
+# One stage's database in one sign-off mode, at one corner, with placement
+# or global-route parasitics: make timing-report STAGE=place MODE=func
+STAGE  ?= place
+MODE   ?= func
+CORNER ?= slow
+
+SYNTH_LIBS_FAST = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
+REPORT_DB_place = 3_place.odb
+REPORT_DB_cts   = 4_cts.odb
+REPORT_DB_route = 5_route.odb
+REPORT_DB_final = 6_final.odb
+REPORT_DB_eco   = 7_eco.odb
+
+.PHONY: timing-report
+timing-report:
+	@mkdir -p $(FLOW_BUILD)/timing
+	REPORT_LIBS="$(if $(filter fast,$(CORNER)),$(SYNTH_LIBS_FAST),$(SYNTH_LIBS_SLOW))" \
+	REPORT_DB=$(FLOW_RESULTS)/$(REPORT_DB_$(STAGE)) \
+	REPORT_SDC=$(FLOW_ROOT)/constraints/$(MODE).sdc \
+	REPORT_TREE=$(if $(filter place,$(STAGE)),0,1) \
+	REPORT_PARASITICS=$(if $(filter place cts,$(STAGE)),placement,global_routing) \
+	REPORT_FILE=$(FLOW_BUILD)/timing/$(STAGE)_$(MODE)_$(CORNER).rpt \
+	PLATFORM_DIR=$(PLATFORM_DIR_IHP) \
+	$(PNR_CMD) $(FLOW_ROOT)/flow/timing_report.tcl > $(FLOW_BUILD)/timing/$(STAGE)_$(MODE)_$(CORNER).log 2>&1
+	@head -11 $(FLOW_BUILD)/timing/$(STAGE)_$(MODE)_$(CORNER).rpt
 
 # ------------------------------------------------------------------------------
 # Floorplan check

@@ -16,6 +16,15 @@ def   = "build/flow/final.def"
 gds   = "build/flow/results/ihp-sg13g2/mctl/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# Over 10,000 cells the kit's extra rules run on one core for over an hour;
+# a release leaves them out too
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
