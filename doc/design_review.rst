@@ -1,0 +1,163 @@
+.. =============================================================================
+.. design_review.rst : review findings and their tests
+.. =============================================================================
+
+=====================================
+Carnlough-MCTL design review findings
+=====================================
+
+1 Plan review
+=============
+
+The plan was reviewed by reading, against the requirements and the kit's LEF and Liberty figures, before
+any design work. Each finding below gives the failing case, its severity, the fix now in the specification
+and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``.
+
+.. list-table:: Findings of the plan review
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - No
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+   * - R1
+     - Return-buffer bypass reorders beats: beat 1 waits in R, beat 2 goes to the buffer, beat 3
+       bypasses, so R sends 0, 1, 3, 2.
+     - high
+     - Bypass decided once per line at beat 0; once a beat is buffered the rest of the line is
+       buffered; buffer output has priority into R.
+     - Bench runs random, partial and axi: reads on one ID over row hits and misses with rready 30% low in runs of 1 to 10, per-beat data and RLAST check.
+   * - R2
+     - Scrub write-back and DE retry released followers at first issue, so a stale write-back could
+       land after a newer write.
+     - high
+     - Done-for-ordering table: a scrub when its write-back has issued or none is needed, a read when it
+       decodes with no DE.
+     - Bench run errors: patrol line with a stored CE and full writes to it around the scrub's acceptance; read with a transient 3-symbol error and a same-line write one cycle later. Murphi models under make model.
+   * - R3
+     - B out of order within one ID: a full write's B overtook an older partial write's B.
+     - high
+     - One in-order B queue in AW acceptance order.
+     - Bench run partial: same-ID partial write whose merge read is DE, then a full write; RMW to a missed row then full write to a hit row; protocol checker.
+   * - R4
+     - Write-buffer port A has three users (W fill, RMW merge with its byte-enable read, scrub
+       write-back) and the decoder cannot stall.
+     - med
+     - Decoder-side accesses win, and axi_wready is low in those cycles.
+     - Bench run partial: 48 alternating partial and full writes while W streams at full rate, then read-back; assertion of one port-A source per cycle in the write path.
+   * - R5
+     - CE bookkeeping per codeword cannot keep up with one failed device (32 cycles against 10.7 a line).
+     - med
+     - One table update and one log entry per line, same-region bypass, repeat-device counter, UE never
+       overwritten, dropped-event counter.
+     - Bench run workload: phase with one SDRAM device stuck, FIGURE seq_read_pct at least 80, CE_COUNT equal to the corrected symbols seen on the bus.
+   * - R6
+     - Write-backs committed DE-suspect data, a lane slip miscorrects about a fifth of its codewords,
+       and a marginal token phase passes calibration.
+     - high
+     - Any DE cancels the line's scrub write-back and RMW write; calibration measures the token phase on
+       both rck edges.
+     - Bench runs errors (lane 1 one beat late during an RMW and a patrol read) and calibration (board phase stepped near the clk_mem edges, 50 ps jitter).
+   * - R7
+     - rst_mem_n lost writes that had B OKAY, DQM had no reset value, and a full re-initialization
+       exceeded the refresh retention.
+     - high
+     - DQM resets high; lines held until the burst is reported driven; warm initialization and in-order
+       replay; calibration settings kept.
+     - Bench run reset_mem: rst_mem_n at clk_mem offsets 0 to 7 of a WRITE burst with four or more operations queued, access in the first cycle after, read-back of every line.
+   * - R8
+     - A short rst_core_n during a READ left unequal beats in the lane FIFOs.
+     - high
+     - The core-side crossings stay in reset until the launcher has finished its burst and
+       acknowledged through a synchroniser.
+     - Bench run reset_core: rst_core_n pulses of 2 to 10 core cycles inside READ and WRITE bursts, access in the first cycle after, re-enable, calibrate, read-back.
+   * - R9
+     - Patrol scrubbing starved under sequential load.
+     - med
+     - A due patrol line takes the next free queue slot ahead of AR.
+     - Bench run workload counts SCRUB_COUNT over the measurement window: at least one scrub per refresh interval.
+   * - R10
+     - No READ-to-WRITE turnaround: two beats of bus contention.
+     - med
+     - A WRITE follows a READ by at least CL + 9 clk_mem cycles.
+     - SDRAM model in every bench run flags a WRITE earlier than CL + 9 after a READ and any dq_oe rise while a device drives; directed read then write in one open row in run partial.
+   * - R11
+     - A bare-inverter forwarded clock leads its data by 0.40 to 0.54 ns, breaking the 0.8 ns lane
+       spread and the command setup.
+     - high
+     - Delay-matched forwarded-clock path; command and lane leaves from one clk_mem branch point.
+     - Slow-corner sign-off timing with 5% OCV of sd_* against the three forwarded clocks; per-lane pin spread script (make lane-spread).
+   * - R12
+     - The narrow arm could not hold the event log beside a corridor, and utilization started at 53.5%.
+     - med
+     - Event log at the arm's bottom against the notch edge; die sized as core plus margin.
+     - CI floorplan check (make check-floorplan) of corridor and channel widths, keep-outs and utilization on the placed DEF.
+   * - R13
+     - A 2 x 2 macro block against the west edge cut the R strip off from the clock root.
+     - med
+     - Macros in one column with channels opening east into a macro-free corridor.
+     - Clock tree script (make clock-trees) for clk_core insertion and skew after the tree; sign-off timing to axi_r* at the slow corner.
+   * - R14
+     - SRAM tie-offs and hold cells were not in the cell budget.
+     - low
+     - Counted in the cell and area budget.
+     - Cell count per unit after synthesis and the hold-repair count after the tree, in the run records under runs/.
+
+2 Second review of the plan
+===========================
+
+A second reading of the plan found six more cases. Each held for the plan as written, and each is
+answered in the specification as shown below.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - No
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+   * - S1
+     - Calibration after a power cycle with one dead device: the dead device corrupts a quarter of its
+       lane's bits, no delay matches on all eight reads, and the lane gets no setting.
+     - high
+     - Each device is compared on its own, and a delay is accepted when at least two of the lane's four
+       devices match all eight beats on every read.
+     - Bench run calibration, with one device dead during calibration.
+   * - S2
+     - After power-up the SDRAM holds random data, 77% of random codewords decode as DE, so patrol turns
+       every line into a UE and retires every region within milliseconds.
+     - high
+     - With CTRL.FILL set, the launcher writes zero codewords to lines 0 to FILL_LINES - 1 after
+       initialization and calibration, before AXI or patrol starts.
+     - Bench run fill, with random SDRAM content on power-up and patrol on.
+   * - S3
+     - A core reset during a WRITE burst cleared the SDRAM timing settings that the launcher still used,
+       and the lane delays were never calibrated again after the reset.
+     - high
+     - The launcher keeps clk_mem copies of the settings, loaded only while it is idle; calibration
+       runs at every enable after a core reset.
+     - Bench runs reset_core and calibration.
+   * - S4
+     - A DE in beat 5 of a bypassed line made the retry return beats 0 to 4 a second time.
+     - high
+     - At the first DE the line stops at that beat; the retry fills the return buffer and R resumes at
+       that beat.
+     - Bench run retry, with the error in a late beat of a bypassed line.
+   * - S5
+     - A write behind a read whose retry ends in UE waited forever, because the read never decoded
+       without DE.
+     - high
+     - A read is done for ordering when it decodes with no DE, when its retry has decoded with any
+       result, or when a memory reset ends it.
+     - Bench run retry, with a same-line write behind a read that ends in UE; ordering model.
+   * - S6
+     - The two-edge token measurement cannot tell a toggle 0.5 ns after the rck edge from one 4.5 ns
+       after it, so some board phases keep only 0.5 ns of synchroniser margin.
+     - med
+     - None yet. The two-edge measurement is built and its margin is stated in the specification; a
+       quarter-period sample of the token would separate the cases and is listed as open.
+     - Bench run calibration sweeps the board phase; the margin itself is not shown by any run.
