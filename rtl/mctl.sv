@@ -138,8 +138,13 @@ module mctl #(
   mctl_reset_sync u_h_core_reset_sync   (.clk(clk_core), .rst_in_n(hresetn),    .test_mode(test_mode), .rst_out_n(h_rst_core_n));
   mctl_reset_sync u_core_h_reset_sync   (.clk(hclk),     .rst_in_n(rst_core_n), .test_mode(test_mode), .rst_out_n(core_rst_h_n));
 
+  // In test mode the lanes take the memory reset pin, never a scan flop's output
+  logic lane_clear_in_n;
+
+  assign lane_clear_in_n = test_mode ? rst_mem_n : lane_clear_n;
+
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane_reset
-    mctl_reset_sync u_lane_reset_sync     (.clk(rck[lane]), .rst_in_n(lane_clear_n), .test_mode(test_mode), .rst_out_n(lane_rst_n[lane]));
+    mctl_reset_sync u_lane_reset_sync     (.clk(rck[lane]), .rst_in_n(lane_clear_in_n), .test_mode(test_mode), .rst_out_n(lane_rst_n[lane]));
     mctl_reset_sync u_lane_cal_reset_sync (.clk(rck[lane]), .rst_in_n(rst_core_n),   .test_mode(test_mode), .rst_out_n(lane_cal_rst_n[lane]));
   end
 

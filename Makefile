@@ -1,0 +1,57 @@
+# ==============================================================================
+# Makefile : simulation, layout, equivalence and sign-off of mctl
+# ==============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+ROOT         := $(abspath .)
+BUILD        ?= $(ROOT)/build
+THREADS      ?= 8
+
+include tools/tools.mk
+include model/model.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_CFG   = signoff/mctl.toml
+
+.PHONY: all test ci bench lint signoff-function signoff-mutants signoff-early equivalence signoff
+
+all: place
+
+test: ci
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+
+# Every run that design.json lists, through the simulator
+bench:
+	python3 scripts/run_bench.py --sim "$(SIM_CMD)" --out $(BUILD)/bench
+
+lint:
+	python3 scripts/run_bench.py --sim "$(SIM_CMD)" --out $(BUILD)/bench --lint-only
+
+# ------------------------------------------------------------------------------
+# Sign-off groups
+# ------------------------------------------------------------------------------
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/function
+
+signoff-mutants:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
+
+signoff-early: place
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early
+
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci: signoff-function signoff-mutants check-floorplan-fails check-floorplan signoff-early equivalence
+	@echo "ci: all steps passed"

@@ -1,0 +1,137 @@
+# ==============================================================================
+# checks.mk : project checks beside sign-off, and their bad inputs
+# ==============================================================================
+
+CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD   ?= $(CHECKS_ROOT)/build/checks
+CHECKS_THREADS ?= 4
+
+# Layout that the checks read, and the one that the bad layouts start from
+CHECKS_DEF      ?= $(FLOW_BUILD)/final.def
+CHECKS_BAD_BASE ?= $(FLOW_BUILD)/cts.def
+
+CHECKS_OPENROAD  ?= openroad
+CHECKS_YOSYS     ?= yosys
+CHECKS_VERILATOR ?= verilator
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+CHECKS_LEFS      = $(SYNTH_LEF_FILES)
+CHECKS_LIBS_SLOW = $(SYNTH_LIBS_SLOW)
+CHECKS_LIBS_FAST = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+TIMING_CORNERS = python3 $(CHECKS_ROOT)/scripts/timing_corners.py \
+                 --sdc $(CHECKS_ROOT)/constraints/func.sdc \
+                 --lefs $(CHECKS_LEFS) \
+                 --slow-libs $(CHECKS_LIBS_SLOW) \
+                 --fast-libs $(CHECKS_LIBS_FAST) \
+                 --rc $(PLATFORM_DIR_IHP)/setRC.tcl \
+                 --rcx $(PLATFORM_DIR_IHP)/rcx_patterns.rules \
+                 --openroad $(CHECKS_OPENROAD) \
+                 --threads $(CHECKS_THREADS)
+
+SCAN_SHIFT = python3 $(CHECKS_ROOT)/scripts/scan_shift.py \
+             --lefs $(CHECKS_LEFS) \
+             --liberty $(firstword $(CHECKS_LIBS_SLOW)) \
+             --openroad $(CHECKS_OPENROAD) \
+             --yosys $(CHECKS_YOSYS) \
+             --verilator $(CHECKS_VERILATOR) \
+             --threads $(CHECKS_THREADS)
+
+RESET_XCHECK = python3 $(CHECKS_ROOT)/scripts/reset_xcheck.py --sim "$(SIM_CMD)"
+
+.PHONY: checks checks-fails \
+        scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
+        clock-trees clock-trees-fails lane-spread lane-spread-fails \
+        gray-spread gray-spread-fails
+
+checks: scan-shift reset-xcheck clock-trees lane-spread gray-spread
+
+checks-fails: scan-shift-fails reset-xcheck-fails clock-trees-fails lane-spread-fails gray-spread-fails
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+scan-shift: $(CHECKS_DEF)
+	$(SCAN_SHIFT) --layout $< --out $(CHECKS_BUILD)/scan_shift
+
+# One hclk flop that does not shift, its chain wired whole
+$(CHECKS_BUILD)/bad/scan_broken.def: $(CHECKS_BAD_BASE) $(CHECKS_ROOT)/tests/cases/scan_chain_break.tcl
+	@mkdir -p $(dir $@)
+	BREAK_LEFS="$(CHECKS_LEFS)" BREAK_DEF_IN=$< BREAK_DEF_OUT=$@ \
+	$(CHECKS_OPENROAD) -no_init -exit $(CHECKS_ROOT)/tests/cases/scan_chain_break.tcl > $(basename $@).log 2>&1
+
+scan-shift-fails: $(CHECKS_BUILD)/bad/scan_broken.def
+	@if $(SCAN_SHIFT) --layout $< --out $(CHECKS_BUILD)/bad/scan_shift > $(CHECKS_BUILD)/bad/scan_shift.log 2>&1; then \
+	  echo "scan_shift passed a broken chain"; exit 1; fi
+	@grep -Eq "^ +7 .*FAIL$$" $(CHECKS_BUILD)/bad/scan_shift.log || \
+	  { echo "scan_shift missed the broken chain 7"; exit 1; }
+	@echo "scan_shift fails on $(notdir $<) as it should"
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+reset-xcheck:
+	$(RESET_XCHECK) --out $(CHECKS_BUILD)/reset_xcheck
+
+# A copy of the RTL whose SDRAM address register has no reset value
+RESET_BAD = $(CHECKS_BUILD)/bad/reset_rtl
+
+reset-xcheck-fails:
+	@rm -rf $(RESET_BAD)
+	@mkdir -p $(RESET_BAD)
+	@cp -r $(CHECKS_ROOT)/rtl $(RESET_BAD)/rtl
+	@patch -s -d $(RESET_BAD) -p1 < $(CHECKS_ROOT)/tests/cases/reset_xcheck_address_reset.patch
+	@if $(RESET_XCHECK) --rtl $(RESET_BAD)/rtl --out $(CHECKS_BUILD)/bad/reset_xcheck \
+	    > $(CHECKS_BUILD)/bad/reset_xcheck.log 2>&1; then \
+	  echo "reset_xcheck passed an RTL with a reset removed"; exit 1; fi
+	@for output in sd_ba sd_a; do \
+	  grep -Eq "^$$output .*FAIL$$" $(CHECKS_BUILD)/bad/reset_xcheck.log || \
+	  { echo "reset_xcheck missed the unknown $$output"; exit 1; }; done
+	@echo "reset_xcheck fails on reset_xcheck_address_reset.patch as it should"
+
+# ------------------------------------------------------------------------------
+# Clock trees, lane pins and Gray buses
+# ------------------------------------------------------------------------------
+
+clock-trees: $(CHECKS_DEF)
+	$(TIMING_CORNERS) --script $(CHECKS_ROOT)/scripts/clock_trees.tcl --layout $< \
+	  --out $(CHECKS_BUILD)/clock_trees
+
+lane-spread: $(CHECKS_DEF)
+	$(TIMING_CORNERS) --script $(CHECKS_ROOT)/scripts/lane_spread.tcl --layout $< \
+	  --out $(CHECKS_BUILD)/lane_spread --report $(CHECKS_BUILD)/lane_skew.rpt
+
+gray-spread: $(CHECKS_DEF)
+	$(TIMING_CORNERS) --script $(CHECKS_ROOT)/scripts/gray_spread.tcl --layout $< \
+	  --out $(CHECKS_BUILD)/gray_spread
+
+# One clk_core sink, one lane 0 pin and one Gray bit, each detoured
+$(CHECKS_BUILD)/bad/detoured.def: $(CHECKS_BAD_BASE) $(CHECKS_ROOT)/tests/cases/layout_detours.tcl
+	@mkdir -p $(dir $@)
+	DETOUR_LEFS="$(CHECKS_LEFS)" DETOUR_DEF_IN=$< DETOUR_DEF_OUT=$@ \
+	$(CHECKS_OPENROAD) -no_init -exit $(CHECKS_ROOT)/tests/cases/layout_detours.tcl > $(basename $@).log 2>&1
+
+# $(1) check, $(2) pattern of the row that must fail, $(3) what it stands for
+define checks_fails
+	@if $(TIMING_CORNERS) --script $(CHECKS_ROOT)/scripts/$(1).tcl --layout $< \
+	    --out $(CHECKS_BUILD)/bad/$(1) > $(CHECKS_BUILD)/bad/$(1).log 2>&1; then \
+	  echo "$(1) passed a bad layout"; exit 1; fi
+	@grep -Eq "^(slow|fast) +$(2) .*FAIL$$" $(CHECKS_BUILD)/bad/$(1).log || \
+	  { echo "$(1) missed $(3)"; exit 1; }
+	@echo "$(1) fails on $(notdir $<) as it should"
+endef
+
+clock-trees-fails: $(CHECKS_BUILD)/bad/detoured.def
+	$(call checks_fails,clock_trees,clk_core +skew,the detoured clk_core sink)
+
+lane-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
+	$(call checks_fails,lane_spread,lane0 +spread,the detoured lane0 pin)
+
+gray-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
+	$(call checks_fails,gray_spread,op_fifo.wr +spread,the detoured Gray bit)

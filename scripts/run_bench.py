@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# =============================================================================
+# run_bench.py : run every testbench run of design.json
+# =============================================================================
+
+import argparse
+import json
+import os
+import shlex
+import subprocess
+import sys
+import time
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+
+# Kit models of the cells and macros that the RTL instantiates
+KIT_MODELS = [
+    f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sim", required=True, help="simulator command, from tools/tools.mk")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--only", default=None, help="run name filter")
+    parser.add_argument("--lint-only", action="store_true")
+    args = parser.parse_args()
+
+    design = json.load(open("design.json"))
+    bench = design["bench"]
+    os.makedirs(args.out, exist_ok=True)
+
+    # File list
+    file_list = os.path.join(args.out, "files.f")
+    with open(file_list, "w") as handle:
+        handle.write("-DFUNCTIONAL\n")
+        handle.write(f"-v {KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v\n")
+        for path in KIT_MODELS:
+            handle.write(f"-v {path}\n")
+        for path in design["files"] + bench["files"]:
+            handle.write(os.path.abspath(path) + "\n")
+
+    runs = bench["plusargs"]
+    if args.only:
+        runs = [run for run in runs if args.only in run]
+    if args.lint_only:
+        runs = runs[:1]
+    if not runs:
+        print("run_bench: no run selected")
+        return 1
+
+    # Runs
+    results = []
+    for plusargs in runs:
+        name = plusargs.replace("+", "").replace(" ", ",")
+        log = os.path.join(args.out, name + ".log")
+        period = design["clocks"][0]["period_ns"]
+        command = shlex.split(args.sim) + ["-f", file_list, "--top", bench["top"],
+                                           "--timescale", bench.get("timescale", "1ns/1ps")]
+        command += shlex.split(plusargs) + [f"+period_ns={period}"]
+        start = time.time()
+        with open(log, "w") as handle:
+            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+        seconds = time.time() - start
+        lines = open(log, errors="replace").read().splitlines()
+        last = lines[-1].strip() if lines else ""
+        passed = status == 0 and last == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
+        results.append((name, passed, seconds))
+        print(f"{'PASS' if passed else 'FAIL'}  {name:32s} {seconds:6.1f} s  {log}")
+
+    failed = sum(1 for result in results if not result[1])
+    print(f"bench: {len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
