@@ -53,5 +53,5 @@ signoff: gds
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: signoff-function signoff-mutants check-floorplan-fails check-floorplan signoff-early equivalence
-	@echo "ci: all steps passed"
+ci:
+	python3 scripts/ci_steps.py THREADS=$(THREADS)

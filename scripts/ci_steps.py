@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+# =============================================================================
+# ci_steps.py : run the integration steps and count them
+# =============================================================================
+
+import subprocess
+import sys
+import time
+
+# Each step is a make target; later steps run even after a failure
+STEPS = [
+    "model-test",
+    "signoff-function",
+    "signoff-mutants",
+    "check-floorplan-fails",
+    "place",
+    "check-floorplan",
+    "equivalence",
+    "signoff-early",
+]
+
+
+def main():
+    make_args = sys.argv[1:]
+    results = []
+    for step in STEPS:
+        start = time.time()
+        print(f"ci: step {step}", flush=True)
+        status = subprocess.run(["make", "--no-print-directory", step] + make_args).returncode
+        results.append((step, status == 0, time.time() - start))
+
+    print()
+    for step, passed, seconds in results:
+        print(f"{'PASS' if passed else 'FAIL'}  {step:24s} {seconds:7.1f} s")
+    failed = sum(1 for result in results if not result[1])
+    print(f"ci: {len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
