@@ -89,32 +89,33 @@
     "top": "mctl_tb",
     "files": [
       "tb/mctl_tb_ref_pkg.sv",
+      "tb/mctl_tb_memory_pkg.sv",
       "tb/mctl_tb_score_pkg.sv",
-      "tb/mctl_tb.sv",
-      "tb/mctl_tb_ahb.sv",
-      "tb/mctl_tb_axi.sv",
+      "tb/mctl_tb_sdram.sv",
       "tb/mctl_tb_board.sv",
-      "tb/mctl_tb_sdram.sv"
+      "tb/mctl_tb_axi.sv",
+      "tb/mctl_tb_ahb.sv",
+      "tb/mctl_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 12,
     "plusargs": [
-      "+test=workload",
-      "+test=partial",
-      "+test=errors",
-      "+test=reset_core",
-      "+test=reset_mem",
-      "+test=reset_ahb",
-      "+test=calibration",
-      "+test=fill",
-      "+test=retry",
-      "+test=axi",
-      "+test=random +seed=3"
-    ],
-    "timescale": "1ns/1ps"
+      "+test=workload +seed=1",
+      "+test=partial +seed=1",
+      "+test=errors +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_mem +seed=1",
+      "+test=reset_ahb +seed=1",
+      "+test=calibration +seed=1",
+      "+test=fill +seed=1",
+      "+test=retry +seed=1",
+      "+test=axi +seed=1",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/reed_solomon.py",

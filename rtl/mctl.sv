@@ -238,6 +238,7 @@ module mctl #(
 
   // Decoder side of write-buffer port A
   logic                dside_tag_rd;
+  logic                dside_tag_set;
   logic [7:0]          dside_addr;
   logic                dside_wr;
   logic                dside_kind;
@@ -465,6 +466,7 @@ module mctl #(
     .wdone_wbline    (wdone_wbline),
     .wdone_full      (wdone_full),
     .dside_tag_rd    (dside_tag_rd),
+    .dside_tag_set   (dside_tag_set),
     .dside_addr      (dside_addr),
     .dside_wr        (dside_wr),
     .dside_kind      (dside_kind),
@@ -590,6 +592,7 @@ module mctl #(
     .r_resp          (r_resp),
     .r_last          (r_last),
     .dside_tag_rd    (dside_tag_rd),
+    .dside_tag_set   (dside_tag_set),
     .dside_addr      (dside_addr),
     .dside_wr        (dside_wr),
     .dside_kind      (dside_kind),

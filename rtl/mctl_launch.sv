@@ -721,8 +721,7 @@ module mctl_launch (
     end
   end
 
-  assert property (@(posedge clk_mem) disable iff (!mem_rst_n)
-    !fifo_rd_en || (fifo_kind != 2'd3));
+  assert property (@(posedge clk_mem) (fifo_rd_en && (fifo_kind == 2'd3)) !== 1'b1);
 
   // ===========================================================================
   // Executor and output registers

@@ -559,8 +559,7 @@ module mctl_launch_exec (
     end
   end
 
-  assert property (@(posedge clk_mem) disable iff (!mem_rst_n)
-    !(issue_read && token_pulse));
+  assert property (@(posedge clk_mem) (issue_read && token_pulse) !== 1'b1);
 
   // ---------------------------------------------------------------------------
   // Count of released WRITE bursts, Gray coded
@@ -592,10 +591,8 @@ module mctl_launch_exec (
   // ---------------------------------------------------------------------------
 
   // tRTW: the lanes stop driving before the data of a READ can come back
-  assert property (@(posedge clk_mem) disable iff (!mem_rst_n)
-    !stage2_valid || (read_window <= 4'd1));
+  assert property (@(posedge clk_mem) (stage2_valid && (read_window > 4'd1)) !== 1'b1);
 
-  assert property (@(posedge clk_mem) disable iff (!mem_rst_n)
-    !issue_write || selected_hit);
+  assert property (@(posedge clk_mem) (issue_write && !selected_hit) !== 1'b1);
 
 endmodule

@@ -71,6 +71,7 @@ module mctl_rpath #(
 
   // Write buffer port A, decoder side
   output logic                              dside_tag_rd,
+  output logic                              dside_tag_set,
   output logic [7:0]                        dside_addr,
   output logic                              dside_wr,
   output logic                              dside_kind,
@@ -271,7 +272,6 @@ module mctl_rpath #(
   logic [1:0]       e3_kind;
   logic             e3_retry;
   logic [RBL_W-1:0] e3_rbline;
-  logic [WBL_W-1:0] e3_wbline;
   logic [3:0]       line_stop_beat;
   logic [3:0]       slot_ready_count;
 
@@ -288,7 +288,6 @@ module mctl_rpath #(
       e3_kind        <= '0;
       e3_retry       <= 1'b0;
       e3_rbline      <= '0;
-      e3_wbline      <= '0;
       line_stop_beat <= '0;
     end else begin
       e1_valid  <= e0_valid && !memory_reset;
@@ -302,7 +301,6 @@ module mctl_rpath #(
       e3_kind   <= tag_kind[e2_tag];
       e3_retry  <= tag_retry[e2_tag];
       e3_rbline <= tag_rbline[e2_tag];
-      e3_wbline <= tag_wbline[e2_tag];
       if (e2_valid && (e2_beat == 3'd0)) begin
         line_stop_beat <= slot_ready_count;
       end
@@ -367,18 +365,20 @@ module mctl_rpath #(
   // Write buffer merge and scrub write-back
   // ===========================================================================
 
-  // The tag of a merge beat is read three cycles before its corrected data is
-  // written. A scrub write-back needs no tag, which keeps the tag port free.
+  // Tag accesses happen in E0 and data writes in E3, so a scrub line next to a
+  // merge line never needs the tag port twice in one cycle. u_wpath writes the
+  // data at the E0 address it saw three cycles earlier.
   logic [WBL_W-1:0] e0_wbline;
-  logic             e0_merge;
+  logic             e0_fire;
 
-  assign e0_wbline    = tag_wbline[e0_tag];
-  assign e0_merge     = e0_valid && !memory_reset && (tag_kind[e0_tag] == TAG_RMW);
-  assign dside_tag_rd = e0_merge;
-  assign dside_wr     = e3_fire && (e3_kind != TAG_AXI);
-  assign dside_kind   = (e3_kind == TAG_SCRUB);
-  assign dside_data   = e3_data;
-  assign dside_addr   = e0_merge ? {e0_wbline, e0_beat} : {e3_wbline, e3_beat};
+  assign e0_wbline     = tag_wbline[e0_tag];
+  assign e0_fire       = e0_valid && !memory_reset;
+  assign dside_tag_rd  = e0_fire && (tag_kind[e0_tag] == TAG_RMW);
+  assign dside_tag_set = e0_fire && (tag_kind[e0_tag] == TAG_SCRUB);
+  assign dside_addr    = {e0_wbline, e0_beat};
+  assign dside_wr      = e3_fire && (e3_kind != TAG_AXI);
+  assign dside_kind    = (e3_kind == TAG_SCRUB);
+  assign dside_data    = e3_data;
 
   // ===========================================================================
   // Line results
@@ -481,13 +481,13 @@ module mctl_rpath #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk_core) !(rtag_valid && rtag_full))
+  assert property (@(posedge clk_core) (rtag_valid && rtag_full) !== 1'b1)
     else $error("read tag pushed while the tag FIFO is full");
 
-  assert property (@(posedge clk_core) !(beat_pop && (tag_line_pointer == tag_write_pointer)))
+  assert property (@(posedge clk_core) (beat_pop && (tag_line_pointer == tag_write_pointer)) !== 1'b1)
     else $error("read data without a read tag");
 
-  assert property (@(posedge clk_core) !(line_done && tags_empty))
+  assert property (@(posedge clk_core) (line_done && tags_empty) !== 1'b1)
     else $error("line result without a read tag");
 
 endmodule

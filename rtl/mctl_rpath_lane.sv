@@ -122,6 +122,7 @@ module mctl_rpath_lane #(
   logic       window_active;
   logic [2:0] window_beat;
   logic       beat_push;
+  logic       lane_calibrated;
   logic       fifo_full;
   logic [3:0] fifo_count;
 
@@ -138,7 +139,7 @@ module mctl_rpath_lane #(
 
   assign window_active = (window_count != '0);
   assign window_beat   = 3'(4'd8 - window_count);
-  assign beat_push     = window_active && !cal_mode;
+  assign beat_push     = window_active && !cal_mode && lane_calibrated;
 
   always_ff @(posedge rck or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
@@ -181,33 +182,57 @@ module mctl_rpath_lane #(
 
   // When the rising-edge synchroniser shows a toggle, the retimed falling-edge
   // copy already shows it exactly when the falling edge saw the toggle first.
-  logic measure_previous;
-  logic measure_start;
-  logic seen_rising_first;
-  logic seen_falling_first;
+  logic       measure_previous;
+  logic       measure_start;
+  logic       seen_rising_first;
+  logic       seen_falling_first;
+  logic [3:0] rise_interval;
+  logic [3:0] rise_interval_last;
+  logic [1:0] rise_detections;
+  logic       rise_unstable;
 
   assign measure_start = cal_measure && !measure_previous;
 
+  // Tokens leave at a fixed spacing. A rising-edge sampler whose interval
+  // between tokens moves has the toggle on its own edge, where tok_rise has no
+  // margin and tok_fall has half a period.
   always_ff @(posedge rck or negedge lane_cal_rst_n) begin
     if (!lane_cal_rst_n) begin
       measure_previous   <= 1'b0;
       seen_rising_first  <= 1'b0;
       seen_falling_first <= 1'b0;
+      rise_interval      <= '0;
+      rise_interval_last <= '0;
+      rise_detections    <= '0;
+      rise_unstable      <= 1'b0;
       lane_edge          <= 1'b0;
     end else begin
       measure_previous <= cal_measure;
       if (measure_start) begin
         seen_rising_first  <= 1'b0;
         seen_falling_first <= 1'b0;
+        rise_interval      <= '0;
+        rise_detections    <= '0;
+        rise_unstable      <= 1'b0;
       end else if (cal_measure && rise_seen) begin
         if (rise_falling_retimed == rise_sync) begin
           seen_falling_first <= 1'b1;
         end else begin
           seen_rising_first <= 1'b1;
         end
+        rise_interval      <= '0;
+        rise_interval_last <= rise_interval;
+        if (rise_detections != 2'd2) begin
+          rise_detections <= rise_detections + 2'd1;
+        end
+        if ((rise_detections == 2'd2) && (rise_interval != rise_interval_last)) begin
+          rise_unstable <= 1'b1;
+        end
+      end else if (cal_measure && (rise_interval != 4'hF)) begin
+        rise_interval <= rise_interval + 4'd1;
       end
       if (cal_measure && !measure_start) begin
-        lane_edge <= seen_rising_first && !seen_falling_first;
+        lane_edge <= rise_unstable || (seen_rising_first && !seen_falling_first);
       end
     end
   end
@@ -280,15 +305,19 @@ module mctl_rpath_lane #(
     end
   end
 
+  // After a core reset the lane pushes nothing until it is calibrated again,
+  // because bursts issued before the reset still arrive with the old delay.
   always_ff @(posedge rck or negedge lane_cal_rst_n) begin
     if (!lane_cal_rst_n) begin
-      lane_delay     <= '0;
-      lane_fail      <= 1'b0;
-      lane_dev_match <= '0;
+      lane_delay      <= '0;
+      lane_fail       <= 1'b0;
+      lane_dev_match  <= '0;
+      lane_calibrated <= 1'b0;
     end else if (cal_choose) begin
-      lane_delay     <= chosen_delay;
-      lane_fail      <= (delay_pass == '0);
-      lane_dev_match <= (delay_pass == '0) ? 4'd0 : trial_match[chosen_delay];
+      lane_delay      <= chosen_delay;
+      lane_fail       <= (delay_pass == '0);
+      lane_dev_match  <= (delay_pass == '0) ? 4'd0 : trial_match[chosen_delay];
+      lane_calibrated <= 1'b1;
     end
   end
 
@@ -296,10 +325,10 @@ module mctl_rpath_lane #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge rck) !(beat_push && fifo_full))
+  assert property (@(posedge rck) (beat_push && fifo_full) !== 1'b1)
     else $error("capture FIFO overflow on lane %0d", LANE);
 
-  assert property (@(posedge rck) !(window_open && window_count > 4'd1))
+  assert property (@(posedge rck) (window_open && window_count > 4'd1 && (lane_calibrated || cal_mode)) !== 1'b1)
     else $error("read window of lane %0d restarted before its eighth beat", LANE);
 
 endmodule

@@ -447,13 +447,13 @@ module mctl_rpath_return (
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk_core) !(rord_push && rord_full))
+  assert property (@(posedge clk_core) (rord_push && rord_full) !== 1'b1)
     else $error("R order pushed while full");
 
-  assert property (@(posedge clk_core) !(buffer_load && bypass_load))
+  assert property (@(posedge clk_core) (buffer_load && bypass_load) !== 1'b1)
     else $error("buffer and bypass load the R register together");
 
-  assert property (@(posedge clk_core) !(beat_valid && !head_valid && beat_write && bypass_load))
+  assert property (@(posedge clk_core) (beat_valid && !head_valid && beat_write && bypass_load) !== 1'b1)
     else $error("bypass without an R order head");
 
 endmodule

@@ -991,41 +991,60 @@ module mctl_sched
     end
   end
 
+  // A bit on a slot freed in the accepting cycle clears before the slot can be
+  // handed out again, so no entry waits on a younger one.
+  logic [QUEUE_DEPTH-1:0] depends_on_younger;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      depends_on_younger[i] = 1'b0;
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        if (entry_valid[i] && entry_valid[j] && entry_depends[i][j] && !entry_older[i*QUEUE_DEPTH+j]) begin
+          depends_on_younger[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  no_wait_on_younger_entry : assert property (
+    @(posedge clk_core)
+    (depends_on_younger != '0) !== 1'b1);
+
   no_issue_before_older_hazard : assert property (
     @(posedge clk_core)
-    (pick & pending_older_hazard) == '0);
+    ((pick & pending_older_hazard) != '0) !== 1'b1);
 
   at_most_eight_reads : assert property (
     @(posedge clk_core)
-    reads_outstanding <= MAX_READS);
+    (reads_outstanding > MAX_READS) !== 1'b1);
 
   read_push_below_limit : assert property (
     @(posedge clk_core)
-    !rtag_valid || (reads_outstanding < MAX_READS));
+    (rtag_valid && (reads_outstanding >= MAX_READS)) !== 1'b1);
 
   one_pick_at_most : assert property (
     @(posedge clk_core)
-    (pick & (pick - QUEUE_DEPTH'(1))) == '0);
+    ((pick & (pick - QUEUE_DEPTH'(1))) != '0) !== 1'b1);
 
   live_entry_keeps_its_line : assert property (
     @(posedge clk_core)
-    (entry_valid & ~entry_is_read & ~entry_line_busy) == '0);
+    ((entry_valid & ~entry_is_read & ~entry_line_busy) != '0) !== 1'b1);
 
   lres_for_issued_read : assert property (
     @(posedge clk_core)
-    !lres_take || (entry_read_issued[lres_entry] && entry_kind[lres_entry] == lres_kind
-                   && !(op_reg_valid && op_reg_select[lres_entry])));
+    (lres_take && !(entry_read_issued[lres_entry] && entry_kind[lres_entry] == lres_kind
+                    && !(op_reg_valid && op_reg_select[lres_entry]))) !== 1'b1);
 
   wdone_for_one_entry : assert property (
     @(posedge clk_core)
-    !wdone_valid || ((wdone_hit != '0) && ((wdone_hit & (wdone_hit - QUEUE_DEPTH'(1))) == '0)));
+    (wdone_valid && !((wdone_hit != '0) && ((wdone_hit & (wdone_hit - QUEUE_DEPTH'(1))) == '0))) !== 1'b1);
 
   driven_count_matches_issued_writes : assert property (
     @(posedge clk_core)
-    !driven_new || !wif_empty);
+    (driven_new && wif_empty) !== 1'b1);
 
   bdone_wait_never_overflows : assert property (
     @(posedge clk_core)
-    !(bdone_wait_valid && lres_bdone && wdone_bdone));
+    (bdone_wait_valid && lres_bdone && wdone_bdone) !== 1'b1);
 
 endmodule

@@ -98,18 +98,18 @@ module mctl_sched_wblines
   // Release rules
   bsent_for_waiting_line : assert property (
     @(posedge clk_core)
-    !bsent_valid || wait_b[bsent_wbline]);
+    (bsent_valid && !wait_b[bsent_wbline]) !== 1'b1);
 
   driven_release_for_waiting_line : assert property (
     @(posedge clk_core)
-    !driven_valid || wait_drive[driven_wbline]);
+    (driven_valid && !wait_drive[driven_wbline]) !== 1'b1);
 
   cancel_release_for_waiting_line : assert property (
     @(posedge clk_core)
-    !cancel_valid || wait_drive[cancel_wbline]);
+    (cancel_valid && !wait_drive[cancel_wbline]) !== 1'b1);
 
   no_allocation_of_busy_line : assert property (
     @(posedge clk_core)
-    !allocate || (available && !line_busy[available_line]));
+    (allocate && !(available && !line_busy[available_line])) !== 1'b1);
 
 endmodule

@@ -25,6 +25,7 @@ module mctl_wpath (
 
   // Decoder side of port A
   input  logic        dside_tag_rd,
+  input  logic        dside_tag_set,
   input  logic [7:0]  dside_addr,
   input  logic        dside_wr,
   input  logic        dside_kind,
@@ -59,7 +60,7 @@ module mctl_wpath (
   logic [15:0] tag_rdata_a;
 
   // Decoder-side accesses cannot stall, so they take port A and W waits
-  assign dside_busy  = dside_tag_rd | dside_wr;
+  assign dside_busy  = dside_tag_rd | dside_tag_set | dside_wr;
   assign wfill_ready = ~dside_busy & ~clear_busy;
   assign fill_accept = wfill_valid & wfill_ready;
   assign clear_go    = clear_busy & ~dside_busy;
@@ -143,22 +144,25 @@ module mctl_wpath (
   end
 
   // ---------------------------------------------------------------------------
-  // Tag reads in flight for the merge
+  // Decoder-side tag accesses in flight
   // ---------------------------------------------------------------------------
 
-  logic [2:0] merge_read_pending;
-  logic [23:0] merge_read_addr;
+  logic [2:0]  merge_read_pending;
+  logic [2:0]  scrub_set_pending;
+  logic [23:0] dside_addr_delayed;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       merge_read_pending <= '0;
+      scrub_set_pending  <= '0;
     end else begin
       merge_read_pending <= {merge_read_pending[1:0], dside_tag_rd};
+      scrub_set_pending  <= {scrub_set_pending[1:0], dside_tag_set};
     end
   end
 
   always_ff @(posedge clk_core) begin
-    merge_read_addr <= {merge_read_addr[15:0], dside_addr};
+    dside_addr_delayed <= {dside_addr_delayed[15:0], dside_addr};
   end
 
   // ---------------------------------------------------------------------------
@@ -182,16 +186,16 @@ module mctl_wpath (
       port_a_tag_write <= 1'b0;
     end else begin
       port_a_data_en   <= dside_wr | fill_accept;
-      port_a_tag_en    <= dside_tag_rd | (dside_wr & (dside_kind == DSIDE_SCRUB)) | clear_go | fill_accept;
+      port_a_tag_en    <= dside_tag_rd | dside_tag_set | clear_go | fill_accept;
       port_a_tag_write <= ~dside_tag_rd;
     end
   end
 
-  // A merge write takes the address of its tag read three cycles earlier, so
-  // dside_addr can carry the next tag read in the same cycle.
+  // A decoder-side data write takes the address of its tag access three cycles
+  // earlier, so dside_addr always carries the beat now in E0.
   logic [7:0] dside_write_addr;
 
-  assign dside_write_addr = (dside_kind == DSIDE_MERGE) ? merge_read_addr[23:16] : dside_addr;
+  assign dside_write_addr = dside_addr_delayed[23:16];
 
   // Request payload needs no reset: it is used only with its enable
   always_ff @(posedge clk_core) begin
@@ -208,8 +212,8 @@ module mctl_wpath (
     if (dside_tag_rd) begin
       port_a_tag_addr  <= dside_addr;
       port_a_tag_wdata <= 8'd0;
-    end else if (dside_wr) begin
-      port_a_tag_addr  <= dside_write_addr;
+    end else if (dside_tag_set) begin
+      port_a_tag_addr  <= dside_addr;
       port_a_tag_wdata <= 8'hFF;
     end else if (clear_go) begin
       port_a_tag_addr  <= {clear_line, clear_beat};
@@ -231,14 +235,12 @@ module mctl_wpath (
   // ---------------------------------------------------------------------------
 
   // One source per macro port and cycle
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    !(fill_accept && dside_busy));
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    !(dside_tag_rd && dside_wr && (dside_kind == DSIDE_SCRUB)));
+  assert property (@(posedge clk_core) (fill_accept && dside_busy) !== 1'b1);
+  assert property (@(posedge clk_core) (dside_tag_rd && dside_tag_set) !== 1'b1);
 
-  // A merge write comes three cycles after the tag read of its beat
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    !(dside_wr && (dside_kind == DSIDE_MERGE)) || merge_read_pending[2]);
+  // A data write comes three cycles after the tag access of its beat
+  assert property (@(posedge clk_core) (dside_wr && (dside_kind == DSIDE_MERGE) && !merge_read_pending[2]) !== 1'b1);
+  assert property (@(posedge clk_core) (dside_wr && (dside_kind == DSIDE_SCRUB) && !scrub_set_pending[2]) !== 1'b1);
 
   // ===========================================================================
   // Buffer macros
