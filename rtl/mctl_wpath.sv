@@ -75,12 +75,22 @@ module mctl_wpath (
   logic [7:0]  beat_bytes_after;
   logic [7:0]  untouched_beats;
 
+  // Beats are selected by compare, not by a variable part-select, which some
+  // netlist readers mistranslate when it is written
   always_comb begin
-    beat_bytes_before = wfill_first ? 8'd0 : burst_bytes[8*wfill_beat +: 8];
-    beat_bytes_after  = beat_bytes_before | wfill_strb;
-    burst_bytes_next  = wfill_first ? 64'd0 : burst_bytes;
-    burst_bytes_next[8*wfill_beat +: 8] = beat_bytes_after;
+    beat_bytes_before = 8'd0;
     for (int beat = 0; beat < 8; beat++) begin
+      if (!wfill_first && (wfill_beat == 3'(beat))) begin
+        beat_bytes_before = burst_bytes[8*beat +: 8];
+      end
+    end
+    beat_bytes_after = beat_bytes_before | wfill_strb;
+    for (int beat = 0; beat < 8; beat++) begin
+      if (wfill_beat == 3'(beat)) begin
+        burst_bytes_next[8*beat +: 8] = beat_bytes_after;
+      end else begin
+        burst_bytes_next[8*beat +: 8] = wfill_first ? 8'd0 : burst_bytes[8*beat +: 8];
+      end
       untouched_beats[beat] = (burst_bytes_next[8*beat +: 8] == 8'd0);
     end
   end
