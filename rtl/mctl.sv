@@ -3,7 +3,7 @@
 // =============================================================================
 
 module mctl #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 8
 ) (
   // Clocks and resets
   input  logic        clk_core,
