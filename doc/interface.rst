@@ -1068,7 +1068,7 @@ one, except that a CE never replaces an unread UE and is dropped instead. Each l
 entry increments DROP_COUNT and sets IRQ_STATUS.DROPPED.
 
 CE_COUNT grows by the corrected-symbol count of every CE line from any source. DE_COUNT counts
-first reads that decoded DE. UE_COUNT counts UE lines. SCRUB_COUNT counts scrub line results of any
+AXI first reads that decoded DE. A DE in an RMW or scrub read is a UE and counts in UE_COUNT. UE_COUNT counts UE lines. SCRUB_COUNT counts scrub line results of any
 class. RETIRED_COUNT counts regions at their first UE.
 
 5 Start-up sequence

@@ -281,15 +281,19 @@ when the W slice fills meanwhile.
      - Cycle c + 3, when the beat is in E3. Writes the corrected data to the bytes whose tag bit
        is 0, at the address read three cycles earlier.
    * - Scrub write-back
-     - When the beat is in E3. Writes all bytes and sets the tag to 8'hFF.
+     - When the beat is in E0, sets the tag of {line, beat} to 8'hFF. When the beat is in E3,
+       writes all bytes at the address taken three cycles earlier.
    * - Tag clear
      - After the last W beat of a burst, for beats the burst did not reach.
    * - W fill
      - Data with the strobes as mask, and the accumulated tag of the beat.
 
 Because the merge beats arrive one per cycle, the tag read of beat k + 3 and the merge write of
-beat k share a cycle. Both fit because the tag and data macros are separate. A scrub write-back makes
-no tag read.
+beat k share a cycle. Both fit because the tag and data macros are separate. Every tag access is
+made in E0 and every data write in E3, so a scrub line followed at once by an RMW line never needs
+the tag port twice in one cycle. A scrub write-back makes no tag read. A scrub line that ends DE has
+set the tags of its own write-buffer line, which is then released without a WRITE, so nothing reads
+them.
 
 Port B is read by the launcher two cycles ahead of each beat. The encoder forms the parity of both
 codewords and places the 96-bit word on the devices (section 8). Error injection then XORs the
@@ -1466,8 +1470,12 @@ m = min(p, 10 - p) and tok_fall has 5 - m. One of them always has at least 2.5 n
 
 The two-edge measurement only tells whether p lies in (0, 5) ("falling first") or in (5, 10)
 ("rising first"). Around 0 and around 5 there is a mixed zone of width a, the jitter plus the skew
-between the two samplers, which is up to about 0.5 ns with the 0.5 ns rck skew. The chosen rule
-(tok_fall only when every toggle was "rising first") gives the margins below.
+between the two samplers, which is up to about 0.5 ns with the 0.5 ns rck skew. The lane also
+records whether the interval, in rck cycles, between consecutive tok_rise detections of its
+rising-edge synchroniser ever changes during the measurement. The measurement tokens leave at a fixed
+spacing, so a sampler far from the toggle sees a fixed interval, and a changing interval shows that
+the toggle sits on the rising edge. The lane takes tok_fall when the interval changed or when every
+toggle was "rising first", and tok_rise otherwise. This rule gives the margins below.
 
 .. list-table:: Margin of the chosen token
    :header-rows: 1
@@ -1485,16 +1493,17 @@ between the two samplers, which is up to about 0.5 ns with the 0.5 ns rck skew. 
    * - mixed, p near 5
      - tok_rise
      - about 5 ns
-   * - mixed, p near 0 (or 10)
-     - tok_rise
-     - about 0 ns
+   * - mixed, p near 0 (or 10), interval changed
+     - tok_fall
+     - about 5 ns
 
-The rule therefore guarantees only about a (0.5 ns), and nothing in the mixed zone at 0. Over a
-uniform board phase the margin is uniform between 0 and 5 ns, and it reaches 2.5 ns in only half of
-the phases. No rule on this measurement does better, because the cases p and p + 5 look the same to
-both samplers. The trial reads catch a marginal token only statistically, since its window moves by
-one rck cycle between reads. A token 50 ps from the sampling edge passes eight of eight trial reads
-with a probability of about 0.66.
+The rule therefore guarantees only about a (0.5 ns) in the clean zones next to the mixed ones. Over
+a uniform board phase the margin is uniform between 0.5 and 5 ns, and it reaches 2.5 ns in only half
+of the phases, because the cases p and 5 - p look the same to both samplers. A toggle so close to the
+rising edge that it lands on the far side in fewer than about 5% of the tokens may show no change
+of interval in 64 tokens (0.95 to the 64th power is about 4%) and keep tok_rise. The trial reads then
+catch such a token only statistically, since its window moves by one rck cycle between reads. A token
+50 ps from the sampling edge passes eight of eight trial reads with a probability of about 0.66.
 
 A finer measurement needs a sample of the toggle a quarter period (2.5 ns) after the rising edge.
 That takes a 90-degree copy of rck (a doubled clock or a DLL), or a copy of the token delayed by
@@ -1517,5 +1526,9 @@ limits. The project's own scripts cover the scan shift through every chain, the 
 simulation, the skew and insertion of each tree, the lane pin spread, the Gray bus spread and the
 floorplan targets.
 
-No figure in this specification comes from a layout, timing or sign-off run. The results of the
-model runs are not yet recorded here.
+No figure in this specification comes from a layout, timing or sign-off run; those are recorded
+under runs/ and in the README. The ordering models and what they found are described in
+model/FINDINGS.rst. Their findings are part of the rules above: a read is done for ordering when
+its retry has decoded with any result or a memory reset ended it, a request accepted in the cycle
+in which a same-line entry frees its slot records no dependency on that slot, and AW stalls while
+the in-order B queue is full.
