@@ -16,7 +16,7 @@ include scripts/checks.mk
 SIGNOFF      ?= signoff
 SIGNOFF_CFG   = signoff/mctl.toml
 
-.PHONY: all test ci bench lint signoff-function signoff-mutants signoff-early equivalence signoff
+.PHONY: all test ci bench lint signoff-function signoff-mutants signoff-early signoff
 
 all: place
 
@@ -41,7 +41,7 @@ signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/function
 
 signoff-mutants:
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --only coverage,mutants --out $(BUILD)/signoff/mutants
 
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early

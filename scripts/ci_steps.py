@@ -12,6 +12,7 @@ STEPS = [
     "model-test",
     "signoff-function",
     "signoff-mutants",
+    "reset-xcheck",
     "check-floorplan-fails",
     "place",
     "check-floorplan",
