@@ -71,9 +71,15 @@ export REMOVE_ABC_BUFFERS = 1
 # Placement
 # ------------------------------------------------------------------------------
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(MCTL_FLOW)/lane_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCTL_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(MCTL_FLOW)/pin_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(MCTL_FLOW)/place_checks.tcl
+
+# Lane and command registers are fenced under their pins at this density,
+# with a channel between lane 1's band and lane 2's strip (um)
+export LANE_REGION_DENSITY = 0.60
+export LANE_REGION_CHANNEL = 20
 
 export IO_PLACER_H            = Metal3
 export IO_PLACER_V            = Metal2
@@ -85,9 +91,12 @@ export GPL_TIMING_DRIVEN      = 1
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the leaves of the tree too.
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# clk_mem gets its branch point and leaf groups by hand, and the tree is
+# built below them (CTS_ARGS is set there from these). Liberty's fanout limit
+# of 8 binds the leaves too, and the skew bound keeps the trees balanced
+# rather than skewed for timing.
+export PRE_CTS_TCL       = $(MCTL_FLOW)/clock_trunks.tcl
+export CTS_TREE_ARGS     = -sink_clustering_size 8 -max_skew 0.3
 export HOLD_SLACK_MARGIN = 0.1
 
 # Port budgets follow the tree: the constraints are read again once it is

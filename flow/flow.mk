@@ -28,6 +28,8 @@ FLOW_SRAMS       = RM_IHPSG13_2P_256x32_c2_bm_bist \
 # Standard cells first: the first library gives the units
 SYNTH_LIBS_SLOW = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+SYNTH_LIBS_FAST = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
 SYNTH_LEF_FILES = $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef \
                   $(PLATFORM_DIR_IHP)/lef/sg13g2_stdcell.lef \
                   $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
@@ -136,7 +138,7 @@ $(FLOW_BUILD)/floorplan.def: $(FLOW_STAMPS)/floorplan.sum
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pin_place.tcl place_checks.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,lane_regions.tcl scan_stitch.tcl pin_place.tcl place_checks.tcl)
 PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
               do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -163,7 +165,7 @@ $(FLOW_BUILD)/place.def: $(FLOW_STAMPS)/place.sum
 cts: $(FLOW_BUILD)/cts.def
 
 $(FLOW_STAMPS)/cts.sum: $(FLOW_BUILD)/place.def flow-always
-	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/flow/post_cts.tcl $(FLOW_SDC_FILES),Libraries Clock tree,do-cts)
+	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(addprefix $(FLOW_ROOT)/flow/,clock_trunks.tcl post_cts.tcl) $(FLOW_SDC_FILES),Libraries Clock tree,do-cts)
 
 $(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts.sum
 	$(ORFS_MAKE) do-cts
@@ -184,13 +186,39 @@ $(FLOW_BUILD)/route.def: $(FLOW_STAMPS)/route.sum
 	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DEF=$@ $(PNR_CMD) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/5_write_def.log
 
 # ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# Reads the routed and filled database, repairs what misses setup or hold
+# by the extracted wires, and writes the result as the route stage's final
+# database, which finishing and the GDS then take. A design that meets
+# timing passes through unchanged.
+ECO_HOLD_MARGIN ?= 0.03
+
+.PHONY: eco
+eco: $(FLOW_BUILD)/eco.def
+
+$(FLOW_STAMPS)/eco.sum: $(FLOW_BUILD)/route.def flow-always
+	$(call flow_stamp,$(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_SDC_FILES),Libraries Routing,$(ECO_HOLD_MARGIN))
+
+$(FLOW_BUILD)/eco.def: $(FLOW_STAMPS)/eco.sum
+	ECO_SLOW_LIBS="$(SYNTH_LIBS_SLOW)" ECO_FAST_LIBS="$(SYNTH_LIBS_FAST)" \
+	ECO_INPUT=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(FLOW_RESULTS)/5_route.odb \
+	ECO_SDC=$(FLOW_SDC) ECO_SPEF=$(FLOW_RESULTS)/5_eco.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	PLATFORM_DIR=$(PLATFORM_DIR_IHP) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	$(PNR_CMD) $(FLOW_ROOT)/flow/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	@grep "^ECO" $(FLOW_LOGS)/5_4_eco.log
+	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DEF=$@ $(PNR_CMD) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/5_write_eco_def.log
+
+# ------------------------------------------------------------------------------
 # Finishing and GDS
 # ------------------------------------------------------------------------------
 
 .PHONY: gds
 gds: $(FLOW_BUILD)/final.def
 
-$(FLOW_STAMPS)/final.sum: $(FLOW_BUILD)/route.def flow-always
+$(FLOW_STAMPS)/final.sum: $(FLOW_BUILD)/eco.def flow-always
 	$(call flow_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc,Libraries Routing Reports,do-finish do-gds)
 
 $(FLOW_BUILD)/final.def: $(FLOW_STAMPS)/final.sum
@@ -229,8 +257,6 @@ STAGE  ?= place
 MODE   ?= func
 CORNER ?= slow
 
-SYNTH_LIBS_FAST = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
 REPORT_DB_place = 3_place.odb
 REPORT_DB_cts   = 4_cts.odb
 REPORT_DB_route = 5_route.odb
@@ -244,7 +270,7 @@ timing-report:
 	REPORT_DB=$(FLOW_RESULTS)/$(REPORT_DB_$(STAGE)) \
 	REPORT_SDC=$(FLOW_ROOT)/constraints/$(MODE).sdc \
 	REPORT_TREE=$(if $(filter place,$(STAGE)),0,1) \
-	REPORT_PARASITICS=$(if $(filter place cts,$(STAGE)),placement,global_routing) \
+	REPORT_PARASITICS=$(if $(filter place cts,$(STAGE)),placement,extraction) \
 	REPORT_FILE=$(FLOW_BUILD)/timing/$(STAGE)_$(MODE)_$(CORNER).rpt \
 	PLATFORM_DIR=$(PLATFORM_DIR_IHP) \
 	$(PNR_CMD) $(FLOW_ROOT)/flow/timing_report.tcl > $(FLOW_BUILD)/timing/$(STAGE)_$(MODE)_$(CORNER).log 2>&1

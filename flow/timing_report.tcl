@@ -18,10 +18,14 @@ if { $::env(REPORT_TREE) } {
   set_propagated_clock [all_clocks]
 }
 
+# Placed stages are estimated, routed ones extracted with the kit's rules
 if { $::env(REPORT_PARASITICS) eq "placement" } {
   estimate_parasitics -placement
 } else {
-  estimate_parasitics -global_routing
+  set spef [file rootname $::env(REPORT_FILE)].spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 # ------------------------------------------------------------------------------

@@ -87,11 +87,14 @@ from   = ["u_launch.lane_clear_n"]
 modes  = ["func"]
 reason = "the launcher's lane clear resets each lane's rck side through its own two-flop reset synchroniser"
 
+# Sign-off does not search shift, where every scan enable is 1, so only the
+# reset ports can be named here; the launcher's lane clear reaches the rck
+# registers the same way in test mode.
 [[crossing]]
 scheme = "other"
-from   = ["rst_core_n", "rst_mem_n", "hresetn", "u_launch.lane_clear_n"]
+from   = ["rst_core_n", "rst_mem_n", "hresetn"]
 modes  = ["shift"]
-reason = "test mode bypasses the reset synchronisers so that scan controls every reset; the tester holds the resets still while the chains shift"
+reason = "test mode bypasses the reset synchronisers so that scan controls every reset, the lane clear included; the tester holds the resets still while the chains shift"
 
 # ------------------------------------------------------------------------------
 # Synchronised levels and toggles
@@ -171,3 +174,24 @@ scheme = "static"
 from   = ["u_rpath.g_lane*.u_lane.lane_delay", "u_rpath.g_lane*.u_lane.lane_edge",
           "u_rpath.g_lane*.u_lane.lane_fail", "u_rpath.g_lane*.u_lane.lane_dev_match"]
 reason = "lane calibration results, set once at the end of calibration and read in clk_core only after CAL_DONE has crossed"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_trans[0]"]
+reason = "HTRANS bit 0 tells SEQ from NONSEQ and BUSY from IDLE; the register port starts a transfer on bit 1 alone, as an AHB-Lite slave without bursts may"
+
+# ------------------------------------------------------------------------------
+# Registers that synthesis rebuilt
+# ------------------------------------------------------------------------------
+
+# Their next state in the netlist rests on facts about the read-tag FIFO's
+# pointers that hold from reset on, so a register-by-register comparison
+# from free start states sees them differ. The equivalence check of the
+# placement's netlist (make equivalence) proves them from reset.
+[[retimed]]
+registers = ["u_rpath.tag_retry", "u_rpath.e3_retry", "u_rpath.lres_log_class", "u_rpath.lres_source"]
+reason    = "synthesis rests their next state on the read-tag pointers' relations from reset, which the sequential equivalence check of the placement proves"

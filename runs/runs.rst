@@ -1,0 +1,80 @@
+.. =============================================================================
+.. runs.rst : layout runs of mctl and their main figures
+.. =============================================================================
+
+=========
+mctl runs
+=========
+
+1 Table
+=======
+
+Each run that decided something has a record beside this file. Slack is at the
+slow corner for setup and the fast corner for hold, in func mode, in ns. Placed
+figures use ideal clocks and the placement estimate; routed figures are
+sign-off's where the run went through it, else the extraction of
+``make timing-report``. Overflow is global routing's, in tracks over the
+adjusted capacity; DRC counts the router's markers and, where sign-off ran,
+the kit's deck.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 8 14 11 8 12 10 9 14 14
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - placement
+     - +0.539
+     - 0
+     - -0.461 (no tree)
+     - 
+     - 
+     - 788,854
+     - ``r01_flow_constraints.rst``
+   * - r02
+     - placement
+     - +0.539
+     - 0
+     - -0.461 (no tree)
+     - 
+     - 
+     - 788,854
+     - ``r02_first_synthesis.rst``
+   * - r03
+     - GDS, sign-off
+     - +0.719
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 813,840
+     - ``r03_stock_tree_signoff.rst``
+   * - r04
+     - GDS
+     - +0.705
+     - 0
+     - +0.069
+     - 2
+     - 0
+     - 813,486
+     - ``r04_lanes_and_trunk.rst``
+   * - r05
+     - GDS, ECO, sign-off
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - see record
+     - ``r05_signoff.rst``
+
+Pictures of the placed and routed layouts are ``place_r01.png`` (r01),
+``place_r04.png`` and ``route_r04.png`` (r04).
