@@ -205,9 +205,8 @@ module mctl #(
   logic [1:0]          rtag_kind;
   logic                rtag_retry;
   logic [ENTRY_W-1:0]  rtag_entry;
-  logic [RBL_W-1:0]    rtag_rbline;
-  logic [WBL_W-1:0]    rtag_wbline;
-  logic [LINE_W-1:0]   rtag_line;
+  logic [WBL_W-1:0]    rtag_bufline;
+  logic [REGION_W-1:0] rtag_region;
   logic                rord_push;
   logic [3:0]          rord_id;
   logic [5:0]          rord_offset;
@@ -221,7 +220,7 @@ module mctl #(
   logic [ENTRY_W-1:0]  lres_entry;
   logic [1:0]          lres_kind;
   logic [1:0]          lres_class;
-  logic [LINE_W-1:0]   lres_line;
+  logic [REGION_W-1:0] lres_region;
   logic [1:0]          lres_source;
   logic [1:0]          lres_log_class;
   logic [7:0]          lres_beat_mask;
@@ -424,9 +423,8 @@ module mctl #(
     .rtag_kind        (rtag_kind),
     .rtag_retry       (rtag_retry),
     .rtag_entry       (rtag_entry),
-    .rtag_rbline      (rtag_rbline),
-    .rtag_wbline      (rtag_wbline),
-    .rtag_line        (rtag_line),
+    .rtag_bufline     (rtag_bufline),
+    .rtag_region      (rtag_region),
     .rord_push        (rord_push),
     .rord_id          (rord_id),
     .rord_offset      (rord_offset),
@@ -516,6 +514,7 @@ module mctl #(
     .cal_measure      (cal_measure),
     .cal_trial        (cal_trial),
     .cal_choose       (cal_choose),
+    .lane_delay       (lane_delay),
     .sd_cke           (sd_cke),
     .sd_cs_n          (sd_cs_n),
     .sd_ras_n         (sd_ras_n),
@@ -563,9 +562,8 @@ module mctl #(
     .rtag_kind       (rtag_kind),
     .rtag_retry      (rtag_retry),
     .rtag_entry      (rtag_entry),
-    .rtag_rbline     (rtag_rbline),
-    .rtag_wbline     (rtag_wbline),
-    .rtag_line       (rtag_line),
+    .rtag_bufline    (rtag_bufline),
+    .rtag_region     (rtag_region),
     .rord_push       (rord_push),
     .rord_id         (rord_id),
     .rord_offset     (rord_offset),
@@ -579,7 +577,7 @@ module mctl #(
     .lres_entry      (lres_entry),
     .lres_kind       (lres_kind),
     .lres_class      (lres_class),
-    .lres_line       (lres_line),
+    .lres_region     (lres_region),
     .lres_source     (lres_source),
     .lres_log_class  (lres_log_class),
     .lres_beat_mask  (lres_beat_mask),
@@ -615,7 +613,7 @@ module mctl #(
     .queue_count      (queue_count),
     .refresh_tick     (refresh_tick),
     .lres_valid       (lres_valid),
-    .lres_line        (lres_line),
+    .lres_region      (lres_region),
     .lres_source      (lres_source),
     .lres_class       (lres_log_class),
     .lres_beat_mask   (lres_beat_mask),

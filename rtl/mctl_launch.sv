@@ -50,6 +50,7 @@ module mctl_launch (
   output logic        cal_measure,
   output logic [1:0]  cal_trial,
   output logic        cal_choose,
+  input  logic [5:0]  lane_delay,
 
   // SDRAM command
   output logic        sd_cke,
@@ -184,6 +185,33 @@ module mctl_launch (
       fill_lines_mem       <= cfg_fill_lines;
       cold_mem             <= cfg_cold;
       fill_mem             <= cfg_fill;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Largest lane delay
+  // ---------------------------------------------------------------------------
+
+  // The lane delays settle in the choice step of calibration, more than 16
+  // cycles before RUN. The copy follows them outside RUN and holds in RUN, so a
+  // core reset that clears the lanes cannot change it under running reads.
+  logic [1:0] lane_delay_largest;
+  logic [1:0] delay_max_mem;
+
+  always_comb begin
+    lane_delay_largest = lane_delay[1:0];
+    for (int lane = 1; lane < 3; lane++) begin
+      if (lane_delay[2*lane +: 2] > lane_delay_largest) begin
+        lane_delay_largest = lane_delay[2*lane +: 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      delay_max_mem <= '0;
+    end else if (mode != MODE_RUN) begin
+      delay_max_mem <= lane_delay_largest;
     end
   end
 
@@ -735,6 +763,7 @@ module mctl_launch (
     .clk_mem        (clk_mem),
     .mem_rst_n      (mem_rst_n),
     .cas_latency    (timing0_mem[1:0]),
+    .delay_max      (delay_max_mem),
     .time_rcd       (timing0_mem[7:4]),
     .time_rp        (timing0_mem[11:8]),
     .time_wr        (timing0_mem[15:12]),

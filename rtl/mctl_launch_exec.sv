@@ -8,6 +8,7 @@ module mctl_launch_exec (
 
   // Timing settings (clk_mem copies)
   input  logic [1:0]  cas_latency,
+  input  logic [1:0]  delay_max,
   input  logic [3:0]  time_rcd,
   input  logic [3:0]  time_rp,
   input  logic [3:0]  time_wr,
@@ -142,9 +143,21 @@ module mctl_launch_exec (
   assign load_write_to_precharge = 5'(time_wr) + 5'd6;
   assign load_mrd                = minus_one(8'(time_mrd));
   assign load_rfc                = minus_one(time_rfc);
-  assign load_read_to_write      = latency + 4'd8;
   assign load_landing            = 5'(latency) + 5'(LANDING_MARGIN);
   assign load_read_window        = latency + 4'd8;
+
+  // The last read beat holds the pins until r + 1.5 ns after the device's edge
+  // CL + 7 and a WRITE's drivers turn on 5 ns after its edge CL + 8, so CL + 9
+  // is clean only for a round trip r below 13.5 ns. A lane delay d covers r up
+  // to 10 (d - CL) + 30 ns, so tRTW = CL + 9 + max(0, d - CL + 2) with the
+  // largest delay, that is the larger of CL + 9 and d + 11.
+  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      load_read_to_write <= '0;
+    end else begin
+      load_read_to_write <= 4'(at_least(5'(latency) + 5'd8, 5'(delay_max) + 5'd10));
+    end
+  end
 
   // ===========================================================================
   // Operation register
@@ -590,8 +603,10 @@ module mctl_launch_exec (
   // Rules
   // ---------------------------------------------------------------------------
 
-  // tRTW: the lanes stop driving before the data of a READ can come back
-  assert property (@(posedge clk_mem) (stage2_valid && (read_window > 4'd1)) !== 1'b1);
+  // tRTW: WRITE data reaches the lanes a full turnaround after the last READ,
+  // measured on the landing count, which every READ reloads
+  assert property (@(posedge clk_mem)
+    (stage2_valid && ((6'(landing_wait) + 6'(load_read_to_write)) > 6'(load_landing))) !== 1'b1);
 
   assert property (@(posedge clk_mem) (issue_write && !selected_hit) !== 1'b1);
 

@@ -34,9 +34,8 @@ module mctl_rpath #(
   input  logic [1:0]                        rtag_kind,
   input  logic                              rtag_retry,
   input  logic [$clog2(QUEUE_DEPTH)-1:0]    rtag_entry,
-  input  logic [mctl_pkg::RBL_W-1:0]        rtag_rbline,
-  input  logic [mctl_pkg::WBL_W-1:0]        rtag_wbline,
-  input  logic [mctl_pkg::LINE_W-1:0]       rtag_line,
+  input  logic [mctl_pkg::WBL_W-1:0]        rtag_bufline,
+  input  logic [mctl_pkg::REGION_W-1:0]     rtag_region,
 
   // R order
   input  logic                              rord_push,
@@ -54,7 +53,7 @@ module mctl_rpath #(
   output logic [$clog2(QUEUE_DEPTH)-1:0]    lres_entry,
   output logic [1:0]                        lres_kind,
   output logic [1:0]                        lres_class,
-  output logic [mctl_pkg::LINE_W-1:0]       lres_line,
+  output logic [mctl_pkg::REGION_W-1:0]     lres_region,
   output logic [1:0]                        lres_source,
   output logic [1:0]                        lres_log_class,
   output logic [7:0]                        lres_beat_mask,
@@ -133,12 +132,13 @@ module mctl_rpath #(
   // Read tags
   // ===========================================================================
 
-  logic [1:0]         tag_kind   [TAGS];
-  logic               tag_retry  [TAGS];
-  logic [ENTRY_W-1:0] tag_entry  [TAGS];
-  logic [RBL_W-1:0]   tag_rbline [TAGS];
-  logic [WBL_W-1:0]   tag_wbline [TAGS];
-  logic [LINE_W-1:0]  tag_line   [TAGS];
+  // The buffer line is the return-buffer line of an AXI read and the
+  // write-buffer line of a merge or scrub read
+  logic [1:0]          tag_kind    [TAGS];
+  logic                tag_retry   [TAGS];
+  logic [ENTRY_W-1:0]  tag_entry   [TAGS];
+  logic [WBL_W-1:0]    tag_bufline [TAGS];
+  logic [REGION_W-1:0] tag_region  [TAGS];
 
   logic [3:0] tag_write_pointer;
   logic [3:0] tag_head_pointer;
@@ -153,25 +153,23 @@ module mctl_rpath #(
   always_ff @(posedge clk_core or negedge xing_rst_n) begin
     if (!xing_rst_n) begin
       for (int tag = 0; tag < TAGS; tag++) begin
-        tag_kind[tag]   <= '0;
-        tag_retry[tag]  <= 1'b0;
-        tag_entry[tag]  <= '0;
-        tag_rbline[tag] <= '0;
-        tag_wbline[tag] <= '0;
-        tag_line[tag]   <= '0;
+        tag_kind[tag]    <= '0;
+        tag_retry[tag]   <= 1'b0;
+        tag_entry[tag]   <= '0;
+        tag_bufline[tag] <= '0;
+        tag_region[tag]  <= '0;
       end
       tag_write_pointer <= '0;
       tag_head_pointer  <= '0;
       tag_line_pointer  <= '0;
     end else begin
       if (rtag_valid) begin
-        tag_kind[tag_write_pointer[2:0]]   <= rtag_kind;
-        tag_retry[tag_write_pointer[2:0]]  <= rtag_retry;
-        tag_entry[tag_write_pointer[2:0]]  <= rtag_entry;
-        tag_rbline[tag_write_pointer[2:0]] <= rtag_rbline;
-        tag_wbline[tag_write_pointer[2:0]] <= rtag_wbline;
-        tag_line[tag_write_pointer[2:0]]   <= rtag_line;
-        tag_write_pointer                  <= tag_write_pointer + 4'd1;
+        tag_kind[tag_write_pointer[2:0]]    <= rtag_kind;
+        tag_retry[tag_write_pointer[2:0]]   <= rtag_retry;
+        tag_entry[tag_write_pointer[2:0]]   <= rtag_entry;
+        tag_bufline[tag_write_pointer[2:0]] <= rtag_bufline;
+        tag_region[tag_write_pointer[2:0]]  <= rtag_region;
+        tag_write_pointer                   <= tag_write_pointer + 4'd1;
       end
       if (line_done) begin
         tag_head_pointer <= tag_head_pointer + 4'd1;
@@ -300,7 +298,7 @@ module mctl_rpath #(
       e3_beat   <= e2_beat;
       e3_kind   <= tag_kind[e2_tag];
       e3_retry  <= tag_retry[e2_tag];
-      e3_rbline <= tag_rbline[e2_tag];
+      e3_rbline <= tag_bufline[e2_tag];
       if (e2_valid && (e2_beat == 3'd0)) begin
         line_stop_beat <= slot_ready_count;
       end
@@ -351,7 +349,7 @@ module mctl_rpath #(
     .beat_after_stop  ({1'b0, e3_beat} >= line_stop_beat),
     .beat_data        (e3_data),
     .memory_reset     (memory_reset),
-    .count_read_slot  (tag_rbline[e2_tag]),
+    .count_read_slot  (tag_bufline[e2_tag]),
     .count_read_value (slot_ready_count),
     .r_free           (r_free),
     .r_load           (r_load),
@@ -371,7 +369,7 @@ module mctl_rpath #(
   logic [WBL_W-1:0] e0_wbline;
   logic             e0_fire;
 
-  assign e0_wbline     = tag_wbline[e0_tag];
+  assign e0_wbline     = tag_bufline[e0_tag];
   assign e0_fire       = e0_valid && !memory_reset;
   assign dside_tag_rd  = e0_fire && (tag_kind[e0_tag] == TAG_RMW);
   assign dside_tag_set = e0_fire && (tag_kind[e0_tag] == TAG_SCRUB);
@@ -452,17 +450,17 @@ module mctl_rpath #(
       lres_entry     <= '0;
       lres_kind      <= '0;
       lres_class     <= CLASS_NONE;
-      lres_line      <= '0;
+      lres_region    <= '0;
       lres_source    <= SOURCE_READ;
       lres_log_class <= CLASS_NONE;
       lres_beat_mask <= '0;
       lres_device    <= 4'hF;
       lres_count     <= '0;
     end else begin
-      lres_valid <= line_done;
-      lres_entry <= tag_entry[head_tag];
-      lres_kind  <= head_kind;
-      lres_line  <= tag_line[head_tag];
+      lres_valid  <= line_done;
+      lres_entry  <= tag_entry[head_tag];
+      lres_kind   <= head_kind;
+      lres_region <= tag_region[head_tag];
       case (head_kind)
         TAG_RMW:   lres_source <= SOURCE_RMW;
         TAG_SCRUB: lres_source <= SOURCE_SCRUB;

@@ -62,9 +62,8 @@ module mctl_sched
   output logic [1:0]           rtag_kind,
   output logic                 rtag_retry,
   output logic [ENTRY_W-1:0]   rtag_entry,
-  output logic [RBL_W-1:0]     rtag_rbline,
-  output logic [WBL_W-1:0]     rtag_wbline,
-  output logic [LINE_W-1:0]    rtag_line,
+  output logic [WBL_W-1:0]     rtag_bufline,
+  output logic [REGION_W-1:0]  rtag_region,
 
   // Read order
   output logic                 rord_push,
@@ -713,13 +712,12 @@ module mctl_sched
   end
 
   // Read tag with every READ
-  assign rtag_valid  = op_push & op_reg_read;
-  assign rtag_kind   = entry_kind[op_reg_index];
-  assign rtag_retry  = entry_retry[op_reg_index];
-  assign rtag_entry  = op_reg_index;
-  assign rtag_rbline = op_buffer_line;
-  assign rtag_wbline = op_buffer_line;
-  assign rtag_line   = op_line;
+  assign rtag_valid   = op_push & op_reg_read;
+  assign rtag_kind    = entry_kind[op_reg_index];
+  assign rtag_retry   = entry_retry[op_reg_index];
+  assign rtag_entry   = op_reg_index;
+  assign rtag_bufline = op_buffer_line;
+  assign rtag_region  = op_line[LINE_W-1 -: REGION_W];
 
   // Results are taken only outside a reset and its flush, and an ABORT is
   // ignored, because the reset has already ended every READ in flight.

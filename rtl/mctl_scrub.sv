@@ -25,7 +25,7 @@ module mctl_scrub #(
 
   // Line results
   input  logic               lres_valid,
-  input  logic [21:0]        lres_line,
+  input  logic [7:0]         lres_region,
   input  logic [1:0]         lres_source,
   input  logic [1:0]         lres_class,
   input  logic [7:0]         lres_beat_mask,
@@ -119,7 +119,7 @@ module mctl_scrub #(
     end
   end
 
-  assign result_word = {lres_line[21:14], result_class, lres_source, lres_beat_mask, lres_device, lres_count};
+  assign result_word = {lres_region, result_class, lres_source, lres_beat_mask, lres_device, lres_count};
   assign event_head  = event_slot[0];
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
