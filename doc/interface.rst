@@ -559,7 +559,8 @@ Every command is one clk_mem cycle. The encodings are listed below. The idle com
 
 Rows stay open after an access. The distances between commands follow TIMING0 and TIMING1 (section
 4.2), with 8 cycles from a READ or WRITE to the next column command and to a PRECHARGE of its bank,
-tWR + 7 cycles from a WRITE to a PRECHARGE of its bank, and CL + 9 cycles from a READ to a WRITE.
+tWR + 7 cycles from a WRITE to a PRECHARGE of its bank, and max(CL + 9, d_max + 11) cycles from a READ to a WRITE, d_max being the largest calibrated lane
+delay.
 A PRECHARGE ALL precedes every AUTO REFRESH and LOAD MODE REGISTER when a bank is open.
 
 3.2 Write and read bursts

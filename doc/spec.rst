@@ -449,7 +449,7 @@ listed below, in clk_mem cycles.
      - tWR + 7
      - TIMING0[15:12] after the last beat
    * - READ to WRITE (tRTW)
-     - CL + 9
+     - max(CL + 9, d_max + 11)
      - section 12.6
 
 A timing field of 0 acts as 1. CL is 3 when TIMING0[1:0] is 3 and 2 for any other value.
@@ -727,6 +727,10 @@ set_false_path -hold. The bits of a Gray pointer bus must arrive within 1.0 ns o
      - clk_core
      - lane delay, edge, fail flag, matching devices
      - static, read only after CAL_DONE
+   * - rckN
+     - clk_mem
+     - lane delay, for the read-to-write turnaround
+     - static, taken only while the launcher is outside RUN, after calibration has chosen
    * - reset ports
      - every domain
      - reset release
@@ -1282,9 +1286,19 @@ pins. The project's own spread script measures it per lane.
 
 The data of a READ occupies the bus from CL to CL + 7 cycles after the command, and the device
 releases the bus after the edge CL + 8. A WRITE carries beat 0 with its command. A WRITE at
-CL + 9 cycles after the READ (tRTW) therefore leaves cycle CL + 8 idle, and the DQ bus never has
-two drivers, even with the forwarded clock's half-cycle offset and the device's turn-off time. With
-CL 2 the distance is 11 cycles, with CL 3 it is 12.
+CL + 9 cycles after the READ leaves cycle CL + 8 idle at the devices. At the controller's pins,
+however, beat 7 is still valid until r + 1.5 ns after the device's CL + 7 edge, where r is the
+board round trip of section 12.7, while the WRITE's DQ drivers turn on 5 ns after the edge CL + 8.
+CL + 9 is therefore free of two drivers only for r below 13.5 ns.
+
+The launcher therefore waits tRTW = CL + 9 + max(0, d_max - CL + 2) cycles, which is
+max(CL + 9, d_max + 11), where d_max is the largest calibrated lane delay (0 to 3). A delay d covers
+round trips up to 10 (d - CL + 2) + 10 ns (section 12.7), so the extra cycles keep the last read beat
+clear of the write drivers for every round trip that calibration accepts. d_max is taken from the
+lanes' static delay registers while the launcher is outside RUN, so it is settled before the first
+WRITE of normal operation. With CL 2 and d_max 0 the distance is 11 cycles, with CL 3 it is 12, and
+a board that needs delay 3 at CL 2 gets 14. A lane that fails calibration reports delay 0 and does
+not raise d_max.
 
 12.7 Capture delay range
 ------------------------
