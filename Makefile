@@ -46,8 +46,12 @@ signoff-mutants:
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early
 
+# The whole sign-off, then the project's own checks on the same layout
 signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl; \
+	  status=$$?; \
+	  $(MAKE) --no-print-directory checks FLOW_THREADS=$(THREADS) || status=1; \
+	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -127,6 +127,12 @@ set_false_path -hold -from $resets
   u_rpath.g_lane*.u_lane.lane_dev_match*
 }] [get_clocks clk_core]
 
+# The lane delays also set the launcher's read-to-write turnaround. The
+# launcher takes them only outside RUN, after calibration has chosen, so they
+# are static where clk_mem reads them.
+::mctl::crossing [::mctl::cells u_rpath.g_lane*.u_lane.lane_delay*] \
+  [::mctl::cells u_launch.delay_max_mem*]
+
 # ------------------------------------------------------------------------------
 # clk_core to rck0, rck1 and rck2
 # ------------------------------------------------------------------------------

@@ -3,8 +3,6 @@
 # ==============================================================================
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
-proc dbu { um } { return [expr { round($um * [[ord::get_db_block] getDbUnitsPerMicron]) }] }
 proc um { dbu } { return [expr { $dbu / double([[ord::get_db_block] getDbUnitsPerMicron]) }] }
 
 # ------------------------------------------------------------------------------

@@ -94,9 +94,11 @@ export GPL_TIMING_DRIVEN      = 1
 # clk_mem gets its branch point and leaf groups by hand, and the tree is
 # built below them (CTS_ARGS is set there from these). Liberty's fanout limit
 # of 8 binds the leaves too, and the skew bound keeps the trees balanced
-# rather than skewed for timing.
+# rather than skewed for timing. At the libraries' own slew aim (84 ps) the
+# leaves drove four or five registers each; 120 ps at the slow corner fills
+# them to seven or eight and stays under sign-off's 150 ps at typical.
 export PRE_CTS_TCL       = $(MCTL_FLOW)/clock_trunks.tcl
-export CTS_TREE_ARGS     = -sink_clustering_size 8 -max_skew 0.3
+export CTS_TREE_ARGS     = -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.12
 export HOLD_SLACK_MARGIN = 0.1
 
 # Port budgets follow the tree: the constraints are read again once it is

@@ -71,10 +71,11 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Content stamps
 # ------------------------------------------------------------------------------
 
-# A stage's stamp lists the checksums of everything that it reads. It is
-# rewritten only when that list changes, so its date moves with the content
-# of the inputs and never with their dates alone.
-flow_section = awk -v name='$(1)' '{ line[NR] = $$0 } END { for (i = 2; i < NR; i++) { \
+# A stage's stamp lists the checksums of everything that it reads, and the
+# settings sections of config.mk that it uses (a space in a section's name
+# is written as _ here). It is rewritten only when that list changes, so its
+# date moves with the content of the inputs and never with their dates alone.
+flow_section = awk -v name='$(subst _, ,$(1))' '{ line[NR] = $$0 } END { for (i = 2; i < NR; i++) { \
                  if (line[i-1] ~ /^\# -+$$/ && line[i+1] ~ /^\# -+$$/) on = (line[i] == "\# " name); \
                  if (on) print line[i] } }' $(FLOW_CONFIG)
 
@@ -165,7 +166,7 @@ $(FLOW_BUILD)/place.def: $(FLOW_STAMPS)/place.sum
 cts: $(FLOW_BUILD)/cts.def
 
 $(FLOW_STAMPS)/cts.sum: $(FLOW_BUILD)/place.def flow-always
-	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(addprefix $(FLOW_ROOT)/flow/,clock_trunks.tcl post_cts.tcl) $(FLOW_SDC_FILES),Libraries Clock tree,do-cts)
+	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(addprefix $(FLOW_ROOT)/flow/,clock_trunks.tcl post_cts.tcl) $(FLOW_SDC_FILES),Libraries Clock_tree,do-cts)
 
 $(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts.sum
 	$(ORFS_MAKE) do-cts

@@ -8,7 +8,6 @@
 source [file join [file dirname [info script]] pin_place.tcl]
 
 set block  [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 proc dbu { um } { return [expr { round($um * [[ord::get_db_block] getDbUnitsPerMicron]) }] }
 
 # ------------------------------------------------------------------------------

@@ -68,13 +68,27 @@ the kit's deck.
      - ``r04_lanes_and_trunk.rst``
    * - r05
      - GDS, ECO, sign-off
-     - see record
+     - +0.471 (+1.009 clk_core)
      - 0
-     - see record
+     - +0.036
      - 0
      - 0
-     - see record
+     - 742,295
      - ``r05_signoff.rst``
+   * - r06
+     - GDS, ECO, sign-off
+     - +0.814 (+1.109 clk_core)
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 725,183
+     - ``r06_clock_slew.rst``
 
+Runs r01 to r04 are at QUEUE_DEPTH 16, r05 and r06 at 8. The WNS of r05 and r06 is that of
+the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
 Pictures of the placed and routed layouts are ``place_r01.png`` (r01),
-``place_r04.png`` and ``route_r04.png`` (r04).
+``place_r04.png`` and ``route_r04.png`` (r04), ``place_r05.png`` and
+``route_r05.png`` (r05), ``route_r06.png`` (r06). ``signoff.csv`` holds the
+figures of r06's sign-off run, against which the record check holds later
+runs.

@@ -173,7 +173,7 @@ reason = "calibration controls, changed only between calibration steps while no 
 scheme = "static"
 from   = ["u_rpath.g_lane*.u_lane.lane_delay", "u_rpath.g_lane*.u_lane.lane_edge",
           "u_rpath.g_lane*.u_lane.lane_fail", "u_rpath.g_lane*.u_lane.lane_dev_match"]
-reason = "lane calibration results, set once at the end of calibration and read in clk_core only after CAL_DONE has crossed"
+reason = "lane calibration results, set once at the end of calibration and read in clk_core only after CAL_DONE has crossed, and by the launcher's turnaround only outside RUN"
 
 # ------------------------------------------------------------------------------
 # Structure
