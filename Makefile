@@ -11,6 +11,7 @@ THREADS      ?= 8
 include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
+include tools/equivalence.mk
 include scripts/checks.mk
 
 SIGNOFF      ?= signoff

@@ -137,4 +137,4 @@ the units kept apart.
 
 Each entry costs about 540 flat cells, and the scheduler grows faster than
 linearly because of the hazard match against every entry. All three met the
-7.5 ns clock by synthesis's estimate. The choice of depth is the lead's.
+7.5 ns clock by synthesis's estimate. The depth chosen is recorded in queue_depth.rst.
