@@ -296,3 +296,75 @@ picture:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF_BUILD = $(FLOW_ROOT)/build/handoff
+HANDOFF_WORK  = $(HANDOFF_BUILD)/work
+HANDOFF_NAME  = $(HANDOFF_BUILD)/$(FLOW_TOP)
+
+HANDOFF_LIBS_slow = $(SYNTH_LIBS_SLOW)
+HANDOFF_LIBS_typ  = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+HANDOFF_LIBS_fast = $(SYNTH_LIBS_FAST)
+
+# Both files hold the one nominal extraction that the kit's rules give, so
+# the typical corner reads the slow one.
+HANDOFF_SPEF_slow = $(HANDOFF_NAME)_slow.spef
+HANDOFF_SPEF_typ  = $(HANDOFF_NAME)_slow.spef
+HANDOFF_SPEF_fast = $(HANDOFF_NAME)_fast.spef
+
+HANDOFF_PHYSICAL = $(HANDOFF_NAME).v $(HANDOFF_NAME).lef $(HANDOFF_NAME)_pins.csv \
+                   $(HANDOFF_NAME)_slow.spef $(HANDOFF_NAME)_fast.spef
+HANDOFF_SDCS     = $(HANDOFF_NAME)_func.sdc $(HANDOFF_NAME)_shift.sdc
+HANDOFF_MODELS   = $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NAME)_fast.lib
+HANDOFF_VIEWS    = $(HANDOFF_NAME).gds $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_MODELS) \
+                   $(HANDOFF_BUILD)/lane_skew.rpt
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+
+$(HANDOFF_NAME).gds: $(FLOW_BUILD)/final.def
+	@mkdir -p $(HANDOFF_WORK)
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+$(HANDOFF_PHYSICAL) &: $(FLOW_BUILD)/final.def $(FLOW_ROOT)/flow/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_TOP=$(FLOW_TOP) \
+	HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DEF=$(FLOW_BUILD)/final.def \
+	HANDOFF_RULES=$(PLATFORM_DIR_IHP)/rcx_patterns.rules \
+	HANDOFF_PHYSICAL_CELLS="sg13g2_fill_* sg13g2_decap_*" \
+	$(PNR_CMD) $(FLOW_ROOT)/flow/handoff.tcl > $(HANDOFF_WORK)/physical.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/physical.log; exit 1; }
+
+# Each mode's constraints as the layout reads them, with the tree built
+$(HANDOFF_NAME)_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(FLOW_SDC_FILES) $(HANDOFF_NAME)_slow.spef \
+                       $(FLOW_ROOT)/flow/handoff_timing.tcl
+	HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	HANDOFF_SPEF=$(HANDOFF_SPEF_slow) HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@ \
+	$(PNR_CMD) $(FLOW_ROOT)/flow/handoff_timing.tcl > $(HANDOFF_WORK)/$*_sdc.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/$*_sdc.log; exit 1; }
+
+# The models are written without the port drivers, which would otherwise
+# count in every arc
+$(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_NAME)_func.sdc
+	grep -v '^set_driving_cell ' $< > $@
+	@! grep -q set_driving_cell $@ || { echo "handoff: $@ still drives its ports"; exit 1; }
+
+# One session for each corner, with only that corner's libraries
+$(HANDOFF_NAME)_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_NAME)_slow.spef $(HANDOFF_NAME)_fast.spef \
+                       $(FLOW_ROOT)/flow/handoff_timing.tcl
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	HANDOFF_SPEF=$(HANDOFF_SPEF_$*) HANDOFF_SDC=$< \
+	HANDOFF_LIBERTY=$@ HANDOFF_LIBRARY=$(FLOW_TOP)_$* HANDOFF_TOP=$(FLOW_TOP) \
+	$(PNR_CMD) $(FLOW_ROOT)/flow/handoff_timing.tcl > $(HANDOFF_WORK)/$*_model.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/$*_model.log; exit 1; }
+
+# The project's lane check, run again if the layout is newer than its report
+$(HANDOFF_BUILD)/lane_skew.rpt: $(FLOW_BUILD)/final.def
+	@mkdir -p $(HANDOFF_WORK)
+	test $(CHECKS_BUILD)/lane_skew.rpt -nt $< || $(MAKE) --no-print-directory lane-spread
+	cp $(CHECKS_BUILD)/lane_skew.rpt $@
