@@ -438,7 +438,7 @@ and its ready falls once its stage is full.
    * - Request
      - Needs
    * - legal AW
-     - a queue slot (QUEUE_DEPTH, 16), a write-buffer line (32), room among the four bursts that
+     - a queue slot (QUEUE_DEPTH, 8), a write-buffer line (32), room among the four bursts that
        wait for W beats, room in the B queue (36)
    * - illegal AW
      - room among the four bursts that wait for W beats and room in the B queue

@@ -20,7 +20,8 @@ AHB-Lite register port.
 
 The block is one flat level, top module ``mctl``, in IHP SG13G2 at a 133 MHz core clock. It holds
 seven SRAM macros and about 31,000 placed cells. The parameter ``QUEUE_DEPTH`` of ``mctl`` sets the
-depth of the command queue and moves the size most. It is 16, and 8 to 24 are allowed.
+depth of the command queue and moves the size most. It is 8, the allowed value nearest the planned
+size, and 8 to 24 are allowed.
 
 1.1 Memory organization
 -----------------------
@@ -1383,7 +1384,7 @@ sets ENABLE, and software must set it within the same budget.
 ------------------
 
 The hazard match compares the incoming 22-bit line with every queue entry in the accepting cycle,
-which is QUEUE_DEPTH x 22 = 352 bit compares at 16 entries (528 at 24). Its inputs are registered
+which is QUEUE_DEPTH x 22 = 176 bit compares at 8 entries (352 at 16, 528 at 24). Its inputs are registered
 request lines. The path is a 3:1 mux of the requests (about 0.35 ns), a buffer tree to QUEUE_DEPTH
 comparators (about 0.3 ns), an XOR (about 0.3 ns), a 22-input AND in three levels (about 0.7 ns),
 the mask with valid, not done and kind (about 0.25 ns), and the setup of the dependency row (about
@@ -1393,38 +1394,36 @@ the mux, this is about 3.6 ns of the 7.25 ns (estimate), and 24 entries add abou
 12.12 Cells
 -----------
 
-The cell budget is about 31,000 placed cells, listed below. The locked ceiling is 62,000.
+The cell budget is about 31,000 placed cells, listed below with the synthesized counts of run r02
+(units kept apart, QUEUE_DEPTH 16) and the final layout. The locked ceiling is 62,000.
 
 .. list-table:: Cell budget
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 40
 
    * - Part
      - Budget
-     - Trial synthesis
-   * - Command queue at 16 entries
-     - 6,500
-     - not yet measured
+     - Measured
+   * - Command queue
+     - 6,500 at 16 entries
+     - 8,282 at 16 entries, 4,261 at 8 (run r02)
    * - Read path
      - 8,500
-     - 14,250 (12,090 with clock gating)
+     - 14,508 (run r02)
    * - Other units
      - 10,000
-     - 7,580 for u_axi, u_scrub and u_regs alone
-   * - SRAM ties and hold cells
-     - 1,600
-     - not yet measured
-   * - Buffers and repair
-     - about 4,400
-     - not yet measured
+     - 14,245 for u_axi, u_launch, u_scrub, u_wpath and u_regs (run r02)
+   * - SRAM ties, hold cells, buffers and repair
+     - about 6,000
+     - about 7,400 (final layout)
    * - Total
      - about 31,000
-     - about 32,000 to 36,000
+     - 32,294 synthesized and 39,725 placed at QUEUE_DEPTH 8 (final sign-off run)
 
-The trial figures come from synthesis of the RTL before freeze and are not recorded runs. The read
-path exceeds its share because it holds about 2,600 storage flops (capture FIFOs 768, R-order
-bursts 704, slot state 384, tags 312, pipeline about 420), and without clock gating each enabled
-flop costs two more cells. Clock gating of enabled registers in synthesis saves about 2,200 cells.
+The read path exceeds its share because it holds about 2,600 storage flops (capture FIFOs 768,
+R-order bursts 704, slot state 384, tags, pipeline about 420), and without clock gating each enabled
+flop costs two more cells. Clock gating of those registers would save an estimated 2,200 cells and
+is not done. The choice of depth is recorded in runs/queue_depth.rst.
 
 13 Review cases
 ===============
