@@ -84,11 +84,20 @@ the kit's deck.
      - 0
      - 725,183
      - ``r06_clock_slew.rst``
+   * - r07
+     - GDS, ECO, sign-off PASS
+     - +0.830
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 730,790
+     - ``r07_final.rst``
 
-Runs r01 to r04 are at QUEUE_DEPTH 16, r05 and r06 at 8. The WNS of r05 and r06 is that of
+Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
 Pictures of the placed and routed layouts are ``place_r01.png`` (r01),
 ``place_r04.png`` and ``route_r04.png`` (r04), ``place_r05.png`` and
 ``route_r05.png`` (r05), ``route_r06.png`` (r06). ``signoff.csv`` holds the
-figures of r06's sign-off run, against which the record check holds later
+figures of r07's sign-off run, against which the record check holds later
 runs.
