@@ -105,7 +105,16 @@ The main figures of the run and of the project's own checks are listed below.
    * - Four-state reset check (make reset-xcheck)
      - 29 of 29 passed
 
-4 Not run
+4 Rebuild from a clean checkout
+===============================
+
+A clean clone of commit 97f4e42 then ran ``make signoff THREADS=6`` in 18 minutes: the flow from
+synthesis to GDS, ECO stage included, took about three minutes, the whole sign-off gave SIGNOFF PASS
+with 30 checks passed (the record check now compared with ``signoff.csv``), and the project's own
+checks passed (scan_shift 9, reset_xcheck 29, clock_trees 20, lane_spread 6 and gray_spread 18
+passed, none failed).
+
+5 Not run
 =========
 
 The kit's extra DRC rules are left out above 10,000 cells (``[decks] extra_rules = false``) and
