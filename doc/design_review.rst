@@ -158,6 +158,8 @@ answered in the specification as shown below.
      - The two-edge token measurement cannot tell a toggle 0.5 ns after the rck edge from one 4.5 ns
        after it, so some board phases keep only 0.5 ns of synchroniser margin.
      - med
-     - None yet. The two-edge measurement is built and its margin is stated in the specification; a
-       quarter-period sample of the token would separate the cases and is listed as open.
-     - Bench run calibration sweeps the board phase; the margin itself is not shown by any run.
+     - Partly. The two-edge measurement is built, and a changing interval between detections moves the
+       lane to tok_fall when the toggle sits on the rising edge, so the margin is at least about 0.5 ns.
+       A quarter-period sample of the token would give 2.5 ns and is listed as open.
+     - Bench run calibration sweeps the board phase in 100 ps steps with 50 ps jitter; the margin itself
+       is not shown by any run.
