@@ -6,10 +6,12 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
 import time
+import tomllib
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 
@@ -25,6 +27,31 @@ KIT_MODELS = [
 ]
 
 
+# Simulation models of kit cells, from the sign-off configuration
+def sim_models():
+    config = tomllib.load(open("signoff/mctl.toml", "rb"))
+    return config.get("sim", {}).get("models", [])
+
+
+def module_names(path):
+    return re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.MULTILINE)
+
+
+# Copy of a kit model file without the modules that own models replace, in
+# the output folder, since a module may be defined only once
+def kit_copy(path, replaced, out):
+    original = open(path).read()
+    text = original
+    for name in replaced:
+        text = re.sub(r"^module\s+%s\b.*?^endmodule\b" % re.escape(name), "", text, flags=re.MULTILINE | re.DOTALL)
+    if text == original:
+        return path
+    copy = os.path.join(out, "kit_" + os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write(text)
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command, from tools/tools.mk")
@@ -37,14 +64,16 @@ def main():
     bench = design["bench"]
     os.makedirs(args.out, exist_ok=True)
 
-    # File list
+    # File list, the models last so that the bench's packages come first
+    models = sim_models()
+    replaced = [name for path in models for name in module_names(path)]
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write("-DFUNCTIONAL\n")
         handle.write(f"-v {KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v\n")
         for path in KIT_MODELS:
-            handle.write(f"-v {path}\n")
-        for path in design["files"] + bench["files"]:
+            handle.write(f"-v {kit_copy(path, replaced, args.out)}\n")
+        for path in design["files"] + bench["files"] + models:
             handle.write(os.path.abspath(path) + "\n")
 
     runs = bench["plusargs"]

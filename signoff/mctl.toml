@@ -16,6 +16,15 @@ def   = "build/flow/final.def"
 gds   = "build/flow/results/ihp-sg13g2/mctl/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Simulation models
+# ------------------------------------------------------------------------------
+
+# The tap select muxes of the delay segments take their corner's delays from
+# the bench, so that the delay lines span the periods they measure
+[sim]
+models = ["tb/mctl_tb_delay_cells.sv"]
+
+# ------------------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------------------
 
