@@ -112,6 +112,7 @@
       "+test=reset_mem +seed=1",
       "+test=reset_ahb +seed=1",
       "+test=calibration +seed=1",
+      "+test=drift +seed=1",
       "+test=fill +seed=1",
       "+test=retry +seed=1",
       "+test=axi +seed=1",
