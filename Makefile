@@ -17,7 +17,7 @@ include scripts/checks.mk
 SIGNOFF      ?= signoff
 SIGNOFF_CFG   = signoff/mctl.toml
 
-.PHONY: all test ci bench lint signoff-function signoff-mutants signoff-early signoff
+.PHONY: all test ci bench bench-sweep lint signoff-function signoff-mutants signoff-early signoff
 
 all: place
 
@@ -33,6 +33,12 @@ bench:
 
 lint:
 	python3 scripts/run_bench.py --sim "$(SIM_CMD)" --out $(BUILD)/bench --lint-only
+
+# The calibration run with every lane at every 100 ps of phase at both corners,
+# which is too long for the listed runs
+bench-sweep:
+	python3 scripts/run_bench.py --sim "$(SIM_CMD)" --out $(BUILD)/bench \
+	  --plusargs "+test=calibration +seed=1 +phase_step_ps=100 +watchdog_us=8000"
 
 # ------------------------------------------------------------------------------
 # Sign-off groups

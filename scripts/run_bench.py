@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", default=None, help="run name filter")
     parser.add_argument("--lint-only", action="store_true")
+    parser.add_argument("--plusargs", default=None, help="one run with these plusargs instead of the listed runs")
     args = parser.parse_args()
 
     design = json.load(open("design.json"))
@@ -77,6 +78,8 @@ def main():
             handle.write(os.path.abspath(path) + "\n")
 
     runs = bench["plusargs"]
+    if args.plusargs:
+        runs = [args.plusargs]
     if args.only:
         runs = [run for run in runs if args.only in run]
     if args.lint_only:
