@@ -11,6 +11,7 @@
     "rtl/mctl_axi_wbeat.sv",
     "rtl/mctl_clock_gate.sv",
     "rtl/mctl_clock_out.sv",
+    "rtl/mctl_delay_segment.sv",
     "rtl/mctl_launch.sv",
     "rtl/mctl_launch_exec.sv",
     "rtl/mctl_regs.sv",
