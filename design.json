@@ -13,6 +13,7 @@
     "rtl/mctl_clock_out.sv",
     "rtl/mctl_delay_segment.sv",
     "rtl/mctl_launch.sv",
+    "rtl/mctl_launch_delay.sv",
     "rtl/mctl_launch_exec.sv",
     "rtl/mctl_regs.sv",
     "rtl/mctl_regs_ahb.sv",

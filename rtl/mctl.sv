@@ -260,6 +260,9 @@ module mctl #(
   logic [2:0]          lane_edge;
   logic [2:0]          lane_fail;
   logic [11:0]         lane_dev_match;
+  logic [4:0]          lane_select;
+  logic [6:0]          dline_code;
+  logic                dline_fail;
   logic [3*32-1:0]     lane_dq_i;
 
   assign lane_dq_i = {lane2_dq_i, lane1_dq_i, lane0_dq_i};
@@ -515,6 +518,9 @@ module mctl #(
     .cal_trial        (cal_trial),
     .cal_choose       (cal_choose),
     .lane_delay       (lane_delay),
+    .lane_select      (lane_select),
+    .dline_code       (dline_code),
+    .dline_fail       (dline_fail),
     .sd_cke           (sd_cke),
     .sd_cs_n          (sd_cs_n),
     .sd_ras_n         (sd_ras_n),
@@ -675,6 +681,8 @@ module mctl #(
     .lane_edge        (lane_edge),
     .lane_fail        (lane_fail),
     .lane_dev_match   (lane_dev_match),
+    .dline_code       (dline_code),
+    .dline_fail       (dline_fail),
     .reg_log_pop      (reg_log_pop),
     .reg_ce_index     (reg_ce_index),
     .ce_count         (ce_count),

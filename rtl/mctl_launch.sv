@@ -51,6 +51,9 @@ module mctl_launch (
   output logic [1:0]  cal_trial,
   output logic        cal_choose,
   input  logic [5:0]  lane_delay,
+  output logic [4:0]  lane_select,
+  output logic [6:0]  dline_code,
+  output logic        dline_fail,
 
   // SDRAM command
   output logic        sd_cke,
@@ -269,6 +272,8 @@ module mctl_launch (
   logic        banks_unknown;
   logic        exec_abort;
   logic        flush_request;
+  logic        dline_measure;
+  logic        dline_done;
 
   logic        exec_idle;
   logic        exec_write_busy;
@@ -322,10 +327,10 @@ module mctl_launch (
       end
 
       MODE_CAL: begin
-        if (step == 4'd0) begin
+        if (step == 4'd2) begin
           sequence_op_valid = 1'b1;
           sequence_op_kind  = EXEC_WRITE;
-        end else if (step == 4'd6 && wait_count == 16'd0) begin
+        end else if (step == 4'd8 && wait_count == 16'd0) begin
           sequence_op_valid = 1'b1;
           sequence_op_kind  = EXEC_READ;
         end
@@ -378,6 +383,7 @@ module mctl_launch (
       cal_measure       <= 1'b0;
       cal_trial         <= '0;
       cal_choose        <= 1'b0;
+      dline_measure     <= 1'b0;
       launch_init_done  <= 1'b0;
     end else begin
       token_pulse   <= 1'b0;
@@ -394,6 +400,7 @@ module mctl_launch (
         cal_mode          <= 1'b0;
         cal_measure       <= 1'b0;
         cal_choose        <= 1'b0;
+        dline_measure     <= 1'b0;
         launch_init_done  <= 1'b0;
       end else begin
         case (mode)
@@ -499,82 +506,92 @@ module mctl_launch (
           end
 
           // -------------------------------------------------------------------
-          // Calibration: pattern write, token phase, four trials, choice
+          // Calibration: delay line, pattern, token phase, trials, choice
           // -------------------------------------------------------------------
           MODE_CAL: begin
             case (step)
               4'd0: begin
-                if (sequence_op_fire) begin
-                  step <= 4'd1;
-                end
+                dline_measure <= 1'b1;
+                step          <= 4'd1;
               end
               4'd1: begin
+                if (dline_done) begin
+                  dline_measure <= 1'b0;
+                  step          <= 4'd2;
+                end
+              end
+              4'd2: begin
+                if (sequence_op_fire) begin
+                  step <= 4'd3;
+                end
+              end
+              4'd3: begin
                 if (exec_idle) begin
                   cal_mode    <= 1'b1;
                   cal_measure <= 1'b1;
                   wait_count  <= SETTLE_WAIT;
                   loop_count  <= MEASURE_TOKENS;
-                  step        <= 4'd2;
+                  step        <= 4'd4;
                 end
               end
-              4'd2: begin
+              4'd4: begin
                 if (wait_count == 16'd0) begin
                   token_pulse <= 1'b1;
                   wait_count  <= TOKEN_SPACING;
                   loop_count  <= loop_count - 7'd1;
                   if (loop_count == 7'd1) begin
                     wait_count <= SETTLE_WAIT;
-                    step       <= 4'd3;
+                    step       <= 4'd5;
                   end
                 end
               end
-              4'd3: begin
+              4'd5: begin
                 if (wait_count == 16'd0) begin
                   cal_measure <= 1'b0;
                   wait_count  <= SETTLE_WAIT;
                   trial       <= 2'd0;
-                  step        <= 4'd4;
+                  step        <= 4'd6;
                 end
               end
-              4'd4: begin
+              4'd6: begin
                 if (wait_count == 16'd0) begin
                   cal_trial  <= trial;
                   wait_count <= SETTLE_WAIT;
                   loop_count <= READS_PER_TRIAL;
-                  step       <= 4'd6;
-                end
-              end
-              4'd6: begin
-                if (sequence_op_fire) begin
-                  step <= 4'd7;
-                end
-              end
-              4'd7: begin
-                if (exec_idle) begin
-                  wait_count <= SETTLE_WAIT;
-                  loop_count <= loop_count - 7'd1;
-                  step       <= (loop_count == 7'd1) ? 4'd8 : 4'd6;
+                  step       <= 4'd8;
                 end
               end
               4'd8: begin
+                if (sequence_op_fire) begin
+                  step <= 4'd9;
+                end
+              end
+              4'd9: begin
+                if (exec_idle) begin
+                  wait_count <= SETTLE_WAIT;
+                  loop_count <= loop_count - 7'd1;
+                  step       <= (loop_count == 7'd1) ? 4'd10 : 4'd8;
+                end
+              end
+              4'd10: begin
                 if (exec_reads_landed && wait_count == 16'd0) begin
                   wait_count <= SETTLE_WAIT;
                   if (trial == 2'd3) begin
                     cal_choose <= 1'b1;
                     wait_count <= CHOOSE_WAIT;
-                    step       <= 4'd9;
+                    step       <= 4'd11;
                   end else begin
                     trial <= trial + 2'd1;
-                    step  <= 4'd4;
+                    step  <= 4'd6;
                   end
                 end
               end
-              4'd9: begin
+              4'd11: begin
                 if (wait_count == 16'd0) begin
                   cal_choose <= 1'b0;
                   cal_mode   <= 1'b0;
                   wait_count <= SETTLE_WAIT;
-                  step       <= 4'd10;
+                  step       <= 4'd12;
                 end
               end
               default: begin
@@ -635,7 +652,7 @@ module mctl_launch (
   logic fill_finishing;
 
   assign init_finishing = (mode == MODE_INIT) && (step == 4'd4) && exec_idle && !exec_abort;
-  assign cal_finishing  = (mode == MODE_CAL) && (step == 4'd10) && (wait_count == 16'd0) && !exec_abort;
+  assign cal_finishing  = (mode == MODE_CAL) && (step == 4'd12) && (wait_count == 16'd0) && !exec_abort;
   assign fill_finishing = (mode == MODE_FILL) && (step == 4'd1) && exec_idle && !exec_abort;
 
   always_ff @(posedge clk_mem or negedge core_rst_mem_n) begin
@@ -696,6 +713,21 @@ module mctl_launch (
 
   assign launch_cal_done  = cal_done;
   assign launch_fill_done = fill_done;
+
+  // ===========================================================================
+  // Master delay line
+  // ===========================================================================
+
+  mctl_launch_delay u_delay (
+    .clk_mem        (clk_mem),
+    .mem_rst_n      (mem_rst_n),
+    .core_rst_mem_n (core_rst_mem_n),
+    .measure        (dline_measure),
+    .done           (dline_done),
+    .lane_select    (lane_select),
+    .dline_code     (dline_code),
+    .dline_fail     (dline_fail)
+  );
 
   // ===========================================================================
   // Operation to the executor

@@ -49,6 +49,8 @@ module mctl_regs (
   input  logic [2:0]  lane_edge,
   input  logic [2:0]  lane_fail,
   input  logic [11:0] lane_dev_match,
+  input  logic [6:0]  dline_code,
+  input  logic        dline_fail,
 
   // Scrubber
   output logic        reg_log_pop,
@@ -337,8 +339,8 @@ module mctl_regs (
     .q     ({launch_idle_core, fill_done, cal_done, init_done})
   );
 
-  // Lane results are static once calibration is done
-  assign cal_fail = cal_done && (lane_fail != 3'd0);
+  // Lane and delay line results are static once calibration is done
+  assign cal_fail = cal_done && ((lane_fail != 3'd0) || dline_fail);
 
   assign irq_set   = irq_events | {1'b0, cal_fail && !cal_fail_seen, 4'd0};
   assign irq_clear = (access_write && selects(REG_IRQ_STATUS, mapped, word) && hold_strobe[0]) ? hold_wdata[5:0] : 6'd0;
@@ -387,7 +389,7 @@ module mctl_regs (
         REG_LOG_DATA_HI[6:0]:   read_value = {16'd0, log_head[47:32]};
         REG_CE_INDEX[6:0]:      read_value = ce_index;
         REG_CE_DATA[6:0]:       read_value = {16'd0, ce_data};
-        REG_CAL_RESULT[6:0]:    read_value = {8'd0, lane_dev_match, lane_fail, lane_edge, lane_delay};
+        REG_CAL_RESULT[6:0]:    read_value = {dline_fail, dline_code, lane_dev_match, lane_fail, lane_edge, lane_delay};
         REG_PATROL_POS[6:0]:    read_value = {10'd0, patrol_pos};
         REG_SCRUB_COUNT[6:0]:   read_value = scrub_count;
         REG_RETIRED_COUNT[6:0]: read_value = {23'd0, retired_count};
