@@ -555,6 +555,7 @@ module mctl #(
     .lane_dq_i       (lane_dq_i),
     .tok_rise        (tok_rise),
     .tok_fall        (tok_fall),
+    .lane_select     (lane_select),
     .cal_mode        (cal_mode),
     .cal_measure     (cal_measure),
     .cal_trial       (cal_trial),

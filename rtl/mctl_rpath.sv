@@ -19,6 +19,7 @@ module mctl_rpath #(
   // Launcher tokens and calibration levels
   input  logic                              tok_rise,
   input  logic                              tok_fall,
+  input  logic [4:0]                        lane_select,
   input  logic                              cal_mode,
   input  logic                              cal_measure,
   input  logic [1:0]                        cal_trial,
@@ -100,6 +101,7 @@ module mctl_rpath #(
       .dq_i           (lane_dq_i[32*lane +: 32]),
       .tok_rise       (tok_rise),
       .tok_fall       (tok_fall),
+      .lane_select    (lane_select),
       .cal_mode       (cal_mode),
       .cal_measure    (cal_measure),
       .cal_trial      (cal_trial),

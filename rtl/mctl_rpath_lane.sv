@@ -12,6 +12,7 @@ module mctl_rpath_lane #(
 
   input  logic        tok_rise,
   input  logic        tok_fall,
+  input  logic [4:0]  lane_select,
   input  logic        cal_mode,
   input  logic        cal_measure,
   input  logic [1:0]  cal_trial,
@@ -49,26 +50,31 @@ module mctl_rpath_lane #(
   // Token synchronisers
   // ---------------------------------------------------------------------------
 
-  // tok_rise is also sampled on the falling rck edge, for the phase measurement only
-  logic rck_inverted;
+  // The delayed copies serve the phase measurement alone
+  logic rise_delayed;
+  logic fall_delayed;
   logic rise_sync;
-  logic rise_sync_falling;
   logic fall_sync;
+  logic rise_delayed_sync;
+  logic fall_delayed_sync;
 
-  assign rck_inverted = ~rck;
+  mctl_delay_segment u_rise_delay (
+    .in     (tok_rise),
+    .select (lane_select),
+    .out    (rise_delayed)
+  );
+
+  mctl_delay_segment u_fall_delay (
+    .in     (tok_fall),
+    .select (lane_select),
+    .out    (fall_delayed)
+  );
 
   mctl_sync u_rise_sync (
     .clk   (rck),
     .rst_n (lane_rst_n),
     .d     (tok_rise),
     .q     (rise_sync)
-  );
-
-  mctl_sync u_rise_falling_edge_sync (
-    .clk   (rck_inverted),
-    .rst_n (lane_rst_n),
-    .d     (tok_rise),
-    .q     (rise_sync_falling)
   );
 
   mctl_sync u_fall_sync (
@@ -78,38 +84,59 @@ module mctl_rpath_lane #(
     .q     (fall_sync)
   );
 
+  mctl_sync u_rise_delayed_sync (
+    .clk   (rck),
+    .rst_n (lane_rst_n),
+    .d     (rise_delayed),
+    .q     (rise_delayed_sync)
+  );
+
+  mctl_sync u_fall_delayed_sync (
+    .clk   (rck),
+    .rst_n (lane_rst_n),
+    .d     (fall_delayed),
+    .q     (fall_delayed_sync)
+  );
+
   // The token registers keep their value through a lane reset, so toggles are
   // ignored until the synchronisers and the previous-value registers have refilled.
   logic [1:0] arm_count;
   logic       armed;
   logic       rise_previous;
   logic       fall_previous;
-  logic       rise_falling_retimed;
+  logic       rise_delayed_previous;
+  logic       fall_delayed_previous;
   logic       rise_seen;
   logic       fall_seen;
+  logic       rise_delayed_seen;
+  logic       fall_delayed_seen;
   logic       token_seen;
 
   assign armed = (arm_count == 2'd3);
 
   always_ff @(posedge rck or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
-      arm_count            <= '0;
-      rise_previous        <= 1'b0;
-      fall_previous        <= 1'b0;
-      rise_falling_retimed <= 1'b0;
+      arm_count             <= '0;
+      rise_previous         <= 1'b0;
+      fall_previous         <= 1'b0;
+      rise_delayed_previous <= 1'b0;
+      fall_delayed_previous <= 1'b0;
     end else begin
       if (!armed) begin
         arm_count <= arm_count + 2'd1;
       end
-      rise_previous        <= rise_sync;
-      fall_previous        <= fall_sync;
-      rise_falling_retimed <= rise_sync_falling;
+      rise_previous         <= rise_sync;
+      fall_previous         <= fall_sync;
+      rise_delayed_previous <= rise_delayed_sync;
+      fall_delayed_previous <= fall_delayed_sync;
     end
   end
 
-  assign rise_seen  = armed && (rise_sync != rise_previous);
-  assign fall_seen  = armed && (fall_sync != fall_previous);
-  assign token_seen = lane_edge ? fall_seen : rise_seen;
+  assign rise_seen         = armed && (rise_sync != rise_previous);
+  assign fall_seen         = armed && (fall_sync != fall_previous);
+  assign rise_delayed_seen = armed && (rise_delayed_sync != rise_delayed_previous);
+  assign fall_delayed_seen = armed && (fall_delayed_sync != fall_delayed_previous);
+  assign token_seen        = lane_edge ? fall_seen : rise_seen;
 
   // ---------------------------------------------------------------------------
   // Delay and eight-beat window
@@ -180,59 +207,33 @@ module mctl_rpath_lane #(
   // Token phase measurement
   // ---------------------------------------------------------------------------
 
-  // When the rising-edge synchroniser shows a toggle, the retimed falling-edge
-  // copy already shows it exactly when the falling edge saw the toggle first.
+  // A tok_rise toggle votes for tok_rise when its delayed copy arrives in the
+  // same rck cycle and the delayed tok_fall only in a later one. That holds
+  // for toggles in the middle half of the rck period.
   logic       measure_previous;
   logic       measure_start;
-  logic       seen_rising_first;
-  logic       seen_falling_first;
-  logic [3:0] rise_interval;
-  logic [3:0] rise_interval_last;
-  logic [1:0] rise_detections;
-  logic       rise_unstable;
+  logic       measure_end;
+  logic       vote;
+  logic [6:0] vote_count;
 
   assign measure_start = cal_measure && !measure_previous;
+  assign measure_end   = !cal_measure && measure_previous;
+  assign vote          = rise_seen && rise_delayed_seen && !fall_delayed_seen;
 
-  // Tokens leave at a fixed spacing. A rising-edge sampler whose interval
-  // between tokens moves has the toggle on its own edge, where tok_rise has no
-  // margin and tok_fall has half a period.
   always_ff @(posedge rck or negedge lane_cal_rst_n) begin
     if (!lane_cal_rst_n) begin
-      measure_previous   <= 1'b0;
-      seen_rising_first  <= 1'b0;
-      seen_falling_first <= 1'b0;
-      rise_interval      <= '0;
-      rise_interval_last <= '0;
-      rise_detections    <= '0;
-      rise_unstable      <= 1'b0;
-      lane_edge          <= 1'b0;
+      measure_previous <= 1'b0;
+      vote_count       <= '0;
+      lane_edge        <= 1'b0;
     end else begin
       measure_previous <= cal_measure;
       if (measure_start) begin
-        seen_rising_first  <= 1'b0;
-        seen_falling_first <= 1'b0;
-        rise_interval      <= '0;
-        rise_detections    <= '0;
-        rise_unstable      <= 1'b0;
-      end else if (cal_measure && rise_seen) begin
-        if (rise_falling_retimed == rise_sync) begin
-          seen_falling_first <= 1'b1;
-        end else begin
-          seen_rising_first <= 1'b1;
-        end
-        rise_interval      <= '0;
-        rise_interval_last <= rise_interval;
-        if (rise_detections != 2'd2) begin
-          rise_detections <= rise_detections + 2'd1;
-        end
-        if ((rise_detections == 2'd2) && (rise_interval != rise_interval_last)) begin
-          rise_unstable <= 1'b1;
-        end
-      end else if (cal_measure && (rise_interval != 4'hF)) begin
-        rise_interval <= rise_interval + 4'd1;
+        vote_count <= '0;
+      end else if (cal_measure && vote) begin
+        vote_count <= vote_count + 7'd1;
       end
-      if (cal_measure && !measure_start) begin
-        lane_edge <= rise_unstable || (seen_rising_first && !seen_falling_first);
+      if (measure_end) begin
+        lane_edge <= (vote_count < 7'd32);
       end
     end
   end
@@ -328,7 +329,13 @@ module mctl_rpath_lane #(
   assert property (@(posedge rck) (beat_push && fifo_full) !== 1'b1)
     else $error("capture FIFO overflow on lane %0d", LANE);
 
-  assert property (@(posedge rck) (window_open && window_count > 4'd1 && (lane_calibrated || cal_mode)) !== 1'b1)
+  // Tokens of the phase measurement open windows that nothing reads, and a
+  // token on an rck edge may be seen a cycle early, so they are left out.
+  assert property (@(posedge rck)
+    (window_open && window_count > 4'd1 && (lane_calibrated || (cal_mode && !cal_measure))) !== 1'b1)
     else $error("read window of lane %0d restarted before its eighth beat", LANE);
+
+  assert property (@(posedge rck) (cal_measure && measure_previous && !$stable(lane_select)) !== 1'b1)
+    else $error("delay select of lane %0d changed during the phase measurement", LANE);
 
 endmodule
