@@ -1,10 +1,10 @@
 // =============================================================================
-// mctl_delay_segment.sv : tapped buffer chain with a 32-to-1 tap select
+// mctl_delay_segment.sv : tapped buffer chain with a 64-to-1 tap select
 // =============================================================================
 
 module mctl_delay_segment (
   input  logic       in,
-  input  logic [4:0] select,
+  input  logic [5:0] select,
   output logic       out
 );
 
@@ -12,16 +12,15 @@ module mctl_delay_segment (
   // Buffer chain
   // ---------------------------------------------------------------------------
 
-  // Tap i is the output of stage i, tap 0 the input. The last stage drives
-  // nothing and loads tap 31 as every other tap is loaded.
-  logic [32:0] tap;
+  // Tap 0 is the input and tap k the output of stage k
+  logic [63:0] tap;
 
   assign tap[0] = in;
 
-  for (genvar stage = 0; stage < 32; stage++) begin : u_stage
+  for (genvar stage = 1; stage < 64; stage++) begin : u_stage
     sg13g2_buf_1 u_cell (
-      .A (tap[stage]),
-      .X (tap[stage + 1])
+      .A (tap[stage - 1]),
+      .X (tap[stage])
     );
   end
 
@@ -29,24 +28,31 @@ module mctl_delay_segment (
   // Tap select tree
   // ---------------------------------------------------------------------------
 
-  // Heap order: node 1 is the output and nodes 32 to 63 are the taps. Node i
-  // passes node 2i when its level's select bit is 0 and node 2i + 1 when it is 1.
-  logic [63:1] node;
+  // Node 0 is the output, nodes 1 to 4 the second level, 5 to 20 the first
+  // level and 21 to 84 the taps. Node i passes one of nodes 4i + 1 to 4i + 4.
+  logic [84:0] node;
 
-  assign node[63:32] = tap[31:0];
+  assign node[84:21] = tap;
 
-  for (genvar level = 0; level < 5; level++) begin : u_level
-    for (genvar mux = 0; mux < (16 >> level); mux++) begin : u_mux
-      localparam int INDEX = (16 >> level) + mux;
-      sg13g2_mux2_1 u_cell (
-        .A0 (node[2 * INDEX]),
-        .A1 (node[2 * INDEX + 1]),
-        .S  (select[level]),
+  for (genvar level = 0; level < 3; level++) begin : u_level
+    localparam int COUNT = 16 >> (2 * level);
+    localparam int FIRST = (COUNT - 1) / 3;
+
+    for (genvar mux = 0; mux < COUNT; mux++) begin : u_mux
+      localparam int INDEX = FIRST + mux;
+
+      sg13g2_mux4_1 u_cell (
+        .A0 (node[4 * INDEX + 1]),
+        .A1 (node[4 * INDEX + 2]),
+        .A2 (node[4 * INDEX + 3]),
+        .A3 (node[4 * INDEX + 4]),
+        .S0 (select[2 * level]),
+        .S1 (select[2 * level + 1]),
         .X  (node[INDEX])
       );
     end
   end
 
-  assign out = node[1];
+  assign out = node[0];
 
 endmodule
