@@ -260,8 +260,8 @@ module mctl #(
   logic [2:0]          lane_edge;
   logic [2:0]          lane_fail;
   logic [11:0]         lane_dev_match;
-  logic [4:0]          lane_select;
-  logic [6:0]          dline_code;
+  logic [5:0]          lane_select;
+  logic [7:0]          dline_code;
   logic                dline_fail;
   logic [3*32-1:0]     lane_dq_i;
 

@@ -51,8 +51,8 @@ module mctl_launch (
   output logic [1:0]  cal_trial,
   output logic        cal_choose,
   input  logic [5:0]  lane_delay,
-  output logic [4:0]  lane_select,
-  output logic [6:0]  dline_code,
+  output logic [5:0]  lane_select,
+  output logic [7:0]  dline_code,
   output logic        dline_fail,
 
   // SDRAM command

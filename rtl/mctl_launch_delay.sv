@@ -10,29 +10,31 @@ module mctl_launch_delay (
   input  logic       measure,
   output logic       done,
 
-  output logic [4:0] lane_select,
-  output logic [6:0] dline_code,
+  output logic [5:0] lane_select,
+  output logic [7:0] dline_code,
   output logic       dline_fail
 );
 
-  localparam logic [6:0] CODE_LAST      = 7'd123;
-  localparam logic [4:0] SETTLE_CYCLES  = 5'd4;
-  localparam logic [4:0] SAMPLE_CYCLES  = 5'd16;
+  localparam logic [7:0] CODE_LAST      = 8'd251;
+  localparam logic [7:0] CODE_TYPICAL   = 8'd76;
+  localparam logic [5:0] SETTLE_CYCLES  = 6'd4;
+  localparam logic [5:0] SAMPLE_CYCLES  = 6'd32;
+  localparam logic [5:0] CODE_CYCLES    = SETTLE_CYCLES + SAMPLE_CYCLES;
   localparam logic [4:0] LONG_THRESHOLD = 5'd8;
-  localparam logic [4:0] CODE_CYCLES    = SETTLE_CYCLES + SAMPLE_CYCLES;
+  localparam logic [4:0] ZERO_LIMIT     = 5'd2;
 
   // ---------------------------------------------------------------------------
   // Master line
   // ---------------------------------------------------------------------------
 
   // Delay code n = 4 s + k: the first k segments take select s + 1, the others s
-  logic [6:0] code;
+  logic [7:0] code;
   logic       probe;
-  logic [4:0] segment_select [4];
+  logic [5:0] segment_select [4];
   logic [4:0] line;
 
   for (genvar segment = 0; segment < 4; segment++) begin : g_segment
-    assign segment_select[segment] = code[6:2] + 5'(segment < code[1:0]);
+    assign segment_select[segment] = code[7:2] + 6'(segment < code[1:0]);
 
     mctl_delay_segment u_segment (
       .in     (line[segment]),
@@ -54,6 +56,7 @@ module mctl_launch_delay (
   logic       line_sampled;
   logic [1:0] probe_copy;
   logic       sample_long;
+  logic       sample_rising;
 
   mctl_sync u_line_sync (
     .clk   (clk_mem),
@@ -62,26 +65,60 @@ module mctl_launch_delay (
     .q     (line_sampled)
   );
 
-  assign sample_long = line_sampled ^ probe_copy[1];
+  assign sample_long   = line_sampled ^ probe_copy[1];
+  assign sample_rising = probe_copy[1];
 
   // ---------------------------------------------------------------------------
-  // Code stepping
+  // Code search
   // ---------------------------------------------------------------------------
 
+  // Coarse steps of 4 from code 0 up to the first long code, then single
+  // steps from 3 below it. Code 0 must be short, or the line is stuck.
   logic       running;
-  logic [4:0] cycle;
+  logic       fine;
+  logic [5:0] cycle;
   logic [4:0] long_count;
   logic       counting;
   logic       code_start;
-  logic       code_step;
-  logic       code_found;
   logic       code_end;
+  logic       code_long;
+  logic       fine_next;
+  logic [7:0] code_next;
+  logic       search_end;
+  logic       search_failed;
 
   assign counting   = running && (cycle >= SETTLE_CYCLES) && (cycle < CODE_CYCLES);
   assign code_start = measure && !running && !done;
   assign code_end   = running && (cycle == CODE_CYCLES);
-  assign code_found = code_end && (long_count >= LONG_THRESHOLD);
-  assign code_step  = code_end && !code_found && (code != CODE_LAST);
+  assign code_long  = (long_count >= LONG_THRESHOLD);
+
+  always_comb begin
+    fine_next     = fine;
+    code_next     = code;
+    search_end    = 1'b0;
+    search_failed = 1'b0;
+    if (code_end) begin
+      if (!fine && code == 8'd0 && long_count > ZERO_LIMIT) begin
+        search_end    = 1'b1;
+        search_failed = 1'b1;
+      end else if (!fine && code_long) begin
+        fine_next = 1'b1;
+        code_next = code - 8'd3;
+      end else if (!fine && code > CODE_LAST - 8'd4) begin
+        fine_next = 1'b1;
+        code_next = code + 8'd1;
+      end else if (!fine) begin
+        code_next = code + 8'd4;
+      end else if (code_long) begin
+        search_end = 1'b1;
+      end else if (code == CODE_LAST) begin
+        search_end    = 1'b1;
+        search_failed = 1'b1;
+      end else begin
+        code_next = code + 8'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk_mem or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
@@ -89,6 +126,7 @@ module mctl_launch_delay (
       probe_copy <= '0;
       running    <= 1'b0;
       done       <= 1'b0;
+      fine       <= 1'b0;
       cycle      <= '0;
       long_count <= '0;
     end else begin
@@ -98,18 +136,20 @@ module mctl_launch_delay (
         done    <= 1'b0;
       end else if (code_start) begin
         running    <= 1'b1;
+        fine       <= 1'b0;
         cycle      <= '0;
         long_count <= '0;
       end else if (running) begin
         probe <= ~probe;
-        cycle <= cycle + 5'd1;
-        if (counting && sample_long) begin
+        cycle <= cycle + 6'd1;
+        if (counting && sample_rising && sample_long) begin
           long_count <= long_count + 5'd1;
         end
         if (code_end) begin
+          fine       <= fine_next;
           cycle      <= '0;
           long_count <= '0;
-          if (!code_step) begin
+          if (search_end) begin
             running <= 1'b0;
             done    <= 1'b1;
           end
@@ -123,12 +163,14 @@ module mctl_launch_delay (
   // ---------------------------------------------------------------------------
 
   // Only a core reset clears the results, so a memory reset after calibration
-  // keeps them. A lane segment takes (n + 4) / 4: half a stage of rounding and
-  // half a stage for the probe's clock-to-output and the sampler's setup,
-  // which the measurement includes and the lane does not.
-  logic [7:0] code_rounded;
+  // keeps them. A lane segment takes (n + 6) / 4. The probe's clock-to-output
+  // and the sampler's setup take about four stages off the line that spans a
+  // period, and two more stages round to the nearest select.
+  logic [7:0] code_chosen;
+  logic [8:0] code_rounded;
 
-  assign code_rounded = {1'b0, code} + 8'd4;
+  assign code_chosen  = search_failed ? CODE_TYPICAL : code;
+  assign code_rounded = {1'b0, code_chosen} + 9'd6;
 
   always_ff @(posedge clk_mem or negedge core_rst_mem_n) begin
     if (!core_rst_mem_n) begin
@@ -138,11 +180,12 @@ module mctl_launch_delay (
     end else if (code_start) begin
       code       <= '0;
       dline_fail <= 1'b0;
-    end else if (code_step) begin
-      code <= code + 7'd1;
+    end else if (search_end) begin
+      code        <= code_chosen;
+      lane_select <= (code_rounded[8:2] > 7'd63) ? 6'd63 : code_rounded[7:2];
+      dline_fail  <= search_failed;
     end else if (code_end) begin
-      lane_select <= (code_rounded[7:2] > 6'd31) ? 5'd31 : code_rounded[6:2];
-      dline_fail  <= !code_found;
+      code <= code_next;
     end
   end
 

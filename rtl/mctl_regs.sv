@@ -49,7 +49,7 @@ module mctl_regs (
   input  logic [2:0]  lane_edge,
   input  logic [2:0]  lane_fail,
   input  logic [11:0] lane_dev_match,
-  input  logic [6:0]  dline_code,
+  input  logic [7:0]  dline_code,
   input  logic        dline_fail,
 
   // Scrubber
@@ -326,6 +326,7 @@ module mctl_regs (
   logic launch_idle_core;
   logic cal_fail;
   logic cal_fail_seen;
+  logic dline_failed;
   logic [5:0] irq_status;
   logic [5:0] irq_set;
   logic [5:0] irq_clear;
@@ -340,7 +341,8 @@ module mctl_regs (
   );
 
   // Lane and delay line results are static once calibration is done
-  assign cal_fail = cal_done && ((lane_fail != 3'd0) || dline_fail);
+  assign dline_failed = cal_done && dline_fail;
+  assign cal_fail     = cal_done && ((lane_fail != 3'd0) || dline_fail);
 
   assign irq_set   = irq_events | {1'b0, cal_fail && !cal_fail_seen, 4'd0};
   assign irq_clear = (access_write && selects(REG_IRQ_STATUS, mapped, word) && hold_strobe[0]) ? hold_wdata[5:0] : 6'd0;
@@ -370,7 +372,7 @@ module mctl_regs (
       case ({hold_addr[6:2], 2'b00})
         REG_ID[6:0]:            read_value = ID_VALUE;
         REG_CTRL[6:0]:          read_value = ctrl;
-        REG_STATUS[6:0]:        read_value = {26'd0, launch_idle_core, fill_done, cal_fail, cal_done, init_done, sched_ready};
+        REG_STATUS[6:0]:        read_value = {25'd0, dline_failed, launch_idle_core, fill_done, cal_fail, cal_done, init_done, sched_ready};
         REG_TIMING0[6:0]:       read_value = timing0;
         REG_TIMING1[6:0]:       read_value = timing1;
         REG_TIMING2[6:0]:       read_value = timing2;
@@ -389,7 +391,7 @@ module mctl_regs (
         REG_LOG_DATA_HI[6:0]:   read_value = {16'd0, log_head[47:32]};
         REG_CE_INDEX[6:0]:      read_value = ce_index;
         REG_CE_DATA[6:0]:       read_value = {16'd0, ce_data};
-        REG_CAL_RESULT[6:0]:    read_value = {dline_fail, dline_code, lane_dev_match, lane_fail, lane_edge, lane_delay};
+        REG_CAL_RESULT[6:0]:    read_value = {dline_code, lane_dev_match, lane_fail, lane_edge, lane_delay};
         REG_PATROL_POS[6:0]:    read_value = {10'd0, patrol_pos};
         REG_SCRUB_COUNT[6:0]:   read_value = scrub_count;
         REG_RETIRED_COUNT[6:0]: read_value = {23'd0, retired_count};
