@@ -19,7 +19,7 @@ module mctl_rpath #(
   // Launcher tokens and calibration levels
   input  logic                              tok_rise,
   input  logic                              tok_fall,
-  input  logic [4:0]                        lane_select,
+  input  logic [5:0]                        lane_select,
   input  logic                              cal_mode,
   input  logic                              cal_measure,
   input  logic [1:0]                        cal_trial,

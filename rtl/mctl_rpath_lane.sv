@@ -12,7 +12,7 @@ module mctl_rpath_lane #(
 
   input  logic        tok_rise,
   input  logic        tok_fall,
-  input  logic [4:0]  lane_select,
+  input  logic [5:0]  lane_select,
   input  logic        cal_mode,
   input  logic        cal_measure,
   input  logic [1:0]  cal_trial,
@@ -207,18 +207,20 @@ module mctl_rpath_lane #(
   // Token phase measurement
   // ---------------------------------------------------------------------------
 
-  // A tok_rise toggle votes for tok_rise when its delayed copy arrives in the
-  // same rck cycle and the delayed tok_fall only in a later one. That holds
-  // for toggles in the middle half of the rck period.
+  // A rising tok_rise transition votes for tok_rise when its delayed copy
+  // arrives in the same rck cycle and the delayed tok_fall only in a later
+  // one. That holds for toggles in the middle half of the rck period. Falling
+  // transitions are left out because the cells' fall delays differ from the
+  // rise delays that the master line measures.
   logic       measure_previous;
   logic       measure_start;
   logic       measure_end;
   logic       vote;
-  logic [6:0] vote_count;
+  logic [5:0] vote_count;
 
   assign measure_start = cal_measure && !measure_previous;
   assign measure_end   = !cal_measure && measure_previous;
-  assign vote          = rise_seen && rise_delayed_seen && !fall_delayed_seen;
+  assign vote          = rise_seen && rise_sync && rise_delayed_seen && !fall_delayed_seen;
 
   always_ff @(posedge rck or negedge lane_cal_rst_n) begin
     if (!lane_cal_rst_n) begin
@@ -230,10 +232,10 @@ module mctl_rpath_lane #(
       if (measure_start) begin
         vote_count <= '0;
       end else if (cal_measure && vote) begin
-        vote_count <= vote_count + 7'd1;
+        vote_count <= vote_count + 6'd1;
       end
       if (measure_end) begin
-        lane_edge <= (vote_count < 7'd32);
+        lane_edge <= (vote_count < 6'd16);
       end
     end
   end
@@ -308,17 +310,20 @@ module mctl_rpath_lane #(
 
   // After a core reset the lane pushes nothing until it is calibrated again,
   // because bursts issued before the reset still arrive with the old delay.
+  // The fail flag starts set, so a lane without rck reports its failure.
   always_ff @(posedge rck or negedge lane_cal_rst_n) begin
     if (!lane_cal_rst_n) begin
       lane_delay      <= '0;
-      lane_fail       <= 1'b0;
+      lane_fail       <= 1'b1;
       lane_dev_match  <= '0;
       lane_calibrated <= 1'b0;
     end else if (cal_choose) begin
       lane_delay      <= chosen_delay;
-      lane_fail       <= (delay_pass == '0);
       lane_dev_match  <= (delay_pass == '0) ? 4'd0 : trial_match[chosen_delay];
       lane_calibrated <= 1'b1;
+      if (delay_pass != '0) begin
+        lane_fail <= 1'b0;
+      end
     end
   end
 
