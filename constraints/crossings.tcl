@@ -63,6 +63,21 @@ set_false_path -hold -from $resets
 }]
 
 # ------------------------------------------------------------------------------
+# clk_mem to clk_mem
+# ------------------------------------------------------------------------------
+
+# The master delay line's sampler takes the line's output near its own edge on
+# purpose, since the measurement asks whether the line is shorter than one
+# period. Its first stage is cut from the probe and the delay code. Only its
+# second stage is read, and the code is held for four cycles before and during
+# every counted sample.
+set line_sampler [get_pins -quiet u_launch.u_delay.u_line_sync.sync_stage1*/D]
+if {![llength $line_sampler]} {
+  error "no D pin of the delay line sampler"
+}
+set_false_path -from [::mctl::cells {u_launch.u_delay.probe* u_launch.u_delay.code*}] -to $line_sampler
+
+# ------------------------------------------------------------------------------
 # clk_mem to clk_core
 # ------------------------------------------------------------------------------
 
@@ -80,16 +95,35 @@ set_false_path -hold -from $resets
   u_regs.u_status_sync.sync_stage1*
 }]
 
+# The delay code and the line's fail flag are set before the pattern write and
+# read only after CAL_DONE has crossed, so they are static where they are read.
+::mctl::crossing [::mctl::cells {u_launch.u_delay.code* u_launch.u_delay.dline_fail*}] \
+  [get_clocks clk_core]
+
 # ------------------------------------------------------------------------------
 # clk_mem to rck0, rck1 and rck2
 # ------------------------------------------------------------------------------
 
-# Read token toggles, each into a two-flop synchroniser on both rck edges
+# Read token toggles, each into a two-flop synchroniser
 ::mctl::crossing [get_clocks clk_mem] [::mctl::cells {
   u_rpath.g_lane*.u_lane.u_rise_sync.sync_stage1*
-  u_rpath.g_lane*.u_lane.u_rise_falling_edge_sync.sync_stage1*
   u_rpath.g_lane*.u_lane.u_fall_sync.sync_stage1*
 }]
+
+# The delayed token copies pass a lane delay segment first, whose longest tap
+# (select 63, 9.1 ns at the slow corner) is longer than a period by design.
+# Their bound leaves room for that tap and the token's route to the lane.
+set delayed_token_syncs [::mctl::cells {
+  u_rpath.g_lane*.u_lane.u_rise_delayed_sync.sync_stage1*
+  u_rpath.g_lane*.u_lane.u_fall_delayed_sync.sync_stage1*
+}]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_mem] -to $delayed_token_syncs
+set_false_path -hold -from [get_clocks clk_mem] -to $delayed_token_syncs
+
+# The lane delay select is loaded once, when the master line has been
+# measured, and holds from before the phase measurement until the next
+# calibration, so the lanes see it static.
+::mctl::crossing [::mctl::cells u_launch.u_delay.lane_select*] [get_clocks {rck0 rck1 rck2}]
 
 # Calibration controls change only between calibration steps, while no read
 # data or token is in flight, so the lanes see them static.
