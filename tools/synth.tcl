@@ -54,8 +54,23 @@ if { [info exists ::env(SYNTH_UNITS)] && [string trim $::env(SYNTH_UNITS)] ne ""
 }
 
 read_rtl -top $top -ignore_assertions {*}$parameters {*}[setting SYNTH_FILES]
+
 # The constraints source the sign-off helper for port delays
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
+
+# ------------------------------------------------------------------------------
+# Delay segments
+# ------------------------------------------------------------------------------
+
+# The read token's delay segments keep every cell and net as instantiated,
+# with no buffer added, since their delay is their function.
+foreach pattern { u_launch?u_delay.g_segment*.u_segment u_rpath?g_lane*.u_lane.u_*_delay } {
+  set segments [get_cells -quiet $pattern]
+  if { ![llength $segments] } {
+    error "no delay segment matches $pattern"
+  }
+  set_dont_touch $segments
+}
 
 synthesize -stages $stages
 
