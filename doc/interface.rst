@@ -731,7 +731,7 @@ configuration register and no counter.
    * - 0x058
      - CAL_RESULT
      - RO
-     - 0x0000_0000
+     - 0x0000_0E00
      - calibration results
    * - 0x05C
      - PATROL_POS
@@ -806,13 +806,17 @@ synchroniser.
      - calibration has finished since the last core reset
    * - 3
      - CAL_FAIL
-     - CAL_DONE and at least one lane found no passing delay
+     - CAL_DONE, and at least one lane found no passing delay or the delay line failed
    * - 4
      - FILL_DONE
      - the fill has finished since the last core reset
    * - 5
      - LAUNCH_IDLE
      - the launcher is idle or has finished its flush, and takes its settings
+   * - 6
+     - DLINE_FAIL
+     - CAL_DONE and the master delay line failed (stuck, or no code up to 251 spans a period), so
+       the lanes took the typical corner's select
 
 The fields of the timing registers are listed below. A field of 0 acts as 1.
 
@@ -945,7 +949,7 @@ ahb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE, reaching the pin two or three hc
      - a log entry is lost or dropped
    * - 4
      - CAL_FAIL
-     - calibration finishes with a failed lane
+     - calibration finishes with a failed lane or a failed delay line
    * - 5
      - HOTSPOT
      - a region becomes hot for the first time
@@ -979,10 +983,14 @@ The fields of CE_DATA and CAL_RESULT are listed below.
      - token of lanes 0 to 2, 1 for the falling clk_mem launch
    * - CAL_RESULT [11:9]
      - fail
-     - lanes 0 to 2 found no passing delay (their delay is then 0)
+     - lanes 0 to 2 found no passing delay (their delay is then 0). Set by a core reset, so a lane
+       that never calibrates reads 1
    * - CAL_RESULT [23:12]
      - match
      - bit 12 + d is set when device d matched at its lane's chosen delay
+   * - CAL_RESULT [31:24]
+     - dline_code
+     - delay code n* of the master delay line, 76 when the line failed (STATUS.DLINE_FAIL)
 
 4.3 Side effects and rules
 --------------------------

@@ -57,7 +57,8 @@ calibration. AXI cannot reach it, and the scrubber never visits it.
 
 The units below are the instances of the top. Each is one module file. SRAMs, clock gates and
 synchronisers sit behind the wrappers ``mctl_sram_*``, ``mctl_clock_gate``, ``mctl_sync``,
-``mctl_reset_sync`` and ``mctl_async_fifo``.
+``mctl_reset_sync`` and ``mctl_async_fifo``, and the cells of the token delay lines behind
+``mctl_delay_segment``.
 
 .. list-table:: Units
    :header-rows: 1
@@ -202,7 +203,7 @@ top are listed below.
    * - core_rst_mem_n
      - clk_mem
      - rst_core_n as seen by clk_mem. It flushes the launcher and clears its cold, calibration
-       and fill flags.
+       and fill flags, the delay code and the lane select.
    * - mem_rst_core_n
      - clk_core
      - rst_mem_n as seen by clk_core. It holds the crossings and starts the replay.
@@ -218,7 +219,7 @@ top are listed below.
        side.
    * - lane_cal_rst_n[N]
      - rckN
-     - rst_core_n. It clears lane N's calibration results.
+     - rst_core_n. It clears lane N's calibration results and sets its fail flag.
 
 A crossing FIFO is cleared on both sides when either side is reset. The clk_mem side of the
 operation FIFO and the clk_core sides of the operation FIFO, the three capture FIFOs and the read
@@ -476,10 +477,11 @@ loads whenever the synchronised CTRL.INJ_ARM is 0 or the launcher idles.
 3.5 Read capture and calibration
 --------------------------------
 
-Each lane has a capture register on every rising rck edge, three token synchronisers and a capture
-FIFO of eight 32-bit words. The synchronisers take tok_rise on the rising rck edge, tok_rise on the
-falling rck edge (for the phase measurement only) and tok_fall on the rising edge. After a lane
-reset, toggles are ignored for three rck cycles.
+Each lane has a capture register on every rising rck edge, four token synchronisers and a capture
+FIFO of eight 32-bit words. All four synchronisers sample on the rising rck edge. They take
+tok_rise, tok_fall, and copies of tok_rise and tok_fall that pass the lane's two delay segments
+(rise_delayed and fall_delayed, section 3.5.1). The delayed copies serve the phase measurement
+alone. After a lane reset, toggles are ignored for three rck cycles.
 
 A READ's toggle of the chosen token opens the lane's capture window. The first beat pushed is the
 DQ sampled 2 + d rck edges after the edge at which the first synchroniser stage sampled the
@@ -496,31 +498,122 @@ listed below.
 
    * - Step
      - Action
+   * - Delay line
+     - The launcher finds the delay code at which four delay segments in series span one clk_mem
+       period (section 3.5.1). Each lane segment then takes the select that makes it a quarter
+       period.
    * - Pattern
      - One WRITE of the fixed pattern to the reserved line. Byte b of device d is
        ({d[3:0], b[2:0], d[0] ^ b[0]}) XOR 8'hA5, so every device byte differs between beats and
        between devices.
    * - Phase measurement
-     - 64 tokens, eight cycles apart, without READs. For every tok_rise toggle a lane notes whether
-       its falling-edge sampler saw it no later than its rising-edge sampler ("falling first") or
-       not ("rising first").
+     - 64 tokens, eight cycles apart, without READs. For each rising tok_rise transition (32 of the
+       64 toggles) the lane notes whether rise_delayed was seen in the same rck cycle as tok_rise
+       and fall_delayed in a later one. Such a transition is a vote for tok_rise. The vote count
+       clears when the measurement starts.
    * - Edge choice
-     - A lane uses tok_fall if every measured toggle was "rising first", and tok_rise otherwise.
+     - A lane uses tok_rise when at least 16 of the 32 rising transitions voted for it, and
+       tok_fall otherwise.
    * - Trials
      - For each delay 0 to 3, eight READs of the reserved line. In every window each device's
        byte of each beat is compared with the pattern.
    * - Choice
      - A delay passes when it saw reads and at least two of the lane's four devices matched all
        eight beats of every read. The lane takes the smallest passing delay. When none passes, the
-       lane fails, keeps delay 0 and raises CAL_FAIL.
+       lane keeps delay 0 and its fail flag, and raises CAL_FAIL.
 
 The results (delay, edge, fail flag and the devices that matched) are registers in the lane's rck
-domain. Only rst_core_n clears them, and they are read as static values after CAL_DONE. A slipped
-lane replaces four symbols in each codeword, and about a fifth of such patterns decode as a wrong
-correction, so calibration margin, not the code, protects against slips.
+domain. Only rst_core_n clears them, and they are read as static values after CAL_DONE. The fail
+flag is set by rst_core_n and cleared only when a delay passes at the choice, so a lane whose rck is
+missing reports a failure and raises CAL_FAIL. Reads need the beats of every lane, so such a lane
+stops reads, and software treats a lane failure with no matching device as fatal.
 
-The two-edge measurement only tells in which half of the rck period the toggle lands. Section 13.6
-gives the margin that the chosen rule really leaves, which is a known open weakness.
+A slipped lane replaces four symbols in each codeword, and about a fifth of such patterns decode
+as a wrong correction, so calibration margin, not the code, protects against slips. Section 13.6
+derives the margin of the chosen token.
+
+3.5.1 Delay line
+----------------
+
+A delay segment (wrapper ``mctl_delay_segment``, ports in, select[5:0] and out) is a chain of 63
+sg13g2_buf_1 stages with taps 0 (the input) to 63 (after stage 63), and a 64-to-1 tree of three
+levels of sg13g2_mux4_1 (16, 4 and 1 cells) that passes tap select to out. Its delay is the three
+mux levels plus select stages. Both cell types are instantiated as kit cells, so every segment has
+the same structure. The layout flow keeps them unchanged (dont_touch) and places each segment's
+cells together, the lane segments beside the lane's token synchronisers. The delays below are
+taken from the kit's Liberty at about 5 fF of load and 0.1 ns of input slew.
+
+.. list-table:: Delay segment figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+   * - Stage (sg13g2_buf_1), t
+     - 0.13 ns
+     - 0.068 ns
+   * - Mux level (sg13g2_mux4_1)
+     - 0.30 ns
+     - 0.14 ns
+   * - Segment at select 0
+     - 0.9 ns
+     - 0.42 ns
+   * - Segment at select 63
+     - 9.1 ns
+     - 4.7 ns
+   * - Select for a quarter period
+     - about 12
+     - about 31
+
+The master line in the launcher (clk_mem) is four segments in series. A probe register toggles on
+every rising clk_mem edge while the line is measured and drives the line, and a two-flop
+synchroniser on clk_mem samples the line's output. The probe's own value passes two more registers
+beside it. A sample is "long" when the synchroniser output differs from that copy, which happens
+when the line's delay plus the probe's clock-to-output and the sampler's setup exceeds one period
+(and stays under two). Only samples of a rising probe transition count.
+
+The delay code n (0 to 251) sets segment i of the master line to select s + 1 for i < k and to s
+otherwise, where n = 4 s + k, so each step of n adds about one stage to the line. At each code the
+launcher waits four cycles and then takes 16 rising samples (32 cycles). A code is long when at
+least 8 of its 16 samples are long. The search starts at code 0, which must read at most 2 long
+samples, and steps up by 4 (one stage in every segment) until a code is long. It then steps back by
+4 and goes up by 1. The first long code is the delay code n*. Each lane segment takes select
+(n* + 6) / 4, rounded down, at most 63. The offset adds about four stages of the line for the
+probe's clock-to-output and the sampler's setup, which the measurement includes and the lane
+segments do not (about 0.5 ns slow and 0.25 ns fast, four to five stages at both corners), and two
+for the rounding.
+
+The line has failed when code 0 reads more than 2 long samples (a stuck sampler or line) or when no
+code up to 251 is long. STATUS.DLINE_FAIL is then set and CAL_FAIL raised, n* is set to the typical
+corner's code 76 (select 20) and calibration goes on.
+
+The line is measured at the start of every calibration. Outside the measurement the probe holds
+still. The delay code and the lane select are cleared by a core reset (as seen by clk_mem) and kept
+through a memory reset, like CAL_DONE, so CAL_RESULT stays whole through a memory reset. A memory
+reset during calibration restarts calibration from the delay line.
+
+3.5.2 Phase measurement
+-----------------------
+
+Let p be the time of a tok_rise toggle at the lane's synchronisers after the last rising rck edge,
+with T = 10 ns. tok_fall toggles at p + T/2 (the falling clk_mem edge), rise_delayed at p + D1 and
+fall_delayed at p + T/2 + D2, where D1 and D2 are the delays of the lane's two segments, each about
+T/4. Counted from the rck cycle in which tok_rise is seen, rise_delayed is seen one cycle later
+exactly when p > T - D1, and fall_delayed one cycle later exactly when p > T/2 - D2. A rising
+transition therefore votes for tok_rise when T/2 - D2 < p < T - D1, which with D1 = D2 = T/4 is the
+middle half of the period, where tok_rise keeps at least T/4 from both rck edges. Outside it
+tok_fall keeps at least T/4.
+
+When the toggle lies within the samplers' aperture of an rck edge (p near 0), tok_rise may be seen
+one cycle early or late. Seen early, p counts as nearly T and rise_delayed comes a cycle later.
+Seen late, p counts as nearly 0 and fall_delayed comes in the same cycle. Both readings vote against
+tok_rise, whose margin is then near 0, and tok_fall keeps about T/2. Near the two vote boundaries
+the votes may split, and either token then keeps about T/4.
+
+Only rising transitions are measured, because the cells' rise and fall delays differ (the mux4
+levels by about 0.03 ns each at the slow corner). The master line and the lanes then measure the
+same transition, and the tokens that open windows are not delayed at all.
 
 3.6 Read pipeline
 -----------------
@@ -666,7 +759,9 @@ is in the macro channels.
 ========================
 
 Every crossing is listed below. Each crossing path is bounded by set_max_delay of 7.5 ns with
-set_false_path -hold. The bits of a Gray pointer bus must arrive within 1.0 ns of each other.
+set_false_path -hold, except the delayed token copies, whose bound is 12 ns because the longest tap
+of a lane segment (select 63) is longer than a period. The bits of a Gray pointer bus must arrive
+within 1.0 ns of each other.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -694,7 +789,7 @@ set_false_path -hold. The bits of a Gray pointer bus must arrive within 1.0 ns o
      - two-flop synchroniser
    * - clk_mem
      - rckN
-     - tok_rise (on both rck edges) and tok_fall
+     - tok_rise and tok_fall, directly and through the lane's delay segments
      - two-flop synchroniser
    * - clk_mem
      - rckN
@@ -724,6 +819,14 @@ set_false_path -hold. The bits of a Gray pointer bus must arrive within 1.0 ns o
      - rckN
      - cal_mode, cal_measure, cal_trial, cal_choose
      - static, changed only with settle waits of 16 cycles around them
+   * - clk_mem
+     - rckN
+     - lane delay select
+     - static, loaded once the master line has been measured, before the phase measurement
+   * - clk_mem
+     - clk_core
+     - delay code, delay line fail flag
+     - static, set before the pattern write and read only after CAL_DONE
    * - rckN
      - clk_core
      - lane delay, edge, fail flag, matching devices
@@ -740,6 +843,11 @@ set_false_path -hold. The bits of a Gray pointer bus must arrive within 1.0 ns o
 Note that cal_measure and cal_choose are clk_mem levels used without a synchroniser in the rck
 domain. They are static by construction (each changes only after a settle wait, and the lane takes
 its results while the level holds), and the crossing check lists them as static.
+
+The master delay line's sampler (section 3.5.1) samples a clk_mem signal near its own clk_mem edge
+on purpose. It is a two-flop synchroniser whose first stage has a false path from the probe and the
+delay code. Only its second stage is read, and an assertion checks that the code holds from four
+cycles before every counted sample.
 
 6 Resets of one domain
 ======================
@@ -1310,17 +1418,17 @@ t = 10 CL + 5 ns, which the device sees as its rising edge CL cycles after the R
 that captures beat 0, both taken at the pins. The capture edge is an rck edge, so
 10 m - p = 10 CL + 5 + r for the rck edge number m counted from the last edge before t = 0.
 
-With tok_rise chosen (p below 5 ns) the first stage samples the toggle at edge 1, and the window
-opens 2 + d edges later, which gives d = m - 3. With tok_fall chosen (p above 5 ns) the toggle
-arrives at 5 ns, the first stage samples it at edge 2, and d = m - 4. In both cases the relation
-above gives
+A toggle sampled at edge 1 gives d = m - 3, and one sampled at edge 2 gives d = m - 4. With
+tok_rise chosen for T/2 - D2 < p < T - D1 (section 3.5.2), a toggle with p between T/2 and 3T/4
+is sampled at edge 1, where tok_fall would have been sampled at edge 2, so d is one larger there.
+Over all phases
 
-   d = CL - 2 + floor(r / 10 ns)
+   d = CL - 2 + floor((r + e) / 10 ns)
 
-CL 2 thus uses delays 0 to 3 for r below 40 ns, and CL 3 uses delays 1 to 3 for r below 30 ns. A
-board round trip of 0 to 2 cycles fits both, with a cycle to spare for CL 3. A longer return path
-would need a delay of 4, which the lanes do not have, and calibration would then report a failed
-lane. This range is derived, not simulated across board delays.
+with e between 0 and 2.5 ns, depending on the phase. CL 2 therefore takes round trips up to
+37.5 ns and CL 3 up to 27.5 ns at every phase. A board round trip of 0 to 2 cycles still fits both.
+A longer return path would need a delay of 4, which the lanes do not have, and calibration would
+then report a failed lane. This range is derived, not simulated across board delays.
 
 12.8 CE bookkeeping
 -------------------
@@ -1476,53 +1584,60 @@ in UE therefore issues after that retry, and the read's DE beats leave with SLVE
 13.6 Token launch edge
 ----------------------
 
-The token launch edge is a known open weakness. Let p be the time of the tok_rise toggle at the
-rising-edge synchroniser after the last rising rck edge (period T = 10 ns). tok_fall arrives at
-p + 5 ns. A token's margin is its distance to the nearest rising rck edge. tok_rise therefore has
-m = min(p, 10 - p) and tok_fall has 5 - m. One of them always has at least 2.5 ns.
+A token's margin is its distance, at the lane's synchronisers, to the nearest rising rck edge.
+tok_rise has m = min(p, T - p) and tok_fall has T/2 - m. The phase measurement of section 3.5.2
+picks tok_rise for T/2 - D2 < p < T - D1. At the boundary p = T - D1 the tokens have margins D1 and
+T/2 - D1, and at p = T/2 - D2 they have T/2 - D2 and D2. The chosen token therefore keeps at least
+min(D, T/2 - D) over both segments of the lane, less the sampler skew and the jitter.
 
-The two-edge measurement only tells whether p lies in (0, 5) ("falling first") or in (5, 10)
-("rising first"). Around 0 and around 5 there is a mixed zone of width a, the jitter plus the skew
-between the two samplers, which is up to about 0.5 ns with the 0.5 ns rck skew. The lane also
-records whether the interval, in rck cycles, between consecutive tok_rise detections of its
-rising-edge synchroniser ever changes during the measurement. The measurement tokens leave at a fixed
-spacing, so a sampler far from the toggle sees a fixed interval, and a changing interval shows that
-the toggle sits on the rising edge. The lane takes tok_fall when the interval changed or when every
-toggle was "rising first", and tok_rise otherwise. This rule gives the margins below.
+The requirements allow 0.5 ns for jitter and sampler skew. The terms are listed below for each
+corner. D1 and D2 are the arrival differences at the samplers' inputs, so they include the routes
+of the plain and delayed tokens and the clk_mem skew between the tok_rise and tok_fall registers.
+The project's token-delay check measures them on the layout.
 
 .. list-table:: Margin of the chosen token
    :header-rows: 1
-   :widths: 36 20 44
+   :widths: 56 22 22
 
-   * - Measurement
-     - Token
-     - Margin
-   * - clean "falling first", p in (a, 5 - a)
-     - tok_rise
-     - p, from a to 5 - a
-   * - clean "rising first", p in (5 + a, 10 - a)
-     - tok_fall
-     - p - 5, from a to 5 - a
-   * - mixed, p near 5
-     - tok_rise
-     - about 5 ns
-   * - mixed, p near 0 (or 10), interval changed
-     - tok_fall
-     - about 5 ns
+   * - Term
+     - Slow
+     - Fast
+   * - Quarter period, T/4
+     - 2.50 ns
+     - 2.50 ns
+   * - Select rounding and code threshold (0.6 stage)
+     - 0.08 ns
+     - 0.04 ns
+   * - Segment mismatch and token routes (layout check bound)
+     - 0.07 ns
+     - 0.07 ns
+   * - Skew of the lane's four token samplers (layout check)
+     - 0.05 ns
+     - 0.05 ns
+   * - rck jitter against clk_mem and clk_mem duty cycle
+     - 0.30 ns
+     - 0.30 ns
+   * - Guaranteed margin of the chosen token
+     - 2.00 ns
+     - 2.04 ns
 
-The rule therefore guarantees only about a (0.5 ns) in the clean zones next to the mixed ones. Over
-a uniform board phase the margin is uniform between 0.5 and 5 ns, and it reaches 2.5 ns in only half
-of the phases, because the cases p and 5 - p look the same to both samplers. A toggle so close to the
-rising edge that it lands on the far side in fewer than about 5% of the tokens may show no change
-of interval in 64 tokens (0.95 to the 64th power is about 4%) and keep tok_rise. The trial reads then
-catch such a token only statistically, since its window moves by one rck cycle between reads. A token
-50 ps from the sampling edge passes eight of eight trial reads with a probability of about 0.66.
+The jitter term is the 0.3 ns setup uncertainty that the requirements give clk_mem and rck. The
+design's own terms (rounding, mismatch, routes and sampler skew) stay within the other 0.2 ns of the
+requirements' 0.5 ns. The token-delay check on the layout computes, at each corner, the delay code
+that the master line finds, the lane selects, D1 and D2 at the samplers and the samplers' clock
+skew, and fails when the guaranteed margin less 0.3 ns of jitter is under 2.0 ns for any lane.
 
-A finer measurement needs a sample of the toggle a quarter period (2.5 ns) after the rising edge.
-That takes a 90-degree copy of rck (a doubled clock or a DLL), or a copy of the token delayed by
-about T/4 with the delay itself calibrated against the period, since a cell chain varies about
-two-fold over corners. With the quadrant known, choosing tok_rise for p in (2.5, 7.5) and tok_fall
-otherwise would give at least 2.5 ns minus a. This is not built.
+A failed device does not change the measurement, which reads only rck and the token
+synchronisers. A lane without rck keeps its fail flag and raises CAL_FAIL (section 3.5). A core
+reset clears the lane results and the delay code, and the next calibration measures the line and
+the phases again. A memory reset during calibration returns the launcher to initialization with
+CAL_DONE still clear, and calibration restarts from the delay line. A memory reset after
+calibration keeps the lane results and the delay code. After calibration the board phase may drift
+by 1 ns and still leave the chosen token 1 ns.
+
+The testbench sweeps each lane's board phase over a whole period in 100 ps steps with the segment
+delays at their slow and at their fast values, and asserts the chosen token's margin. A second run
+drifts the board phases by up to 1 ns each way during sustained reads.
 
 14 Verification and sign-off
 ============================
