@@ -575,16 +575,19 @@ when the line's delay plus the probe's clock-to-output and the sampler's setup e
 
 The delay code n (0 to 251) sets segment i of the master line to select s + 1 for i < k and to s
 otherwise, where n = 4 s + k, so each step of n adds about one stage to the line. At each code the
-launcher waits four cycles and then takes 16 rising samples (32 cycles). A code is long when at
-least 8 of its 16 samples are long. The search starts at code 0, which must read at most 2 long
-samples, and steps up by 4 (one stage in every segment) until a code is long. It then steps back by
-4 and goes up by 1. The first long code is the delay code n*. Each lane segment takes select
-(n* + 6) / 4, rounded down, at most 63. The offset adds about four stages of the line for the
+launcher waits four cycles and then takes eight rising samples (16 cycles). A code is long when at
+least four of its eight samples are long. The search starts at code 0, which must read at most one
+long sample, and steps up by 32 codes (eight stages in every segment, 4.2 ns of line at the slow
+corner) until a code is long, with code 251 as the last step. A step is shorter than a period, so
+the line cannot pass from short to two periods in one step. A binary search between the last short
+and the first long code then takes at most five more codes, and its first long code is the delay
+code n*. The search takes about 12 codes at the fast corner and 7 at the slow one, 2.5 us at
+most. Each lane segment takes select (n* + 6) / 4, rounded down, at most 63. The offset adds about four stages of the line for the
 probe's clock-to-output and the sampler's setup, which the measurement includes and the lane
 segments do not (about 0.5 ns slow and 0.25 ns fast, four to five stages at both corners), and two
 for the rounding.
 
-The line has failed when code 0 reads more than 2 long samples (a stuck sampler or line) or when no
+The line has failed when code 0 reads more than one long sample (a stuck sampler or line) or when no
 code up to 251 is long. STATUS.DLINE_FAIL is then set and CAL_FAIL raised, n* is set to the typical
 corner's code 76 (select 20) and calibration goes on.
 

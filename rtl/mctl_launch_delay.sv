@@ -18,10 +18,11 @@ module mctl_launch_delay (
   localparam logic [7:0] CODE_LAST      = 8'd251;
   localparam logic [7:0] CODE_TYPICAL   = 8'd76;
   localparam logic [5:0] SETTLE_CYCLES  = 6'd4;
-  localparam logic [5:0] SAMPLE_CYCLES  = 6'd32;
+  localparam logic [7:0] COARSE_STEP    = 8'd32;
+  localparam logic [5:0] SAMPLE_CYCLES  = 6'd16;
   localparam logic [5:0] CODE_CYCLES    = SETTLE_CYCLES + SAMPLE_CYCLES;
-  localparam logic [4:0] LONG_THRESHOLD = 5'd8;
-  localparam logic [4:0] ZERO_LIMIT     = 5'd2;
+  localparam logic [4:0] LONG_THRESHOLD = 5'd4;
+  localparam logic [4:0] ZERO_LIMIT     = 5'd1;
 
   // ---------------------------------------------------------------------------
   // Master line
@@ -72,8 +73,12 @@ module mctl_launch_delay (
   // Code search
   // ---------------------------------------------------------------------------
 
-  // Coarse steps of 4 from code 0 up to the first long code, then single
-  // steps from 3 below it. Code 0 must be short, or the line is stuck.
+  // Coarse steps of 32 codes from code 0 up to the first long code, with the
+  // last code as the end of the range, then a binary search between the last
+  // short and the first long code. A step of 32 codes adds eight stages to
+  // each segment, under one period at every corner, so the line cannot pass
+  // from short to two periods in one step. Code 0 must be short, or the line
+  // is stuck.
   logic       running;
   logic       fine;
   logic [5:0] cycle;
@@ -84,6 +89,11 @@ module mctl_launch_delay (
   logic       code_long;
   logic       fine_next;
   logic [7:0] code_next;
+  logic [7:0] short_code;
+  logic [7:0] long_code;
+  logic [7:0] short_next;
+  logic [7:0] long_next;
+  logic [7:0] middle;
   logic       search_end;
   logic       search_failed;
 
@@ -95,27 +105,34 @@ module mctl_launch_delay (
   always_comb begin
     fine_next     = fine;
     code_next     = code;
+    short_next    = short_code;
+    long_next     = long_code;
     search_end    = 1'b0;
     search_failed = 1'b0;
+    middle        = '0;
     if (code_end) begin
       if (!fine && code == 8'd0 && long_count > ZERO_LIMIT) begin
         search_end    = 1'b1;
         search_failed = 1'b1;
-      end else if (!fine && code_long) begin
-        fine_next = 1'b1;
-        code_next = code - 8'd3;
-      end else if (!fine && code > CODE_LAST - 8'd4) begin
-        fine_next = 1'b1;
-        code_next = code + 8'd1;
-      end else if (!fine) begin
-        code_next = code + 8'd4;
-      end else if (code_long) begin
-        search_end = 1'b1;
-      end else if (code == CODE_LAST) begin
+      end else if (!fine && !code_long && code == CODE_LAST) begin
         search_end    = 1'b1;
         search_failed = 1'b1;
+      end else if (!fine && !code_long) begin
+        short_next = code;
+        code_next  = (code > CODE_LAST - COARSE_STEP) ? CODE_LAST : code + COARSE_STEP;
       end else begin
-        code_next = code + 8'd1;
+        if (code_long) begin
+          long_next = code;
+        end else begin
+          short_next = code;
+        end
+        middle = short_next + ((long_next - short_next) >> 1);
+        if (long_next - short_next == 8'd1) begin
+          search_end = 1'b1;
+        end else begin
+          fine_next = 1'b1;
+          code_next = middle;
+        end
       end
     end
   end
@@ -129,6 +146,8 @@ module mctl_launch_delay (
       fine       <= 1'b0;
       cycle      <= '0;
       long_count <= '0;
+      short_code <= '0;
+      long_code  <= '0;
     end else begin
       probe_copy <= {probe_copy[0], probe};
       if (!measure) begin
@@ -139,6 +158,8 @@ module mctl_launch_delay (
         fine       <= 1'b0;
         cycle      <= '0;
         long_count <= '0;
+        short_code <= '0;
+        long_code  <= CODE_LAST;
       end else if (running) begin
         probe <= ~probe;
         cycle <= cycle + 6'd1;
@@ -147,6 +168,8 @@ module mctl_launch_delay (
         end
         if (code_end) begin
           fine       <= fine_next;
+          short_code <= short_next;
+          long_code  <= long_next;
           cycle      <= '0;
           long_count <= '0;
           if (search_end) begin
@@ -169,7 +192,7 @@ module mctl_launch_delay (
   logic [7:0] code_chosen;
   logic [8:0] code_rounded;
 
-  assign code_chosen  = search_failed ? CODE_TYPICAL : code;
+  assign code_chosen  = search_failed ? CODE_TYPICAL : long_next;
   assign code_rounded = {1'b0, code_chosen} + 9'd6;
 
   always_ff @(posedge clk_mem or negedge core_rst_mem_n) begin
