@@ -481,7 +481,10 @@ Each lane has a capture register on every rising rck edge, four token synchronis
 FIFO of eight 32-bit words. All four synchronisers sample on the rising rck edge. They take
 tok_rise, tok_fall, and copies of tok_rise and tok_fall that pass the lane's two delay segments
 (rise_delayed and fall_delayed, section 3.5.1). The delayed copies serve the phase measurement
-alone. After a lane reset, toggles are ignored for three rck cycles.
+alone. Each lane has its own pair of token registers in the launcher (tok_rise[N] on the rising
+clk_mem edge, tok_fall[N] on the falling one), placed beside the lane's synchronisers, so that a
+token and its delayed copy share their launch and route and differ by the segment alone. After a
+lane reset, toggles are ignored for three rck cycles.
 
 A READ's toggle of the chosen token opens the lane's capture window. The first beat pushed is the
 DQ sampled 2 + d rck edges after the edge at which the first synchroniser stage sampled the

@@ -250,8 +250,8 @@ module mctl #(
   logic [11:0]         wbr_dqm;
 
   // Lane control
-  logic                tok_rise;
-  logic                tok_fall;
+  logic [2:0]          tok_rise;
+  logic [2:0]          tok_fall;
   logic                cal_mode;
   logic                cal_measure;
   logic [1:0]          cal_trial;

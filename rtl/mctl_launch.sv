@@ -44,8 +44,8 @@ module mctl_launch (
   input  logic [11:0] wbr_dqm,
 
   // Lanes
-  output logic        tok_rise,
-  output logic        tok_fall,
+  output logic [2:0]  tok_rise,
+  output logic [2:0]  tok_fall,
   output logic        cal_mode,
   output logic        cal_measure,
   output logic [1:0]  cal_trial,

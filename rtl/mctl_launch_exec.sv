@@ -48,8 +48,8 @@ module mctl_launch_exec (
   input  logic [11:0] wbr_dqm,
 
   // Read tokens and write release count
-  output logic        tok_rise,
-  output logic        tok_fall,
+  output logic [2:0]  tok_rise,
+  output logic [2:0]  tok_fall,
   output logic [5:0]  wr_driven_gray,
 
   // SDRAM command
@@ -555,10 +555,12 @@ module mctl_launch_exec (
   // ---------------------------------------------------------------------------
 
   // tok_rise toggles on the edge that puts the READ on the pins; tok_fall
-  // follows half a cycle later.
+  // follows half a cycle later. Each lane has its own pair, placed beside its
+  // synchronisers, so that a token and its delayed copy share launch and route
+  // and differ by the lane's delay segment alone.
   always_ff @(posedge clk_mem or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
-      tok_rise <= 1'b0;
+      tok_rise <= '0;
     end else if (issue_read || token_pulse) begin
       tok_rise <= ~tok_rise;
     end
@@ -566,7 +568,7 @@ module mctl_launch_exec (
 
   always_ff @(negedge clk_mem or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
-      tok_fall <= 1'b0;
+      tok_fall <= '0;
     end else begin
       tok_fall <= tok_rise;
     end

@@ -17,8 +17,8 @@ module mctl_rpath #(
   input  logic [95:0]                       lane_dq_i,
 
   // Launcher tokens and calibration levels
-  input  logic                              tok_rise,
-  input  logic                              tok_fall,
+  input  logic [2:0]                        tok_rise,
+  input  logic [2:0]                        tok_fall,
   input  logic [5:0]                        lane_select,
   input  logic                              cal_mode,
   input  logic                              cal_measure,
@@ -99,8 +99,8 @@ module mctl_rpath #(
       .lane_rst_n     (lane_rst_n[lane]),
       .lane_cal_rst_n (lane_cal_rst_n[lane]),
       .dq_i           (lane_dq_i[32*lane +: 32]),
-      .tok_rise       (tok_rise),
-      .tok_fall       (tok_fall),
+      .tok_rise       (tok_rise[lane]),
+      .tok_fall       (tok_fall[lane]),
       .lane_select    (lane_select),
       .cal_mode       (cal_mode),
       .cal_measure    (cal_measure),
