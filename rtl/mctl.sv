@@ -149,6 +149,16 @@ module mctl #(
   end
 
   // ===========================================================================
+  // Clock gate test enable
+  // ===========================================================================
+
+  // Every clock gate is open while the chains shift. Capture cycles keep the
+  // functional enables, so that scan also tests the enable logic.
+  logic clock_gate_test;
+
+  assign clock_gate_test = scan_en;
+
+  // ===========================================================================
   // Unit interconnect
   // ===========================================================================
 
@@ -479,6 +489,7 @@ module mctl #(
   );
 
   mctl_launch u_launch (
+    .clock_gate_test  (clock_gate_test),
     .test_mode        (test_mode),
     .clk_mem          (clk_mem),
     .mem_rst_n        (mem_rst_n),
@@ -539,6 +550,7 @@ module mctl #(
   mctl_rpath #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_rpath (
+    .clock_gate_test (clock_gate_test),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .xing_rst_n      (xing_rst_n),

@@ -6,6 +6,8 @@ module mctl_async_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 3
 ) (
+  input  logic                  clock_gate_test,
+
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
   input  logic                  wr_en,
@@ -39,11 +41,11 @@ module mctl_async_fifo #(
   // Write side
   // ---------------------------------------------------------------------------
 
-  logic [DEPTH_LOG2:0] wr_pointer;
-  logic [DEPTH_LOG2:0] wr_pointer_gray;
-  logic [DEPTH_LOG2:0] rd_pointer_gray_at_wr;
-  logic [DEPTH_LOG2:0] rd_pointer_at_wr;
-  logic [WIDTH-1:0]    storage [DEPTH];
+  logic [DEPTH_LOG2:0]         wr_pointer;
+  logic [DEPTH_LOG2:0]         wr_pointer_gray;
+  logic [DEPTH_LOG2:0]         rd_pointer_gray_at_wr;
+  logic [DEPTH_LOG2:0]         rd_pointer_at_wr;
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [DEPTH_LOG2:0] rd_pointer;
   logic [DEPTH_LOG2:0] rd_pointer_gray;
@@ -64,10 +66,20 @@ module mctl_async_fifo #(
     end
   end
 
-  // Words need no reset: a word is read only after the Gray pointer that covers it
-  always_ff @(posedge wr_clk) begin
-    if (wr_en && !wr_full) begin
-      storage[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+  // One clock gate per word. Words need no reset: a word is read only after
+  // the Gray pointer that covers it.
+  logic [DEPTH-1:0] word_clock;
+
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    mctl_clock_gate u_word_gate (
+      .clk         (wr_clk),
+      .enable      (wr_en && !wr_full && (wr_pointer[DEPTH_LOG2-1:0] == DEPTH_LOG2'(word))),
+      .test_enable (clock_gate_test),
+      .gclk        (word_clock[word])
+    );
+
+    always_ff @(posedge word_clock[word]) begin
+      storage[word] <= wr_data;
     end
   end
 

@@ -7,6 +7,7 @@ module mctl_launch (
   input  logic        mem_rst_n,
   input  logic        core_rst_mem_n,
   input  logic        test_mode,
+  input  logic        clock_gate_test,
   input  logic        clk_core,
   input  logic        opf_wr_rst_n,
 
@@ -234,17 +235,18 @@ module mctl_launch (
     .WIDTH      (OP_W),
     .DEPTH_LOG2 (2)
   ) u_op_fifo (
-    .wr_clk   (clk_core),
-    .wr_rst_n (opf_wr_rst_n),
-    .wr_en    (op_valid),
-    .wr_data  (op_data),
-    .wr_full  (op_full),
-    .rd_clk   (clk_mem),
-    .rd_rst_n (fifo_rd_rst_n),
-    .rd_en    (fifo_rd_en),
-    .rd_data  (fifo_rd_data),
-    .rd_empty (fifo_rd_empty),
-    .rd_count (fifo_rd_count)
+    .clock_gate_test (clock_gate_test),
+    .wr_clk          (clk_core),
+    .wr_rst_n        (opf_wr_rst_n),
+    .wr_en           (op_valid),
+    .wr_data         (op_data),
+    .wr_full         (op_full),
+    .rd_clk          (clk_mem),
+    .rd_rst_n        (fifo_rd_rst_n),
+    .rd_en           (fifo_rd_en),
+    .rd_data         (fifo_rd_data),
+    .rd_empty        (fifo_rd_empty),
+    .rd_count        (fifo_rd_count)
   );
 
   // ===========================================================================

@@ -5,6 +5,7 @@
 module mctl_rpath #(
   parameter int QUEUE_DEPTH = 16
 ) (
+  input  logic                              clock_gate_test,
   input  logic                              clk_core,
   input  logic                              core_rst_n,
   input  logic                              xing_rst_n,
@@ -94,25 +95,26 @@ module mctl_rpath #(
     mctl_rpath_lane #(
       .LANE (lane)
     ) u_lane (
-      .rck            (rck[lane]),
-      .lane_rst_n     (lane_rst_n[lane]),
-      .lane_cal_rst_n (lane_cal_rst_n[lane]),
-      .dq_i           (lane_dq_i[32*lane +: 32]),
-      .tok_rise       (tok_rise),
-      .tok_fall       (tok_fall),
-      .cal_mode       (cal_mode),
-      .cal_measure    (cal_measure),
-      .cal_trial      (cal_trial),
-      .cal_choose     (cal_choose),
-      .lane_delay     (lane_delay[2*lane +: 2]),
-      .lane_edge      (lane_edge[lane]),
-      .lane_fail      (lane_fail[lane]),
-      .lane_dev_match (lane_dev_match[4*lane +: 4]),
-      .clk_core       (clk_core),
-      .xing_rst_n     (xing_rst_n),
-      .beat_pop       (beat_pop),
-      .beat_data      (lane_beat_data[lane]),
-      .beat_empty     (lane_beat_empty[lane])
+      .clock_gate_test (clock_gate_test),
+      .rck             (rck[lane]),
+      .lane_rst_n      (lane_rst_n[lane]),
+      .lane_cal_rst_n  (lane_cal_rst_n[lane]),
+      .dq_i            (lane_dq_i[32*lane +: 32]),
+      .tok_rise        (tok_rise),
+      .tok_fall        (tok_fall),
+      .cal_mode        (cal_mode),
+      .cal_measure     (cal_measure),
+      .cal_trial       (cal_trial),
+      .cal_choose      (cal_choose),
+      .lane_delay      (lane_delay[2*lane +: 2]),
+      .lane_edge       (lane_edge[lane]),
+      .lane_fail       (lane_fail[lane]),
+      .lane_dev_match  (lane_dev_match[4*lane +: 4]),
+      .clk_core        (clk_core),
+      .xing_rst_n      (xing_rst_n),
+      .beat_pop        (beat_pop),
+      .beat_data       (lane_beat_data[lane]),
+      .beat_empty      (lane_beat_empty[lane])
     );
   end
 
@@ -150,26 +152,42 @@ module mctl_rpath #(
   assign tags_empty = (tag_write_pointer == tag_head_pointer);
   assign rtag_full  = ((tag_write_pointer - tag_head_pointer) == 4'd8);
 
-  always_ff @(posedge clk_core or negedge xing_rst_n) begin
-    if (!xing_rst_n) begin
-      for (int tag = 0; tag < TAGS; tag++) begin
+  // One clock gate per tag
+  logic [TAGS-1:0] tag_clock;
+
+  for (genvar tag = 0; tag < TAGS; tag++) begin : g_tag
+    mctl_clock_gate u_tag_gate (
+      .clk         (clk_core),
+      .enable      (rtag_valid && (tag_write_pointer[2:0] == 3'(tag))),
+      .test_enable (clock_gate_test),
+      .gclk        (tag_clock[tag])
+    );
+
+    always_ff @(posedge tag_clock[tag] or negedge xing_rst_n) begin
+      if (!xing_rst_n) begin
         tag_kind[tag]    <= '0;
         tag_retry[tag]   <= 1'b0;
         tag_entry[tag]   <= '0;
         tag_bufline[tag] <= '0;
         tag_region[tag]  <= '0;
+      end else begin
+        tag_kind[tag]    <= rtag_kind;
+        tag_retry[tag]   <= rtag_retry;
+        tag_entry[tag]   <= rtag_entry;
+        tag_bufline[tag] <= rtag_bufline;
+        tag_region[tag]  <= rtag_region;
       end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge xing_rst_n) begin
+    if (!xing_rst_n) begin
       tag_write_pointer <= '0;
       tag_head_pointer  <= '0;
       tag_line_pointer  <= '0;
     end else begin
       if (rtag_valid) begin
-        tag_kind[tag_write_pointer[2:0]]    <= rtag_kind;
-        tag_retry[tag_write_pointer[2:0]]   <= rtag_retry;
-        tag_entry[tag_write_pointer[2:0]]   <= rtag_entry;
-        tag_bufline[tag_write_pointer[2:0]] <= rtag_bufline;
-        tag_region[tag_write_pointer[2:0]]  <= rtag_region;
-        tag_write_pointer                   <= tag_write_pointer + 4'd1;
+        tag_write_pointer <= tag_write_pointer + 4'd1;
       end
       if (line_done) begin
         tag_head_pointer <= tag_head_pointer + 4'd1;
@@ -330,6 +348,7 @@ module mctl_rpath #(
   // ===========================================================================
 
   mctl_rpath_return u_return (
+    .clock_gate_test  (clock_gate_test),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .rord_push        (rord_push),
@@ -408,13 +427,22 @@ module mctl_rpath #(
     line_mask_now[e3_beat] = (e3_class != CLASS_NONE);
   end
 
-  always_ff @(posedge clk_core or negedge xing_rst_n) begin
+  logic line_clock;
+
+  mctl_clock_gate u_line_gate (
+    .clk         (clk_core),
+    .enable      (e3_fire),
+    .test_enable (clock_gate_test),
+    .gclk        (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge xing_rst_n) begin
     if (!xing_rst_n) begin
       line_class     <= CLASS_NONE;
       line_mask      <= '0;
       line_positions <= '0;
       line_count     <= '0;
-    end else if (e3_fire) begin
+    end else begin
       line_class     <= line_class_now;
       line_mask      <= line_mask_now;
       line_positions <= line_positions_now;

@@ -5,6 +5,7 @@
 module mctl_rpath_lane #(
   parameter int LANE = 0
 ) (
+  input  logic        clock_gate_test,
   input  logic        rck,
   input  logic        lane_rst_n,
   input  logic        lane_cal_rst_n,
@@ -163,17 +164,18 @@ module mctl_rpath_lane #(
     .WIDTH      (32),
     .DEPTH_LOG2 (3)
   ) u_capture_fifo (
-    .wr_clk   (rck),
-    .wr_rst_n (lane_rst_n),
-    .wr_en    (beat_push),
-    .wr_data  (capture),
-    .wr_full  (fifo_full),
-    .rd_clk   (clk_core),
-    .rd_rst_n (xing_rst_n),
-    .rd_en    (beat_pop),
-    .rd_data  (beat_data),
-    .rd_empty (beat_empty),
-    .rd_count (fifo_count)
+    .clock_gate_test (clock_gate_test),
+    .wr_clk          (rck),
+    .wr_rst_n        (lane_rst_n),
+    .wr_en           (beat_push),
+    .wr_data         (capture),
+    .wr_full         (fifo_full),
+    .rd_clk          (clk_core),
+    .rd_rst_n        (xing_rst_n),
+    .rd_en           (beat_pop),
+    .rd_data         (beat_data),
+    .rd_empty        (beat_empty),
+    .rd_count        (fifo_count)
   );
 
   // ---------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 // =============================================================================
 
 module mctl_rpath_return (
+  input  logic                 clock_gate_test,
   input  logic                 clk_core,
   input  logic                 core_rst_n,
 
@@ -189,37 +190,59 @@ module mctl_rpath_return (
   assign slot_write_count  = {1'b0, beat_index} + 4'd1;
   assign slot_write_errors = 8'(beat_retry && beat_de) << beat_index;
 
-  logic [3:0] ready_count_next [SLOTS];
-  logic [7:0] error_beats_next [SLOTS];
+  // A push wins over a beat written to the same slot
+  logic [SLOTS-1:0] slot_push;
+  logic [SLOTS-1:0] slot_update;
+  logic [3:0]       ready_count_load [SLOTS];
+  logic [7:0]       error_beats_load [SLOTS];
+  logic [3:0]       ready_count_next [SLOTS];
+  logic [7:0]       error_beats_next [SLOTS];
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      ready_count_next[slot] = ready_count[slot];
-      error_beats_next[slot] = error_beats[slot];
-      if (rord_push && (tail == 5'(slot))) begin
-        ready_count_next[slot] = rord_bad ? 4'd8 : 4'd0;
-        error_beats_next[slot] = '0;
-      end else if (slot_write && (slot_write_index == 5'(slot))) begin
-        ready_count_next[slot] = slot_write_count;
-        error_beats_next[slot] = error_beats[slot] | slot_write_errors;
-      end
+      slot_push[slot]        = rord_push && (tail == 5'(slot));
+      slot_update[slot]      = slot_push[slot] || (slot_write && (slot_write_index == 5'(slot)));
+      ready_count_load[slot] = slot_push[slot] ? (rord_bad ? 4'd8 : 4'd0) : slot_write_count;
+      error_beats_load[slot] = slot_push[slot] ? 8'd0 : (error_beats[slot] | slot_write_errors);
+      ready_count_next[slot] = slot_update[slot] ? ready_count_load[slot] : ready_count[slot];
+      error_beats_next[slot] = slot_update[slot] ? error_beats_load[slot] : error_beats[slot];
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
+  // Burst parameters and beat state, two clock gates per slot
+  logic [SLOTS-1:0] param_clock;
+  logic [SLOTS-1:0] state_clock;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    mctl_clock_gate u_param_gate (
+      .clk         (clk_core),
+      .enable      (slot_push[slot]),
+      .test_enable (clock_gate_test),
+      .gclk        (param_clock[slot])
+    );
+
+    mctl_clock_gate u_state_gate (
+      .clk         (clk_core),
+      .enable      (slot_update[slot]),
+      .test_enable (clock_gate_test),
+      .gclk        (state_clock[slot])
+    );
+
+    always_ff @(posedge param_clock[slot] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        param[slot] <= '0;
+      end else begin
+        param[slot] <= push_param;
+      end
+    end
+
+    always_ff @(posedge state_clock[slot] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
         ready_count[slot] <= '0;
         error_beats[slot] <= '0;
-        param[slot]       <= '0;
-      end
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        ready_count[slot] <= ready_count_next[slot];
-        error_beats[slot] <= error_beats_next[slot];
-        if (rord_push && (tail == 5'(slot))) begin
-          param[slot] <= push_param;
-        end
+      end else begin
+        ready_count[slot] <= ready_count_load[slot];
+        error_beats[slot] <= error_beats_load[slot];
       end
     end
   end
