@@ -393,6 +393,7 @@ module mctl #(
   mctl_sched #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_sched (
+    .clock_gate_test  (clock_gate_test),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .mem_rst_core_n   (mem_rst_core_n),

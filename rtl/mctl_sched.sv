@@ -8,6 +8,7 @@ module mctl_sched
   parameter int  QUEUE_DEPTH = 16,
   localparam int ENTRY_W     = $clog2(QUEUE_DEPTH)
 ) (
+  input  logic                 clock_gate_test,
   input  logic                 clk_core,
   input  logic                 core_rst_n,
   input  logic                 mem_rst_core_n,
@@ -394,12 +395,14 @@ module mctl_sched
   logic              op_reg_refresh;
   logic [LINE_W-1:0] op_line;
 
+  logic       row_open;
+  logic [3:0] row_clock;
+
+  assign row_open = op_push && !op_reg_refresh;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       open_valid <= '0;
-      for (int b = 0; b < 4; b++) begin
-        open_row[b] <= '0;
-      end
     end else if (!mem_rst_core_n || xing_hold) begin
       open_valid <= '0;
     end else if (op_push) begin
@@ -407,7 +410,24 @@ module mctl_sched
         open_valid <= '0;
       end else begin
         open_valid[op_line[8:7]] <= 1'b1;
-        open_row[op_line[8:7]]   <= op_line[21:9];
+      end
+    end
+  end
+
+  // Row of each bank, one clock gate per bank
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    mctl_clock_gate u_row_gate (
+      .clk         (clk_core),
+      .enable      (row_open && (op_line[8:7] == 2'(b))),
+      .test_enable (clock_gate_test),
+      .gclk        (row_clock[b])
+    );
+
+    always_ff @(posedge row_clock[b] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        open_row[b] <= '0;
+      end else begin
+        open_row[b] <= op_line[21:9];
       end
     end
   end
@@ -760,25 +780,43 @@ module mctl_sched
     end
   end
 
+  // Request fields, one clock gate per entry
+  logic [QUEUE_DEPTH-1:0] entry_clock;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    mctl_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (allocate && slot_select[i]),
+      .test_enable (clock_gate_test),
+      .gclk        (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entry_kind[i]        <= ENTRY_READ;
+        entry_line[i]        <= '0;
+        entry_buffer_line[i] <= '0;
+      end else begin
+        entry_kind[i]        <= request_kind;
+        entry_line[i]        <= request_line;
+        entry_buffer_line[i] <= request_buffer_line;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       entry_valid <= '0;
       entry_retry <= '0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        entry_kind[i]        <= ENTRY_READ;
-        entry_state[i]       <= STATE_WAIT_DATA;
-        entry_line[i]        <= '0;
-        entry_buffer_line[i] <= '0;
+        entry_state[i] <= STATE_WAIT_DATA;
       end
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (allocate && slot_select[i]) begin
-          entry_valid[i]       <= 1'b1;
-          entry_retry[i]       <= 1'b0;
-          entry_kind[i]        <= request_kind;
-          entry_state[i]       <= request_state;
-          entry_line[i]        <= request_line;
-          entry_buffer_line[i] <= request_buffer_line;
+          entry_valid[i] <= 1'b1;
+          entry_retry[i] <= 1'b0;
+          entry_state[i] <= request_state;
         end else if (reset_drop[i]) begin
           entry_valid[i] <= 1'b0;
         end else if (reset_revert[i]) begin
