@@ -323,6 +323,7 @@ module mctl #(
   // ===========================================================================
 
   mctl_axi u_axi (
+    .clock_gate_test (clock_gate_test),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .axi_awid        (axi_awid),

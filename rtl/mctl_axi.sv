@@ -3,6 +3,7 @@
 // =============================================================================
 
 module mctl_axi (
+  input  logic        clock_gate_test,
   input  logic        clk_core,
   input  logic        core_rst_n,
 
@@ -103,25 +104,26 @@ module mctl_axi (
   logic        aw_bad;
 
   mctl_axi_addr u_aw (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .enable        (sched_ready),
-    .pin_valid     (axi_awvalid),
-    .pin_ready     (axi_awready),
-    .pin_id        (axi_awid),
-    .pin_addr      (axi_awaddr),
-    .pin_len       (axi_awlen),
-    .pin_size      (axi_awsize),
-    .pin_burst     (axi_awburst),
-    .req_valid     (aw_valid),
-    .req_take      (aw_take),
-    .req_id        (aw_id),
-    .req_line      (aw_line),
-    .req_offset    (aw_offset),
-    .req_len       (aw_len),
-    .req_size      (aw_size),
-    .req_burst     (aw_burst),
-    .req_bad       (aw_bad)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .enable          (sched_ready),
+    .pin_valid       (axi_awvalid),
+    .pin_ready       (axi_awready),
+    .pin_id          (axi_awid),
+    .pin_addr        (axi_awaddr),
+    .pin_len         (axi_awlen),
+    .pin_size        (axi_awsize),
+    .pin_burst       (axi_awburst),
+    .req_valid       (aw_valid),
+    .req_take        (aw_take),
+    .req_id          (aw_id),
+    .req_line        (aw_line),
+    .req_offset      (aw_offset),
+    .req_len         (aw_len),
+    .req_size        (aw_size),
+    .req_burst       (aw_burst),
+    .req_bad         (aw_bad)
   );
 
   // Legal bursts go to the scheduler, illegal ones are taken here
@@ -156,41 +158,43 @@ module mctl_axi (
   mctl_axi_slice #(
     .WIDTH (73)
   ) u_w_slice (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .enable    (sched_ready),
-    .in_valid  (axi_wvalid),
-    .in_ready  (axi_wready),
-    .in_data   ({axi_wlast, axi_wstrb, axi_wdata}),
-    .out_valid (w_valid),
-    .out_ready (w_pop),
-    .out_data  ({w_last, w_strb, w_data})
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .enable          (sched_ready),
+    .in_valid        (axi_wvalid),
+    .in_ready        (axi_wready),
+    .in_data         ({axi_wlast, axi_wstrb, axi_wdata}),
+    .out_valid       (w_valid),
+    .out_ready       (w_pop),
+    .out_data        ({w_last, w_strb, w_data})
   );
 
   mctl_axi_wbeat u_wbeat (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .cmd_push    (aw_take),
-    .cmd_illegal (aw_bad),
-    .cmd_wbline  (aw_req_wbline),
-    .cmd_offset  (aw_offset),
-    .cmd_size    (aw_size[1:0]),
-    .cmd_mask    (aw_wrap_mask),
-    .cmd_full    (wcmd_full),
-    .w_valid     (w_valid),
-    .w_pop       (w_pop),
-    .w_data      (w_data),
-    .w_strb      (w_strb),
-    .w_last      (w_last),
-    .wfill_valid (wfill_valid),
-    .wfill_ready (wfill_ready),
-    .wfill_line  (wfill_line),
-    .wfill_beat  (wfill_beat),
-    .wfill_data  (wfill_data),
-    .wfill_strb  (wfill_strb),
-    .wfill_first (wfill_first),
-    .wfill_last  (wfill_last),
-    .burst_done  (burst_done)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .cmd_push        (aw_take),
+    .cmd_illegal     (aw_bad),
+    .cmd_wbline      (aw_req_wbline),
+    .cmd_offset      (aw_offset),
+    .cmd_size        (aw_size[1:0]),
+    .cmd_mask        (aw_wrap_mask),
+    .cmd_full        (wcmd_full),
+    .w_valid         (w_valid),
+    .w_pop           (w_pop),
+    .w_data          (w_data),
+    .w_strb          (w_strb),
+    .w_last          (w_last),
+    .wfill_valid     (wfill_valid),
+    .wfill_ready     (wfill_ready),
+    .wfill_line      (wfill_line),
+    .wfill_beat      (wfill_beat),
+    .wfill_data      (wfill_data),
+    .wfill_strb      (wfill_strb),
+    .wfill_first     (wfill_first),
+    .wfill_last      (wfill_last),
+    .burst_done      (burst_done)
   );
 
   // ===========================================================================
@@ -198,23 +202,24 @@ module mctl_axi (
   // ===========================================================================
 
   mctl_axi_bqueue u_bqueue (
-    .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .push         (aw_take),
-    .push_illegal (aw_bad),
-    .push_id      (aw_id),
-    .push_wbline  (aw_req_wbline),
-    .full         (bqueue_full),
-    .burst_done   (burst_done),
-    .bdone_valid  (bdone_valid),
-    .bdone_wbline (bdone_wbline),
-    .bdone_err    (bdone_err),
-    .axi_bid      (axi_bid),
-    .axi_bresp    (axi_bresp),
-    .axi_bvalid   (axi_bvalid),
-    .axi_bready   (axi_bready),
-    .bsent_valid  (bsent_valid),
-    .bsent_wbline (bsent_wbline)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .push            (aw_take),
+    .push_illegal    (aw_bad),
+    .push_id         (aw_id),
+    .push_wbline     (aw_req_wbline),
+    .full            (bqueue_full),
+    .burst_done      (burst_done),
+    .bdone_valid     (bdone_valid),
+    .bdone_wbline    (bdone_wbline),
+    .bdone_err       (bdone_err),
+    .axi_bid         (axi_bid),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .bsent_valid     (bsent_valid),
+    .bsent_wbline    (bsent_wbline)
   );
 
   // ===========================================================================
@@ -222,25 +227,26 @@ module mctl_axi (
   // ===========================================================================
 
   mctl_axi_addr u_ar (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .enable        (sched_ready),
-    .pin_valid     (axi_arvalid),
-    .pin_ready     (axi_arready),
-    .pin_id        (axi_arid),
-    .pin_addr      (axi_araddr),
-    .pin_len       (axi_arlen),
-    .pin_size      (axi_arsize),
-    .pin_burst     (axi_arburst),
-    .req_valid     (ar_req_valid),
-    .req_take      (ar_req_valid && ar_req_ready),
-    .req_id        (ar_req_id),
-    .req_line      (ar_req_line),
-    .req_offset    (ar_req_offset),
-    .req_len       (ar_req_len),
-    .req_size      (ar_req_size),
-    .req_burst     (ar_req_burst),
-    .req_bad       (ar_req_bad)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .enable          (sched_ready),
+    .pin_valid       (axi_arvalid),
+    .pin_ready       (axi_arready),
+    .pin_id          (axi_arid),
+    .pin_addr        (axi_araddr),
+    .pin_len         (axi_arlen),
+    .pin_size        (axi_arsize),
+    .pin_burst       (axi_arburst),
+    .req_valid       (ar_req_valid),
+    .req_take        (ar_req_valid && ar_req_ready),
+    .req_id          (ar_req_id),
+    .req_line        (ar_req_line),
+    .req_offset      (ar_req_offset),
+    .req_len         (ar_req_len),
+    .req_size        (ar_req_size),
+    .req_burst       (ar_req_burst),
+    .req_bad         (ar_req_bad)
   );
 
   // ===========================================================================
@@ -251,15 +257,16 @@ module mctl_axi (
   mctl_axi_slice #(
     .WIDTH (71)
   ) u_r_slice (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .enable    (1'b1),
-    .in_valid  (r_load),
-    .in_ready  (r_free),
-    .in_data   ({r_last, r_resp, r_id, r_data}),
-    .out_valid (axi_rvalid),
-    .out_ready (axi_rready),
-    .out_data  ({axi_rlast, axi_rresp, axi_rid, axi_rdata})
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .enable          (1'b1),
+    .in_valid        (r_load),
+    .in_ready        (r_free),
+    .in_data         ({r_last, r_resp, r_id, r_data}),
+    .out_valid       (axi_rvalid),
+    .out_ready       (axi_rready),
+    .out_data        ({axi_rlast, axi_rresp, axi_rid, axi_rdata})
   );
 
   // ===========================================================================

@@ -3,6 +3,7 @@
 // =============================================================================
 
 module mctl_axi_addr (
+  input  logic        clock_gate_test,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        enable,
@@ -60,21 +61,34 @@ module mctl_axi_addr (
     if (!rst_n) begin
       pin_ready_q <= 1'b0;
       hold_valid  <= 1'b0;
-      hold_id     <= '0;
-      hold_addr   <= '0;
-      hold_len    <= '0;
-      hold_size   <= '0;
-      hold_burst  <= '0;
     end else begin
       pin_ready_q <= enable && !(hold_valid_next && req_valid_next);
       hold_valid  <= hold_valid_next;
-      if (accept) begin
-        hold_id    <= pin_id;
-        hold_addr  <= pin_addr;
-        hold_len   <= pin_len;
-        hold_size  <= pin_size;
-        hold_burst <= pin_burst;
-      end
+    end
+  end
+
+  logic hold_clock;
+
+  mctl_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (clock_gate_test),
+    .gclk        (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_id    <= '0;
+      hold_addr  <= '0;
+      hold_len   <= '0;
+      hold_size  <= '0;
+      hold_burst <= '0;
+    end else begin
+      hold_id    <= pin_id;
+      hold_addr  <= pin_addr;
+      hold_len   <= pin_len;
+      hold_size  <= pin_size;
+      hold_burst <= pin_burst;
     end
   end
 
@@ -128,7 +142,23 @@ module mctl_axi_addr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid  <= 1'b0;
+      req_valid <= 1'b0;
+    end else begin
+      req_valid <= req_valid_next;
+    end
+  end
+
+  logic req_clock;
+
+  mctl_clock_gate u_req_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (clock_gate_test),
+    .gclk        (req_clock)
+  );
+
+  always_ff @(posedge req_clock or negedge rst_n) begin
+    if (!rst_n) begin
       req_id     <= '0;
       req_line   <= '0;
       req_offset <= '0;
@@ -137,16 +167,13 @@ module mctl_axi_addr (
       req_burst  <= '0;
       req_bad    <= 1'b0;
     end else begin
-      req_valid  <= req_valid_next;
-      if (move) begin
-        req_id     <= hold_id;
-        req_line   <= hold_addr[27:6];
-        req_offset <= offset;
-        req_len    <= hold_len;
-        req_size   <= hold_size;
-        req_burst  <= hold_burst;
-        req_bad    <= bad;
-      end
+      req_id     <= hold_id;
+      req_line   <= hold_addr[27:6];
+      req_offset <= offset;
+      req_len    <= hold_len;
+      req_size   <= hold_size;
+      req_burst  <= hold_burst;
+      req_bad    <= bad;
     end
   end
 

@@ -3,6 +3,7 @@
 // =============================================================================
 
 module mctl_axi_bqueue (
+  input  logic       clock_gate_test,
   input  logic       clk,
   input  logic       rst_n,
 
@@ -79,28 +80,56 @@ module mctl_axi_bqueue (
     return (index == 6'(STORE_DEPTH - 1)) ? 6'd0 : index + 6'd1;
   endfunction
 
+  // One clock gate per stored entry and one for the head
+  logic [STORE_DEPTH-1:0] storage_clock;
+  logic                   head_clock;
+
+  for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_storage
+    mctl_clock_gate u_storage_gate (
+      .clk         (clk),
+      .enable      (push_to_storage && (write_index == 6'(index))),
+      .test_enable (clock_gate_test),
+      .gclk        (storage_clock[index])
+    );
+
+    always_ff @(posedge storage_clock[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        storage[index] <= '0;
+      end else begin
+        storage[index] <= push_entry;
+      end
+    end
+  end
+
+  mctl_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (refill_head || push_to_head),
+    .test_enable (clock_gate_test),
+    .gclk        (head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= refill_head ? storage[read_index] : push_entry;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < STORE_DEPTH; index++) begin
-        storage[index] <= '0;
-      end
       write_index <= '0;
       read_index  <= '0;
       stored      <= '0;
       wdone_count <= '0;
       head_valid  <= 1'b0;
-      head        <= '0;
     end else begin
       if (push_to_storage) begin
-        storage[write_index] <= push_entry;
-        write_index          <= next_index(write_index);
+        write_index <= next_index(write_index);
       end
 
       if (refill_head) begin
-        head       <= storage[read_index];
         read_index <= next_index(read_index);
-      end else if (push_to_head) begin
-        head <= push_entry;
       end
 
       if (push_to_head || refill_head) begin

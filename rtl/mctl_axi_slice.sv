@@ -5,6 +5,7 @@
 module mctl_axi_slice #(
   parameter int WIDTH = 8
 ) (
+  input  logic             clock_gate_test,
   input  logic             clk,
   input  logic             rst_n,
   input  logic             enable,
@@ -46,26 +47,48 @@ module mctl_axi_slice #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
-      main_data  <= '0;
       skid_valid <= 1'b0;
-      skid_data  <= '0;
       ready_q    <= 1'b0;
     end else begin
       if (main_load) begin
         main_valid <= skid_valid || accept;
-        if (skid_valid) begin
-          main_data <= skid_data;
-        end else if (accept) begin
-          main_data <= in_data;
-        end
       end
-
-      if (!main_load && accept) begin
-        skid_data <= in_data;
-      end
-
       skid_valid <= skid_valid_next;
       ready_q    <= enable && !skid_valid_next;
+    end
+  end
+
+  // Data registers
+  logic main_clock;
+  logic skid_clock;
+
+  mctl_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load && (skid_valid || accept)),
+    .test_enable (clock_gate_test),
+    .gclk        (main_clock)
+  );
+
+  mctl_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!main_load && accept),
+    .test_enable (clock_gate_test),
+    .gclk        (skid_clock)
+  );
+
+  always_ff @(posedge main_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      main_data <= '0;
+    end else begin
+      main_data <= skid_valid ? skid_data : in_data;
+    end
+  end
+
+  always_ff @(posedge skid_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else begin
+      skid_data <= in_data;
     end
   end
 

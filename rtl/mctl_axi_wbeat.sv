@@ -3,6 +3,7 @@
 // =============================================================================
 
 module mctl_axi_wbeat (
+  input  logic        clock_gate_test,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -55,18 +56,33 @@ module mctl_axi_wbeat (
   assign cmd_valid = (cmd_count != 3'd0);
   assign cmd_head  = cmd_storage[cmd_read_index];
 
+  logic [CMD_DEPTH-1:0] cmd_clock;
+
+  for (genvar index = 0; index < CMD_DEPTH; index++) begin : g_cmd
+    mctl_clock_gate u_cmd_gate (
+      .clk         (clk),
+      .enable      (cmd_push && (cmd_write_index == 2'(index))),
+      .test_enable (clock_gate_test),
+      .gclk        (cmd_clock[index])
+    );
+
+    always_ff @(posedge cmd_clock[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        cmd_storage[index] <= '0;
+      end else begin
+        cmd_storage[index] <= {cmd_illegal, cmd_wbline, cmd_offset, cmd_size, cmd_mask};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < CMD_DEPTH; index++) begin
-        cmd_storage[index] <= '0;
-      end
       cmd_write_index <= '0;
       cmd_read_index  <= '0;
       cmd_count       <= '0;
     end else begin
       if (cmd_push) begin
-        cmd_storage[cmd_write_index] <= {cmd_illegal, cmd_wbline, cmd_offset, cmd_size, cmd_mask};
-        cmd_write_index              <= cmd_write_index + 2'd1;
+        cmd_write_index <= cmd_write_index + 2'd1;
       end
       if (cmd_pop) begin
         cmd_read_index <= cmd_read_index + 2'd1;
