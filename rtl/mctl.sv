@@ -460,6 +460,7 @@ module mctl #(
   );
 
   mctl_wpath u_wpath (
+    .clock_gate_test (clock_gate_test),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .clk_mem         (clk_mem),

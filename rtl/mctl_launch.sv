@@ -167,7 +167,16 @@ module mctl_launch (
   // change them under a running burst. They also load in IDLE with ENABLE
   // already set, because software may enable before the first FLUSH ends;
   // the core keeps the settings fixed while ENABLE is set.
-  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+  logic settings_clock;
+
+  mctl_clock_gate u_settings_gate (
+    .clk         (clk_mem),
+    .enable      (settings_load),
+    .test_enable (clock_gate_test),
+    .gclk        (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       settings_loaded      <= 1'b0;
       timing0_mem          <= '0;
@@ -177,7 +186,7 @@ module mctl_launch (
       fill_lines_mem       <= '0;
       cold_mem             <= 1'b0;
       fill_mem             <= 1'b0;
-    end else if (settings_load) begin
+    end else begin
       settings_loaded      <= 1'b1;
       timing0_mem          <= cfg_timing0;
       refresh_cycle_mem    <= cfg_timing1[7:0];

@@ -3,6 +3,7 @@
 // =============================================================================
 
 module mctl_wpath (
+  input  logic        clock_gate_test,
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        clk_mem,
@@ -95,10 +96,19 @@ module mctl_wpath (
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic burst_clock;
+
+  mctl_clock_gate u_burst_gate (
+    .clk         (clk_core),
+    .enable      (fill_accept),
+    .test_enable (clock_gate_test),
+    .gclk        (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       burst_bytes <= '0;
-    end else if (fill_accept) begin
+    end else begin
       burst_bytes <= burst_bytes_next;
     end
   end
@@ -208,17 +218,36 @@ module mctl_wpath (
   assign dside_write_addr = dside_addr_delayed[23:16];
 
   // Request payload needs no reset: it is used only with its enable
-  always_ff @(posedge clk_core) begin
+  logic port_a_data_clock;
+  logic port_a_tag_clock;
+
+  mctl_clock_gate u_port_a_data_gate (
+    .clk         (clk_core),
+    .enable      (dside_wr || fill_accept),
+    .test_enable (clock_gate_test),
+    .gclk        (port_a_data_clock)
+  );
+
+  mctl_clock_gate u_port_a_tag_gate (
+    .clk         (clk_core),
+    .enable      (dside_tag_rd || dside_tag_set || clear_go || fill_accept),
+    .test_enable (clock_gate_test),
+    .gclk        (port_a_tag_clock)
+  );
+
+  always_ff @(posedge port_a_data_clock) begin
     if (dside_wr) begin
       port_a_data_addr  <= dside_write_addr;
       port_a_data_wdata <= dside_data;
       port_a_data_bytes <= (dside_kind == DSIDE_MERGE) ? ~tag_rdata_a[7:0] : 8'hFF;
-    end else if (fill_accept) begin
+    end else begin
       port_a_data_addr  <= {wfill_line, wfill_beat};
       port_a_data_wdata <= wfill_data;
       port_a_data_bytes <= wfill_strb;
     end
+  end
 
+  always_ff @(posedge port_a_tag_clock) begin
     if (dside_tag_rd) begin
       port_a_tag_addr  <= dside_addr;
       port_a_tag_wdata <= 8'd0;
@@ -228,7 +257,7 @@ module mctl_wpath (
     end else if (clear_go) begin
       port_a_tag_addr  <= {clear_line, clear_beat};
       port_a_tag_wdata <= 8'd0;
-    end else if (fill_accept) begin
+    end else begin
       port_a_tag_addr  <= {wfill_line, wfill_beat};
       port_a_tag_wdata <= beat_bytes_after;
     end
@@ -337,10 +366,19 @@ module mctl_wpath (
   // INJECT changes only while INJ_ARM is 0, so the copy is quasi-static
   // whenever it is used. It also reloads while the launcher idles, which
   // restores it after a memory reset with INJ_ARM still set.
-  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+  logic inject_clock;
+
+  mctl_clock_gate u_inject_gate (
+    .clk         (clk_mem),
+    .enable      (!inject_arm_mem || launch_idle),
+    .test_enable (clock_gate_test),
+    .gclk        (inject_clock)
+  );
+
+  always_ff @(posedge inject_clock or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       inject_copy <= '0;
-    end else if (!inject_arm_mem || launch_idle) begin
+    end else begin
       inject_copy <= cfg_inject[27:0];
     end
   end
