@@ -615,6 +615,7 @@ module mctl #(
   mctl_scrub #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_scrub (
+    .clock_gate_test  (clock_gate_test),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .cfg_patrol       (cfg_patrol),

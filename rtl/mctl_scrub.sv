@@ -6,6 +6,7 @@ module mctl_scrub #(
   parameter int QUEUE_DEPTH = 16,
   parameter int ENTRY_W     = $clog2(QUEUE_DEPTH)
 ) (
+  input  logic               clock_gate_test,
   input  logic               clk_core,
   input  logic               core_rst_n,
 
@@ -124,24 +125,51 @@ module mctl_scrub #(
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      event_slot[0] <= '0;
-      event_slot[1] <= '0;
-      event_valid   <= '0;
+      event_valid <= '0;
     end else begin
       if (event_take) begin
-        event_slot[0]  <= event_valid[1] ? event_slot[1] : result_word;
         event_valid[0] <= event_valid[1] || lres_valid;
-        event_slot[1]  <= result_word;
         event_valid[1] <= event_valid[1] && lres_valid;
       end else if (lres_valid) begin
         if (!event_valid[0]) begin
-          event_slot[0]  <= result_word;
           event_valid[0] <= 1'b1;
         end else begin
-          event_slot[1]  <= result_word;
           event_valid[1] <= 1'b1;
         end
       end
+    end
+  end
+
+  // Result slots
+  logic [1:0] slot_clock;
+
+  mctl_clock_gate u_slot0_gate (
+    .clk         (clk_core),
+    .enable      (event_take || (lres_valid && !event_valid[0])),
+    .test_enable (clock_gate_test),
+    .gclk        (slot_clock[0])
+  );
+
+  mctl_clock_gate u_slot1_gate (
+    .clk         (clk_core),
+    .enable      (event_take || (lres_valid && event_valid[0])),
+    .test_enable (clock_gate_test),
+    .gclk        (slot_clock[1])
+  );
+
+  always_ff @(posedge slot_clock[0] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_slot[0] <= '0;
+    end else begin
+      event_slot[0] <= (event_take && event_valid[1]) ? event_slot[1] : result_word;
+    end
+  end
+
+  always_ff @(posedge slot_clock[1] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_slot[1] <= '0;
+    end else begin
+      event_slot[1] <= result_word;
     end
   end
 
@@ -168,10 +196,19 @@ module mctl_scrub #(
 
   logic [15:0] timestamp;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic timestamp_clock;
+
+  mctl_clock_gate u_timestamp_gate (
+    .clk         (clk_core),
+    .enable      (refresh_tick),
+    .test_enable (clock_gate_test),
+    .gclk        (timestamp_clock)
+  );
+
+  always_ff @(posedge timestamp_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       timestamp <= '0;
-    end else if (refresh_tick) begin
+    end else begin
       timestamp <= timestamp + 16'd1;
     end
   end
@@ -259,26 +296,9 @@ module mctl_scrub #(
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state         <= STATE_IDLE;
-      event_region  <= '0;
-      event_class   <= CLASS_NONE;
-      event_source  <= '0;
-      event_mask    <= '0;
-      event_device  <= '0;
-      event_count   <= '0;
-      event_time    <= '0;
-      event_bypass  <= 1'b0;
-      old_entry     <= '0;
-      count_sum     <= '0;
-      device_repeat <= 1'b0;
-      new_entry     <= '0;
-      new_log       <= 1'b0;
-      new_hot       <= 1'b0;
-      new_retired   <= 1'b0;
-      bypass_valid  <= 1'b0;
-      bypass_region <= '0;
-      bypass_entry  <= '0;
-      log_request   <= 1'b0;
+      state        <= STATE_IDLE;
+      bypass_valid <= 1'b0;
+      log_request  <= 1'b0;
     end else begin
       if (log_taken) begin
         log_request <= 1'b0;
@@ -287,14 +307,6 @@ module mctl_scrub #(
       case (state)
         STATE_IDLE: begin
           if (event_take) begin
-            event_region <= head_region;
-            event_class  <= head_class;
-            event_source <= head_source;
-            event_mask   <= head_mask;
-            event_device <= head_device;
-            event_count  <= head_count;
-            event_time   <= timestamp;
-            event_bypass <= head_hit;
             if (head_class == CLASS_DE) begin
               log_request <= 1'b1;
             end
@@ -313,31 +325,15 @@ module mctl_scrub #(
         end
 
         STATE_SUM: begin
-          old_entry     <= old_entry_pick;
-          count_sum     <= {1'b0, old_entry_pick[9:0]} + {5'd0, event_count};
-          device_repeat <= (old_entry_pick[15:12] == event_device);
-          state         <= STATE_ENTRY;
+          state <= STATE_ENTRY;
         end
 
         STATE_ENTRY: begin
-          new_hot     <= 1'b0;
-          new_retired <= 1'b0;
-          if (event_class == CLASS_UE) begin
-            new_entry   <= {old_entry[15:12], 1'b1, old_entry[10:0]};
-            new_log     <= 1'b1;
-            new_retired <= !old_entry[11];
-          end else begin
-            new_entry <= {event_device, old_entry[11], old_entry[10] || threshold_hit, saturated_count};
-            new_log   <= !device_repeat;
-            new_hot   <= !old_entry[10] && threshold_hit;
-          end
           state <= STATE_WRITE;
         end
 
         STATE_WRITE: begin
-          bypass_valid  <= 1'b1;
-          bypass_region <= event_region;
-          bypass_entry  <= new_entry;
+          bypass_valid <= 1'b1;
           if (new_log) begin
             log_request <= 1'b1;
           end
@@ -348,6 +344,106 @@ module mctl_scrub #(
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bookkeeping registers, one clock gate per step
+  // ---------------------------------------------------------------------------
+
+  logic event_clock;
+  logic sum_clock;
+  logic entry_clock;
+  logic bypass_clock;
+
+  mctl_clock_gate u_event_gate (
+    .clk         (clk_core),
+    .enable      (event_take),
+    .test_enable (clock_gate_test),
+    .gclk        (event_clock)
+  );
+
+  mctl_clock_gate u_sum_gate (
+    .clk         (clk_core),
+    .enable      (state == STATE_SUM),
+    .test_enable (clock_gate_test),
+    .gclk        (sum_clock)
+  );
+
+  mctl_clock_gate u_entry_gate (
+    .clk         (clk_core),
+    .enable      (state == STATE_ENTRY),
+    .test_enable (clock_gate_test),
+    .gclk        (entry_clock)
+  );
+
+  mctl_clock_gate u_bypass_gate (
+    .clk         (clk_core),
+    .enable      (state == STATE_WRITE),
+    .test_enable (clock_gate_test),
+    .gclk        (bypass_clock)
+  );
+
+  always_ff @(posedge event_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_region <= '0;
+      event_class  <= CLASS_NONE;
+      event_source <= '0;
+      event_mask   <= '0;
+      event_device <= '0;
+      event_count  <= '0;
+      event_time   <= '0;
+      event_bypass <= 1'b0;
+    end else begin
+      event_region <= head_region;
+      event_class  <= head_class;
+      event_source <= head_source;
+      event_mask   <= head_mask;
+      event_device <= head_device;
+      event_count  <= head_count;
+      event_time   <= timestamp;
+      event_bypass <= head_hit;
+    end
+  end
+
+  always_ff @(posedge sum_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      old_entry     <= '0;
+      count_sum     <= '0;
+      device_repeat <= 1'b0;
+    end else begin
+      old_entry     <= old_entry_pick;
+      count_sum     <= {1'b0, old_entry_pick[9:0]} + {5'd0, event_count};
+      device_repeat <= (old_entry_pick[15:12] == event_device);
+    end
+  end
+
+  always_ff @(posedge entry_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      new_entry   <= '0;
+      new_log     <= 1'b0;
+      new_hot     <= 1'b0;
+      new_retired <= 1'b0;
+    end else if (event_class == CLASS_UE) begin
+      new_entry   <= {old_entry[15:12], 1'b1, old_entry[10:0]};
+      new_log     <= 1'b1;
+      new_hot     <= 1'b0;
+      new_retired <= !old_entry[11];
+    end else begin
+      new_entry   <= {event_device, old_entry[11], old_entry[10] || threshold_hit, saturated_count};
+      new_log     <= !device_repeat;
+      new_hot     <= !old_entry[10] && threshold_hit;
+      new_retired <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge bypass_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bypass_region <= '0;
+      bypass_entry  <= '0;
+    end else begin
+      bypass_region <= event_region;
+      bypass_entry  <= new_entry;
     end
   end
 
@@ -372,12 +468,6 @@ module mctl_scrub #(
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_latched <= 1'b0;
-      ce_count      <= '0;
-      de_count      <= '0;
-      ue_count      <= '0;
-      drop_count    <= '0;
-      scrub_count   <= '0;
-      retired_count <= '0;
       irq_events[0] <= 1'b0;
       irq_events[1] <= 1'b0;
       irq_events[2] <= 1'b0;
@@ -385,32 +475,80 @@ module mctl_scrub #(
       irq_events[5] <= 1'b0;
     end else begin
       event_latched <= event_take;
-      if (event_latched) begin
-        if (event_class == CLASS_CE) begin
-          ce_count <= ce_sum[32] ? 32'hFFFF_FFFF : ce_sum[31:0];
-        end
-        if ((event_class == CLASS_DE) && (de_count != 32'hFFFF_FFFF)) begin
-          de_count <= de_count + 32'd1;
-        end
-        if ((event_class == CLASS_UE) && (ue_count != 32'hFFFF_FFFF)) begin
-          ue_count <= ue_count + 32'd1;
-        end
-        if ((event_source == SOURCE_SCRUB) && (scrub_count != 32'hFFFF_FFFF)) begin
-          scrub_count <= scrub_count + 32'd1;
-        end
-      end
-      if (log_dropped && (drop_count != 32'hFFFF_FFFF)) begin
-        drop_count <= drop_count + 32'd1;
-      end
-      if (retire_event) begin
-        retired_count <= retired_count + 9'd1;
-      end
 
       irq_events[0] <= event_latched && (event_class == CLASS_UE);
       irq_events[1] <= retire_event;
       irq_events[2] <= log_logged;
       irq_events[3] <= log_dropped;
       irq_events[5] <= hot_event;
+    end
+  end
+
+  // One clock gate per counter
+  logic [5:0] count_step;
+  logic [5:0] count_clock;
+
+  assign count_step[0] = event_latched && (event_class == CLASS_CE);
+  assign count_step[1] = event_latched && (event_class == CLASS_DE) && (de_count != 32'hFFFF_FFFF);
+  assign count_step[2] = event_latched && (event_class == CLASS_UE) && (ue_count != 32'hFFFF_FFFF);
+  assign count_step[3] = event_latched && (event_source == SOURCE_SCRUB) && (scrub_count != 32'hFFFF_FFFF);
+  assign count_step[4] = log_dropped && (drop_count != 32'hFFFF_FFFF);
+  assign count_step[5] = retire_event;
+
+  for (genvar counter = 0; counter < 6; counter++) begin : g_counter
+    mctl_clock_gate u_count_gate (
+      .clk         (clk_core),
+      .enable      (count_step[counter]),
+      .test_enable (clock_gate_test),
+      .gclk        (count_clock[counter])
+    );
+  end
+
+  always_ff @(posedge count_clock[0] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ce_count <= '0;
+    end else begin
+      ce_count <= ce_sum[32] ? 32'hFFFF_FFFF : ce_sum[31:0];
+    end
+  end
+
+  always_ff @(posedge count_clock[1] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      de_count <= '0;
+    end else begin
+      de_count <= de_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[2] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ue_count <= '0;
+    end else begin
+      ue_count <= ue_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[3] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      scrub_count <= '0;
+    end else begin
+      scrub_count <= scrub_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[4] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[5] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      retired_count <= '0;
+    end else begin
+      retired_count <= retired_count + 9'd1;
     end
   end
 
@@ -481,7 +619,6 @@ module mctl_scrub #(
       owner_stage2  <= OWNER_NONE;
       ce_stale      <= 1'b1;
       ce_index_seen <= '0;
-      ce_data       <= TABLE_EMPTY;
     end else begin
       owner_stage1 <= refresh_issue ? OWNER_REFRESH : (scan_grant ? OWNER_SCAN : OWNER_NONE);
       owner_stage2 <= owner_stage1;
@@ -492,10 +629,23 @@ module mctl_scrub #(
       end else if (refresh_issue) begin
         ce_stale <= 1'b0;
       end
+    end
+  end
 
-      if (owner_stage2 == OWNER_REFRESH) begin
-        ce_data <= table_rdata;
-      end
+  logic ce_data_clock;
+
+  mctl_clock_gate u_ce_data_gate (
+    .clk         (clk_core),
+    .enable      (owner_stage2 == OWNER_REFRESH),
+    .test_enable (clock_gate_test),
+    .gclk        (ce_data_clock)
+  );
+
+  always_ff @(posedge ce_data_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ce_data <= TABLE_EMPTY;
+    end else begin
+      ce_data <= table_rdata;
     end
   end
 
@@ -556,6 +706,7 @@ module mctl_scrub #(
     .QUEUE_DEPTH (QUEUE_DEPTH),
     .ENTRY_W     (ENTRY_W)
   ) u_walk (
+    .clock_gate_test  (clock_gate_test),
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .start            (!clearing),

@@ -6,6 +6,7 @@ module mctl_scrub_walk #(
   parameter int QUEUE_DEPTH = 16,
   parameter int ENTRY_W     = $clog2(QUEUE_DEPTH)
 ) (
+  input  logic               clock_gate_test,
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
@@ -151,22 +152,33 @@ module mctl_scrub_walk #(
 
   assign patrol_next = next_line(patrol_pos);
 
+  logic patrol_clock;
+
+  mctl_clock_gate u_patrol_gate (
+    .clk         (clk),
+    .enable      (patrol_taken || (scan_result && scan_for_patrol && scan_retired)),
+    .test_enable (clock_gate_test),
+    .gclk        (patrol_clock)
+  );
+
+  always_ff @(posedge patrol_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      patrol_pos <= '0;
+    end else begin
+      patrol_pos <= patrol_taken ? patrol_next : next_region(patrol_pos);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      patrol_pos     <= '0;
       patrol_checked <= 1'b0;
     end else begin
       if (patrol_taken) begin
-        patrol_pos <= patrol_next;
         if (patrol_next[13:0] == 14'd0) begin
           patrol_checked <= 1'b0;
         end
-      end else if (scan_result && scan_for_patrol) begin
-        if (scan_retired) begin
-          patrol_pos <= next_region(patrol_pos);
-        end else begin
-          patrol_checked <= 1'b1;
-        end
+      end else if (scan_result && scan_for_patrol && !scan_retired) begin
+        patrol_checked <= 1'b1;
       end
 
       if (region_retired) begin
@@ -211,21 +223,35 @@ module mctl_scrub_walk #(
   assign hot_step   = (hot_pos[21:14] == 8'hFF) ? {8'h00, hot_pos[13:0] + 14'd1} : next_region_same(hot_pos);
   assign hot_usable = scan_hot && !scan_retired && (hot_pos != 22'h3F_FFFF);
 
+  logic hot_clock;
+
+  mctl_clock_gate u_hot_gate (
+    .clk         (clk),
+    .enable      (hot_taken || (scan_result && !scan_for_patrol && !hot_usable)),
+    .test_enable (clock_gate_test),
+    .gclk        (hot_clock)
+  );
+
+  always_ff @(posedge hot_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      hot_pos <= '0;
+    end else begin
+      hot_pos <= hot_step;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hot_pos         <= '0;
       hot_checked     <= 1'b0;
       hot_search_left <= '0;
     end else begin
       if (hot_taken) begin
-        hot_pos         <= hot_step;
         hot_checked     <= 1'b0;
         hot_search_left <= 9'd256;
       end else if (scan_result && !scan_for_patrol) begin
         if (hot_usable) begin
           hot_checked <= 1'b1;
         end else begin
-          hot_pos         <= hot_step;
           hot_search_left <= hot_search_left - 9'd1;
         end
       end
@@ -257,14 +283,29 @@ module mctl_scrub_walk #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scrub_req_valid  <= 1'b0;
-      scrub_req_line   <= '0;
       scrub_req_patrol <= 1'b0;
     end else if (req_taken) begin
       scrub_req_valid <= 1'b0;
     end else begin
       scrub_req_valid  <= patrol_want || hot_want;
       scrub_req_patrol <= patrol_want;
-      scrub_req_line   <= patrol_want ? patrol_pos : hot_pos;
+    end
+  end
+
+  logic request_clock;
+
+  mctl_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (!req_taken),
+    .test_enable (clock_gate_test),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_req_line <= '0;
+    end else begin
+      scrub_req_line <= patrol_want ? patrol_pos : hot_pos;
     end
   end
 
