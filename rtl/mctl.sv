@@ -651,6 +651,7 @@ module mctl #(
   );
 
   mctl_regs u_regs (
+    .clock_gate_test  (clock_gate_test),
     .hclk             (hclk),
     .h_rst_n          (h_rst_n),
     .core_rst_h_n     (core_rst_h_n),

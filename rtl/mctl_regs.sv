@@ -3,6 +3,7 @@
 // =============================================================================
 
 module mctl_regs (
+  input  logic        clock_gate_test,
   input  logic        hclk,
   input  logic        h_rst_n,
   input  logic        core_rst_h_n,
@@ -82,28 +83,29 @@ module mctl_regs (
   logic        irq_level;
 
   mctl_regs_ahb u_ahb (
-    .hclk         (hclk),
-    .h_rst_n      (h_rst_n),
-    .core_rst_h_n (core_rst_h_n),
-    .ahb_sel      (ahb_sel),
-    .ahb_addr     (ahb_addr),
-    .ahb_trans    (ahb_trans),
-    .ahb_write    (ahb_write),
-    .ahb_size     (ahb_size),
-    .ahb_wdata    (ahb_wdata),
-    .ahb_ready    (ahb_ready),
-    .ahb_rdata    (ahb_rdata),
-    .ahb_readyout (ahb_readyout),
-    .ahb_resp     (ahb_resp),
-    .ahb_irq      (ahb_irq),
-    .req_toggle   (req_toggle),
-    .hold_addr    (hold_addr),
-    .hold_write   (hold_write),
-    .hold_strobe  (hold_strobe),
-    .hold_wdata   (hold_wdata),
-    .ack_toggle   (ack_toggle),
-    .ack_rdata    (ack_rdata),
-    .irq_level    (irq_level)
+    .clock_gate_test (clock_gate_test),
+    .hclk            (hclk),
+    .h_rst_n         (h_rst_n),
+    .core_rst_h_n    (core_rst_h_n),
+    .ahb_sel         (ahb_sel),
+    .ahb_addr        (ahb_addr),
+    .ahb_trans       (ahb_trans),
+    .ahb_write       (ahb_write),
+    .ahb_size        (ahb_size),
+    .ahb_wdata       (ahb_wdata),
+    .ahb_ready       (ahb_ready),
+    .ahb_rdata       (ahb_rdata),
+    .ahb_readyout    (ahb_readyout),
+    .ahb_resp        (ahb_resp),
+    .ahb_irq         (ahb_irq),
+    .req_toggle      (req_toggle),
+    .hold_addr       (hold_addr),
+    .hold_write      (hold_write),
+    .hold_strobe     (hold_strobe),
+    .hold_wdata      (hold_wdata),
+    .ack_toggle      (ack_toggle),
+    .ack_rdata       (ack_rdata),
+    .irq_level       (irq_level)
   );
 
   // ===========================================================================
@@ -175,120 +177,130 @@ module mctl_regs (
     .MASK        (32'h0000_003F),
     .RESET_VALUE (32'h0000_0000)
   ) u_ctrl_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_CTRL, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (ctrl)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_CTRL, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (ctrl)
   );
 
   mctl_regs_field #(
     .MASK        (32'h3FFF_FFF3),
     .RESET_VALUE (32'h08E5_2222)
   ) u_timing0_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_TIMING0, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (timing0)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_TIMING0, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (timing0)
   );
 
   mctl_regs_field #(
     .MASK        (32'h00FF_FFFF),
     .RESET_VALUE (32'h0004_1007)
   ) u_timing1_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_TIMING1, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (timing1)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_TIMING1, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (timing1)
   );
 
   mctl_regs_field #(
     .MASK        (32'hFFFF_FFFF),
     .RESET_VALUE (32'h030C_2710)
   ) u_timing2_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_TIMING2, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (timing2)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_TIMING2, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (timing2)
   );
 
   mctl_regs_field #(
     .MASK        (32'h0000_000F),
     .RESET_VALUE (32'h0000_0004)
   ) u_sched_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_SCHED, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (sched)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_SCHED, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (sched)
   );
 
   mctl_regs_field #(
     .MASK        (32'hFFFF_FFFF),
     .RESET_VALUE (32'h4008_1001)
   ) u_scrub_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_SCRUB, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (scrub)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_SCRUB, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (scrub)
   );
 
   mctl_regs_field #(
     .MASK        (32'h003F_FFFF),
     .RESET_VALUE (32'h003F_FFFF)
   ) u_fill_lines_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_FILL_LINES, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (fill_lines)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_FILL_LINES, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (fill_lines)
   );
 
   mctl_regs_field #(
     .MASK        (32'h0FFF_FFFF),
     .RESET_VALUE (32'h0000_0000)
   ) u_inject_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_INJECT, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (inject)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_INJECT, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (inject)
   );
 
   mctl_regs_field #(
     .MASK        (32'h0000_003F),
     .RESET_VALUE (32'h0000_0000)
   ) u_irq_enable_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_IRQ_ENABLE, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (irq_enable)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_IRQ_ENABLE, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (irq_enable)
   );
 
   mctl_regs_field #(
     .MASK        (32'h0000_00FF),
     .RESET_VALUE (32'h0000_0000)
   ) u_ce_index_reg (
-    .clk    (clk_core),
-    .rst_n  (core_rst_n),
-    .write  (access_write && selects(REG_CE_INDEX, mapped, word)),
-    .strobe (hold_strobe),
-    .wdata  (hold_wdata),
-    .value  (ce_index)
+    .clock_gate_test (clock_gate_test),
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .write           (access_write && selects(REG_CE_INDEX, mapped, word)),
+    .strobe          (hold_strobe),
+    .wdata           (hold_wdata),
+    .value           (ce_index)
   );
 
   assign cfg_enable     = ctrl[0];
@@ -398,10 +410,17 @@ module mctl_regs (
 
   // Held read data has no reset: hclk samples it only after the acknowledge
   // toggle, and a reset here must not change it under that sample
-  always_ff @(posedge clk_core) begin
-    if (access_read) begin
-      ack_rdata <= read_value;
-    end
+  logic ack_rdata_clock;
+
+  mctl_clock_gate u_ack_rdata_gate (
+    .clk         (clk_core),
+    .enable      (access_read),
+    .test_enable (clock_gate_test),
+    .gclk        (ack_rdata_clock)
+  );
+
+  always_ff @(posedge ack_rdata_clock) begin
+    ack_rdata <= read_value;
   end
 
 endmodule

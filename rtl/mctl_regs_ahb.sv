@@ -3,6 +3,7 @@
 // =============================================================================
 
 module mctl_regs_ahb (
+  input  logic        clock_gate_test,
   input  logic        hclk,
   input  logic        h_rst_n,
   input  logic        core_rst_h_n,
@@ -113,7 +114,6 @@ module mctl_regs_ahb (
       state        <= STATE_IDLE;
       ahb_readyout <= 1'b0;
       ahb_resp     <= 1'b0;
-      ahb_rdata    <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -142,7 +142,6 @@ module mctl_regs_ahb (
         STATE_WAIT: begin
           if (ack_event) begin
             ahb_readyout <= 1'b1;
-            ahb_rdata    <= ack_rdata;
             state        <= STATE_IDLE;
           end else if (!core_up) begin
             ahb_resp <= 1'b1;
@@ -163,20 +162,57 @@ module mctl_regs_ahb (
   end
 
   // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  logic rdata_clock;
+
+  mctl_clock_gate u_rdata_gate (
+    .clk         (hclk),
+    .enable      ((state == STATE_WAIT) && ack_event),
+    .test_enable (clock_gate_test),
+    .gclk        (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock or negedge h_rst_n) begin
+    if (!h_rst_n) begin
+      ahb_rdata <= '0;
+    end else begin
+      ahb_rdata <= ack_rdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Held request
   // ---------------------------------------------------------------------------
 
   // Held words have no reset: clk_core may be sampling them while hresetn
   // is asserted, and they change only before the toggle moves
-  always_ff @(posedge hclk) begin
-    if ((state == STATE_IDLE) && address_phase) begin
-      hold_addr   <= ahb_addr;
-      hold_write  <= ahb_write;
-      hold_strobe <= strobe;
-    end
-    if (state == STATE_DATA) begin
-      hold_wdata <= ahb_wdata;
-    end
+  logic hold_clock;
+  logic hold_wdata_clock;
+
+  mctl_clock_gate u_hold_gate (
+    .clk         (hclk),
+    .enable      ((state == STATE_IDLE) && address_phase),
+    .test_enable (clock_gate_test),
+    .gclk        (hold_clock)
+  );
+
+  mctl_clock_gate u_hold_wdata_gate (
+    .clk         (hclk),
+    .enable      (state == STATE_DATA),
+    .test_enable (clock_gate_test),
+    .gclk        (hold_wdata_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_addr   <= ahb_addr;
+    hold_write  <= ahb_write;
+    hold_strobe <= strobe;
+  end
+
+  always_ff @(posedge hold_wdata_clock) begin
+    hold_wdata <= ahb_wdata;
   end
 
   always_ff @(posedge hclk or negedge link_rst_n) begin
