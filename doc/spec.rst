@@ -225,6 +225,133 @@ operation FIFO and the clk_core sides of the operation FIFO, the three capture F
 tag FIFO stay in reset until the launcher has finished its flush (section 3.4). Section 6 gives
 what a reset of one domain alone does.
 
+2.4 Clock gates
+---------------
+
+Every wide bank of registers that loads under one enable is clocked through a clock gate
+(``mctl_clock_gate`` on sg13g2_slgcp_1). The gate holds its enable in a latch that is transparent
+while the clock is low and passes the clock while the latched enable or the test enable is 1. The
+gate's enable is the bank's load enable, and the bank loads on every edge that the gate passes,
+so its flops have no hold path. The resets of the gated flops are those of the functional design.
+A bank is gated when at least eight flops share the enable. The gated banks are listed below.
+
+.. list-table:: Gated banks
+   :header-rows: 1
+   :widths: 12 10 40 10 28
+
+   * - Unit
+     - Clock
+     - Bank
+     - Gates
+     - Enable
+   * - u_rpath
+     - rckN
+     - capture FIFO words, 8 of 32 bits per lane
+     - 8 per lane
+     - push to that word
+   * - u_rpath
+     - clk_core
+     - R-order burst parameters, 32 slots of 22 bits
+     - 32
+     - AR accepted into that slot
+   * - u_rpath
+     - clk_core
+     - R-order beat state (ready count and error beats), 32 slots of 12 bits
+     - 32
+     - AR accepted into that slot, or a beat of that slot written
+   * - u_rpath
+     - clk_core
+     - read tags, 8 of 19 bits at QUEUE_DEPTH 8
+     - 8
+     - READ pushed into that tag
+   * - u_rpath
+     - clk_core
+     - line result (class, beat mask, positions, count), 28 bits
+     - 1
+     - E3 beat
+   * - u_launch
+     - clk_core
+     - operation FIFO words, 4 of 29 bits
+     - 4
+     - push to that word
+   * - u_launch
+     - clk_mem
+     - settings copies, 97 bits
+     - 1
+     - settings load
+   * - u_sched
+     - clk_core
+     - queue entry line, buffer line and kind, 29 bits per entry
+     - QUEUE_DEPTH
+     - request accepted into that entry
+   * - u_sched
+     - clk_core
+     - open row copy, 13 bits per bank
+     - 4
+     - READ or WRITE pushed for that bank
+   * - u_axi
+     - clk_core
+     - AW and AR pin and request registers, 45 and 46 bits
+     - 4
+     - address accepted, request moved
+   * - u_axi
+     - clk_core
+     - W and R slice main and skid registers, 73 and 71 bits
+     - 4
+     - main or skid load
+   * - u_axi
+     - clk_core
+     - W burst queue, 4 of 20 bits, and B queue, 35 of 10 bits and its head
+     - 40
+     - push to that entry, head load
+   * - u_wpath
+     - clk_core
+     - burst byte enables (64 bits), port A data request (80) and tag request (16)
+     - 3
+     - W beat taken, port A access
+   * - u_wpath
+     - clk_mem
+     - injection mask copy, 28 bits
+     - 1
+     - copy load
+   * - u_scrub
+     - clk_core
+     - result slots, event, sum, new entry and bypass registers, counters, timestamp, CE_DATA,
+       patrol, hotspot and request lines
+     - 17
+     - each register's load or count step
+   * - u_regs
+     - clk_core
+     - register bytes whose eight bits are all defined, held read data
+     - 20
+     - write strobe of that byte, register read
+   * - u_regs
+     - hclk
+     - held address and write data, read data
+     - 3
+     - address phase, data phase, acknowledge
+
+No gate is placed on a synchroniser, a reset synchroniser, a FIFO pointer, a Gray counter, a state
+register or a register that loads in every cycle (the capture registers at the pins and the decoder
+pipeline). The output registers at the lane and command pins are not gated either, because their
+leaves are balanced against the forwarded clocks (section 12.5). The crossing words of the
+operation FIFO, the capture FIFOs and the register port are gated on their write side, which is
+local to their source clock, so their qualification is unchanged.
+
+The test enable of every gate is scan_en, routed from the top as ``clock_gate_test``. In shift
+scan_en is 1, so every gate passes its clock and the chains shift through the gated flops. In
+func it is 0 and the gates follow their enables. test_mode does not open the gates, so that a
+capture cycle with scan_en at 0 loads the gated flops only where their enables are set, and scan
+also tests the enable logic.
+
+An enable is timed as a data path of the gate's own clock. It must settle before the next rising
+edge at the gate's CLK pin, less the gate's setup time, at the slow corner. The gate sits above
+its flops in the tree, so its CLK pin sees the clock earlier than they do by the insertion of the
+gated branch, and the enable has that much less time than a data path to the same flops. The
+enable may change at any time while the clock is high, because the latch is then closed. The
+trees are built with the gates in them, and the gated flops count as sinks for the skew and
+insertion targets of section 11.
+
 3 Units and pipelines
 =====================
 
@@ -1422,8 +1549,9 @@ The cell budget is about 31,000 placed cells, listed below with the synthesized 
 
 The read path exceeds its share because it holds about 2,600 storage flops (capture FIFOs 768,
 R-order bursts 704, slot state 384, tags, pipeline about 420), and without clock gating each enabled
-flop costs two more cells. Clock gating of those registers would save an estimated 2,200 cells and
-is not done. The choice of depth is recorded in runs/queue_depth.rst.
+flop costs two more cells. These banks and the other wide enabled banks are clock gated
+(section 2.4), which removes the hold path of each gated flop. The choice of depth is recorded in
+runs/queue_depth.rst.
 
 13 Review cases
 ===============
