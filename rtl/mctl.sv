@@ -149,6 +149,16 @@ module mctl #(
   end
 
   // ===========================================================================
+  // Clock gate test enable
+  // ===========================================================================
+
+  // Every clock gate is open while the chains shift. Capture cycles keep the
+  // functional enables, so that scan also tests the enable logic.
+  logic clock_gate_test;
+
+  assign clock_gate_test = scan_en;
+
+  // ===========================================================================
   // Unit interconnect
   // ===========================================================================
 
@@ -316,6 +326,7 @@ module mctl #(
   // ===========================================================================
 
   mctl_axi u_axi (
+    .clock_gate_test (clock_gate_test),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .axi_awid        (axi_awid),
@@ -386,6 +397,7 @@ module mctl #(
   mctl_sched #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_sched (
+    .clock_gate_test  (clock_gate_test),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .mem_rst_core_n   (mem_rst_core_n),
@@ -451,6 +463,7 @@ module mctl #(
   );
 
   mctl_wpath u_wpath (
+    .clock_gate_test (clock_gate_test),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .clk_mem         (clk_mem),
@@ -482,6 +495,7 @@ module mctl #(
   );
 
   mctl_launch u_launch (
+    .clock_gate_test  (clock_gate_test),
     .test_mode        (test_mode),
     .clk_mem          (clk_mem),
     .mem_rst_n        (mem_rst_n),
@@ -545,6 +559,7 @@ module mctl #(
   mctl_rpath #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_rpath (
+    .clock_gate_test (clock_gate_test),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .xing_rst_n      (xing_rst_n),
@@ -607,6 +622,7 @@ module mctl #(
   mctl_scrub #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_scrub (
+    .clock_gate_test  (clock_gate_test),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .cfg_patrol       (cfg_patrol),
@@ -642,6 +658,7 @@ module mctl #(
   );
 
   mctl_regs u_regs (
+    .clock_gate_test  (clock_gate_test),
     .hclk             (hclk),
     .h_rst_n          (h_rst_n),
     .core_rst_h_n     (core_rst_h_n),

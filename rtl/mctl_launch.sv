@@ -7,6 +7,7 @@ module mctl_launch (
   input  logic        mem_rst_n,
   input  logic        core_rst_mem_n,
   input  logic        test_mode,
+  input  logic        clock_gate_test,
   input  logic        clk_core,
   input  logic        opf_wr_rst_n,
 
@@ -169,7 +170,16 @@ module mctl_launch (
   // change them under a running burst. They also load in IDLE with ENABLE
   // already set, because software may enable before the first FLUSH ends;
   // the core keeps the settings fixed while ENABLE is set.
-  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+  logic settings_clock;
+
+  mctl_clock_gate u_settings_gate (
+    .clk         (clk_mem),
+    .enable      (settings_load),
+    .test_enable (clock_gate_test),
+    .gclk        (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       settings_loaded      <= 1'b0;
       timing0_mem          <= '0;
@@ -179,7 +189,7 @@ module mctl_launch (
       fill_lines_mem       <= '0;
       cold_mem             <= 1'b0;
       fill_mem             <= 1'b0;
-    end else if (settings_load) begin
+    end else begin
       settings_loaded      <= 1'b1;
       timing0_mem          <= cfg_timing0;
       refresh_cycle_mem    <= cfg_timing1[7:0];
@@ -237,17 +247,18 @@ module mctl_launch (
     .WIDTH      (OP_W),
     .DEPTH_LOG2 (2)
   ) u_op_fifo (
-    .wr_clk   (clk_core),
-    .wr_rst_n (opf_wr_rst_n),
-    .wr_en    (op_valid),
-    .wr_data  (op_data),
-    .wr_full  (op_full),
-    .rd_clk   (clk_mem),
-    .rd_rst_n (fifo_rd_rst_n),
-    .rd_en    (fifo_rd_en),
-    .rd_data  (fifo_rd_data),
-    .rd_empty (fifo_rd_empty),
-    .rd_count (fifo_rd_count)
+    .clock_gate_test (clock_gate_test),
+    .wr_clk          (clk_core),
+    .wr_rst_n        (opf_wr_rst_n),
+    .wr_en           (op_valid),
+    .wr_data         (op_data),
+    .wr_full         (op_full),
+    .rd_clk          (clk_mem),
+    .rd_rst_n        (fifo_rd_rst_n),
+    .rd_en           (fifo_rd_en),
+    .rd_data         (fifo_rd_data),
+    .rd_empty        (fifo_rd_empty),
+    .rd_count        (fifo_rd_count)
   );
 
   // ===========================================================================
