@@ -11,7 +11,9 @@
     "rtl/mctl_axi_wbeat.sv",
     "rtl/mctl_clock_gate.sv",
     "rtl/mctl_clock_out.sv",
+    "rtl/mctl_delay_segment.sv",
     "rtl/mctl_launch.sv",
+    "rtl/mctl_launch_delay.sv",
     "rtl/mctl_launch_exec.sv",
     "rtl/mctl_regs.sv",
     "rtl/mctl_regs_ahb.sv",

@@ -149,6 +149,16 @@ module mctl #(
   end
 
   // ===========================================================================
+  // Clock gate test enable
+  // ===========================================================================
+
+  // Every clock gate is open while the chains shift. Capture cycles keep the
+  // functional enables, so that scan also tests the enable logic.
+  logic clock_gate_test;
+
+  assign clock_gate_test = scan_en;
+
+  // ===========================================================================
   // Unit interconnect
   // ===========================================================================
 
@@ -250,8 +260,8 @@ module mctl #(
   logic [11:0]         wbr_dqm;
 
   // Lane control
-  logic                tok_rise;
-  logic                tok_fall;
+  logic [2:0]          tok_rise;
+  logic [2:0]          tok_fall;
   logic                cal_mode;
   logic                cal_measure;
   logic [1:0]          cal_trial;
@@ -260,6 +270,9 @@ module mctl #(
   logic [2:0]          lane_edge;
   logic [2:0]          lane_fail;
   logic [11:0]         lane_dev_match;
+  logic [5:0]          lane_select;
+  logic [7:0]          dline_code;
+  logic                dline_fail;
   logic [3*32-1:0]     lane_dq_i;
 
   assign lane_dq_i = {lane2_dq_i, lane1_dq_i, lane0_dq_i};
@@ -313,6 +326,7 @@ module mctl #(
   // ===========================================================================
 
   mctl_axi u_axi (
+    .clock_gate_test (clock_gate_test),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .axi_awid        (axi_awid),
@@ -383,6 +397,7 @@ module mctl #(
   mctl_sched #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_sched (
+    .clock_gate_test  (clock_gate_test),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .mem_rst_core_n   (mem_rst_core_n),
@@ -448,6 +463,7 @@ module mctl #(
   );
 
   mctl_wpath u_wpath (
+    .clock_gate_test (clock_gate_test),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .clk_mem         (clk_mem),
@@ -479,6 +495,7 @@ module mctl #(
   );
 
   mctl_launch u_launch (
+    .clock_gate_test  (clock_gate_test),
     .test_mode        (test_mode),
     .clk_mem          (clk_mem),
     .mem_rst_n        (mem_rst_n),
@@ -515,6 +532,9 @@ module mctl #(
     .cal_trial        (cal_trial),
     .cal_choose       (cal_choose),
     .lane_delay       (lane_delay),
+    .lane_select      (lane_select),
+    .dline_code       (dline_code),
+    .dline_fail       (dline_fail),
     .sd_cke           (sd_cke),
     .sd_cs_n          (sd_cs_n),
     .sd_ras_n         (sd_ras_n),
@@ -539,6 +559,7 @@ module mctl #(
   mctl_rpath #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_rpath (
+    .clock_gate_test (clock_gate_test),
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
     .xing_rst_n      (xing_rst_n),
@@ -549,6 +570,7 @@ module mctl #(
     .lane_dq_i       (lane_dq_i),
     .tok_rise        (tok_rise),
     .tok_fall        (tok_fall),
+    .lane_select     (lane_select),
     .cal_mode        (cal_mode),
     .cal_measure     (cal_measure),
     .cal_trial       (cal_trial),
@@ -600,6 +622,7 @@ module mctl #(
   mctl_scrub #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_scrub (
+    .clock_gate_test  (clock_gate_test),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .cfg_patrol       (cfg_patrol),
@@ -635,6 +658,7 @@ module mctl #(
   );
 
   mctl_regs u_regs (
+    .clock_gate_test  (clock_gate_test),
     .hclk             (hclk),
     .h_rst_n          (h_rst_n),
     .core_rst_h_n     (core_rst_h_n),
@@ -675,6 +699,8 @@ module mctl #(
     .lane_edge        (lane_edge),
     .lane_fail        (lane_fail),
     .lane_dev_match   (lane_dev_match),
+    .dline_code       (dline_code),
+    .dline_fail       (dline_fail),
     .reg_log_pop      (reg_log_pop),
     .reg_ce_index     (reg_ce_index),
     .ce_count         (ce_count),

@@ -7,6 +7,7 @@ module mctl_launch (
   input  logic        mem_rst_n,
   input  logic        core_rst_mem_n,
   input  logic        test_mode,
+  input  logic        clock_gate_test,
   input  logic        clk_core,
   input  logic        opf_wr_rst_n,
 
@@ -44,13 +45,16 @@ module mctl_launch (
   input  logic [11:0] wbr_dqm,
 
   // Lanes
-  output logic        tok_rise,
-  output logic        tok_fall,
+  output logic [2:0]  tok_rise,
+  output logic [2:0]  tok_fall,
   output logic        cal_mode,
   output logic        cal_measure,
   output logic [1:0]  cal_trial,
   output logic        cal_choose,
   input  logic [5:0]  lane_delay,
+  output logic [5:0]  lane_select,
+  output logic [7:0]  dline_code,
+  output logic        dline_fail,
 
   // SDRAM command
   output logic        sd_cke,
@@ -166,7 +170,16 @@ module mctl_launch (
   // change them under a running burst. They also load in IDLE with ENABLE
   // already set, because software may enable before the first FLUSH ends;
   // the core keeps the settings fixed while ENABLE is set.
-  always_ff @(posedge clk_mem or negedge mem_rst_n) begin
+  logic settings_clock;
+
+  mctl_clock_gate u_settings_gate (
+    .clk         (clk_mem),
+    .enable      (settings_load),
+    .test_enable (clock_gate_test),
+    .gclk        (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
       settings_loaded      <= 1'b0;
       timing0_mem          <= '0;
@@ -176,7 +189,7 @@ module mctl_launch (
       fill_lines_mem       <= '0;
       cold_mem             <= 1'b0;
       fill_mem             <= 1'b0;
-    end else if (settings_load) begin
+    end else begin
       settings_loaded      <= 1'b1;
       timing0_mem          <= cfg_timing0;
       refresh_cycle_mem    <= cfg_timing1[7:0];
@@ -234,17 +247,18 @@ module mctl_launch (
     .WIDTH      (OP_W),
     .DEPTH_LOG2 (2)
   ) u_op_fifo (
-    .wr_clk   (clk_core),
-    .wr_rst_n (opf_wr_rst_n),
-    .wr_en    (op_valid),
-    .wr_data  (op_data),
-    .wr_full  (op_full),
-    .rd_clk   (clk_mem),
-    .rd_rst_n (fifo_rd_rst_n),
-    .rd_en    (fifo_rd_en),
-    .rd_data  (fifo_rd_data),
-    .rd_empty (fifo_rd_empty),
-    .rd_count (fifo_rd_count)
+    .clock_gate_test (clock_gate_test),
+    .wr_clk          (clk_core),
+    .wr_rst_n        (opf_wr_rst_n),
+    .wr_en           (op_valid),
+    .wr_data         (op_data),
+    .wr_full         (op_full),
+    .rd_clk          (clk_mem),
+    .rd_rst_n        (fifo_rd_rst_n),
+    .rd_en           (fifo_rd_en),
+    .rd_data         (fifo_rd_data),
+    .rd_empty        (fifo_rd_empty),
+    .rd_count        (fifo_rd_count)
   );
 
   // ===========================================================================
@@ -269,6 +283,8 @@ module mctl_launch (
   logic        banks_unknown;
   logic        exec_abort;
   logic        flush_request;
+  logic        dline_measure;
+  logic        dline_done;
 
   logic        exec_idle;
   logic        exec_write_busy;
@@ -322,10 +338,10 @@ module mctl_launch (
       end
 
       MODE_CAL: begin
-        if (step == 4'd0) begin
+        if (step == 4'd2) begin
           sequence_op_valid = 1'b1;
           sequence_op_kind  = EXEC_WRITE;
-        end else if (step == 4'd6 && wait_count == 16'd0) begin
+        end else if (step == 4'd8 && wait_count == 16'd0) begin
           sequence_op_valid = 1'b1;
           sequence_op_kind  = EXEC_READ;
         end
@@ -378,6 +394,7 @@ module mctl_launch (
       cal_measure       <= 1'b0;
       cal_trial         <= '0;
       cal_choose        <= 1'b0;
+      dline_measure     <= 1'b0;
       launch_init_done  <= 1'b0;
     end else begin
       token_pulse   <= 1'b0;
@@ -394,6 +411,7 @@ module mctl_launch (
         cal_mode          <= 1'b0;
         cal_measure       <= 1'b0;
         cal_choose        <= 1'b0;
+        dline_measure     <= 1'b0;
         launch_init_done  <= 1'b0;
       end else begin
         case (mode)
@@ -499,82 +517,92 @@ module mctl_launch (
           end
 
           // -------------------------------------------------------------------
-          // Calibration: pattern write, token phase, four trials, choice
+          // Calibration: delay line, pattern, token phase, trials, choice
           // -------------------------------------------------------------------
           MODE_CAL: begin
             case (step)
               4'd0: begin
-                if (sequence_op_fire) begin
-                  step <= 4'd1;
-                end
+                dline_measure <= 1'b1;
+                step          <= 4'd1;
               end
               4'd1: begin
+                if (dline_done) begin
+                  dline_measure <= 1'b0;
+                  step          <= 4'd2;
+                end
+              end
+              4'd2: begin
+                if (sequence_op_fire) begin
+                  step <= 4'd3;
+                end
+              end
+              4'd3: begin
                 if (exec_idle) begin
                   cal_mode    <= 1'b1;
                   cal_measure <= 1'b1;
                   wait_count  <= SETTLE_WAIT;
                   loop_count  <= MEASURE_TOKENS;
-                  step        <= 4'd2;
+                  step        <= 4'd4;
                 end
               end
-              4'd2: begin
+              4'd4: begin
                 if (wait_count == 16'd0) begin
                   token_pulse <= 1'b1;
                   wait_count  <= TOKEN_SPACING;
                   loop_count  <= loop_count - 7'd1;
                   if (loop_count == 7'd1) begin
                     wait_count <= SETTLE_WAIT;
-                    step       <= 4'd3;
+                    step       <= 4'd5;
                   end
                 end
               end
-              4'd3: begin
+              4'd5: begin
                 if (wait_count == 16'd0) begin
                   cal_measure <= 1'b0;
                   wait_count  <= SETTLE_WAIT;
                   trial       <= 2'd0;
-                  step        <= 4'd4;
+                  step        <= 4'd6;
                 end
               end
-              4'd4: begin
+              4'd6: begin
                 if (wait_count == 16'd0) begin
                   cal_trial  <= trial;
                   wait_count <= SETTLE_WAIT;
                   loop_count <= READS_PER_TRIAL;
-                  step       <= 4'd6;
-                end
-              end
-              4'd6: begin
-                if (sequence_op_fire) begin
-                  step <= 4'd7;
-                end
-              end
-              4'd7: begin
-                if (exec_idle) begin
-                  wait_count <= SETTLE_WAIT;
-                  loop_count <= loop_count - 7'd1;
-                  step       <= (loop_count == 7'd1) ? 4'd8 : 4'd6;
+                  step       <= 4'd8;
                 end
               end
               4'd8: begin
+                if (sequence_op_fire) begin
+                  step <= 4'd9;
+                end
+              end
+              4'd9: begin
+                if (exec_idle) begin
+                  wait_count <= SETTLE_WAIT;
+                  loop_count <= loop_count - 7'd1;
+                  step       <= (loop_count == 7'd1) ? 4'd10 : 4'd8;
+                end
+              end
+              4'd10: begin
                 if (exec_reads_landed && wait_count == 16'd0) begin
                   wait_count <= SETTLE_WAIT;
                   if (trial == 2'd3) begin
                     cal_choose <= 1'b1;
                     wait_count <= CHOOSE_WAIT;
-                    step       <= 4'd9;
+                    step       <= 4'd11;
                   end else begin
                     trial <= trial + 2'd1;
-                    step  <= 4'd4;
+                    step  <= 4'd6;
                   end
                 end
               end
-              4'd9: begin
+              4'd11: begin
                 if (wait_count == 16'd0) begin
                   cal_choose <= 1'b0;
                   cal_mode   <= 1'b0;
                   wait_count <= SETTLE_WAIT;
-                  step       <= 4'd10;
+                  step       <= 4'd12;
                 end
               end
               default: begin
@@ -635,7 +663,7 @@ module mctl_launch (
   logic fill_finishing;
 
   assign init_finishing = (mode == MODE_INIT) && (step == 4'd4) && exec_idle && !exec_abort;
-  assign cal_finishing  = (mode == MODE_CAL) && (step == 4'd10) && (wait_count == 16'd0) && !exec_abort;
+  assign cal_finishing  = (mode == MODE_CAL) && (step == 4'd12) && (wait_count == 16'd0) && !exec_abort;
   assign fill_finishing = (mode == MODE_FILL) && (step == 4'd1) && exec_idle && !exec_abort;
 
   always_ff @(posedge clk_mem or negedge core_rst_mem_n) begin
@@ -696,6 +724,21 @@ module mctl_launch (
 
   assign launch_cal_done  = cal_done;
   assign launch_fill_done = fill_done;
+
+  // ===========================================================================
+  // Master delay line
+  // ===========================================================================
+
+  mctl_launch_delay u_delay (
+    .clk_mem        (clk_mem),
+    .mem_rst_n      (mem_rst_n),
+    .core_rst_mem_n (core_rst_mem_n),
+    .measure        (dline_measure),
+    .done           (dline_done),
+    .lane_select    (lane_select),
+    .dline_code     (dline_code),
+    .dline_fail     (dline_fail)
+  );
 
   // ===========================================================================
   // Operation to the executor
