@@ -90,7 +90,6 @@
   "bench": {
     "top": "mctl_tb",
     "files": [
-      "tb/mctl_tb_delay_pkg.sv",
       "tb/mctl_tb_ref_pkg.sv",
       "tb/mctl_tb_memory_pkg.sv",
       "tb/mctl_tb_score_pkg.sv",

@@ -65,7 +65,7 @@ def main():
     bench = design["bench"]
     os.makedirs(args.out, exist_ok=True)
 
-    # File list, the models last so that the bench's packages come first
+    # File list, the models first since the bench reads their packages
     models = sim_models()
     replaced = [name for path in models for name in module_names(path)]
     file_list = os.path.join(args.out, "files.f")
@@ -74,7 +74,7 @@ def main():
         handle.write(f"-v {KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v\n")
         for path in KIT_MODELS:
             handle.write(f"-v {kit_copy(path, replaced, args.out)}\n")
-        for path in design["files"] + bench["files"] + models:
+        for path in models + design["files"] + bench["files"]:
             handle.write(os.path.abspath(path) + "\n")
 
     runs = bench["plusargs"]
