@@ -6,10 +6,12 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
 import time
+import tomllib
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 
@@ -25,29 +27,59 @@ KIT_MODELS = [
 ]
 
 
+# Simulation models of kit cells, from the sign-off configuration
+def sim_models():
+    config = tomllib.load(open("signoff/mctl.toml", "rb"))
+    return config.get("sim", {}).get("models", [])
+
+
+def module_names(path):
+    return re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.MULTILINE)
+
+
+# Copy of a kit model file without the modules that own models replace, in
+# the output folder, since a module may be defined only once
+def kit_copy(path, replaced, out):
+    original = open(path).read()
+    text = original
+    for name in replaced:
+        text = re.sub(r"^module\s+%s\b.*?^endmodule\b" % re.escape(name), "", text, flags=re.MULTILINE | re.DOTALL)
+    if text == original:
+        return path
+    copy = os.path.join(out, "kit_" + os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write(text)
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command, from tools/tools.mk")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", default=None, help="run name filter")
     parser.add_argument("--lint-only", action="store_true")
+    parser.add_argument("--plusargs", default=None, help="one run with these plusargs instead of the listed runs")
     args = parser.parse_args()
 
     design = json.load(open("design.json"))
     bench = design["bench"]
     os.makedirs(args.out, exist_ok=True)
 
-    # File list
+    # File list, the models first since the bench reads their packages
+    models = sim_models()
+    replaced = [name for path in models for name in module_names(path)]
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write("-DFUNCTIONAL\n")
         handle.write(f"-v {KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v\n")
         for path in KIT_MODELS:
-            handle.write(f"-v {path}\n")
-        for path in design["files"] + bench["files"]:
+            handle.write(f"-v {kit_copy(path, replaced, args.out)}\n")
+        for path in models + design["files"] + bench["files"]:
             handle.write(os.path.abspath(path) + "\n")
 
     runs = bench["plusargs"]
+    if args.plusargs:
+        runs = [args.plusargs]
     if args.only:
         runs = [run for run in runs if args.only in run]
     if args.lint_only:
