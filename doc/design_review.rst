@@ -158,8 +158,90 @@ answered in the specification as shown below.
      - The two-edge token measurement cannot tell a toggle 0.5 ns after the rck edge from one 4.5 ns
        after it, so some board phases keep only 0.5 ns of synchroniser margin.
      - med
-     - Partly. The two-edge measurement is built, and a changing interval between detections moves the
-       lane to tok_fall when the toggle sits on the rising edge, so the margin is at least about 0.5 ns.
-       A quarter-period sample of the token would give 2.5 ns and is listed as open.
-     - Bench run calibration sweeps the board phase in 100 ps steps with 50 ps jitter; the margin itself
-       is not shown by any run.
+     - Fixed by quarter-period delay lines (specification sections 3.5.1, 3.5.2 and 13.6), whose own
+       review is in section 3.
+     - Bench runs calibration and drift; the token delay check on the layout (make token-delay).
+
+3 Review of the read token delay lines
+======================================
+
+The delay lines that answer S6 changed the architecture after the RTL freeze, so their
+specification was reviewed on its own, by a reader who had only the requirements and the
+specification. The reader worked the board phases near 0, 2.5, 5 and 7.5 ns, the kit's cell delays
+at both corners, the code search, drift after calibration, a dead device and a dead return clock,
+and resets in mid-calibration. The RTL was written beside the review and follows the fixed text.
+
+.. list-table:: Findings of the delay line review
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - No
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+   * - T1
+     - The segment figures were read from Liberty at 23 fF. At the real 5 fF a 32-tap segment reaches
+       only 1.8 ns at the fast corner, the master line cannot span a period, and every fast part would
+       report a failed line with 1.5 ns of margin.
+     - high
+     - 64 taps of sg13g2_buf_1 behind a tree of sg13g2_mux4_1 (9.1 ns slow, 4.7 ns fast at select 63),
+       an 8-bit delay code, figures taken at 5 fF.
+     - Bench run calibration at the slow and fast delays; the token delay check reports the code and
+       select that the layout gives at each corner.
+   * - T2
+     - Mux levels fall about 0.03 ns slower than they rise. With rising and falling samples counted
+       together the master line settled on the falling delay, and the lanes kept 1.9 ns at the slow
+       corner.
+     - high
+     - Only rising transitions are measured, in the master line and in the lanes, and the tokens that
+       open windows are never delayed.
+     - The bench's cell model makes falling mux outputs 30 ps slower at the slow corner; run
+       calibration asserts the margin.
+   * - T3
+     - The margin table spent 0.15 ns on jitter and sampler skew and set its own limits on the board
+       and the clk_mem source, where the requirements allow 0.5 ns.
+     - med
+     - The table counts the clocks' 0.3 ns setup uncertainty as jitter and duty cycle, and holds the
+       design's own terms (rounding, mismatch, routes, sampler skew) to the other 0.2 ns.
+     - Token delay check: the margin less 0.3 ns must be 2.0 ns or more at both corners.
+   * - T4
+     - The plain and delayed tokens crossed the die on their own routes, so their arrival difference
+       at the samplers was not bounded by anything.
+     - med
+     - One pair of token registers for each lane, placed with the lane's synchronisers and segments;
+       the check measures D1, D2 and the tok_fall offset at the sampler inputs.
+     - Token delay check (it failed every lane on a trial placement without the lane registers and
+       fences).
+   * - T5
+     - A lane without rck never leaves reset, so its fail flag stayed 0, CAL_FAIL was not raised and the
+       first read waited for the lane for ever.
+     - med
+     - The lane fail flag resets to failed and clears only when a delay passes, so CAL_FAIL is raised.
+       Reads still need all three lanes, which the specification states.
+     - Bench run calibration with one lane's return clock stopped.
+   * - T6
+     - Choosing tok_rise for phases between 5 and 7.5 ns opens the window one edge earlier, so section
+       12.7's round trip of up to 30 ns at CL 3 needed a fifth lane delay.
+     - med
+     - Section 12.7 restated: round trips up to 37.5 ns at CL 2 and 27.5 ns at CL 3 at every phase.
+     - Bench runs check the chosen delay against the round trip at every swept phase.
+   * - T7
+     - The first long code overshoots by up to a quarter stage a segment and the select rounds down,
+       so the rounding term was understated.
+     - low
+     - Select (n* + 6) / 4 and a rounding term of 0.6 stage in the table.
+     - Token delay check.
+   * - T8
+     - A stuck line sampler reads eight long samples of sixteen, which passed code 0 as the delay code,
+       and a line that never reads long fell back to select 31 with 0.8 ns of margin.
+     - low
+     - Code 0 must read at most one long sample of eight; a failed line sets DLINE_FAIL, raises
+       CAL_FAIL and takes the typical corner's code.
+     - Bench run calibration with the segment delays set to zero.
+   * - T9
+     - The crossing table, the two-edge paragraph of section 3.5 and the reset list of section 2.3
+       still described the old measurement.
+     - low
+     - Sections 2.3, 3.5 and 5 updated with the delay lines.
+     - None (text).

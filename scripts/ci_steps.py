@@ -11,6 +11,7 @@ import time
 STEPS = [
     "model-test",
     "signoff-function",
+    "bench-sweep",
     "signoff-mutants",
     "reset-xcheck",
     "check-floorplan-fails",
