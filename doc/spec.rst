@@ -1769,9 +1769,12 @@ CAL_DONE still clear, and calibration restarts from the delay line. A memory res
 calibration keeps the lane results and the delay code. After calibration the board phase may drift
 by 1 ns and still leave the chosen token 1 ns.
 
-The testbench sweeps each lane's board phase over a whole period in 100 ps steps with the segment
-delays at their slow and at their fast values, and asserts the chosen token's margin. A second run
-drifts the board phases by up to 1 ns each way during sustained reads.
+The calibration run of the testbench asserts the margin of the chosen token with the segment delays
+at their slow and at their fast values. At each corner it takes the phases of least margin (100 ps
+either side of both bounds of the tok_rise window) and the phases 0.5 and 4.5 ns. With
++phase_step_ps=100 (make bench-sweep, which CI runs) it sweeps the board phase of every lane over the
+whole period in 100 ps steps instead. A second run drifts the board phases by up to 1 ns each way
+during sustained reads.
 
 14 Verification and sign-off
 ============================
