@@ -42,17 +42,15 @@ export SDC_FILE            = $(MCTL_SDC)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The die follows the synthesized area at the target utilization until its
-# width is frozen here (um)
-export OUTLINE_WIDTH           =
-export CORE_UTILIZATION_TARGET = 52
-export CORE_ASPECT             = 1.5
-export CORE_MARGIN             = 17.5
-export NOTCH_WIDTH_SHARE       = 0.35
-export NOTCH_HEIGHT_SHARE      = 0.40
-export MACRO_CHANNEL           = 61
-export MACRO_HALO              = 10
-export ARM_CORRIDOR            = 100
+# Outline frozen at the die that 52% utilization gave the RTL of run r07,
+# so a change of the netlist moves the utilization and never the die. The
+# core lies 37 sites and 5 rows inside every edge, notch walls included (um).
+export DIE_AREA  = 0 0 1341.12 0 1341.12 551.88 2063.52 551.88 2063.52 1375.92 0 1375.92
+export CORE_AREA = 17.76 18.9 1323.36 18.9 1323.36 570.78 2045.76 570.78 2045.76 1357.02 17.76 1357.02
+
+export MACRO_CHANNEL = 61
+export MACRO_HALO    = 10
+export ARM_CORRIDOR  = 100
 
 export PRE_FLOORPLAN_TCL   = $(MCTL_FLOW)/floorplan.tcl
 export MAKE_TRACKS         = $(MCTL_FLOW)/tracks.tcl

@@ -1,9 +1,9 @@
 # ==============================================================================
-# floorplan.tcl : notched outline sized from the synthesized area
+# floorplan.tcl : cell area and utilization at the frozen outline
 # ==============================================================================
 
 # The stock floorplan step builds the die and rows from DIE_AREA and CORE_AREA
-# right after this hook, so the hook only works out the two polygons.
+# right after this hook, which only reports the utilization that they give.
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -14,7 +14,7 @@ set db     [ord::get_db]
 # ------------------------------------------------------------------------------
 
 # Flops are counted at the size of their scan twin, which replaces them at
-# the end of this step, so that utilization holds at the floorplan.
+# the end of this step, so that the figure holds at the floorplan.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,64 +34,22 @@ foreach inst [$block getInsts] {
 # Outline
 # ------------------------------------------------------------------------------
 
-# Die W x W/aspect, notched at the southeast corner by a share of each side.
-# The core sits a margin inside every edge, notch walls included, so its area
-# is (W - 2mx)(H - 2my) - notch_w * notch_h * W * H, which fixes W. The
-# margins are the specification's 17.5 um rounded up to whole sites and rows,
-# so that the rows fill the core exactly.
-set site_width 0.48
-set row_height 3.78
-proc snap { value step } { return [expr { round($value / $step) * $step }] }
-
-set utilization [expr { $::env(CORE_UTILIZATION_TARGET) / 100.0 }]
-set aspect      $::env(CORE_ASPECT)
-set notch_x     $::env(NOTCH_WIDTH_SHARE)
-set notch_y     $::env(NOTCH_HEIGHT_SHARE)
-set margin_x    [expr { ceil($::env(CORE_MARGIN) / $site_width) * $site_width }]
-set margin_y    [expr { ceil($::env(CORE_MARGIN) / $row_height) * $row_height }]
-set core_area   [expr { ($cell_area + $macro_area) / $utilization }]
-
-set a [expr { (1.0 - $notch_x * $notch_y) / $aspect }]
-set b [expr { -2.0 * ($margin_x / $aspect + $margin_y) }]
-set c [expr { 4.0 * $margin_x * $margin_y - $core_area }]
-set width [expr { (-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) }]
-
-# Once the outline is frozen, its width is given and the area no longer moves it
-if { [info exists ::env(OUTLINE_WIDTH)] && $::env(OUTLINE_WIDTH) ne "" } {
-  set width $::env(OUTLINE_WIDTH)
+proc polygon_area { points } {
+  set twice 0.0
+  foreach {x0 y0} $points {x1 y1} [concat [lrange $points 2 end] [lrange $points 0 1]] {
+    set twice [expr { $twice + $x0 * $y1 - $x1 * $y0 }]
+  }
+  return [expr { abs($twice) / 2.0 }]
 }
-set height [expr { $width / $aspect }]
 
-set core_width   [snap [expr { $width - 2 * $margin_x }] $site_width]
-set core_height  [snap [expr { $height - 2 * $margin_y }] $row_height]
-set arm_width    [snap [expr { (1.0 - $notch_x) * $width - 2 * $margin_x }] $site_width]
-set notch_height [snap [expr { $notch_y * $height }] $row_height]
+set die   $::env(DIE_AREA)
+set core  [polygon_area $::env(CORE_AREA)]
+set xs    [lmap {x y} $die { set x }]
+set ys    [lmap {x y} $die { set y }]
+set box_x [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+set box_y [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
 
-set die_width  [expr { $core_width + 2 * $margin_x }]
-set die_height [expr { $core_height + 2 * $margin_y }]
-set wall_x     [expr { $arm_width + 2 * $margin_x }]
-
-set die_polygon [list \
-  0           0 \
-  $wall_x     0 \
-  $wall_x     $notch_height \
-  $die_width  $notch_height \
-  $die_width  $die_height \
-  0           $die_height]
-
-set core_polygon [list \
-  $margin_x                           $margin_y \
-  [expr { $wall_x - $margin_x }]      $margin_y \
-  [expr { $wall_x - $margin_x }]      [expr { $notch_height + $margin_y }] \
-  [expr { $die_width - $margin_x }]   [expr { $notch_height + $margin_y }] \
-  [expr { $die_width - $margin_x }]   [expr { $die_height - $margin_y }] \
-  $margin_x                           [expr { $die_height - $margin_y }]]
-
-set ::env(DIE_AREA)  [lmap value $die_polygon { format %.3f $value }]
-set ::env(CORE_AREA) [lmap value $core_polygon { format %.3f $value }]
-
-set notched_core [expr { $core_width * $core_height - ($die_width - $wall_x) * $notch_height }]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, die %.1f x %.1f um, notch %.1f x %.1f um" \
-  $cell_area $macro_area $die_width $die_height [expr { $die_width - $wall_x }] $notch_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, die %.1f x %.1f um (%.0f um2 bounding box)" \
+  $cell_area $macro_area $box_x $box_y [expr { $box_x * $box_y }]]
 puts [format "Floorplan: notched core %.0f um2, utilization %.1f%%" \
-  $notched_core [expr { 100.0 * ($cell_area + $macro_area) / $notched_core }]]
+  $core [expr { 100.0 * ($cell_area + $macro_area) / $core }]]

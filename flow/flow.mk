@@ -274,7 +274,7 @@ check-floorplan-fails:
 	@if $(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_BAD) --placed $(FLOORPLAN_BAD) \
 	    > $(FLOW_BUILD)/check_floorplan_bad.log; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; fi
-	@for item in orientation channel corridor "pin sides" layers "scan chains"; do \
+	@for item in outline orientation channel corridor "pin sides" layers "scan chains"; do \
 	  grep -q "^FAIL $$item:" $(FLOW_BUILD)/check_floorplan_bad.log || \
 	  { echo "check_floorplan missed the bad $$item"; exit 1; }; done
 	@echo "check_floorplan fails on $(notdir $(FLOORPLAN_BAD)) as it should"

@@ -7,12 +7,12 @@ import argparse
 import re
 import sys
 
-UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
 NOTCH_WIDTH_SHARE = 0.35
 NOTCH_HEIGHT_SHARE = 0.40
 SHAPE_TOLERANCE = 0.01
+OUTLINE_TOLERANCE_UM = 0.001
+ROW_HEIGHT_UM = 3.78
 CHANNEL_UM = 60.0
 CORRIDOR_UM = 550.0
 ARM_CORRIDOR_UM = 100.0
@@ -56,6 +56,14 @@ def read_settings(path):
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
+
+
+def polygon(settings, name):
+    """A setting's x y list as corner pairs in um."""
+    numbers = [float(word) for word in settings[name].split()]
+    if len(numbers) < 8 or len(numbers) % 2:
+        raise ValueError(f"{name} is not a polygon: {settings[name]}")
+    return list(zip(numbers[0::2], numbers[1::2]))
 
 
 def read_lef_sizes(paths):
@@ -156,7 +164,7 @@ def outline(design):
     notch = min(y for x, y in die if x == width)
     rows = design["rows"]
     core = (min(r[1] for r in rows), min(r[2] for r in rows),
-            max(r[1] + r[3] * r[4] for r in rows), max(r[2] for r in rows) + 3.78)
+            max(r[1] + r[3] * r[4] for r in rows), max(r[2] for r in rows) + ROW_HEIGHT_UM)
     return width, height, wall, notch, core
 
 
@@ -175,6 +183,25 @@ def box_of(design, sizes, name):
     if place[2] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (place[0], place[1], place[0] + width, place[1] + height)
+
+
+def inside(points, x, y):
+    """Point in a rectilinear polygon, its edges included."""
+    crossings = 0
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if x0 == x1 and min(y0, y1) <= y <= max(y0, y1) and abs(x - x0) <= OUTLINE_TOLERANCE_UM:
+            return True
+        if y0 == y1 and min(x0, x1) <= x <= max(x0, x1) and abs(y - y0) <= OUTLINE_TOLERANCE_UM:
+            return True
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def same_corners(a, b):
+    return len(a) == len(b) and all(abs(p[0] - q[0]) <= OUTLINE_TOLERANCE_UM and
+                                    abs(p[1] - q[1]) <= OUTLINE_TOLERANCE_UM
+                                    for p, q in zip(sorted(a), sorted(b)))
 
 
 def overlaps(a, b):
@@ -200,8 +227,8 @@ class Report:
         self.failed += not good
 
 
-def check_outline(report, design):
-    width, height, wall, notch, _ = outline(design)
+def check_outline(report, design, settings):
+    width, height, wall, notch, core = outline(design)
     report.item(len(design["die"]) == 6, "outline", f"{len(design['die'])} corners, notched rectangle has 6")
     report.item(abs(width / height - ASPECT) <= ASPECT * SHAPE_TOLERANCE, "outline",
                 f"die {width:.1f} x {height:.1f} um, aspect {width / height:.3f}")
@@ -209,16 +236,34 @@ def check_outline(report, design):
                 and abs(notch / height - NOTCH_HEIGHT_SHARE) <= SHAPE_TOLERANCE, "outline",
                 f"notch {(width - wall) / width:.3f} of width by {notch / height:.3f} of height")
 
+    # The frozen outline of the settings, die and core both
+    die = polygon(settings, "DIE_AREA")
+    frozen_core = polygon(settings, "CORE_AREA")
+    report.item(same_corners(design["die"], die), "outline",
+                f"die corners {'match' if same_corners(design['die'], die) else 'differ from'} DIE_AREA")
+    box = (min(x for x, _ in frozen_core), min(y for _, y in frozen_core),
+           max(x for x, _ in frozen_core), max(y for _, y in frozen_core))
+    report.item(all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(core, box)), "outline",
+                "core rows span ({:.2f}, {:.2f}) to ({:.2f}, {:.2f}) um, CORE_AREA ".format(*core) +
+                "({:.2f}, {:.2f}) to ({:.2f}, {:.2f}) um".format(*box))
+    outside = [row for row in design["rows"]
+               if not all(inside(frozen_core, x, y) for x in (row[1], row[1] + row[3] * row[4])
+                          for y in (row[2], row[2] + ROW_HEIGHT_UM))]
+    report.item(not outside, "outline", f"{len(design['rows']) - len(outside)} of "
+                f"{len(design['rows'])} rows inside CORE_AREA")
 
-def check_utilization(report, design, sizes):
+
+def check_utilization(report, design, sizes, settings):
     width, height, wall, notch, core = outline(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - (width - wall) * notch
     used = sum(sizes[master][0] * sizes[master][1]
                for master, _ in design["components"].values()
                if not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     percent = 100.0 * used / core_area
-    report.item(abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE, "utilization",
-                f"{percent:.1f}% of {core_area / 1e6:.3f} mm2 at the floorplan")
+    ceiling = 100.0 * float(settings["PLACE_DENSITY"])
+    report.item(percent <= ceiling, "utilization",
+                f"{percent:.1f}% of {core_area / 1e6:.3f} mm2 at the frozen outline, "
+                f"at most {ceiling:.0f}% for the placement density")
 
 
 def check_macros(report, design, sizes, settings):
@@ -404,8 +449,8 @@ def main():
         sizes = read_lef_sizes(args.lef)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-        check_outline(report, placed)
-        check_utilization(report, floorplan, sizes)
+        check_outline(report, placed, settings)
+        check_utilization(report, floorplan, sizes, settings)
         check_macros(report, placed, sizes, settings)
         check_pins(report, placed, sizes)
         check_layers(report, placed, settings)
