@@ -1025,9 +1025,10 @@ neither counts time in nanoseconds.
 The outline is a 1.5:1 rectangle of width W and height H with its southeast corner notched by
 0.35 W x 0.4 H for the PROM and I/O controller, which shares the memory pad bank. The die is a
 rectilinear polygon. The core lies 17.76 um (37 sites) inside the east and west edges and 18.9 um
-(5 rows) inside the north and south edges, notch walls included. The core is sized from the first
-synthesis at 52% utilization, counted as standard-cell plus macro area over the notched core area,
-and the outline width is then frozen. Section 12.1 derives the sizes.
+(5 rows) inside the north and south edges, notch walls included. The outline was sized once, at
+52% utilization of the first frozen RTL, counted as standard-cell plus macro area over the notched
+core area. It has been fixed since then and no longer follows the netlist. Section 12.1 derives the sizes
+and gives the frozen outline.
 
 The parts of the outline are named as follows. The south arm is the part west of the notch, below
 0.4 H. The north band is the full width above 0.4 H. The narrow arm is the north band above the
@@ -1220,8 +1221,30 @@ which gives the outline below.
 
 The four macros and the three channels between them take 730.9 um of the 783.4 um band, and the
 lowest channel reaches 8.5 um into the south arm. Beside the arm's macros the corridor is 122 um
-(event log, which needs none), 298.5 um (tag macro) and 481.7 um (CE table). The die scales with
-the square root of the final cell area, and the utilization is checked on the floorplan.
+(event log, which needs none), 298.5 um (tag macro) and 481.7 um (CE table).
+
+Together with the macros, the cells of the frozen RTL's netlist (0.663 mm2, counted with their scan
+twins) filled 52% of the notched core when the outline was sized. The outline is fixed at these
+sizes, so a later change of the netlist moves the utilization and not the die. The floorplan check
+reports the utilization at the frozen outline, and fails at any other outline or where the
+utilization exceeds the placement density of 60%. The frozen outline is listed below.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - Die W x H
+     - 2,063.52 x 1,375.92 um
+   * - Bounding box of the die
+     - 2.839 mm2
+   * - Notch
+     - 722.40 x 551.88 um
+   * - Notched core
+     - 2.315 mm2
+   * - Utilization when frozen
+     - 52%
 
 12.2 SRAM access
 ----------------
