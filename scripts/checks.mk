@@ -135,3 +135,26 @@ lane-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
 
 gray-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
 	$(call checks_fails,gray_spread,op_fifo.wr +spread,the detoured Gray bit)
+
+# ------------------------------------------------------------------------------
+# DRC with the kit's extra rules
+# ------------------------------------------------------------------------------
+
+# The extra rules run on one core for over an hour, so the whole sign-off
+# leaves them out. Their configuration is written from the sign-off's own and
+# differs from it in [decks] alone; it is committed, and never edited by hand.
+EXTRA_RULES_CFG = signoff/mctl_extra_rules.toml
+EXTRA_RULES_OUT = $(CHECKS_ROOT)/build/signoff/drc_extra
+
+.PHONY: drc-extra
+
+$(CHECKS_ROOT)/$(EXTRA_RULES_CFG): $(CHECKS_ROOT)/signoff/mctl.toml
+	sed -e '2s/.*/# mctl_extra_rules.toml : sign-off configuration with extra DRC rules/' \
+	    -e '3a #\n# Written from mctl.toml by scripts/checks.mk; only [decks] differs.' \
+	    -e '/^# Over 10,000 cells/,/^extra_rules = false$$/c # The kit'"'"'s extra rules, run with drc alone\n[decks]\nextra_rules = true' \
+	    $< > $@.new
+	@grep -qx 'extra_rules = true' $@.new || { rm $@.new; echo "drc-extra: no [decks] block to turn in $<"; exit 1; }
+	mv $@.new $@
+
+drc-extra: $(CHECKS_ROOT)/$(EXTRA_RULES_CFG) $(FLOW_BUILD)/final.def
+	cd $(CHECKS_ROOT) && $(SIGNOFF) run $(EXTRA_RULES_CFG) -j $(CHECKS_THREADS) --only drc --out $(EXTRA_RULES_OUT)
