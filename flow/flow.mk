@@ -323,9 +323,21 @@ HANDOFF_MODELS   = $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NA
 HANDOFF_VIEWS    = $(HANDOFF_NAME).gds $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_MODELS) \
                    $(HANDOFF_BUILD)/lane_skew.rpt
 
-.PHONY: handoff
+CHECK_HANDOFF_MODELS = python3 $(FLOW_ROOT)/scripts/check_handoff_models.py
+
+.PHONY: handoff handoff-models-fails
 handoff: $(HANDOFF_VIEWS)
+	$(CHECK_HANDOFF_MODELS) $(foreach corner,fast typ slow,--$(corner) $(HANDOFF_NAME)_$(corner).lib)
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+
+# A fast view with the slow corner's clock-to-output must fail
+handoff-models-fails: $(HANDOFF_MODELS)
+	@if $(CHECK_HANDOFF_MODELS) --fast $(HANDOFF_NAME)_slow.lib --typ $(HANDOFF_NAME)_typ.lib \
+	    --slow $(HANDOFF_NAME)_slow.lib > $(HANDOFF_WORK)/models_bad.log; then \
+	  echo "check_handoff_models passed a slow fast view"; exit 1; fi
+	@grep -q "^FAIL order: fast under typ" $(HANDOFF_WORK)/models_bad.log || \
+	  { echo "check_handoff_models missed the slow fast view"; exit 1; }
+	@echo "check_handoff_models fails on a slow fast view as it should"
 
 $(HANDOFF_NAME).gds: $(FLOW_BUILD)/final.def
 	@mkdir -p $(HANDOFF_WORK)
