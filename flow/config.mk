@@ -71,6 +71,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(MCTL_FLOW)/lane_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCTL_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(MCTL_FLOW)/delay_place.tcl
 export PRE_IO_PLACEMENT_TCL          = $(MCTL_FLOW)/pin_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(MCTL_FLOW)/place_checks.tcl
 

@@ -1,9 +1,9 @@
 # ==============================================================================
-# floorplan.tcl : cell area and utilization at the frozen outline
+# floorplan.tcl : utilization at the frozen outline, delay lines held
 # ==============================================================================
 
 # The stock floorplan step builds the die and rows from DIE_AREA and CORE_AREA
-# right after this hook, which only reports the utilization that they give.
+# right after this hook, which reports the utilization that they give.
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -53,3 +53,25 @@ puts [format "Floorplan: cells %.0f um2, macros %.0f um2, die %.1f x %.1f um (%.
   $cell_area $macro_area $box_x $box_y [expr { $box_x * $box_y }]]
 puts [format "Floorplan: notched core %.0f um2, utilization %.1f%%" \
   $core [expr { 100.0 * ($cell_area + $macro_area) / $core }]]
+
+# ------------------------------------------------------------------------------
+# Delay lines
+# ------------------------------------------------------------------------------
+
+# The stock step strips every buffer right after this hook, a delay line's
+# stages included, and repair later resizes what it may. Each segment's cells
+# and the nets between them are held from here to the end of the flow.
+source [file join [file dirname [info script]] delay_segments.tcl]
+
+set held_cells 0
+set held_nets  0
+dict for { segment insts } [::delay_segments] {
+  set_dont_touch [get_cells [lmap inst $insts { $inst getName }]]
+  set nets [::delay_segment_nets $insts]
+  if { [llength $nets] } {
+    set_dont_touch [get_nets [lmap net $nets { $net getName }]]
+  }
+  incr held_cells [llength $insts]
+  incr held_nets [llength $nets]
+}
+puts "Floorplan: [dict size [::delay_segments]] delay segments, $held_cells cells and $held_nets nets held"

@@ -120,8 +120,8 @@ $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sum
 # Floorplan
 # ------------------------------------------------------------------------------
 
-FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastroute.tcl \
-                    scan_swap.tcl macro_place.tcl pdn.tcl)
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl delay_segments.tcl tracks.tcl \
+                    fastroute.tcl scan_swap.tcl macro_place.tcl pdn.tcl)
 FLOORPLAN_STEPS = do-yosys do-1_synth do-floorplan
 
 .PHONY: floorplan
@@ -139,7 +139,8 @@ $(FLOW_BUILD)/floorplan.def: $(FLOW_STAMPS)/floorplan.sum
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,lane_regions.tcl scan_stitch.tcl pin_place.tcl place_checks.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,lane_regions.tcl scan_stitch.tcl delay_place.tcl \
+                delay_segments.tcl pin_place.tcl place_checks.tcl)
 PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
               do-3_5_place_dp do-3_place do-3_place.sdc
 
