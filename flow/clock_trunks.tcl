@@ -119,4 +119,26 @@ foreach group [concat $leaf_groups launcher] {
 foreach clock {clk_core rck0 rck1 rck2 hclk} {
   lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
 }
+
+# ------------------------------------------------------------------------------
+# Gated clocks
+# ------------------------------------------------------------------------------
+
+# A gated clock gets a tree only where its net is named, and a tree built
+# together with the one above it is not balanced against it. The trees
+# behind the clock gates are therefore built here, first; the stock step then
+# builds the listed nets, keeps the gated trees standing and balances each
+# gate's sink by the insertion delay behind it.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+    [$output getNet] setSigType CLOCK
+    lappend gated_nets [[$output getNet] getName]
+  }
+}
+if { [llength $gated_nets] } {
+  clock_tree_synthesis {*}$::env(CTS_TREE_ARGS) -clk_nets $gated_nets
+}
+puts "Clock trunk: [llength $gated_nets] gated clock nets built first"
 set ::env(CTS_ARGS) [concat $::env(CTS_TREE_ARGS) [list -clk_nets $tree_nets]]

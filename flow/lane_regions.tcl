@@ -54,6 +54,28 @@ proc clock_registers { clock } {
   }]]
 }
 
+# A clock gate whose gated clock reaches only members joins them
+proc with_clock_gates { members } {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm GCLK]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set inside 1
+    foreach pin [[$output getNet] getITerms] {
+      if { $pin ne $output && [$pin getInst] ni $members } {
+        set inside 0
+        break
+      }
+    }
+    if { $inside } {
+      lappend gates $inst
+    }
+  }
+  return [concat $members $gates]
+}
+
 # The lane clock's mux stays with the lane's output registers. Lane 2 keeps
 # only its registers at the wall: its FIFO words lie inward, toward the
 # alignment, since all of them leaving a narrow strip crowded its edge.
@@ -65,14 +87,14 @@ proc lane_members { lane fifo } {
   set registers [clock_registers rck$lane]
   if { !$fifo } {
     set registers [lmap inst $registers {
-      if { [string match *.u_capture_fifo.storage* [$inst getName]] } continue
+      if { [string match *.u_capture_fifo.*storage* [$inst getName]] } continue
       set inst
     }]
   }
-  return [lsort -unique [concat \
+  return [lsort -unique [with_clock_gates [concat \
     [port_registers "lane${lane}_dq_o* lane${lane}_dqm*"] \
     $registers \
-    [list $mux]]]
+    [list $mux]]]]
 }
 
 proc cell_area { insts } {
@@ -124,7 +146,7 @@ set members     [lane_members 2 0]
 set lane2_width [expr { [cell_area $members] / $density / ($lane2_top - $core_south) }]
 fence lane2 $members [expr { $wall_core - $lane2_width }] $core_south $wall_core $lane2_top
 
-set members [port_registers sd_*]
+set members [with_clock_gates [port_registers sd_*]]
 set width   [expr { max(20.0, [cell_area $members] / $density / ($command_top - $lane2_top)) }]
 fence command $members [expr { $wall_core - $width }] $lane2_top $wall_core $command_top
 
