@@ -129,6 +129,8 @@ endef
 
 clock-trees-fails: $(CHECKS_BUILD)/bad/detoured.def
 	$(call checks_fails,clock_trees,clk_core +skew,the detoured clk_core sink)
+	@grep -Eq "^(slow|fast) +clk_core +unmatched .*FAIL$$" $(CHECKS_BUILD)/bad/clock_trees.log || \
+	  { echo "clock_trees missed the clk_core flop behind a plain gate"; exit 1; }
 
 lane-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
 	$(call checks_fails,lane_spread,lane0 +spread,the detoured lane0 pin)
@@ -158,3 +160,26 @@ $(CHECKS_ROOT)/$(EXTRA_RULES_CFG): $(CHECKS_ROOT)/signoff/mctl.toml
 
 drc-extra: $(CHECKS_ROOT)/$(EXTRA_RULES_CFG) $(FLOW_BUILD)/final.def
 	cd $(CHECKS_ROOT) && $(SIGNOFF) run $(EXTRA_RULES_CFG) -j $(CHECKS_THREADS) --only drc --out $(EXTRA_RULES_OUT)
+
+# ------------------------------------------------------------------------------
+# Delay lines
+# ------------------------------------------------------------------------------
+
+DELAY_LINES = python3 $(CHECKS_ROOT)/scripts/check_delay_lines.py --netlist $(FLOW_NETLIST)
+
+.PHONY: delay-lines delay-lines-fails
+
+delay-lines: $(CHECKS_DEF)
+	$(DELAY_LINES) --layout $<
+
+$(CHECKS_BUILD)/bad/delay_lines.def: $(CHECKS_BAD_BASE) $(CHECKS_ROOT)/tests/cases/delay_lines_bad.sed
+	@mkdir -p $(dir $@)
+	sed -E -f $(word 2,$^) $< > $@
+
+delay-lines-fails: $(CHECKS_BUILD)/bad/delay_lines.def
+	@if $(DELAY_LINES) --layout $< > $(CHECKS_BUILD)/bad/delay_lines.log; then \
+	  echo "check_delay_lines passed a bad layout"; exit 1; fi
+	@for item in cells wiring spread; do \
+	  grep -q "^FAIL $$item:" $(CHECKS_BUILD)/bad/delay_lines.log || \
+	  { echo "check_delay_lines missed the bad $$item"; exit 1; }; done
+	@echo "check_delay_lines fails on $(notdir $<) as it should"

@@ -17,6 +17,52 @@ set tree_limits {
 set edges [check_edge_times]
 
 # ------------------------------------------------------------------------------
+# Flops by netlist
+# ------------------------------------------------------------------------------
+
+# Flops that a clock port reaches through buffers, inverters and clock gates,
+# and how many of them lie behind a gate. The timer's sinks must be exactly
+# these, so that no gated register is left out of skew and insertion.
+proc netlist_flops { port } {
+  set block  [ord::get_db_block]
+  set flops  {}
+  set gated  0
+  set queue  [list [list [[$block findBTerm $port] getNet] 0]]
+  set seen   {}
+  while { [llength $queue] } {
+    set queue [lassign $queue item]
+    lassign $item net behind_gate
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach pin [$net getITerms] {
+      if { ![$pin isInputSignal] } {
+        continue
+      }
+      set inst   [$pin getInst]
+      set master [[$inst getMaster] getName]
+      set name   [[$pin getMTerm] getName]
+      set gate   [$inst findITerm GCLK]
+      if { $gate ne "NULL" && $name eq "CLK" } {
+        lappend queue [list [$gate getNet] 1]
+      } elseif { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+        foreach output {X Y} {
+          set out [$inst findITerm $output]
+          if { $out ne "NULL" } {
+            lappend queue [list [$out getNet] $behind_gate]
+          }
+        }
+      } elseif { $name eq "CLK" && [[$inst getMaster] getType] ne "BLOCK" } {
+        lappend flops [$inst getName]
+        incr gated $behind_gate
+      }
+    }
+  }
+  return [list [lsort -unique $flops] $gated]
+}
+
+# ------------------------------------------------------------------------------
 # Sinks and their arrivals
 # ------------------------------------------------------------------------------
 
@@ -25,12 +71,14 @@ set edges [check_edge_times]
 foreach clock [dict keys $tree_limits] {
   set arrivals {}
   set macros   0
+  set timed    {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if { [[$inst getMaster] isBlock] } {
       incr macros
       continue
     }
+    lappend timed [$inst getName]
     set found 0
     foreach item [check_arrivals $pin $edges] {
       lassign $item source edge transition early late
@@ -56,10 +104,20 @@ foreach clock [dict keys $tree_limits] {
   check_row $clock "skew"      $skew      $skew_limit
   check_row $clock "insertion" $insertion $insertion_limit
 
+  # Flops that only one of the timer and the netlist walk finds
+  lassign [netlist_flops $clock] walked gated
+  set count {}
+  foreach name [concat $walked [lsort -unique $timed]] {
+    dict incr count $name
+  }
+  set unmatched [llength [dict keys [dict filter $count value 1]]]
+  check_row $clock "unmatched" $unmatched 1
+  check_row $clock "gated"     $gated  -
+
   # Earliest and latest sink, for the log
   set ordered [lsort -real -index 4 $arrivals]
-  puts [format "Check: %-8s %5d flops %2d macros, late %.3f to %.3f ns (%s to %s)" \
-          $clock [llength $arrivals] $macros \
+  puts [format "Check: %-8s %5d flops (%d gated) %2d macros, late %.3f to %.3f ns (%s to %s)" \
+          $clock [llength $arrivals] $gated $macros \
           [lindex $ordered 0 4] [lindex $ordered end 4] \
           [lindex $ordered 0 5] [lindex $ordered end 5]]
 }

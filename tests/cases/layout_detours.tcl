@@ -1,12 +1,14 @@
 # ==============================================================================
-# layout_detours.tcl : bad layout with three detoured nets
+# layout_detours.tcl : bad layout with detoured nets and a gated clock
 # ==============================================================================
 
 # Each fault puts a chain of delay cells in front of one sink, placed 600 um
 # away, so that the net runs out there and back: one clk_core flop's clock
 # pin, the port lane0_dq_o[5] and bit 1 of the operation FIFO's Gray write
-# pointer at its synchroniser. The routing is removed, so the checks estimate
-# the wires from the placement.
+# pointer at its synchroniser. A second clk_core flop is clocked through a
+# plain AND gate, which the timer passes and the clock check's netlist walk
+# does not. The routing is removed, so the checks estimate the wires from the
+# placement.
 foreach name { DETOUR_LEFS DETOUR_DEF_IN DETOUR_DEF_OUT } {
   if { ![info exists ::env($name)] } {
     error "setting $name is missing"
@@ -74,6 +76,37 @@ proc find_inst { pattern master_pattern } {
 set flop [find_inst u_scrub.* sg13g2_*df*]
 lassign [$flop getLocation] x y
 detour clock [$flop findITerm CLK] $x $y 4
+
+# The next scrubber flop by name is clocked through a plain AND gate, held
+# open by a tie cell
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  set pin  [$inst findITerm CLK]
+  if { [string match u_scrub.* $name] && [string match sg13g2_*df* [[$inst getMaster] getName]]
+       && ![string match detour_* [[$pin getNet] getName]] } {
+    lappend candidates [list $name $inst]
+  }
+}
+set flop [lindex [lsort -dictionary -index 0 $candidates] 0 1]
+lassign [$flop getLocation] x y
+set clock_pin [$flop findITerm CLK]
+set clock_net [$clock_pin getNet]
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] detour_gate]
+set tie  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] detour_gate_tie]
+foreach cell [list $gate $tie] {
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+set open_net  [odb::dbNet_create $block detour_gate_open]
+set gated_net [odb::dbNet_create $block detour_gate_clock]
+[$tie findITerm L_HI] connect $open_net
+[$gate findITerm B] connect $open_net
+$clock_pin disconnect
+[$gate findITerm A] connect $clock_net
+[$gate findITerm X] connect $gated_net
+$clock_pin connect $gated_net
+puts "Detour: [$flop getName] clocked through a plain AND gate"
 
 set port [$block findBTerm {lane0_dq_o[5]}]
 if { $port eq "NULL" } {
