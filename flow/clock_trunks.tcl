@@ -127,8 +127,8 @@ foreach clock {clk_core rck0 rck1 rck2 hclk} {
 # A gated clock gets a tree only where its net is named, and a tree built
 # together with the one above it is not balanced against it. The trees
 # behind the clock gates are therefore built here, first; the stock step then
-# builds the listed nets, keeps the gated trees standing and balances each
-# gate's sink by the insertion delay behind it.
+# builds the listed nets and balances each gate's sink by the insertion
+# delay behind it.
 set gated_nets {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
@@ -137,8 +137,42 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[$output getNet] getName]
   }
 }
+
+# Nets and buffers of the trees below the named nets
+proc ::gated_tree_parts { names } {
+  set block [ord::get_db_block]
+  set nets  {}
+  set cells {}
+  set queue [lmap name $names { $block findNet $name }]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    lappend nets [$net getName]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if { ![$pin isInputSignal] || ![string match clkbuf* [$inst getName]] } {
+        continue
+      }
+      lappend cells [$inst getName]
+      foreach output {X Y} {
+        set driver [$inst findITerm $output]
+        if { $driver ne "NULL" && [$driver getNet] ne "NULL" } {
+          lappend queue [$driver getNet]
+        }
+      }
+    }
+  }
+  return [list $nets $cells]
+}
+
+# While the stock step balances the trees above, it rebuilt some gated trees
+# as one buffer driving a leaf buffer for each register, 29 to 32 of them,
+# over the fanout limit of 8. The gated trees are held until its end.
+set ::gated_clock_nets $gated_nets
 if { [llength $gated_nets] } {
   clock_tree_synthesis {*}$::env(CTS_TREE_ARGS) -clk_nets $gated_nets
+  lassign [::gated_tree_parts $gated_nets] nets cells
+  set_dont_touch [get_nets $nets]
+  set_dont_touch [get_cells $cells]
 }
-puts "Clock trunk: [llength $gated_nets] gated clock nets built first"
+puts "Clock trunk: [llength $gated_nets] gated clock nets built first and held"
 set ::env(CTS_ARGS) [concat $::env(CTS_TREE_ARGS) [list -clk_nets $tree_nets]]

@@ -10,6 +10,69 @@ source $::env(MCTL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The gated trees, held while the stock step built the trees above them,
+# are free again for repair
+if { [llength $::gated_clock_nets] } {
+  lassign [::gated_tree_parts $::gated_clock_nets] nets cells
+  unset_dont_touch [get_nets $nets]
+  unset_dont_touch [get_cells $cells]
+}
+
+# ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# To reach the clock gates early enough, the tree builder hangs them on a
+# clock's root net beside its first buffers, up to 11 loads where the kit
+# allows 8. The excess moves under buffers of its own, clock gates first,
+# which delays them by one buffer.
+set micron     [[ord::get_db_block] getDbUnitsPerMicron]
+set max_fanout 8
+set nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    lappend nets $net
+  }
+}
+foreach clock {clk_core clk_mem rck0 rck1 rck2 hclk} {
+  lappend nets [[[ord::get_db_block] findBTerm $clock] getNet]
+}
+set split 0
+foreach net [lsort -unique $nets] {
+  while { 1 } {
+    set gates  {}
+    set others {}
+    foreach pin [$net getITerms] {
+      if { ![$pin isInputSignal] } {
+        continue
+      }
+      if { [[$pin getInst] findITerm GCLK] ne "NULL" } {
+        lappend gates $pin
+      } else {
+        lappend others $pin
+      }
+    }
+    set loads [concat $gates $others]
+    if { [llength $loads] <= $max_fanout } {
+      break
+    }
+    set moved [lrange $loads 0 [expr { min($max_fanout, [llength $loads] - $max_fanout + 1) - 1 }]]
+    set x 0.0
+    set y 0.0
+    foreach pin $moved {
+      lassign [[$pin getInst] getLocation] pin_x pin_y
+      set x [expr { $x + $pin_x / double($micron) / [llength $moved] }]
+      set y [expr { $y + $pin_y / double($micron) / [llength $moved] }]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name clkbuf_fanout -net_name clknet_fanout \
+      -load_pins [lmap pin $moved { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+    incr split
+  }
+}
+puts "Clock fanout: $split buffers added for loads over $max_fanout"
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # clk_mem leaf groups
 # ------------------------------------------------------------------------------
