@@ -15,7 +15,6 @@ proc um { dbu } { return [expr { $dbu / double([[ord::get_db_block] getDbUnitsPe
 
 set site_width   0.48
 set row_height   3.78
-set fence_rows   2
 set fence_fill   0.5
 set search_limit 200.0
 
@@ -87,8 +86,10 @@ dict for { segment insts } [::delay_segments] {
     set x [expr { $x + [um $inst_x] }]
     set y [expr { $y + [um $inst_y] }]
   }
-  set height [expr { $fence_rows * $row_height }]
-  set width  [expr { ceil($area / $fence_fill / $height / $site_width) * $site_width }]
+  # Near square, two rows at least
+  set rows_high [expr { max(2, round(sqrt($area / $fence_fill) / $row_height)) }]
+  set height    [expr { $rows_high * $row_height }]
+  set width     [expr { ceil($area / $fence_fill / $height / $site_width) * $site_width }]
   set centre_x [expr { $x / [llength $insts] }]
   set centre_y [expr { $y / [llength $insts] }]
   set west  [expr { $core_west + round(($centre_x - $width / 2 - $core_west) / $site_width) * $site_width }]

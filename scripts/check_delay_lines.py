@@ -12,11 +12,24 @@ SEGMENT = re.compile(r"^(.*(?:^|\.)u_\w*delay\w*)\.")
 CELLS = {"sg13g2_buf_1", "sg13g2_mux2_1"}
 OUTPUT_PINS = {"X", "Y"}
 RADIUS_UM = 10.0
+FENCE_FILL = 0.5
 
 
 # ------------------------------------------------------------------------------
 # Readers
 # ------------------------------------------------------------------------------
+
+def read_lef_areas(paths):
+    areas, macro = {}, None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                areas[macro] = float(words[1]) * float(words[3])
+    return areas
+
 
 def plain(name):
     return name.strip().lstrip("\\").replace("\\", "").strip()
@@ -87,7 +100,7 @@ def wiring(cells, members):
             for name in members for pin, net in cells[name][2].items() if pin not in OUTPUT_PINS}
 
 
-def check(report, segment, netlist, layout, netlist_members, layout_members):
+def check(report, segment, netlist, layout, netlist_members, layout_members, areas):
     wanted = {name: netlist[name][0] for name in netlist_members}
     built = {name: layout[name][0] for name in layout_members}
     changed = sorted(set(wanted.items()) ^ set(built.items()))
@@ -103,10 +116,14 @@ def check(report, segment, netlist, layout, netlist_members, layout_members):
     if len(places) != len(layout_members) or not places:
         report(False, "spread", f"{segment}: {len(layout_members) - len(places)} cells unplaced")
         return
+    # A larger segment may spread as far as the side of a square that holds
+    # its cells at the placement fence's fill
+    area = sum(areas[layout[name][0]] for name in layout_members)
+    limit = max(RADIUS_UM, math.sqrt(area / FENCE_FILL))
     centre = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
     radius = max(math.hypot(x - centre[0], y - centre[1]) for x, y in places)
-    report(radius <= RADIUS_UM, "spread", f"{segment}: cells within {radius:.1f} um of their centre, "
-           f"limit {RADIUS_UM:.0f} um")
+    report(radius <= limit, "spread", f"{segment}: cells within {radius:.1f} um of their centre, "
+           f"limit {limit:.1f} um")
 
 
 # ------------------------------------------------------------------------------
@@ -117,6 +134,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds each delay segment to its synthesized cells.")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--layout", required=True, help="DEF of the layout")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells")
     args = parser.parse_args()
 
     failed = 0
@@ -127,6 +145,7 @@ def main():
         failed += not good
 
     try:
+        areas = read_lef_areas(args.lef)
         netlist = read_netlist(args.netlist)
         layout = read_def(args.layout)
         wanted = segments(netlist)
@@ -134,8 +153,8 @@ def main():
         report(bool(wanted) and set(wanted) == set(built), "segments",
                f"{len(built)} in the layout, {len(wanted)} synthesized")
         for segment in sorted(wanted):
-            check(report, segment, netlist, layout, wanted[segment], built.get(segment, []))
-    except (OSError, AttributeError, ValueError, IndexError) as error:
+            check(report, segment, netlist, layout, wanted[segment], built.get(segment, []), areas)
+    except (OSError, AttributeError, ValueError, IndexError, KeyError) as error:
         report(False, "check", f"could not run: {type(error).__name__} {error}")
 
     print(f"{'FAIL' if failed else 'PASS'} delay lines: {failed} failed")

@@ -165,7 +165,8 @@ drc-extra: $(CHECKS_ROOT)/$(EXTRA_RULES_CFG) $(FLOW_BUILD)/final.def
 # Delay lines
 # ------------------------------------------------------------------------------
 
-DELAY_LINES = python3 $(CHECKS_ROOT)/scripts/check_delay_lines.py --netlist $(FLOW_NETLIST)
+DELAY_LINES = python3 $(CHECKS_ROOT)/scripts/check_delay_lines.py --netlist $(FLOW_NETLIST) \
+              --lef $(filter %/sg13g2_stdcell.lef,$(CHECKS_LEFS))
 
 .PHONY: delay-lines delay-lines-fails
 
