@@ -2,16 +2,17 @@
 # delay_segments.tcl : delay-line segments found by instance name
 # ==============================================================================
 
-# A segment is a wrapper instance named u_*delay*, the innermost one on a
-# cell's path, and holds only the kit's buffers and select muxes. Anything
-# else under such a name stops the flow, since it would be held untouchable
-# too.
-set ::delay_segment_cells {sg13g2_buf_1 sg13g2_mux2_1}
+# A segment is an instance of the delay segment wrapper, whose cells lie in
+# its generate blocks u_stage (buffer chain) and u_level (tap select), under
+# an instance named u_*delay*. A segment holds only the kit's buffers and
+# select muxes; anything else there stops the flow, since it would be held
+# untouchable too.
+set ::delay_segment_cells {sg13g2_buf_1 sg13g2_mux2_1 sg13g2_mux4_1}
 
 proc ::delay_segments {} {
   set segments {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {^(.*(?:^|\.)u_\w*delay\w*)\.} [$inst getName] -> segment] } {
+    if { ![regexp {^(.*(?:^|\.)u_\w*delay\w*(?:\..*)?)\.u_(?:stage|level)\\?\[} [$inst getName] -> segment] } {
       continue
     }
     set master [[$inst getMaster] getName]

@@ -8,8 +8,8 @@ import math
 import re
 import sys
 
-SEGMENT = re.compile(r"^(.*(?:^|\.)u_\w*delay\w*)\.")
-CELLS = {"sg13g2_buf_1", "sg13g2_mux2_1"}
+SEGMENT = re.compile(r"^(.*(?:^|\.)u_\w*delay\w*(?:\..*)?)\.u_(?:stage|level)\[")
+CELLS = {"sg13g2_buf_1", "sg13g2_mux2_1", "sg13g2_mux4_1"}
 OUTPUT_PINS = {"X", "Y"}
 RADIUS_UM = 10.0
 FENCE_FILL = 0.5
