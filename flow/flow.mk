@@ -120,8 +120,8 @@ $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.sum
 # Floorplan
 # ------------------------------------------------------------------------------
 
-FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastroute.tcl \
-                    scan_swap.tcl macro_place.tcl pdn.tcl)
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl delay_segments.tcl tracks.tcl \
+                    fastroute.tcl scan_swap.tcl macro_place.tcl pdn.tcl)
 FLOORPLAN_STEPS = do-yosys do-1_synth do-floorplan
 
 .PHONY: floorplan
@@ -139,7 +139,8 @@ $(FLOW_BUILD)/floorplan.def: $(FLOW_STAMPS)/floorplan.sum
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,lane_regions.tcl scan_stitch.tcl pin_place.tcl place_checks.tcl)
+PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,lane_regions.tcl scan_stitch.tcl delay_place.tcl \
+                delay_segments.tcl pin_place.tcl place_checks.tcl)
 PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
               do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -274,7 +275,7 @@ check-floorplan-fails:
 	@if $(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_BAD) --placed $(FLOORPLAN_BAD) \
 	    > $(FLOW_BUILD)/check_floorplan_bad.log; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; fi
-	@for item in orientation channel corridor "pin sides" layers "scan chains"; do \
+	@for item in outline orientation channel corridor "pin sides" layers "scan chains"; do \
 	  grep -q "^FAIL $$item:" $(FLOW_BUILD)/check_floorplan_bad.log || \
 	  { echo "check_floorplan missed the bad $$item"; exit 1; }; done
 	@echo "check_floorplan fails on $(notdir $(FLOORPLAN_BAD)) as it should"
@@ -323,9 +324,21 @@ HANDOFF_MODELS   = $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NA
 HANDOFF_VIEWS    = $(HANDOFF_NAME).gds $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_MODELS) \
                    $(HANDOFF_BUILD)/lane_skew.rpt
 
-.PHONY: handoff
+CHECK_HANDOFF_MODELS = python3 $(FLOW_ROOT)/scripts/check_handoff_models.py
+
+.PHONY: handoff handoff-models-fails
 handoff: $(HANDOFF_VIEWS)
+	$(CHECK_HANDOFF_MODELS) $(foreach corner,fast typ slow,--$(corner) $(HANDOFF_NAME)_$(corner).lib)
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+
+# A fast view with the slow corner's clock-to-output must fail
+handoff-models-fails: $(HANDOFF_MODELS)
+	@if $(CHECK_HANDOFF_MODELS) --fast $(HANDOFF_NAME)_slow.lib --typ $(HANDOFF_NAME)_typ.lib \
+	    --slow $(HANDOFF_NAME)_slow.lib > $(HANDOFF_WORK)/models_bad.log; then \
+	  echo "check_handoff_models passed a slow fast view"; exit 1; fi
+	@grep -q "^FAIL order: fast under typ" $(HANDOFF_WORK)/models_bad.log || \
+	  { echo "check_handoff_models missed the slow fast view"; exit 1; }
+	@echo "check_handoff_models fails on a slow fast view as it should"
 
 $(HANDOFF_NAME).gds: $(FLOW_BUILD)/final.def
 	@mkdir -p $(HANDOFF_WORK)

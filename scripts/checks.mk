@@ -129,9 +129,58 @@ endef
 
 clock-trees-fails: $(CHECKS_BUILD)/bad/detoured.def
 	$(call checks_fails,clock_trees,clk_core +skew,the detoured clk_core sink)
+	@grep -Eq "^(slow|fast) +clk_core +unmatched .*FAIL$$" $(CHECKS_BUILD)/bad/clock_trees.log || \
+	  { echo "clock_trees missed the clk_core flop behind a plain gate"; exit 1; }
 
 lane-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
 	$(call checks_fails,lane_spread,lane0 +spread,the detoured lane0 pin)
 
 gray-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
 	$(call checks_fails,gray_spread,op_fifo.wr +spread,the detoured Gray bit)
+
+# ------------------------------------------------------------------------------
+# DRC with the kit's extra rules
+# ------------------------------------------------------------------------------
+
+# The extra rules run on one core for over an hour, so the whole sign-off
+# leaves them out. Their configuration is written from the sign-off's own and
+# differs from it in [decks] alone; it is committed, and never edited by hand.
+EXTRA_RULES_CFG = signoff/mctl_extra_rules.toml
+EXTRA_RULES_OUT = $(CHECKS_ROOT)/build/signoff/drc_extra
+
+.PHONY: drc-extra
+
+$(CHECKS_ROOT)/$(EXTRA_RULES_CFG): $(CHECKS_ROOT)/signoff/mctl.toml
+	sed -e '2s/.*/# mctl_extra_rules.toml : sign-off configuration with extra DRC rules/' \
+	    -e '3a #\n# Written from mctl.toml by scripts/checks.mk; only [decks] differs.' \
+	    -e '/^# Over 10,000 cells/,/^extra_rules = false$$/c # The kit'"'"'s extra rules, run with drc alone\n[decks]\nextra_rules = true' \
+	    $< > $@.new
+	@grep -qx 'extra_rules = true' $@.new || { rm $@.new; echo "drc-extra: no [decks] block to turn in $<"; exit 1; }
+	mv $@.new $@
+
+drc-extra: $(CHECKS_ROOT)/$(EXTRA_RULES_CFG) $(FLOW_BUILD)/final.def
+	cd $(CHECKS_ROOT) && $(SIGNOFF) run $(EXTRA_RULES_CFG) -j $(CHECKS_THREADS) --only drc --out $(EXTRA_RULES_OUT)
+
+# ------------------------------------------------------------------------------
+# Delay lines
+# ------------------------------------------------------------------------------
+
+DELAY_LINES = python3 $(CHECKS_ROOT)/scripts/check_delay_lines.py --netlist $(FLOW_NETLIST) \
+              --lef $(filter %/sg13g2_stdcell.lef,$(CHECKS_LEFS))
+
+.PHONY: delay-lines delay-lines-fails
+
+delay-lines: $(CHECKS_DEF)
+	$(DELAY_LINES) --layout $<
+
+$(CHECKS_BUILD)/bad/delay_lines.def: $(CHECKS_BAD_BASE) $(CHECKS_ROOT)/tests/cases/delay_lines_bad.sed
+	@mkdir -p $(dir $@)
+	sed -E -f $(word 2,$^) $< > $@
+
+delay-lines-fails: $(CHECKS_BUILD)/bad/delay_lines.def
+	@if $(DELAY_LINES) --layout $< > $(CHECKS_BUILD)/bad/delay_lines.log; then \
+	  echo "check_delay_lines passed a bad layout"; exit 1; fi
+	@for item in cells wiring spread; do \
+	  grep -q "^FAIL $$item:" $(CHECKS_BUILD)/bad/delay_lines.log || \
+	  { echo "check_delay_lines missed the bad $$item"; exit 1; }; done
+	@echo "check_delay_lines fails on $(notdir $<) as it should"
