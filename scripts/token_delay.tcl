@@ -62,6 +62,19 @@ proc select_pins { segment } {
   return $levels
 }
 
+# Input and output of a segment: the first stage's A pin and the root mux's X
+proc segment_ends { segment } {
+  set ends {}
+  foreach name [list "$segment.u_stage\[1\].u_cell/A" "$segment.u_level\[2\].u_mux\[0\].u_cell/X"] {
+    set found [get_pins -quiet $name]
+    if { [llength $found] != 1 } {
+      error "pin $name matches [llength $found] pins"
+    }
+    lappend ends $found
+  }
+  return $ends
+}
+
 proc set_select { levels select } {
   foreach level {0 1 2} pins $levels {
     lassign $pins low high
@@ -150,8 +163,13 @@ while { $long_code - $short_code > 1 } {
 set code_found  $long_code
 set lane_select [expr { min(($code_found + 6) >> 2, 63) }]
 
-check_row line "code"   $code_found  -
-check_row line "select" $lane_select -
+# Quarter of the line from the first segment's input to the sampler
+set line_input [lindex [segment_ends [lindex $master_segments 0]] 0]
+set quarter [expr { ([line_arrival $code_found] - [rise_arrival $line_input clk_mem $edges]) / 4.0 }]
+
+check_row line "code"    $code_found  -
+check_row line "select"  $lane_select -
+check_row line "quarter" $quarter     -
 puts [format "Check: delay code %d, lane select %d, line %.3f ns to the sampler, its clock %.3f ns" \
         $code_found $lane_select [line_arrival $code_found] $line_clock_arrival]
 
@@ -197,6 +215,11 @@ for { set lane 0 } { $lane < 3 } { incr lane } {
                          min($half - $delay_fall, $delay_fall - $fall_offset)) - $skew }]
   set loss [expr { $period / 4.0 - ($margin - $jitter) }]
 
+  foreach copy { rise fall } {
+    lassign [segment_ends $prefix.u_${copy}_delay] in out
+    check_row lane$lane "${copy}_segment" \
+      [expr { [rise_arrival $out clk_mem $edges] - [rise_arrival $in clk_mem $edges] }] -
+  }
   check_row lane$lane "D1"   $delay_rise -
   check_row lane$lane "D2"   $delay_fall -
   check_row lane$lane "skew" $skew       -
