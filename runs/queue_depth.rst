@@ -37,8 +37,9 @@ reach 98% of peak, and 95% with one device failed, in the workload run of the be
 eight READs that may be outstanding between issue and decode, so the read stream never waits for a
 queue slot.
 
-Even at depth 8 the block is about 28% over the plan's 31,000 placed cells. The excess is in the
-read path (14,508 cells against 8,500), whose capture FIFOs, R-order slots and read tags are flops
-with load enables at about three cells each. Clock gating of those registers would save an
-estimated 2,200 cells and is not done. The ceiling of the locked limits (62,000 cells) and the
-size check (1.5 times 31,000 synthesized cells) are met.
+Even at depth 8 the block was about 28% over the plan's 31,000 placed cells. The excess was in the
+read path (14,508 cells against 8,500), whose capture FIFOs, R-order slots and read tags were flops
+with load enables at about three cells each. Clock gating of those and the other wide banks took
+the synthesized netlist from 32,301 to 24,531 cells (run r08, runs/r08_clock_gating.rst), and the
+depth stays at 8. The ceiling of the locked limits (62,000 cells) and the size check (1.5 times
+31,000 synthesized cells) are met.
