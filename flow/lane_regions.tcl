@@ -76,6 +76,20 @@ proc with_clock_gates { members } {
   return [concat $members $gates]
 }
 
+# A lane's token register pair is launched by clk_mem but read only by the
+# lane, so it joins the lane's fence and its clk_mem leaves
+proc token_registers { lane } {
+  set found {}
+  foreach copy { rise fall } {
+    set cells [get_cells -quiet "u_launch.u_exec.tok_${copy}\[$lane\]*"]
+    if { [llength $cells] != 1 } {
+      utl::error FLW 952 "Lane $lane has [llength $cells] tok_${copy} registers."
+    }
+    lappend found [sta::sta_to_db_inst $cells]
+  }
+  return $found
+}
+
 # The lane clock's mux stays with the lane's output registers. Lane 2 keeps
 # only its registers at the wall: its FIFO words lie inward, toward the
 # alignment, since all of them leaving a narrow strip crowded its edge.
@@ -94,6 +108,7 @@ proc lane_members { lane fifo } {
   return [lsort -unique [with_clock_gates [concat \
     [port_registers "lane${lane}_dq_o* lane${lane}_dqm*"] \
     $registers \
+    [token_registers $lane] \
     [list $mux]]]]
 }
 
