@@ -46,11 +46,12 @@ RESET_XCHECK = python3 $(CHECKS_ROOT)/scripts/reset_xcheck.py --sim "$(SIM_CMD)"
 .PHONY: checks checks-fails \
         scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
         clock-trees clock-trees-fails lane-spread lane-spread-fails \
-        gray-spread gray-spread-fails
+        gray-spread gray-spread-fails token-delay token-delay-fails
 
-checks: scan-shift reset-xcheck clock-trees lane-spread gray-spread
+checks: scan-shift reset-xcheck clock-trees lane-spread gray-spread token-delay
 
-checks-fails: scan-shift-fails reset-xcheck-fails clock-trees-fails lane-spread-fails gray-spread-fails
+checks-fails: scan-shift-fails reset-xcheck-fails clock-trees-fails lane-spread-fails gray-spread-fails \
+              token-delay-fails
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -137,6 +138,23 @@ lane-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
 
 gray-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
 	$(call checks_fails,gray_spread,op_fifo.wr +spread,the detoured Gray bit)
+
+# ------------------------------------------------------------------------------
+# Read token delay lines
+# ------------------------------------------------------------------------------
+
+token-delay: $(CHECKS_DEF)
+	$(TIMING_CORNERS) --script $(CHECKS_ROOT)/scripts/token_delay.tcl --layout $< \
+	  --out $(CHECKS_BUILD)/token_delay --report $(CHECKS_BUILD)/token_delay.rpt
+
+# Lane 0's rise segment with its output mux moved away
+$(CHECKS_BUILD)/bad/token_delay.def: $(CHECKS_BAD_BASE) $(CHECKS_ROOT)/tests/cases/token_delay_bad.tcl
+	@mkdir -p $(dir $@)
+	TOKEN_LEFS="$(CHECKS_LEFS)" TOKEN_DEF_IN=$< TOKEN_DEF_OUT=$@ \
+	$(CHECKS_OPENROAD) -no_init -exit $(CHECKS_ROOT)/tests/cases/token_delay_bad.tcl > $(basename $@).log 2>&1
+
+token-delay-fails: $(CHECKS_BUILD)/bad/token_delay.def
+	$(call checks_fails,token_delay,lane0 +loss,the moved lane 0 segment output)
 
 # ------------------------------------------------------------------------------
 # DRC with the kit's extra rules
