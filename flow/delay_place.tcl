@@ -102,10 +102,11 @@ proc row_orient { y } {
 # ------------------------------------------------------------------------------
 
 # Rows 0 to 3 hold the taps in a snake, row 0 from west to east: each group
-# of four stages is followed by the first-level mux of its taps, and each row
-# ends in its second-level mux. The root mux starts row 4 at the west end,
-# so the input (the empty place of stage 0) and the output lie on the same
-# side. A site is left after every mux for pin access.
+# of four stages is followed by the first-level mux of its taps, and each
+# row's second-level mux stands in its middle. The root mux sits in row 4
+# above them, so that no mux drives a wire longer than half a row. The
+# input is the empty place of stage 0 at the west end of row 0, the output
+# the root mux. A site is left after every mux for pin access.
 proc cell_roles { segment insts } {
   set roles {}
   foreach inst $insts {
@@ -148,9 +149,11 @@ proc arrangement { segment insts } {
       }
       set inst [dict get $roles mux0.$group]
       lappend slots [list $inst [expr { [width_of $inst] + $site_width }]]
+      if { $group % 4 == 1 } {
+        set inst [dict get $roles mux1.$row]
+        lappend slots [list $inst [expr { [width_of $inst] + $site_width }]]
+      }
     }
-    set inst [dict get $roles mux1.$row]
-    lappend slots [list $inst [expr { [width_of $inst] + $site_width }]]
     if { $row % 2 } {
       set slots [lreverse $slots]
     }
@@ -160,12 +163,15 @@ proc arrangement { segment insts } {
       if { $inst ne "" } {
         lappend places [list $inst $x $row]
       }
+      if { $inst eq [dict get $roles mux1.$row] } {
+        set root_x $x
+      }
       set x [expr { $x + $slot_width }]
     }
     set width [expr { max($width, $x) }]
   }
-  lappend places [list [dict get $roles mux2.0] 0.0 4]
-  return [list $width 5 $places]
+  lappend places [list [dict get $roles mux2.0] $root_x 4]
+  return [list $width 5 $places $root_x]
 }
 
 # Places one segment with its lower-left corner at x, y. A mirrored segment
@@ -209,7 +215,7 @@ if { [dict size $master_segments] != 4 || [dict size $lane_segments] != 3 } {
 }
 
 # Every segment has the same outline
-lassign [arrangement master [dict get $master_segments 0]] segment_width segment_rows
+lassign [arrangement master [dict get $master_segments 0]] segment_width segment_rows places root_x
 set segment_width  [expr { ceil($segment_width / $site_width - 0.001) * $site_width }]
 set segment_height [expr { $segment_rows * $row_height }]
 set segment_pitch  [expr { ($segment_rows + $segment_rows % 2) * $row_height }]
@@ -237,12 +243,12 @@ proc claim { name box } {
 # Master line
 # ------------------------------------------------------------------------------
 
-# The four segments stand one above the other with a free row between each
-# output and the next input, as near to the first placement of their cells
-# as room allows.
+# The four segments climb in steps, each input on the row above the row
+# after the last output, as near to the first placement of their cells as
+# room allows
 set insts [concat {*}[dict values $master_segments]]
 lassign [centre $insts] centre_x centre_y
-set width  $segment_width
+set width  [expr { 3 * $root_x + $segment_width }]
 set height [expr { 3 * $segment_pitch + $segment_height }]
 set west   [snap_x [expr { $centre_x - $width / 2 }]]
 set south  [snap_y [expr { $centre_y - $height / 2 }]]
@@ -266,7 +272,8 @@ if { $found eq "" } {
 }
 lassign $found x y
 foreach index {0 1 2 3} {
-  place_segment master$index [dict get $master_segments $index] $x [expr { $y + $index * $segment_pitch }] 0
+  place_segment master$index [dict get $master_segments $index] \
+    [expr { $x + $index * $root_x }] [expr { $y + $index * $segment_pitch }] 0
 }
 claim "master line" $found
 
@@ -274,15 +281,15 @@ claim "master line" $found
 # Lane segments
 # ------------------------------------------------------------------------------
 
-# A lane's two segments stand one above the other as the master's do,
-# mirrored so that their inputs and outputs face east, fall below and rise
-# above. East of them, in a column one site away that belongs to the lane's
-# fence, each token register sits at its segment's input row with its plain
-# synchroniser's first stage above it, and the delayed synchroniser's first
-# stage sits at the output row. At the notch wall the column is the fence's
-# own west edge; along the south edge the block lies north of the fence,
-# across from the synchronisers' first placement, and the column is added to
-# the fence.
+# A lane's two segments stand one above the other with a free row between
+# them, mirrored so that their inputs face east, fall below and rise above.
+# East of them, in a column one site away, each token register sits at its
+# segment's input row with its plain synchroniser's first stage above it.
+# The delayed synchroniser's first stage sits right above its segment's root
+# mux. At the notch wall the column is the fence's own west edge; along the
+# south edge the block lies north of the fence, across from the
+# synchronisers' first placement. What lies outside the fence is added to
+# it, so that the registers stay on the lane's clock leaves.
 proc lane_cell { lane pattern } {
   set cells [get_cells -quiet [format $pattern $lane]]
   if { [llength $cells] != 1 } {
@@ -291,17 +298,31 @@ proc lane_cell { lane pattern } {
   return [sta::sta_to_db_inst $cells]
 }
 
-# Column rows from the block's south edge
+# Rows from the block's south edge. Rows 2 and 8 of the column take the
+# buffers that drive each token's other loads (below), and tok_fall's own
+# clock inverter sits beside its buffer.
 set column_rows {
   tok_fall          0  u_launch.u_exec.tok_fall\[%d\]*
   fall_sync         1  u_rpath.g_lane\[%d\].u_lane.u_fall_sync.sync_stage1*
-  fall_delayed_sync 4  u_rpath.g_lane\[%d\].u_lane.u_fall_delayed_sync.sync_stage1*
   tok_rise          6  u_launch.u_exec.tok_rise\[%d\]*
   rise_sync         7  u_rpath.g_lane\[%d\].u_lane.u_rise_sync.sync_stage1*
-  rise_delayed_sync 10 u_rpath.g_lane\[%d\].u_lane.u_rise_delayed_sync.sync_stage1*
+}
+set fanout_rows {tok_fall 2 tok_rise 8}
+set delayed_rows {
+  fall_delayed_sync 5  u_rpath.g_lane\[%d\].u_lane.u_fall_delayed_sync.sync_stage1*
+  rise_delayed_sync 11 u_rpath.g_lane\[%d\].u_lane.u_rise_delayed_sync.sync_stage1*
+}
+set root_width [um [[[ord::get_db] findMaster sg13g2_mux4_1] getWidth]]
+
+proc place_fixed { inst x y } {
+  $inst setOrient [row_orient $y]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
 }
 
 set column_cells {}
+set fanout_spots {}
+set fanout_width [um [[[ord::get_db] findMaster sg13g2_buf_1] getWidth]]
 for { set lane 0 } { $lane < 3 } { incr lane } {
   set region [$block findRegion lane$lane]
   if { $region eq "NULL" } {
@@ -320,15 +341,20 @@ for { set lane 0 } { $lane < 3 } { incr lane } {
     dict set column $name [list $inst $row]
     set column_width [expr { max($column_width, [width_of $inst]) }]
   }
-  set syncs [lmap name {fall_sync fall_delayed_sync rise_sync rise_delayed_sync} {
-    lindex [dict get $column $name] 0
-  }]
+  set delayed {}
+  foreach { name row pattern } $delayed_rows {
+    dict set delayed $name [list [lane_cell $lane $pattern] $row]
+  }
+  set syncs [lmap name {fall_sync rise_sync} { lindex [dict get $column $name] 0 }]
+  foreach item [dict values $delayed] {
+    lappend syncs [lindex $item 0]
+  }
   lassign [centre $syncs] anchor_x anchor_y
 
   # The anchor is held to the fence's extent, as the first placement of the
   # synchronisers may lie past it
   set width  [expr { $segment_width + $site_width + $column_width }]
-  set height [expr { $segment_pitch + $segment_height }]
+  set height [expr { $segment_pitch + $segment_height + $row_height }]
   set anchor_x [expr { min(max($anchor_x, $fence_west + $width / 2), $fence_east - $width / 2) }]
   set anchor_y [expr { min(max($anchor_y, $fence_south + $height / 2), $fence_north - $height / 2) }]
   if { $fence_east - $fence_west > $fence_north - $fence_south } {
@@ -371,12 +397,32 @@ for { set lane 0 } { $lane < 3 } { incr lane } {
   }
   dict for { name item } $column {
     lassign $item inst row
-    set row_y [expr { $box_y + $row * $row_height }]
-    $inst setOrient [row_orient $row_y]
-    $inst setLocation [dbu $column_x] [dbu $row_y]
-    $inst setPlacementStatus FIRM
+    place_fixed $inst $column_x [expr { $box_y + $row * $row_height }]
     lappend column_cells $inst
   }
+  # Above each mirrored root mux, in a box of its own added to the fence
+  set root_west [expr { $box_x + $segment_width - $root_x - $root_width }]
+  dict for { name item } $delayed {
+    lassign $item inst row
+    set flop_x [snap_x [expr { $root_west + ($root_width - [width_of $inst]) / 2 }]]
+    set flop_y [expr { $box_y + $row * $row_height }]
+    place_fixed $inst $flop_x $flop_y
+    odb::dbBox_create $region [dbu $flop_x] [dbu $flop_y] \
+      [dbu [expr { $flop_x + [width_of $inst] }]] [dbu [expr { $flop_y + $row_height }]]
+    lappend column_cells $inst
+  }
+
+  dict for { name row } $fanout_rows {
+    dict set fanout_spots [[lindex [dict get $column $name] 0] getName] \
+      [list $column_x [expr { $box_y + $row * $row_height }]]
+  }
+  set inverter [$block findInst clkinv_tok_fall_$lane]
+  if { $inverter eq "NULL" } {
+    utl::error FLW 993 "Lane $lane has no clock inverter of its own for tok_fall."
+  }
+  place_fixed $inverter [expr { $column_x + $fanout_width + $site_width }] \
+    [expr { $box_y + [dict get $fanout_rows tok_fall] * $row_height }]
+  lappend column_cells $inverter
   claim "lane $lane segments" $found
 }
 
@@ -404,14 +450,17 @@ proc hold_net { net kept } {
       lappend others [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
     }
   }
+  set buffer {}
   if { [llength $others] } {
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_1 -location [list [um $x] [um $y]] \
       -buffer_name delay_fanout -net_name delay_fanout_net -load_pins $others
+    set first [sta::sta_to_db_pin [lindex $others 0]]
+    set buffer [[[$first getNet] getFirstOutput] getInst]
   }
   $net setDoNotTouch 1
-  return [llength $others]
+  return $buffer
 }
 
 set held 0
@@ -447,12 +496,24 @@ foreach end $line_ends {
   if { [$net isDoNotTouch] } {
     continue
   }
-  incr moved [hold_net $net $kept]
+  set driver [[$net getFirstOutput] getInst]
+  set buffer [hold_net $net $kept]
   incr held
+  if { $buffer eq "" } {
+    continue
+  }
+  incr moved
+
+  # A token's buffer is fixed in the lane's column, so that every token net
+  # has the same wire to it
+  if { [dict exists $fanout_spots [$driver getName]] } {
+    place_fixed $buffer {*}[dict get $fanout_spots [$driver getName]]
+    lappend column_cells $buffer
+  }
 }
-# The token registers and first stages keep their size, so every lane
-# drives and loads its segments alike
+# The column's cells keep their size, so every lane drives and loads its
+# segments alike
 foreach inst $column_cells {
   $inst setDoNotTouch 1
 }
-puts "Delay place: $held nets at the segments held, $moved other loads moved behind buffers"
+puts "Delay place: $held nets at the segments held, $moved of them with a buffer for their other loads"
