@@ -511,9 +511,31 @@ foreach end $line_ends {
     lappend column_cells $buffer
   }
 }
+# The stock step buffers no port whose only load is held, so a port that
+# reaches a column cell alone (the scan input of a chain that a token
+# register leads) gets its buffer here, at the port. Ports with more loads
+# get their trees from repair as before.
+set port_buffers 0
+foreach inst $column_cells {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if { ![$pin isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]] == 0
+         || [llength [$net getITerms]] != 1 } {
+      continue
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_1 \
+      -location [list [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]] \
+      -buffer_name delay_port -net_name delay_port_net \
+      -load_pins [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+    incr port_buffers
+  }
+}
+
 # The column's cells keep their size, so every lane drives and loads its
 # segments alike
 foreach inst $column_cells {
   $inst setDoNotTouch 1
 }
 puts "Delay place: $held nets at the segments held, $moved of them with a buffer for their other loads"
+puts "Delay place: $port_buffers ports buffered before a column cell"
