@@ -142,3 +142,10 @@ gave code 49, select 13 and margins of 2.113 to 2.128 ns at the slow corner.
 The fixed column holds the scan input of chain 3, which the stock step could not buffer because
 its only load, lane 0's tok_fall, is held. Sign-off's electrical check found that port unbuffered
 on an earlier layout of this run, and the placement hook now buffers such a port itself.
+
+Sign-off ran on the final layout in groups, not as a whole: size, placement, grid, antenna,
+electrical, slack, clocks, LVS, power, routing, macros, IR and DRC (main rules) passed in one run,
+and structure, equivalence, crossings, parasitics and corners in another. Worst setup slack is
++0.791 ns (func, slow) and worst hold slack +0.027 ns (fast, func and shift), into the return
+buffer's A_DIN[20]. Global routing ended with one track of overflow on one edge, and the router
+left no violation.

@@ -93,6 +93,15 @@ the kit's deck.
      - 0
      - 730,790
      - ``r07_final.rst``
+   * - r09
+     - GDS, ECO, sign-off groups
+     - +0.791
+     - 0
+     - +0.027
+     - 1
+     - 0
+     - 711,909
+     - ``r09_token_delay_lines.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
