@@ -111,14 +111,21 @@ set_false_path -from [::mctl::cells {u_launch.u_delay.probe* u_launch.u_delay.co
 }]
 
 # The delayed token copies pass a lane delay segment first, whose longest tap
-# (select 63, 9.1 ns at the slow corner) is longer than a period by design.
-# Their bound leaves room for that tap and the token's route to the lane.
+# (select 63, 9.1 ns at the slow corner) is longer than a period by design;
+# the read token check measures the segments on the layout. The crossing's
+# bound is timed through tap 0, which holds the token's route to the
+# segment, the tap select tree and the route on to the synchroniser, so the
+# paths through the segment's stages are cut from it.
 set delayed_token_syncs [::mctl::cells {
   u_rpath.g_lane*.u_lane.u_rise_delayed_sync.sync_stage1*
   u_rpath.g_lane*.u_lane.u_fall_delayed_sync.sync_stage1*
 }]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_mem] -to $delayed_token_syncs
-set_false_path -hold -from [get_clocks clk_mem] -to $delayed_token_syncs
+set segment_stages [get_pins -quiet {u_rpath.g_lane*.u_lane.u_*_delay.u_stage[1].u_cell/A}]
+if {[llength $segment_stages] != 6} {
+  error "[llength $segment_stages] first stages of the lane delay segments, not 6"
+}
+set_false_path -setup -from [get_clocks clk_mem] -through $segment_stages -to $delayed_token_syncs
+::mctl::crossing [get_clocks clk_mem] $delayed_token_syncs
 
 # The lane delay select is loaded once, when the master line has been
 # measured, and holds from before the phase measurement until the next
