@@ -80,23 +80,23 @@ jitter, all in ns.
    * - Rise segments
      - 2.54 to 2.62
      - 2.568 to 2.693
-     - 2.571 to 2.587
+     - 2.551 to 2.566
    * - Fall segments
      - 2.79 to 2.86
      - 2.589 to 2.636
-     - 2.580 to 2.592
+     - 2.586 to 2.588
    * - D1
      - 2.18 to 2.30
      - 2.568 to 2.693
-     - 2.571 to 2.587
+     - 2.551 to 2.566
    * - tok_fall offset
      - -0.26 to +0.09
      - -0.030 to -0.020
-     - -0.029 to -0.009
+     - -0.033 to -0.017
    * - Margin
      - 1.87 to 1.99 (fail)
      - 1.984 to 2.101 (fail)
-     - 2.074 to 2.118
+     - 2.101 to 2.119
 
 .. list-table:: Read token check, fast corner
    :header-rows: 1
@@ -109,24 +109,24 @@ jitter, all in ns.
    * - Delay code, lane select
      - 174, 45
      - 159, 41
-     - 161, 41
+     - 162, 42
    * - Master quarter
      - 2.449
      - 2.458
-     - 2.451
+     - 2.454
    * - Segments
      - 2.53 to 2.63
      - 2.513 to 2.536
-     - 2.453 to 2.473
+     - 2.524 to 2.540
    * - Margin
      - 2.09 to 2.10
      - 2.158 to 2.174
-     - 2.152 to 2.167
+     - 2.152 to 2.164
 
 The final figures are from ``make token-delay`` on the layout of this run. The six lane segments
-now agree within 21 ps at the slow corner and 20 ps at the fast one. The lane select lies one and
-a half stages above the master's mean select at the slow corner and three quarters of a stage at
-the fast one, and the segments lie within 20 ps and 45 ps of the quarter plus that offset.
+now agree within 37 ps at the slow corner and 16 ps at the fast one. The lane select lies one and
+a half stages above the master's mean select at both corners, and the segments lie within about
+30 ps of the quarter plus that offset.
 
 4 Not run and open
 ==================
@@ -136,16 +136,26 @@ rows are information only, so the check fails on a lane's margin and not on a mi
 segments. The lane select is the delay code plus six, divided by four, so the lane segments stand
 between three quarters of a stage and one and a half stages above the master's quarter, depending
 on the code. One stage is about 0.12 ns at the slow corner, so the lane delay moves against the
-quarter by up to 0.09 ns from one layout to the next. The layout before the port buffer below
-gave code 49, select 13 and margins of 2.113 to 2.128 ns at the slow corner.
+quarter by up to 0.09 ns from one layout to the next. An earlier layout of this run gave code 49,
+select 13 and margins of 2.113 to 2.128 ns at the slow corner.
 
 The fixed column holds the scan input of chain 3, which the stock step could not buffer because
 its only load, lane 0's tok_fall, is held. Sign-off's electrical check found that port unbuffered
 on an earlier layout of this run, and the placement hook now buffers such a port itself.
 
-Sign-off ran on the final layout in groups, not as a whole: size, placement, grid, antenna,
-electrical, slack, clocks, LVS, power, routing, macros, IR and DRC (main rules) passed in one run,
-and structure, equivalence, crossings, parasitics and corners in another. Worst setup slack is
-+0.791 ns (func, slow) and worst hold slack +0.027 ns (fast, func and shift), into the return
-buffer's A_DIN[20]. Global routing ended with one track of overflow on one edge, and the router
-left no violation.
+The constraints bounded the delayed token crossings at 12 ns, which covers the longest tap, and
+sign-off's sdc check failed that against the specification's 7.5 ns limit on set_max_delay. The
+bound is now 7.5 ns through tap 0 (3.45 ns at the slow corner), and the paths through the stages
+are cut by a false path. The final layout was built again with those constraints. The sdc check
+then passed, but the exceptions check failed that false path as matching no path in any mode,
+since the cut paths never become an endpoint's worst path. This is open: a bound on the token's
+route into the segment and another on the route out of it, with the segment between them
+unbounded, would serve without a false path, and has not been tried.
+
+Sign-off ran on the final layout in groups, not as a whole. Size, placement, antenna,
+equivalence, electrical, slack, routing, clocks, constraints (constrained), sdc, LVS and DRC with
+the main rules passed, and exceptions failed as above. Worst setup slack is +0.720 ns (func, slow,
+at lane1_dq_o[12]) and worst hold slack +0.043 ns (fast, func and shift, into the write buffer's
+A_ADDR[5]). Power, IR, gate-level simulation, RTL, structure, crossings, corners and parasitics
+passed on the layout before the constraint change and were not run again. Global routing ended
+with one track of overflow on one edge, and the router left no violation.

@@ -95,12 +95,12 @@ the kit's deck.
      - ``r07_final.rst``
    * - r09
      - GDS, ECO, sign-off groups
-     - +0.791
+     - +0.720
      - 0
-     - +0.027
+     - +0.043
      - 1
      - 0
-     - 711,909
+     - 709,775
      - ``r09_token_delay_lines.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
