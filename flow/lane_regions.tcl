@@ -77,7 +77,38 @@ proc with_clock_gates { members } {
 }
 
 # A lane's token register pair is launched by clk_mem but read only by the
-# lane, so it joins the lane's fence and its clk_mem leaves
+# lane, so it joins the lane's fence and its clk_mem leaves. tok_fall takes
+# the falling edge through an inverter that synthesis shares among the
+# lanes; each lane gets its own copy in its fence, or the falling-edge
+# registers would hang on the launcher's leaves, apart from their pairs.
+proc clock_inverter { lane register } {
+  set block  [ord::get_db_block]
+  set clock  [$register findITerm CLK]
+  set shared [$clock getNet]
+  set driver [$shared getFirstOutput]
+  if { $driver eq "NULL" || ![string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
+    utl::error FLW 953 "The clock of lane $lane's tok_fall register does not come from an inverter."
+  }
+  set inverter [$driver getInst]
+  set copy [odb::dbInst_create $block [$inverter getMaster] clkinv_tok_fall_$lane]
+  set net  [odb::dbNet_create $block clk_mem_tok_fall_$lane]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inverter findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  $clock disconnect
+  $clock connect $net
+  lassign [$register getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+
+  # The shared inverter goes once its last register has its own
+  if { [llength [$shared getITerms]] == 1 } {
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $shared
+  }
+  return $copy
+}
+
 proc token_registers { lane } {
   set found {}
   foreach copy { rise fall } {
@@ -87,6 +118,7 @@ proc token_registers { lane } {
     }
     lappend found [sta::sta_to_db_inst $cells]
   }
+  lappend found [clock_inverter $lane [lindex $found 1]]
   return $found
 }
 
