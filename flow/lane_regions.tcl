@@ -76,6 +76,52 @@ proc with_clock_gates { members } {
   return [concat $members $gates]
 }
 
+# A lane's token register pair is launched by clk_mem but read only by the
+# lane, so it joins the lane's fence and its clk_mem leaves. tok_fall takes
+# the falling edge through an inverter that synthesis shares among the
+# lanes; each lane gets its own copy in its fence, or the falling-edge
+# registers would hang on the launcher's leaves, apart from their pairs.
+proc clock_inverter { lane register } {
+  set block  [ord::get_db_block]
+  set clock  [$register findITerm CLK]
+  set shared [$clock getNet]
+  set driver [$shared getFirstOutput]
+  if { $driver eq "NULL" || ![string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
+    utl::error FLW 953 "The clock of lane $lane's tok_fall register does not come from an inverter."
+  }
+  set inverter [$driver getInst]
+  set copy [odb::dbInst_create $block [$inverter getMaster] clkinv_tok_fall_$lane]
+  set net  [odb::dbNet_create $block clk_mem_tok_fall_$lane]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inverter findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  $clock disconnect
+  $clock connect $net
+  lassign [$register getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+
+  # The shared inverter goes once its last register has its own
+  if { [llength [$shared getITerms]] == 1 } {
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $shared
+  }
+  return $copy
+}
+
+proc token_registers { lane } {
+  set found {}
+  foreach copy { rise fall } {
+    set cells [get_cells -quiet "u_launch.u_exec.tok_${copy}\[$lane\]*"]
+    if { [llength $cells] != 1 } {
+      utl::error FLW 952 "Lane $lane has [llength $cells] tok_${copy} registers."
+    }
+    lappend found [sta::sta_to_db_inst $cells]
+  }
+  lappend found [clock_inverter $lane [lindex $found 1]]
+  return $found
+}
+
 # The lane clock's mux stays with the lane's output registers. Lane 2 keeps
 # only its registers at the wall: its FIFO words lie inward, toward the
 # alignment, since all of them leaving a narrow strip crowded its edge.
@@ -94,6 +140,7 @@ proc lane_members { lane fifo } {
   return [lsort -unique [with_clock_gates [concat \
     [port_registers "lane${lane}_dq_o* lane${lane}_dqm*"] \
     $registers \
+    [token_registers $lane] \
     [list $mux]]]]
 }
 
