@@ -124,7 +124,16 @@ set segment_stages [get_pins -quiet {u_rpath.g_lane*.u_lane.u_*_delay.u_stage[1]
 if {[llength $segment_stages] != 6} {
   error "[llength $segment_stages] first stages of the lane delay segments, not 6"
 }
-set_false_path -setup -from [get_clocks clk_mem] -through $segment_stages -to $delayed_token_syncs
+
+# The layout flow cuts them with a false path. Sign-off asks every path
+# exception to govern some endpoint's worst path, which this one never does,
+# so its modes cut the same paths by disabling the first stage of each lane
+# segment instead.
+if {$::mctl::mode eq "flow"} {
+  set_false_path -setup -from [get_clocks clk_mem] -through $segment_stages -to $delayed_token_syncs
+} else {
+  set_disable_timing -from A -to X [get_cells -of_objects $segment_stages]
+}
 ::mctl::crossing [get_clocks clk_mem] $delayed_token_syncs
 
 # The lane delay select is loaded once, when the master line has been

@@ -17,6 +17,15 @@ set master_prefix u_launch.u_delay
 set lane_prefix   u_rpath.g_lane\[%d\].u_lane
 set master_segments [lmap index {0 1 2 3} { format "%s.g_segment\[%d\].u_segment" $master_prefix $index }]
 
+# The sign-off constraints cut the lane segments' stage chains from the
+# crossing bound. This check times the chains, so their first stages are
+# enabled again.
+set first_stages [get_cells -quiet {u_rpath.g_lane*.u_lane.u_*_delay.u_stage[1].u_cell}]
+if { [llength $first_stages] != 6 } {
+  error "[llength $first_stages] first stages of the lane delay segments, not 6"
+}
+unset_disable_timing -from A -to X $first_stages
+
 set edges [check_edge_times]
 
 # ------------------------------------------------------------------------------
