@@ -93,6 +93,15 @@ the kit's deck.
      - 0
      - 730,790
      - ``r07_final.rst``
+   * - r08
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r08_clock_gating.rst``
    * - r09
      - GDS, ECO, sign-off groups
      - +0.720
@@ -102,11 +111,21 @@ the kit's deck.
      - 0
      - 709,775
      - ``r09_token_delay_lines.rst``
+   * - r10
+     - GDS, ECO, sign-off PASS
+     - +0.720
+     - 0
+     - +0.043
+     - 1
+     - 0
+     - 709,775
+     - ``r10_signoff.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
 Pictures of the placed and routed layouts are ``place_r01.png`` (r01),
 ``place_r04.png`` and ``route_r04.png`` (r04), ``place_r05.png`` and
-``route_r05.png`` (r05), ``route_r06.png`` (r06). ``signoff.csv`` holds the
-figures of r07's sign-off run, against which the record check holds later
-runs.
+``route_r05.png`` (r05), ``route_r06.png`` (r06), ``route_r07.png`` (r07) and
+``route_r10.png`` (r10). Run r08 is synthesis only, and r10 signs off the
+layout of r09. ``signoff.csv`` holds the figures of r10's sign-off run,
+against which the record check holds later runs.
