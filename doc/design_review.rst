@@ -238,7 +238,7 @@ and resets in mid-calibration. The RTL was written beside the review and follows
      - low
      - Code 0 must read at most one long sample of eight; a failed line sets DLINE_FAIL, raises
        CAL_FAIL and takes the typical corner's code.
-     - Bench run calibration with the segment delays set to zero.
+     - Bench run calibration with a line that reads long at code 0.
    * - T9
      - The crossing table, the two-edge paragraph of section 3.5 and the reset list of section 2.3
        still described the old measurement.

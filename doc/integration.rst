@@ -195,43 +195,43 @@ specification's port driver and the 5% derate. Macro clock pins are left out of 
    * - clk_core
      - North (1040.16, 1375.56)
      - 7.5
-     - 0.98
-     - 0.47
-     - 0.097, 0.049
+     - 1.36
+     - 0.63
+     - 0.199, 0.108
    * - clk_mem
      - Notch wall (1340.55, 393.12)
      - 10
-     - 1.13
-     - 0.50
-     - 0.094, 0.046
+     - 1.31
+     - 0.57
+     - 0.163, 0.076
    * - rck0
      - South (315.36, 0.36)
      - 10
-     - 0.47
-     - 0.22
-     - 0.019, 0.013
+     - 0.99
+     - 0.44
+     - 0.073, 0.037
    * - rck1
      - South (997.92, 0.36)
      - 10
-     - 0.50
-     - 0.23
-     - 0.020, 0.015
+     - 0.76
+     - 0.33
+     - 0.208, 0.092
    * - rck2
      - Notch wall (1340.55, 201.60)
      - 10
-     - 0.64
-     - 0.29
-     - 0.029, 0.017
+     - 0.77
+     - 0.34
+     - 0.227, 0.108
    * - hclk
      - West (0.36, 461.58)
      - 20
-     - 0.39
-     - 0.18
-     - 0.009, 0.013
+     - 0.55
+     - 0.24
+     - 0.037, 0.017
 
 clk_core comes from the chip clock network, and its latency is the one that the top's tree must
 allow for. If the top's tree reaches the block's clk_core pin together with the top's own
-registers, the block's AXI registers are clocked about 0.98 ns (slow) after them. The timing
+registers, the block's AXI registers are clocked about 1.36 ns (slow) after them. The timing
 models give this latency as clock tree paths, so the top's tree can be balanced against them. The
 other clocks are asynchronous to clk_core. The SDRAM pins are timed against the block's own pins,
 and the AHB budgets of 9 ns in a 20 ns period leave ample room for the latency of hclk.
@@ -240,6 +240,11 @@ The forwarded clocks ``lane0_ck`` to ``lane2_ck`` are clk_mem inverted and leave
 delay matches the output registers. They are generated clocks on their ports, with clk_mem as
 their master.
 
+The read token margin of specification 13.6 counts the clocks' 0.3 ns setup uncertainty as the
+whole of the return clocks' jitter against clk_mem and of clk_mem's duty-cycle error. The board
+and the clk_mem source must stay within it, or the margin left after calibration shrinks by the
+excess.
+
 5 Lane pin timing
 =================
 
@@ -247,7 +252,7 @@ their master.
 launches it, at the slow and fast corners. The spread of each lane, forwarded clock included, is
 summarized below. The specification's limit is 0.8 ns.
 
-.. list-table:: Lane spread on the final layout
+.. list-table:: Lane spread on the layout of run r10
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -256,20 +261,20 @@ summarized below. The specification's limit is 0.8 ns.
      - Fast (ns)
      - Result
    * - 0
-     - 0.278
-     - 0.112
+     - 0.229
+     - 0.098
      - pass
    * - 1
-     - 0.294
-     - 0.126
+     - 0.400
+     - 0.155
      - pass
    * - 2
-     - 0.277
-     - 0.119
+     - 0.252
+     - 0.105
      - pass
 
 The command pins have no limit of their own. Their spread with each forwarded clock is reported,
-at most 0.245 ns (slow) with lane2_ck.
+at most 0.284 ns (slow) with lane1_ck.
 
 6 Timing models
 ===============
@@ -308,8 +313,10 @@ clock-domain crossings inside the block are not part of the models. Note that th
 arcs already carry the block's 5% derate, while the clock-to-output arcs carry none and take the
 top's derate like any cell.
 
-The models were read back into OpenSTA, each in a top that holds the block as its only instance,
-and a few arcs were compared with flat timing of the netlist and SPEF. The clock-to-output arcs
+The models of run r07 were read back into OpenSTA, each in a top that holds the block as its only
+instance, and a few arcs were compared with flat timing of the netlist and SPEF. The models of the
+r10 layout are written by ``make handoff`` in the same way, and their comparison with flat timing
+was not repeated. The clock-to-output arcs
 matched flat timing within 1 ps at every corner, and the setup and hold arcs matched flat timing
 with the 5% derate exactly. A few of the compared figures are listed below in ns.
 
@@ -339,10 +346,11 @@ This comparison is not repeated by ``make handoff``.
 7 Power and IR drop
 ===================
 
-The static IR drop of the block was 0.18 to 0.21% of the supply in the sign-off runs r05 and r06,
-and the sign-off run r06 reported 49.7 mW for the block. The chip's limit is 3% per rail, shared
-between the levels because their drops add. About 2.8% of the supply on each rail is therefore
-left for the top's grid and package up to the block's straps.
+The static IR drop of the block is 0.18% of the supply on VDD and 0.09% on VSS in the sign-off
+run r10, which reported 25.8 mW for the block at the workload (typical corner), 8.0 mW of it in
+the clock network. The chip's limit is 3% per rail, shared between the levels because their drops
+add. About 2.8% of the supply on each rail is therefore left for the top's grid and package up to
+the block's straps.
 
 8 Sign-off status
 =================

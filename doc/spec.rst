@@ -1416,6 +1416,21 @@ clock-to-Q (about 0.5 ns at the slow corner, against about 0.07 ns for a bare in
 and clock leave the pins together. The three muxes are kept unsized. The clk_core branch point is
 at the clk_core pin over the corridor, near the R strip and the scheduler.
 
+The trees behind the clock gates (section 2.4) are built first, gate by gate, and are then held
+while each clock's tree above the gates is built, so that the gated registers are balanced with
+the rest. The skew and insertion limits above count the gated registers, and the project's clock
+tree check follows every register's clock pin back through buffers and gates to its root.
+
+Each lane's token registers (tok_rise[N] on the rising clk_mem edge, tok_fall[N] through an
+inverter of the lane's own) hang on that lane's clk_mem leaf group, and the lane's four token
+synchronisers on its rck leaves. The ten delay segments of section 3.5.1 are placed as one
+identical arrangement of their 84 cells: the 63 stages in a snake over four rows, each row's
+second-level mux in its middle and the root mux above. A lane's two segments stand beside a
+column that holds its token registers and the first stages of its plain synchronisers, and the
+first stages of the delayed synchronisers sit over the root muxes. The master line's four
+segments stand together in the launcher's area. This keeps a lane's segments within about 40 ps
+of one another and of the master line's quarter (run r09).
+
 12 Sizes and margins
 ====================
 
