@@ -281,11 +281,54 @@ The placement used for equivalence and scan shift was made with ``make place`` a
 settings of this branch, before the outline was frozen, and only to obtain a stitched netlist.
 Its cell count is not recorded here.
 
-6 Not run and open
+6 Layout and power
 ==================
 
-Placed cells, the clock trees with the gates in them, the skew and insertion checks, clock power
-and total power at the workload were not run. The enable timing above uses ideal clocks.
+The gated RTL was laid out in runs r09 and r10. The baseline is the RTL of commit d6ea574 built by
+the same flow at the frozen outline, with its power from ``signoff run signoff/mctl.toml --only
+power`` (workload run, func mode, typical corner). The gated figures are those of the whole
+sign-off of run r10, whose layout also holds the read token delay lines (840 cells).
+
+.. list-table:: Layout and power before and after gating
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before (d6ea574)
+     - After (r10)
+   * - Synthesized cells
+     - 32,301
+     - 25,825
+   * - Placed cells, fill excluded
+     - 39,732
+     - 34,172
+   * - Clock gates, gated registers
+     - 0, 0
+     - 206, 4,331
+   * - Total power at the workload (mW)
+     - 52.36
+     - 25.84
+   * - Clock network power (mW)
+     - 14.70
+     - 8.04
+   * - Sequential power (mW)
+     - 35.28
+     - 15.55
+   * - Skew clk_core, clk_mem, rck (ns, slow)
+     - 0.097, 0.094, 0.019 to 0.029 (r07)
+     - 0.199, 0.163, 0.073 to 0.227
+   * - Insertion clk_core, clk_mem, rck (ns, slow)
+     - 0.98, 1.13, 0.47 to 0.64 (r07)
+     - 1.36, 1.31, 0.76 to 0.99
+
+The trees meet the specification's 0.7 and 2.7 ns (clk_core) and 0.5 and 3.5 ns (clk_mem, rck)
+with the gated registers counted.
+
+7 Not run and open
+==================
+
+The enable timing above uses ideal clocks; the gates' enables are timed with the built trees by
+sign-off in run r10. Section 6 gives the layout and power figures.
 
 The new gates and enables changed the draw of mutants. Survivors 8 and 91 are known from run r07,
 whose third survivor, the CE table's read register, is now set aside by rule. Survivors 106, 107 and 109 are in logic that the gating left as it was, and they show
