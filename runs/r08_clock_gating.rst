@@ -334,7 +334,8 @@ The new gates and enables changed the draw of mutants. Survivors 8 and 91 are kn
 whose third survivor, the CE table's read register, is now set aside by rule. Survivors 106, 107 and 109 are in logic that the gating left as it was, and they show
 three cases that no bench run reaches: a first W burst after reset at a non-zero offset, a full
 event log that must drop a CE behind an unread UE, and the hotspot walk's visit budget. They are
-listed misses of the bench until it has runs for them. The first run of this record, with the FIFO
+listed misses of the bench until it has runs for them. The bench gained directed sequences for
+them before run r10, whose draw leaves two survivors (runs/r10_signoff.rst). The first run of this record, with the FIFO
 words still an unpacked array, left the prover without a model of that array, so no survivor was
 tried for equivalence. The packed array fixed that.
 
