@@ -112,12 +112,51 @@ The project's own checks on the same layout, run with the commands that ``make c
      - all ten segments as synthesized
 
 
-4 Extra DRC rules
+4 Rebuild from the committed files
+==================================
+
+``make handoff THREADS=4 FLOW_THREADS=4`` on commit 0f50fec rebuilt the layout from synthesis
+(about five minutes), and its final DEF was byte for byte the one signed off here. It then wrote
+the hand-off views; the clock-to-output arcs of the three Liberty models are ordered fast under
+typical under slow on all 1,028 arcs.
+
+5 Extra DRC rules
 =================
 
-EXTRA_DRC_RESULT
+The kit's extra rules take two to two and a half hours, most of it in two decks that run on one
+core each (the latch-up rules took 7,489 s in the second run), so they ran beside the work rather
+than after it. Both runs found no marker; the SRAMs are black boxes there, and density was not
+checked. The excerpt of the second run reads::
 
-5 Not run or open
+   PASS  drc          3 of 3 items passed, 7905 s
+           note: density was not checked
+   deck pass ran 862 KLayout rules; markers in build/signoff/drc_extra/drc
+
+.. list-table:: Extra-rule DRC runs
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout
+     - Rules
+     - Markers
+     - Time
+   * - First freeze (RTL of d6ea574, flow of run r07)
+     - 862
+     - 0
+     - 9,226 s
+   * - Closed r09 layout with the 12 ns bound (flow of fa18b02 and ee43bb4)
+     - 862
+     - 0
+     - 7,905 s
+
+The second run is of the layout that the flow of commit fa18b02, with the lane clock inverters of
+commit ee43bb4, built: the closed layout of run r09 before the crossing bound of the delayed
+tokens went from 12 to 7.5 ns. That change moved the
+repair of the token routes, so the layout signed off here differs from it in its repair buffers
+and their wiring, and the extra rules have not run on the signed-off layout itself. ``make
+drc-extra`` runs them.
+
+6 Not run or open
 =================
 
 - Density rules were not run (the signoff deck reports "density was not checked"); the layout has
