@@ -130,7 +130,7 @@ checked. The excerpt of the second run reads::
 
    PASS  drc          3 of 3 items passed, 7905 s
            note: density was not checked
-   deck pass ran 862 KLayout rules; markers in build/signoff/drc_extra/drc
+   deck: ran 862 KLayout rules (drc_violations 0)
 
 .. list-table:: Extra-rule DRC runs
    :header-rows: 1
