@@ -1,5 +1,5 @@
 .. =============================================================================
-.. integration.rst : hand-off views of mctl for the chip top
+.. integration.rst : integration notes of mctl for the chip top
 .. =============================================================================
 
 ================================
@@ -9,120 +9,109 @@ Carnlough-MCTL integration notes
 1 Block
 =======
 
-``mctl`` is the SDRAM controller of the chip, hardened as one flat block in IHP SG13G2 with seven
-SRAM macros inside it. Its outline is a rectangle of 2063.52 x 1375.92 um whose southeast corner
-is notched by 722.40 x 551.88 um, from x = 1341.12 um to the east edge and from the south edge to
-y = 551.88 um. The notch is left to the top for the PROM and I/O controller. Coordinates in this
-document are in microns from the block's lower left corner, with the block unrotated.
+``mctl`` is the main-memory controller of the chip. It takes 64-byte line requests from the L2
+cache over AXI4 on clk_core, keeps the lines in twelve x8 SDR SDRAMs on a 96-bit bus in three
+lanes, and is configured over an AHB-Lite port on hclk. It is hardened as one flat block in IHP
+SG13G2 with seven SRAM macros inside it, and it has no pads. Its ports and registers are specified
+in the Carnlough-MCTL interface document and its design in the Carnlough-MCTL specification. Both
+are cited below by section.
+
+The outline is a rectangle of 2063.52 x 1375.92 um whose southeast corner is notched by
+722.40 x 551.88 um, from x = 1341.12 um to the east edge and from the south edge to y = 551.88 um.
+The PROM and I/O controller is placed in the notch. Coordinates in these notes are in microns from
+the block's lower left corner, with the block placed unrotated (R0).
 
 Signals are routed inside the block on Metal1 to Metal5, and its power grid uses Metal1, Metal5,
-TopMetal1 and TopMetal2. No signal of the top may cross the block on any layer.
+TopMetal1 and TopMetal2. No signal of the chip may cross the outline on any layer, because the
+block was extracted and signed off with nothing above it but its own grid. The abstract obstructs
+Metal1 to Metal5 only and leaves TopMetal1 and TopMetal2 open for the chip's supply grid
+(section 5.3), so the chip needs a routing blockage for signals on those two layers over the
+outline.
 
-2 Views
-=======
+2 Hand-off views
+================
 
-``make handoff`` writes the views below into ``build/handoff/`` from the final routed database.
-They follow that layout only, so they are written again after every change of it.
+``make handoff`` writes the views below into ``build/handoff/`` from the layout that run r10
+signed off. They follow that layout only, and they are written again after any change of it.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 26 74
+   :widths: 34 66
 
    * - File
      - Content
    * - ``mctl.gds``
-     - Layout with the SRAM macros merged, a copy of the flow's final GDS
+     - Layout with the SRAM macros merged, as the flow wrote it
    * - ``mctl.lef``
-     - Abstract, every layer in use blocked over the outline, pins with antenna data
+     - Abstract with the notched outline, obstructions on Metal1 to Metal5, signal pins with
+       antenna data and supply pins on the two top metals
    * - ``mctl.v``
-     - Flat netlist without fill cells and without supply connections
-   * - ``mctl_slow.spef``, ``mctl_fast.spef``
-     - Parasitics of the routed nets, extracted with the platform's rules
+     - Flat netlist without fill and decap cells and without supply connections
+   * - ``mctl_slow.spef``, ``mctl_typ.spef``, ``mctl_fast.spef``
+     - Parasitics of the routed signal nets at the three RC corners of section 7.1
    * - ``mctl_func.sdc``, ``mctl_shift.sdc``
      - Constraints of the two modes as read on the final layout
-   * - ``mctl_slow.lib``, ``mctl_typ.lib``, ``mctl_fast.lib``
-     - Timing models of the functional mode, one cell ``mctl`` in each
+   * - ``mctl_func_slow.lib``, ``mctl_func_typ.lib``, ``mctl_func_fast.lib``
+     - Timing models of the functional mode
+   * - ``mctl_shift_slow.lib``, ``mctl_shift_typ.lib``, ``mctl_shift_fast.lib``
+     - Timing models of scan shift
    * - ``mctl_pins.csv``
-     - Pin list with layer, position, edge, clock and interface
+     - Pin list
    * - ``lane_skew.rpt``
-     - Per-lane pin timing from the project's lane check
+     - Pin timing of each lane at the slow and fast corners, write and read sides
 
 2.1 Abstract
 ------------
 
-The LEF gives the bounding rectangle as the size of the macro. Its obstructions cover the notched
-outline and not the notch, and the outline is repeated on the OVERLAP layer. A tool that checks
-overlap by bounding rectangles alone will still count the notch as part of the block.
+The abstract gives the outline's bounding rectangle as its size. Its obstructions cover the
+notched outline on Metal1 to Metal5 and leave the notch free, and the notched outline is repeated
+on the OVERLAP layer. A placer that checks overlap by bounding rectangles alone counts the notch as
+part of the block, so the notch's contents must be placed and checked against the OVERLAP shapes.
+Every signal pin carries the antenna data of its net inside the block. The supply pins are given
+in section 5.2.
 
-2.2 Netlist and parasitics
---------------------------
+2.2 Netlist
+-----------
 
-The netlist keeps the 59 antenna diodes and the tie cells, because the SPEF names their pins. It
-links with the kit's standard cells and the four SRAM macros (``RM_IHPSG13_2P_256x32_c2_bm_bist``,
-``RM_IHPSG13_2P_256x16_c2_bm_bist``, ``RM_IHPSG13_1P_256x16_c2_bm_bist`` and
-``RM_IHPSG13_1P_256x48_c2_bm_bist``). The kit's extraction rules hold one nominal set of wire
-models, so both SPEF files hold the same extraction, 353 pF of net capacitance in all. Sign-off
-extracts with the same rules (343 pF in all) and scales the wire capacitance by 1.12 at the slow
-corner and by 0.88 at the fast one. Flat timing with these files is therefore slightly optimistic
-on wires at the slow corner and pessimistic at the fast one. The timing models of section 6 rest
-on the nominal extraction too.
+The netlist keeps the 58 antenna diodes and the tie cells, because the SPEF names their pins.
+Instance names keep the block's hierarchy as escaped names with dots. The netlist links with the
+kit's standard cells and the four SRAM masters listed below.
+
+.. list-table:: SRAM instances
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Master
+     - Instances
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - u_wpath.u_wbuf_lo.u_ram, u_wpath.u_wbuf_hi.u_ram, u_rpath.u_return.u_rbuf_lo.u_ram,
+       u_rpath.u_return.u_rbuf_hi.u_ram
+   * - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - u_wpath.u_wbuf_tag.u_ram
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - u_scrub.u_ce_table.u_ram
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - u_scrub.u_event_log.u_ram
 
 2.3 Constraints
 ---------------
 
 The two SDC files are written by the timer after the project's constraints were read on the final
-layout with the clock tree built. The port budgets count from the mean clock arrival at the port
-registers, so each names one register clock pin inside the block as its reference pin. They serve
-flat analysis with the netlist and SPEF. The functional file holds the specification's port driver
-(``sg13g2_buf_4``) and load (10 fF).
+layout with the clock tree built. The port budgets count from the mean clock arrival at the
+registers, so each one names a register clock pin inside the block as its reference pin. The
+files hold the specification's port driver and load, and they serve to time the block alone with
+its netlist and SPEF.
 
-3 Pins
-======
+A flat analysis of the chip with ``mctl.v`` and the SPEF replaces the block's port budgets,
+drivers and loads with the chip's own. It must keep the block's internal exceptions, which are the
+bounds of the clock-domain crossings with their hold checks cut, the disabled first stage of each
+of the six lane delay segments, and the case analysis of the mode. Without them the timer reports
+the crossings and the delay segments' stage chains as violations.
 
-3.1 Signal pins
----------------
+2.4 Pin list
+------------
 
-Every signal pin is a 0.20 x 0.72 um shape at the outline, on Metal2 along the north and south
-edges and on Metal3 along the west edge and the notch's west wall. The pins of the notch wall end
-0.21 um inside it, so the top's wires must reach across that strip. The pins of each edge are
-listed below.
-
-.. list-table:: Signal pins by edge
-   :header-rows: 1
-   :widths: 18 10 8 40 24
-
-   * - Edge
-     - Layer
-     - Pins
-     - Interfaces
-     - Span (um)
-   * - North
-     - Metal2
-     - 252
-     - AXI4 slave (250), clk_core, rst_core_n
-     - x 743.52 to 1521.12
-   * - South
-     - Metal2
-     - 148
-     - Lane 0 and lane 1 (74 each)
-     - x 27.36 to 1212.00
-   * - Notch west wall
-     - Metal3
-     - 96
-     - Lane 2 (74), SDRAM command (20), clk_mem, rst_mem_n
-     - y 20.16 to 498.96
-   * - West
-     - Metal3
-     - 107
-     - AHB-Lite slave (87), hclk, hresetn, scan_en, test_mode, scan_in, scan_out
-     - y 20.58 to 531.30
-
-A lane holds 32 read data, 32 write data, 4 output enable and 4 mask pins, its forwarded clock
-``laneN_ck`` and its return clock ``rckN``. Lane 0 lies at x 27.36 to 664.80 and lane 1 at x 676.32
-to 1212.00 on the south edge. Lane 2 lies at y 20.16 to 388.08 on the notch wall, and the command
-pins above it at y 403.20 to 498.96.
-
-``mctl_pins.csv`` lists one row for each pin shape. Its columns are given below.
+``mctl_pins.csv`` has one row for each pin shape. Its columns are listed below.
 
 .. list-table:: Columns of the pin list
    :header-rows: 1
@@ -139,126 +128,471 @@ pins above it at y 403.20 to 498.96.
    * - x_um, y_um
      - Centre of the shape
    * - edge
-     - north, south, west or notch west wall, and area for supply straps
+     - north, south, west or notch west wall, and area for a supply strap
    * - clock
      - Clock that the pin is timed against, or the clock itself for a clock port
    * - interface
      - Interface or function of the pin
+   * - budget
+     - The specification's budget of the port (interface, section 1.7)
 
-3.2 Supply pins
+3 Pins
+======
+
+3.1 Signal pins
 ---------------
 
-The supply pins ``VDD`` and ``VSS`` are horizontal TopMetal2 straps over the core, 2.2 um wide,
-18 for each net. Straps of one net repeat every 75.6 um, and each VSS strap lies 37.8 um below a
-VDD strap. The lowest strap is VSS at y = 32.5 um and the highest is VDD at y = 1355.5 um. The
-22 straps above the notch run from x = 17.76 to 2045.76 um, and the 14 beside it end at
-x = 1339.12 um. The block has no other supply pin. The top joins its grid to these straps.
+Every signal pin is a 0.20 x 0.72 um shape at the outline. Pins on the north and south edges are on
+Metal2 and leave the block vertically, and pins on the west edge and the notch's west wall are on
+Metal3 and leave it horizontally. The pins of the notch wall end 0.21 um inside the wall, so the
+chip's wires must reach across that strip. The pins are grouped along the edges as listed below.
 
-3.3 Scan chains
----------------
-
-Each of the eight scan chains stays inside one clock, as listed below. The chains are timed only
-by ``mctl_shift.sdc``, in which every clock runs at 40 ns.
-
-.. list-table:: Scan chains
+.. list-table:: Signal pins by edge
    :header-rows: 1
-   :widths: 40 60
+   :widths: 16 40 10 34
 
-   * - Chains (scan_in, scan_out bit)
-     - Clock
-   * - 0, 1, 2
+   * - Edge
+     - Pins
+     - Count
+     - Place (um)
+   * - North
+     - AXI R channel (axi_r*)
+     - 73
+     - x 741.60 to 909.60
+   * - North
      - clk_core
-   * - 3
+     - 1
+     - x 1020.96
+   * - North
+     - rst_core_n
+     - 1
+     - x 1246.56
+   * - North
+     - AXI AW, W, B and AR channels
+     - 177
+     - x 1351.20 to 1534.56
+   * - South
+     - Lane 0 with rck0 (x 377.76) and lane0_ck (x 368.16)
+     - 74
+     - x 20.64 to 664.80
+   * - South
+     - Lane 1 with rck1 (x 1115.04) and lane1_ck (x 1260.00)
+     - 74
+     - x 676.32 to 1265.76
+   * - Notch west wall
+     - Lane 2 with rck2 (y 201.60) and lane2_ck (y 206.64)
+     - 74
+     - y 20.16 to 388.08
+   * - Notch west wall
      - clk_mem
-   * - 4, 5, 6
-     - rck0, rck1, rck2
-   * - 7
+     - 1
+     - y 393.12
+   * - Notch west wall
+     - rst_mem_n
+     - 1
+     - y 398.16
+   * - Notch west wall
+     - SDRAM command (sd_*)
+     - 20
+     - y 403.20 to 498.96
+   * - West
+     - AHB-Lite slave (ahb_*)
+     - 87
+     - y 20.58 to 511.14
+   * - West
+     - hresetn
+     - 1
+     - y 413.70
+   * - West
      - hclk
+     - 1
+     - y 427.98
+   * - West
+     - scan_en, test_mode, scan_in, scan_out
+     - 18
+     - y 32.34 to 531.30
+
+A lane holds 32 read data, 32 write data, 4 output enable and 4 mask pins, its forwarded clock and
+its return clock. The east edge and the notch's north wall carry no pin.
+
+3.2 Notch
+---------
+
+The wires of the 96 pins on the notch's west wall leave eastward into the notch and must reach the
+memory pad bank that the block shares with the PROM and I/O controller. The PROM and I/O controller
+must therefore leave a routing channel along the wall for them. Over the notch the chip's grid can
+continue the block's short TopMetal2 straps, which end 2 um inside the wall (section 5.2).
 
 4 Clocks
 ========
 
-Each clock tree starts at its own pin. The latencies below are the mean late arrival at the
-flip-flops of each tree, as the project's clock check measured them on the final layout with the
-specification's port driver and the 5% derate. Macro clock pins are left out of these figures.
+4.1 Sources
+-----------
 
-.. list-table:: Clock roots and latencies
+The six clock ports and the three forwarded clocks are listed below. Their names are the SDC
+clock names.
+
+.. list-table:: Clocks
    :header-rows: 1
-   :widths: 12 26 12 16 16 18
+   :widths: 16 11 11 62
 
    * - Clock
-     - Pin (um)
-     - Period (ns)
+     - Func (ns)
+     - Shift (ns)
+     - Source and relationship
+   * - clk_core
+     - 7.5
+     - 40
+     - Chip clock network, synchronous to the AXI master and asynchronous to every other clock of
+       the block
+   * - clk_mem
+     - 10
+     - 40
+     - Pad, asynchronous to every other clock
+   * - lane0_ck, lane1_ck, lane2_ck
+     - 10
+     - 40
+     - Generated on the block's output port as clk_mem inverted (180 degrees), through a cell
+       whose delay matches the output registers' clock-to-output
+   * - rck0, rck1, rck2
+     - 10
+     - 40
+     - Return clock of one lane from the board, at exactly the frequency of clk_mem, with a phase
+       against clk_mem that is unknown and found by calibration
+   * - hclk
+     - 20
+     - 40
+     - AHB fabric clock, asynchronous to every other clock
+
+A Liberty model cannot define a clock. The chip's constraints must create lane0_ck to lane2_ck as
+generated clocks on the block's lane clock pins, inverted from clk_mem at the clk_mem pin, as the
+block's own constraints do. In shift the tester drives every clock port, rck0 to rck2 included.
+
+4.2 Latency and skew
+--------------------
+
+Each tree starts at its own pin. The latencies below are the mean late arrival at the flip-flops of
+each tree, as the project's clock check measured them on the layout of run r10 with the
+specification's port driver and the 5% derate. Macro clock pins are left out.
+
+.. list-table:: Clock latency and skew (run r10)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
      - Latency slow (ns)
      - Latency fast (ns)
-     - Skew slow, fast (ns)
+     - Skew slow (ns)
+     - Skew fast (ns)
    * - clk_core
-     - North (1040.16, 1375.56)
-     - 7.5
-     - 1.36
-     - 0.63
-     - 0.199, 0.108
+     - 1.360
+     - 0.626
+     - 0.199
+     - 0.108
    * - clk_mem
-     - Notch wall (1340.55, 393.12)
-     - 10
-     - 1.31
-     - 0.57
-     - 0.163, 0.076
+     - 1.313
+     - 0.573
+     - 0.163
+     - 0.076
    * - rck0
-     - South (315.36, 0.36)
-     - 10
-     - 0.99
-     - 0.44
-     - 0.073, 0.037
+     - 0.993
+     - 0.440
+     - 0.073
+     - 0.037
    * - rck1
-     - South (997.92, 0.36)
-     - 10
-     - 0.76
-     - 0.33
-     - 0.208, 0.092
+     - 0.759
+     - 0.331
+     - 0.208
+     - 0.092
    * - rck2
-     - Notch wall (1340.55, 201.60)
-     - 10
-     - 0.77
-     - 0.34
-     - 0.227, 0.108
+     - 0.774
+     - 0.340
+     - 0.227
+     - 0.108
    * - hclk
-     - West (0.36, 461.58)
-     - 20
-     - 0.55
-     - 0.24
-     - 0.037, 0.017
+     - 0.547
+     - 0.238
+     - 0.037
+     - 0.017
 
-clk_core comes from the chip clock network, and its latency is the one that the top's tree must
-allow for. If the top's tree reaches the block's clk_core pin together with the top's own
-registers, the block's AXI registers are clocked about 1.36 ns (slow) after them. The timing
-models give this latency as clock tree paths, so the top's tree can be balanced against them. The
-other clocks are asynchronous to clk_core. The SDRAM pins are timed against the block's own pins,
-and the AHB budgets of 9 ns in a 20 ns period leave ample room for the latency of hclk.
+The timing models give these latencies as clock tree paths, so that the chip's tree can be
+balanced against them. If the chip's clk_core tree reaches the block's pin together with the AXI
+master's registers, the block's registers are clocked about one latency later than the master's.
 
-The forwarded clocks ``lane0_ck`` to ``lane2_ck`` are clk_mem inverted and leave through cells whose
-delay matches the output registers. They are generated clocks on their ports, with clk_mem as
-their master.
+4.3 Chip-level jitter and skew
+------------------------------
 
-The read token margin of specification 13.6 counts the clocks' 0.3 ns setup uncertainty as the
-whole of the return clocks' jitter against clk_mem and of clk_mem's duty-cycle error. The board
+The block was signed off with a setup uncertainty on each clock and 50 ps of hold uncertainty on
+every clock. The chip must keep each clock's jitter at the block's pin within that setup
+uncertainty, and it may add the skew and delay that the table below allows.
+
+.. list-table:: Chip-level allowances
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Clock
+     - Jitter at the pin
+     - Skew and delay that the chip may add
+   * - clk_core
+     - 0.25 ns
+     - Any insertion, provided that the chip's AXI paths meet the AXI budget, which counts from
+       the block's registers. The chip's timing with the models checks this.
+   * - clk_mem
+     - 0.3 ns, duty-cycle error included
+     - Any insertion, because every SDRAM pin and the forwarded clocks are timed against clk_mem
+       inside the block. The duty cycle counts because the forwarded clocks rise at the falling
+       edge of clk_mem.
+   * - lane0_ck to lane2_ck
+     - as clk_mem
+     - The paths from the block's pins to the balls of a lane's DQ, DQM and output enable pins,
+       of the command pins and of its forwarded clock add to the lane spread of section 7.3, and
+       must be matched.
+   * - rck0 to rck2
+     - 0.3 ns against clk_mem, with the duty-cycle error of clk_mem
+     - Any phase at calibration. After calibration the phase may drift by at most 1 ns, the drift
+       of the chip's pad paths on the forwarded clock and rck included. The board's round trip,
+       the chip's pad paths included, must lie in the capture delay range of the specification
+       (section 12.7). The paths from the balls to the block's pins of rckN and laneN_dq_i must
+       be matched within the capture slack of section 7.3.
+   * - hclk
+     - 0.5 ns
+     - Any insertion, provided that the chip's AHB paths meet the AHB budget.
+
+The jitter of rck against clk_mem and the duty-cycle error of clk_mem share one allowance,
+because the read token margin counts it once for both (specification, section 13.6). The board
 and the clk_mem source must stay within it, or the margin left after calibration shrinks by the
 excess.
 
-5 Lane pin timing
-=================
+5 Supplies and power grid
+=========================
+
+5.1 Supplies
+------------
+
+The block has one supply domain, with no power switch and no level shifter, at the voltages of
+the corners in section 7.1. The supply nets are listed below.
+
+.. list-table:: Supply nets
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Net
+     - Use
+     - Connects inside the block
+   * - VDD
+     - power
+     - Standard cells, and both the periphery (VDD!) and the array (VDDARRAY!) supply of every SRAM
+   * - VSS
+     - ground
+     - Standard cells and every SRAM (VSS!)
+
+5.2 Supply pins
+---------------
+
+The grid has Metal1 rails under the rows, tied straight up to vertical TopMetal1 straps through
+stacked vias, and horizontal TopMetal2 straps that cross them. Over every SRAM, Metal5 straps
+cross the macro's supply pins and reach up to TopMetal1. The supply pins ``VDD`` and ``VSS`` are
+every strap on TopMetal1 and TopMetal2, as listed below, with k counting from 0.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+   :widths: 13 11 9 32 35
+
+   * - Layer
+     - Direction
+     - Width
+     - Centre lines (um)
+     - Extent (um)
+   * - TopMetal1
+     - vertical
+     - 2.2 um
+     - VSS x = 31.36 + 75.6 k, VDD x = 69.16 + 75.6 k, k up to 26, 27 straps of each net
+     - From 18 to 22 um above the south edge, or from 9 to 27 um above the notch's north wall
+       east of x = 1341.12, to 18 to 20 um below the north edge
+   * - TopMetal2
+     - horizontal
+     - 2.2 um
+     - VSS y = 32.5 + 75.6 k, VDD y = 70.3 + 75.6 k, k up to 17, 18 straps of each net
+     - x 17.76 to 2045.76 for the 22 straps above y = 551.88, and x 17.76 to 1339.12 for the 14
+       straps beside the notch
+
+Each VDD strap therefore lies 37.8 um above or east of a VSS strap. The exact shape of every strap
+is in the abstract and the pin list.
+
+5.3 Joining the chip's grid
+---------------------------
+
+The block has no ring and no pads, and its current enters only through these straps. The chip's
+grid must meet the following rules.
+
+- It joins every TopMetal2 strap of both nets, because the block's IR drop was found with each of
+  them held at the supply over its whole length.
+- It has the block's strap pitch and the same spacing between VSS and VDD, and the block is
+  placed so that its straps fall on the chip's tracks. Otherwise every joint needs a jog in the
+  margin between the outline and the strap ends.
+- It joins a strap either by continuing it or from above. A continuing strap has the same layer,
+  width and centre line and runs into the outline until it overlaps the strap's end. A TopMetal2
+  strap of the chip laid over the block between the block's own TopMetal2 straps joins the
+  block's TopMetal1 straps of its net through TopVia2 where it crosses them, and must keep the
+  kit's spacing to the block's TopMetal2 straps.
+- It adds no supply wire on Metal1 to Metal5 over the outline, which the abstract obstructs.
+
+5.4 Power and IR drop
+---------------------
+
+Run r10 found 25.8 mW for the block at the workload (typical corner), 8.0 mW of it in the clock
+network, which is about 21.5 mA on each rail. The static drop inside the block was found with
+ideal supplies on the TopMetal2 straps. The chip's limit is shared between the levels as listed
+below, because their drops add.
+
+.. list-table:: IR drop budget per rail (typical corner, 1.20 V)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - VDD
+     - VSS
+   * - Limit of the chip
+     - 3% (36 mV)
+     - 3% (36 mV)
+   * - Share of the block
+     - 0.5% (6 mV)
+     - 0.5% (6 mV)
+   * - Drop inside the block, run r10
+     - 0.18% (2.12 mV)
+     - 0.09% (1.05 mV)
+   * - Share of the chip, from its supply pads to the block's straps
+     - 2.5% (30 mV)
+     - 2.5% (30 mV)
+
+Note that the drop along the block's own TopMetal2 straps is in the chip's share, because the
+block's figure held them ideal. The chip's analysis therefore takes the straps from the block's
+layout, not from the abstract.
+
+6 Resets
+========
+
+The three reset inputs are active low. Each is asserted asynchronously, which acts at once in
+every domain that it reaches and needs no clock, and each is released through a two-flop reset
+synchroniser in every such domain. The domains of each reset are listed below.
+
+.. list-table:: Reset ports
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Port
+     - Domains
+   * - rst_core_n
+     - clk_core, and through their own synchronisers the launcher's flush and flags on clk_mem,
+       the register port's ERROR response on hclk, and the calibration results in each rck domain
+   * - rst_mem_n
+     - clk_mem and, through the launcher's lane clears, the three rck domains
+   * - hresetn
+     - hclk (the AHB front end)
+
+The resets may be released in any order (interface, section 5). A domain leaves reset at the
+second edge of its own clock after the release, and the clk_core side of the crossings then waits
+for the launcher's flush on clk_mem, so every clock must run before software starts. What a reset
+of one domain alone does is given in the specification (section 6) and at the ports in the
+interface (section 6). The rules that concern the chip are these.
+
+- The first register access must come at the third hclk edge after hresetn rises or later, and
+  after the hclk side has seen rst_core_n released, or it ends with ERROR (interface, section 6).
+  Reading ID until it returns its reset value with OKAY covers both.
+- ahb_readyout is low while hresetn is asserted, unlike the AHB-Lite rule (specification,
+  section 6). If hresetn can be asserted while the AHB fabric runs, a transfer to the block in
+  that time waits until the front end leaves reset.
+- No refresh is issued while rst_core_n or rst_mem_n is asserted, nor after rst_core_n until
+  software enables the controller again. The SDRAM keeps its data only within the retention time
+  of the specification (section 12.10).
+- Read calibration runs only in the first enable after rst_core_n, so a board whose return clock
+  phase has drifted beyond the allowance of section 4.3 needs rst_core_n and a new enable.
+- In test_mode every reset synchroniser is bypassed, and the reset ports reach the registers
+  directly (section 9).
+
+7 Timing views
+==============
+
+7.1 Corners and parasitics
+--------------------------
+
+Every view was made from the layout of run r10 at the three corners listed below. The kit's
+extraction rules hold one nominal set of wire models. The typical SPEF is that extraction, and
+the slow and fast SPEF scale its wire capacitance by 1.12 and 0.88 as the sign-off's maximum and
+minimum RC corners do, with the resistance unscaled. Each model was written in a session with
+only its own corner's libraries and SPEF loaded.
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+   :widths: 12 20 20 24 24
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Parasitics
+     - Models
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - ``mctl_slow.spef``, capacitance x 1.12
+     - ``mctl_func_slow.lib``, ``mctl_shift_slow.lib``
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - ``mctl_typ.spef``, nominal
+     - ``mctl_func_typ.lib``, ``mctl_shift_typ.lib``
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - ``mctl_fast.spef``, capacitance x 0.88
+     - ``mctl_func_fast.lib``, ``mctl_shift_fast.lib``
+
+The kit's fast SRAM views are characterized at -55 C, the nearest to the cells' -40 C. Sign-off
+times both modes at all three corners. FIGURES-PENDING: total net capacitance of each SPEF file.
+
+7.2 Timing models
+-----------------
+
+Each model holds one cell ``mctl``. It was written from its mode's constraints without the port
+drivers, because a driver in the constraints would be counted into every arc. A functional model
+holds the arcs below.
+
+- Setup and hold arcs from each clock to its input ports.
+- Clock-to-output arcs that include the block's clock tree.
+- Combinational arcs from clk_mem to the three forwarded clocks.
+- Setup arcs of each reset port against the clocks of its domains, from the bound on the reset
+  paths, and no hold or removal arc.
+- Minimum and maximum clock tree paths, minimum pulse widths and minimum periods of the clock
+  pins.
+
+The shift models hold the same kinds of arc for scan shift, the scan ports included. The models
+leave the following out.
+
+- Every path inside the block, the clock-domain crossings included. These rest on the block's
+  sign-off.
+- The scan ports in the functional models, which the functional mode holds by case analysis.
+- The forwarded clocks as clocks (section 4.1), the lane spread and the read token margin.
+- Power. The models carry no power data, and section 5.4 gives the block's power.
+- Crosstalk, which neither the block's sign-off nor the models analyse, and the scaling of wire
+  resistance between corners.
+
+FIGURES-PENDING: whether the setup and hold arcs carry the block's 5% derate while the
+clock-to-output arcs carry none and take the chip's derate, as the models of run r07 did.
+
+7.3 Lane pin timing
+-------------------
 
 ``lane_skew.rpt`` gives for every lane pin its early and late times after the clk_mem edge that
-launches it, at the slow and fast corners. The spread of each lane, forwarded clock included, is
-summarized below. The specification's limit is 0.8 ns.
+launches it, at the slow and fast corners. The spread of each lane, its forwarded clock included,
+is summarized below. The specification's limit is 0.8 ns.
 
-.. list-table:: Lane spread on the layout of run r10
+.. list-table:: Write side of each lane (run r10)
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - Lane
-     - Slow (ns)
-     - Fast (ns)
+     - Spread slow (ns)
+     - Spread fast (ns)
      - Result
    * - 0
      - 0.229
@@ -273,89 +607,203 @@ summarized below. The specification's limit is 0.8 ns.
      - 0.105
      - pass
 
-The command pins have no limit of their own. Their spread with each forwarded clock is reported,
-at most 0.284 ns (slow) with lane1_ck.
+The command pins have no spread limit of their own. Their spread with each forwarded clock is
+reported, at most 0.284 ns (slow) with lane1_ck. The chip's paths from the block's pins to the
+balls add to these spreads.
 
-6 Timing models
-===============
+The read side gives, for each lane and corner, the rck insertion to the capture registers against
+the DQ input paths, and the setup and hold slack of the capture against the input window at the
+pins. The specification derives the bound on that difference (section 12.4). The figures are
+listed below.
 
-Each model was written in a session with only its own corner's libraries loaded, from the
-functional constraints without their port drivers. A driver in the constraints would otherwise be
-counted into every arc of the model, and a session with several corners would give every model the
-slow corner's clock-to-output times. The corners are listed below.
-
-.. list-table:: Model corners
+.. list-table:: Read side of each lane
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 12 24 24 24
 
-   * - File
-     - Standard cells
-     - SRAM macros
-     - Parasitics
-   * - ``mctl_slow.lib``
-     - 1.08 V, 125 C
-     - 1.08 V, 125 C
-     - nominal
-   * - ``mctl_typ.lib``
-     - 1.20 V, 25 C
-     - 1.20 V, 25 C
-     - nominal
-   * - ``mctl_fast.lib``
-     - 1.32 V, -40 C
-     - 1.32 V, -55 C
-     - nominal
+   * - Lane
+     - Corner
+     - Insertion less DQ path (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - 0, 1, 2
+     - slow, fast
+     - FIGURES-PENDING
+     - FIGURES-PENDING
+     - FIGURES-PENDING
 
-Every model holds setup and hold arcs from each clock to its input ports, clock-to-output arcs that
-include the block's clock tree, combinational arcs from clk_mem to the forwarded clocks, setup arcs
-of the reset ports against every clock, and minimum and maximum clock tree paths of the six clock
-pins. The scan ports have no arcs, because the functional mode holds them by case analysis. The
-clock-domain crossings inside the block are not part of the models. Note that the setup and hold
-arcs already carry the block's 5% derate, while the clock-to-output arcs carry none and take the
-top's derate like any cell.
+The hold slack of a lane is the most that the chip's paths may delay its rck against its DQ
+inputs, and the setup slack the most that they may delay the DQ inputs against its rck.
 
-The models of run r07 were read back into OpenSTA, each in a top that holds the block as its only
-instance, and a few arcs were compared with flat timing of the netlist and SPEF. The models of the
-r10 layout are written by ``make handoff`` in the same way, and their comparison with flat timing
-was not repeated. The clock-to-output arcs
-matched flat timing within 1 ps at every corner, and the setup and hold arcs matched flat timing
-with the 5% derate exactly. A few of the compared figures are listed below in ns.
+7.4 Model check
+---------------
 
-.. list-table:: Model arcs against flat timing
-   :header-rows: 1
-   :widths: 40 20 20 20
+``make model-check`` times the port arcs of each model with the specification's budgets, in a
+top that holds the block as its only instance, and compares the worst slack of each port group
+with the block's own timing of the routed layout at the same corner.
+FIGURES-PENDING: the tolerance, the slack of each port group in the models and in the block's own
+timing at each corner, and the run in which the check failed on a deliberately wrong view.
 
-   * - Arc
-     - Slow
-     - Typical
-     - Fast
-   * - clk_core to axi_rdata[0], 10 fF
-     - 1.554
-     - 0.989
-     - 0.665
-   * - clk_mem to sd_cs_n, 10 fF
-     - 1.465
-     - 0.931
-     - 0.626
-   * - Hold of axi_wdata[0] after clk_core at the pin
-     - 0.358
-     - 0.233
-     - 0.167
-
-This comparison is not repeated by ``make handoff``.
-
-7 Power and IR drop
+8 Software bring-up
 ===================
 
-The static IR drop of the block is 0.18% of the supply on VDD and 0.09% on VSS in the sign-off
-run r10, which reported 25.8 mW for the block at the workload (typical corner), 8.0 mW of it in
-the clock network. The chip's limit is 3% per rail, shared between the levels because their drops
-add. About 2.8% of the supply on each rail is therefore left for the top's grid and package up to
-the block's straps.
+Software starts the block in the steps below. The registers and their fields are given in the
+interface (sections 4.1 and 4.2), the rules for writing them in section 4.3, and the sequence at
+the SDRAM pins in section 3.3.
 
-8 Sign-off status
-=================
+.. list-table:: Bring-up
+   :header-rows: 1
+   :widths: 6 34 30 30
 
-The block is signed off only when one sign-off run gives SIGNOFF PASS at every level and the
-project's own checks pass. Every miss until then stands as a row in ``signoff/pending``. While any
-row stands there, the block is not signed off, and these views are of a block that may still
-change.
+   * - Step
+     - Action
+     - Registers
+     - Done when
+   * - 1
+     - Hold scan_en and test_mode at 0 and start clk_core, clk_mem and hclk. The return clocks
+       follow clk_mem through the board.
+     - none
+     - every clock runs
+   * - 2
+     - Release rst_core_n, rst_mem_n and hresetn, in any order.
+     - ID
+     - ID reads its reset value with OKAY
+   * - 3
+     - Write the SDRAM timing, the scheduler and scrub settings, the fill range and the
+       interrupt enables.
+     - TIMING0, TIMING1, TIMING2, SCHED, SCRUB, FILL_LINES, IRQ_ENABLE
+     - STATUS.LAUNCH_IDLE is 1 while the timing and fill registers are written
+   * - 4
+     - Set ENABLE, with COLD and FILL after power-up and with PATROL and HOTSPOT as wanted. The
+       launcher then runs the power-up wait, the initialization, calibration and the fill.
+     - CTRL
+     - none
+   * - 5
+     - Wait for initialization, calibration and fill.
+     - STATUS.INIT_DONE, CAL_DONE, FILL_DONE, READY
+     - STATUS.READY is 1
+   * - 6
+     - Check calibration. A failed lane leaves its data unprotected, and a lane without rck
+       stops reads, so software treats CAL_FAIL as a fault of the board.
+     - STATUS.CAL_FAIL, STATUS.DLINE_FAIL, CAL_RESULT
+     - CAL_FAIL is 0 and every lane's fail bit is 0
+   * - 7
+     - Start AXI traffic and serve the interrupts.
+     - IRQ_STATUS, LOG_STATUS, LOG_DATA_LO, LOG_DATA_HI, LOG_POP, CE_INDEX, CE_DATA
+     - none
+
+The SDRAM holds random data after power-up, which decodes as errors on first reads and under
+patrol, so FILL must be set in the first enable after power-up (specification, section 13.2). The
+fill covers lines 0 to FILL_LINES - 1, and software's time-out for READY must allow for it. Note
+that the timing and fill settings, COLD and FILL are taken only while the launcher idles, so they
+are written before ENABLE is set. CAL_RESULT shows for each lane the chosen delay, the token edge,
+the fail flag and the devices that matched, so a dead device shows at once.
+
+After rst_core_n software repeats steps 3 to 6 with COLD clear, which runs a warm initialization
+and calibration, and leaves FILL clear unless the data is to be discarded. After rst_mem_n or
+hresetn alone software does nothing, because the block recovers by itself and the configuration
+is kept. Clearing ENABLE is allowed only while no AXI request is outstanding, and setting it again
+runs a warm initialization without calibration or fill.
+
+9 Scan and test
+===============
+
+9.1 Test ports
+--------------
+
+The test ports lie on the west edge. Their use is listed below.
+
+.. list-table:: Test ports
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - Port
+     - Func
+     - Shift
+     - Use
+   * - scan_en
+     - 0
+     - 1
+     - Shift enable of every chain, and the test enable of every clock gate
+   * - test_mode
+     - 0
+     - 1
+     - Bypasses every reset synchroniser, so that the reset ports reach the registers directly,
+       and lets scan_out through
+   * - scan_in[7:0]
+     - any
+     - data
+     - Chain inputs, held by case analysis in the functional views
+   * - scan_out[7:0]
+     - 0
+     - data
+     - Chain outputs, gated to 0 while test_mode is 0
+
+9.2 Chains
+----------
+
+Each of the eight chains stays inside one clock, so no lockup latch is needed, and no chain
+inverts. The chains of run r10 are listed below.
+
+.. list-table:: Scan chains (run r10)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0, 1, 2
+     - clk_core
+     - 1,628, 1,628, 1,627
+   * - 3
+     - clk_mem
+     - 723
+   * - 4, 5, 6
+     - rck0, rck1, rck2
+     - 365 each
+   * - 7
+     - hclk
+     - 96
+
+The chains hold 6,797 flops. A load of the longest chain takes 1,628 shift cycles, which is
+65.1 us at the shift period. The SRAMs are outside the chains and their BIST pins are tied off,
+so scan does not test the memory arrays.
+
+9.3 Tester budgets
+------------------
+
+``mctl_shift.sdc`` times the shift at the period of section 4.1 on every clock. Each port is timed
+against the clock that it meets inside, counted from that clock's mean arrival at its registers.
+The tester's budgets are listed below.
+
+.. list-table:: Tester budgets in shift
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Budget
+   * - Every data input, scan_in included
+     - Changes from 0 to 10 ns after the rising edge of its clock
+   * - Every data output, scan_out included
+     - Valid from 10 ns before the next rising edge of its clock, and held until that edge
+   * - scan_en, test_mode
+     - At 1 while the chains shift, and changed only while the tester holds every clock
+   * - rst_core_n, rst_mem_n, hresetn
+     - Held still while the chains shift
+
+The capture cycle is not a mode of the views. The crossings have no hold check in any mode, so a
+capture pulse must be given to one clock at a time, or the patterns must ignore what a crossing
+captures. The layout bounds the buffer trees of scan_en and test_mode like the reset paths, and
+sign-off does not check that bound because both modes hold the two ports constant. The outputs
+follow the contents of the chains while they shift, the SDRAM command pins included.
+
+10 Not checked
+==============
+
+The items below were not checked on the layout of run r10, and the chip must cover them itself.
+
+- Metal density. The block has no metal fill and its density rules were not run, so the chip's
+  fill and density check must cover the outline.
+- The kit's extra DRC rules, which ran on two earlier layouts and not on this one. The SRAMs are
+  black boxes in DRC and LVS.
+- Crosstalk, current density in the grid, and dynamic IR drop.
+- Scan capture timing. No test patterns are part of the hand-off.
