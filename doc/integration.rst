@@ -496,9 +496,10 @@ for the launcher's flush on clk_mem, so every clock must run before software sta
 of one domain alone does is given in the specification (section 6) and at the ports in the
 interface (section 6). The rules that concern the chip are these.
 
-- The first register access must come at the third hclk edge after hresetn rises or later, and
-  after the hclk side has seen rst_core_n released, or it ends with ERROR (interface, section 6).
-  Reading ID until it returns its reset value with OKAY covers both.
+- ahb_readyout stays low for the first two hclk edges after hresetn rises, so a transfer driven
+  there is held and taken at the third edge. A register access before the hclk side has seen
+  rst_core_n released ends with ERROR (interface, section 6). Reading ID until it returns its
+  reset value with OKAY covers both.
 - ahb_readyout is low while hresetn is asserted, unlike the AHB-Lite rule (specification,
   section 6). If hresetn can be asserted while the AHB fabric runs, a transfer to the block in
   that time waits until the front end leaves reset.

@@ -575,7 +575,7 @@ specification, with the error injection of INJECT applied when armed.
 For a READ, laneN_dqm is low from the READ cycle until CL + 8 cycles after it. The block expects
 beat 0 CL cycles after the READ at the devices, and it finds the lane's return delay by
 calibration. The time from the device's CL edge to the rckN edge that captures beat 0, taken at
-the pins, may be up to 30 ns for CL 3 and up to 40 ns for CL 2 (derived). Outside a write
+the pins, may be up to 27.5 ns for CL 3 and up to 37.5 ns for CL 2 at every rck phase (derived). Outside a write
 laneN_dq_oe is low, and outside a read window DQM is high.
 
 3.3 Initialization, calibration and fill at the pins
@@ -1154,9 +1154,9 @@ after recovery. An AXI valid held from the first cycle after release is taken wh
 returns. A memory reset during calibration repeats calibration. A memory reset during fill ends the
 fill, and FILL_DONE stays 0.
 
-hresetn. A register access in flight either completed in clk_core or never started. An address
-phase sampled at the first or second rising hclk edge after hresetn rises is not seen. The master
-must start its first transfer at the third edge or later. An access there completes normally.
+hresetn. A register access in flight either completed in clk_core or never started. ahb_readyout
+stays low at the first two rising hclk edges after hresetn rises, so an address phase driven there
+is held and taken at the third edge, and then completes normally.
 
 7 Requests that meet
 ====================

@@ -173,7 +173,7 @@ There are two modes. In ``func`` the inputs scan_en and test_mode are 0. In ``sh
 and every clock runs at 40 ns (25 MHz). There are eight scan chains, and each stays inside one clock
 domain and needs no lockup latch. Chains 0 to 2 are on clk_core, chain 3 on clk_mem, chains 4
 to 6 on rck0 to rck2 and chain 7 on hclk. scan_out is gated by test_mode and is constant 0 in
-func. In test_mode every reset synchroniser is bypassed, and the scan ports control the resets
+func. In test_mode every reset synchroniser is bypassed, so the reset ports reach the registers
 directly.
 
 2.3 Resets
@@ -892,9 +892,11 @@ is in the macro channels.
 ========================
 
 Every crossing is listed below. Each crossing path is bounded by set_max_delay of 7.5 ns with
-set_false_path -hold, except the delayed token copies, whose bound is 12 ns because the longest tap
-of a lane segment (select 63) is longer than a period. The bits of a Gray pointer bus must arrive
-within 1.0 ns of each other.
+set_false_path -hold. The delayed token copies are bounded through tap 0 of their lane segment,
+because the longest tap (select 63) is longer than a period by design. The paths through the
+segment's stages are cut by disabling its first stage, and the read token check measures the
+segments on the layout (section 13.6). The bits of a Gray pointer bus must arrive within 1.0 ns of
+each other.
 
 .. list-table:: Crossings
    :header-rows: 1
