@@ -17,7 +17,7 @@ include scripts/checks.mk
 SIGNOFF      ?= signoff
 SIGNOFF_CFG   = signoff/mctl.toml
 
-.PHONY: all test ci bench bench-sweep lint signoff-function signoff-mutants signoff-early signoff
+.PHONY: all test ci bench bench-sweep lint signoff-function signoff-mutants signoff-early signoff release
 
 all: place
 
@@ -59,6 +59,10 @@ signoff: gds
 	  status=$$?; \
 	  $(MAKE) --no-print-directory checks FLOW_THREADS=$(THREADS) || status=1; \
 	  exit $$status
+
+# The release bars on the same layout: every check, nothing open
+release: gds
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 
 # ------------------------------------------------------------------------------
 # Continuous integration
