@@ -6,6 +6,7 @@ set folder $::env(HANDOFF_DIR)
 set top    $::env(HANDOFF_TOP)
 
 read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
 # Outline and pins from the DEF
@@ -80,6 +81,39 @@ proc bands { outline } {
   return $found
 }
 
+# Share of a rectangle that lies inside the outline: 1 inside, 0 outside
+proc share_inside { box bands } {
+  lassign $box x0 y0 x1 y1
+  set covered 0.0
+  foreach band $bands {
+    lassign $band left low right high
+    set width  [expr { min($x1, $right) - max($x0, $left) }]
+    set height [expr { min($y1, $high) - max($y0, $low) }]
+    if { $width > 0 && $height > 0 } {
+      set covered [expr { $covered + $width * $height }]
+    }
+  }
+  return [expr { $covered / (($x1 - $x0) * ($y1 - $y0)) }]
+}
+
+set bands [bands $outline]
+
+proc microns { x0 y0 x1 y1 } {
+  global scale
+  return [lmap value [list $x0 $y0 $x1 $y1] { expr { $value / $scale } }]
+}
+
+proc within { box boxes } {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other left low right high
+    if { $x0 >= $left && $y0 >= $low && $x1 <= $right && $y1 <= $high } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
@@ -89,43 +123,266 @@ proc bands { outline } {
 write_verilog -remove_cells $::env(HANDOFF_PHYSICAL_CELLS) $folder/$top.v
 
 # ------------------------------------------------------------------------------
+# Shapes on the top metals
+# ------------------------------------------------------------------------------
+
+# The top routes over the block on TopMetal1 and TopMetal2 and joins the
+# supply straps there. Every strap of a supply net is a pin shape, and any
+# other shape on these layers becomes an obstruction of its own size.
+set top_layers {TopMetal1 TopMetal2}
+set straps     {}
+set foreign    {}
+
+foreach net [$block getNets] {
+  set name   [$net getName]
+  set supply [expr { [$net getSigType] in {POWER GROUND} }]
+  set pads   {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        set layer [[$box getTechLayer] getName]
+        if { $layer ni $top_layers } {
+          continue
+        }
+        set shape [microns [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if { $supply } {
+          dict lappend straps $name [list $layer {*}$shape]
+        } else {
+          lappend foreign [list $layer {*}$shape "special wire of $name"]
+        }
+        continue
+      }
+      lassign [$box getViaXY] via_x via_y
+      foreach cut [[$box getBlockVia] getBoxes] {
+        set layer [[$cut getTechLayer] getName]
+        if { $layer in $top_layers } {
+          lappend pads [list $layer {*}[microns [expr { $via_x + [$cut xMin] }] [expr { $via_y + [$cut yMin] }] \
+                                                [expr { $via_x + [$cut xMax] }] [expr { $via_y + [$cut yMax] }]]]
+        }
+      }
+    }
+  }
+
+  # A via's top-metal pad inside a strap of its own net adds nothing
+  foreach pad $pads {
+    set layer [lindex $pad 0]
+    set own   {}
+    if { $supply && [dict exists $straps $name] } {
+      foreach strap [dict get $straps $name] {
+        if { [lindex $strap 0] eq $layer } {
+          lappend own [lrange $strap 1 end]
+        }
+      }
+    }
+    if { ![within [lrange $pad 1 end] $own] } {
+      lappend foreign [list {*}$pad "via pad of $name"]
+    }
+  }
+}
+
+# Routed signal wires
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  set walker [odb::dbWireShapeItr]
+  $walker begin $wire
+  while { [$walker next $shape] } {
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      if { $via eq "NULL" } {
+        set via [$shape getVia]
+      }
+      if { [[$via getTopLayer] getName] in $top_layers } {
+        error "abstract: net [$net getName] has a via up to [[$via getTopLayer] getName]"
+      }
+    } elseif { [[$shape getTechLayer] getName] in $top_layers } {
+      lappend foreign [list [[$shape getTechLayer] getName] \
+                         {*}[microns [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
+                         "wire of [$net getName]"]
+    }
+  }
+}
+
+# The floorplan blocks the notch on every layer for the block's own router.
+# Those obstructions lie outside the outline and hold no metal.
+foreach obstruction [$block getObstructions] {
+  set box   [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if { $layer ni $top_layers } {
+    continue
+  }
+  set shape  [microns [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set inside [share_inside $shape $bands]
+  if { $inside > 0.999 } {
+    lappend foreign [list $layer {*}$shape "obstruction"]
+  } elseif { $inside > 0.001 } {
+    error "abstract: obstruction on $layer at $shape crosses the outline"
+  }
+}
+
+if { [llength [$block getFills]] } {
+  error "abstract: the block holds metal fill, which the abstract does not follow"
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $top_layers } {
+      error "abstract: cell $name has shapes on [[$box getTechLayer] getName]"
+    }
+  }
+}
+
+# Every supply strap on both layers
+if { [dict size $straps] == 0 } {
+  error "abstract: no supply net has straps on $top_layers"
+}
+dict for {name shapes} $straps {
+  foreach layer $top_layers {
+    set centres [lsort -real [lmap strap $shapes {
+      if { [lindex $strap 0] ne $layer } continue
+      lassign $strap layer x0 y0 x1 y1
+      expr { $layer eq "TopMetal1" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0 }
+    }]]
+    if { [llength $centres] == 0 } {
+      error "abstract: $name has no strap on $layer"
+    }
+    set pitches [lsort -real -unique [lmap low [lrange $centres 0 end-1] high [lrange $centres 1 end] {
+      format %.3f [expr { $high - $low }]
+    }]]
+    puts "Abstract: $name has [llength $centres] straps on $layer, pitch $pitches um"
+  }
+}
+foreach item $foreign {
+  puts "Abstract: obstruction on [lindex $item 0] for [lindex $item end]"
+}
+
+# ------------------------------------------------------------------------------
 # Abstract
 # ------------------------------------------------------------------------------
 
-# No signal of the top may cross the block, so every layer that it uses is
-# blocked whole.
 write_abstract_lef -bloat_occupied_layers $folder/$top.lef
-
-# The abstract blocks the outline's bounding rectangle, notch included, where
-# the top places other logic. Each blocked rectangle is cut back to the
-# outline, and the outline is given on the overlap layer too.
-set bands {}
-foreach band [bands $outline] {
-  lappend bands [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$band]
-}
 set file [open $folder/$top.lef]
 set abstract [split [read -nonewline $file] \n]
 close $file
 
-set lines      {}
-set obstructed 0
-foreach line $abstract {
-  if { [string match "  OBS*" $line] } {
-    set obstructed 1
-  } elseif { $obstructed && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1] } {
-    foreach value [list $x0 $y0 $x1 $y1] bound $bounds {
-      if { abs($value - $bound) > 0.001 } {
-        error "abstract: obstruction $x0 $y0 $x1 $y1 is not the outline's bounding rectangle"
+# Metal1 to Metal5 and their cuts are blocked over the notched outline, which
+# the OVERLAP layer repeats, so the top may place and route in the notch. The
+# written abstract also blocks the masterslice layers (LOCKED, LOCKED1, LOCKED2
+# and GatPoly), on which the top neither places nor routes, so those are left
+# out; the OVERLAP layer keeps the top's cells off the block.
+set blocked_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
+set dropped_layers {LOCKED LOCKED1 LOCKED2 GatPoly}
+
+set obstruction {"  OBS"}
+foreach layer $blocked_layers {
+  lappend obstruction "    LAYER $layer ;"
+  foreach band $bands {
+    lappend obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$band]
+  }
+}
+foreach layer $top_layers {
+  set shapes [lmap item $foreign { if { [lindex $item 0] ne $layer } continue; lrange $item 1 4 }]
+  if { [llength $shapes] } {
+    lappend obstruction "    LAYER $layer ;"
+    foreach shape $shapes {
+      lappend obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$shape]
+    }
+  }
+}
+lappend obstruction "    LAYER OVERLAP ;"
+foreach band $bands {
+  lappend obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$band]
+}
+lappend obstruction "  END"
+
+# Supply pins get one port with every strap, grouped by layer
+proc supply_port { shapes } {
+  global top_layers
+  set port {"    PORT"}
+  foreach layer $top_layers {
+    lappend port "      LAYER $layer ;"
+    foreach strap [lsort -index 1 -real [lsort -index 2 -real $shapes]] {
+      if { [lindex $strap 0] eq $layer } {
+        lappend port [format "        RECT  %.3f %.3f %.3f %.3f ;" {*}[lrange $strap 1 end]]
       }
     }
-    lappend lines {*}$bands
+  }
+  lappend port "    END"
+  return $port
+}
+
+# The written abstract may block its layers over the bounding rectangle only
+set lines   {}
+set section ""
+set pin     ""
+set found   {}
+set written {}
+foreach line $abstract {
+  if { $section eq "" && [regexp {^  PIN (\S+)$} $line -> pin] } {
+    set section pin
+  } elseif { $section eq "pin" && $line eq "  END $pin" } {
+    set section ""
+  } elseif { $section eq "" && [string match "  OBS*" $line] } {
+    set section obstruction
     continue
-  } elseif { $obstructed && $line eq "  END" } {
-    lappend lines "    LAYER OVERLAP ;" {*}$bands
-    set obstructed 0
+  } elseif { $section eq "obstruction" } {
+    if { $line eq "  END" } {
+      lappend lines {*}$obstruction
+      set section ""
+    } elseif { [regexp {^\s+LAYER (\S+) ;} $line -> layer] } {
+      if { $layer ni [concat $blocked_layers $top_layers $dropped_layers OVERLAP] } {
+        error "abstract: the written abstract blocks $layer, which this script does not follow"
+      }
+      lappend found $layer
+    } elseif { [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1] } {
+      foreach value [list $x0 $y0 $x1 $y1] bound $bounds {
+        if { abs($value - $bound) > 0.001 } {
+          error "abstract: obstruction $x0 $y0 $x1 $y1 is not the outline's bounding rectangle"
+        }
+      }
+    } else {
+      error "abstract: obstruction line not understood: $line"
+    }
+    continue
+  }
+
+  # Ports of a supply pin are replaced by its straps
+  if { $section eq "pin" && [dict exists $straps $pin] } {
+    if { $line eq "    PORT" } {
+      set section port
+      if { ![dict exists $written $pin] } {
+        lappend lines {*}[supply_port [dict get $straps $pin]]
+        dict set written $pin 1
+      }
+      continue
+    }
+  } elseif { $section eq "port" } {
+    if { $line eq "    END" } {
+      set section pin
+    }
+    continue
   }
   lappend lines $line
 }
+puts "Abstract: written abstract blocked [lsort -unique $found]"
+foreach name [dict keys $straps] {
+  if { ![dict exists $written $name] } {
+    error "abstract: the written abstract has no port of $name"
+  }
+}
+
 set file [open $folder/$top.lef w]
 puts $file [join $lines \n]
 close $file
