@@ -311,14 +311,12 @@ HANDOFF_LIBS_typ  = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
 HANDOFF_LIBS_fast = $(SYNTH_LIBS_FAST)
 
-# Both files hold the one nominal extraction that the kit's rules give, so
-# the typical corner reads the slow one.
 HANDOFF_SPEF_slow = $(HANDOFF_NAME)_slow.spef
-HANDOFF_SPEF_typ  = $(HANDOFF_NAME)_slow.spef
+HANDOFF_SPEF_typ  = $(HANDOFF_NAME)_typ.spef
 HANDOFF_SPEF_fast = $(HANDOFF_NAME)_fast.spef
 
 HANDOFF_PHYSICAL = $(HANDOFF_NAME).v $(HANDOFF_NAME).lef $(HANDOFF_NAME)_pins.csv \
-                   $(HANDOFF_NAME)_slow.spef $(HANDOFF_NAME)_fast.spef
+                   $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast)
 HANDOFF_SDCS     = $(HANDOFF_NAME)_func.sdc $(HANDOFF_NAME)_shift.sdc
 HANDOFF_MODELS   = $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NAME)_fast.lib
 HANDOFF_VIEWS    = $(HANDOFF_NAME).gds $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_MODELS) \
@@ -368,7 +366,7 @@ $(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_NAME)_func.sdc
 	@! grep -q set_driving_cell $@ || { echo "handoff: $@ still drives its ports"; exit 1; }
 
 # One session for each corner, with only that corner's libraries
-$(HANDOFF_NAME)_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_NAME)_slow.spef $(HANDOFF_NAME)_fast.spef \
+$(HANDOFF_NAME)_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast) \
                        $(FLOW_ROOT)/flow/handoff_timing.tcl
 	HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
 	HANDOFF_SPEF=$(HANDOFF_SPEF_$*) HANDOFF_SDC=$< \

@@ -391,11 +391,25 @@ close $file
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The kit's rules hold one set of wire models, so both corners get the
-# same extraction and differ in their cell views only.
+# The kit ships one nominal set of extraction rules, which gives the typical
+# file. The sign-off's slow and fast corners scale that extraction's wire
+# capacitance by 1.12 and 0.88 through the SPEF capacitance unit and leave the
+# resistance as it is, so the slow and fast files are written the same way.
 extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $folder/${top}_slow.spef
-write_spef $folder/${top}_fast.spef
+write_spef $folder/${top}_typ.spef
+
+set file [open $folder/${top}_typ.spef]
+set nominal [read $file]
+close $file
+foreach {corner capacitance} {slow 1.12 fast 0.88} {
+  if { [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $capacitance PF" scaled] != 1 } {
+    error "parasitics: no capacitance unit of 1 PF in ${top}_typ.spef"
+  }
+  set file [open $folder/${top}_$corner.spef w]
+  puts -nonewline $file $scaled
+  close $file
+}
+unset nominal scaled
 
 # ------------------------------------------------------------------------------
 # Pin list
