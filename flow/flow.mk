@@ -317,8 +317,9 @@ HANDOFF_SPEF_fast = $(HANDOFF_NAME)_fast.spef
 
 HANDOFF_PHYSICAL = $(HANDOFF_NAME).v $(HANDOFF_NAME).lef $(HANDOFF_NAME)_pins.csv \
                    $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast)
-HANDOFF_SDCS     = $(HANDOFF_NAME)_func.sdc $(HANDOFF_NAME)_shift.sdc
-HANDOFF_MODELS   = $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NAME)_fast.lib
+HANDOFF_MODES    = func shift
+HANDOFF_SDCS     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc)
+HANDOFF_MODELS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(HANDOFF_NAME)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS    = $(HANDOFF_NAME).gds $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_MODELS) \
                    $(HANDOFF_BUILD)/lane_skew.rpt
 
@@ -326,13 +327,15 @@ CHECK_HANDOFF_MODELS = python3 $(FLOW_ROOT)/scripts/check_handoff_models.py
 
 .PHONY: handoff handoff-models-fails
 handoff: $(HANDOFF_VIEWS)
-	$(CHECK_HANDOFF_MODELS) $(foreach corner,fast typ slow,--$(corner) $(HANDOFF_NAME)_$(corner).lib)
+	status=0; for mode in $(HANDOFF_MODES); do \
+	  $(CHECK_HANDOFF_MODELS) $(foreach corner,fast typ slow,--$(corner) $(HANDOFF_NAME)_$${mode}_$(corner).lib) || status=1; \
+	done; exit $$status
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 
 # A fast view with the slow corner's clock-to-output must fail
 handoff-models-fails: $(HANDOFF_MODELS)
-	@if $(CHECK_HANDOFF_MODELS) --fast $(HANDOFF_NAME)_slow.lib --typ $(HANDOFF_NAME)_typ.lib \
-	    --slow $(HANDOFF_NAME)_slow.lib > $(HANDOFF_WORK)/models_bad.log; then \
+	@if $(CHECK_HANDOFF_MODELS) --fast $(HANDOFF_NAME)_func_slow.lib --typ $(HANDOFF_NAME)_func_typ.lib \
+	    --slow $(HANDOFF_NAME)_func_slow.lib > $(HANDOFF_WORK)/models_bad.log; then \
 	  echo "check_handoff_models passed a slow fast view"; exit 1; fi
 	@grep -q "^FAIL order: fast under typ" $(HANDOFF_WORK)/models_bad.log || \
 	  { echo "check_handoff_models missed the slow fast view"; exit 1; }
@@ -361,15 +364,21 @@ $(HANDOFF_NAME)_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(FLOW_SDC_FILES) $(HANDOF
 
 # The models are written without the port drivers, which would otherwise
 # count in every arc
-$(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_NAME)_func.sdc
+$(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_NAME)_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "handoff: $@ still drives its ports"; exit 1; }
 
-# One session for each corner, with only that corner's libraries
-$(HANDOFF_NAME)_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast) \
+# One session for each mode and corner, with only that corner's libraries;
+# the stem is MODE_CORNER
+handoff_mode   = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+
+$(HANDOFF_NAME)_%.lib: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_model.sdc) \
+                       $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast) \
                        $(FLOW_ROOT)/flow/handoff_timing.tcl
-	HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
-	HANDOFF_SPEF=$(HANDOFF_SPEF_$*) HANDOFF_SDC=$< \
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$(call handoff_corner,$*))" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	HANDOFF_SPEF=$(HANDOFF_SPEF_$(call handoff_corner,$*)) \
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(call handoff_mode,$*)_model.sdc \
 	HANDOFF_LIBERTY=$@ HANDOFF_LIBRARY=$(FLOW_TOP)_$* HANDOFF_TOP=$(FLOW_TOP) \
 	$(PNR_CMD) $(FLOW_ROOT)/flow/handoff_timing.tcl > $(HANDOFF_WORK)/$*_model.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/$*_model.log; exit 1; }

@@ -57,6 +57,7 @@ def main():
     args = parser.parse_args()
 
     failed = 0
+    print("models: " + ", ".join(getattr(args, corner) for corner in CORNERS))
     try:
         views = {corner: clock_to_output(getattr(args, corner)) for corner in CORNERS}
         keys = set(views["slow"])
