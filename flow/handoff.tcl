@@ -435,65 +435,132 @@ proc edge { outline bounds x y } {
   error "pin at ($x, $y) lies on no edge of the outline"
 }
 
-# Clock and interface by port name, first match. A lane pin's number fills
-# in the wildcard of its clock.
-set interfaces {
-  clk_core     { clk_core  "core clock" }
-  clk_mem      { clk_mem   "SDRAM clock" }
-  rck*         { rck*      "SDRAM return clock" }
-  hclk         { hclk      "AHB clock" }
-  rst_core_n   { clk_core  "reset" }
-  rst_mem_n    { clk_mem   "reset" }
-  hresetn      { hclk      "reset" }
-  axi_*        { clk_core  "AXI4 slave" }
-  ahb_*        { hclk      "AHB-Lite slave" }
-  lane*_ck     { lane*_ck  "SDRAM forwarded clock" }
-  lane*_dq_i*  { rck*      "SDRAM read data" }
-  lane*_dq_oe* { lane*_ck  "SDRAM data output enable" }
-  lane*_dq_o*  { lane*_ck  "SDRAM write data" }
-  lane*_dqm*   { lane*_ck  "SDRAM data mask" }
-  sd_*         { "lane0_ck lane1_ck lane2_ck" "SDRAM command" }
-  scan_en      { -         "scan enable" }
-  test_mode    { -         "test mode" }
-  scan_in*     { "chain clock" "scan chain input" }
-  scan_out*    { "chain clock" "scan chain output" }
-  VDD          { -         "power" }
-  VSS          { -         "ground" }
+# Clock, interface and budgets by port name, first match. A lane pin's number
+# fills in the wildcard of its clock and budgets, and a scan port's chain
+# number its clock. Budgets at the AXI, AHB and scan ports count from the
+# mean arrival of their clock at the block's registers, and those of the
+# SDRAM pins from the clock pins. A budget "delay MAX MIN" is an input or
+# output delay, and "delay MAX MIN CLOCK" names a clock of its own.
+set ports {
+  clk_core     clk_core  "core clock"                 "clock 7.5 ns"
+                                                      "clock 40 ns"
+  clk_mem      clk_mem   "SDRAM clock"                "clock 10 ns"
+                                                      "clock 40 ns"
+  rck*         rck*      "SDRAM return clock"         "clock 10 ns of unknown phase"
+                                                      "clock 40 ns"
+  hclk         hclk      "AHB clock"                  "clock 20 ns"
+                                                      "clock 40 ns"
+  rst_core_n   clk_core  "reset"                      "asserted asynchronously, released within 7.5 ns to every register"
+                                                      "asserted asynchronously, released within 7.5 ns to every register"
+  rst_mem_n    clk_mem   "reset"                      "asserted asynchronously, released within 7.5 ns to every register"
+                                                      "asserted asynchronously, released within 7.5 ns to every register"
+  hresetn      hclk      "reset"                      "asserted asynchronously, released within 7.5 ns to every register"
+                                                      "asserted asynchronously, released within 7.5 ns to every register"
+  axi_*        clk_core  "AXI4 slave"                 "delay 2.8 0"
+                                                      "delay 10 0"
+  ahb_*        hclk      "AHB-Lite slave"             "delay 9 0"
+                                                      "delay 10 0"
+  lane*_ck     lane*_ck  "SDRAM forwarded clock"      "clk_mem inverted, within 0.8 ns of the lane's pins"
+                                                      "clk_mem inverted"
+  lane*_dq_i*  rck*      "SDRAM read data"            "input 4.5 ns max / 1.5 ns min after rck* at the pin, captured on the next edge"
+                                                      "delay 10 0"
+  lane*_dq_oe* lane*_ck  "SDRAM data output enable"   "valid 3.5 ns before to 1.5 ns after each rise of lane*_ck at the pin"
+                                                      "delay 10 0 clk_mem"
+  lane*_dq_o*  lane*_ck  "SDRAM write data"           "valid 3.5 ns before to 1.5 ns after each rise of lane*_ck at the pin"
+                                                      "delay 10 0 clk_mem"
+  lane*_dqm*   lane*_ck  "SDRAM data mask"            "valid 3.5 ns before to 1.5 ns after each rise of lane*_ck at the pin"
+                                                      "delay 10 0 clk_mem"
+  sd_*         "lane0_ck lane1_ck lane2_ck" "SDRAM command"
+                                                      "valid 3.5 ns before to 1.5 ns after each rise of lane0_ck, lane1_ck and lane2_ck at the pin"
+                                                      "delay 10 0 clk_mem"
+  scan_en      -         "scan enable"                "held at 0"
+                                                      "held at 1"
+  test_mode    -         "test mode"                  "held at 0"
+                                                      "held at 1"
+  scan_in*     chain     "scan chain input"           "held at 0"
+                                                      "delay 10 0"
+  scan_out*    chain     "scan chain output"          "constant 0"
+                                                      "delay 10 0"
+}
+set chain_clocks {0 clk_core 1 clk_core 2 clk_core 3 clk_mem 4 rck0 5 rck1 6 rck2 7 hclk}
+
+proc budget { text direction clock } {
+  if { ![regexp {^delay (\S+) (\S+)(?: (\S+))?$} $text -> max min own] } {
+    return $text
+  }
+  if { $own ne "" } {
+    set clock $own
+  }
+  return [format "%s %s ns max / %s ns min %s %s" $direction $max $min \
+            [expr { $direction eq "input" ? "after" : "before" }] $clock]
+}
+
+proc csv_row { fields } {
+  set quoted {}
+  foreach field $fields {
+    if { [regexp {[,"]} $field] } {
+      set field "\"[string map {\" \"\"} $field]\""
+    }
+    lappend quoted $field
+  }
+  return [join $quoted ,]
 }
 
 # One row for each pin shape: a signal pin has one, a supply pin one for
 # each strap, which lies over the core and has no edge
 set csv [open $folder/${top}_pins.csv w]
-puts $csv "pin,direction,layer,x_um,y_um,edge,clock,interface"
+puts $csv [csv_row {name direction edge layer x_um y_um clock interface budget shift_budget}]
+dict for {name shapes} $straps {
+  set use [expr { [[$block findNet $name] getSigType] eq "POWER" ? "power" : "ground" }]
+  foreach strap [lsort -index 0 $shapes] {
+    lassign $strap layer x0 y0 x1 y1
+    puts $csv [csv_row [list $name inout area $layer [format %.3f [expr { ($x0 + $x1) / 2.0 }]] \
+                          [format %.3f [expr { ($y0 + $y1) / 2.0 }]] - $use - -]]
+  }
+}
 foreach record [regexp -all -inline -- {- \S+ \+ NET [^;]*;} $records] {
+  if { [regexp {USE (POWER|GROUND)} $record] } {
+    continue
+  }
   regexp {^- (\S+)} $record -> name
   regexp {DIRECTION (\S+)} $record -> direction
   regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $record -> origin_x origin_y orientation
   if { $orientation ne "N" } {
     error "pin $name is turned ($orientation), which the pin list does not follow"
   }
+  set direction [string tolower $direction]
 
   set interface ""
-  dict for {pattern fields} $interfaces {
+  foreach {pattern clock interface functional shift} $ports {
     if { [string match $pattern $name] } {
-      lassign $fields clock interface
       break
     }
+    set interface ""
   }
   if { $interface eq "" } {
-    error "pin $name belongs to no interface of the pin list"
+    error "pin $name has no row in the budget table of the pin list"
   }
   if { [regexp {^(?:lane|rck)(\d)} $name -> lane] } {
-    set clock [string map [list * $lane] $clock]
+    set clock      [string map [list * $lane] $clock]
+    set functional [string map [list * $lane] $functional]
+    set shift      [string map [list * $lane] $shift]
+  }
+  if { $clock eq "chain" } {
+    if { ![regexp {\[(\d+)\]$} $name -> chain] || ![dict exists $chain_clocks $chain] } {
+      error "pin $name belongs to no scan chain of the pin list"
+    }
+    set clock [dict get $chain_clocks $chain]
   }
 
   set shapes [regexp -all -inline -- {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $record]
-  foreach {match layer left bottom right upper} $shapes {
-    set x [expr { ($origin_x + ($left + $right) / 2.0) / $scale }]
-    set y [expr { ($origin_y + ($bottom + $upper) / 2.0) / $scale }]
-    set side [expr { [regexp {USE (POWER|GROUND)} $record] ? "area" : [edge $outline $bounds $x $y] }]
-    puts $csv [join [list $name [string tolower $direction] $layer \
-                       [format %.3f $x] [format %.3f $y] $side $clock $interface] ,]
+  if { [llength $shapes] != 6 } {
+    error "pin $name has [expr { [llength $shapes] / 6 }] shapes, not one"
   }
+  lassign $shapes match layer left bottom right upper
+  set x [expr { ($origin_x + ($left + $right) / 2.0) / $scale }]
+  set y [expr { ($origin_y + ($bottom + $upper) / 2.0) / $scale }]
+  puts $csv [csv_row [list $name $direction [edge $outline $bounds $x $y] $layer \
+                        [format %.3f $x] [format %.3f $y] $clock $interface \
+                        [budget $functional $direction $clock] [budget $shift $direction $clock]]]
 }
 close $csv
