@@ -20,6 +20,8 @@ CHECKS_VERILATOR ?= verilator
 
 CHECKS_LEFS      = $(SYNTH_LEF_FILES)
 CHECKS_LIBS_SLOW = $(SYNTH_LIBS_SLOW)
+CHECKS_LIBS_TYP  = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
 CHECKS_LIBS_FAST = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
 
@@ -104,8 +106,9 @@ clock-trees: $(CHECKS_DEF)
 	$(TIMING_CORNERS) --script $(CHECKS_ROOT)/scripts/clock_trees.tcl --layout $< \
 	  --out $(CHECKS_BUILD)/clock_trees
 
+# The lane report goes to the chip top, which also times the typical corner
 lane-spread: $(CHECKS_DEF)
-	$(TIMING_CORNERS) --script $(CHECKS_ROOT)/scripts/lane_spread.tcl --layout $< \
+	$(TIMING_CORNERS) --script $(CHECKS_ROOT)/scripts/lane_spread.tcl --layout $< --typ-libs $(CHECKS_LIBS_TYP) \
 	  --out $(CHECKS_BUILD)/lane_spread --report $(CHECKS_BUILD)/lane_skew.rpt
 
 gray-spread: $(CHECKS_DEF)

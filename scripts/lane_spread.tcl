@@ -95,6 +95,125 @@ foreach row $check_rows {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Read side
+# ------------------------------------------------------------------------------
+
+# Each DQ input reaches exactly one capture register on its lane's return
+# clock, whose rck insertion the report sets against the DQ path to its D pin.
+# Antenna diodes on the way count as endpoints too, and are passed over.
+proc capture_pins { port clock } {
+  set ends {}
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if { ![$pin is_top_level_port] } {
+      set cell [get_cells -of_objects $pin]
+      if { ![llength [get_pins -quiet -of_objects $cell -filter "direction == output"]] } {
+        continue
+      }
+    }
+    lappend ends $pin
+  }
+  if { [llength $ends] != 1 || [$ends is_top_level_port] } {
+    error "port [get_full_name $port] reaches [llength $ends] endpoints, not one capture register"
+  }
+  set cell      [get_cells -of_objects $ends]
+  set clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+  if { [llength $clock_pin] != 1 || $clock ni [lmap item [get_property $clock_pin clocks] { get_name $item }] } {
+    error "port [get_full_name $port] is captured by [get_full_name $cell], which $clock does not clock"
+  }
+  return [list $ends $clock_pin]
+}
+
+proc rising_arrivals { pin clock edges transitions } {
+  set found {}
+  foreach item [check_arrivals $pin $edges] {
+    lassign $item source edge transition early late
+    if { $source eq $clock && $edge eq "^" && $transition in $transitions } {
+      dict set found $transition [list $early $late]
+    }
+  }
+  if { [dict size $found] != [llength $transitions] } {
+    error "[get_full_name $pin] has no arrival of each [join $transitions /] after the rising $clock edge"
+  }
+  return $found
+}
+
+proc path_slack { port delay } {
+  set ends [find_timing_paths -from $port -path_delay $delay]
+  if { [llength $ends] == 0 } {
+    error "port [get_full_name $port] has no $delay path"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc span { values } {
+  return [format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+lappend report "Read side at the $check_corner corner"
+lappend report ""
+lappend report "Times are in ns after the rising return clock edge at its pin. The insertion"
+lappend report "is the clock arrival at the capture register, and the path runs from the DQ"
+lappend report "pin to that register's D pin, rise and fall taken together. The margin x is"
+lappend report "the insertion less the path: setup takes the early insertion less the late"
+lappend report "path, hold the late insertion less the early path, and hold needs x under"
+lappend report "about 1.3 ns. The slacks are those of the read window, valid from 4.5 ns"
+lappend report "after an edge to 1.5 ns after the next, which the sign-off judges."
+lappend report ""
+
+set read_header [list [format "  %-16s %19s %19s %19s" "" "insertion" "path" "slack"] \
+                      [format "  %-16s %9s %9s %9s %9s %9s %9s" port early late early late setup hold]]
+foreach lane { 0 1 2 } {
+  set clock rck$lane
+  set lines {}
+  set measures [dict create]
+  foreach port [lsort -dictionary [lmap port [get_ports lane${lane}_dq_i*] { get_full_name $port }]] {
+    lassign [capture_pins [get_ports $port] $clock] data_pin clock_pin
+    lassign [dict get [rising_arrivals $clock_pin $clock $edges rise] rise] insertion_early insertion_late
+    set pin_arrivals  [rising_arrivals [get_ports $port] $clock $edges {rise fall}]
+    set data_arrivals [rising_arrivals $data_pin $clock $edges {rise fall}]
+    set path_early {}
+    set path_late  {}
+    foreach transition { rise fall } {
+      lassign [dict get $pin_arrivals $transition] pin_early pin_late
+      lassign [dict get $data_arrivals $transition] data_early data_late
+      lappend path_early [expr { $data_early - $pin_early }]
+      lappend path_late  [expr { $data_late - $pin_late }]
+    }
+    set path_early [tcl::mathfunc::min {*}$path_early]
+    set path_late  [tcl::mathfunc::max {*}$path_late]
+    set setup [path_slack [get_ports $port] max]
+    set hold  [path_slack [get_ports $port] min]
+
+    foreach name { insertion_early insertion_late path_early path_late setup hold } {
+      dict lappend measures $name [set $name]
+    }
+    dict lappend measures setup_x [expr { $insertion_early - $path_late }]
+    dict lappend measures hold_x  [expr { $insertion_late - $path_early }]
+    lappend lines [format "  %-16s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $port $insertion_early $insertion_late \
+                     $path_early $path_late $setup $hold]
+  }
+
+  set setup  [tcl::mathfunc::min {*}[dict get $measures setup]]
+  set hold   [tcl::mathfunc::min {*}[dict get $measures hold]]
+  set hold_x [tcl::mathfunc::max {*}[dict get $measures hold_x]]
+  check_row "lane$lane" "read setup" $setup -
+  check_row "lane$lane" "read hold" $hold -
+  check_row "lane$lane" "read x" $hold_x -
+
+  lappend report "Lane $lane, [llength $lines] DQ inputs on $clock"
+  lappend report {*}$read_header
+  lappend report {*}$lines
+  lappend report "  insertion early [span [dict get $measures insertion_early]],\
+late [span [dict get $measures insertion_late]]"
+  lappend report "  path early [span [dict get $measures path_early]],\
+late [span [dict get $measures path_late]]"
+  lappend report [format "  x for setup at least %.3f ns, for hold at most %.3f ns" \
+                    [tcl::mathfunc::min {*}[dict get $measures setup_x]] $hold_x]
+  lappend report [format "  worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
+  lappend report ""
+}
+
 set handle [open [check_setting CHECK_REPORT] w]
 puts $handle [join $report "\n"]
 close $handle

@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--slow-libs", nargs="+", required=True)
+    parser.add_argument("--typ-libs", nargs="+", default=None, help="adds the typical corner")
     parser.add_argument("--fast-libs", nargs="+", required=True)
     parser.add_argument("--rc", required=True, help="layer resistance and capacitance for estimates")
     parser.add_argument("--rcx", required=True, help="extraction rules for a routed layout")
@@ -84,7 +85,8 @@ def main():
     # Corners
     results = []
     problems = []
-    for corner, libs in (("slow", args.slow_libs), ("fast", args.fast_libs)):
+    corners = [("slow", args.slow_libs), ("typ", args.typ_libs), ("fast", args.fast_libs)]
+    for corner, libs in [(corner, libs) for corner, libs in corners if libs]:
         result, problem = run_corner(args, name, corner, libs)
         if problem:
             problems.append(problem)
