@@ -324,13 +324,41 @@ HANDOFF_VIEWS    = $(HANDOFF_NAME).gds $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HAN
                    $(HANDOFF_BUILD)/lane_skew.rpt
 
 CHECK_HANDOFF_MODELS = python3 $(FLOW_ROOT)/scripts/check_handoff_models.py
+CHECK_HANDOFF_VIEWS  = python3 $(FLOW_ROOT)/scripts/check_handoff_views.py --def $(FLOW_BUILD)/final.def \
+                       --func-sdc $(HANDOFF_NAME)_func.sdc --shift-sdc $(HANDOFF_NAME)_shift.sdc
 
-.PHONY: handoff handoff-models-fails
+.PHONY: handoff handoff-models-fails handoff-views-fails
 handoff: $(HANDOFF_VIEWS)
-	status=0; for mode in $(HANDOFF_MODES); do \
+	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+	status=0; \
+	$(CHECK_HANDOFF_VIEWS) --lef $(HANDOFF_NAME).lef --pins $(HANDOFF_NAME)_pins.csv || status=1; \
+	for mode in $(HANDOFF_MODES); do \
 	  $(CHECK_HANDOFF_MODELS) $(foreach corner,fast typ slow,--$(corner) $(HANDOFF_NAME)_$${mode}_$(corner).lib) || status=1; \
 	done; exit $$status
-	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+
+# An abstract with a moved pin, the notch blocked on Metal3 and TopMetal2
+# blocked whole, and a pin list with a budget missing, all from the good
+# views, must fail on each; so must a view that is not there
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+handoff-views-fails: $(HANDOFF_NAME).lef $(HANDOFF_NAME)_pins.csv $(HANDOFF_SDCS)
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f $(FLOW_ROOT)/tests/cases/handoff_lef_bad.sed $(HANDOFF_NAME).lef > $(HANDOFF_BAD)/$(FLOW_TOP).lef
+	sed -f $(FLOW_ROOT)/tests/cases/handoff_pins_bad.sed $(HANDOFF_NAME)_pins.csv > $(HANDOFF_BAD)/$(FLOW_TOP)_pins.csv
+	@if $(CHECK_HANDOFF_VIEWS) --lef $(HANDOFF_BAD)/$(FLOW_TOP).lef --pins $(HANDOFF_BAD)/$(FLOW_TOP)_pins.csv \
+	    > $(HANDOFF_BAD)/views.log; then \
+	  echo "check_handoff_views passed a bad abstract and pin list"; exit 1; fi
+	@for line in "pins: .*first axi_awvalid$$" "sides: .*first axi_awvalid on west, not north$$" \
+	    "obstructions Metal3: .* 398678\.112 um2 outside it$$" "top metal TopMetal2: 1 obstructions, 1 over" \
+	    "pin list: .*first axi_bready has no clock, interface or budget$$"; do \
+	  grep -Eq "^FAIL $$line" $(HANDOFF_BAD)/views.log || { echo "check_handoff_views missed: $$line"; exit 1; }; \
+	done
+	@if $(CHECK_HANDOFF_VIEWS) --lef $(HANDOFF_BAD)/missing.lef --pins $(HANDOFF_NAME)_pins.csv \
+	    > $(HANDOFF_BAD)/views_missing.log; then \
+	  echo "check_handoff_views passed without an abstract"; exit 1; fi
+	@grep -q "^FAIL check: could not run: FileNotFoundError" $(HANDOFF_BAD)/views_missing.log || \
+	  { echo "check_handoff_views missed the missing abstract"; exit 1; }
+	@echo "check_handoff_views fails on handoff_lef_bad.sed, handoff_pins_bad.sed and a missing abstract as it should"
 
 # A fast view with the slow corner's clock-to-output must fail
 handoff-models-fails: $(HANDOFF_MODELS)
