@@ -153,7 +153,11 @@ foreach net [$block getNets] {
         continue
       }
       lassign [$box getViaXY] via_x via_y
-      foreach cut [[$box getBlockVia] getBoxes] {
+      set via [$box getBlockVia]
+      if { $via eq "NULL" } {
+        set via [$box getTechVia]
+      }
+      foreach cut [$via getBoxes] {
         set layer [[$cut getTechLayer] getName]
         if { $layer in $top_layers } {
           lappend pads [list $layer {*}[microns [expr { $via_x + [$cut xMin] }] [expr { $via_y + [$cut yMin] }] \
@@ -252,7 +256,7 @@ dict for {name shapes} $straps {
   foreach layer $top_layers {
     set centres [lsort -real [lmap strap $shapes {
       if { [lindex $strap 0] ne $layer } continue
-      lassign $strap layer x0 y0 x1 y1
+      lassign [lrange $strap 1 end] x0 y0 x1 y1
       expr { $layer eq "TopMetal1" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0 }
     }]]
     if { [llength $centres] == 0 } {
@@ -281,7 +285,7 @@ close $file
 # the OVERLAP layer repeats, so the top may place and route in the notch. The
 # written abstract also blocks the masterslice layers (LOCKED, LOCKED1, LOCKED2
 # and GatPoly), on which the top neither places nor routes, so those are left
-# out; the OVERLAP layer keeps the top's cells off the block.
+# out. The OVERLAP layer keeps the top's cells off the block.
 set blocked_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
 set dropped_layers {LOCKED LOCKED1 LOCKED2 GatPoly}
 
@@ -340,6 +344,7 @@ foreach line $abstract {
   } elseif { $section eq "obstruction" } {
     if { $line eq "  END" } {
       lappend lines {*}$obstruction
+      dict set written OBS 1
       set section ""
     } elseif { [regexp {^\s+LAYER (\S+) ;} $line -> layer] } {
       if { $layer ni [concat $blocked_layers $top_layers $dropped_layers OVERLAP] } {
@@ -377,9 +382,9 @@ foreach line $abstract {
   lappend lines $line
 }
 puts "Abstract: written abstract blocked [lsort -unique $found]"
-foreach name [dict keys $straps] {
+foreach name [concat [dict keys $straps] OBS] {
   if { ![dict exists $written $name] } {
-    error "abstract: the written abstract has no port of $name"
+    error "abstract: the written abstract has no [expr { $name eq "OBS" ? "obstruction" : "port of $name" }]"
   }
 }
 
