@@ -311,30 +311,59 @@ HANDOFF_LIBS_typ  = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
 HANDOFF_LIBS_fast = $(SYNTH_LIBS_FAST)
 
-# Both files hold the one nominal extraction that the kit's rules give, so
-# the typical corner reads the slow one.
 HANDOFF_SPEF_slow = $(HANDOFF_NAME)_slow.spef
-HANDOFF_SPEF_typ  = $(HANDOFF_NAME)_slow.spef
+HANDOFF_SPEF_typ  = $(HANDOFF_NAME)_typ.spef
 HANDOFF_SPEF_fast = $(HANDOFF_NAME)_fast.spef
 
 HANDOFF_PHYSICAL = $(HANDOFF_NAME).v $(HANDOFF_NAME).lef $(HANDOFF_NAME)_pins.csv \
-                   $(HANDOFF_NAME)_slow.spef $(HANDOFF_NAME)_fast.spef
-HANDOFF_SDCS     = $(HANDOFF_NAME)_func.sdc $(HANDOFF_NAME)_shift.sdc
-HANDOFF_MODELS   = $(HANDOFF_NAME)_slow.lib $(HANDOFF_NAME)_typ.lib $(HANDOFF_NAME)_fast.lib
+                   $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast)
+HANDOFF_MODES    = func shift
+HANDOFF_SDCS     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc)
+HANDOFF_MODELS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typ fast,$(HANDOFF_NAME)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS    = $(HANDOFF_NAME).gds $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HANDOFF_MODELS) \
                    $(HANDOFF_BUILD)/lane_skew.rpt
 
 CHECK_HANDOFF_MODELS = python3 $(FLOW_ROOT)/scripts/check_handoff_models.py
+CHECK_HANDOFF_VIEWS  = python3 $(FLOW_ROOT)/scripts/check_handoff_views.py --def $(FLOW_BUILD)/final.def \
+                       --func-sdc $(HANDOFF_NAME)_func.sdc --shift-sdc $(HANDOFF_NAME)_shift.sdc
 
-.PHONY: handoff handoff-models-fails
+.PHONY: handoff handoff-models-fails handoff-views-fails
 handoff: $(HANDOFF_VIEWS)
-	$(CHECK_HANDOFF_MODELS) $(foreach corner,fast typ slow,--$(corner) $(HANDOFF_NAME)_$(corner).lib)
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+	status=0; \
+	$(CHECK_HANDOFF_VIEWS) --lef $(HANDOFF_NAME).lef --pins $(HANDOFF_NAME)_pins.csv || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  $(CHECK_HANDOFF_MODELS) $(foreach corner,fast typ slow,--$(corner) $(HANDOFF_NAME)_$${mode}_$(corner).lib) || status=1; \
+	done; exit $$status
+
+# An abstract with a moved pin, the notch blocked on Metal3 and TopMetal2
+# blocked whole, and a pin list with a budget missing, all from the good
+# views, must fail on each; so must a view that is not there
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+handoff-views-fails: $(HANDOFF_NAME).lef $(HANDOFF_NAME)_pins.csv $(HANDOFF_SDCS)
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f $(FLOW_ROOT)/tests/cases/handoff_lef_bad.sed $(HANDOFF_NAME).lef > $(HANDOFF_BAD)/$(FLOW_TOP).lef
+	sed -f $(FLOW_ROOT)/tests/cases/handoff_pins_bad.sed $(HANDOFF_NAME)_pins.csv > $(HANDOFF_BAD)/$(FLOW_TOP)_pins.csv
+	@if $(CHECK_HANDOFF_VIEWS) --lef $(HANDOFF_BAD)/$(FLOW_TOP).lef --pins $(HANDOFF_BAD)/$(FLOW_TOP)_pins.csv \
+	    > $(HANDOFF_BAD)/views.log; then \
+	  echo "check_handoff_views passed a bad abstract and pin list"; exit 1; fi
+	@for line in "pins: .*first axi_awvalid$$" "sides: .*first axi_awvalid on west, not north$$" \
+	    "obstructions Metal3: .* 398678\.112 um2 outside it$$" "top metal TopMetal2: 1 obstructions, 1 over" \
+	    "pin list: .*first axi_bready has no clock, interface or budget$$"; do \
+	  grep -Eq "^FAIL $$line" $(HANDOFF_BAD)/views.log || { echo "check_handoff_views missed: $$line"; exit 1; }; \
+	done
+	@if $(CHECK_HANDOFF_VIEWS) --lef $(HANDOFF_BAD)/missing.lef --pins $(HANDOFF_NAME)_pins.csv \
+	    > $(HANDOFF_BAD)/views_missing.log; then \
+	  echo "check_handoff_views passed without an abstract"; exit 1; fi
+	@grep -q "^FAIL check: could not run: FileNotFoundError" $(HANDOFF_BAD)/views_missing.log || \
+	  { echo "check_handoff_views missed the missing abstract"; exit 1; }
+	@echo "check_handoff_views fails on handoff_lef_bad.sed, handoff_pins_bad.sed and a missing abstract as it should"
 
 # A fast view with the slow corner's clock-to-output must fail
 handoff-models-fails: $(HANDOFF_MODELS)
-	@if $(CHECK_HANDOFF_MODELS) --fast $(HANDOFF_NAME)_slow.lib --typ $(HANDOFF_NAME)_typ.lib \
-	    --slow $(HANDOFF_NAME)_slow.lib > $(HANDOFF_WORK)/models_bad.log; then \
+	@if $(CHECK_HANDOFF_MODELS) --fast $(HANDOFF_NAME)_func_slow.lib --typ $(HANDOFF_NAME)_func_typ.lib \
+	    --slow $(HANDOFF_NAME)_func_slow.lib > $(HANDOFF_WORK)/models_bad.log; then \
 	  echo "check_handoff_models passed a slow fast view"; exit 1; fi
 	@grep -q "^FAIL order: fast under typ" $(HANDOFF_WORK)/models_bad.log || \
 	  { echo "check_handoff_models missed the slow fast view"; exit 1; }
@@ -363,15 +392,21 @@ $(HANDOFF_NAME)_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(FLOW_SDC_FILES) $(HANDOF
 
 # The models are written without the port drivers, which would otherwise
 # count in every arc
-$(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_NAME)_func.sdc
+$(HANDOFF_WORK)/%_model.sdc: $(HANDOFF_NAME)_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "handoff: $@ still drives its ports"; exit 1; }
 
-# One session for each corner, with only that corner's libraries
-$(HANDOFF_NAME)_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_NAME)_slow.spef $(HANDOFF_NAME)_fast.spef \
+# One session for each mode and corner, with only that corner's libraries;
+# the stem is MODE_CORNER
+handoff_mode   = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+
+$(HANDOFF_NAME)_%.lib: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_model.sdc) \
+                       $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast) \
                        $(FLOW_ROOT)/flow/handoff_timing.tcl
-	HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
-	HANDOFF_SPEF=$(HANDOFF_SPEF_$*) HANDOFF_SDC=$< \
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$(call handoff_corner,$*))" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	HANDOFF_SPEF=$(HANDOFF_SPEF_$(call handoff_corner,$*)) \
+	HANDOFF_SDC=$(HANDOFF_WORK)/$(call handoff_mode,$*)_model.sdc \
 	HANDOFF_LIBERTY=$@ HANDOFF_LIBRARY=$(FLOW_TOP)_$* HANDOFF_TOP=$(FLOW_TOP) \
 	$(PNR_CMD) $(FLOW_ROOT)/flow/handoff_timing.tcl > $(HANDOFF_WORK)/$*_model.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/$*_model.log; exit 1; }
