@@ -13,6 +13,7 @@ include model/model.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include scripts/checks.mk
+include scripts/model_check.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_CFG   = signoff/mctl.toml
