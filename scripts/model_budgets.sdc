@@ -90,8 +90,13 @@ foreach lane {0 1 2} {
 
 # The asynchronous bound of the specification, ending at the registers of
 # every clock. Without -to, the timer would also end it at the test mode
-# muxes that case analysis stops, which a model does not have.
+# muxes that case analysis stops, which a model does not have. Unlike the
+# block's own constraints it counts the capture clock's latency, because a
+# model can only check against its clock pins.
 set resets [get_ports {rst_core_n rst_mem_n hresetn}]
 set_input_delay 0.0 -clock clk_core $resets
 set_max_delay 7.5 -from $resets -to [all_clocks]
+
+# Release passes a reset synchroniser in every domain, so it has no hold
+# check, as in the block's own constraints
 set_false_path -hold -from $resets
