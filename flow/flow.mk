@@ -327,14 +327,19 @@ CHECK_HANDOFF_MODELS = python3 $(FLOW_ROOT)/scripts/check_handoff_models.py
 CHECK_HANDOFF_VIEWS  = python3 $(FLOW_ROOT)/scripts/check_handoff_views.py --def $(FLOW_BUILD)/final.def \
                        --func-sdc $(HANDOFF_NAME)_func.sdc --shift-sdc $(HANDOFF_NAME)_shift.sdc
 
-.PHONY: handoff handoff-models-fails handoff-views-fails
+.PHONY: handoff handoff-fails handoff-models-fails handoff-views-fails
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 	status=0; \
 	$(CHECK_HANDOFF_VIEWS) --lef $(HANDOFF_NAME).lef --pins $(HANDOFF_NAME)_pins.csv || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  $(CHECK_HANDOFF_MODELS) $(foreach corner,fast typ slow,--$(corner) $(HANDOFF_NAME)_$${mode}_$(corner).lib) || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory model-check || status=1; \
+	exit $$status
+
+# The failing case of each hand-off check
+handoff-fails: handoff-views-fails handoff-models-fails model-check-fails
 
 # An abstract with a moved pin, the notch blocked on Metal3 and TopMetal2
 # blocked whole, and a pin list with a budget missing, all from the good
@@ -411,8 +416,11 @@ $(HANDOFF_NAME)_%.lib: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_m
 	$(PNR_CMD) $(FLOW_ROOT)/flow/handoff_timing.tcl > $(HANDOFF_WORK)/$*_model.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/$*_model.log; exit 1; }
 
-# The project's lane check, run again if the layout is newer than its report
-$(HANDOFF_BUILD)/lane_skew.rpt: $(FLOW_BUILD)/final.def
+# The project's lane check, run on every hand-off, because its report
+# follows the check's scripts as well as the layout
+$(HANDOFF_BUILD)/lane_skew.rpt: $(FLOW_BUILD)/final.def FORCE
 	@mkdir -p $(HANDOFF_WORK)
-	test $(CHECKS_BUILD)/lane_skew.rpt -nt $< || $(MAKE) --no-print-directory lane-spread
+	$(MAKE) --no-print-directory lane-spread
 	cp $(CHECKS_BUILD)/lane_skew.rpt $@
+
+FORCE:

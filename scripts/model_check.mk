@@ -7,7 +7,7 @@ MODEL_CHECK_BUILD ?= $(MODEL_CHECK_ROOT)/build/checks/model_check
 
 # The views as make handoff names them. A % in the model's name stands for
 # the corner, and each corner reads the parasitics that its view was made with.
-MODEL_CHECK_LIB       ?= $(HANDOFF_NAME)_%.lib
+MODEL_CHECK_LIB       ?= $(HANDOFF_NAME)_func_%.lib
 MODEL_CHECK_SPEF_slow ?= $(HANDOFF_SPEF_slow)
 MODEL_CHECK_SPEF_typ  ?= $(HANDOFF_SPEF_typ)
 MODEL_CHECK_SPEF_fast ?= $(HANDOFF_SPEF_fast)
