@@ -549,7 +549,10 @@ only its own corner's libraries and SPEF loaded.
      - ``mctl_func_fast.lib``, ``mctl_shift_fast.lib``
 
 The kit's fast SRAM views are characterized at -55 C, the nearest to the cells' -40 C. Sign-off
-times both modes at all three corners. FIGURES-PENDING: total net capacitance of each SPEF file.
+times both modes at all three corners. The files hold 34,657 nets. Summed over the nets, with
+each coupling capacitance counted at both of its nets, they hold 345.1 pF (typical), 386.5 pF
+(slow) and 303.7 pF (fast). The sign-off's own extraction of the same layout sums to 336.3 pF at
+the typical corner, 2.6% less, so flat timing with these files is slightly pessimistic on wires.
 
 7.2 Timing models
 -----------------
@@ -577,34 +580,41 @@ leave the following out.
 - Crosstalk, which neither the block's sign-off nor the models analyse, and the scaling of wire
   resistance between corners.
 
-FIGURES-PENDING: whether the setup and hold arcs carry the block's 5% derate while the
-clock-to-output arcs carry none and take the chip's derate, as the models of run r07 did.
+The setup and hold arcs carry the block's 5% derate, and the clock-to-output arcs carry none.
+They take the chip's derate like any cell, so a chip that times the block with a 5% derate counts
+it once. Run r11 showed this on the slow functional model. With the chip's derate taken away, the
+output groups moved by 54 to 165 ps and the input groups by 15 ps at most.
 
 7.3 Lane pin timing
 -------------------
 
 ``lane_skew.rpt`` gives for every lane pin its early and late times after the clk_mem edge that
-launches it, at the slow and fast corners. The spread of each lane, its forwarded clock included,
+launches it, at the slow, typical and fast corners. The report times the nominal extraction at
+every corner. The spread of each lane, its forwarded clock included,
 is summarized below. The specification's limit is 0.8 ns.
 
-.. list-table:: Write side of each lane (run r10)
+.. list-table:: Write side of each lane (run r10 layout)
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Lane
      - Spread slow (ns)
+     - Spread typical (ns)
      - Spread fast (ns)
      - Result
    * - 0
      - 0.229
+     - 0.144
      - 0.098
      - pass
    * - 1
      - 0.400
+     - 0.237
      - 0.155
      - pass
    * - 2
      - 0.252
+     - 0.154
      - 0.105
      - pass
 
@@ -614,23 +624,63 @@ balls add to these spreads.
 
 The read side gives, for each lane and corner, the rck insertion to the capture registers against
 the DQ input paths, and the setup and hold slack of the capture against the input window at the
-pins. The specification derives the bound on that difference (section 12.4). The figures are
-listed below.
+pins. The specification derives the bound on that difference (section 12.4), which is about
+1.3 ns. The worst figures of each lane are listed below.
 
-.. list-table:: Read side of each lane
+.. list-table:: Read side of each lane (run r10 layout)
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 16 16 28 20 20
 
    * - Lane
      - Corner
-     - Insertion less DQ path (ns)
+     - Late insertion less early DQ path, largest (ns)
      - Setup slack (ns)
      - Hold slack (ns)
-   * - 0, 1, 2
-     - slow, fast
-     - FIGURES-PENDING
-     - FIGURES-PENDING
-     - FIGURES-PENDING
+   * - 0
+     - slow
+     - 0.863
+     - 5.538
+     - 0.829
+   * - 1
+     - slow
+     - 0.605
+     - 5.238
+     - 1.080
+   * - 2
+     - slow
+     - 0.614
+     - 5.292
+     - 1.059
+   * - 0
+     - typical
+     - 0.563
+     - 5.438
+     - 1.040
+   * - 1
+     - typical
+     - 0.393
+     - 5.251
+     - 1.207
+   * - 2
+     - typical
+     - 0.397
+     - 5.280
+     - 1.197
+   * - 0
+     - fast
+     - 0.386
+     - 5.368
+     - 1.160
+   * - 1
+     - fast
+     - 0.265
+     - 5.242
+     - 1.280
+   * - 2
+     - fast
+     - 0.267
+     - 5.258
+     - 1.276
 
 The hold slack of a lane is the most that the chip's paths may delay its rck against its DQ
 inputs, and the setup slack the most that they may delay the DQ inputs against its rck.

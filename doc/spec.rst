@@ -1371,7 +1371,7 @@ grid has Metal1 followpin rails under the rows, tied to TopMetal1 straps (2.2 um
 pitch), which TopMetal2 straps of the same size cross. Over every SRAM, Metal5 straps (2.0 um
 wide, 12 um pitch) cross the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and connect up
 to TopMetal1. The SRAM periphery and array supplies both come from VDD. The block's supply pins are
-on TopMetal2. The static IR drop limit is 3% per rail.
+its TopMetal1 and TopMetal2 straps. The static IR drop limit is 3% per rail.
 
 11 Clock trees
 ==============
