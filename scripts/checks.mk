@@ -50,10 +50,10 @@ RESET_XCHECK = python3 $(CHECKS_ROOT)/scripts/reset_xcheck.py --sim "$(SIM_CMD)"
         clock-trees clock-trees-fails lane-spread lane-spread-fails \
         gray-spread gray-spread-fails token-delay token-delay-fails
 
-checks: scan-shift reset-xcheck clock-trees lane-spread gray-spread token-delay
+checks: scan-shift reset-xcheck clock-trees lane-spread gray-spread token-delay delay-lines check-floorplan
 
 checks-fails: scan-shift-fails reset-xcheck-fails clock-trees-fails lane-spread-fails gray-spread-fails \
-              token-delay-fails
+              token-delay-fails delay-lines-fails check-floorplan-fails
 
 # ------------------------------------------------------------------------------
 # Scan shift
