@@ -18,20 +18,19 @@ CHECKS = (("max", "setup"), ("min", "hold"))
 # The difference allowed between the model and the block at every port. The
 # model's input pins are one lumped capacitance where the block has an RC net
 # behind the port driver, which moves the driver's delay and the slew at the
-# first cell. That costs up to 21 ps on the AXI W data pins, whose 0.2 pF
+# first cell. That costs up to 22 ps on the AXI W data pins, whose 0.2 pF
 # wires run to input buffers far from the pins, and about 10 ps at the
 # clk_core pin. Linear interpolation of the 10 fF load between the model's
-# table points adds a few ps. The rest leaves room for the slow corner's
-# larger wire capacitance, and a model of the wrong corner misses by far more.
+# table points adds a few ps. A model written from the nominal extraction
+# misses the slow corner's block by up to 139 ps, and one of a neighbouring
+# corner by more than 500 ps.
 TOLERANCE_PS = 30.0
 
-# Port groups, first match. Resets have no hold check, and the clock, scan
-# and test ports are timed by neither side in the functional mode.
-GROUPS = (
-    ("axi in",      "input",  ("axi_*",), ("max", "min")),
-    ("axi out",     "output", ("axi_*",), ("max", "min")),
-    ("ahb in",      "input",  ("ahb_*",), ("max", "min")),
-    ("ahb out",     "output", ("ahb_*",), ("max", "min")),
+# Port groups of each mode, first match. Resets have no hold check. In func
+# the clock, scan and test ports are timed by neither side. In shift the
+# scan ports are timed, and every other port keeps a tester budget against
+# the clock that it meets inside, so the write and command pins meet clk_mem.
+LANES = (
     ("lane0 read",  "input",  ("lane0_dq_i*",), ("max", "min")),
     ("lane1 read",  "input",  ("lane1_dq_i*",), ("max", "min")),
     ("lane2 read",  "input",  ("lane2_dq_i*",), ("max", "min")),
@@ -39,9 +38,27 @@ GROUPS = (
     ("lane1 write", "output", ("lane1_dq_o*", "lane1_dqm*"), ("max", "min")),
     ("lane2 write", "output", ("lane2_dq_o*", "lane2_dqm*"), ("max", "min")),
     ("command",     "output", ("sd_*",), ("max", "min")),
-    ("resets",      "input",  ("rst_core_n", "rst_mem_n", "hresetn"), ("max",)),
-    ("untimed",     None,     ("clk_core", "clk_mem", "hclk", "rck?", "lane?_ck", "scan_*", "test_mode"), ()),
 )
+BUSES = (
+    ("axi in",      "input",  ("axi_*",), ("max", "min")),
+    ("axi out",     "output", ("axi_*",), ("max", "min")),
+    ("ahb in",      "input",  ("ahb_*",), ("max", "min")),
+    ("ahb out",     "output", ("ahb_*",), ("max", "min")),
+)
+RESETS = ("resets", "input", ("rst_core_n", "rst_mem_n", "hresetn"), ("max",))
+CLOCK_PORTS = ("clk_core", "clk_mem", "hclk", "rck?", "lane?_ck")
+GROUPS = {
+    "func": BUSES + LANES + (
+        RESETS,
+        ("untimed",     None,     CLOCK_PORTS + ("scan_*", "test_mode"), ()),
+    ),
+    "shift": BUSES + LANES + (
+        RESETS,
+        ("scan in",     "input",  ("scan_in*",), ("max", "min")),
+        ("scan out",    "output", ("scan_out*",), ("max", "min")),
+        ("untimed",     None,     CLOCK_PORTS + ("scan_en", "test_mode"), ()),
+    ),
+}
 
 
 # ------------------------------------------------------------------------------
@@ -191,18 +208,18 @@ def run_session(args, corner, side, settings):
 # Comparison
 # ------------------------------------------------------------------------------
 
-def group_of(name, direction):
-    for group, wanted, patterns, _ in GROUPS:
+def group_of(groups, name, direction):
+    for group, wanted, patterns, _ in groups:
         if (wanted is None or wanted == direction) and any(fnmatch.fnmatchcase(name, p) for p in patterns):
             return group
     return None
 
 
-def compare(corner, members, model, block_side):
+def compare(groups, corner, members, model, block_side):
     """Rows (group, corner, check, ports, model, block, difference, port difference, crpr,
     verdict, notes) of one corner."""
     rows = []
-    for group, _, _, checks in GROUPS:
+    for group, _, _, checks in groups:
         names = members[group]
         if not checks:
             timed = sorted({name for name in names for side in (model, block_side)
@@ -262,6 +279,7 @@ def compare(corner, members, model, block_side):
 def main():
     parser = argparse.ArgumentParser(description="Times the hand-off models and the routed block with the "
                                      "same port budgets and compares the slack of each port group.")
+    parser.add_argument("--mode", required=True, choices=sorted(GROUPS), help="mode of the models and budgets")
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"], choices=["slow", "typ", "fast"])
     for corner in ("slow", "typ", "fast"):
         parser.add_argument(f"--{corner}-model", help=f"{corner} corner Liberty model")
@@ -284,6 +302,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     args.budgets = os.path.abspath(args.budgets)
     started = time.time()
+    groups = GROUPS[args.mode]
 
     problems = []
     rows = []
@@ -309,9 +328,9 @@ def main():
                 problems.append(f"{corner} model: lane{lane}_ck has no arc from clk_mem")
 
         # Every port in exactly one group
-        members = {group: [] for group, _, _, _ in GROUPS}
+        members = {group: [] for group, _, _, _ in groups}
         for name, direction in bits(ports):
-            group = group_of(name, direction)
+            group = group_of(groups, name, direction)
             if group is None:
                 problems.append(f"{corner} model: port {name} belongs to no group")
             else:
@@ -342,18 +361,19 @@ def main():
                 problems.append(f"{corner} {side}: ports differ from the model's pins: {', '.join(missing[:8])}")
         if any(problem.startswith(f"{corner} ") for problem in problems):
             continue
-        rows += compare(corner, members, model, block_side)
+        rows += compare(groups, corner, members, model, block_side)
 
     # Table
     def number(value, scale, digits):
         return "-" if value is None else f"{value * scale:+.{digits}f}"
 
-    print(f"Timing models against the block at {os.path.abspath(args.layout)}, tolerance {TOLERANCE_PS:.0f} ps")
+    print(f"Timing models of mode {args.mode} against the block at {os.path.abspath(args.layout)}, "
+          f"tolerance {TOLERANCE_PS:.0f} ps")
     print(f"{'group':13s}{'corner':8s}{'check':7s}{'ports':>6s}{'model ns':>10s}{'block ns':>10s}"
           f"{'diff ps':>9s}{'port ps':>9s}{'crpr ps':>9s}  result")
     passed = failed = 0
     for group, corner, check, count, model_worst, block_worst, difference, port_difference, crpr, verdict, notes \
-            in sorted(rows, key=lambda row: [group for group, _, _, _ in GROUPS].index(row[0])):
+            in sorted(rows, key=lambda row: [group for group, _, _, _ in groups].index(row[0])):
         print(f"{group:13s}{corner:8s}{check:7s}{count:6d}{number(model_worst, 1, 3):>10s}"
               f"{number(block_worst, 1, 3):>10s}{number(difference, 1, 1):>9s}{number(port_difference, 1, 1):>9s}"
               f"{number(crpr, 1, 1):>9s}  {verdict}")
@@ -366,7 +386,7 @@ def main():
     failed += len(problems)
 
     print(f"corners {' '.join(args.corners)} in {time.time() - started:.0f} s")
-    print(f"model_check: {passed} passed, {failed} failed")
+    print(f"model_check {args.mode}: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
 
