@@ -45,7 +45,9 @@ model-check:
 # ------------------------------------------------------------------------------
 
 # The slow functional model with 0.3 ns more setup at the lane 1 read pins
-# and no arcs at axi_bready, made afresh from the good one
+# and no arcs at axi_bready, made afresh from the good one, must fail. So
+# must the functional model where the shift one belongs, which has no scan
+# arcs.
 MODEL_CHECK_BAD   = $(MODEL_CHECK_BUILD)/bad
 MODEL_CHECK_WRONG = $(MODEL_CHECK_BAD)/mctl_func_slow_wrong.lib
 
@@ -62,3 +64,12 @@ model-check-fails:
 	@grep -Eq "^lane0 read +slow +setup .*PASS$$" $(MODEL_CHECK_BAD)/func.log || \
 	  { echo "model_check failed lane 0, which the wrong model leaves as it was"; exit 1; }
 	@echo "model_check fails on $(notdir $(MODEL_CHECK_WRONG)) as it should"
+	@if $(MODEL_CHECK) --mode shift --budgets $(call MODEL_CHECK_BUDGETS,shift) --corners slow \
+	    --slow-model $(subst %,func_slow,$(MODEL_CHECK_LIB)) --out $(MODEL_CHECK_BAD)/shift \
+	    > $(MODEL_CHECK_BAD)/shift.log 2>&1; then \
+	  echo "model_check passed the functional model in shift"; exit 1; fi
+	@grep -Eq "^scan in +slow +setup .*FAIL$$" $(MODEL_CHECK_BAD)/shift.log || \
+	  { echo "model_check missed the scan inputs without arcs"; exit 1; }
+	@grep -Eq "^scan out +slow +setup .*FAIL$$" $(MODEL_CHECK_BAD)/shift.log || \
+	  { echo "model_check missed the scan outputs without arcs"; exit 1; }
+	@echo "model_check fails on the functional model in shift as it should"
