@@ -85,12 +85,13 @@ foreach {chain clock} {0 clk_core 1 clk_core 2 clk_core 3 clk_mem 4 rck0 5 rck1 
 # ------------------------------------------------------------------------------
 
 # Test mode bypasses the reset synchronisers, so the ports reach the
-# registers of every clock directly. They keep the functional 7.5 ns bound,
-# ended at the clocks and counting the capture clock's latency, as in the
-# functional budgets.
+# registers of every clock directly. The block bounds them by 7.5 ns in
+# every mode, and here the bound ends at the clocks and counts the capture
+# clock's latency, as in the functional budgets.
 set resets [get_ports {rst_core_n rst_mem_n hresetn}]
 set_input_delay 0.0 -clock clk_core $resets
 set_max_delay 7.5 -from $resets -to [all_clocks]
 
-# The release has no hold check in shift either
+# The tester holds the resets still while the chains shift, so they have no
+# hold check, as in the block's own constraints
 set_false_path -hold -from $resets
