@@ -689,10 +689,55 @@ inputs, and the setup slack the most that they may delay the DQ inputs against i
 ---------------
 
 ``make model-check`` times the port arcs of each model with the specification's budgets, in a
-top that holds the block as its only instance, and compares the worst slack of each port group
-with the block's own timing of the routed layout at the same corner.
-FIGURES-PENDING: the tolerance, the slack of each port group in the models and in the block's own
-timing at each corner, and the run in which the check failed on a deliberately wrong view.
+top that holds the block as its only instance, and compares the worst slack of each port and port
+group with the block's own timing of the routed layout at the same corner and with the same SPEF.
+``make handoff`` runs it for both modes. The tolerance is 30 ps at every port. It covers the
+model's input pins, each of which is one lumped capacitance where the block has the RC net behind
+the port driver, and the interpolation of the load between table points. A model written from the
+wrong extraction misses by up to 139 ps, and one of a neighbouring corner by at least 582 ps.
+
+Run r11 compared the six models of the r10 layout. Every group matched at every corner, with
+72 rows passed in func and 84 in shift. The largest difference of one port, model less block,
+is listed below for each mode (ps, worst of the three corners and of setup and hold).
+
+.. list-table:: Models against the block (run r11)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port group
+     - Func (ps)
+     - Shift (ps)
+   * - AXI inputs, outputs
+     - -21.7, -15.1
+     - -21.7, -15.1
+   * - AHB inputs, outputs
+     - -5.2, -3.5
+     - -5.2, -3.4
+   * - Read data, lanes 0 to 2
+     - -5.8, -3.2, -4.5
+     - -5.8, -3.2, -4.5
+   * - Write outputs, lanes 0 to 2
+     - -3.7, -2.6, -2.5
+     - -9.3, -9.6, -9.5
+   * - Command outputs
+     - -2.4
+     - -9.6
+   * - Resets
+     - +11.3
+     - +10.8
+   * - Scan inputs, outputs
+     - untimed
+     - -13.3, -15.2
+
+The check counts the budgets from the clocks at the block's pins, because a model cannot give the
+mean arrival at the registers that the specification counts from. The hold slack of the AXI, AHB
+and scan inputs there is negative (-0.86 ns on AXI at the slow corner) and is no miss of the
+specification's budgets. A chip whose clk_core tree reaches the block's pin early by the model's
+clock tree path sees the budgets as the specification states them. The models also give up the
+common clock path of the forwarded clocks, so they are pessimistic by 92 to 111 ps on the lane
+write outputs and by 24 ps on the command outputs at the slow corner. A failing case of the check,
+a slow model with 0.3 ns more setup on the lane 1 read pins and no arcs at axi_bready, fails the
+two groups that it changed (``make model-check-fails``).
 
 8 Software bring-up
 ===================
