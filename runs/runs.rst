@@ -129,6 +129,15 @@ the kit's deck.
      - 
      - 709,775
      - ``r11_handoff_models.rst``
+   * - r12
+     - release from a clean clone, sign-off PASS
+     - +0.720
+     - 0
+     - +0.043
+     - 
+     - 0
+     - 709,775
+     - ``r12_release.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
@@ -136,5 +145,6 @@ Pictures of the placed and routed layouts are ``place_r01.png`` (r01),
 ``place_r04.png`` and ``route_r04.png`` (r04), ``place_r05.png`` and
 ``route_r05.png`` (r05), ``route_r06.png`` (r06), ``route_r07.png`` (r07) and
 ``route_r10.png`` (r10). Run r08 is synthesis only, r10 signs off the
-layout of r09, and r11 writes and checks the hand-off views of that layout. ``signoff.csv`` holds the figures of r10's sign-off run,
+layout of r09, r11 writes and checks the hand-off views of that layout, and r12 rebuilds it
+byte for byte from a clean clone for release 1.0. ``signoff.csv`` holds the figures of r10's sign-off run,
 against which the record check holds later runs.
