@@ -58,7 +58,7 @@ signed off. They follow that layout only, and they are written again after any c
    * - ``mctl_pins.csv``
      - Pin list
    * - ``lane_skew.rpt``
-     - Pin timing of each lane at the slow and fast corners, write and read sides
+     - Pin timing of each lane at the slow, typical and fast corners, write and read sides
 
 2.1 Abstract
 ------------
