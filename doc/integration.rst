@@ -899,7 +899,7 @@ The items below were not checked on the layout of run r10, and the chip must cov
 
 - Metal density. The block has no metal fill and its density rules were not run, so the chip's
   fill and density check must cover the outline.
-- The kit's extra DRC rules, which ran on two earlier layouts and not on this one. The SRAMs are
-  black boxes in DRC and LVS.
+- The kit's extra DRC rules, which found no marker on two earlier layouts and have not run to an
+  end on this one (run r12). The SRAMs are black boxes in DRC and LVS.
 - Crosstalk, current density in the grid, and dynamic IR drop.
 - Scan capture timing. No test patterns are part of the hand-off.

@@ -121,7 +121,19 @@ check is that of run r11.
 4 Extra DRC rules
 =================
 
-EXTRA-DRC
+The release bars leave the kit's extra rules out above 10,000 cells, so they ran alone on the
+release layout with the configuration of ``make drc-extra`` (``signoff/mctl_extra_rules.toml``).
+Neither run reached a result, and the extra rules have therefore not run to an end on this layout.
+
+- A run at two threads gave the rules to one deck, which the sign-off command stopped after
+  180 minutes (``error run: klayout had not finished after 180 minutes``). It failed and gave no
+  result.
+- A run at eight threads splits them into six decks. Four of them and the front, back and wells
+  decks ended without a marker. The two longest had run for 110 minutes when this record was
+  written, and they stopped with the session.
+
+The same rules found no marker on the layout of the first freeze and on the closed layout of run
+r09, which differs from this one in its repair buffers (runs/r10_signoff.rst).
 
 5 Ordering models
 =================
