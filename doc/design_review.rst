@@ -245,3 +245,97 @@ and resets in mid-calibration. The RTL was written beside the review and follows
      - low
      - Sections 2.3, 3.5 and 5 updated with the delay lines.
      - None (text).
+
+4 Review of ECO 1
+=================
+
+ECO 1 changes the released design, so the specification change and the RTL patch were reviewed
+together by a reader who had no part in them and had only the requirements, the changed text of
+sections 3.7 and 7.2 and of the SCRUB fields, and the patch. The reader worked each case cycle by
+cycle and also ran a formal check of the scrub walk alone, with every input free, against window
+and period models written from the specification text. On the patched RTL every property was
+proved by induction. On release 1.0 the hotspot bound failed in two ways, E1 and E2, and the patrol
+bound failed as in E3. All findings were settled before the patch landed. E5 and E8 to E11 describe
+behavior that release 1.0 already had, and only the text changed for them.
+
+.. list-table:: Findings of the ECO 1 review
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - No
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+   * - E1
+     - Release 1.0: a hotspot line accepted on an inner refresh tick is not charged, so with
+       HOT_QUOTA 1 and HOT_WINDOW 2 a second line is accepted in the same window.
+     - high
+     - The tick branch no longer hides the decrement. A line accepted on the reload tick is charged
+       to the window that ends there (section 3.7).
+     - ``+test=errors``: exact count per window, lines released onto inner and reload ticks.
+       ``make eco1-bench-fails`` and ``make eco1-formal-fails`` fail on release 1.0.
+   * - E2
+     - Release 1.0: a request built on a reload tick from the old budget is accepted in the next
+       cycle after a reload to HOT_QUOTA 0, with no budget left.
+     - med
+     - The request is offered against the budget of the next cycle, which is HOT_QUOTA on a reload
+       tick.
+     - ``make eco1-formal`` (quota free); the RTL assertion ``hot_line_charged`` in every bench run.
+   * - E3
+     - Release 1.0: a patrol line accepted on a refresh tick inside a PATROL_DIV period leaves the
+       line due, so a second patrol line goes in the same period.
+     - med
+     - Only the period-ending tick sets the due flag; a line taken on any other tick clears it.
+     - ``+test=errors``: patrol lines released onto inner and period-ending ticks, PATROL_DIV 2.
+       The RTL assertion ``patrol_line_due``.
+   * - E4
+     - The interface text defined windows in clk_core cycles and charged lines, which the pins do
+       not show.
+     - med
+     - The interface gives the bounds as counts of READs before the AUTO REFRESH of a reload or
+       period-ending tick, counted in RUN from a core reset.
+     - ``+test=errors`` counts exactly so at the SDRAM model.
+   * - E5
+     - A SCRUB write near a reload cannot be placed against a tick from the register port, and a
+       PATROL_DIV write in mid-period was not described.
+     - low
+     - The interface says that such a write may act for either window. Section 3.7 says how a new
+       PATROL_DIV ends a period.
+     - ``make eco1-formal`` (SCRUB written in any cycle).
+   * - E6
+     - Section 3.7 spoke of the budget of the current window in one place and of the next cycle's
+       budget in another, and section 7.2 called the bound exact.
+     - low
+     - Both texts now give one rule, as an upper bound that holds in every window.
+     - None (text).
+   * - E7
+     - The decrement guard ``hot_budget != 0`` can no longer be false when a line is taken, so a
+       mutant that removes it changes nothing.
+     - low
+     - The guard stays as a defence. The invariant is an RTL assertion, so the mutant would be an
+       equivalent one.
+     - ``hot_line_charged`` in every bench run and in ``make eco1-formal``.
+   * - E8
+     - Section 7.2 called the patrol rate guaranteed, although a line still waiting when the next
+       period ends is merged with it.
+     - low
+     - Section 7.2 states the merge and why load cannot cause it.
+     - ``+test=workload`` counts patrol lines per refresh interval under load (R9).
+   * - E9
+     - The hotspot gate sees queue occupancy three cycles late, so a hotspot line can be accepted
+       with up to QUEUE_DEPTH / 2 + 2 entries.
+     - low
+     - Section 3.7 states the lag and the bound.
+     - None. Not visible at the pins.
+   * - E10
+     - After CTRL.PATROL or CTRL.HOTSPOT is cleared, one request that was already offered may still
+       be accepted.
+     - low
+     - The interface says so.
+     - None. Hidden at the pins by the register crossing.
+   * - E11
+     - ``never_reserved_line`` passes on X and is not inductive alone.
+     - low
+     - None in the RTL.
+     - ``make eco1-formal``.

@@ -898,7 +898,7 @@ The fields of SCHED, SCRUB, FILL_LINES and INJECT are listed below.
    * - SCRUB [23:16]
      - HOT_QUOTA
      - 8
-     - extra hotspot lines per window
+     - most hotspot lines per window
    * - SCRUB [31:24]
      - HOT_WINDOW
      - 64
@@ -923,6 +923,23 @@ The fields of SCHED, SCRUB, FILL_LINES and INJECT are listed below.
      - beat mask
      - 0
      - beats of the burst that are injected, bit b for beat b
+
+The scrub rates are bounds that the SDRAM pins show. Each refresh tick in RUN sends one AUTO
+REFRESH, and the scheduler stops picking at the tick, so every READ that goes out before the AUTO
+REFRESH of a tick belongs to a line accepted before that tick. The ticks of initialization,
+calibration and fill are not counted, and a scrub READ sent again after a memory reset is not a new
+line. Counted from a core reset:
+
+* The hotspot READs before the AUTO REFRESH of the n-th reload tick are at most the sum of the
+  HOT_QUOTA values loaded at reload ticks 1 to n - 1. A reload tick is every HOT_WINDOW-th tick,
+  and a line accepted on a reload tick counts in the window that this tick ends.
+* The patrol READs before the AUTO REFRESH of the n-th period-ending tick are at most n - 1. A
+  period-ending tick is every PATROL_DIV-th tick.
+
+A SCRUB write acts at the next tick, with the values it holds in that clk_core cycle. The register
+port cannot place a write against a tick, so a write that completes within a few cycles of a
+reload's AUTO REFRESH may act for either window. Once CTRL.PATROL or CTRL.HOTSPOT is cleared, one
+request that was already offered may still be accepted.
 
 The fields of IRQ_STATUS and IRQ_ENABLE are listed below. An IRQ_STATUS bit is set by its event and
 cleared by writing 1 to it with byte 0 written. An event in the same cycle as the clear wins.

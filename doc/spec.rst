@@ -809,17 +809,46 @@ An RMW or scrub result is reported only after its last write into the write buff
 ------------
 
 The patrol walk visits lines 0 to 22'h3FFFFE in order and wraps. One line becomes due every
-SCRUB.PATROL_DIV refresh intervals (0 acts as 1). A due line takes the next free queue slot ahead
-of AR, and load cannot starve it. The walk reads the CE table once per region and skips a retired
-region whole. Patrol starts only while the controller runs (STATUS.READY).
+SCRUB.PATROL_DIV refresh intervals (0 acts as 1), at the refresh tick that ends the period. A due
+line takes the next free queue slot ahead of AR, and load cannot starve it. It stays due until the
+scheduler accepts it, in any cycle, a refresh tick included. A line accepted on the tick that
+makes the next line due settles the earlier line, and the next line is due at once. At most one
+line is due at a time. Each period runs from the cycle after one period-ending tick up to and
+including the next, and accepts at most one patrol line. A write to PATROL_DIV acts at the next
+tick, and a period whose count has already reached the new value ends there. The walk reads the CE
+table once per region and skips a retired region whole. Patrol starts only while the controller
+runs (STATUS.READY).
 
 The hotspot walk gives hot regions extra visits. Hot regions take turns line by line, one line of a
 region and then the next hot region in table order at the same offset. The offset moves on when the
-turn wraps past region 255. A hotspot line is requested only while the queue holds fewer than
-QUEUE_DEPTH / 2 entries and the budget of the current window is not spent, and it is accepted only
-in a cycle in which neither AW nor AR can be. The budget starts at 0 after a core reset and is
-reloaded to SCRUB.HOT_QUOTA at the end of every window of SCRUB.HOT_WINDOW refresh intervals (0
-acts as 1). A due patrol line replaces a waiting hotspot request.
+turn wraps past region 255. A hotspot line is requested only while budget is left (below) and the
+queue held fewer than QUEUE_DEPTH / 2 entries three cycles earlier, since the occupancy count and
+the request register each take a cycle. A hotspot line can therefore be accepted with up to
+QUEUE_DEPTH / 2 + 2 entries in the queue. It is accepted only in a cycle in which neither AW nor
+AR can be. A due patrol line replaces a waiting hotspot request.
+
+The budget counts hotspot lines by windows of refresh ticks:
+
+* The budget is 0 after a core reset, and the window count starts at 0. The count moves on at
+  every refresh tick. The reload tick is the tick at which SCRUB.HOT_WINDOW ticks (0 acts as 1)
+  have passed since the last reload or core reset. It ends the window, restarts the count and
+  loads the budget with SCRUB.HOT_QUOTA as it stands in that cycle.
+* A window holds every clk_core cycle from the cycle after one reload tick up to and including
+  the next reload tick. The first window starts at the core reset.
+* Every hotspot line is charged to the window of the cycle in which the scheduler accepts it, a
+  tick cycle included. A line accepted on an inner tick takes one from the running window's
+  budget. A line accepted on the reload tick is charged to the window that this tick ends, and the
+  new window starts with the whole HOT_QUOTA.
+* The request register loads only in cycles that accept no request. It offers a hotspot line only
+  if the budget of the next cycle is not spent, which is HOT_QUOTA on a reload tick and the
+  present budget in any other cycle. An offered line therefore always finds budget left, and no
+  line is accepted without being charged.
+* A window accepts at most the HOT_QUOTA loaded at the reload tick that started it. The first
+  window after a core reset accepts none, and with HOT_QUOTA 0 no hotspot line is accepted after
+  the next reload tick.
+* A write to SCRUB changes the quota of the next reload and the length of the running window. A
+  window whose count has already reached the new HOT_WINDOW ends at the next tick. The running
+  budget is kept.
 
 Line results enter a two-entry queue. The bookkeeping takes one line at a time. A CE or UE line
 reads the region's table entry, adds the line's corrected-symbol count, sets the hot or retired
@@ -1101,12 +1130,17 @@ walks. AXI requests to it are still served.
 7.2 Scrub quota, hotspot and retire rules
 -----------------------------------------
 
-Patrol scrubbing visits every line outside retired regions at a guaranteed rate of one line every
-PATROL_DIV refresh intervals, by default one line per 7.8 us. A whole pass of 4,194,303 lines
+Patrol scrubbing visits every line outside retired regions at one line every PATROL_DIV refresh
+intervals, by default one line per 7.8 us. Load cannot lower the rate, because a due line takes the
+next free queue slot ahead of AR and is accepted long before its period ends. A line still waiting
+when the next period ends is merged with the next one. A whole pass of 4,194,303 lines
 then takes about 32.7 s (derived). A region becomes hot when its CE count reaches HOT_THRESHOLD
 (16 by default). Its hot bit then stays set until a core reset, and IRQ_STATUS.HOTSPOT is raised
 once. Hot regions get extra visits, bounded by HOT_QUOTA lines (8) per window of HOT_WINDOW
-refresh intervals (64) and gated by queue occupancy below half. A region is retired at its first
+refresh intervals (64) and gated by queue occupancy below half. The bound holds in every window.
+Every accepted hotspot line is charged to the window of the cycle that accepts it, and a line
+accepted on the tick that ends a window is charged to that window (3.7). Patrol lines are not
+charged to the budget, and each patrol period accepts at most one. A region is retired at its first
 UE, which raises IRQ_STATUS.RETIRE once.
 
 7.3 Event log
