@@ -11,6 +11,8 @@ THREADS      ?= 8
 include tools/tools.mk
 include model/model.mk
 include flow/flow.mk
+include eco/eco.mk
+include eco/formal.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/model_check.mk
@@ -54,16 +56,19 @@ signoff-mutants:
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off, then the project's own checks on the same layout
-signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl; \
-	  status=$$?; \
+# The whole sign-off of release 1.0's layout and of ECO 1's, each followed by
+# the project's own checks on the same layout
+signoff: gds eco1-gds eco1-config
+	status=0; \
+	  $(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl || status=1; \
 	  $(MAKE) --no-print-directory checks FLOW_THREADS=$(THREADS) || status=1; \
+	  $(SIGNOFF) run $(ECO1_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_eco1 || status=1; \
+	  $(MAKE) --no-print-directory eco1-checks || status=1; \
 	  exit $$status
 
-# The release bars on the same layout: every check, nothing open
-release: gds
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
+# The release bars on the layout of the latest release, ECO 1's
+release: eco1-gds eco1-config
+	$(SIGNOFF) run $(ECO1_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 
 # ------------------------------------------------------------------------------
 # Continuous integration

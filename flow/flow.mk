@@ -302,7 +302,11 @@ clean-flow:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF_BUILD = $(FLOW_ROOT)/build/handoff
+# The views come from the layout of the latest release, ECO 1's; release
+# 1.0's are made with HANDOFF_SOURCE=build/flow and a HANDOFF_BUILD of their own
+HANDOFF_SOURCE ?= $(FLOW_ROOT)/build/eco1/flow
+HANDOFF_RESULT  = $(HANDOFF_SOURCE)/results/ihp-sg13g2/$(FLOW_TOP)/base
+HANDOFF_BUILD  ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_WORK  = $(HANDOFF_BUILD)/work
 HANDOFF_NAME  = $(HANDOFF_BUILD)/$(FLOW_TOP)
 
@@ -324,7 +328,7 @@ HANDOFF_VIEWS    = $(HANDOFF_NAME).gds $(HANDOFF_PHYSICAL) $(HANDOFF_SDCS) $(HAN
                    $(HANDOFF_BUILD)/lane_skew.rpt
 
 CHECK_HANDOFF_MODELS = python3 $(FLOW_ROOT)/scripts/check_handoff_models.py
-CHECK_HANDOFF_VIEWS  = python3 $(FLOW_ROOT)/scripts/check_handoff_views.py --def $(FLOW_BUILD)/final.def \
+CHECK_HANDOFF_VIEWS  = python3 $(FLOW_ROOT)/scripts/check_handoff_views.py --def $(HANDOFF_SOURCE)/final.def \
                        --func-sdc $(HANDOFF_NAME)_func.sdc --shift-sdc $(HANDOFF_NAME)_shift.sdc
 
 .PHONY: handoff handoff-fails handoff-models-fails handoff-views-fails
@@ -374,14 +378,14 @@ handoff-models-fails: $(HANDOFF_MODELS)
 	  { echo "check_handoff_models missed the slow fast view"; exit 1; }
 	@echo "check_handoff_models fails on a slow fast view as it should"
 
-$(HANDOFF_NAME).gds: $(FLOW_BUILD)/final.def
+$(HANDOFF_NAME).gds: $(HANDOFF_SOURCE)/final.def
 	@mkdir -p $(HANDOFF_WORK)
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	cp $(HANDOFF_RESULT)/6_final.gds $@
 
-$(HANDOFF_PHYSICAL) &: $(FLOW_BUILD)/final.def $(FLOW_ROOT)/flow/handoff.tcl
+$(HANDOFF_PHYSICAL) &: $(HANDOFF_SOURCE)/final.def $(FLOW_ROOT)/flow/handoff.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_TOP=$(FLOW_TOP) \
-	HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DEF=$(FLOW_BUILD)/final.def \
+	HANDOFF_DB=$(HANDOFF_RESULT)/6_final.odb HANDOFF_DEF=$(HANDOFF_SOURCE)/final.def \
 	HANDOFF_RULES=$(PLATFORM_DIR_IHP)/rcx_patterns.rules \
 	HANDOFF_PHYSICAL_CELLS="sg13g2_fill_* sg13g2_decap_*" \
 	$(PNR_CMD) $(FLOW_ROOT)/flow/handoff.tcl > $(HANDOFF_WORK)/physical.log 2>&1 || \
@@ -390,7 +394,7 @@ $(HANDOFF_PHYSICAL) &: $(FLOW_BUILD)/final.def $(FLOW_ROOT)/flow/handoff.tcl
 # Each mode's constraints as the layout reads them, with the tree built
 $(HANDOFF_NAME)_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(FLOW_SDC_FILES) $(HANDOFF_NAME)_slow.spef \
                        $(FLOW_ROOT)/flow/handoff_timing.tcl
-	HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_DB=$(HANDOFF_RESULT)/6_final.odb \
 	HANDOFF_SPEF=$(HANDOFF_SPEF_slow) HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@ \
 	$(PNR_CMD) $(FLOW_ROOT)/flow/handoff_timing.tcl > $(HANDOFF_WORK)/$*_sdc.log 2>&1 || \
 	  { tail -20 $(HANDOFF_WORK)/$*_sdc.log; exit 1; }
@@ -409,7 +413,7 @@ handoff_corner = $(lastword $(subst _, ,$(1)))
 $(HANDOFF_NAME)_%.lib: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_model.sdc) \
                        $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast) \
                        $(FLOW_ROOT)/flow/handoff_timing.tcl
-	HANDOFF_LIBS="$(HANDOFF_LIBS_$(call handoff_corner,$*))" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$(call handoff_corner,$*))" HANDOFF_DB=$(HANDOFF_RESULT)/6_final.odb \
 	HANDOFF_SPEF=$(HANDOFF_SPEF_$(call handoff_corner,$*)) \
 	HANDOFF_SDC=$(HANDOFF_WORK)/$(call handoff_mode,$*)_model.sdc \
 	HANDOFF_LIBERTY=$@ HANDOFF_LIBRARY=$(FLOW_TOP)_$* HANDOFF_TOP=$(FLOW_TOP) \
@@ -418,9 +422,9 @@ $(HANDOFF_NAME)_%.lib: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_m
 
 # The project's lane check, run on every hand-off, because its report
 # follows the check's scripts as well as the layout
-$(HANDOFF_BUILD)/lane_skew.rpt: $(FLOW_BUILD)/final.def FORCE
+$(HANDOFF_BUILD)/lane_skew.rpt: $(HANDOFF_SOURCE)/final.def FORCE
 	@mkdir -p $(HANDOFF_WORK)
-	$(MAKE) --no-print-directory lane-spread
-	cp $(CHECKS_BUILD)/lane_skew.rpt $@
+	$(MAKE) --no-print-directory lane-spread CHECKS_DEF=$(HANDOFF_SOURCE)/final.def CHECKS_BUILD=$(HANDOFF_WORK)/lanes
+	cp $(HANDOFF_WORK)/lanes/lane_skew.rpt $@
 
 FORCE:

@@ -11,6 +11,8 @@ import time
 STEPS = [
     "model-test",
     "signoff-function",
+    "eco1-signoff-function",
+    "eco1-bench-fails",
     "bench-sweep",
     "signoff-mutants",
     "reset-xcheck",

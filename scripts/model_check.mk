@@ -13,7 +13,7 @@ MODEL_CHECK_LIB       ?= $(HANDOFF_NAME)_%.lib
 MODEL_CHECK_SPEF_slow ?= $(HANDOFF_SPEF_slow)
 MODEL_CHECK_SPEF_typ  ?= $(HANDOFF_SPEF_typ)
 MODEL_CHECK_SPEF_fast ?= $(HANDOFF_SPEF_fast)
-MODEL_CHECK_LAYOUT    ?= $(FLOW_BUILD)/final.def
+MODEL_CHECK_LAYOUT    ?= $(HANDOFF_SOURCE)/final.def
 
 # Without the mode, its budgets and its models
 MODEL_CHECK = python3 $(MODEL_CHECK_ROOT)/scripts/model_check.py \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# run_bench.py : run every testbench run of design.json
+# run_bench.py : run every testbench run of a design file
 # =============================================================================
 
 import argparse
@@ -59,9 +59,10 @@ def main():
     parser.add_argument("--only", default=None, help="run name filter")
     parser.add_argument("--lint-only", action="store_true")
     parser.add_argument("--plusargs", default=None, help="one run with these plusargs instead of the listed runs")
+    parser.add_argument("--design", default="design.json", help="design file, from the project root")
     args = parser.parse_args()
 
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
     bench = design["bench"]
     os.makedirs(args.out, exist_ok=True)
 

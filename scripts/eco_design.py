@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+# =============================================================================
+# eco_design.py : design file of an ECO level, from the released one
+# =============================================================================
+#
+# The ECO level's RTL and bench are patched copies under the build folder;
+# its design file is the released one with every rtl/ and tb/ path moved
+# under that copy. Everything else (clocks, resets, runs, spec) is unchanged.
+
+import argparse
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--prefix", required=True, help="folder of the patched copy, from the project root")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    def moved(path):
+        if not (path.startswith("rtl/") or path.startswith("tb/")):
+            raise SystemExit(f"eco_design: {path} is neither in rtl/ nor in tb/")
+        return f"{args.prefix.rstrip('/')}/{path}"
+
+    count = 0
+    for section in (design, design["bench"]):
+        for key in ("files", "inc"):
+            section[key] = [moved(path) for path in section[key]]
+            count += len(section[key])
+    if count == 0:
+        raise SystemExit("eco_design: the design names no file")
+
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"eco_design: {count} files under {args.prefix}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
