@@ -1,21 +1,33 @@
 # ==============================================================================
-# equivalence.mk : equivalence of the placed netlist with the RTL
+# equivalence.mk : equivalence of the layout netlists with the RTL
 # ==============================================================================
 
-# The placement's netlist, scan chains included, against the RTL
-FLOW_EQUIVALENCE = $(FLOW_BUILD)/equivalence
-
-.PHONY: equivalence
-equivalence: $(FLOW_BUILD)/place.def
-	rm -rf $(FLOW_EQUIVALENCE)
-	mkdir -p $(FLOW_EQUIVALENCE)/in
-	cp $(FLOW_BUILD)/place.v $(FLOW_EQUIVALENCE)/in/netlist.v
-	cp -r $(FLOW_SYNTH)/stages $(FLOW_EQUIVALENCE)/in/stages
+# $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) RTL files
+define EQUIVALENCE_RUN
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(3) $(1)/in/stages
 	$(EQCHECK_REF_CMD) --top $(FLOW_TOP) $(addprefix --lib ,$(SYNTH_LIBS_SLOW)) \
-	  --findings $(FLOW_EQUIVALENCE)/in/reference.found -o $(FLOW_EQUIVALENCE)/in/reference.v \
-	  $(RTL_FILES) > $(FLOW_EQUIVALENCE)/reference.log 2>&1 || { tail -20 $(FLOW_EQUIVALENCE)/reference.log; exit 1; }
-	$(file >$(FLOW_BUILD)/equivalence.yaml,$(call EQCHECK_JOB,in/reference.v,in/netlist.v,in/stages,$(SYNTH_LIBS_SLOW)))
-	cp $(FLOW_BUILD)/equivalence.yaml $(FLOW_EQUIVALENCE)/job.yaml
-	cd $$(realpath $(FLOW_EQUIVALENCE)) && $(EQCHECK_CMD) job.yaml > run.log 2>&1 \
+	  --findings $(1)/in/reference.found -o $(1)/in/reference.v \
+	  $(4) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	$(file >$(1).yaml,$(call EQCHECK_JOB,in/reference.v,in/netlist.v,in/stages,$(SYNTH_LIBS_SLOW)))
+	cp $(1).yaml $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQCHECK_CMD) job.yaml > run.log 2>&1 \
 	  || { grep "$(EQCHECK_VERDICT)" run.log || tail -20 run.log; exit 1; }
-	@grep "$(EQCHECK_VERDICT)" $(FLOW_EQUIVALENCE)/run.log
+	@grep "$(EQCHECK_VERDICT)" $(1)/run.log
+endef
+
+# The placement's netlist, scan chains included, against the released RTL,
+# and the ECO 1 layout's netlist against the patched RTL
+FLOW_EQUIVALENCE = $(FLOW_BUILD)/equivalence
+ECO1_EQUIVALENCE = $(ECO1_FLOW)/equivalence
+
+.PHONY: equivalence equivalence-placed eco1-equivalence
+equivalence: equivalence-placed eco1-equivalence
+
+equivalence-placed: $(FLOW_BUILD)/place.def
+	$(call EQUIVALENCE_RUN,$(FLOW_EQUIVALENCE),$(FLOW_BUILD)/place.v,$(FLOW_SYNTH)/stages,$(RTL_FILES))
+
+eco1-equivalence: $(ECO1_FLOW)/final.def
+	$(call EQUIVALENCE_RUN,$(ECO1_EQUIVALENCE),$(ECO1_FLOW)/final.v,$(ECO1_SYNTH)/synth/stages,$(ECO1_RTL))
