@@ -196,3 +196,7 @@ eco1-drc-extra: eco1-gds eco1-config
 	    $(ECO1_ROOT)/$(ECO1_CFG) > $(ECO1_ROOT)/$(ECO1_EXTRA_CFG)
 	@grep -qx 'extra_rules = true' $(ECO1_ROOT)/$(ECO1_EXTRA_CFG) || { echo "eco1-drc-extra: no [decks] block to turn"; exit 1; }
 	cd $(ECO1_ROOT) && $(SIGNOFF) run $(ECO1_EXTRA_CFG) -j $(CHECKS_THREADS) --only drc --out build/signoff/eco1_drc_extra
+
+# The failing case of each check that ECO 1 adds
+.PHONY: eco1-fails
+eco1-fails: eco1-bench-fails eco1-formal-fails

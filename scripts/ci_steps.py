@@ -13,6 +13,8 @@ STEPS = [
     "signoff-function",
     "eco1-signoff-function",
     "eco1-bench-fails",
+    "eco1-formal",
+    "eco1-formal-fails",
     "bench-sweep",
     "signoff-mutants",
     "reset-xcheck",
