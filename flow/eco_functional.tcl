@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
 # pins and ports; anything that it names and the layout lacks stops the stage.
 set ::touched [dict create]
 set ::added_cells {}
+set ::new_nets [dict create]
 
 proc touch { net } {
   if { $net ne "NULL" } {
@@ -75,6 +76,7 @@ proc reference { kind args } {
       set net [$::block findNet [lindex $args 0]]
       if { $net eq "NULL" } {
         set net [odb::dbNet_create $::block [lindex $args 0]]
+        dict set ::new_nets [lindex $args 0] 1
       }
     }
     net {
@@ -227,9 +229,10 @@ foreach name [lsort $removed] {
 # Placement of the new cells
 # ------------------------------------------------------------------------------
 
-# Each new cell starts at the mean of its placed neighbours, twice over so
-# that cells between new cells follow; legalisation then moves new cells
-# alone, since every released cell is locked.
+# Each new cell starts at the mean of its placed neighbours, three times over
+# so that cells between new cells follow. On a released net only the driver
+# or the port counts, since its other loads may lie anywhere. Legalisation then moves new
+# cells alone, because every released cell is locked.
 proc pin_point { iterm } {
   set inst [$iterm getInst]
   if { [$inst getPlacementStatus] eq "NONE" } {
@@ -249,8 +252,14 @@ foreach pass { 1 2 3 } {
       if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } {
         continue
       }
+      set released [expr { ![dict exists $::new_nets [$net getName]] }]
+      foreach port [$net getBTerms] {
+        set box [$port getBBox]
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
       foreach other [$net getITerms] {
-        if { [$other getInst] eq $inst } {
+        if { [$other getInst] eq $inst || ($released && ![$other isOutputSignal]) } {
           continue
         }
         set point [pin_point $other]
