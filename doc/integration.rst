@@ -31,8 +31,15 @@ outline.
 2 Hand-off views
 ================
 
-``make handoff`` writes the views below into ``build/handoff/`` from the layout that run r10
-signed off. They follow that layout only, and they are written again after any change of it.
+``make handoff`` writes the views below into ``build/handoff/`` from the layout of release 1.1,
+which ECO 1 made from the layout that run r10 signed off (run r13). They follow that layout only,
+and they are written again after any change of it.
+
+ECO 1 changed only the scrub walk's next-state logic. It added 94 cells and removed 45, moved no
+cell, and kept the ports, pins, outline, clock trees and scan chains as they were. The figures of
+the r10 layout in these notes therefore hold for release 1.1 unless a table names another run.
+Release 1.0's views can still be made with ``make handoff HANDOFF_SOURCE=build/flow
+HANDOFF_BUILD=build/handoff_v10``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -517,7 +524,7 @@ interface (section 6). The rules that concern the chip are these.
 7.1 Corners and parasitics
 --------------------------
 
-Every view was made from the layout of run r10 at the three corners listed below. The kit's
+Every view was made from the layout of release 1.1 at the three corners listed below. The kit's
 extraction rules hold one nominal set of wire models. The typical SPEF is that extraction, and
 the slow and fast SPEF scale its wire capacitance by 1.12 and 0.88 as the sign-off's maximum and
 minimum RC corners do, with the resistance unscaled. Each model was written in a session with

@@ -138,13 +138,23 @@ the kit's deck.
      - 0
      - 709,775
      - ``r12_release.rst``
+   * - r13
+     - ECO 1 on the r12 layout, sign-off PASS
+     - +0.720
+     - 0
+     - +0.042
+     - 
+     - 0
+     - 710,241
+     - ``r13_eco1.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
 Pictures of the placed and routed layouts are ``place_r01.png`` (r01),
 ``place_r04.png`` and ``route_r04.png`` (r04), ``place_r05.png`` and
 ``route_r05.png`` (r05), ``route_r06.png`` (r06), ``route_r07.png`` (r07) and
-``route_r10.png`` (r10). Run r08 is synthesis only, r10 signs off the
+``route_r10.png`` (r10) and ``route_r13.png`` (r13). Run r08 is synthesis only, r10 signs off the
 layout of r09, r11 writes and checks the hand-off views of that layout, and r12 rebuilds it
-byte for byte from a clean clone for release 1.0. ``signoff.csv`` holds the figures of r10's sign-off run,
-against which the record check holds later runs.
+byte for byte from a clean clone for release 1.0. Run r13 changes that layout by ECO 1 into
+release 1.1's. ``signoff.csv`` holds the figures of r10's sign-off run under ``mctl`` and of
+r13's under ``mctl_eco1``, against which the record check holds later runs of each level.

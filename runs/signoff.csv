@@ -18,3 +18,22 @@ mctl,setup_slack_ns,0.720256
 mctl,synth_cells,25825
 mctl,timed_endpoints,40230
 mctl,wire_length_um,2.38377e+06
+mctl_eco1,bench_seq_read_end_ns,151685
+mctl_eco1,bench_seq_read_pct,98
+mctl_eco1,bench_seq_read_pct_failed_device,95
+mctl_eco1,bench_seq_read_start_ns,119994
+mctl_eco1,bench_token_margin_fast_ps,2504
+mctl_eco1,bench_token_margin_slow_ps,2380
+mctl_eco1,cell_area_um2,710241
+mctl_eco1,core_area_um2,2.71371e+06
+mctl_eco1,die_area_um2,2.83924e+06
+mctl_eco1,excepted_endpoints,17718
+mctl_eco1,exceptions,53
+mctl_eco1,hold_slack_ns,0.042245
+mctl_eco1,max_delays_ns,7.5
+mctl_eco1,period_ns,7.5
+mctl_eco1,power_mw,25.8436
+mctl_eco1,setup_slack_ns,0.720255
+mctl_eco1,synth_cells,25853
+mctl_eco1,timed_endpoints,40231
+mctl_eco1,wire_length_um,2.39317e+06
