@@ -18,6 +18,15 @@ def   = "build/flow/final.def"
 gds   = "build/flow/results/ihp-sg13g2/mctl/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Simulation models
+# ------------------------------------------------------------------------------
+
+# The tap select muxes of the delay segments take their corner's delays from
+# the bench, so that the delay lines span the periods they measure
+[sim]
+models = ["tb/mctl_tb_delay_cells.sv"]
+
+# ------------------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------------------
 
@@ -132,7 +141,7 @@ reason = "CTRL.ENABLE and CTRL.INJ_ARM, levels that software changes"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_launch.u_exec.tok_rise", "u_launch.u_exec.tok_fall"]
-reason = "read token toggles, at least eight clk_mem cycles apart"
+reason = "read token toggles, at least eight clk_mem cycles apart, into each lane's synchronisers directly and through the lane's delay segments"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -169,6 +178,16 @@ reason = "settings that the clk_mem copies load only while ENABLE (INJECT: INJ_A
 scheme = "static"
 from   = ["u_launch.cal_mode", "u_launch.cal_measure", "u_launch.cal_trial", "u_launch.cal_choose"]
 reason = "calibration controls, changed only between calibration steps while no token or read data is in flight"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_launch.u_delay.lane_select"]
+reason = "lane delay segment select, loaded once when the master line has been measured, before the phase measurement starts, and held until the next calibration"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_launch.u_delay.code", "u_launch.u_delay.dline_fail"]
+reason = "delay line results, set before the pattern write and read in clk_core only after CAL_DONE has crossed"
 
 [[crossing]]
 scheme = "static"
