@@ -902,11 +902,11 @@ follow the contents of the chains while they shift, the SDRAM command pins inclu
 10 Not checked
 ==============
 
-The items below were not checked on the layout of run r10, and the chip must cover them itself.
+The items below were not checked on the layout of release 1.1, and the chip must cover them itself.
 
 - Metal density. The block has no metal fill and its density rules were not run, so the chip's
   fill and density check must cover the outline.
-- The kit's extra DRC rules, which found no marker on two earlier layouts and have not run to an
-  end on this one (run r12). The SRAMs are black boxes in DRC and LVS.
+- The inside of the SRAMs, which are black boxes in DRC and LVS. The kit's extra DRC rules found
+  no marker on this layout and on release 1.0's (run r14).
 - Crosstalk, current density in the grid, and dynamic IR drop.
 - Scan capture timing. No test patterns are part of the hand-off.

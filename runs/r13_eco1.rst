@@ -222,7 +222,8 @@ path of the measurement is not exercised by the bench.
 8 Not run or not checked
 ========================
 
-- The kit's extra DRC rules and density rules, in this run (runs/r14_release.rst).
+- The kit's extra DRC rules, which run r14 ran on both layouts with no marker, and the density
+  rules, which were not run.
 - The release 1.0 sign-off configuration was not run again here. Its layout was rebuilt byte for
   byte, and the clean clone of run r14 runs it.
 - ECO 1's bench check was run on netlists only through the sign-off's gate-level simulation.

@@ -147,6 +147,15 @@ the kit's deck.
      - 0
      - 710,241
      - ``r13_eco1.rst``
+   * - r14
+     - release 1.1 from clean clones, sign-off PASS; extra DRC rules on both layouts
+     - +0.720
+     - 0
+     - +0.042
+     - 
+     - 0
+     - 710,241
+     - ``r14_release.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
@@ -156,5 +165,5 @@ Pictures of the placed and routed layouts are ``place_r01.png`` (r01),
 ``route_r10.png`` (r10) and ``route_r13.png`` (r13). Run r08 is synthesis only, r10 signs off the
 layout of r09, r11 writes and checks the hand-off views of that layout, and r12 rebuilds it
 byte for byte from a clean clone for release 1.0. Run r13 changes that layout by ECO 1 into
-release 1.1's. ``signoff.csv`` holds the figures of r10's sign-off run under ``mctl`` and of
+release 1.1's, and r14 rebuilds both layouts from clean clones for release 1.1. ``signoff.csv`` holds the figures of r10's sign-off run under ``mctl`` and of
 r13's under ``mctl_eco1``, against which the record check holds later runs of each level.
