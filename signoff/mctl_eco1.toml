@@ -262,7 +262,8 @@ max    = 45
 figure = "cells_resized"
 max    = 0
 
-# Nets of the new and removed pins and the router's neighbours (first round: 262)
+# Nets of the new and removed pins and the router's neighbours (first round:
+# 258; 262 once the new cells were placed at their drivers, run r13)
 [[goal]]
 figure = "nets_rerouted"
 max    = 262
