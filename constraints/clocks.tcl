@@ -3,6 +3,26 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+# Release 1.x bounds every crossing at 7.5 ns, its clk_core period. The files
+# of the 160 MHz grade (func_160.sdc, shift_160.sdc, flow_160.sdc) name a
+# grade before they read release 1.x's: clk_core's period in the functional
+# modes and the crossing bound. The name is used up here, so that a file read
+# later in the same session starts from release 1.x again.
+namespace eval mctl {
+  variable crossing_bound 7.5
+  if {[info exists grade]} {
+    if {$mode ne "shift"} {
+      dict set period clk_core [dict get $grade clk_core]
+    }
+    set crossing_bound [dict get $grade crossing_bound]
+    unset grade
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Board and chip clocks
 # ------------------------------------------------------------------------------
 

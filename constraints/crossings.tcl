@@ -12,10 +12,11 @@ proc ::mctl::cells {patterns} {
   return $found
 }
 
-# A crossing keeps a setup bound from the launching clock pin that is shorter
-# than every capture period, and has no hold check.
+# A crossing keeps a setup bound from the launching clock pin that is no
+# longer than every capture period (clocks.tcl sets it for the grade), and
+# has no hold check.
 proc ::mctl::crossing {from to} {
-  set_max_delay 7.5 -ignore_clock_latency -from $from -to $to
+  set_max_delay $::mctl::crossing_bound -ignore_clock_latency -from $from -to $to
   set_false_path -hold -from $from -to $to
 }
 
@@ -26,7 +27,7 @@ proc ::mctl::crossing {from to} {
 # The three resets assert asynchronously and are released through two-flop
 # synchronisers in every domain. In test mode they reach the registers directly.
 set resets [get_ports {rst_core_n rst_mem_n hresetn}]
-set_max_delay 7.5 -ignore_clock_latency -from $resets
+set_max_delay $::mctl::crossing_bound -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ------------------------------------------------------------------------------

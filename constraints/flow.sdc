@@ -30,7 +30,7 @@ source $::mctl::folder/clocks.tcl
 # a start, which the core clock gives.
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay 0.0 -clock clk_core $test_controls
-set_max_delay 7.5 -ignore_clock_latency -from $test_controls
+set_max_delay $::mctl::crossing_bound -ignore_clock_latency -from $test_controls
 set_false_path -hold -from $test_controls
 
 source $::mctl::folder/boundary.tcl
