@@ -44,6 +44,10 @@ PIN_SIDES = [
 PASS_THROUGH = {"A": ("X", "Y"), "CLK": ("GCLK",)}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
+SPARE_PREFIX = "spare_"
+FLOP = re.compile(r"sg13g2_s?df")
+TIE_OUTPUTS = {("sg13g2_tielo", "L_LO"), ("sg13g2_tiehi", "L_HI")}
+
 
 # ------------------------------------------------------------------------------
 # Readers
@@ -79,6 +83,28 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    """Signal pins of every cell as name to direction."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro, pin = words[1], None
+                pins[macro] = {}
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pins[macro].pop(pin, None)
+                pin = None
+            elif macro and pin and words == ["END", pin]:
+                pin = None
+    return pins
+
+
 def statements(lines, start, end):
     """Yields the '- ... ;' statements of one DEF section as word lists."""
     inside, words = False, []
@@ -97,7 +123,7 @@ def statements(lines, start, end):
 
 def read_def(path):
     lines = open(path).read().splitlines()
-    design = {"die": [], "rows": [], "components": {}, "pins": {}, "blockages": [],
+    design = {"die": [], "rows": [], "components": {}, "pins": {}, "pin_ports": {}, "blockages": [],
               "nets": {}, "routed_layers": set(), "scale": 1000.0}
     for line in lines:
         words = line.split()
@@ -133,6 +159,7 @@ def read_def(path):
                 at = words.index(keyword)
                 place = (float(words[at + 2]) / scale, float(words[at + 3]) / scale)
         design["pins"][name] = (use, layers, place)
+        design["pin_ports"][name] = pin_ports(words, scale)
 
     for words in statements(lines, "BLOCKAGES", "END BLOCKAGES"):
         if words[1] == "PLACEMENT" and "RECT" in words:
@@ -149,6 +176,29 @@ def read_def(path):
                     and not words[i + 1].startswith("("):
                 design["routed_layers"].add(words[i + 1])
     return design
+
+
+def pin_ports(words, scale):
+    """Each port of a DEF pin as its shapes, location and orientation."""
+    items, item = [], []
+    for word in words[2:] + ["+"]:
+        if word == "+":
+            if item:
+                items.append(item)
+            item = []
+        elif word != ";":
+            item.append(word)
+    ports = []
+    for item in items:
+        if item[0] == "PORT" or (not ports and item[0] in ("LAYER", "POLYGON", "VIA", "PLACED", "FIXED", "COVER")):
+            ports.append({"shapes": [], "location": None, "orientation": None})
+        if item[0] in ("LAYER", "POLYGON", "VIA"):
+            ports[-1]["shapes"].append(tuple(f"{float(word) / scale:g}" if re.fullmatch(r"-?\d+", word) else word
+                                             for word in item))
+        elif item[0] in ("PLACED", "FIXED", "COVER"):
+            ports[-1]["location"] = (float(item[2]) / scale, float(item[3]) / scale)
+            ports[-1]["orientation"] = item[5]
+    return ports
 
 
 # ------------------------------------------------------------------------------
@@ -218,6 +268,10 @@ def covered(box, blockages):
 # Checks
 # ------------------------------------------------------------------------------
 
+def counted(number, noun):
+    return f"{number:,} {noun}{'' if number == 1 else 's'}"
+
+
 class Report:
     def __init__(self):
         self.failed = 0
@@ -253,16 +307,21 @@ def check_outline(report, design, settings):
                 f"{len(design['rows'])} rows inside CORE_AREA")
 
 
-def check_utilization(report, design, sizes, settings):
+def check_utilization(report, design, placed, sizes, settings):
     width, height, wall, notch, core = outline(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - (width - wall) * notch
     used = sum(sizes[master][0] * sizes[master][1]
-               for master, _ in design["components"].values()
-               if not master.startswith(("sg13g2_fill", "sg13g2_decap")))
-    percent = 100.0 * used / core_area
+               for name, (master, _) in design["components"].items()
+               if not master.startswith(("sg13g2_fill", "sg13g2_decap")) and not name.startswith(SPARE_PREFIX))
+
+    # Spares come after global placement, so only the placed layout has them
+    spares = [master for name, (master, _) in placed["components"].items() if name.startswith(SPARE_PREFIX)]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares)
+    percent = 100.0 * (used + spare_area) / core_area
     ceiling = 100.0 * float(settings["PLACE_DENSITY"])
     report.item(percent <= ceiling, "utilization",
                 f"{percent:.1f}% of {core_area / 1e6:.3f} mm2 at the frozen outline, "
+                f"{100.0 * used / core_area:.1f}% without the {len(spares)} spare cells ({spare_area:,.0f} um2), "
                 f"at most {ceiling:.0f}% for the placement density")
 
 
@@ -364,7 +423,7 @@ def check_layers(report, design, settings):
     report.item(not high_wires, "layers", f"signal wires on {sorted(high_wires) or 'signal layers only'}")
 
 
-def check_scan(report, design):
+def check_scan(report, design, lef_pins, sizes):
     masters = {name: master for name, (master, _) in design["components"].items()}
     net_of = {}
     for net, pins in design["nets"].items():
@@ -374,17 +433,19 @@ def check_scan(report, design):
     def loads(net):
         return [(inst, pin) for inst, pin in design["nets"].get(net, []) if pin not in OUTPUT_PINS]
 
-    def follow(net, wanted, inverted=False):
+    def follow(net, wanted, inverted=False, seen=None):
         """Loads of the net through buffers and inverter pairs that match wanted."""
+        if seen is not None and net:
+            seen.add(net)
         found = []
         for inst, pin in loads(net):
             master = masters.get(inst, "")
             if wanted(inst, pin) and not inverted:
                 found.append((inst, pin))
             elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
-                found += follow(net_of.get((inst, "X")), wanted, inverted)
+                found += follow(net_of.get((inst, "X")), wanted, inverted, seen)
             elif re.match(r"sg13g2_inv", master) and pin == "A":
-                found += follow(net_of.get((inst, "Y")), wanted, not inverted)
+                found += follow(net_of.get((inst, "Y")), wanted, not inverted, seen)
         return found
 
     def clock_port(inst):
@@ -401,23 +462,26 @@ def check_scan(report, design):
             net, hops = net_of.get((inst, source)), hops + 1
         return None
 
-    flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
-    plain = [name for name, master in masters.items() if re.match(r"sg13g2_dfrbpq?_", master)]
-    is_scan_data = lambda inst, pin: inst in flops and pin == "SCD"
-    chains, reached = 0, set()
+    # Spares are traced like any cell but held to their own rules below
+    spares = {name for name in masters if name.startswith(SPARE_PREFIX)}
+    scan_flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdf")}
+    flops = scan_flops - spares
+    plain = [name for name, master in masters.items() if re.match(r"sg13g2_dfrbpq?_", master) and name not in spares]
+    is_scan_data = lambda inst, pin: inst in scan_flops and pin == "SCD"
+    chains, reached, chain_nets = 0, set(), set()
     for index in range(SCAN_CHAINS):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
         order = []
         while net:
-            step = follow(net, is_scan_data)
+            step = follow(net, is_scan_data, seen=chain_nets)
             if len(step) != 1:
                 break
             order.append(step[0][0])
             net = net_of.get((step[0][0], "Q"))
         scan_out = lambda inst, pin: inst == "PIN" and pin.startswith("scan_out")
-        ends = [pin for inst, pin in follow(net, scan_out)]
+        ends = [pin for inst, pin in follow(net, scan_out, seen=chain_nets)]
         for inst, pin in follow(net, lambda inst, pin: masters.get(inst, "").startswith("sg13g2_and2")):
-            ends += [pin for _, pin in follow(net_of.get((inst, "X")), scan_out)]
+            ends += [pin for _, pin in follow(net_of.get((inst, "X")), scan_out, seen=chain_nets)]
         clocks = {clock_port(flop) for flop in order}
         good = bool(order) and ends == [f"scan_out[{index}]"] and len(clocks) == 1 and None not in clocks \
             and not SYNC_FIRST_STAGE.search(order[-1])
@@ -427,8 +491,87 @@ def check_scan(report, design):
                     f"{index}: {len(order)} flops, clock {'/'.join(sorted(map(str, clocks)))}, "
                     f"ends at {ends or 'nothing'}" + (f" from {order[-1]}" if order else ""))
     report.item(chains == SCAN_CHAINS, "scan chains", f"{chains} of {SCAN_CHAINS} complete")
-    report.item(reached == flops and not plain, "scan chains",
-                f"{len(reached)} of {len(flops)} scan flops on chains, {len(plain)} flops without scan")
+    report.item(reached - spares == flops and not plain, "scan chains",
+                f"{len(reached - spares)} of {len(flops)} scan flops on chains, {len(plain)} flops without scan")
+
+    # Spares: off the chains, every input on a tie cell's net, outputs open
+    def tied(net):
+        drivers = [(inst, pin) for inst, pin in design["nets"].get(net, [])
+                   if inst == "PIN" or lef_pins[masters[inst]].get(pin) != "INPUT"]
+        return bool(drivers) and all(inst != "PIN" and (masters[inst], pin) in TIE_OUTPUTS for inst, pin in drivers)
+
+    on_chain = sorted((reached & spares) | {inst for net in chain_nets
+                                            for inst, _ in design["nets"].get(net, []) if inst in spares})
+    untied, driving = [], []
+    for name in sorted(spares):
+        for pin, direction in lef_pins[masters[name]].items():
+            net = net_of.get((name, pin))
+            if direction == "INPUT" and not tied(net):
+                untied.append(f"{name} {pin}")
+            elif direction != "INPUT" and net:
+                others = [(inst, other) for inst, other in design["nets"][net] if (inst, other) != (name, pin)]
+                if (masters[name], pin) in TIE_OUTPUTS:
+                    others = [(inst, other) for inst, other in others if inst not in spares]
+                if others:
+                    driving.append(f"{name} {pin}")
+    spare_flops = sum(1 for name in spares if FLOP.match(masters[name]))
+    area = sum(sizes[masters[name]][0] * sizes[masters[name]][1] for name in spares)
+    faults = [f"{counted(len(on_chain), 'cell')} on a chain ({', '.join(on_chain[:3])})" if on_chain
+              else "none on a chain",
+              f"{counted(len(untied), 'input')} not tied ({', '.join(untied[:3])})" if untied
+              else "every input tied",
+              f"{counted(len(driving), 'output')} connected ({', '.join(driving[:3])})" if driving
+              else "outputs open"]
+    report.item(not on_chain and not untied and not driving, "spare cells",
+                f"{counted(len(spares), 'cell')}, {counted(spare_flops, 'flop')}, {area:,.0f} um2, "
+                + ", ".join(faults))
+
+
+def check_pin_copy(report, design, reference, reference_name):
+    """Signal pins and their order against a reference layout."""
+    def signal_pins(layout):
+        return [name for name, (use, _, _) in layout["pins"].items() if use not in ("POWER", "GROUND")]
+
+    def difference(ours, theirs):
+        if len(ours) != len(theirs):
+            return f"{len(ours)} ports, reference {len(theirs)}"
+        for port, other in zip(ours, theirs):
+            layers = [shape[1] for shape in port["shapes"]]
+            other_layers = [shape[1] for shape in other["shapes"]]
+            for what, mine, wanted in (("layer", layers, other_layers),
+                                       ("shape", port["shapes"], other["shapes"]),
+                                       ("location", port["location"], other["location"]),
+                                       ("orientation", port["orientation"], other["orientation"])):
+                if mine != wanted:
+                    return f"{what} {fmt(mine)}, reference {fmt(wanted)}"
+        return None
+
+    def fmt(value):
+        if isinstance(value, tuple) and all(isinstance(number, float) for number in value):
+            return "({:.3f}, {:.3f}) um".format(*value)
+        if isinstance(value, list):
+            return " ".join(" ".join(shape) if isinstance(shape, tuple) else shape for shape in value)
+        return str(value)
+
+    ours, theirs = signal_pins(design), signal_pins(reference)
+    differences = []
+    for name in theirs:
+        text = difference(design["pin_ports"][name], reference["pin_ports"][name]) \
+            if name in design["pins"] else "missing"
+        if text:
+            differences.append(f"{name} {text}")
+    differences += [f"{name} not in the reference" for name in ours if name not in reference["pins"]]
+
+    # Order of the PINS entries that both layouts have
+    common = [name for name in ours if name in reference["pins"]]
+    wanted = [name for name in theirs if name in design["pins"]]
+    moved = next((index for index, (mine, other) in enumerate(zip(common, wanted)) if mine != other), None)
+    if moved is not None:
+        differences.append(f"{common[moved]} out of order, entry {ours.index(common[moved]) + 1} "
+                           f"where the reference has {wanted[moved]}")
+    report.item(not differences, "pins",
+                f"{len(ours)} pins equal to {reference_name}" if not differences else
+                f"{counted(len(differences), 'pin')} differing from {reference_name}, first {differences[0]}")
 
 
 # ------------------------------------------------------------------------------
@@ -441,20 +584,24 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of cells and SRAMs")
+    parser.add_argument("--pins-from", metavar="DEF", help="layout whose signal pins the placed DEF must keep")
     args = parser.parse_args()
 
     report = Report()
     try:
         settings = read_settings(args.settings)
         sizes = read_lef_sizes(args.lef)
+        lef_pins = read_lef_pins(args.lef)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
         check_outline(report, placed, settings)
-        check_utilization(report, floorplan, sizes, settings)
+        check_utilization(report, floorplan, placed, sizes, settings)
         check_macros(report, placed, sizes, settings)
         check_pins(report, placed, sizes)
         check_layers(report, placed, settings)
-        check_scan(report, placed)
+        check_scan(report, placed, lef_pins, sizes)
+        if args.pins_from:
+            check_pin_copy(report, placed, read_def(args.pins_from), args.pins_from)
     except (OSError, KeyError, ValueError, IndexError, TypeError) as error:
         report.item(False, "check", f"could not run: {type(error).__name__} {error}")
     print(f"{'FAIL' if report.failed else 'PASS'} floorplan: {report.failed} failed")

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import decimal
 import fnmatch
 import re
 import sys
@@ -168,6 +169,88 @@ def read_lef(path, units):
     for value in pins.values():
         value["shapes"].sort()
     return pins, obstructions
+
+
+def lef_statements(path):
+    """Statements of a LEF, each a list of words. A statement ends at its
+    semicolon, or at the end of its line where it opens or closes a block."""
+    blocks = ("MACRO", "PIN", "PORT", "OBS", "END", "UNITS", "PROPERTYDEFINITIONS", "LAYER", "VIA",
+              "VIARULE", "SITE", "SPACING", "NONDEFAULTRULE")
+    statements = []
+    current = []
+    for line in open(path):
+        for word in re.findall(r'"[^"]*"|;|[^\s;]+', line.split("#")[0]):
+            if word == ";":
+                statements.append(current)
+                current = []
+            else:
+                current.append(word)
+        if current and current[0] in blocks:
+            statements.append(current)
+            current = []
+    if current:
+        raise ViewError(f"{path} ends inside a statement: {' '.join(current)}")
+    return statements
+
+
+def number(word):
+    """A LEF number written one way, so that 68.06 and 68.060 are equal."""
+    try:
+        return format(decimal.Decimal(word).normalize(), "f")
+    except decimal.InvalidOperation:
+        return word
+
+
+def read_lef_pins(path):
+    """Each pin's direction, use, other statements and ports, antenna figures left out."""
+    pins = {}
+    macros = 0
+    pin = port = layer = None
+    obstruction = False
+    for words in lef_statements(path):
+        head = words[0]
+        if head == "MACRO":
+            macros += 1
+        elif obstruction:
+            obstruction = head != "END"
+        elif head == "OBS":
+            obstruction = True
+        elif pin is None and head == "PIN":
+            pin = words[1]
+            if pin in pins:
+                raise ViewError(f"{path} has pin {pin} twice")
+            pins[pin] = {"DIRECTION": None, "USE": "SIGNAL", "other": [], "ports": []}
+        elif pin is None:
+            continue
+        elif port is not None and head == "END":
+            pins[pin]["ports"].append(sorted(port))
+            port = layer = None
+        elif port is not None and head == "LAYER":
+            layer = " ".join(words[1:])
+        elif port is not None:
+            if head in ("RECT", "POLYGON") and layer is None:
+                raise ViewError(f"{path} pin {pin} has a {head} before its LAYER")
+            port.append((layer or "", head, tuple(number(word) for word in words[1:])))
+        elif head == "PORT":
+            port = []
+        elif words == ["END", pin]:
+            pin = None
+        elif head == "END":
+            raise ViewError(f"{path} pin {pin} ends as {words[1]}")
+        elif head in ("DIRECTION", "USE") and len(words) == 2:
+            pins[pin][head] = words[1]
+        elif not head.startswith("ANTENNA"):
+            pins[pin]["other"].append(" ".join(number(word) for word in words))
+    if macros != 1:
+        raise ViewError(f"{path} holds {macros} macros, not one")
+    if pin is not None or port is not None:
+        raise ViewError(f"{path} ends inside pin {pin}")
+    if not pins:
+        raise ViewError(f"{path} has no pins")
+    for value in pins.values():
+        value["ports"].sort()
+        value["other"].sort()
+    return pins
 
 
 # ------------------------------------------------------------------------------
@@ -434,6 +517,45 @@ def check_sides(lef_pins, points, units):
     return report(not wrong, "sides", detail)
 
 
+def pin_difference(name, pin, reference):
+    """First way in which a pin differs from the reference's, or None."""
+    if pin is None:
+        return f"{name} is missing"
+    if reference is None:
+        return f"{name} is not in the reference"
+    for field in ("DIRECTION", "USE"):
+        if pin[field] != reference[field]:
+            return f"{name} {field.lower()} {pin[field]}, reference {reference[field]}"
+    if pin["other"] != reference["other"]:
+        extra = sorted(set(pin["other"]) ^ set(reference["other"]))
+        return f"{name} statement {extra[0] if extra else 'repeated'} differs"
+    if len(pin["ports"]) != len(reference["ports"]):
+        return f"{name} has {len(pin['ports'])} ports, reference {len(reference['ports'])}"
+    for index, (port, wanted) in enumerate(zip(pin["ports"], reference["ports"])):
+        if port != wanted:
+            added = sorted(set(port) - set(wanted))
+            removed = sorted(set(wanted) - set(port))
+            shape = added[0] if added else removed[0] if removed else None
+            where = "not in the reference" if added else "missing" if removed else "repeated"
+            if shape is None:
+                return f"{name} port {index + 1} repeats a shape"
+            layer, kind, values = shape
+            return f"{name} port {index + 1} {kind} {' '.join(values)} on {layer} {where}"
+    return None
+
+
+def check_pins_equal(lef_path, reference_path):
+    pins = read_lef_pins(lef_path)
+    reference = read_lef_pins(reference_path)
+    names = sorted(set(pins) | set(reference))
+    differences = [difference for difference in
+                   (pin_difference(name, pins.get(name), reference.get(name)) for name in names) if difference]
+    if differences:
+        return report(False, "pins equal",
+                      f"{len(differences)} of {len(names)} pins differ from {reference_path}, first {differences[0]}")
+    return report(True, "pins equal", f"{len(names)} pins equal to {reference_path}")
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -441,22 +563,31 @@ def check_sides(lef_pins, points, units):
 def main():
     parser = argparse.ArgumentParser(description="Holds the abstract and pin list to the final layout.")
     parser.add_argument("--lef", required=True, help="abstract of the block")
-    parser.add_argument("--def", dest="layout", required=True, help="final DEF of the block")
-    parser.add_argument("--pins", required=True, help="pin list")
-    parser.add_argument("--func-sdc", required=True, help="functional constraints as written for the views")
-    parser.add_argument("--shift-sdc", required=True, help="shift constraints as written for the views")
+    parser.add_argument("--def", dest="layout", help="final DEF of the block")
+    parser.add_argument("--pins", help="pin list")
+    parser.add_argument("--func-sdc", help="functional constraints as written for the views")
+    parser.add_argument("--shift-sdc", help="shift constraints as written for the views")
+    parser.add_argument("--pins-equal", metavar="REF.lef", help="abstract whose pins the abstract must equal")
     args = parser.parse_args()
+
+    # The layout checks need all four views; the pin comparison may run alone
+    views = [args.layout, args.pins, args.func_sdc, args.shift_sdc]
+    if any(views) and not all(views) or not any(views) and not args.pins_equal:
+        parser.error("give --def, --pins, --func-sdc and --shift-sdc together, or --pins-equal")
 
     failed = 0
     try:
-        units, points, def_pins, straps = read_def(args.layout)
-        lef_pins, obstructions = read_lef(args.lef, units)
-        failed += check_pins(lef_pins, def_pins)
-        failed += check_supplies(lef_pins, def_pins, straps)
-        failed += check_obstructions(obstructions, lef_pins, points)
-        modes = [("budget", read_sdc(args.func_sdc)), ("shift_budget", read_sdc(args.shift_sdc))]
-        failed += check_pin_list(args.pins, def_pins, lef_pins, points, units, modes)
-        failed += check_sides(lef_pins, points, units)
+        if all(views):
+            units, points, def_pins, straps = read_def(args.layout)
+            lef_pins, obstructions = read_lef(args.lef, units)
+            failed += check_pins(lef_pins, def_pins)
+            failed += check_supplies(lef_pins, def_pins, straps)
+            failed += check_obstructions(obstructions, lef_pins, points)
+            modes = [("budget", read_sdc(args.func_sdc)), ("shift_budget", read_sdc(args.shift_sdc))]
+            failed += check_pin_list(args.pins, def_pins, lef_pins, points, units, modes)
+            failed += check_sides(lef_pins, points, units)
+        if args.pins_equal:
+            failed += check_pins_equal(args.lef, args.pins_equal)
     except (OSError, ValueError, ViewError, csv.Error) as error:
         print(f"FAIL check: could not run: {type(error).__name__} {error}")
         failed += 1

@@ -18,6 +18,9 @@ CHECKS_VERILATOR ?= verilator
 # Views
 # ------------------------------------------------------------------------------
 
+# Functional constraints of the layout's grade
+CHECKS_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
+
 CHECKS_LEFS      = $(SYNTH_LEF_FILES)
 CHECKS_LIBS_SLOW = $(SYNTH_LIBS_SLOW)
 CHECKS_LIBS_TYP  = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -26,7 +29,7 @@ CHECKS_LIBS_FAST = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 TIMING_CORNERS = python3 $(CHECKS_ROOT)/scripts/timing_corners.py \
-                 --sdc $(CHECKS_ROOT)/constraints/func.sdc \
+                 --sdc $(CHECKS_SDC) \
                  --lefs $(CHECKS_LEFS) \
                  --slow-libs $(CHECKS_LIBS_SLOW) \
                  --fast-libs $(CHECKS_LIBS_FAST) \
@@ -76,6 +79,68 @@ scan-shift-fails: $(CHECKS_BUILD)/bad/scan_broken.def
 	@echo "scan_shift fails on $(notdir $<) as it should"
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Release 2.0 places tied spare cells after scan stitching and keeps release
+# 1.1's pins. The cases add spares to release 1.1's final layout, which is
+# read as found and never rebuilt from here (make eco1-gds first), and they
+# are made again on every call, so they never lag behind their base.
+SPARES_BASE      ?= $(ECO1_FLOW)/final.def
+SPARES_PINS_FROM ?= $(ECO1_FLOW)/final.def
+SPARES_FLOORPLAN ?= $(FLOW_BUILD)/floorplan.def
+SPARES_CASES      = $(CHECKS_BUILD)/spares
+
+SPARES_CHECK_FLOORPLAN = $(CHECK_FLOORPLAN) --floorplan $(SPARES_FLOORPLAN) --pins-from $(SPARES_PINS_FROM)
+
+.PHONY: checks-always g160-check-floorplan-fails g160-scan-shift-fails
+
+checks-always:
+
+$(SPARES_CASES)/spares.def: $(CHECKS_ROOT)/tests/cases/spares_add.tcl checks-always
+	@test -f $(SPARES_BASE) || { echo "spares: no layout $(SPARES_BASE)"; exit 1; }
+	@mkdir -p $(dir $@)
+	SPARES_LEFS="$(CHECKS_LEFS)" SPARES_DEF_IN=$(SPARES_BASE) SPARES_DEF_OUT=$@ \
+	$(CHECKS_OPENROAD) -no_init -exit $< > $(basename $@).log 2>&1
+
+# One functional flop off its chain, one spare input untied, one pin moved
+$(SPARES_CASES)/spares_%.def: $(SPARES_CASES)/spares.def $(CHECKS_ROOT)/tests/cases/spares_bad.tcl
+	SPARES_BAD_CASE=$* SPARES_LEFS="$(CHECKS_LEFS)" SPARES_DEF_IN=$< SPARES_DEF_OUT=$@ \
+	$(CHECKS_OPENROAD) -no_init -exit $(word 2,$^) > $(basename $@).log 2>&1
+
+# Each bad layout must fail its own item and no other
+g160-check-floorplan-fails: $(addprefix $(SPARES_CASES)/spares,.def _off_chain.def _untied.def _pin_moved.def)
+	@$(SPARES_CHECK_FLOORPLAN) --placed $< > $(SPARES_CASES)/check_floorplan.log || \
+	  { echo "check_floorplan failed $(notdir $<)"; exit 1; }
+	@grep -E "^PASS spare cells: [1-9]" $(SPARES_CASES)/check_floorplan.log || \
+	  { echo "check_floorplan found no spares in $(notdir $<)"; exit 1; }
+	@for fault in "off_chain:scan chains" "untied:spare cells" "pin_moved:pins"; do \
+	  layout=$${fault%%:*}; item=$${fault#*:}; log=$(SPARES_CASES)/check_floorplan_$$layout.log; \
+	  if $(SPARES_CHECK_FLOORPLAN) --placed $(SPARES_CASES)/spares_$$layout.def > $$log; then \
+	    echo "check_floorplan passed spares_$$layout.def"; exit 1; fi; \
+	  grep "^FAIL $$item:" $$log || { echo "check_floorplan missed the fault in spares_$$layout.def"; exit 1; }; \
+	  test $$(grep -c "^FAIL" $$log) -eq 2 || { echo "check_floorplan failed more than $$item"; exit 1; }; \
+	  grep -q "^[A-Z]* spare cells: [1-9]" $$log || { echo "check_floorplan printed no spares"; exit 1; }; \
+	done
+	@echo "check_floorplan fails on the three bad layouts with spares as it should"
+
+g160-scan-shift-fails: $(SPARES_CASES)/spares.def $(SPARES_CASES)/spares_off_chain.def
+	@$(SCAN_SHIFT) --layout $< --out $(SPARES_CASES)/scan_shift > $(SPARES_CASES)/scan_shift.log 2>&1 || \
+	  { echo "scan_shift failed $(notdir $<)"; exit 1; }
+	@grep -E "^spare cells [1-9][0-9]*, flops [1-9][0-9]*, on chains 0: PASS$$" $(SPARES_CASES)/scan_shift.log || \
+	  { echo "scan_shift found no spares in $(notdir $<)"; exit 1; }
+	@if $(SCAN_SHIFT) --layout $(word 2,$^) --out $(SPARES_CASES)/scan_shift_off_chain \
+	    > $(SPARES_CASES)/scan_shift_off_chain.log 2>&1; then \
+	  echo "scan_shift passed a functional flop off its chain"; exit 1; fi
+	@grep -E "^scan flops on chains [0-9]+, off chains 1: FAIL$$" $(SPARES_CASES)/scan_shift_off_chain.log || \
+	  { echo "scan_shift missed the flop off its chain"; exit 1; }
+	@grep -E "^spare cells [1-9][0-9]*, flops [1-9][0-9]*, on chains 0: PASS$$" $(SPARES_CASES)/scan_shift_off_chain.log || \
+	  { echo "scan_shift printed no spares"; exit 1; }
+	@grep -Eq "^scan_shift: [0-9]+ passed, 1 failed$$" $(SPARES_CASES)/scan_shift_off_chain.log || \
+	  { echo "scan_shift failed more than the flop off its chain"; exit 1; }
+	@echo "scan_shift fails on $(notdir $(word 2,$^)) as it should"
+
+# ------------------------------------------------------------------------------
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
 
@@ -102,9 +167,14 @@ reset-xcheck-fails:
 # Clock trees, lane pins and Gray buses
 # ------------------------------------------------------------------------------
 
+# The macro clock rule passes or fails only at CHECKS_MACRO_CLOCK = 1, which
+# release 2.0 sets. Releases 1.0 and 1.1 were not laid out to it.
+CHECKS_MACRO_CLOCK ?= 0
+
 clock-trees: $(CHECKS_DEF)
+	CHECK_MACRO_CLOCK=$(CHECKS_MACRO_CLOCK) \
 	$(TIMING_CORNERS) --script $(CHECKS_ROOT)/scripts/clock_trees.tcl --layout $< \
-	  --out $(CHECKS_BUILD)/clock_trees
+	  --out $(CHECKS_BUILD)/clock_trees --report $(CHECKS_BUILD)/clock_macros.rpt
 
 # The lane report goes to the chip top, which also times the typical corner
 lane-spread: $(CHECKS_DEF)
@@ -131,10 +201,19 @@ define checks_fails
 	@echo "$(1) fails on $(notdir $<) as it should"
 endef
 
-clock-trees-fails: $(CHECKS_BUILD)/bad/detoured.def
+# The detoured layout with the event log SRAM's clock pin detoured as well
+$(CHECKS_BUILD)/bad/macro_detoured.def: $(CHECKS_BUILD)/bad/detoured.def $(CHECKS_ROOT)/tests/cases/macro_clock_detour.tcl
+	@mkdir -p $(dir $@)
+	DETOUR_LEFS="$(CHECKS_LEFS)" DETOUR_DEF_IN=$< DETOUR_DEF_OUT=$@ \
+	$(CHECKS_OPENROAD) -no_init -exit $(word 2,$^) > $(basename $@).log 2>&1
+
+clock-trees-fails: export CHECK_MACRO_CLOCK = 1
+clock-trees-fails: $(CHECKS_BUILD)/bad/macro_detoured.def
 	$(call checks_fails,clock_trees,clk_core +skew,the detoured clk_core sink)
 	@grep -Eq "^(slow|fast) +clk_core +unmatched .*FAIL$$" $(CHECKS_BUILD)/bad/clock_trees.log || \
 	  { echo "clock_trees missed the clk_core flop behind a plain gate"; exit 1; }
+	@grep -Eq "^(slow|fast) +event_log\.A +macro lag .*FAIL$$" $(CHECKS_BUILD)/bad/clock_trees.log || \
+	  { echo "clock_trees missed the late event log SRAM clock"; exit 1; }
 
 lane-spread-fails: $(CHECKS_BUILD)/bad/detoured.def
 	$(call checks_fails,lane_spread,lane0 +spread,the detoured lane0 pin)

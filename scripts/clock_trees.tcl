@@ -122,4 +122,178 @@ foreach clock [dict keys $tree_limits] {
           [lindex $ordered 0 5] [lindex $ordered end 5]]
 }
 
+# ------------------------------------------------------------------------------
+# Macro clocks against their read registers
+# ------------------------------------------------------------------------------
+
+# Release 2.0 holds each SRAM's clock pin no later than the clock of its DOUT
+# registers, within the hold uncertainty. Earlier layouts were not built to
+# this rule, so it passes or fails only with CHECK_MACRO_CLOCK=1 and is
+# otherwise reported.
+set macro_rule "-"
+if { [info exists ::env(CHECK_MACRO_CLOCK)] } {
+  switch -- [string trim $::env(CHECK_MACRO_CLOCK)] {
+    ""      -
+    0       { }
+    1       { set macro_rule 0.05 }
+    default { error "CHECK_MACRO_CLOCK must be 0 or 1, not $::env(CHECK_MACRO_CLOCK)" }
+  }
+}
+
+# Clock pin of every flop, by cell name
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if { ![[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
+    dict lappend register_clocks [get_full_name $cell] $pin
+  }
+}
+
+# Rising arrivals at a pin from one clock, as {early late}
+proc macro_arrivals { pin clock edges } {
+  set found {}
+  foreach item [check_arrivals $pin $edges] {
+    lassign $item source edge transition early late
+    if { $source eq $clock && $transition eq "rise" } {
+      lappend found [list $early $late]
+    }
+  }
+  return $found
+}
+
+# Macro cells and their short names (the parent instance without u_)
+set block  [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    set name  [$inst getName]
+    set label [string map {\\ ""} $name]
+    regexp {([^.]+)\.[^.]+$} $label -> label
+    regsub {^u_} $label "" label
+    if { [dict exists $macros $label] } {
+      error "macros [dict get $macros $label] and $name share the label $label"
+    }
+    dict set macros $label $name
+  }
+}
+if { [dict size $macros] == 0 } {
+  error "no SRAM macro in the layout"
+}
+
+set macro_lines {}
+foreach label [lsort [dict keys $macros]] {
+  set name [dict get $macros $label]
+  set cell [sta::find_instance $name]
+  if { $cell eq "NULL" || $cell eq "" } {
+    error "macro $name is missing from the timing netlist"
+  }
+
+  # Clock and read data pins of each port
+  set clock_pins {}
+  set douts      {}
+  foreach pin [get_pins -of_objects $cell] {
+    set pin_name [get_property $pin lib_pin_name]
+    if { [regexp {^([AB])_CLK$} $pin_name -> port] } {
+      dict set clock_pins $port $pin
+    } elseif { [regexp {^([AB])_DOUT} $pin_name -> port] } {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if { $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        dict lappend douts $port $pin
+      }
+    }
+  }
+
+  set clocked 0
+  foreach port [lsort [dict keys $clock_pins]] {
+    set clock_pin [dict get $clock_pins $port]
+    set sources {}
+    foreach item [check_arrivals $clock_pin $edges] {
+      lassign $item source edge transition
+      if { $transition eq "rise" } {
+        dict set sources $source 1
+      }
+    }
+    if { [dict size $sources] == 0 } {
+      puts "Check: macro $label port $port has no clock"
+      continue
+    }
+    if { [dict size $sources] > 1 } {
+      error "clock pin [get_full_name $clock_pin] is reached by [join [dict keys $sources] {, }]"
+    }
+    set clock [lindex [dict keys $sources] 0]
+    incr clocked
+    if { ![dict exists $douts $port] } {
+      puts "Check: macro $label port $port on $clock has no read data in use"
+      continue
+    }
+
+    # Registers that the read data reaches through logic alone
+    set registers {}
+    foreach end [get_fanout -from [dict get $douts $port] -endpoints_only] {
+      set owner [get_full_name [get_cells -of_objects $end]]
+      if { [dict exists $register_clocks $owner] } {
+        dict set registers $owner 1
+      }
+    }
+    if { [dict size $registers] == 0 } {
+      error "read data of $name port $port reaches no register"
+    }
+
+    set arrivals {}
+    set other    0
+    foreach owner [dict keys $registers] {
+      set found {}
+      foreach pin [dict get $register_clocks $owner] {
+        lappend found {*}[macro_arrivals $pin $clock $edges]
+      }
+      if { [llength $found] } {
+        lappend arrivals {*}$found
+      } else {
+        incr other
+      }
+    }
+    set read_registers [expr { [dict size $registers] - $other }]
+    if { $read_registers == 0 } {
+      error "no read register of $name port $port is clocked by $clock"
+    }
+
+    set macro [macro_arrivals $clock_pin $clock $edges]
+    if { [llength $macro] != 1 } {
+      error "clock pin [get_full_name $clock_pin] has [llength $macro] rising arrivals from $clock"
+    }
+    lassign [lindex $macro 0] macro_early macro_late
+
+    # Early against early and late against late, the larger difference
+    set early     [lmap item $arrivals { lindex $item 0 }]
+    set late      [lmap item $arrivals { lindex $item 1 }]
+    set earliest  [tcl::mathfunc::min {*}$late]
+    set mean      [expr { [tcl::mathop::+ {*}$late] / [llength $late] }]
+    set latest    [tcl::mathfunc::max {*}$late]
+    set lag       [expr { max($macro_late - $earliest, $macro_early - [tcl::mathfunc::min {*}$early]) }]
+
+    check_row $label.$port "macro lag" $lag $macro_rule
+    set verdict [lindex $check_rows end 5]
+    lappend macro_lines [format "%-12s %-4s %-9s %9d %8.3f %8.3f %8.3f %8.3f %8.3f %6s  %s" \
+                           $label $port $clock $read_registers $macro_late \
+                           $earliest $mean $latest $lag $macro_rule $verdict]
+    puts [format "Check: macro %-10s %s %-8s %3d registers (%d on other clocks), clock %.3f ns, DOUT %.3f to %.3f ns, lag %.3f ns" \
+            $label $port $clock $read_registers $other $macro_late $earliest $latest $lag]
+  }
+  if { $clocked == 0 } {
+    error "macro $name has no clocked port"
+  }
+}
+
+# Report of the macro rows
+set handle [open [check_setting CHECK_REPORT] w]
+puts $handle "Macro clocks against their DOUT registers, $check_corner corner, late arrivals in ns"
+puts $handle "Lag is the macro's arrival less the earliest register's, early against early or late against late, whichever is larger."
+puts $handle ""
+puts $handle [format "%-12s %-4s %-9s %9s %8s %8s %8s %8s %8s %6s  %s" \
+                macro port clock registers macro earliest mean latest lag limit result]
+foreach line $macro_lines {
+  puts $handle $line
+}
+close $handle
+
 check_write_table

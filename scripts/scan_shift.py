@@ -19,6 +19,8 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 PASS_CELL = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 END_GATE = re.compile(r"sg13g2_and2_\d+$")
+FLOP = re.compile(r"sg13g2_s?df\w+$")
+SPARE_PREFIX = "spare_"
 PHYSICAL = ["sg13g2_fill_1", "sg13g2_fill_2", "sg13g2_fill_4", "sg13g2_fill_8",
             "sg13g2_decap_4", "sg13g2_decap_8"]
 
@@ -155,6 +157,7 @@ class Netlist:
         self.instances = instances
         self.loads = {}
         self.drivers = {}
+        self.chain_cells = set()
         for name, (master, pins) in instances.items():
             for pin, net in pins.items():
                 net = self.resolve(net)
@@ -180,6 +183,7 @@ class Netlist:
         parity = 0
         while net in self.drivers and PASS_CELL.match(self.instances[self.drivers[net][0]][0]):
             name = self.drivers[net][0]
+            self.chain_cells.add(name)
             parity ^= bool(INVERTER.match(self.instances[name][0]))
             net = self.output(name, "A")
         return net, parity
@@ -215,6 +219,7 @@ class Netlist:
                 if SCAN_FLOP.match(master) and pin == "SCD":
                     stops.append(("flop", name, parity))
                 elif PASS_CELL.match(master):
+                    self.chain_cells.add(name)
                     stack.append((self.output(name, "X" if "X" in self.instances[name][1] else "Y"),
                                   parity ^ bool(INVERTER.match(master))))
         return stops
@@ -253,9 +258,12 @@ class Netlist:
                 net = self.output(target, "Q")
             chains[index] = (flops, parity)
 
+        # Spares stay off the chains and are counted apart
+        spares = {name for name in self.instances if name.startswith(SPARE_PREFIX)}
         unchained = [name for name, (master, _) in self.instances.items()
-                     if SCAN_FLOP.match(master) and name not in owner]
-        return chains, unchained
+                     if SCAN_FLOP.match(master) and name not in owner and name not in spares]
+        on_chains = sorted(spares & (set(owner) | self.chain_cells))
+        return chains, unchained, spares, on_chains
 
 
 # ------------------------------------------------------------------------------
@@ -326,7 +334,7 @@ def main():
 
         directions = read_directions([cells, macros, own_cells])
         netlist = Netlist(*read_netlist(netlist_path, directions), directions)
-        chains, unchained = netlist.trace()
+        chains, unchained, spares, spares_on_chains = netlist.trace()
         results = simulate(args, [cells, own_cells, macros, netlist_path,
                                   os.path.join(SCRIPTS, "scan_shift_tb.sv")], chains)
     except (CheckError, OSError) as error:
@@ -351,6 +359,15 @@ def main():
     print(f"scan flops on chains {total}, off chains {len(unchained)}: {'PASS' if good else 'FAIL'}")
     for name in unchained[:10]:
         print(f"  off chain: {name}")
+    passed += good
+    failed += not good
+
+    spare_flops = sum(1 for name in spares if FLOP.match(netlist.instances[name][0]))
+    good = not spares_on_chains
+    print(f"spare cells {len(spares)}, flops {spare_flops}, on chains {len(spares_on_chains)}: "
+          f"{'PASS' if good else 'FAIL'}")
+    for name in spares_on_chains[:10]:
+        print(f"  spare on chain: {name}")
     passed += good
     failed += not good
     print(f"scan_shift: {passed} passed, {failed} failed")
