@@ -31,3 +31,11 @@ equivalence-placed: $(FLOW_BUILD)/place.def
 
 eco1-equivalence: $(ECO1_FLOW)/final.def
 	$(call EQUIVALENCE_RUN,$(ECO1_EQUIVALENCE),$(ECO1_FLOW)/final.v,$(ECO1_SYNTH)/synth/stages,$(ECO1_RTL))
+
+# The 160 MHz grade's placement netlist, scan chains and spare cells
+# included, against release 1.1's RTL
+G160_EQUIVALENCE = $(G160_FLOW)/equivalence
+
+.PHONY: g160-equivalence
+g160-equivalence: g160-place
+	$(call EQUIVALENCE_RUN,$(G160_EQUIVALENCE),$(G160_FLOW)/place.v,$(G160_FLOW)/synth/stages,$(ECO1_RTL))
