@@ -13,6 +13,7 @@ include model/model.mk
 include flow/flow.mk
 include eco/eco.mk
 include eco/formal.mk
+include grade160/grade160.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/model_check.mk
@@ -56,19 +57,21 @@ signoff-mutants:
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off of release 1.0's layout and of ECO 1's, each followed by
-# the project's own checks on the same layout
-signoff: gds eco1-gds eco1-config
+# The whole sign-off of release 1.0's layout, ECO 1's and the 160 MHz
+# grade's, each followed by the project's own checks on the same layout
+signoff: gds eco1-gds eco1-config g160-gds g160-src g160-config
 	status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl || status=1; \
 	  $(MAKE) --no-print-directory checks FLOW_THREADS=$(THREADS) || status=1; \
 	  $(SIGNOFF) run $(ECO1_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_eco1 || status=1; \
 	  $(MAKE) --no-print-directory eco1-checks || status=1; \
+	  $(SIGNOFF) run $(G160_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_160 || status=1; \
+	  $(MAKE) --no-print-directory g160-checks || status=1; \
 	  exit $$status
 
-# The release bars on the layout of the latest release, ECO 1's
-release: eco1-gds eco1-config
-	$(SIGNOFF) run $(ECO1_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
+# The release bars on the layout of the latest release, the 160 MHz grade's
+release: g160-gds g160-src g160-config
+	$(SIGNOFF) run $(G160_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 
 # ------------------------------------------------------------------------------
 # Continuous integration

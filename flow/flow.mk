@@ -50,7 +50,11 @@ FLOW_NETLIST = $(FLOW_SYNTH)/$(FLOW_TOP).v
 FLOW_STAMPS  = $(FLOW_BUILD)/stamps
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(FLOW_TOP)/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/ihp-sg13g2/$(FLOW_TOP)/base
-FLOW_CONFIG  = $(FLOW_ROOT)/flow/config.mk
+FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/config.mk
+
+# A grade's settings file includes release 1.x's and changes some settings;
+# a stage's stamp reads its sections from both
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
 
 # The stock flow copies the constraints into its results folder and reads
 # them there, where the files that they source are not. It gets a one-line
@@ -77,7 +81,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # date moves with the content of the inputs and never with their dates alone.
 flow_section = awk -v name='$(subst _, ,$(1))' '{ line[NR] = $$0 } END { for (i = 2; i < NR; i++) { \
                  if (line[i-1] ~ /^\# -+$$/ && line[i+1] ~ /^\# -+$$/) on = (line[i] == "\# " name); \
-                 if (on) print line[i] } }' $(FLOW_CONFIG)
+                 if (on) print line[i] } }' $(FLOW_CONFIG_FILES)
 
 define flow_stamp
 	@mkdir -p $(FLOW_STAMPS)
@@ -139,7 +143,8 @@ $(FLOW_BUILD)/floorplan.def: $(FLOW_STAMPS)/floorplan.sum
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,lane_regions.tcl scan_stitch.tcl delay_place.tcl \
+PLACE_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,lane_regions.tcl scan_stitch.tcl delay_place.tcl spares.tcl \
+                macro_registers.tcl global_place_160.tcl place_160.tcl pins_from.tcl \
                 delay_segments.tcl pin_place.tcl place_checks.tcl)
 PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
               do-3_5_place_dp do-3_place do-3_place.sdc
@@ -167,7 +172,7 @@ $(FLOW_BUILD)/place.def: $(FLOW_STAMPS)/place.sum
 cts: $(FLOW_BUILD)/cts.def
 
 $(FLOW_STAMPS)/cts.sum: $(FLOW_BUILD)/place.def flow-always
-	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(addprefix $(FLOW_ROOT)/flow/,clock_trunks.tcl post_cts.tcl) $(FLOW_SDC_FILES),Libraries Clock_tree,do-cts)
+	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(addprefix $(FLOW_ROOT)/flow/,clock_trunks.tcl post_cts.tcl macro_clocks.tcl) $(FLOW_SDC_FILES),Libraries Clock_tree,do-cts)
 
 $(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts.sum
 	$(ORFS_MAKE) do-cts
@@ -256,6 +261,26 @@ timing-report:
 	$(PNR_CMD) $(FLOW_ROOT)/flow/timing_report.tcl > $(FLOW_BUILD)/timing/$(STAGE)_$(MODE)_$(CORNER).log 2>&1
 	@head -11 $(FLOW_BUILD)/timing/$(STAGE)_$(MODE)_$(CORNER).rpt
 
+# Worst slack by path class (SRAM reads, ports, crossings, clock gates,
+# recovery and removal), with placement estimates unless CLASS_SPEF names
+# the parasitics, and with no wire for STAGE=synth:
+# make timing-classes STAGE=route MODE=func CORNER=slow
+CLASS_SPEF ?=
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(FLOW_BUILD)/timing
+	CLASS_LIBS="$(if $(filter fast,$(CORNER)),$(SYNTH_LIBS_FAST),$(SYNTH_LIBS_SLOW))" \
+	$(if $(filter synth,$(STAGE)),CLASS_NETLIST=$(FLOW_NETLIST) CLASS_TOP=$(FLOW_TOP),CLASS_DB=$(FLOW_RESULTS)/$(REPORT_DB_$(STAGE))) \
+	CLASS_SDC=$(FLOW_ROOT)/constraints/$(MODE).sdc \
+	CLASS_TREE=$(if $(filter synth place,$(STAGE)),0,1) \
+	$(if $(CLASS_SPEF),CLASS_SPEF=$(CLASS_SPEF)) \
+	CLASS_REPORT=$(FLOW_BUILD)/timing/classes_$(STAGE)_$(MODE)_$(CORNER).rpt \
+	PLATFORM_DIR=$(PLATFORM_DIR_IHP) \
+	$(PNR_CMD) $(FLOW_ROOT)/flow/timing_classes.tcl > $(FLOW_BUILD)/timing/classes_$(STAGE)_$(MODE)_$(CORNER).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/timing/classes_$(STAGE)_$(MODE)_$(CORNER).log; exit 1; }
+	@cat $(FLOW_BUILD)/timing/classes_$(STAGE)_$(MODE)_$(CORNER).rpt
+
 # ------------------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------------------
@@ -310,6 +335,13 @@ HANDOFF_BUILD  ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_WORK  = $(HANDOFF_BUILD)/work
 HANDOFF_NAME  = $(HANDOFF_BUILD)/$(FLOW_TOP)
 
+# A grade's views are timed with its own constraints, which source release
+# 1.x's (HANDOFF_SDC_SUFFIX=_160 reads constraints/func_160.sdc). With
+# HANDOFF_PINS_EQUAL set, make handoff also holds the abstract's pins to
+# HANDOFF_PINS_REF.
+HANDOFF_SDC_SUFFIX ?=
+HANDOFF_PINS_EQUAL ?=
+
 HANDOFF_LIBS_slow = $(SYNTH_LIBS_SLOW)
 HANDOFF_LIBS_typ  = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(foreach sram,$(FLOW_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
@@ -335,7 +367,7 @@ CHECK_HANDOFF_VIEWS  = python3 $(FLOW_ROOT)/scripts/check_handoff_views.py --def
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 	status=0; \
-	$(CHECK_HANDOFF_VIEWS) --lef $(HANDOFF_NAME).lef --pins $(HANDOFF_NAME)_pins.csv || status=1; \
+	$(CHECK_HANDOFF_VIEWS) --lef $(HANDOFF_NAME).lef --pins $(HANDOFF_NAME)_pins.csv$(if $(HANDOFF_PINS_EQUAL), --pins-equal $(HANDOFF_PINS_REF)) || status=1; \
 	for mode in $(HANDOFF_MODES); do \
 	  $(CHECK_HANDOFF_MODELS) $(foreach corner,fast typ slow,--$(corner) $(HANDOFF_NAME)_$${mode}_$(corner).lib) || status=1; \
 	done; \
@@ -369,6 +401,27 @@ handoff-views-fails: $(HANDOFF_NAME).lef $(HANDOFF_NAME)_pins.csv $(HANDOFF_SDCS
 	  { echo "check_handoff_views missed the missing abstract"; exit 1; }
 	@echo "check_handoff_views fails on handoff_lef_bad.sed, handoff_pins_bad.sed and a missing abstract as it should"
 
+# Release 1.1's abstract, whose pins later releases keep
+HANDOFF_PINS_REF  ?= $(FLOW_ROOT)/build/handoff/$(FLOW_TOP).lef
+CHECK_PINS_EQUAL   = python3 $(FLOW_ROOT)/scripts/check_handoff_views.py --pins-equal $(HANDOFF_PINS_REF)
+
+# The abstract's pins must equal the reference's, and copies with clk_core
+# moved along its edge or with hresetn removed must not. The abstract is read
+# as it stands, because making it would rerun the layout stages before it.
+.PHONY: handoff-pins-equal-fails
+handoff-pins-equal-fails:
+	@mkdir -p $(HANDOFF_BAD)
+	$(CHECK_PINS_EQUAL) --lef $(HANDOFF_NAME).lef
+	@for case in moved removed; do \
+	  sed -f $(FLOW_ROOT)/tests/cases/handoff_pins_$$case.sed $(HANDOFF_NAME).lef > $(HANDOFF_BAD)/pins_$$case.lef; \
+	  if $(CHECK_PINS_EQUAL) --lef $(HANDOFF_BAD)/pins_$$case.lef > $(HANDOFF_BAD)/pins_$$case.log; then \
+	    echo "check_handoff_views passed the pins of handoff_pins_$$case.sed"; exit 1; fi; done
+	@grep -Eq "^FAIL pins equal: .*first clk_core port 1 RECT .* not in the reference$$" $(HANDOFF_BAD)/pins_moved.log || \
+	  { echo "check_handoff_views missed the moved clk_core pin"; exit 1; }
+	@grep -Eq "^FAIL pins equal: .*first hresetn is missing$$" $(HANDOFF_BAD)/pins_removed.log || \
+	  { echo "check_handoff_views missed the removed hresetn pin"; exit 1; }
+	@echo "check_handoff_views fails on handoff_pins_moved.sed and handoff_pins_removed.sed as it should"
+
 # A fast view with the slow corner's clock-to-output must fail
 handoff-models-fails: $(HANDOFF_MODELS)
 	@if $(CHECK_HANDOFF_MODELS) --fast $(HANDOFF_NAME)_func_slow.lib --typ $(HANDOFF_NAME)_func_typ.lib \
@@ -392,7 +445,8 @@ $(HANDOFF_PHYSICAL) &: $(HANDOFF_SOURCE)/final.def $(FLOW_ROOT)/flow/handoff.tcl
 	  { tail -20 $(HANDOFF_WORK)/physical.log; exit 1; }
 
 # Each mode's constraints as the layout reads them, with the tree built
-$(HANDOFF_NAME)_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(FLOW_SDC_FILES) $(HANDOFF_NAME)_slow.spef \
+$(HANDOFF_NAME)_%.sdc: $(FLOW_ROOT)/constraints/%$(HANDOFF_SDC_SUFFIX).sdc $(FLOW_ROOT)/constraints/%.sdc \
+                       $(FLOW_SDC_FILES) $(HANDOFF_NAME)_slow.spef \
                        $(FLOW_ROOT)/flow/handoff_timing.tcl
 	HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_DB=$(HANDOFF_RESULT)/6_final.odb \
 	HANDOFF_SPEF=$(HANDOFF_SPEF_slow) HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@ \

@@ -487,6 +487,11 @@ set ports {
   scan_out*    chain     "scan chain output"          "constant 0"
                                                       "delay 10 0"
 }
+
+# A grade's clk_core period, which is also its crossing bound, stands in
+# for release 1.x's 7.5 ns
+set core_period [expr { [info exists ::env(HANDOFF_CORE_PERIOD)] ? $::env(HANDOFF_CORE_PERIOD) : 7.5 }]
+set ports [string map [list "clock 7.5 ns" "clock $core_period ns" "within 7.5 ns" "within $core_period ns"] $ports]
 set chain_clocks {0 clk_core 1 clk_core 2 clk_core 3 clk_mem 4 rck0 5 rck1 6 rck2 7 hclk}
 
 proc budget { text direction clock } {

@@ -23,6 +23,12 @@ STEPS = [
     "check-floorplan",
     "equivalence",
     "signoff-early",
+    "g160-signoff-function",
+    "g160-check-floorplan",
+    "g160-check-floorplan-fails",
+    "g160-scan-shift-fails",
+    "g160-equivalence",
+    "g160-signoff-early",
 ]
 
 

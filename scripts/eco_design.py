@@ -5,7 +5,9 @@
 #
 # The ECO level's RTL and bench are patched copies under the build folder;
 # its design file is the released one with every rtl/ and tb/ path moved
-# under that copy. Everything else (clocks, resets, runs, spec) is unchanged.
+# under that copy. Everything else (clocks, resets, runs, spec) is unchanged,
+# but for what --clock and --sdc name: a grade of the block changes a clock's
+# period, the flow's constraints and its settings.
 
 import argparse
 import json
@@ -17,6 +19,11 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--prefix", required=True, help="folder of the patched copy, from the project root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target in ns")
+    parser.add_argument("--sdc", action="append", default=[], metavar="FILE",
+                        help="the flow's constraints, in place of the design file's")
+    parser.add_argument("--flow-config", help="the flow's settings, in place of the design file's")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -34,6 +41,17 @@ def main():
             count += len(section[key])
     if count == 0:
         raise SystemExit("eco_design: the design names no file")
+
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            raise SystemExit(f"eco_design: the design has no clock {port}")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -76,6 +76,17 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
   error "parasitic annotation report not understood"
 }
 set driven [llength [get_nets *]]
+
+# Outputs left open, such as those of spare cells, drive no wire
+set open 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pin [$inst getITerms] {
+    if { [$pin isOutputSignal] && [$pin getNet] eq "NULL" } {
+      incr open
+    }
+  }
+}
+set unannotated [expr { $unannotated - $open }]
 if { $unannotated > 0.01 * $driven } {
   error "$unannotated of $driven nets have no parasitics"
 }

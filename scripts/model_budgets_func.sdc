@@ -3,10 +3,26 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+# Release 1.x's clk_core period and reset bound. The budgets of the 160 MHz
+# grade (model_budgets_func_160.sdc) name a grade before they read this file,
+# in the form that the block's constraints take. The name is used up here, so
+# that a file read later in the same session starts from release 1.x again.
+set core_period 7.5
+set reset_bound 7.5
+if {[info exists ::mctl::grade]} {
+  set core_period [dict get $::mctl::grade clk_core]
+  set reset_bound [dict get $::mctl::grade crossing_bound]
+  unset ::mctl::grade
+}
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-foreach {clock period} {clk_core 7.5 clk_mem 10.0 rck0 10.0 rck1 10.0 rck2 10.0 hclk 20.0} {
+foreach {clock period} [list clk_core $core_period clk_mem 10.0 rck0 10.0 rck1 10.0 rck2 10.0 hclk 20.0] {
   create_clock -name $clock -period $period [get_ports $clock]
 }
 
@@ -95,7 +111,7 @@ foreach lane {0 1 2} {
 # model can only check against its clock pins.
 set resets [get_ports {rst_core_n rst_mem_n hresetn}]
 set_input_delay 0.0 -clock clk_core $resets
-set_max_delay 7.5 -from $resets -to [all_clocks]
+set_max_delay $reset_bound -from $resets -to [all_clocks]
 
 # Release passes a reset synchroniser in every domain, so it has no hold
 # check, as in the block's own constraints

@@ -3,6 +3,20 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+# Release 1.x's reset bound. The shift budgets of the 160 MHz grade
+# (model_budgets_shift_160.sdc) name a grade before they read this file, and
+# the clocks stay at 40 ns in every grade. The name is used up here, as in
+# the functional budgets.
+set reset_bound 7.5
+if {[info exists ::mctl::grade]} {
+  set reset_bound [dict get $::mctl::grade crossing_bound]
+  unset ::mctl::grade
+}
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
@@ -85,12 +99,12 @@ foreach {chain clock} {0 clk_core 1 clk_core 2 clk_core 3 clk_mem 4 rck0 5 rck1 
 # ------------------------------------------------------------------------------
 
 # Test mode bypasses the reset synchronisers, so the ports reach the
-# registers of every clock directly. The block bounds them by 7.5 ns in
-# every mode, and here the bound ends at the clocks and counts the capture
-# clock's latency, as in the functional budgets.
+# registers of every clock directly. The block bounds them by its crossing
+# bound in every mode, and here the bound ends at the clocks and counts the
+# capture clock's latency, as in the functional budgets.
 set resets [get_ports {rst_core_n rst_mem_n hresetn}]
 set_input_delay 0.0 -clock clk_core $resets
-set_max_delay 7.5 -from $resets -to [all_clocks]
+set_max_delay $reset_bound -from $resets -to [all_clocks]
 
 # The tester holds the resets still while the chains shift, so they have no
 # hold check, as in the block's own constraints

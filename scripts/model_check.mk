@@ -25,7 +25,11 @@ MODEL_CHECK = python3 $(MODEL_CHECK_ROOT)/scripts/model_check.py \
                                              --$(corner)-spef $(MODEL_CHECK_SPEF_$(corner))) \
               --openroad $(CHECKS_OPENROAD) \
               --threads $(CHECKS_THREADS)
-MODEL_CHECK_BUDGETS = $(MODEL_CHECK_ROOT)/scripts/model_budgets_$(1).sdc
+
+# A grade's budgets go with its constraints (model_budgets_func_160.sdc).
+# The suffix is quoted because the mode may be a shell variable, whose name
+# it would otherwise lengthen.
+MODEL_CHECK_BUDGETS = $(MODEL_CHECK_ROOT)/scripts/model_budgets_$(1)$(if $(HANDOFF_SDC_SUFFIX),"$(HANDOFF_SDC_SUFFIX)").sdc
 
 .PHONY: model-check model-check-fails
 
