@@ -23,3 +23,11 @@ export POST_GLOBAL_PLACE_TCL = $(MCTL_FLOW)/place_160.tcl
 
 # The pins stay where release 1.1 has them, so the grade drops into its place
 export PRE_IO_PLACEMENT_TCL = $(MCTL_FLOW)/pins_from.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Diodes for nets within 10% of the antenna limit, after global routing
+export POST_GLOBAL_ROUTE_TCL = $(MCTL_FLOW)/antenna_margin.tcl
+export ANTENNA_RATIO_MARGIN  = 10

@@ -186,7 +186,7 @@ $(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts.sum
 route: $(FLOW_BUILD)/route.def
 
 $(FLOW_STAMPS)/route.sum: $(FLOW_BUILD)/cts.def flow-always
-	$(call flow_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_ROOT)/flow/fastroute.tcl,Libraries Routing,do-route)
+	$(call flow_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_ROOT)/flow/fastroute.tcl $(FLOW_ROOT)/flow/antenna_margin.tcl,Libraries Routing,do-route)
 
 $(FLOW_BUILD)/route.def: $(FLOW_STAMPS)/route.sum
 	$(ORFS_MAKE) do-route
