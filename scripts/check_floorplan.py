@@ -169,7 +169,9 @@ def read_def(path):
 
     for words in statements(lines, "NETS", "END NETS"):
         name = words[1].replace("\\", "")
-        pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        # Connections come before the first option; routing points follow it
+        connections = words[:words.index("+")] if "+" in words else words
+        pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(connections))
         design["nets"][name] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
         for i, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER") and i + 1 < len(words) \

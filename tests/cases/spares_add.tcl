@@ -6,7 +6,8 @@
 # their inputs low, placed at a point of the south arm, the corridor or the
 # narrow arm. The other cells are held in place while the detailed placer
 # legalizes the spares, so a routed layout keeps its wiring. The spares get no
-# wires of their own, so the result serves the checks, not the router.
+# wires of their own, so the result serves the checks, not the router. Their
+# groups are numbered tNN, apart from the spares that a layout already has.
 foreach name { SPARES_LEFS SPARES_DEF_IN SPARES_DEF_OUT } {
   if { ![info exists ::env($name)] } {
     error "setting $name is missing"
@@ -114,7 +115,7 @@ foreach inst [$block getInsts] {
 set count {}
 set spares {}
 foreach {region x y} $points {
-  set group spare_[format "%s_%02d" $region [expr { [dict exists $count $region] ? [dict get $count $region] : 0 }]]
+  set group spare_[format "%s_t%02d" $region [expr { [dict exists $count $region] ? [dict get $count $region] : 0 }]]
   dict incr count $region
 
   set cells [list [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${group}_tie0]]
