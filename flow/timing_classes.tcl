@@ -156,3 +156,37 @@ foreach delay { max min } {
     sta::redirect_file_end
   }
 }
+
+# ------------------------------------------------------------------------------
+# Synchronisers into clk_core
+# ------------------------------------------------------------------------------
+
+# The setup slack from a synchroniser's first stage to its second is the
+# time that a metastable first stage has to settle
+set settling [dict create]
+foreach cell [get_cells -quiet -hierarchical *sync_stage1*] {
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if { ![llength $clock_pin] || "clk_core" ni [lmap clock [get_property $clock_pin clocks] { get_name $clock }] } {
+    continue
+  }
+  set name [get_full_name $cell]
+  regsub {\.sync_stage1.*$} $name {} synchroniser
+  set second [get_cells -quiet [string map {sync_stage1 sync_stage2} $name]]
+  if { ![llength $second] } {
+    continue
+  }
+  set paths [find_timing_paths -path_delay max -from $cell -to $second]
+  if { ![llength $paths] } {
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  if { ![dict exists $settling $synchroniser] || $slack < [dict get $settling $synchroniser] } {
+    dict set settling $synchroniser $slack
+  }
+}
+set handle [open [class_setting CLASS_REPORT] a]
+puts $handle "\n# Synchronisers into clk_core, setup slack from the first stage to the second"
+dict for { synchroniser slack } $settling {
+  puts $handle [format "settle %-60s %8.3f" $synchroniser $slack]
+}
+close $handle

@@ -195,3 +195,22 @@ g160-handoff:
 g160-handoff-fails:
 	$(g160_handoff_inputs)
 	$(G160_HANDOFF_MAKE) handoff-views-fails handoff-models-fails model-check-fails handoff-pins-equal-fails
+
+# ------------------------------------------------------------------------------
+# Extra DRC rules
+# ------------------------------------------------------------------------------
+
+# The kit's extra DRC rules on the grade's layout, with a configuration
+# written from the level's own, differing in [decks] and in patience. The
+# two longest decks took 2 h 40 min of the 3 h time-out on a loaded machine
+# (run r14), so the time-out is doubled.
+G160_EXTRA_CFG = build/g160/mctl_160_extra_rules.toml
+
+.PHONY: g160-drc-extra
+g160-drc-extra: g160-gds g160-src g160-config
+	sed -e '/^# Over 10,000 cells/,/^extra_rules = false$$/c # The kit'"'"'s extra rules, run with drc alone\n[decks]\nextra_rules = true' \
+	    -e '/^design  = /a patience = 2' \
+	    $(G160_ROOT)/$(G160_CFG) > $(G160_ROOT)/$(G160_EXTRA_CFG)
+	@grep -qx 'extra_rules = true' $(G160_ROOT)/$(G160_EXTRA_CFG) || { echo "g160-drc-extra: no [decks] block to turn"; exit 1; }
+	@grep -qx 'patience = 2' $(G160_ROOT)/$(G160_EXTRA_CFG) || { echo "g160-drc-extra: no patience set"; exit 1; }
+	cd $(G160_ROOT) && $(SIGNOFF) run $(G160_EXTRA_CFG) -j $(CHECKS_THREADS) --only drc --out build/signoff/g160_drc_extra
