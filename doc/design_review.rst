@@ -339,3 +339,49 @@ behavior that release 1.0 already had, and only the text changed for them.
      - low
      - None in the RTL.
      - ``make eco1-formal``.
+
+5 Review of release 2.0, the 160 MHz grade
+==========================================
+
+The plan of the 160 MHz grade (specification, section 15) changes the architecture, so it was
+reviewed by a reader who had no part in it and had only the requirements, the plan and the
+released project. The reader worked the budgets and limits at the new clock. The checks of the
+locked bench at 6.25 ns (the clk_core half period follows +period_ns, and the remaining 7.5 ns
+literals pass or only print notes), of the RTL's dependences on the period, of the SRAM, AXI and
+crossing budgets and of the drop-in found no failure. The review found one serious fault and one
+wrong figure, and both were settled in the plan before the layout work.
+
+.. list-table:: Findings of the release 2.0 review
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - No
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+   * - V1
+     - Spare reset flops with tied inputs fail every landing's CI. A plain flop fails the floorplan
+       check's flops without scan, a scan flop off the chains fails the scan shift check, and a
+       scan flop with a tied clock placed before stitching stops the stitch stage, which finds no
+       chain clock. The spares also broke the rule that every cell serves the function, with no
+       reason given.
+     - high
+     - Spares placed after global placement and stitching, every input tied (a spare flop's clock
+       and reset too), off the chains. The scan and floorplan checks count ``spare_`` cells on a
+       line of their own and still hold every functional flop to a chain. The specification
+       states the exception and its reason (section 15.12).
+     - ``make scan-shift`` and ``make check-floorplan`` on the 2.0 layout (``make g160-checks``),
+       failing cases ``make g160-checks-fails``, in which a functional flop left off a chain
+       still fails.
+   * - V2
+     - Refresh at TIMING1's default comes every 6.5 us at 160 MHz. The plan put its cost at 0.3%,
+       but a patrol line follows every refresh, so the cost is about 0.7%.
+     - low
+     - Figure corrected (specification, section 15.10). Sequential reads stay near 95% of peak. The
+       specification and the interface give both intervals and the setting of 1248 for 7.8 us.
+     - Bench run workload, seed 1, with ``build/g160/design.json`` (clk_core 6.25 ns): FIGURE
+       seq_read_pct 97 (97.3% of peak, 94.6% with one device failed). With
+       ``build/eco1/design.json`` (7.5 ns) it gives 98 (97.9%, 95.0%). Each window is 31.7 us with
+       four patrol lines. Command: ``python3 scripts/run_bench.py --sim "$(SIM_CMD)" --design
+       DESIGN --only test=workload --out DIR``.

@@ -910,3 +910,101 @@ The items below were not checked on the layout of release 1.1, and the chip must
   no marker on this layout and on release 1.0's (run r14).
 - Crosstalk, current density in the grid, and dynamic IR drop.
 - Scan capture timing. No test patterns are part of the hand-off.
+
+11 Release 2.0, the 160 MHz grade
+=================================
+
+Release 2.0 is the block for the processor's 160 MHz part, with clk_core at 6.25 ns. Its RTL,
+ports, registers and function are those of release 1.1, and it is a new layout of that RTL with
+spare cells added. It takes release 1.1's place in the chip top without a change there. The
+derivation of its budgets is given in the specification (section 15). Everything in sections 1 to
+10 holds for release 2.0 except the items of this section and the figures that name a run, which
+belong to the layouts of release 1.x.
+
+11.1 Changes from release 1.1
+-----------------------------
+
+The items that change for the chip are listed below.
+
+.. list-table:: Release 2.0 against release 1.1
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - clk_core in func
+     - 7.5 ns (133 MHz)
+     - 6.25 ns (160 MHz). The jitter allowance at the pin stays 0.25 ns, and the chip's AXI paths
+       keep 2.8 ns of the shorter period.
+   * - Crossing bound in the constraints
+     - 7.5 ns
+     - 6.25 ns. A flat analysis of the chip keeps it with the block's other internal exceptions
+       (section 2.3).
+   * - Timing models, SDC and SPEF
+     - written from the layout of release 1.1, timed at 133 MHz
+     - written from the layout of release 2.0, timed at 160 MHz
+   * - Netlist
+     - no spare cells
+     - with the spare cells of section 11.3
+   * - Outline, notch, signal pins, supply pins, abstract
+     - as in sections 1, 2.1, 3 and 5.2
+     - unchanged. The pins of the 2.0 LEF equal those of release 1.1's LEF.
+   * - TIMING1[23:8] for a 7.8 us refresh interval
+     - 1040 (the default)
+     - 1248. The default of 1040 gives 6.5 us.
+   * - Power at the workload
+     - section 5.4
+     - higher, because clk_core runs faster
+
+The clock latencies and skews of section 4.2, the scan chain lengths of section 9.2 and the power
+of section 5.4 are figures of release 1.1's layout. Release 2.0's come from its own layout and
+are given in its run record. Power rises with clk_core and is reported there at the workload. The
+block's share of the IR drop stays 0.5% per rail (section 5.4).
+
+11.2 Software
+-------------
+
+The ID register of release 2.0 reads as release 1.1's, because the RTL is the same, so software must
+know the part's clk_core from the chip. Bring-up follows section 8. In step 3 software writes 1248
+into TIMING1[23:8] for a refresh interval of 7.8 us. The default of 1040 gives 6.5 us, which is safe
+and costs about 0.7% of sequential-read throughput, because the SDRAM is refreshed and patrolled
+more often (specification, section 15.10). PATROL_DIV, HOT_WINDOW and the event log's timestamps
+count refresh intervals, so they follow the interval that software sets. The retention limits of
+section 6 are unchanged.
+
+11.3 Spare cells
+----------------
+
+Release 2.0 carries spare cells, so that a later change of the block can be made in its metal and
+via layers alone and the chip keeps the base masks of the block. Every spare has its inputs tied
+to tie cells of its own cluster and its outputs open. The spares draw leakage only, start and end
+no timed path, and are outside the scan chains, so they change nothing for the chip's timing or
+test. A cluster holds two sg13g2_inv_1, two sg13g2_nand2_1, two sg13g2_nor2_1, one sg13g2_a21oi_1,
+one sg13g2_mux2_1, one sg13g2_buf_2, one sg13g2_dfrbpq_1 and three sg13g2_tielo. The 75 clusters
+(975 cells, 11,022 um2) are spread over the logic regions listed below (run r17).
+
+.. list-table:: Spare cells by region
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Region
+     - Name prefix
+     - Clusters
+     - Logic nearby
+   * - South arm
+     - ``spare_south_``
+     - 32
+     - lane I/O registers and capture FIFOs, launcher, encoder, lane alignment and decoder
+   * - Corridor
+     - ``spare_corridor_``
+     - 24
+     - R register and slice, scheduler and queue, buffer control, RMW merge, register file
+   * - Narrow arm
+     - ``spare_arm_``
+     - 19
+     - AXI AW, W, AR and B slices, scrubber
+
+Every spare, with its master and place, is in the netlist and the final DEF of release 2.0 under
+its ``spare_`` name, and the project's floorplan check prints their count. A metal-only change
+that uses a spare flop connects its clock to a nearby clk_core leaf.

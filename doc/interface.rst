@@ -36,7 +36,7 @@ The clock and reset ports are listed below.
      - in
      - 1
      - itself
-     - core clock, 7.5 ns (133 MHz)
+     - core clock, 7.5 ns (133 MHz), or 6.25 ns (160 MHz) in release 2.0
    * - rst_core_n
      - in
      - 1
@@ -387,7 +387,7 @@ The port budgets of the functional mode are listed below.
    * - Ports
      - Budget
    * - axi_* inputs and outputs
-     - 2.8 ns outside the block, of 7.5 ns
+     - 2.8 ns outside the block, of the clk_core period (7.5 ns, or 6.25 ns in release 2.0)
    * - ahb_* inputs and outputs
      - 9 ns outside the block, of 20 ns
    * - laneN_dq_i
@@ -863,7 +863,8 @@ The fields of the timing registers are listed below. A field of 0 acts as 1.
    * - TIMING1 [23:8]
      - tREFI
      - 1040
-     - refresh interval in RUN, in clk_core cycles (7.8 us)
+     - refresh interval in RUN, in clk_core cycles. The default is 7.8 us at 133 MHz and 6.5 us
+       at 160 MHz (release 2.0). Software sets 1248 for 7.8 us at 160 MHz.
    * - TIMING2 [15:0]
      - power-up wait
      - 10000
@@ -1013,9 +1014,9 @@ The fields of CE_DATA and CAL_RESULT are listed below.
 --------------------------
 
 Every access takes wait states until it has crossed into clk_core and back, about six to eight
-hclk cycles in all at 50 and 133 MHz (derived). A write has taken effect in clk_core before its
-access completes. Byte and halfword writes change only the bytes that they address. The rules
-below apply to particular registers.
+hclk cycles in all at 50 MHz with a clk_core of 133 or 160 MHz (derived). A write has taken effect
+in clk_core before its access completes. Byte and halfword writes change only the bytes that they
+address. The rules below apply to particular registers.
 
 .. list-table:: Register rules
    :header-rows: 1

@@ -21,7 +21,7 @@ AHB-Lite register port.
 The block is one flat level, top module ``mctl``, in IHP SG13G2 at a 133 MHz core clock. It holds
 seven SRAM macros and about 31,000 placed cells. The parameter ``QUEUE_DEPTH`` of ``mctl`` sets the
 depth of the command queue and moves the size most. It is 8, the allowed value nearest the planned
-size, and 8 to 24 are allowed.
+size, and 8 to 24 are allowed. Release 2.0 is a 160 MHz grade of the same RTL (section 15).
 
 1.1 Memory organization
 -----------------------
@@ -164,7 +164,8 @@ The clocks are listed below. Their names are the SDC clock names and the port na
 
 The setup uncertainty is 0.25 ns on clk_core, 0.3 ns on clk_mem, the lane clocks and rck, and
 0.5 ns on hclk. The hold uncertainty is 50 ps on every clock. Cell and net delays carry a 5%
-derate in both directions.
+derate in both directions. Release 2.0 runs clk_core at 6.25 ns in func and keeps every other
+figure of this section (section 15).
 
 2.2 Modes
 ---------
@@ -920,12 +921,12 @@ is in the macro channels.
 5 Clock-domain crossings
 ========================
 
-Every crossing is listed below. Each crossing path is bounded by set_max_delay of 7.5 ns with
-set_false_path -hold. The delayed token copies are bounded through tap 0 of their lane segment,
-because the longest tap (select 63) is longer than a period by design. The paths through the
-segment's stages are cut by disabling its first stage, and the read token check measures the
-segments on the layout (section 13.6). The bits of a Gray pointer bus must arrive within 1.0 ns of
-each other.
+Every crossing is listed below. Each crossing path is bounded by set_max_delay of 7.5 ns (6.25 ns
+in release 2.0, section 15.7) with set_false_path -hold. The delayed token copies are bounded
+through tap 0 of their lane segment, because the longest tap (select 63) is longer than a period by
+design. The paths through the segment's stages are cut by disabling its first stage, and the read
+token check measures the segments on the layout (section 13.6). The bits of a Gray pointer bus must
+arrive within 1.0 ns of each other.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -1871,3 +1872,354 @@ model/FINDINGS.rst. Their findings are part of the rules above: a read is done f
 its retry has decoded with any result or a memory reset ended it, a request accepted in the cycle
 in which a same-line entry frees its slot records no dependency on that slot, and AW stalls while
 the in-order B queue is full.
+
+15 Release 2.0, the 160 MHz grade
+=================================
+
+Release 2.0 is the block for the processor's 160 MHz part. clk_core runs at 160 MHz (6.25 ns) in
+func. The RTL and its function are those of release 1.1 (release 1.0 with ECO 1), and so are the
+ports, the registers, the other clocks, the 40 ns shift period, the uncertainties and derates, the
+port budgets in nanoseconds, the DQ windows, the lane spread, the skew, insertion and Gray spread
+limits, the IR drop limit and the routing layers. The grade is a new base-layer layout of that RTL,
+not an ECO, and it carries spare cells for later changes. Its level is ``mctl_160``, signed off with
+``signoff/mctl_160.toml``, whose limits are release 1.x's but for clk_core and the crossing bound.
+
+The figures of this section are derived as in section 12, from the kit's Liberty at the slow
+corner and the cell delays that section 12 uses. Figures marked as estimates rest on assumed cell
+delays or wire lengths, and figures that come from a run name it.
+
+15.1 Grade
+----------
+
+The items in which the releases differ are listed below.
+
+.. list-table:: Release 1.x and release 2.0
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.x
+     - Release 2.0
+   * - clk_core period in func
+     - 7.5 ns (133 MHz)
+     - 6.25 ns (160 MHz)
+   * - Crossing bound (set_max_delay)
+     - 7.5 ns
+     - 6.25 ns
+   * - Refresh interval at TIMING1's default of 1,040 cycles
+     - 7.8 us
+     - 6.5 us
+   * - Layout
+     - release 1.0's, with ECO 1 applied to it
+     - new base layers, with release 1.1's outline and pins
+   * - Spare cells
+     - none
+     - 75 clusters (section 15.12)
+   * - Sign-off level
+     - ``mctl``, ``mctl_eco1``
+     - ``mctl_160``
+
+The grade's RTL and bench are release 1.1's, and no bench file changes for it. An RTL change needs a
+reason from a timing report and comes as a patch of its own, applied after ECO 1's. It must keep
+what the bench sees at the ports, decode within five clk_core cycles of the crossing FIFO, and the
+hazard match in the accepting cycle. Releases 1.0 and 1.1 keep rebuilding byte for byte.
+
+15.2 Drop-in
+------------
+
+Release 2.0 takes release 1.1's place in the chip top, and release 1.1's abstract still fits its
+layout. The outline and its notch, every signal pin's shape, layer, place and order, and the
+supply pins therefore stay as in release 1.1's final layout. Sign-off holds the outline, ports,
+pins and pin order through the [frozen] table of the level's configuration, which compares them
+with release 1.1's final DEF. The supply pins are the TopMetal1 and TopMetal2 straps, which the
+grade draws with release 1.x's grid settings, and the pins of the 2.0 LEF must equal those of
+release 1.1's LEF.
+
+Inside the outline, release 1.x's floorplan, macro placement and clock structure (sections 10 and
+11) are the start. A macro or a channel may move where a timing report calls for it, as long as no
+pin moves.
+
+15.3 SRAM read into clk_core registers
+--------------------------------------
+
+A clk_core read of a macro has 6.25 - 0.25 = 6.0 ns. The macro's access, its 5% derate and the
+setup of the capturing flop (about 0.2 ns) are taken from it, and the rest must cover the wire from
+DOUT to its register and any lateness of the macro's clock against that register's. The access of
+each macro that is read on clk_core is listed below, from the kit's slow Liberty, for clock slews
+up to 0.35 ns and DOUT loads up to 10 fF.
+
+.. list-table:: SRAM reads on clk_core, slow corner
+   :header-rows: 1
+   :widths: 24 24 18 17 17
+
+   * - Macro
+     - Read on clk_core
+     - Access
+     - Left at 6.25 ns
+     - Left at 7.5 ns
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - u_rbuf_lo, u_rbuf_hi, port B
+     - 5.26 to 5.39 ns
+     - 0.14 to 0.28 ns
+     - 1.39 to 1.53 ns
+   * - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - u_event_log
+     - 5.26 to 5.39 ns
+     - 0.14 to 0.28 ns
+     - 1.39 to 1.53 ns
+   * - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - u_wbuf_tag, port A
+     - 5.08 to 5.21 ns
+     - 0.33 to 0.47 ns
+     - 1.58 to 1.72 ns
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - u_ce_table
+     - 4.99 to 5.13 ns
+     - 0.42 to 0.56 ns
+     - 1.67 to 1.81 ns
+
+The return buffer and the event log leave about 0.2 ns, where section 12.2 left about 1.5 ns, and
+this path binds the grade. Every DOUT register therefore stays at its macro's pins with no logic
+between, as in release 1.x, and section 15.4 keeps each macro's clock from arriving after its DOUT
+registers' clock. Port A of the write-buffer data macros only writes on clk_core, and port B of
+the write buffer keeps its 9.7 ns on clk_mem.
+
+15.4 Macro clocks
+-----------------
+
+Each macro's clock pin must arrive balanced with, or earlier than, the clock pins of its DOUT
+registers, at both corners. An earlier macro clock adds its advance to the margin of section 15.3.
+The advance is paid from the macro's inputs (address, data, byte mask and enables), which start from
+clk_core registers. The largest input setup in the kit's slow Liberty is 0.74 ns (MEN and WEN), and
+the address and data setups are negative, so these inputs keep several nanoseconds of the 6.0 ns
+(estimate). A macro may therefore be clocked early by part of that slack, and the timing of the
+macro's input pins bounds how much. The early clock also eases the macro's input hold, for which
+section 4 counts delay cells. It costs the DOUT registers hold margin only against a fast-corner
+access of at least 1.80 ns.
+
+The skew and insertion limits of section 11 stay as they are and count the registers, gated ones
+included. The project's clock tree check also reports, for each macro, the arrival at its clock pin
+against its DOUT registers, which must not be later.
+
+15.5 AXI and AHB ports
+----------------------
+
+An AXI input keeps its 2.8 ns outside the block, counted as in section 12.3, which leaves
+6.25 - 2.8 - 0.25 = 3.2 ns from the pin to the register's setup. An output has the same 3.2 ns from
+the register's clock to the pin. A flop's clock-to-Q (about 0.5 ns), its setup (about 0.2 ns) and a
+buffered wire of about 1 mm (about 1 ns, estimate) leave about 1.5 ns, where 7.5 ns left 2.7 ns.
+The registers under the pins, with at most a few gates between pin and register, still meet this
+with room, and no further logic may go between them. The AHB ports are on hclk and keep their
+10.5 ns.
+
+15.6 Hazard match
+-----------------
+
+The hazard match of section 12.11 takes about 3.6 ns at QUEUE_DEPTH 8. At 6.25 ns it has
+6.25 - 0.25 = 6.0 ns, which leaves about 2.4 ns (estimate). The grade keeps QUEUE_DEPTH at 8. At 24
+entries the match would take about 4.0 ns and would still fit.
+
+15.7 Crossings
+--------------
+
+Every crossing path of section 5, and every path from the reset ports and from scan_en and
+test_mode, is bounded by set_max_delay of 6.25 ns with no hold check. The bound stays the period
+of the fastest clock, as in release 1.x. The delayed token copies are still bounded through tap 0
+of their lane segment, and the Gray pointer buses keep their 1.0 ns bit spread.
+
+The closest crossing path of release 1.x runs from the held address (``u_regs.u_ahb.hold_addr``,
+hclk) through the register read mux to ``u_regs.ack_rdata`` (clk_core). It measured 6.69 ns in run
+r05, with a nand4_1 driving 110 fF across the spread register file, which is more than 6.25 ns. The
+grade therefore places the read mux together and sizes its drivers, and the layout must meet the
+6.25 ns bound on this path.
+
+15.8 Synchroniser settling time
+-------------------------------
+
+The first stage of a two-flop synchroniser may go metastable, and it has until the setup of the
+second stage to settle. The settling time is therefore the period less the clock uncertainty and
+less the path from the first stage's clock to the second stage's setup:
+
+   t_settle = 6.25 - 0.25 - (t_cq + t_wire + t_setup) ns
+
+This is the setup slack of the path between the two stages at the slow corner. Both stages of every
+synchroniser are sg13g2_sdfrbpq_1 in release 1.1's netlist. The kit's slow Liberty gives a
+clock-to-Q of 0.33 to 0.44 ns into a few fF and a setup of 0.25 to 0.33 ns, so with the stages side
+by side the path is about 0.6 to 0.8 ns. t_settle is then about 5.2 to 5.4 ns (estimate), where
+7.5 ns gave about 6.45 to 6.65 ns. The crossing bound of section 15.7 limits the path into the
+first stage, not this one.
+
+The synchronisers into clk_core are listed below. The layout's figure for each, the slow-corner
+setup slack from its first to its second stage, is given in the run record of the 2.0 layout.
+
+.. list-table:: Synchronisers into clk_core
+   :header-rows: 1
+   :widths: 46 12 8 34
+
+   * - Synchroniser
+     - From
+     - Bits
+     - Signals
+   * - u_launch.u_op_fifo.u_rd_pointer_sync
+     - clk_mem
+     - 3
+     - operation FIFO read pointer, Gray
+   * - u_sched.u_sync_driven
+     - clk_mem
+     - 6
+     - count of WRITE bursts driven, Gray
+   * - u_sched.u_sync_launch
+     - clk_mem
+     - 2
+     - launcher run, flush_done
+   * - u_regs.u_status_sync
+     - clk_mem
+     - 4
+     - launcher idle, init, calibration and fill done
+   * - u_rpath.g_lane[N].u_lane.u_capture_fifo.u_wr_pointer_sync
+     - rck0 to rck2
+     - 4 each
+     - capture FIFO write pointer of lane N, Gray
+   * - u_regs.u_req_sync
+     - hclk
+     - 1
+     - register request toggle
+   * - u_core_reset_sync
+     - rst_core_n
+     - 1
+     - release of core_rst_n
+   * - u_mem_core_reset_sync
+     - rst_mem_n
+     - 1
+     - release of mem_rst_core_n
+   * - u_h_core_reset_sync
+     - hresetn
+     - 1
+     - release of h_rst_core_n
+
+15.9 CE bookkeeping
+-------------------
+
+At peak one line is read every 80 ns, which is 80 / 6.25 = 12.8 clk_core cycles (10.7 at 7.5 ns).
+The six cycles of bookkeeping for a CE or UE line take 47% of them, and the four cycles of the
+same-region bypass take 31%. One failed device therefore leaves more room than in release 1.x
+(section 12.8).
+
+15.10 Refresh interval and throughput
+-------------------------------------
+
+The refresh counter counts clk_core cycles (TIMING1[23:8]). Its default of 1,040 cycles is
+1,040 x 6.25 = 6.5 us at 160 MHz, against 7.8 us at 133 MHz. Software sets 1,248 cycles for 7.8 us
+at 160 MHz. The interval in CAL and FILL (TIMING2[31:16], 780 clk_mem cycles) does not change.
+
+The default is safe, because the SDRAM is refreshed more often than it needs. A patrol line
+follows each refresh tick at PATROL_DIV 1, so patrol comes more often as well. The losses of
+section 12.9 at the default interval, 650 clk_mem cycles, are listed below with those at 7.8 us.
+
+.. list-table:: Sequential read losses at 160 MHz (estimate)
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Cause
+     - Cost
+     - At 7.8 us
+     - At 6.5 us
+   * - Refresh
+     - about 11 cycles per interval
+     - 1.4%
+     - 1.7%
+   * - Patrol line
+     - about 16 cycles per interval
+     - 2.1%
+     - 2.5%
+   * - Bank change
+     - about 4 cycles per 1,024
+     - 0.4%
+     - 0.4%
+   * - Total
+     -
+     - about 3.9%
+     - about 4.6%
+
+The default therefore costs about 0.7% of sequential-read throughput, and sequential reads should
+reach about 95% of peak (estimate). The R channel carries 8 bytes per clk_core cycle, now
+1,280 MB/s, still above the 800 MB/s peak.
+
+Everything counted in refresh intervals follows TIMING1. At the default a patrol pass over
+4,194,303 lines takes about 27.3 s instead of 32.7 s, a hotspot window of 64 intervals lasts
+416 us, and the event log's timestamps count 6.5 us steps.
+
+15.11 Refresh retention
+-----------------------
+
+The SDRAM's retention is counted in its own time, not in clk_core cycles. Section 12.10 therefore
+holds for release 2.0 at either setting. The time without refresh must stay under 62.4 us, and a
+memory reset keeps the data if it lasts less than about 59 us. The recovery after rst_mem_n is
+counted mostly in clk_mem cycles, and its clk_core part only becomes shorter. After rst_core_n, or
+after CTRL.ENABLE is cleared, software must set ENABLE within the same budget.
+
+15.12 Spare cells
+-----------------
+
+The requirements ask that every cell serve the function. The spare cells of release 2.0 are the
+one exception. They do nothing in release 2.0, and they are there so that a later change of the
+grade can be made in the metal and via layers alone, keeping the base layers of the 2.0 layout.
+Release 1.0 had none, so ECO 1 added its cells on the base layers and changed every mask (run r13).
+
+The spares come in clusters of the cells listed below, with the areas of the kit's Liberty.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - sg13g2_inv_1
+     - 2
+     - 10.89
+   * - sg13g2_nand2_1
+     - 2
+     - 14.52
+   * - sg13g2_nor2_1
+     - 2
+     - 14.52
+   * - sg13g2_a21oi_1
+     - 1
+     - 9.07
+   * - sg13g2_mux2_1
+     - 1
+     - 18.14
+   * - sg13g2_buf_2
+     - 1
+     - 9.07
+   * - sg13g2_dfrbpq_1 (reset flop)
+     - 1
+     - 48.99
+   * - sg13g2_tielo
+     - 3
+     - 21.77
+   * - Cluster
+     - 13
+     - 146.97
+
+The spares take about 1.5% of the standard-cell area. The flow sizes them at global placement,
+where 1.5% of the placed cell area is 69 clusters, and takes the widest even grid over the free rows
+that gives at least that many points. The 2.0 layout has 75 clusters, which hold 975 cells, 75 of
+them flops, in 11,022 um2. That is 1.5% of its 721,177 um2 of standard cells and 0.41% of the
+notched core (run r17). They add to the cell count of section 12.12 and stay far below the locked
+ceiling of 62,000 cells.
+
+The clusters are spread evenly over the logic regions of section 10.1, which are the south arm,
+the corridor and the narrow arm. Every input of a spare is tied to a tielo cell of its cluster,
+the spare flop's D, clock and reset included, and every output is left open. A spare flop is
+therefore held in reset, and no spare switches or starts or ends a timed path. Their names start
+with ``spare_`` and the region (``spare_south_``, ``spare_corridor_``, ``spare_arm_``).
+
+The spares are placed after global placement and after the scan chains are stitched. Before that the
+flow would turn a spare flop into a scan flop, and a scan flop with a tied clock stops the
+stitching. They are kept from optimisation, so repair neither removes nor resizes them, and the
+spare flops, whose clocks are tied, are sinks of no clock tree. Spare flops are plain flops and stay
+off the scan chains. A metal-only change that uses one connects its clock to a nearby clk_core leaf.
+The project's scan shift and floorplan checks count the spare cells on a line of their own, and
+still fail when any functional flop is not on a chain.
