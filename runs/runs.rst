@@ -156,6 +156,33 @@ the kit's deck.
      - 0
      - 710,241
      - ``r14_release.rst``
+   * - r15
+     - release 1.1's layout timed at 6.25 ns
+     - -0.159
+     - 
+     - +0.042
+     - 
+     - 0
+     - 710,241
+     - ``r15_g160_baseline.rst``
+   * - r16
+     - 160 MHz grade, five attempts to the routed layout
+     - +0.162
+     - 0
+     - +0.037
+     - 2
+     - 0
+     - 
+     - ``r16_g160_layout.rst``
+   * - r17
+     - 160 MHz grade, sign-off PASS
+     - +0.161
+     - 0
+     - +0.051
+     - 2
+     - 0
+     - 721,177
+     - ``r17_g160_signoff.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
@@ -165,5 +192,8 @@ Pictures of the placed and routed layouts are ``place_r01.png`` (r01),
 ``route_r10.png`` (r10) and ``route_r13.png`` (r13). Run r08 is synthesis only, r10 signs off the
 layout of r09, r11 writes and checks the hand-off views of that layout, and r12 rebuilds it
 byte for byte from a clean clone for release 1.0. Run r13 changes that layout by ECO 1 into
-release 1.1's, and r14 rebuilds both layouts from clean clones for release 1.1. ``signoff.csv`` holds the figures of r10's sign-off run under ``mctl`` and of
-r13's under ``mctl_eco1``, against which the record check holds later runs of each level.
+release 1.1's, and r14 rebuilds both layouts from clean clones for release 1.1. Runs r15 to r17 are the 160 MHz grade (clk_core at 6.25 ns): r15 times release
+1.1's layout with the grade's constraints, r16 builds the grade's layout (its WNS and hold are the
+flow's extraction), and r17 signs it off; its picture is ``route_r17.png``. ``signoff.csv`` holds
+the figures of r10's sign-off run under ``mctl``, of r13's under ``mctl_eco1`` and of r17's under
+``mctl_160``, against which the record check holds later runs of each level.
