@@ -95,7 +95,8 @@ proc path_class { path } {
   if { [string match u_regs.ack_rdata* $end_name] } {
     return ack_rdata
   }
-  if { $start_clock ne $end_clock || [$start is_top_level_port] && [string match {rst_*} $start_name] } {
+  if { ![$end is_top_level_port]
+       && ($start_clock ne $end_clock || [$start is_top_level_port] && [string match {rst_*} $start_name]) } {
     return crossings
   }
   if { [string match axi_* $start_name] || [string match axi_* $end_name] } {
@@ -105,7 +106,7 @@ proc path_class { path } {
     return clk_core_other
   }
   if { [$start is_top_level_port] || [$end is_top_level_port] } {
-    return "${end_clock}_ports"
+    return "[expr { $start_clock ne $end_clock ? $start_clock : $end_clock }]_ports"
   }
   return "${end_clock}_other"
 }

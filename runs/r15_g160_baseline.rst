@@ -74,8 +74,8 @@ In shift the clocks stay at 40 ns, so the shift setup figure is a reset port's p
 The worst path of every endpoint was put in one class. The table gives each class's worst slack
 at the slow corner (setup) and the fast corner (hold), in func, with the count of failing
 endpoints. The recovery and removal class holds the checks at reset pins. The crossing class
-holds every path between clocks and from a reset port, and the path into ``u_regs.ack_rdata`` has
-a class of its own. The class report times the ports against the SDC's budgets as written, so
+holds every path between clocks and from a reset port to a register, which the 6.25 ns bound
+times, and the path into ``u_regs.ack_rdata`` has a class of its own. The class report times the ports against the SDC's budgets as written, so
 its port figures can differ from sign-off's by a few tens of picoseconds (AXI output hold: 25 ps
 here, where sign-off's worst hold of any kind is 42 ps).
 
@@ -103,7 +103,12 @@ here, where sign-off's worst hold of any kind is 42 ps).
      - 0
      - +0.025
      - ``axi_bready`` to ``u_bqueue``
-   * - Crossings
+   * - Crossings under the bound, other than ``ack_rdata``
+     - +1.824
+     - 0
+     - no hold check
+     - ``u_ahb.hold_addr[10]`` to ``u_regs.irq_status[3]``
+   * - SDRAM outputs at the pins
      - +0.721
      - 0
      - +3.430

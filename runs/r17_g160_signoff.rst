@@ -73,8 +73,8 @@ layout. Slack in ns is listed below, with release 1.1's (run r13, at 7.5 ns) bes
      - +0.051
      - +0.042
 
-The shift setup figure is a reset port's path under the crossing bound, which is 6.25 ns in shift
-as well. The worst classes at the slow corner (setup) and the fast corner (hold), in func, are
+The shift setup figure is the crossing bound's worst path in shift, from ``rst_mem_n`` to
+``u_return.head_errors[3]`` (+0.774 ns), since the bound is 6.25 ns in shift as well. The worst classes at the slow corner (setup) and the fast corner (hold), in func, are
 listed below.
 
 .. list-table:: Worst slack by class, func
@@ -97,7 +97,11 @@ listed below.
      - +0.401
      - +0.083
      - ``axi_bready`` to ``u_bqueue.stored[5]``
-   * - Crossings
+   * - Crossings under the bound, other than ``ack_rdata``
+     - +1.865
+     - no hold check
+     - ``u_ahb.hold_addr[9]`` to ``u_timing0_reg.value[4]``
+   * - SDRAM outputs at the pins
      - +0.692
      - +3.425
      - ``u_exec.lane_dq_o[14]`` to ``lane0_dq_o[14]``
@@ -118,7 +122,8 @@ listed below.
      - +0.322
      - ``u_mem_reset_sync.sync_stage2`` to ``u_exec.tok_fall[0]``
 
-The AHB read-data crossing into ``u_regs.ack_rdata`` takes 5.18 ns of its 6.25 ns bound, where
+The crossing bound's worst path in func is the AHB read-data crossing into ``u_regs.ack_rdata``,
+which takes 5.18 ns of its 6.25 ns bound (+1.074 ns), where
 release 1.1's layout took 6.06 ns (run r15): the grade's placement keeps the held address, the
 register read mux and ``ack_rdata`` together, with no change of its own. The settling time of each
 synchroniser into clk_core (setup slack from the first stage to the second, slow corner) is
