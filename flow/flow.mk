@@ -172,7 +172,7 @@ $(FLOW_BUILD)/place.def: $(FLOW_STAMPS)/place.sum
 cts: $(FLOW_BUILD)/cts.def
 
 $(FLOW_STAMPS)/cts.sum: $(FLOW_BUILD)/place.def flow-always
-	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(addprefix $(FLOW_ROOT)/flow/,clock_trunks.tcl post_cts.tcl macro_clocks.tcl) $(FLOW_SDC_FILES),Libraries Clock_tree,do-cts)
+	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(addprefix $(FLOW_ROOT)/flow/,clock_trunks.tcl post_cts.tcl macro_clocks.tcl read_mux.tcl) $(FLOW_SDC_FILES),Libraries Clock_tree,do-cts)
 
 $(FLOW_BUILD)/cts.def: $(FLOW_STAMPS)/cts.sum
 	$(ORFS_MAKE) do-cts

@@ -135,9 +135,11 @@ while { 1 } {
 # Macro clocks
 # ------------------------------------------------------------------------------
 
-# The 160 MHz grade clocks each macro ahead of its DOUT registers
+# The 160 MHz grade clocks each macro ahead of its DOUT registers and
+# buffers the register read mux's long wires
 if { [info exists ::env(MCTL_GRADE)] } {
   source [file join [file dirname [info script]] macro_clocks.tcl]
+  source [file join [file dirname [info script]] read_mux.tcl]
 }
 
 # ------------------------------------------------------------------------------
