@@ -2030,8 +2030,10 @@ of their lane segment, and the Gray pointer buses keep their 1.0 ns bit spread.
 The closest crossing path of release 1.x runs from the held address (``u_regs.u_ahb.hold_addr``,
 hclk) through the register read mux to ``u_regs.ack_rdata`` (clk_core). It measured 6.69 ns in run
 r05, with a nand4_1 driving 110 fF across the spread register file, which is more than 6.25 ns. The
-grade therefore places the read mux together and sizes its drivers, and the layout must meet the
-6.25 ns bound on this path.
+grade's layout therefore sizes the read mux for its wires. After the clock tree is built, every
+gate in the fan-in of ``ack_rdata`` whose net spans more than 100 um gets a sg13g2_buf_4 beside
+it, which repair may not size down. The mux's gates stay beside the registers that they read. The
+layout must meet the 6.25 ns bound on this path (run r17 gives the figure).
 
 15.8 Synchroniser settling time
 -------------------------------

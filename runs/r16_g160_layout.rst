@@ -87,6 +87,30 @@ The router's own check had passed it. The grade's global routing stage now repai
 within 10% of the limit (``flow/antenna_margin.tcl``), which added 7 diodes. Sign-off's antenna
 check then passed, and setup and hold moved by 3 ps and 1 ps in the flow's timing.
 
+2.5 Register read mux
+---------------------
+
+Sign-off of the layout of section 2.4 passed (SIGNOFF PASS, setup +0.161 ns, hold +0.051 ns). Its
+AHB read-data crossing into ``u_regs.ack_rdata`` met the 6.25 ns bound by 1.07 ns, but through
+the same fault as release 1.x's run r05: single-strength gates of the read mux driving wires
+across the spread register file::
+
+   u_regs.u_ahb.hold_addr[5]/Q (sg13g2_sdfrbpq_2)    0.636
+   ...
+   _28720_/Y (sg13g2_a22oi_1)      0.123 pF   1.349   slew 1.604 ns
+   _28722_/Y (sg13g2_nand4_1)                 0.582
+   _28732_/Y (sg13g2_inv_1)        0.086 pF   0.428
+   ack_rdata[13]/D                            4.703   required 5.776
+
+``flow/read_mux.tcl`` runs after the tree is built, with the macro clocks. Every gate in the fan-in
+of ``ack_rdata`` whose net spans more than 100 um gets a sg13g2_buf_4 beside it, which drives the
+long wire, and the buffers are kept from being sized down by the repair that follows. At 150 um and
+without that hold, 119 buffers were placed and repair sized them down to sg13g2_buf_1, which left
+an a22oi_1 driving 88 fF and the crossing at 4.99 ns. At 100 um, 169 buffers stay sg13g2_buf_4, and
+the crossing takes 4.40 ns in the flow's extraction. The rest of the layout kept its figures
+(setup +0.161 ns, hold +0.072 ns in the flow's timing). This layout is the one that run r17 signs
+off.
+
 3 Before and after
 ==================
 
@@ -127,19 +151,24 @@ The table lists the SRAM read class and the worst other class in func at the slo
      - +0.073
      - 0
      - +0.433
-   * - 2.4 and 2.5 release 1.1's pins, diodes
+   * - 2.4 release 1.1's pins, diodes
      - routed
      - +0.162
+     - 0
+     - +0.401 (AXI); ack_rdata +1.074 (sign-off SPEF)
+   * - 2.5 read mux buffers
+     - routed
+     - +0.161
      - 0
      - see run r17
 
 Global routing ended with 2 tracks of overflow on 2 gcell edges, and detailed routing with no
 marker. No violation was left for the scripted ECO stage on the routed database, which passed the
-layout through unchanged (its hold margin is 0.03 ns, and the layout held 0.037 ns).
+layout through unchanged (its hold margin is 0.03 ns, and the final layout held 0.072 ns). The
+antenna margin added 4 diodes to the final layout, after the 25 of the stock repair.
 
 4 Not done
 ==========
 
-No RTL change was needed, so none was made, and the AHB read-data crossing into
-``u_regs.ack_rdata`` met its bound without a change of its own (run r17 gives the figure). The
-macro placement and channels are release 1.x's.
+No RTL change was needed, so none was made. The read mux was sized, not placed together: its
+gates stay beside the registers they read. The macro placement and channels are release 1.x's.
