@@ -24,19 +24,19 @@ mctl_160,bench_seq_read_pct_failed_device,95
 mctl_160,bench_seq_read_start_ns,120034
 mctl_160,bench_token_margin_fast_ps,2504
 mctl_160,bench_token_margin_slow_ps,2380
-mctl_160,cell_area_um2,721177
+mctl_160,cell_area_um2,724220
 mctl_160,core_area_um2,2.71371e+06
 mctl_160,die_area_um2,2.83924e+06
 mctl_160,excepted_endpoints,17718
 mctl_160,exceptions,53
-mctl_160,hold_slack_ns,0.051397
+mctl_160,hold_slack_ns,0.046285
 mctl_160,max_delays_ns,6.25
 mctl_160,period_ns,6.25
-mctl_160,power_mw,29.3282
-mctl_160,setup_slack_ns,0.161488
+mctl_160,power_mw,29.3378
+mctl_160,setup_slack_ns,0.171102
 mctl_160,synth_cells,25873
 mctl_160,timed_endpoints,40231
-mctl_160,wire_length_um,2.47329e+06
+mctl_160,wire_length_um,2.48902e+06
 mctl_eco1,bench_seq_read_end_ns,151685
 mctl_eco1,bench_seq_read_pct,98
 mctl_eco1,bench_seq_read_pct_failed_device,95
