@@ -9,10 +9,12 @@ Run r17: sign-off of the 160 MHz grade
 1 What was run
 ==============
 
-The layout of run r16 (DOUT registers at their macro pins, macro clocks ahead of their DOUT
-registers, release 1.1's pins, 75 spare clusters, diodes on nets near the antenna limit, final
-DEF md5 b0606766a08f79020aa324472c0305fc) was signed off whole with
-``signoff run signoff/mctl_160.toml -j 8 --record``. The project's own checks ran on the same
+The final layout of run r16 (DOUT registers at their macro pins, macro clocks ahead of their DOUT
+registers, release 1.1's pins, 75 spare clusters, diodes on nets near the antenna limit, the
+register read mux's long wires buffered; final DEF md5 3e3280b327603a1c9e40967e7df829b4) was
+signed off whole with ``signoff run signoff/mctl_160.toml -j 8 --record`` on commit f595a93. The
+layout before the read mux buffers (md5 b0606766a08f79020aa324472c0305fc) had passed the same
+run, and its figures are not repeated here. The project's own checks ran on the same
 layout (``make g160-checks``), and their failing cases on bad copies of it (``make
 g160-checks-fails``). ``make g160-timing-classes`` sorted the paths into classes with sign-off's
 SPEF of each corner. The kit's extra DRC rules ran once in the background (``make
@@ -38,43 +40,43 @@ layout. Slack in ns is listed below, with release 1.1's (run r13, at 7.5 ns) bes
      - Hold, 1.1
    * - func
      - slow
-     - +0.161
+     - +0.171
      - +0.720
-     - +0.148
+     - +0.179
      - +0.177
    * - func
      - typical
-     - +0.904
+     - +0.894
      - +0.923
-     - +0.084
+     - +0.121
      - +0.121
    * - func
      - fast
-     - +1.014
+     - +1.010
      - +1.023
-     - +0.051
+     - +0.046
      - +0.042
    * - shift
      - slow
-     - +0.774
+     - +0.655
      - +1.440
-     - +0.144
+     - +0.142
      - +0.177
    * - shift
      - typical
-     - +2.879
+     - +2.894
      - +3.896
-     - +0.080
+     - +0.083
      - +0.121
    * - shift
      - fast
-     - +4.065
+     - +4.120
      - +5.161
-     - +0.051
+     - +0.046
      - +0.042
 
 The shift setup figure is the crossing bound's worst path in shift, from ``rst_mem_n`` to
-``u_return.head_errors[3]`` (+0.774 ns), since the bound is 6.25 ns in shift as well. The worst classes at the slow corner (setup) and the fast corner (hold), in func, are
+``u_return.head_errors[1]`` (+0.655 ns), since the bound is 6.25 ns in shift as well. The worst classes at the slow corner (setup) and the fast corner (hold), in func, are
 listed below.
 
 .. list-table:: Worst slack by class, func
@@ -86,46 +88,45 @@ listed below.
      - Hold, fast
      - Worst setup path
    * - SRAM reads
-     - +0.160
-     - +1.395
-     - ``u_rbuf_hi.u_ram/B_DOUT[19]`` to ``b_rdata[19]``
+     - +0.169
+     - +1.390
+     - ``u_rbuf_hi.u_ram/B_DOUT[23]`` to ``b_rdata[23]``
    * - SRAM inputs
-     - +1.186
-     - +0.051
+     - +1.124
+     - +0.047
      - ``u_walk.hot_search_left[0]`` to ``u_ce_table.u_ram/A_MEN``
    * - AXI ports
-     - +0.401
-     - +0.083
+     - +0.362
+     - +0.084
      - ``axi_bready`` to ``u_bqueue.stored[5]``
    * - Crossings under the bound, other than ``ack_rdata``
-     - +1.865
+     - +2.195
      - no hold check
-     - ``u_ahb.hold_addr[9]`` to ``u_timing0_reg.value[4]``
+     - ``u_ahb.hold_write`` to ``u_ctrl_reg.value[2]``
    * - SDRAM outputs at the pins
-     - +0.692
-     - +3.425
+     - +0.677
+     - +3.432
      - ``u_exec.lane_dq_o[14]`` to ``lane0_dq_o[14]``
    * - AHB read data into ``ack_rdata``
-     - +1.074
-     - +0.185
-     - ``u_ahb.hold_addr[5]`` to ``ack_rdata[13]``
+     - +1.655
+     - +0.183
+     - ``u_ahb.hold_addr[5]`` to ``ack_rdata[1]``
    * - Other clk_core paths
-     - +0.526
-     - +0.085
-     - ``u_return.used[3]`` to ``u_sched.entry_row_hit[5]``
+     - +0.320
+     - +0.089
+     - ``u_mem_core_reset_sync.sync_stage2`` to ``u_return.head_errors[1]``
    * - Clock gates
-     - +1.125
-     - +0.267
-     - ``u_rpath.e0_tag[1]`` to ``u_w_slice.u_main_gate``
+     - +1.163
+     - +0.280
+     - ``u_rpath.e0_tag[0]`` to ``u_w_slice.u_main_gate``
    * - Recovery and removal
-     - +1.318
-     - +0.322
-     - ``u_mem_reset_sync.sync_stage2`` to ``u_exec.tok_fall[0]``
+     - +1.393
+     - +0.324
+     - ``u_core_reset_sync.sync_stage2`` to ``u_codeword_a.syndrome[2][2]``
 
 The crossing bound's worst path in func is the AHB read-data crossing into ``u_regs.ack_rdata``,
-which takes 5.18 ns of its 6.25 ns bound (+1.074 ns), where
-release 1.1's layout took 6.06 ns (run r15): the grade's placement keeps the held address, the
-register read mux and ``ack_rdata`` together, with no change of its own. The settling time of each
+which takes 4.60 ns of its 6.25 ns bound (+1.655 ns). Release 1.1's layout took 6.06 ns (run r15),
+and the grade's layout before the read mux buffers 5.18 ns. The settling time of each
 synchroniser into clk_core (setup slack from the first stage to the second, slow corner) is
 listed below.
 
@@ -136,23 +137,23 @@ listed below.
    * - Synchroniser
      - Settling time (ns)
    * - u_launch.u_op_fifo.u_rd_pointer_sync
-     - 5.198
+     - 5.216
    * - u_sched.u_sync_driven
-     - 5.240
+     - 5.238
    * - u_sched.u_sync_launch
-     - 4.903
+     - 4.886
    * - u_regs.u_status_sync
-     - 5.163
+     - 5.162
    * - u_rpath.g_lane[0..2].u_lane.u_capture_fifo.u_wr_pointer_sync
-     - 5.216, 5.285, 5.216
+     - 5.211, 5.285, 5.224
    * - u_regs.u_req_sync
      - 5.272
    * - u_core_reset_sync
-     - 5.184
+     - 5.192
    * - u_mem_core_reset_sync
-     - 4.938
+     - 5.003
    * - u_h_core_reset_sync
-     - 5.299
+     - 5.300
 
 3 Other figures
 ===============
@@ -167,43 +168,43 @@ The remaining figures are listed below, from sign-off unless a make target is na
      - Release 2.0
      - Release 1.1 (run r13)
    * - Cells, synthesized and placed
-     - 25,873 and 35,287, of which 975 spare
+     - 25,873 and 35,476, of which 975 spare and 169 read mux buffers
      - 25,853 and 34,221
    * - Standard-cell area
-     - 721,177 um2, of which 11,022 um2 spare (1.5%)
+     - 724,220 um2, of which 11,022 um2 spare (1.5%)
      - 710,241 um2
    * - Utilization of the notched core (make check-floorplan)
      - 51.2%, 50.8% without spares
      - 50.7%
    * - Power at the workload
-     - 29.33 mW, clock 9.97 mW
+     - 29.34 mW, clock 9.98 mW
      - 25.84 mW, clock 8.04 mW
    * - Static IR drop
-     - 0.11%
+     - 0.12%
      - 0.18%
    * - Wire
-     - 2,473,292 um
+     - 2,489,018 um
      - 2,393,172 um
    * - clk_core skew and insertion, slow (make clock-trees)
-     - 0.178 and 1.275 ns
+     - 0.172 and 1.272 ns
      - 0.199 and 1.361 ns
    * - clk_mem skew and insertion, slow
-     - 0.424 and 1.693 ns
+     - 0.434 and 1.692 ns
      - 0.164 and 1.313 ns
    * - rck skew and insertion, slow
-     - 0.078 to 0.278 and 0.754 to 0.891 ns
+     - 0.077 to 0.271 and 0.755 to 0.923 ns
      - 0.073 to 0.227 and 0.759 to 0.993 ns
    * - Macro clock against the earliest DOUT register, slow and fast
-     - 0.200 to 0.923 ns earlier, and 0.095 to 0.394 ns earlier
+     - 0.211 to 0.928 ns earlier, and 0.098 to 0.394 ns earlier
      - up to 0.018 and 0.019 ns later
    * - Lane spread, slow (make lane-spread)
-     - 0.424, 0.316, 0.275 ns
+     - 0.438, 0.325, 0.273 ns
      - 0.229, 0.400, 0.252 ns
    * - Gray spread, slow (make gray-spread)
-     - at most 0.311 ns
+     - at most 0.292 ns
      - at most 0.301 ns
    * - Read token margin less 0.3 ns of jitter (make token-delay)
-     - 2.121 to 2.127 ns slow, 2.169 to 2.172 ns fast
+     - 2.127 to 2.143 ns slow, 2.164 to 2.181 ns fast
      - 2.101 to 2.119 and 2.152 to 2.164 ns
    * - Sequential reads (bench workload at 6.25 ns)
      - 97%, 95% with one device failed
@@ -213,25 +214,25 @@ The remaining figures are listed below, from sign-off unless a make target is na
      - 98.0% and 97.1%; 28 of 30 and 19 of 20
 
 Power rises by 13.5%, a little less than the clock's 20%, because the memory-side clocks and the
-workload's transfers stay as they were. The clk_mem skew is 0.424 ns against its limit of 0.5 ns,
+workload's transfers stay as they were. The clk_mem skew is 0.434 ns against its limit of 0.5 ns,
 where release 1.1 had 0.164 ns. Its latest sinks are the write buffers' port B DOUT registers,
-which the grade holds at their macro pins in the macro column, and ``u_wpath.inject_copy`` (1.73
-to 1.81 ns), against 1.39 ns at the launcher's token flops. The tree was not balanced again by
+which the grade holds at their macro pins in the macro column, and ``u_wpath.inject_copy`` (up to
+1.81 ns), against about 1.38 ns at the launcher's token flops. The tree was not balanced again by
 hand. The skew meets its limit and every clk_mem path meets timing, but it is the figure of the
 layout nearest its limit.
 
 4 Project checks
 ================
 
-``make g160-checks`` passed: scan shift through all 8 chains (6,797 flops, spare cells 975 with 75
-flops on no chain), the four-state reset (29 outputs, on the patched RTL), the clock trees (48
-items, with the macro clock rule on), lane spread (9), Gray spread (18), token delay (6), the delay
-lines' structure, and the floorplan check (pins equal to release 1.1's final DEF, 603 of 603). The
-floorplan check first stopped on this layout with KeyError, because it read the routing points of
-the spare tie nets as connections; its DEF reader was mended before the run above. ``make
-g160-checks-fails`` then built three bad copies from this layout, and each failed its own item: a
-functional flop left off its chain (scan shift and floorplan), an untied spare input, and a moved
-pin.
+``make g160-checks`` passed on the final layout: scan shift through all 8 chains (6,797 flops,
+spare cells 975 with 75 flops on no chain), the four-state reset (29 outputs, on the patched RTL),
+the clock trees (48 items, with the macro clock rule on), lane spread (9), Gray spread (18), token
+delay (6), the delay lines' structure, and the floorplan check (pins equal to release 1.1's final
+DEF, 603 of 603; utilization 51.2%, 50.8% without spares). The floorplan check first stopped on the
+layout before the read mux buffers with KeyError, because it read the routing points of the spare
+tie nets as connections; its DEF reader was mended. ``make g160-checks-fails`` then built three bad
+copies from that layout, and each failed its own item: a functional flop left off its chain (scan
+shift and floorplan), an untied spare input, and a moved pin.
 
 5 Extra DRC rules
 =================

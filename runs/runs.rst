@@ -167,21 +167,21 @@ the kit's deck.
      - ``r15_g160_baseline.rst``
    * - r16
      - 160 MHz grade, five attempts to the routed layout
-     - +0.162
+     - +0.161
      - 0
-     - +0.037
+     - +0.072
      - 2
      - 0
      - 
      - ``r16_g160_layout.rst``
    * - r17
      - 160 MHz grade, sign-off PASS
-     - +0.161
+     - +0.171
      - 0
-     - +0.051
+     - +0.046
      - 2
      - 0
-     - 721,177
+     - 724,220
      - ``r17_g160_signoff.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
