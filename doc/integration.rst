@@ -954,13 +954,14 @@ The items that change for the chip are listed below.
      - 1040 (the default)
      - 1248. The default of 1040 gives 6.5 us.
    * - Power at the workload
-     - section 5.4
-     - higher, because clk_core runs faster
+     - 25.84 mW (run r13)
+     - 29.34 mW (run r17), because clk_core runs faster
 
 The clock latencies and skews of section 4.2, the scan chain lengths of section 9.2 and the power
 of section 5.4 are figures of release 1.1's layout. Release 2.0's come from its own layout and
-are given in its run record. Power rises with clk_core and is reported there at the workload. The
-block's share of the IR drop stays 0.5% per rail (section 5.4).
+are given in its run record (run r17). At the slow corner its clk_core insertion is 1.272 ns with
+0.172 ns of skew, and its clk_mem insertion 1.692 ns with 0.434 ns of skew. The static IR drop is
+0.12%, and the block's share of the chip's drop stays 0.5% per rail (section 5.4).
 
 11.2 Software
 -------------
