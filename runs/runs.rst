@@ -183,6 +183,15 @@ the kit's deck.
      - 0
      - 724,220
      - ``r17_g160_signoff.rst``
+   * - r18
+     - release 2.0 from clean clones, sign-off PASS with the release bars; extra DRC rules
+     - +0.171
+     - 0
+     - +0.046
+     - 2
+     - 0
+     - 724,220
+     - ``r18_g160_release.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
@@ -192,8 +201,9 @@ Pictures of the placed and routed layouts are ``place_r01.png`` (r01),
 ``route_r10.png`` (r10) and ``route_r13.png`` (r13). Run r08 is synthesis only, r10 signs off the
 layout of r09, r11 writes and checks the hand-off views of that layout, and r12 rebuilds it
 byte for byte from a clean clone for release 1.0. Run r13 changes that layout by ECO 1 into
-release 1.1's, and r14 rebuilds both layouts from clean clones for release 1.1. Runs r15 to r17 are the 160 MHz grade (clk_core at 6.25 ns): r15 times release
+release 1.1's, and r14 rebuilds both layouts from clean clones for release 1.1. Runs r15 to r18 are the 160 MHz grade (clk_core at 6.25 ns): r15 times release
 1.1's layout with the grade's constraints, r16 builds the grade's layout (its WNS and hold are the
-flow's extraction), and r17 signs it off; its picture is ``route_r17.png``. ``signoff.csv`` holds
+flow's extraction), r17 signs it off, and r18 releases it from clean clones; the picture of its
+layout is ``route_r17.png``. ``signoff.csv`` holds
 the figures of r10's sign-off run under ``mctl``, of r13's under ``mctl_eco1`` and of r17's under
 ``mctl_160``, against which the record check holds later runs of each level.
