@@ -2225,3 +2225,364 @@ spare flops, whose clocks are tied, are sinks of no clock tree. Spare flops are 
 off the scan chains. A metal-only change that uses one connects its clock to a nearby clk_core leaf.
 The project's scan shift and floorplan checks count the spare cells on a line of their own, and
 still fail when any functional flop is not on a chain.
+
+16 Release 2.1, reads end when a return clock stops
+===================================================
+
+Release 2.0 waits forever for a lane whose rck stops after calibration. E0 pops a beat only when all
+three capture FIFOs hold one (section 3.5), so the two other lanes fill, the read tags stay taken,
+and the AXI read channel and every later read hang. One failed board clock buffer then stops the
+processor. Release 2.1 detects a stopped lane, ends such reads with SLVERR and tells software which
+lane stopped. It is the first change made in the metal and via layers alone, from the spare cells
+of release 2.0 (section 15.12). Its level is ``mctl_160_eco2``, signed off with
+``signoff/mctl_160_eco2.toml`` against the limits of release 2.0. The RTL is release 2.0's with the
+patch ``eco/mctl_eco2_rtl.patch``, applied after ECO 1's; the bench's tests of the change are in
+``eco/mctl_eco2_tb.patch``, applied after ECO 1's bench patch, and the bench of release 1.1 is
+otherwise unchanged.
+
+Nothing in this section changes while no flag is set and no monitor count has run out: the patched
+RTL then acts as release 2.0's, cycle for cycle at the ports (section 16.10).
+
+16.1 Dead lanes
+---------------
+
+Each lane N has a sticky flag ``LANE_DEAD[N]`` in clk_core. A flag is set by the lane's rck activity
+monitor (section 16.2) or by the occupancy backstop (section 16.3). Only rst_core_n clears the
+flags; a core reset also reruns calibration, so a lane whose clock came back is used again after
+it. A memory reset, the flush, hresetn and the register port leave the flags as they are. A lane is
+live while its flag is clear.
+
+The flags are read in STATUS[9:7] and raise IRQ_STATUS.CAL_FAIL (section 16.6).
+
+16.2 rck activity monitor and RCK_WAIT
+--------------------------------------
+
+Each lane has a toggle flop clocked by a leaf of the lane's rck tree, whose D is its own output
+inverted, so its output changes on every rising rck edge. Its reset is ``lane_cal_rst_n[N]``, the
+lane's copy of rst_core_n (section 2.3), so a lane whose rck never starts after a core reset keeps
+it at 0. Its output crosses into clk_core through a two-flop synchroniser, and a third flop holds the
+synchronised value of the cycle before. A cycle in which the second and third flops are equal is a
+cycle without a change. The lane is declared dead when RCK_WAIT = 2 consecutive clk_core cycles
+without a change pass while the monitor is armed.
+
+The rck period T_r is clk_mem's, 10 ns in func, with the 0.3 ns jitter allowance of section 13.6.
+The toggle flop samples rising edges only, so rck's duty cycle does not enter: the interval between
+two changes is the interval between two rising edges. Every change takes the same path to the
+synchroniser, so the rck insertion delay, the clock-to-Q and the wire cancel between two changes
+at each corner; only the aperture and settling of the first stage, w, can move the clk_core edge
+that first sees a change. The settling time of the synchronisers into clk_core (section 15.8) is
+4.9 to 5.3 ns at 6.25 ns in the 2.0 layout (run r17), so the second stage never sees an unsettled
+value, and w is under 0.1 ns at both corners (the flops' setup and hold windows).
+
+Two changes Delta apart are first seen g clk_core cycles apart, with
+floor((Delta - w) / T_c) <= g <= ceil((Delta + w) / T_c), and the run of cycles without a change
+between them is g - 1. A running clock gives Delta <= T_r + 0.3 ns. A stop of n consecutive rising
+edges gives Delta >= (n + 1) T_r - 0.3 ns.
+
+.. list-table:: RCK_WAIT = 2, runs of cycles without a change
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Case
+     - 6.25 ns, slow
+     - 6.25 ns, fast
+     - 7.5 ns, slow
+     - 7.5 ns, fast
+   * - Running clock, Delta <= 10.3 ns: longest run
+     - 1
+     - 1
+     - 1
+     - 1
+   * - Running clock: Delta that a run of 2 would need
+     - 12.5 ns
+     - 12.5 ns
+     - 15.0 ns
+     - 15.0 ns
+   * - Stop of one edge, Delta >= 19.7 ns: shortest run
+     - 2 (seen)
+     - 2 (seen)
+     - 1 (may be missed)
+     - 1 (may be missed)
+   * - Stop of two edges, Delta >= 29.7 ns: shortest run
+     - 3 (seen)
+     - 3 (seen)
+     - 2 (seen)
+     - 2 (seen)
+
+The corners change w alone, which stays far below the 2.2 ns (6.25 ns) and 4.7 ns (7.5 ns) that
+separate the cases, so both corners give the same runs. A running clock therefore never trips the
+monitor, with 2.2 ns of margin on the rck period at 6.25 ns, and a stop of two or more rising edges
+always does. A stop of one edge is seen at 6.25 ns and may be missed at 7.5 ns; such a stop can
+still slip a lane, as in release 2.0, and stays open (section 16.9).
+
+The flag is set at the latest five clk_core cycles after the first missing edge was due: the
+synchroniser takes two cycles, the compare one and the two cycles without a change two more. That
+is 31 ns at 6.25 ns and 38 ns at 7.5 ns, within four rck periods.
+
+16.3 Occupancy backstop and LANE_WAIT
+-------------------------------------
+
+One count in clk_core counts the consecutive cycles in which a live lane's FIFO held a beat, no beat
+was popped and no memory reset is under way. It reads the FIFO levels and the pop (E0's valid) one
+cycle late, from registers, so that its logic starts from flops. When it reaches LANE_WAIT = 32,
+every live lane whose FIFO was empty in that cycle is declared dead. FIFOs fill only between pops,
+so a lane that is empty at the end of such a run was empty all through it while another held a
+beat, and one count serves all three lanes. Any pop, a memory reset or a cycle in which no live lane
+held a beat clears it.
+
+The largest legal arrival spread between the lanes of one beat is the time for which one lane can
+hold a beat that another has not received. Lane N pushes each beat 2 + d rck edges after its first
+token synchroniser sampled the READ's toggle, with d from 0 to 3 (section 3.5), and the board
+phase of rck is anything within one period. The pushes of one beat in two lanes are therefore at
+most (3 + 1) T_r = 40 ns apart. Each FIFO's write pointer reaches clk_core through a two-flop Gray
+synchroniser, which adds up to one clk_core cycle between lanes, and the capture and pointer paths
+of the lanes differ by up to 0.5 ns at the slow corner (their lane and Gray spreads, run r17),
+less at the fast one. Refresh and the launcher's gaps between READs delay the beats of all three
+lanes alike, and a gap empties every lane, so they do not widen the spread; neither do the
+back-to-back windows of READs eight cycles apart, since each beat's spread is bounded as above.
+
+.. list-table:: LANE_WAIT = 32 cycles
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Item
+     - 6.25 ns, slow
+     - 6.25 ns, fast
+     - 7.5 ns, slow
+     - 7.5 ns, fast
+   * - Largest spread, 40 ns + T_c + on-chip
+     - 46.75 ns
+     - 46.55 ns
+     - 48.0 ns
+     - 47.8 ns
+   * - Largest spread in cycles
+     - 7.5
+     - 7.4
+     - 6.4
+     - 6.4
+   * - LANE_WAIT over the spread
+     - 4.3
+     - 4.3
+     - 5.0
+     - 5.0
+   * - Time to declare
+     - 200 ns
+     - 200 ns
+     - 240 ns
+     - 240 ns
+
+LANE_WAIT is thus at least four times the largest legal spread at both corners and both grades.
+The backstop catches a lane that stops pushing while its rck runs, such as a lane that failed
+calibration (it never pushes, section 3.5) or a window logic fault; a stopped rck is caught first
+by the monitor.
+
+16.4 Arming
+-----------
+
+The monitors are armed while the forwarded clocks run and every lane is expected to return them.
+The forwarded clocks are clk_mem inverted with no gate (section 2.1), so they run whenever clk_mem
+runs, and calibration needs every lane's rck. The monitors are armed from the end of calibration
+after a core reset until the next core reset, by STATUS.CAL_DONE as clk_core sees it. CAL_DONE is
+cleared at once by rst_core_n and set when the launcher leaves CAL, and nothing else clears it, so a
+memory reset, its flush and the INIT that follows do not disarm the monitors. Disarmed, a monitor's
+run count is held at zero.
+
+STATUS.INIT_DONE cannot arm them. After a core reset it stays set until the launcher's flush clears
+it, a few cycles during which the toggle flops are still held by lane_cal_rst_n, and a short core
+reset would then declare every lane dead. Before calibration ends after a core reset, clk_mem or
+the board may also still be starting.
+
+A lane whose rck never starts after power-up or a core reset keeps its toggle flop in reset.
+Calibration fails for it as in release 2.0 (CAL_FAIL), and the lane is declared dead two cycles
+after CAL_DONE. A lane whose rck stops during calibration is declared dead in the same way. A lane
+whose rck stops before, during or after a memory reset is declared dead by its monitor, which the
+memory reset does not disarm. The lane's rck-domain resets (lane_rst_n, lane_cal_rst_n), which
+never end without rck, hold neither a count nor a flag nor AXI ready: the monitors do not use
+lane_rst_n, the toggle flop's reset only stops its changes, and E0 ignores the FIFO of a dead lane.
+
+The backstop needs no arming. It counts only while a live lane holds a beat, which needs READs.
+
+16.5 E0 and the LOST class
+--------------------------
+
+While any lane is dead, E0 pops a beat when every live lane's FIFO holds one; with all three lanes
+dead it pops nothing. The same pop goes to all three FIFOs, and a FIFO pops only when it holds a beat
+(section 3.5), so the FIFO of a dead lane is drained at the live lanes' pace if its clock comes
+back, and is otherwise left as it is. With every lane live this is release 2.0's pop. A dead lane
+whose clock comes back has missed tokens, so it may open windows out of step and fill its FIFO to
+the brim; those beats are dropped or popped as LOST, and release 2.0's checks of window order and
+FIFO overflow leave a dead lane out.
+
+A beat is LOST when a flag is set at the clk_core edge at which it enters E3. Both codewords of a
+LOST beat take the class DE whatever the decoder found, because four replaced symbols can decode
+as a wrong correction, and the beat counts as a retry beat. A line is LOST when its last beat is
+LOST. Flags are sticky, so every beat popped after a flag sets is LOST; so are up to three beats
+popped before it, which are in E0 to E2 when it sets. A beat that left E3 before the flag was
+assembled from live lanes only, since E0 popped it with every lane's beat. The actions are listed
+below.
+
+.. list-table:: LOST
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Action
+   * - Return buffer and R
+     - A LOST beat of an AXI read is written to the return buffer with its error bit, never
+       bypassed: a line that was bypassed leaves the bypass at its first LOST beat, and the R
+       generator sends the rest from the buffer. Every beat of the burst not yet sent leaves with
+       SLVERR. Beats sent before the first LOST beat carry data from live lanes and keep their
+       response.
+   * - Scheduler, AXI read
+     - The line is done with no retry, even on a first read: the read path reports it as NONE. The
+       read is done for ordering (section 13.5), so a later write to the line issues. A first read
+       whose own DE had stopped the line before its first LOST beat has dropped beats that only a
+       retry can answer; it is reported as DE and retried as in release 2.0, and the retry's beats,
+       all LOST, leave with SLVERR.
+   * - Scheduler, RMW
+     - The line reports DE: the write is cancelled, its B response is SLVERR, and the RMW is done.
+   * - Scheduler, scrub
+     - The line reports DE: nothing is written back, and the scrub is done.
+   * - Scrubber
+     - The first LOST line after a core reset reaches the bookkeeping as a DE of a first read
+       (source READ): it makes one log entry (action RETRY), counts one DE, and sets
+       IRQ_STATUS.LOG. No later LOST line reaches it. LOST counts no CE, retires no region, marks no
+       region hot, and writes nothing to the CE table.
+   * - Scrub walk
+     - While any flag is set, no patrol or hotspot request is offered to the scheduler. The line
+       that is due stays due, and the walk takes no step.
+   * - Write path
+     - Full-line AXI writes go on: they use the forwarded clocks, not rck.
+
+A line result registered in the cycle in which a flag sets is LOST whenever its last beat was,
+because both use the flag as it stood at the edge at which that beat entered E3.
+
+16.6 Register and interrupt
+---------------------------
+
+STATUS[9:7] is LANE_DEAD[2:0], read-only, 0 after rst_core_n. It is a clk_core field read through
+the register file's existing read mux, so no synchroniser is added. When a flag sets, IRQ_STATUS
+bit 4 (CAL_FAIL) is set in the next cycle, as an event of its own beside calibration's: each flag
+that sets gives one event. The interface specification gives what software sees and does.
+
+16.7 Resets and the flush
+-------------------------
+
+.. list-table:: Resets and release 2.1's logic
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Action
+   * - rst_core_n
+     - Clears the flags, the monitors, the backstop, and the record that a LOST line was logged.
+       Disarms the monitors until calibration ends again, and reruns calibration. The toggle flops are
+       held while lane_cal_rst_n is asserted.
+   * - rst_mem_n
+     - Changes nothing of release 2.1's logic. The backstop count holds at zero during the memory
+       reset. Reads in flight end with SLVERR as in release 2.0, and the flush clears the FIFOs.
+       The monitors stay armed (CAL_DONE), so a lane whose rck stops or never starts again is
+       declared dead.
+   * - Flush
+     - Clears the lanes (lane_rst_n) and the clk_core sides of the FIFOs as in release 2.0. A dead
+       lane's lane_rst_n may never end; its FIFO then stays empty, which E0 ignores.
+   * - hresetn
+     - Changes nothing of release 2.1's logic.
+   * - test_mode
+     - The reset synchronisers are bypassed as in section 2.2. The ECO's flops are off the scan
+       chains (section 16.8).
+
+16.8 The metal-only change and the scan exception
+-------------------------------------------------
+
+The change is made on release 2.0's routed layout from its spare cells alone: spares are connected
+in the metal and via layers and nets are routed again, and no cell is added, removed, moved or
+resized. Tie cells that lose their loads stay. The ECO's registers are spare flops
+(sg13g2_dfrbpq_1, reset flops with no scan input). Those in clk_core take a leaf net of the clk_core
+tree with no clock gate between it and the root, because a gated leaf would stop the counts while
+the tags stay taken. Each toggle flop takes a leaf of its own lane's rck tree. Their resets come
+from the resets of their domains: core_rst_n for clk_core, lane_cal_rst_n[N] for lane N's toggle
+flop. Hold and antenna repairs of the new routes use spare buffers and layer changes only.
+
+The requirements ask that every flop be on a scan chain. The ECO's registers are the one exception:
+spare flops have no scan input, and stitching them would change the chains and the base layers.
+They are listed below by their function; the run record of the ECO layout names the spare
+instance that holds each. Scan cannot set or observe them, so the stuck-at faults of the monitors,
+the backstop, the flags and the gates that use them are not covered by the scan patterns: 33 flops
+and 107 gates, under 0.4% of the block's cells. The bench covers their function, and
+the scan shift check counts them on a line of their own while every other flop must still be on
+a chain.
+
+.. list-table:: ECO registers
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Register
+     - Clock
+     - Function
+   * - rck toggle, one per lane
+     - rckN
+     - changes on every rising rck edge
+   * - synchroniser stages 1 and 2, one pair per lane
+     - clk_core
+     - the toggle in clk_core
+   * - previous value, one per lane
+     - clk_core
+     - the change compare
+   * - run flop, one per lane
+     - clk_core
+     - one cycle without a change while armed
+   * - LANE_DEAD, one per lane
+     - clk_core
+     - the sticky flag
+   * - LANE_DEAD delayed, one per lane
+     - clk_core
+     - the event of a flag that sets
+   * - FIFO level, one per lane
+     - clk_core
+     - the backstop's view of the FIFO, one cycle late
+   * - backstop count, five bits, and its last value
+     - clk_core
+     - LANE_WAIT
+   * - flag delayed
+     - clk_core
+     - the LOST decision of the line result, and the flag event
+   * - line result LOST
+     - clk_core
+     - the scrubber's view of the registered line result
+   * - LOST logged
+     - clk_core
+     - one LOST line reaches the scrubber per core reset
+
+16.9 Cases left open
+--------------------
+
+- All three lanes dead at once, as with a lost clk_mem or board clock: no live lane holds a beat,
+  so no beat is popped and reads wait as in release 2.0. The flags and the interrupt are still set.
+- A stop of one rck edge at the 7.5 ns grade (section 16.2), and a stop of any length that ends
+  before it is seen: such a stop can slip a lane, whose beats may then decode as a wrong
+  correction, as in release 2.0.
+- Erasure decoding, which would keep a dead lane's lines correctable: a dead lane replaces four
+  symbols of each codeword, beyond the code's two, and erasure decoding needs a new decoder.
+- A dead lane's data is never used again until a core reset, even if its clock returns.
+
+16.10 Equivalence with release 2.0
+----------------------------------
+
+In every state in which no flag is set and the backstop count is below LANE_WAIT - 1 and no monitor
+has counted a cycle without a change, the patched RTL's next state and outputs equal release
+2.0's: E0's pop, the decoder's classes, the line results, the scrub requests, the register reads
+and the interrupts are release 2.0's. The project's proof of this is ``make eco2-formal``, with its
+failing case ``make eco2-formal-fails``.
+
+16.11 Read completion bound
+---------------------------
+
+With RREADY held high, every AXI read that is outstanding when a lane stops, or that is accepted
+later, ends within 10 us of the later of the stop and its AR handshake. Detection takes at most
+0.24 us (section 16.3, the backstop at 7.5 ns, or 38 ns by the monitor). The queue holds at most
+QUEUE_DEPTH = 8 requests and the read tags eight READs; each READ takes at most about 0.4 us on
+the pins with a row change and a REFRESH before it (tRP + tRCD + tRFC + CL + 8 beats at the
+timing fields' largest legal values of section 3.4's defaults), so the sixteen lines ahead of a
+read end within about 6.4 us, and the R generator sends a line's beats in eight cycles. The bench
+checks the 10 us bound in every dead-lane run.
