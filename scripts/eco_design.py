@@ -7,7 +7,8 @@
 # its design file is the released one with every rtl/ and tb/ path moved
 # under that copy. Everything else (clocks, resets, runs, spec) is unchanged,
 # but for what --clock and --sdc name: a grade of the block changes a clock's
-# period, the flow's constraints and its settings.
+# period, the flow's constraints and its settings, and a patch may add RTL
+# files and bench runs.
 
 import argparse
 import json
@@ -24,6 +25,10 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], metavar="FILE",
                         help="the flow's constraints, in place of the design file's")
     parser.add_argument("--flow-config", help="the flow's settings, in place of the design file's")
+    parser.add_argument("--add-file", action="append", default=[], metavar="FILE",
+                        help="an RTL file that a patch adds, from rtl/")
+    parser.add_argument("--runs", metavar="FILE",
+                        help="bench runs that a patch adds, one line of plusargs each")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -41,6 +46,16 @@ def main():
             count += len(section[key])
     if count == 0:
         raise SystemExit("eco_design: the design names no file")
+
+    for path in args.add_file:
+        if moved(path) in design["files"]:
+            raise SystemExit(f"eco_design: {path} is in the design already")
+        design["files"].append(moved(path))
+    if args.runs:
+        runs = [line.strip() for line in open(args.runs) if line.strip() and not line.startswith("#")]
+        if not runs:
+            raise SystemExit(f"eco_design: {args.runs} names no run")
+        design["bench"]["plusargs"] += runs
 
     for setting in args.clock:
         port, _, period = setting.partition("=")
