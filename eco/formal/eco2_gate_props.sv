@@ -1,0 +1,49 @@
+// =============================================================================
+// eco2_gate_props.sv : no-flag assumptions of the ECO 2 miters
+// =============================================================================
+
+// These are the only assumptions of the proof. They constrain ECO 2's own
+// registers and set terms, never a port or a register of release 2.0. Equality
+// is claimed while no flag is set, the backstop count is below LANE_WAIT - 1
+// and no monitor has counted a cycle without a change. The assumptions below
+// are weaker: they allow a count at LANE_WAIT - 1 without a stall, and one
+// quiet cycle, as long as no flag sets at this edge. The next flags are then
+// zero, so every assumed register holds its reset value from reset on.
+
+// -----------------------------------------------------------------------------
+// Lane watch
+// -----------------------------------------------------------------------------
+
+module eco2_watch_props (
+  input logic [2:0] lane_dead,
+  input logic       lane_dead_q,
+  input logic [2:0] monitor_dead,
+  input logic       stall_expired
+);
+
+  // No flag, and no delayed flag at E3 or the line result
+  always_comb assume (lane_dead == 3'd0);
+  always_comb assume (!lane_dead_q);
+
+  // No flag about to set
+  always_comb assume (monitor_dead == 3'd0);
+  always_comb assume (!stall_expired);
+
+endmodule
+
+bind mctl_lane_watch eco2_watch_props u_eco2_props (.*);
+
+// -----------------------------------------------------------------------------
+// LOST line record
+// -----------------------------------------------------------------------------
+
+// lost_logged stays free, since it acts only together with lres_lost
+module eco2_rpath_props (
+  input logic lres_lost
+);
+
+  always_comb assume (!lres_lost);
+
+endmodule
+
+bind mctl_rpath eco2_rpath_props u_eco2_props (.*);
