@@ -2,7 +2,8 @@
 # equivalence.mk : equivalence of the layout netlists with the RTL
 # ==============================================================================
 
-# $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) RTL files
+# $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) RTL files, and for
+# a job after the resets, $(5) the mode and $(6) the reset lines
 define EQUIVALENCE_RUN
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -11,7 +12,7 @@ define EQUIVALENCE_RUN
 	$(EQCHECK_REF_CMD) --top $(FLOW_TOP) $(addprefix --lib ,$(SYNTH_LIBS_SLOW)) \
 	  --findings $(1)/in/reference.found -o $(1)/in/reference.v \
 	  $(4) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
-	$(file >$(1).yaml,$(call EQCHECK_JOB,in/reference.v,in/netlist.v,in/stages,$(SYNTH_LIBS_SLOW)))
+	$(file >$(1).yaml,$(call EQCHECK_JOB,in/reference.v,in/netlist.v,in/stages,$(SYNTH_LIBS_SLOW),$(5),$(6)))
 	cp $(1).yaml $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQCHECK_CMD) job.yaml > run.log 2>&1 \
 	  || { grep "$(EQCHECK_VERDICT)" run.log || tail -20 run.log; exit 1; }
@@ -39,3 +40,13 @@ G160_EQUIVALENCE = $(G160_FLOW)/equivalence
 .PHONY: g160-equivalence
 g160-equivalence: g160-place
 	$(call EQUIVALENCE_RUN,$(G160_EQUIVALENCE),$(G160_FLOW)/place.v,$(G160_FLOW)/synth/stages,$(ECO1_RTL))
+
+# Release 2.1's ECO netlist, spare cells included, against the patched RTL.
+# The ECO's registers are spare flops that the checker cannot pair by name,
+# so both designs are compared after the three resets, which set them.
+ECO2_EQUIVALENCE = $(ECO2_FLOW)/equivalence
+ECO2_EQUIVALENCE_RESETS = reset: {rst_core_n: 0, rst_mem_n: 0, hresetn: 0}$(eqcheck_newline)reset_cycles: 4
+
+.PHONY: eco2-equivalence
+eco2-equivalence: $(ECO2_FLOW)/final.def
+	$(call EQUIVALENCE_RUN,$(ECO2_EQUIVALENCE),$(ECO2_FLOW)/final.v,$(ECO2_SYNTH)/synth/stages,$(ECO2_RTL),reset,$(ECO2_EQUIVALENCE_RESETS))

@@ -13,6 +13,12 @@ SYNTH_EXE    ?= gatesyn
 SYNTH_SCRIPT  = $(TOOLS_DIR)/synth.tcl
 SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
+# A small block mapped onto the given cells alone: $(1) top, $(2) library,
+# $(3) cells to leave out, $(4) technology LEF, $(5) netlist, $(6) sources.
+# ECO 2 maps its logic onto the masters of the spare cells this way.
+SYNTH_CELLS_CMD = $(SYNTH_EXE) --top $(1) --lib $(2) $(foreach cell,$(3),--dont-use $(cell)) \
+                  --same-polarity --lef $(4) --threads 1 -o $(5) $(6)
+
 # ------------------------------------------------------------------------------
 # Place and route
 # ------------------------------------------------------------------------------
@@ -37,6 +43,10 @@ EQCHECK_BUDGET_S  ?= 600
 EQCHECK_VERDICT    = Verdict:
 
 eqcheck_comma := ,
+define eqcheck_newline
+
+
+endef
 eqcheck_space := $(subst ,, )
 eqcheck_list   = [$(subst $(eqcheck_space),$(eqcheck_comma) ,$(patsubst %,'%',$(strip $(1))))]
 
@@ -52,8 +62,9 @@ input_paths:
 verilog_design1_top: 'mctl'
 verilog_design2_top: 'mctl'
 liberty_files: $(call eqcheck_list,$(4))
-mode: replace
-golden_x: dont_care
+mode: $(or $(5),replace)
+$(if $(6),$(6)
+)golden_x: dont_care
 coarse_cells: true
 clock: $(call eqcheck_list,$(EQCHECK_CLOCKS))
 control_rule: off
