@@ -14,6 +14,9 @@ include flow/flow.mk
 include eco/eco.mk
 include eco/formal.mk
 include grade160/grade160.mk
+include eco/eco2.mk
+include eco/eco2_bench.mk
+include eco/eco2_formal.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/model_check.mk

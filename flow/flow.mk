@@ -247,6 +247,7 @@ REPORT_DB_cts   = 4_cts.odb
 REPORT_DB_route = 5_route.odb
 REPORT_DB_final = 6_final.odb
 REPORT_DB_eco   = 7_eco.odb
+REPORT_DB_fill  = 6_1_fill.odb
 
 .PHONY: timing-report
 timing-report:

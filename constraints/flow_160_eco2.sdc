@@ -1,0 +1,8 @@
+# ==============================================================================
+# flow_160_eco2.sdc : layout constraints of release 2.1
+# ==============================================================================
+
+# The 160 MHz grade's constraints, with the crossings of the rck activity
+# monitors that ECO 2 adds
+source [file join [file dirname [file normalize [info script]]] flow_160.sdc]
+source [file join [file dirname [file normalize [info script]]] crossings_eco2.tcl]

@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------------------
+# ECO 2 on release 2.0's layout
+# ------------------------------------------------------------------------------
+
+# Release 2.1 is made in the metal and via layers alone, from release 2.0's
+# spare cells, so every cell of the 2.0 layout keeps its master and place and
+# the block still drops into release 1.1's place. The clock trees keep their
+# cells and places; their sinks change only where a spare flop of the ECO
+# joins a leaf, which the metal-only change has to do.
+[frozen]
+start  = "build/g160/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_*_flop0"]
+reason = "the ECO's registers are spare flops, which join clk_core and rck leaves as new sinks"
+
+# ------------------------------------------------------------------------------
+# ECO 2 bounds
+# ------------------------------------------------------------------------------
+
+# A metal-only change adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The ECO's nets, the released nets whose pins move, the spares' tie nets and
+# the clock and reset leaves that the spare flops join (run r19: 326)
+[[goal]]
+figure = "nets_rerouted"
+max    = 330
