@@ -10,8 +10,8 @@
 # synchroniser. The ECO's registers are spare flops, so they are named by the
 # spare that holds them; the ECO stage stops if this list differs from its map.
 set lane_toggle_syncs [::mctl::cells {
-  spare_south_02_flop0
-  spare_south_05_flop0
-  spare_south_23_flop0
+  spare_south_06_flop0
+  spare_south_22_flop0
+  spare_south_32_flop0
 }]
 ::mctl::crossing [get_clocks {rck0 rck1 rck2}] $lane_toggle_syncs

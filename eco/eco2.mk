@@ -98,12 +98,13 @@ $(ECO2_WORK)/logic.v: $(ECO2_STAMPS)/logic.sum
 
 $(ECO2_STAMPS)/map.sum: $(ECO2_WORK)/logic.v flow-always
 	$(call eco2_stamp,$(ECO2_WORK)/logic.v $(ECO2_HOOKS) $(G160_RESULTS)/6_final.v $(G160_FLOW)/final.def $(ECO2_SCRIPTS) \
-	  $(ECO2_ROOT)/constraints/crossings_eco2.tcl,)
+	  $(ECO2_ROOT)/constraints/crossings_eco2.tcl $(ECO2_ROOT)/eco/mctl_eco2_frozen.toml,)
 
 $(ECO2_WORK)/edits.tcl: $(ECO2_STAMPS)/map.sum
 	python3 $(ECO2_ROOT)/scripts/eco_spares.py --netlist $(G160_RESULTS)/6_final.v --def $(G160_FLOW)/final.def \
 	  --liberty $(firstword $(SYNTH_LIBS_SLOW)) --hooks $(ECO2_HOOKS) --logic $(ECO2_WORK)/logic.v \
-	  --crossings $(ECO2_ROOT)/constraints/crossings_eco2.tcl --edits $@ --map $(ECO2_WORK)/map.json \
+	  --crossings $(ECO2_ROOT)/constraints/crossings_eco2.tcl --crossing-sources $(ECO2_ROOT)/eco/mctl_eco2_frozen.toml \
+	  --edits $@ --map $(ECO2_WORK)/map.json \
 	  > $(ECO2_WORK)/map.log || { cat $(ECO2_WORK)/map.log; exit 1; }
 	@cat $(ECO2_WORK)/map.log
 

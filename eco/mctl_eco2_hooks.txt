@@ -21,28 +21,35 @@
 # 2.0's netlist (scripts/eco_nets.py); the ECO netlist's equivalence with the
 # patched RTL proves them.
 
-# Where the ECO's flops gather: each lane's monitor beside the lane, the
-# backstop and the flags beside E0's pop, the line result's flops beside the
-# line result
-place  toggle_stage1[0]*      near  u_rpath.g_lane[0].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  toggle_core[0]*        near  u_rpath.g_lane[0].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  toggle_before[0]*      near  u_rpath.g_lane[0].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  quiet[0]*              near  u_rpath.g_lane[0].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  toggle_stage1[1]*      near  u_rpath.g_lane[1].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  toggle_core[1]*        near  u_rpath.g_lane[1].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  toggle_before[1]*      near  u_rpath.g_lane[1].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  quiet[1]*              near  u_rpath.g_lane[1].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  toggle_stage1[2]*      near  u_rpath.g_lane[2].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  toggle_core[2]*        near  u_rpath.g_lane[2].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  toggle_before[2]*      near  u_rpath.g_lane[2].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  quiet[2]*              near  u_rpath.g_lane[2].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_
-place  held*                  near  _25315_
-place  lane_dead[*            near  _25315_
-place  lane_dead_before*      near  _25315_
-place  stall_*                near  _25315_
-place  lane_dead_q$*          near  u_rpath.lres_valid$_DFF_PP0_
-place  lres_lost*             near  u_rpath.lres_valid$_DFF_PP0_
-place  lost_logged*           near  u_rpath.lres_valid$_DFF_PP0_
+# Where the ECO's flops gather, each from the cell named, with a weight:
+# toggles beside their lanes' capture registers, FIFO levels and flags beside
+# E0's pop, each lane's synchroniser beside the lane's FIFO, the rest of the
+# monitors between E0, the decoder and the register file, the backstop
+# beside E0's valid, and the line result's flops beside the line result.
+# The flops take their spares at the least total weighted distance.
+place  rck_toggle[0]*         near  u_rpath.g_lane[0].u_lane.capture[0]$_DFF_PP0_ 3
+place  rck_toggle[1]*         near  u_rpath.g_lane[1].u_lane.capture[0]$_DFF_PP0_ 3
+place  rck_toggle[2]*         near  u_rpath.g_lane[2].u_lane.capture[0]$_DFF_PP0_ 3
+place  held*                  near  _25315_ 3
+place  lane_dead[*            near  _25315_ 3
+place  toggle_stage1[0]*      near  u_rpath.g_lane[0].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_ 2
+place  toggle_core[0]*        near  u_rpath.g_lane[0].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_ 2
+place  toggle_stage1[1]*      near  u_rpath.g_lane[1].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_ 2
+place  toggle_core[1]*        near  u_rpath.g_lane[1].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_ 2
+place  toggle_stage1[2]*      near  u_rpath.g_lane[2].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_ 2
+place  toggle_core[2]*        near  u_rpath.g_lane[2].u_lane.u_capture_fifo.u_wr_pointer_sync.sync_stage1[0]$_DFF_PN0_ 2
+place  toggle_before*         near  u_regs.u_status_sync.sync_stage2[1]$_DFF_PP0_ 1
+place  quiet*                 near  u_regs.u_status_sync.sync_stage2[1]$_DFF_PP0_ 1
+place  lane_dead_before*      near  u_regs.u_status_sync.sync_stage2[1]$_DFF_PP0_ 1
+place  stall_*                near  u_rpath.e0_valid$_DFF_PN0_ 1
+place  empty_q*               near  u_rpath.e0_valid$_DFF_PN0_ 1
+place  backstop_dead_q*       near  u_rpath.e0_valid$_DFF_PN0_ 1
+place  lane_dead_decoder_copy near  u_rpath.u_codeword_a.error_class[1]$_DFF_PP0_ 2
+place  lane_dead_return_copy  near  u_rpath.e3_retry$_DFF_PN0_ 2
+place  lane_dead_seen_copy    near  u_scrub.u_walk.scrub_req_valid$_DFF_PP0_ 2
+place  lane_dead_line*        near  u_rpath.lres_valid$_DFF_PP0_ 1
+place  lres_lost*             near  u_rpath.lres_valid$_DFF_PP0_ 1
+place  lost_logged*           near  u_rpath.lres_valid$_DFF_PP0_ 1
 
 # Clocks and resets
 clock  clk_core              root  clk_core

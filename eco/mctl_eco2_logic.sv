@@ -71,11 +71,15 @@ module mctl_eco2_logic (
   logic [2:0] toggle_core;
   logic [2:0] toggle_before;
   logic [2:0] quiet;
+  logic [2:0] quiet_twice;
   logic [2:0] still;
   logic [2:0] lane_dead;
   logic [2:0] lane_dead_next;
   logic       lane_dead_any;
-  logic       lane_dead_q;
+  logic       lane_dead_decoder;
+  logic       lane_dead_return;
+  logic       lane_dead_line;
+  logic       lane_dead_seen;
   logic [2:0] lane_dead_before;
   logic       lane_dead_set;
 
@@ -97,11 +101,13 @@ module mctl_eco2_logic (
       toggle_core   <= '0;
       toggle_before <= '0;
       quiet         <= '0;
+      quiet_twice   <= '0;
     end else begin
       toggle_stage1 <= rck_toggle;
       toggle_core   <= toggle_stage1;
       toggle_before <= toggle_core;
       quiet         <= still;
+      quiet_twice   <= still & quiet;
     end
   end
 
@@ -111,6 +117,9 @@ module mctl_eco2_logic (
 
   logic [2:0] held;
   logic       stall;
+  logic       stall_q;
+  logic [2:0] empty_q;
+  logic [2:0] backstop_dead_q;
   logic [4:0] stall_count;
   logic       stall_last;
   logic       stall_expired;
@@ -127,13 +136,19 @@ module mctl_eco2_logic (
 
   assign pop_enable    = mem_rst_core_n && !(&lane_dead);
   assign stall         = (|(held & ~lane_dead)) && !beat_popped && mem_rst_core_n;
-  assign stall_expired = stall && stall_last;
+  assign stall_expired = stall_q && stall_last;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      held <= '0;
+      held            <= '0;
+      stall_q         <= 1'b0;
+      empty_q         <= '0;
+      backstop_dead_q <= '0;
     end else begin
-      held <= lane_holds;
+      held            <= lane_holds;
+      stall_q         <= stall;
+      empty_q         <= ~held & ~lane_dead;
+      backstop_dead_q <= {3{stall_expired}} & empty_q;
     end
   end
 
@@ -141,9 +156,10 @@ module mctl_eco2_logic (
     if (!core_rst_n) begin
       stall_count <= '0;
       stall_last  <= 1'b0;
-    end else if (stall) begin
-      stall_count <= stall_count + 5'd1;
-      stall_last  <= (stall_count == 5'd30);
+    end else if (stall_q) begin
+      // Linear feedback count: state 24 is 29 steps from zero
+      stall_count <= {stall_count[3:0], !(stall_count[4] ^ stall_count[2])};
+      stall_last  <= (stall_count == 5'd24);
     end else begin
       stall_count <= '0;
       stall_last  <= 1'b0;
@@ -154,7 +170,7 @@ module mctl_eco2_logic (
   // Flags
   // ===========================================================================
 
-  assign lane_dead_next = lane_dead | (still & quiet) | ({3{stall_expired}} & ~held & ~lane_dead);
+  assign lane_dead_next = lane_dead | quiet_twice | backstop_dead_q;
   assign lane_dead_any  = |lane_dead;
   assign lane_dead_set  = |(lane_dead & ~lane_dead_before);
 
@@ -162,11 +178,9 @@ module mctl_eco2_logic (
     if (!core_rst_n) begin
       lane_dead        <= '0;
       lane_dead_before <= '0;
-      lane_dead_q      <= 1'b0;
     end else begin
       lane_dead        <= lane_dead_next;
       lane_dead_before <= lane_dead;
-      lane_dead_q      <= lane_dead_any;
     end
   end
 
@@ -174,25 +188,64 @@ module mctl_eco2_logic (
   // LOST
   // ===========================================================================
 
+  // Each released register whose D changes takes one mux beside it: its
+  // released next state passes A0 to X, and the ECO's early signals drive the
+  // select and A1 (A1 is the value forced while the select is 1)
   logic lres_lost;
   logic lost_logged;
+  logic decoder_live;
+  logic return_live;
+  logic request_live;
+  logic lost_unstopped;
+  logic status_select;
+  logic [2:0] status_dead;
+  logic lres_axi_lost;
 
-  assign class_a_force         = lane_dead_any ? 2'b10 : class_a_next;
-  assign class_b_force         = lane_dead_any ? 2'b10 : class_b_next;
-  assign e3_retry_force        = e3_retry_next || (lane_dead_any && !line_stopped_next);
-  assign line_bypass_force     = line_bypass_next && !lane_dead_any;
-  assign lres_class_force      = (lane_dead_q && (head_kind == 2'b00) && !line_stopped) ? 2'b00 : lres_class_next;
-  assign lres_source_force     = lane_dead_q ? 2'b00 : lres_source_next;
-  assign lres_log_class_force  = lane_dead_q ? 2'b10 : lres_log_class_next;
+  // The delayed flag, one copy beside each unit that reads it; instances
+  // keep the copies from being merged
+  sg13g2_dfrbpq_1 lane_dead_decoder_copy (.CLK(clk_core), .RESET_B(core_rst_n), .D(lane_dead_any), .Q(lane_dead_decoder));
+  sg13g2_dfrbpq_1 lane_dead_return_copy  (.CLK(clk_core), .RESET_B(core_rst_n), .D(lane_dead_any), .Q(lane_dead_return));
+  sg13g2_dfrbpq_1 lane_dead_seen_copy    (.CLK(clk_core), .RESET_B(core_rst_n), .D(lane_dead_any), .Q(lane_dead_seen));
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_dead_line <= 1'b0;
+    end else begin
+      lane_dead_line <= lane_dead_return;
+    end
+  end
+
+  assign decoder_live   = !lane_dead_decoder;
+  assign return_live    = !lane_dead_return;
+  assign request_live   = !lane_dead_seen;
+  assign lost_unstopped = lane_dead_return && !line_stopped_next;
+  assign lres_axi_lost  = lane_dead_line && (head_kind == 2'b00) && !line_stopped;
+  assign status_select  = status_mapped && (status_address == 5'b00010);
+  assign status_dead    = {3{status_select}} & lane_dead;
+
+  // Decoder classes into E3: DE (2'b10) while a lane is dead
+  sg13g2_mux2_1 u_class_a1 (.A0(class_a_next[1]), .A1(lane_dead_decoder), .S(lane_dead_decoder), .X(class_a_force[1]));
+  sg13g2_mux2_1 u_class_a0 (.A0(class_a_next[0]), .A1(decoder_live),      .S(lane_dead_decoder), .X(class_a_force[0]));
+  sg13g2_mux2_1 u_class_b1 (.A0(class_b_next[1]), .A1(lane_dead_decoder), .S(lane_dead_decoder), .X(class_b_force[1]));
+  sg13g2_mux2_1 u_class_b0 (.A0(class_b_next[0]), .A1(decoder_live),      .S(lane_dead_decoder), .X(class_b_force[0]));
+
+  // E3 retry bit, the return unit's bypass and the scrub request
+  sg13g2_mux2_1 u_retry   (.A0(e3_retry_next),        .A1(lost_unstopped), .S(lost_unstopped), .X(e3_retry_force));
+  sg13g2_mux2_1 u_bypass  (.A0(line_bypass_next),     .A1(return_live),    .S(lane_dead_return), .X(line_bypass_force));
+  sg13g2_mux2_1 u_request (.A0(scrub_req_valid_next), .A1(request_live),   .S(lane_dead_seen),   .X(scrub_req_valid_force));
+
+  // Line result register
+  assign lres_class_force      = lres_axi_lost ? 2'b00 : lres_class_next;
+  assign lres_source_force     = lane_dead_line ? 2'b00 : lres_source_next;
+  assign lres_log_class_force  = lane_dead_line ? 2'b10 : lres_log_class_next;
   assign lres_scrub_valid      = lres_valid && !(lres_lost && lost_logged);
-  assign scrub_req_valid_force = scrub_req_valid_next && !lane_dead_any;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lres_lost   <= 1'b0;
       lost_logged <= 1'b0;
     end else begin
-      lres_lost   <= lane_dead_q;
+      lres_lost   <= lane_dead_line;
       lost_logged <= lost_logged || (lres_valid && lres_lost);
     end
   end
@@ -201,10 +254,11 @@ module mctl_eco2_logic (
   // STATUS[9:7] and the CAL_FAIL event
   // ===========================================================================
 
-  logic status_select;
+  for (genvar lane = 0; lane < 3; lane++) begin : g_status
+    sg13g2_mux2_1 u_status (.A0(status_dead_next[lane]), .A1(status_dead[lane]), .S(status_dead[lane]),
+                            .X(status_dead_force[lane]));
+  end
 
-  assign status_select      = status_mapped && (status_address == 5'b00010);
-  assign status_dead_force  = status_dead_next | ({3{status_select}} & lane_dead);
   assign irq_cal_fail_force = irq_cal_fail_next || lane_dead_set;
 
 endmodule

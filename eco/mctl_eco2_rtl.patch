@@ -55,7 +55,7 @@ diff -ruN a/rtl/mctl.sv b/rtl/mctl.sv
 diff -ruN a/rtl/mctl_lane_watch.sv b/rtl/mctl_lane_watch.sv
 --- a/rtl/mctl_lane_watch.sv
 +++ b/rtl/mctl_lane_watch.sv
-@@ -0,0 +1,152 @@
+@@ -0,0 +1,182 @@
 +// =============================================================================
 +// mctl_lane_watch.sv : dead lane detection (release 2.1)
 +// =============================================================================
@@ -64,9 +64,9 @@ diff -ruN a/rtl/mctl_lane_watch.sv b/rtl/mctl_lane_watch.sv
 +// two-flop synchroniser into clk_core and the value of the cycle before. The
 +// lane is declared dead after RCK_WAIT = 2 consecutive armed cycles without a
 +// change. One occupancy count declares every live, empty lane dead when a live
-+// lane has held a beat for LANE_WAIT = 32 cycles with no pop, looking at the
-+// FIFOs one cycle late. The flags are sticky until rst_core_n. With a lane
-+// dead, E0 pops when every live lane holds a beat. Specification section 16.
++// lane has held a beat for LANE_WAIT = 31 cycles with no pop. The flags are
++// sticky until rst_core_n. With a lane dead, E0 pops when every live lane
++// holds a beat. Specification section 16.
 +
 +module mctl_lane_watch (
 +  input  logic       clk_core,
@@ -85,11 +85,26 @@ diff -ruN a/rtl/mctl_lane_watch.sv b/rtl/mctl_lane_watch.sv
 +  output logic       beat_pop,
 +  output logic [2:0] lane_dead,
 +  output logic       lane_dead_any,
-+  output logic       lane_dead_set,
-+  output logic       lane_dead_q
++  output logic       lane_dead_set
 +);
 +
-+  localparam int LANE_WAIT = 32;
++  // The backstop's count is a five-bit linear feedback count (XNOR of bits 4
++  // and 2), whose 31 states from zero set LANE_WAIT, since each of its bits
++  // takes one gate where a binary count takes a carry chain
++  localparam int LANE_WAIT = 31;
++
++  function automatic logic [4:0] stall_step(input logic [4:0] count);
++    return {count[3:0], !(count[4] ^ count[2])};
++  endfunction
++
++  function automatic logic [4:0] stall_state(input int steps);
++    logic [4:0] count;
++    count = '0;
++    for (int step = 0; step < steps; step++) begin
++      count = stall_step(count);
++    end
++    return count;
++  endfunction
 +
 +  // ===========================================================================
 +  // rck activity monitors
@@ -100,6 +115,7 @@ diff -ruN a/rtl/mctl_lane_watch.sv b/rtl/mctl_lane_watch.sv
 +  logic [2:0] toggle_before;
 +  logic [2:0] quiet;
 +  logic [2:0] monitor_dead;
++  logic [2:0] quiet_twice;
 +
 +  for (genvar lane = 0; lane < 3; lane++) begin : g_toggle
 +    always_ff @(posedge rck[lane] or negedge lane_cal_rst_n[lane]) begin
@@ -121,18 +137,21 @@ diff -ruN a/rtl/mctl_lane_watch.sv b/rtl/mctl_lane_watch.sv
 +  );
 +
 +  // A cycle without a change while armed; two in a row declare the lane dead
++  // in the next cycle
 +  logic [2:0] still;
 +
 +  assign still        = {3{armed}} & ~(toggle_core ^ toggle_before);
-+  assign monitor_dead = still & quiet;
++  assign monitor_dead = quiet_twice;
 +
 +  always_ff @(posedge clk_core or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
 +      toggle_before <= '0;
 +      quiet         <= '0;
++      quiet_twice   <= '0;
 +    end else begin
 +      toggle_before <= toggle_core;
 +      quiet         <= still;
++      quiet_twice   <= still & quiet;
 +    end
 +  end
 +
@@ -143,39 +162,52 @@ diff -ruN a/rtl/mctl_lane_watch.sv b/rtl/mctl_lane_watch.sv
 +  logic [2:0] holds;
 +  logic [2:0] held;
 +  logic       stall;
++  logic       stall_q;
++  logic [2:0] empty_q;
 +  logic [4:0] stall_count;
 +  logic       stall_last;
 +  logic       stall_expired;
 +  logic [2:0] backstop_dead;
++  logic [2:0] backstop_due;
++  logic [2:0] backstop_dead_q;
 +
 +  // With all three lanes dead nothing is popped
 +  assign holds    = ~beat_empty;
 +  assign beat_pop = (&(holds | lane_dead)) && !memory_reset && !(&lane_dead);
 +
-+  // The count reads the FIFOs and the pop (E0's valid) one cycle late, so
-+  // that it starts from registers. FIFOs fill only between pops, so a lane
-+  // empty at the end of the run was empty all through it while a live lane
-+  // held a beat.
++  // The count runs two cycles behind the FIFO levels and the pop (E0's
++  // valid), and declares a lane dead one cycle after it runs out, so that
++  // each step of it starts from registers. FIFOs fill only between pops, so
++  // a lane empty at the end of the run was empty all through it while a live
++  // lane held a beat.
 +  assign stall         = (|(held & ~lane_dead)) && !beat_popped && !memory_reset;
-+  assign stall_expired = stall && stall_last;
-+  assign backstop_dead = {3{stall_expired}} & ~held & ~lane_dead;
++  assign stall_expired = stall_q && stall_last;
++  assign backstop_due  = {3{stall_expired}} & empty_q;
++  assign backstop_dead = backstop_dead_q;
 +
 +  always_ff @(posedge clk_core or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
-+      held <= '0;
++      held            <= '0;
++      stall_q         <= 1'b0;
++      empty_q         <= '0;
++      backstop_dead_q <= '0;
 +    end else begin
-+      held <= holds;
++      held            <= holds;
++      stall_q         <= stall;
++      empty_q         <= ~held & ~lane_dead;
++      backstop_dead_q <= backstop_due;
 +    end
 +  end
 +
-+  // stall_last marks the count's last value, LANE_WAIT - 1, one cycle ahead
++  // stall_last marks the count's last state, LANE_WAIT - 1 steps, one cycle
++  // ahead
 +  always_ff @(posedge clk_core or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
 +      stall_count <= '0;
 +      stall_last  <= 1'b0;
-+    end else if (stall) begin
-+      stall_count <= stall_count + 5'd1;
-+      stall_last  <= (stall_count == 5'(LANE_WAIT - 2));
++    end else if (stall_q) begin
++      stall_count <= stall_step(stall_count);
++      stall_last  <= (stall_count == stall_state(LANE_WAIT - 2));
 +    end else begin
 +      stall_count <= '0;
 +      stall_last  <= 1'b0;
@@ -199,11 +231,9 @@ diff -ruN a/rtl/mctl_lane_watch.sv b/rtl/mctl_lane_watch.sv
 +    if (!core_rst_n) begin
 +      lane_dead        <= '0;
 +      lane_dead_before <= '0;
-+      lane_dead_q      <= 1'b0;
 +    end else begin
 +      lane_dead        <= lane_dead_next;
 +      lane_dead_before <= lane_dead;
-+      lane_dead_q      <= lane_dead_any;
 +    end
 +  end
 +
@@ -277,7 +307,7 @@ diff -ruN a/rtl/mctl_rpath.sv b/rtl/mctl_rpath.sv
        .beat_data       (lane_beat_data[lane]),
        .beat_empty      (lane_beat_empty[lane])
      );
-@@ -205,12 +213,32 @@
+@@ -205,12 +213,48 @@
    // ===========================================================================
  
    logic [2:0]  pop_beat;
@@ -290,7 +320,24 @@ diff -ruN a/rtl/mctl_rpath.sv b/rtl/mctl_rpath.sv
  
 -  assign beat_pop      = !(|lane_beat_empty) && !memory_reset;
 +  // E0 pops when every live lane holds a beat (section 16.5)
-+  logic lane_dead_q;
++  // The delayed flag, one copy beside each unit that reads it: the decoder,
++  // the return unit and the line result one cycle after them. A beat popped
++  // after a flag sets reaches E3 four cycles later, when they are all set.
++  logic lane_dead_decoder;
++  logic lane_dead_return;
++  logic lane_dead_line;
++
++  always_ff @(posedge clk_core or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      lane_dead_decoder <= 1'b0;
++      lane_dead_return  <= 1'b0;
++      lane_dead_line    <= 1'b0;
++    end else begin
++      lane_dead_decoder <= lane_dead_any;
++      lane_dead_return  <= lane_dead_any;
++      lane_dead_line    <= lane_dead_return;
++    end
++  end
 +
 +  mctl_lane_watch u_watch (
 +    .clk_core       (clk_core),
@@ -304,51 +351,50 @@ diff -ruN a/rtl/mctl_rpath.sv b/rtl/mctl_rpath.sv
 +    .beat_pop       (beat_pop),
 +    .lane_dead      (lane_dead),
 +    .lane_dead_any  (lane_dead_any),
-+    .lane_dead_set  (lane_dead_set),
-+    .lane_dead_q    (lane_dead_q)
++    .lane_dead_set  (lane_dead_set)
 +  );
 +
    assign line_last_pop = beat_pop && (pop_beat == 3'd7);
  
    // Words are qualified by the valid bits, so the data stages load every cycle
-@@ -259,6 +287,7 @@
+@@ -259,6 +303,7 @@
      .clk_core            (clk_core),
      .core_rst_n          (core_rst_n),
      .received            (received_a),
-+    .force_de            (lane_dead_any),
++    .force_de            (lane_dead_decoder),
      .data                (e3_data_a),
      .error_class         (e3_class_a),
      .corrected_count     (e3_count_a),
-@@ -269,6 +298,7 @@
+@@ -269,6 +314,7 @@
      .clk_core            (clk_core),
      .core_rst_n          (core_rst_n),
      .received            (received_b),
-+    .force_de            (lane_dead_any),
++    .force_de            (lane_dead_decoder),
      .data                (e3_data_b),
      .error_class         (e3_class_b),
      .corrected_count     (e3_count_b),
-@@ -317,7 +347,9 @@
+@@ -317,7 +363,9 @@
        e3_valid  <= e2_valid && !memory_reset;
        e3_beat   <= e2_beat;
        e3_kind   <= tag_kind[e2_tag];
 -      e3_retry  <= tag_retry[e2_tag];
 +      // A LOST beat counts as a retry beat, unless a DE of the first read
 +      // has stopped the line, which the retry then answers (section 16.5)
-+      e3_retry  <= tag_retry[e2_tag] || (lane_dead_any && !line_stopped_next);
++      e3_retry  <= tag_retry[e2_tag] || (lane_dead_return && !line_stopped_next);
        e3_rbline <= tag_bufline[e2_tag];
        if (e2_valid && (e2_beat == 3'd0)) begin
          line_stop_beat <= slot_ready_count;
-@@ -369,6 +401,9 @@
+@@ -369,6 +417,9 @@
      .beat_de          (e3_de),
      .beat_after_stop  ({1'b0, e3_beat} >= line_stop_beat),
      .beat_data        (e3_data),
-+    .bypass_cut       (lane_dead_any),
++    .bypass_cut       (lane_dead_return),
 +    .line_stopped     (line_stopped),
 +    .line_stopped_next (line_stopped_next),
      .memory_reset     (memory_reset),
      .count_read_slot  (tag_bufline[e2_tag]),
      .count_read_value (slot_ready_count),
-@@ -491,13 +526,20 @@
+@@ -491,13 +542,20 @@
        lres_entry  <= tag_entry[head_tag];
        lres_kind   <= head_kind;
        lres_region <= tag_region[head_tag];
@@ -359,7 +405,7 @@ diff -ruN a/rtl/mctl_rpath.sv b/rtl/mctl_rpath.sv
 -      endcase
 -      lres_class     <= line_class_now;
 -      lres_log_class <= ((line_class_now == CLASS_DE) && (head_retry || (head_kind != TAG_AXI)))
-+      if (lane_dead_q) begin
++      if (lane_dead_line) begin
 +        lres_source <= SOURCE_READ;
 +      end else begin
 +        case (head_kind)
@@ -370,13 +416,13 @@ diff -ruN a/rtl/mctl_rpath.sv b/rtl/mctl_rpath.sv
 +      end
 +      // A LOST AXI read is done with no retry unless a DE of its own had
 +      // already stopped it; the scrubber sees a LOST line as a first read's DE
-+      lres_class     <= (lane_dead_q && (head_kind == TAG_AXI) && !line_stopped) ? CLASS_NONE : line_class_now;
-+      lres_log_class <= lane_dead_q ? CLASS_DE
++      lres_class     <= (lane_dead_line && (head_kind == TAG_AXI) && !line_stopped) ? CLASS_NONE : line_class_now;
++      lres_log_class <= lane_dead_line ? CLASS_DE
 +                      : ((line_class_now == CLASS_DE) && (head_retry || (head_kind != TAG_AXI)))
                        ? CLASS_UE : line_class_now;
        lres_beat_mask <= line_mask_now;
        lres_device    <= lowest_device;
-@@ -506,6 +548,26 @@
+@@ -506,6 +564,26 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -392,7 +438,7 @@ diff -ruN a/rtl/mctl_rpath.sv b/rtl/mctl_rpath.sv
 +      lres_lost   <= 1'b0;
 +      lost_logged <= 1'b0;
 +    end else begin
-+      lres_lost   <= lane_dead_q;
++      lres_lost   <= lane_dead_line;
 +      lost_logged <= lost_logged || (lres_valid && lres_lost);
 +    end
 +  end
@@ -556,13 +602,31 @@ diff -ruN a/rtl/mctl_scrub_walk.sv b/rtl/mctl_scrub_walk.sv
    input  logic [ENTRY_W:0]   queue_count,
    output logic               scrub_req_valid,
    input  logic               scrub_req_ready,
-@@ -304,7 +305,8 @@
+@@ -296,6 +297,17 @@
+   assign patrol_want = start && sched_ready && cfg_patrol && patrol_due && patrol_checked;
+   assign hot_want    = start && sched_ready && cfg_hotspot && hot_checked && hot_budget_left && hot_gate;
+ 
++  // The flag, one cycle late, beside the request register
++  logic lane_dead_seen;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      lane_dead_seen <= 1'b0;
++    end else begin
++      lane_dead_seen <= lane_dead_any;
++    end
++  end
++
+   // Rebuilt every cycle, so a due patrol line replaces a waiting hotspot line
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -304,7 +316,8 @@
      end else if (req_taken) begin
        scrub_req_valid <= 1'b0;
      end else begin
 -      scrub_req_valid  <= patrol_want || hot_want;
 +      // No visit is offered while a lane is dead (section 16.5)
-+      scrub_req_valid  <= (patrol_want || hot_want) && !lane_dead_any;
++      scrub_req_valid  <= (patrol_want || hot_want) && !lane_dead_seen;
        scrub_req_patrol <= patrol_want;
      end
    end

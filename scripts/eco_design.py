@@ -8,7 +8,7 @@
 # under that copy. Everything else (clocks, resets, runs, spec) is unchanged,
 # but for what --clock and --sdc name: a grade of the block changes a clock's
 # period, the flow's constraints and its settings, and a patch may add RTL
-# files and bench runs.
+# files and bench runs, or words to the end of a released run.
 
 import argparse
 import json
@@ -28,7 +28,9 @@ def main():
     parser.add_argument("--add-file", action="append", default=[], metavar="FILE",
                         help="an RTL file that a patch adds, from rtl/")
     parser.add_argument("--runs", metavar="FILE",
-                        help="bench runs that a patch adds, one line of plusargs each")
+                        help="bench runs that a patch adds, one line of plusargs each, or lines of --run-tails")
+    parser.add_argument("--run-tails", metavar="FILE",
+                        help="lines 'PLUSARGS | WORDS': WORDS go at the end of the one run that starts with PLUSARGS")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -51,11 +53,33 @@ def main():
         if moved(path) in design["files"]:
             raise SystemExit(f"eco_design: {path} is in the design already")
         design["files"].append(moved(path))
-    if args.runs:
-        runs = [line.strip() for line in open(args.runs) if line.strip() and not line.startswith("#")]
-        if not runs:
-            raise SystemExit(f"eco_design: {args.runs} names no run")
-        design["bench"]["plusargs"] += runs
+
+    # Runs and tails, in the order of their lines
+    tailed = set()
+    for path, tails_only in ((args.runs, False), (args.run_tails, True)):
+        if not path:
+            continue
+        lines = [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
+        if not lines:
+            raise SystemExit(f"eco_design: {path} names no run")
+        for line in lines:
+            if "|" not in line:
+                if tails_only:
+                    raise SystemExit(f"eco_design: {path}: '{line}' is not 'PLUSARGS | WORDS'")
+                design["bench"]["plusargs"].append(line)
+                continue
+            prefix, _, words = (part.strip() for part in line.partition("|"))
+            if not prefix or not words or "|" in words:
+                raise SystemExit(f"eco_design: {path}: '{line}' is not 'PLUSARGS | WORDS'")
+            plusargs = design["bench"]["plusargs"]
+            start = prefix.split()
+            matches = [index for index, run in enumerate(plusargs) if run.split()[:len(start)] == start]
+            if len(matches) != 1:
+                raise SystemExit(f"eco_design: {path}: '{prefix}' starts {len(matches)} runs, one expected")
+            if matches[0] in tailed:
+                raise SystemExit(f"eco_design: {path}: the run '{plusargs[matches[0]]}' has a tail already")
+            tailed.add(matches[0])
+            plusargs[matches[0]] = f"{plusargs[matches[0]]} {words}"
 
     for setting in args.clock:
         port, _, period = setting.partition("=")

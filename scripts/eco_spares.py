@@ -24,7 +24,10 @@ FLOP_MASTER = "sg13g2_dfrbpq_1"
 BUFFER_MASTER = "sg13g2_buf_2"
 ANCHOR_WEIGHT = 6
 HINT_WEIGHT = 12
-REPEAT_DISTANCE = 350.0
+REPEAT_DISTANCE = 250.0
+MAX_FANOUT = 8
+BUFFER_RESERVE = 6
+LEAF_DISTANCE = 120.0
 
 
 # =============================================================================
@@ -52,6 +55,58 @@ def read_def(path):
 
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def least_cost_assignment(cost):
+    """Rows to distinct columns at the least total cost (rows <= columns)."""
+    rows = len(cost)
+    columns = len(cost[0]) if rows else 0
+    if rows > columns:
+        raise ValueError("more rows than columns")
+    infinity = float("inf")
+    u = [0.0] * (rows + 1)
+    v = [0.0] * (columns + 1)
+    match = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        match[0] = row
+        column0 = 0
+        least = [infinity] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column0] = True
+            row0 = match[column0]
+            delta = infinity
+            column1 = 0
+            for column in range(1, columns + 1):
+                if not used[column]:
+                    current = cost[row0 - 1][column - 1] - u[row0] - v[column]
+                    if current < least[column]:
+                        least[column] = current
+                        way[column] = column0
+                    if least[column] < delta:
+                        delta = least[column]
+                        column1 = column
+            for column in range(columns + 1):
+                if used[column]:
+                    u[match[column]] += delta
+                    v[column] -= delta
+                else:
+                    least[column] -= delta
+            column0 = column1
+            if match[column0] == 0:
+                break
+        while True:
+            column1 = way[column0]
+            match[column0] = match[column1]
+            column0 = column1
+            if column0 == 0:
+                break
+    result = [None] * rows
+    for column in range(1, columns + 1):
+        if match[column]:
+            result[match[column] - 1] = column - 1
+    return result
 
 
 def centroid(points):
@@ -141,10 +196,13 @@ class Design:
 # Clock and reset donors
 # =============================================================================
 
-def clock_leaves(design, root):
-    """Leaf nets of a clock tree with no clock gate between them and the root."""
+def clock_leaves(design, root, upper=False):
+    """Leaf nets of a clock tree with no clock gate between them and the
+    root, as places of their sinks; with upper, also the nets of the buffer
+    level just above the leaves, as places of their loads."""
     netlist = design.netlist
     leaves = {}
+    above = {}
     stack = [root]
     seen = set()
     while stack:
@@ -153,9 +211,11 @@ def clock_leaves(design, root):
             continue
         seen.add(net)
         sinks = []
+        buffers = []
         for cell, pin in netlist.loads.get(net, []):
             master = netlist.cells[cell][0]
             if CLOCK_CELLS.match(master) and pin == "A":
+                buffers.append(cell)
                 for out_pin in ("X", "Y"):
                     if out_pin in netlist.cells[cell][1]:
                         stack.append(netlist.cells[cell][1][out_pin])
@@ -165,30 +225,40 @@ def clock_leaves(design, root):
                 sinks.append(cell)
         if sinks:
             leaves[net] = [design.place(cell) for cell in sinks]
+        elif buffers:
+            above[net] = buffers
+    if upper:
+        for net, buffers in above.items():
+            outputs = [netlist.cells[cell][1].get("X") or netlist.cells[cell][1].get("Y") for cell in buffers]
+            if outputs and all(output in leaves for output in outputs):
+                leaves[net] = [design.place(cell) for cell in buffers]
     return leaves
 
 
 def reset_nets(design, register):
-    """Nets that carry a reset synchroniser's output to RESET_B pins."""
+    """Nets that carry a reset synchroniser's output, after its test-mode
+    bypass, to RESET_B pins and on through buffers, as places of their loads."""
     netlist = design.netlist
     source = netlist.cells[design.register(register)][1]["Q"]
     nets = {}
-    stack = [source]
+    stack = [(source, False)]
     seen = set()
     while stack:
-        net = stack.pop()
+        net, bypassed = stack.pop()
         if net in seen:
             continue
         seen.add(net)
         for cell, pin in netlist.loads.get(net, []):
             master, pins = netlist.cells[cell]
-            if pin == "RESET_B":
+            if pin == "RESET_B" and bypassed:
                 nets.setdefault(net, []).append(design.place(cell))
             elif master.startswith("sg13g2_buf") and pin == "A":
-                stack.append(pins["X"])
+                if bypassed:
+                    nets.setdefault(net, []).append(design.place(cell))
+                stack.append((pins["X"], bypassed))
             elif master.startswith("sg13g2_mux2") and pin in ("A0", "A1"):
                 # Test-mode bypass of the synchroniser
-                stack.append(pins["X"])
+                stack.append((pins["X"], True))
     return nets
 
 
@@ -206,6 +276,8 @@ def main():
     parser.add_argument("--prefix", default="eco2_", help="prefix of new net names")
     parser.add_argument("--crossings", help="constraints that name the synchronisers' first stages")
     parser.add_argument("--crossing-cells", default=r"toggle_stage1\[", help="ECO cells that they name")
+    parser.add_argument("--crossing-sources", help="sign-off settings that name the crossings' sources")
+    parser.add_argument("--source-cells", default=r"rck_toggle\[", help="ECO cells that they name")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--map", required=True)
     args = parser.parse_args()
@@ -242,7 +314,8 @@ def main():
             if how != "near" or what[0] not in places:
                 raise SystemExit(f"eco_spares: line {hook['line']}: place PATTERN near CELL, with a placed cell")
             pattern = re.compile(re.escape(port).replace(r"\*", ".*"))
-            hints.append((pattern, design.place(what[0]), hook["line"]))
+            weight = float(what[1]) if len(what) > 1 else 1.0
+            hints.append((pattern, design.place(what[0]), hook["line"], weight))
             continue
         if port not in logic_ports:
             raise SystemExit(f"eco_spares: line {hook['line']}: the logic has no port {port}")
@@ -385,12 +458,15 @@ def main():
 
     # A flop named by a place line is held near its cell
     hinted = {}
-    for pattern, point, line in hints:
+    hint_weight = {}
+    for pattern, point, line, weight in hints:
         matched = [name for name in logic_cells if logic_cells[name][0] == FLOP_MASTER and pattern.fullmatch(name)]
         if not matched:
             raise SystemExit(f"eco_spares: line {line}: no ECO flop matches")
         for name in matched:
-            hinted.setdefault(name, point)
+            if name not in hinted:
+                hinted[name] = point
+                hint_weight[name] = weight
 
     def relax(names, rounds):
         nonlocal where
@@ -448,15 +524,53 @@ def main():
             taken.add(spare)
             remaining.remove(name)
 
-    # Flops first, since each cluster has one; the gates then settle between
-    # the flops' spares and their released pins before they are assigned
-    flops = sorted(name for name in logic_cells if logic_cells[name][0] == FLOP_MASTER)
+    # A gate that drives a released pin or takes a released pin's net is
+    # placed first, on the free spare of its master nearest that pin, since
+    # its wire to the pin adds to a released path
+    def hook_point(name):
+        points = []
+        for pin, net in logic_cells[name][1].items():
+            port = port_of_net.get(net)
+            if port in anchors and port not in clock_roots:
+                points += anchors[port]
+        return centroid(points) if points else None
+
     gates = sorted(name for name in logic_cells if logic_cells[name][0] != FLOP_MASTER)
-    assign(flops)
+    pinned = sorted((name for name in gates if hook_point(name)), key=lambda name: name)
+    for name in pinned:
+        master = logic_cells[name][0]
+        point = hook_point(name)
+        spare = min((distance(place, point), spare) for spare, place in spares[master] if spare not in taken)[1]
+        assignment[name] = spare
+        taken.add(spare)
+        where[name] = spare_place[spare]
+
+    # Flops next, since each cluster has one: all flops at once at the least
+    # total distance, each from its place line's cell (weighted by the line)
+    # or else from its estimate
+    def assign_least(names):
+        for master in sorted({logic_cells[name][0] for name in names}):
+            rows = [name for name in names if logic_cells[name][0] == master]
+            free = [spare for spare, point in spares[master] if spare not in taken]
+            cost = []
+            for name in rows:
+                target = hinted.get(name, where[name])
+                weight = hint_weight.get(name, 1.0)
+                cost.append([weight * distance(spare_place[spare], target) for spare in free])
+            for name, column in zip(rows, least_cost_assignment(cost)):
+                assignment[name] = free[column]
+                taken.add(free[column])
+
+    flops = sorted(name for name in logic_cells if logic_cells[name][0] == FLOP_MASTER)
+    assign_least(flops)
     for name in flops:
         where[name] = spare_place[assignment[name]]
-    relax(gates, 40)
-    assign(gates)
+
+    # The other gates settle between the flops and the pinned gates, and
+    # take their spares at the least total distance, master by master
+    rest = [name for name in gates if name not in assignment]
+    relax(rest, 40)
+    assign_least(rest)
 
     # --------------------------------------------------------------------------
     # Repeaters
@@ -471,7 +585,19 @@ def main():
         if edit[0] == "reconnect":
             released_loads.setdefault(edit[3], []).append(index)
     repeaters = 0
-    for net in sorted(members):
+    skipped = 0
+    # The longest nets take the buffers first; a few stay for fan-out
+    def reach(net):
+        drivers = [name for name in members[net] if logic_cells[name][1].get("X") == net or logic_cells[name][1].get("Y") == net
+                   or logic_cells[name][1].get("Q") == net]
+        if len(drivers) != 1:
+            return 0.0
+        start = spare_place[assignment[drivers[0]]]
+        points = [spare_place[assignment[name]] for name in members[net] if name != drivers[0]]
+        port = port_of_net.get(net)
+        points += [design.place(edits[index][1]) for index in released_loads.get(port, [])]
+        return max((distance(point, start) for point in points), default=0.0)
+    for net in sorted(members, key=lambda net: -reach(net)):
         drivers = [name for name in members[net]
                    if any(pins[pin] == net for pin in ([p for p in netlist.functions.get(logic_cells[name][0], {})] or ["Q"])
                           for pins in [logic_cells[name][1]] if pin in pins)]
@@ -491,44 +617,126 @@ def main():
                      if distance(design.place(edits[index][1]), start) > REPEAT_DISTANCE]
         if not far_cells and not far_edits:
             continue
-        points = [spare_place[assignment[name]] for name, pin in far_cells] + \
-                 [design.place(edits[index][1]) for index in far_edits]
-        middle = centroid(points)
-        free = sorted((distance(point, middle), spare) for spare, point in spares[BUFFER_MASTER] if spare not in taken)
-        if not free:
-            raise SystemExit("eco_spares: no spare buffer left for a repeater")
-        spare = free[0][1]
-        name = f"repeat_{re.sub(r'[^A-Za-z0-9_]', '_', net)}"
-        far_net = f"{net}_far"
-        logic_cells[name] = (BUFFER_MASTER, {"A": net, "X": far_net})
-        assignment[name] = spare
-        taken.add(spare)
-        members[net].append(name)
-        members[far_net] = [name]
-        for cell, pin in far_cells:
-            logic_cells[cell][1][pin] = far_net
-            members[far_net].append(cell)
-        for index in far_edits:
-            edit_net[index] = far_net
-        repeaters += 1
-    print(f"eco_spares: {repeaters} repeaters")
+        # Far loads are grouped by place, farthest first, and each group within
+        # REPEAT_DISTANCE of its first load takes a buffer near it
+        loads = [(spare_place[assignment[name]], ("cell", name, pin)) for name, pin in far_cells] + \
+                [(design.place(edits[index][1]), ("edit", index)) for index in far_edits]
+        loads.sort(key=lambda load: -distance(load[0], start))
+        while loads:
+            first = loads[0][0]
+            group = [load for load in loads if distance(load[0], first) <= REPEAT_DISTANCE]
+            loads = [load for load in loads if distance(load[0], first) > REPEAT_DISTANCE]
+            middle = centroid([point for point, _ in group])
+            free = sorted((distance(point, middle), spare) for spare, point in spares[BUFFER_MASTER]
+                          if spare not in taken)
+            if len(free) <= BUFFER_RESERVE or free[0][0] > REPEAT_DISTANCE / 2:
+                skipped += 1
+                continue
+            spare = free[0][1]
+            name = f"repeat_{repeaters}_{re.sub(r'[^A-Za-z0-9_]', '_', net)}"
+            far_net = f"{net}_far{repeaters}"
+            logic_cells[name] = (BUFFER_MASTER, {"A": net, "X": far_net})
+            assignment[name] = spare
+            taken.add(spare)
+            members[net].append(name)
+            members[far_net] = [name]
+            for _, load in group:
+                if load[0] == "cell":
+                    _, cell, pin = load
+                    logic_cells[cell][1][pin] = far_net
+                    members[far_net].append(cell)
+                    members[net] = [member for member in members[net]
+                                    if member != cell or any(other == net for other in logic_cells[cell][1].values())]
+                else:
+                    edit_net[load[1]] = far_net
+            repeaters += 1
+
+    # A spare buffer takes the loads of an ECO net beyond the fan-out limit,
+    # the farthest from the driver first
+    def driver_of(net):
+        for name in members.get(net, []):
+            master, pins = logic_cells[name]
+            outs = [pin for pin in netlist.functions.get(master, {})] or ["Q"]
+            if any(pins.get(pin) == net for pin in outs):
+                return name
+        return None
+
+    splits = 0
+    for net in sorted(members):
+        driver = driver_of(net)
+        if driver is None:
+            continue
+        port = port_of_net.get(net)
+        sinks = [(name, pin) for name in members[net] if name != driver
+                 for pin, other in logic_cells[name][1].items() if other == net]
+        released_sinks = list(released_loads.get(port, [])) if port else []
+        while len(sinks) + len([i for i in released_sinks if edit_net.get(i, net) == net]) > MAX_FANOUT:
+            start = spare_place[assignment[driver]]
+            sinks.sort(key=lambda sink: -distance(spare_place[assignment[sink[0]]], start))
+            group = sinks[:MAX_FANOUT - 1]
+            sinks = sinks[MAX_FANOUT - 1:]
+            middle = centroid([spare_place[assignment[name]] for name, pin in group])
+            free = sorted((distance(point, middle), spare) for spare, point in spares[BUFFER_MASTER]
+                          if spare not in taken)
+            if not free:
+                raise SystemExit("eco_spares: no spare buffer left to split a net")
+            name = f"split_{splits}_{re.sub(r'[^A-Za-z0-9_]', '_', net)}"
+            branch = f"{net}_split{splits}"
+            logic_cells[name] = (BUFFER_MASTER, {"A": net, "X": branch})
+            assignment[name] = free[0][1]
+            taken.add(free[0][1])
+            members[net] = [member for member in members[net] if member not in {n for n, p in group}] + [name]
+            members[branch] = [name]
+            for cell, pin in group:
+                logic_cells[cell][1][pin] = branch
+                members[branch].append(cell)
+            sinks.append((name, "A"))
+            splits += 1
+    print(f"eco_spares: {repeaters} repeaters ({skipped} nets left without one), {splits} buffers for fan-out")
 
 
     # --------------------------------------------------------------------------
     # Nets
     # --------------------------------------------------------------------------
 
+    # Released nets keep to the fan-out limit: a clock leaf, a reset net or
+    # a copy of an input net is taken only while it has room for one more load
+    fanout = {net: len(loads) for net, loads in netlist.loads.items()}
+    for index, edit in enumerate(edits):
+        if edit[0] == "reconnect":
+            _, cell, pin, port = edit
+            fanout[netlist.cells[cell][1][pin]] -= 1
+
+    def take(net):
+        fanout[net] = fanout.get(net, 0) + 1
+        return net
+
     def released_net(port, near):
-        choices = released[port]
-        return min(choices, key=lambda net: distance(design.net_driver_place(net), near))
+        choices = [net for net in released[port] if fanout.get(net, 0) < MAX_FANOUT]
+        if not choices:
+            choices = released[port]
+        return take(min(choices, key=lambda net: distance(design.net_driver_place(net), near)))
 
     resets = {port: reset_nets(design, register) for port, register in reset_sources.items()}
+    # Flops take the clock leaf nearest them that has room; where the nearest
+    # such leaf is far, the buffer level above the leaves serves instead,
+    # whose sinks see the clock one buffer earlier
+    upper_leaves = {port: clock_leaves(design, root, upper=True) for port, root in clock_roots.items()}
     for port, found in list(leaves.items()) + list(resets.items()):
         if not found:
             raise SystemExit(f"eco_spares: no net found for {port}")
 
+    def nearest_net_or_none(candidates, near):
+        room = [net for net in candidates if fanout.get(net, 0) < MAX_FANOUT]
+        if not room:
+            return None
+        return min(room, key=lambda net: min(distance(point, near) for point in candidates[net]))
+
     def nearest_net(candidates, near):
-        return min(candidates, key=lambda net: min(distance(point, near) for point in candidates[net]))
+        room = [net for net in candidates if fanout.get(net, 0) < MAX_FANOUT]
+        if not room:
+            raise SystemExit("eco_spares: no clock leaf or reset net has room for another load")
+        return take(min(room, key=lambda net: min(distance(point, near) for point in candidates[net])))
 
     # Logic nets that are released nets need no new net. A takeover drives a
     # released net from the logic's output in place of its released driver.
@@ -565,7 +773,12 @@ def main():
         for pin, net in sorted(pins.items()):
             port = port_of_net.get(net)
             if port in clock_roots:
-                connections[pin] = nearest_net(leaves[port], here)
+                leaf = nearest_net_or_none(leaves[port], here)
+                if leaf is None or min(distance(point, here) for point in leaves[port][leaf]) > LEAF_DISTANCE:
+                    leaf = nearest_net(upper_leaves[port], here)
+                else:
+                    take(leaf)
+                connections[pin] = leaf
             elif port in reset_sources:
                 connections[pin] = nearest_net(resets[port], here)
             elif port in released:
@@ -582,6 +795,14 @@ def main():
             lines.append(f"eco_reconnect {{{cell}}} {pin} {target}")
     takeovers = [edit for edit in edits if edit[0] == "takeover"]
 
+    # No released net the change loads may exceed the limit, unless it did in
+    # release 2.0 already
+    touched_nets = {net for entry in mapping for net in entry["connections"].values() if net in netlist.loads}
+    over = sorted(f"{net} {fanout[net]}" for net in touched_nets
+                  if fanout[net] > MAX_FANOUT and fanout[net] > len(netlist.loads[net]))
+    if over:
+        raise SystemExit(f"eco_spares: released nets over the fan-out limit: {', '.join(over)}")
+
     # The constraints name the first stage of each rck synchroniser by its
     # spare; they must name exactly those of this map
     if args.crossings:
@@ -590,6 +811,12 @@ def main():
         if named != expected:
             raise SystemExit(f"eco_spares: {args.crossings} names {' '.join(named) or 'no spare'}, "
                              f"the map gives {' '.join(expected)}")
+    if args.crossing_sources:
+        expected = sorted(assignment[name] for name in logic_cells if re.match(args.source_cells, name))
+        named = sorted(set(re.findall(r"\bspare_\w+", re.sub(r"#.*", "", open(args.crossing_sources).read()))))
+        if named != expected:
+            raise SystemExit(f"eco_spares: {args.crossing_sources} names {' '.join(named) or 'no spare'}, "
+                             f"the map gives sources {' '.join(expected)}")
 
     with open(args.edits, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -233,6 +233,18 @@ except = ["spare_*_flop0"]
 reason = "the ECO's registers are spare flops, which join clk_core and rck leaves as new sinks"
 
 # ------------------------------------------------------------------------------
+# ECO 2 crossings
+# ------------------------------------------------------------------------------
+
+# Each lane's rck toggle flop into its two-flop synchroniser in clk_core. The
+# ECO's registers are spare flops, named here by the spare that holds each;
+# the ECO stage stops if this list differs from its map.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spare_south_02_flop0", "spare_south_04_flop0", "spare_south_14_flop0"]
+reason = "rck activity monitors of release 2.1: a toggle that changes on every rising rck edge, read by clk_core through a two-flop synchroniser, whose value only has to change, never to be sampled in step"
+
+# ------------------------------------------------------------------------------
 # ECO 2 bounds
 # ------------------------------------------------------------------------------
 

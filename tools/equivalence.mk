@@ -42,11 +42,14 @@ g160-equivalence: g160-place
 	$(call EQUIVALENCE_RUN,$(G160_EQUIVALENCE),$(G160_FLOW)/place.v,$(G160_FLOW)/synth/stages,$(ECO1_RTL))
 
 # Release 2.1's ECO netlist, spare cells included, against the patched RTL.
-# The ECO's registers are spare flops that the checker cannot pair by name,
-# so both designs are compared after the three resets, which set them.
+# The ECO's registers are spare flops, which the job's copy of the netlist
+# names after the RTL's registers (eco/mctl_eco2_registers.txt) so that the
+# checker pairs them by name.
 ECO2_EQUIVALENCE = $(ECO2_FLOW)/equivalence
-ECO2_EQUIVALENCE_RESETS = reset: {rst_core_n: 0, rst_mem_n: 0, hresetn: 0}$(eqcheck_newline)reset_cycles: 4
+ECO2_NAMED       = $(ECO2_WORK)/final_named.v
 
 .PHONY: eco2-equivalence
 eco2-equivalence: $(ECO2_FLOW)/final.def
-	$(call EQUIVALENCE_RUN,$(ECO2_EQUIVALENCE),$(ECO2_FLOW)/final.v,$(ECO2_SYNTH)/synth/stages,$(ECO2_RTL),reset,$(ECO2_EQUIVALENCE_RESETS))
+	python3 $(ECO2_ROOT)/scripts/eco_rename.py --netlist $(ECO2_FLOW)/final.v --map $(ECO2_WORK)/map.json \
+	  --registers $(ECO2_ROOT)/eco/mctl_eco2_registers.txt --out $(ECO2_NAMED)
+	$(call EQUIVALENCE_RUN,$(ECO2_EQUIVALENCE),$(ECO2_NAMED),$(ECO2_SYNTH)/synth/stages,$(ECO2_RTL))

@@ -16,17 +16,17 @@
 
 module eco2_watch_props (
   input logic [2:0] lane_dead,
-  input logic       lane_dead_q,
   input logic [2:0] monitor_dead,
+  input logic [2:0] backstop_dead,
   input logic       stall_expired
 );
 
-  // No flag, and no delayed flag at E3 or the line result
+  // No flag
   always_comb assume (lane_dead == 3'd0);
-  always_comb assume (!lane_dead_q);
 
-  // No flag about to set
+  // No flag about to set, nor one cycle later
   always_comb assume (monitor_dead == 3'd0);
+  always_comb assume (backstop_dead == 3'd0);
   always_comb assume (!stall_expired);
 
 endmodule
@@ -39,11 +39,32 @@ bind mctl_lane_watch eco2_watch_props u_eco2_props (.*);
 
 // lost_logged stays free, since it acts only together with lres_lost
 module eco2_rpath_props (
+  input logic lane_dead_decoder,
+  input logic lane_dead_return,
+  input logic lane_dead_line,
   input logic lres_lost
 );
 
+  // No delayed flag at the decoder, the return unit or the line result
+  always_comb assume (!lane_dead_decoder);
+  always_comb assume (!lane_dead_return);
+  always_comb assume (!lane_dead_line);
   always_comb assume (!lres_lost);
 
 endmodule
 
 bind mctl_rpath eco2_rpath_props u_eco2_props (.*);
+
+// -----------------------------------------------------------------------------
+// Scrub walk
+// -----------------------------------------------------------------------------
+
+module eco2_walk_props (
+  input logic lane_dead_seen
+);
+
+  always_comb assume (!lane_dead_seen);
+
+endmodule
+
+bind mctl_scrub_walk eco2_walk_props u_eco2_props (.*);

@@ -60,7 +60,7 @@ switch $task {
                     u_return.bypass_cut 1 0 g_lane[0].u_lane.lane_dead 1 0
                     g_lane[1].u_lane.lane_dead 1 0 g_lane[2].u_lane.lane_dead 1 0}
     set gold_alias {lres_scrub_valid lres_valid}
-    set gate_skip  {u_watch.* lres_lost lost_logged}
+    set gate_skip  {u_watch.* lres_lost lost_logged lane_dead_decoder lane_dead_return lane_dead_line}
   }
   regs {
     # The flags come from u_rpath, whose outputs the top task ties
@@ -70,8 +70,9 @@ switch $task {
     set gold_alias {lane_watch_armed cal_done}
   }
   walk {
-    set top      mctl_scrub_walk
-    set gate_tie {lane_dead_any 1'b0}
+    set top       mctl_scrub_walk
+    set gate_tie  {lane_dead_any 1'b0}
+    set gate_skip {lane_dead_seen}
   }
   scrub {
     set top        mctl_scrub
