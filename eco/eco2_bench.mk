@@ -1,0 +1,79 @@
+# ==============================================================================
+# eco2_bench.mk : bench runs of ECO 2 on the patched and released RTL
+# ==============================================================================
+
+.PHONY: eco2-bench eco2-bench-fails
+
+ECO2_BENCH    = $(ECO2_BUILD)/bench
+ECO2_RELEASED = $(ECO2_BUILD)/released
+
+# Runs of a design file that go on into ECO 2's scenarios (+then=)
+ECO2_TAILED = python3 -c 'import json, sys; print("\n".join(run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "+then=" in run))'
+
+# ------------------------------------------------------------------------------
+# Runs with ECO 2's scenarios on the patched RTL
+# ------------------------------------------------------------------------------
+
+eco2-bench: $(ECO2_DESIGN)
+	cd $(ECO2_ROOT) && python3 scripts/run_bench.py --sim "$(SIM_CMD)" --design $(ECO2_DESIGN) \
+	  --out $(ECO2_BENCH) --only +then=
+	@echo "eco2-bench: every run with a scenario of $(notdir $(ECO2_RUNS)) passed"
+
+# ------------------------------------------------------------------------------
+# The same runs on release 2.0's RTL
+# ------------------------------------------------------------------------------
+
+# Release 2.0 waits for a dead lane forever, so every dead-lane scenario must
+# end at the read bound, and the short stop must let slipped data leave with
+# OKAY. The scenarios with every clock running must pass on both. Each run's
+# own test is release 1.1's and must pass up to the first scenario.
+ECO2_BOUND_MESSAGE = ^BENCH ERROR .*: read not ended within 10 us of the rck stop
+ECO2_SLIP_MESSAGE  = ^BENCH ERROR .*: R data matches no version
+ECO2_TAIL_START    = ^test [a-z_]+ seed [0-9]+ after
+
+# The simulator may print its warning summary after the bench's last line
+ECO2_VERDICT = grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1
+
+eco2-bench-fails:
+	rm -rf $(ECO2_RELEASED)
+	mkdir -p $(ECO2_RELEASED)/bench
+	cp -r $(ECO2_ROOT)/rtl $(ECO2_ROOT)/tb $(ECO2_RELEASED)/
+	for patch in $(filter-out %/mctl_eco2_rtl.patch,$(ECO2_PATCHES)); do \
+	  patch -s -d $(ECO2_RELEASED) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(ECO2_ROOT)/scripts/eco_design.py --design $(ECO2_ROOT)/design.json \
+	  --prefix $(patsubst $(ECO2_ROOT)/%,%,$(ECO2_RELEASED)) --clock clk_core=6.25 \
+	  --sdc constraints/func_160.sdc --flow-config flow/config_160.mk \
+	  --runs $(ECO2_RUNS) --out $(ECO2_RELEASED)/design.json
+	@$(ECO2_TAILED) $(ECO2_RELEASED)/design.json > $(ECO2_RELEASED)/runs.txt
+	@test -s $(ECO2_RELEASED)/runs.txt || { echo "eco2-bench-fails: no run with a scenario"; exit 1; }
+	-cd $(ECO2_ROOT) && python3 scripts/run_bench.py --sim "$(SIM_CMD)" --design $(ECO2_RELEASED)/design.json \
+	  --out $(ECO2_RELEASED)/bench --only +then= > $(ECO2_RELEASED)/bench/result.txt 2>&1
+	@failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  scenario=$$(echo "$$run" | grep -o 'then=[a-z_,]*' | cut -d= -f2); \
+	  log=$(ECO2_RELEASED)/bench/$$name.log; \
+	  case "$$scenario" in \
+	    lane_live) message="";; \
+	    lane_short) message='$(ECO2_SLIP_MESSAGE)';; \
+	    lane_dead|lane_start|lane_two) message='$(ECO2_BOUND_MESSAGE)';; \
+	    *) echo "FAIL  $$name: no expected result for $$scenario"; failed=1; continue;; \
+	  esac; \
+	  own_errors=$$(awk '/$(ECO2_TAIL_START)/ { exit } /^BENCH ERROR/' $$log 2>/dev/null | wc -l); \
+	  if ! grep -qE '$(ECO2_TAIL_START)' $$log 2>/dev/null; then \
+	    echo "FAIL  $$name: $$scenario never started on release 2.0's RTL"; failed=1; \
+	  elif [ $$own_errors -ne 0 ]; then \
+	    echo "FAIL  $$name: the run's own test failed on release 2.0's RTL"; failed=1; \
+	  elif [ -z "$$message" ]; then \
+	    if [ "$$($(ECO2_VERDICT))" = "BENCH PASS" ] && ! grep -q '^BENCH ERROR' $$log; then echo "PASS  $$name passes release 2.0's RTL"; \
+	    else echo "FAIL  $$name: $$scenario fails release 2.0's RTL with every clock running"; failed=1; fi; \
+	  elif [ "$$($(ECO2_VERDICT))" = "BENCH PASS" ]; then \
+	    echo "FAIL  $$name passed release 2.0's RTL"; failed=1; \
+	  elif ! awk '/$(ECO2_TAIL_START)/ { started = 1 } started' $$log | grep -qE "$$message"; then \
+	    echo "FAIL  $$name: $$scenario failed release 2.0's RTL without the message '$$message'"; failed=1; \
+	  else \
+	    echo "PASS  $$name fails release 2.0's RTL in $$scenario: $$(grep -m1 -E "$$message" $$log | cut -c1-100)"; \
+	  fi; \
+	done < $(ECO2_RELEASED)/runs.txt; \
+	if [ $$failed -ne 0 ]; then echo "eco2-bench-fails: a run did not act as it should on release 2.0's RTL"; exit 1; fi
+	@echo "eco2-bench-fails: the dead-lane scenarios fail on release 2.0's RTL and the others pass"
