@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import re
 import sys
 
@@ -103,6 +104,11 @@ def read_lef_pins(paths):
             elif macro and pin and words == ["END", pin]:
                 pin = None
     return pins
+
+
+def read_eco_spares(path):
+    """Spares in use as instance name to master, from an ECO map."""
+    return {cell["spare"]: cell["master"] for cell in json.load(open(path))["cells"]}
 
 
 def statements(lines, start, end):
@@ -425,7 +431,7 @@ def check_layers(report, design, settings):
     report.item(not high_wires, "layers", f"signal wires on {sorted(high_wires) or 'signal layers only'}")
 
 
-def check_scan(report, design, lef_pins, sizes):
+def check_scan(report, design, lef_pins, sizes, eco_spares=None):
     masters = {name: master for name, (master, _) in design["components"].items()}
     net_of = {}
     for net, pins in design["nets"].items():
@@ -435,19 +441,25 @@ def check_scan(report, design, lef_pins, sizes):
     def loads(net):
         return [(inst, pin) for inst, pin in design["nets"].get(net, []) if pin not in OUTPUT_PINS]
 
-    def follow(net, wanted, inverted=False, seen=None):
-        """Loads of the net through buffers and inverter pairs that match wanted."""
-        if seen is not None and net:
-            seen.add(net)
+    def follow(net, wanted, inverted=False, path=None):
+        """Loads of the net through buffers and inverter pairs that match wanted.
+
+        path gathers the buffers and inverters on the way to a match. Cells
+        that only load the net, such as ECO cells reading a chained flop's
+        output, are not on the way."""
         found = []
         for inst, pin in loads(net):
             master = masters.get(inst, "")
+            further = []
             if wanted(inst, pin) and not inverted:
                 found.append((inst, pin))
             elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
-                found += follow(net_of.get((inst, "X")), wanted, inverted, seen)
+                further = follow(net_of.get((inst, "X")), wanted, inverted, path)
             elif re.match(r"sg13g2_inv", master) and pin == "A":
-                found += follow(net_of.get((inst, "Y")), wanted, not inverted, seen)
+                further = follow(net_of.get((inst, "Y")), wanted, not inverted, path)
+            if further and path is not None:
+                path.add(inst)
+            found += further
         return found
 
     def clock_port(inst):
@@ -470,20 +482,20 @@ def check_scan(report, design, lef_pins, sizes):
     flops = scan_flops - spares
     plain = [name for name, master in masters.items() if re.match(r"sg13g2_dfrbpq?_", master) and name not in spares]
     is_scan_data = lambda inst, pin: inst in scan_flops and pin == "SCD"
-    chains, reached, chain_nets = 0, set(), set()
+    chains, reached, chain_cells = 0, set(), set()
     for index in range(SCAN_CHAINS):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
         order = []
         while net:
-            step = follow(net, is_scan_data, seen=chain_nets)
+            step = follow(net, is_scan_data, path=chain_cells)
             if len(step) != 1:
                 break
             order.append(step[0][0])
             net = net_of.get((step[0][0], "Q"))
         scan_out = lambda inst, pin: inst == "PIN" and pin.startswith("scan_out")
-        ends = [pin for inst, pin in follow(net, scan_out, seen=chain_nets)]
+        ends = [pin for inst, pin in follow(net, scan_out, path=chain_cells)]
         for inst, pin in follow(net, lambda inst, pin: masters.get(inst, "").startswith("sg13g2_and2")):
-            ends += [pin for _, pin in follow(net_of.get((inst, "X")), scan_out, seen=chain_nets)]
+            ends += [pin for _, pin in follow(net_of.get((inst, "X")), scan_out, path=chain_cells)]
         clocks = {clock_port(flop) for flop in order}
         good = bool(order) and ends == [f"scan_out[{index}]"] and len(clocks) == 1 and None not in clocks \
             and not SYNC_FIRST_STAGE.search(order[-1])
@@ -496,19 +508,28 @@ def check_scan(report, design, lef_pins, sizes):
     report.item(reached - spares == flops and not plain, "scan chains",
                 f"{len(reached - spares)} of {len(flops)} scan flops on chains, {len(plain)} flops without scan")
 
-    # Spares: off the chains, every input on a tie cell's net, outputs open
+    # Spares: off the chains, every unused input on a tie cell's net, unused
+    # outputs open
     def tied(net):
         drivers = [(inst, pin) for inst, pin in design["nets"].get(net, [])
                    if inst == "PIN" or lef_pins[masters[inst]].get(pin) != "INPUT"]
         return bool(drivers) and all(inst != "PIN" and (masters[inst], pin) in TIE_OUTPUTS for inst, pin in drivers)
 
-    on_chain = sorted((reached & spares) | {inst for net in chain_nets
-                                            for inst, _ in design["nets"].get(net, []) if inst in spares})
-    untied, driving = [], []
+    def driven(net):
+        return any(inst == "PIN" or lef_pins[masters[inst]].get(pin) != "INPUT"
+                   for inst, pin in design["nets"].get(net, []))
+
+    # A spare that the ECO map lists is in use: its inputs are driven by logic
+    used = set(eco_spares or ())
+    on_chain = sorted((reached | chain_cells) & spares)
+    untied, driving, still_tied = [], [], []
     for name in sorted(spares):
         for pin, direction in lef_pins[masters[name]].items():
             net = net_of.get((name, pin))
-            if direction == "INPUT" and not tied(net):
+            if name in used:
+                if direction == "INPUT" and (tied(net) or not driven(net)):
+                    still_tied.append(f"{name} {pin}")
+            elif direction == "INPUT" and not tied(net):
                 untied.append(f"{name} {pin}")
             elif direction != "INPUT" and net:
                 others = [(inst, other) for inst, other in design["nets"][net] if (inst, other) != (name, pin)]
@@ -516,17 +537,53 @@ def check_scan(report, design, lef_pins, sizes):
                     others = [(inst, other) for inst, other in others if inst not in spares]
                 if others:
                     driving.append(f"{name} {pin}")
+    unknown = sorted(f"{name} ({master})" for name, master in (eco_spares or {}).items()
+                     if masters.get(name) != master)
     spare_flops = sum(1 for name in spares if FLOP.match(masters[name]))
     area = sum(sizes[masters[name]][0] * sizes[masters[name]][1] for name in spares)
-    faults = [f"{counted(len(on_chain), 'cell')} on a chain ({', '.join(on_chain[:3])})" if on_chain
-              else "none on a chain",
-              f"{counted(len(untied), 'input')} not tied ({', '.join(untied[:3])})" if untied
-              else "every input tied",
-              f"{counted(len(driving), 'output')} connected ({', '.join(driving[:3])})" if driving
-              else "outputs open"]
-    report.item(not on_chain and not untied and not driving, "spare cells",
+    if eco_spares is None:
+        faults = [f"{counted(len(on_chain), 'cell')} on a chain ({', '.join(on_chain[:3])})" if on_chain
+                  else "none on a chain",
+                  f"{counted(len(untied), 'input')} not tied ({', '.join(untied[:3])})" if untied
+                  else "every input tied",
+                  f"{counted(len(driving), 'output')} connected ({', '.join(driving[:3])})" if driving
+                  else "outputs open"]
+    else:
+        logic = [name for name in spares if (masters[name], "L_LO") not in TIE_OUTPUTS
+                 and (masters[name], "L_HI") not in TIE_OUTPUTS]
+        faults = [f"{len(used & spares)} used and {len(set(logic) - used)} left of {len(logic)} logic spares",
+                  f"{counted(len(on_chain), 'cell')} on a chain ({', '.join(on_chain[:3])})" if on_chain
+                  else "none on a chain",
+                  f"{counted(len(still_tied), 'used input')} tied or undriven ({', '.join(still_tied[:3])})"
+                  if still_tied else "every used input driven",
+                  f"{counted(len(untied), 'unused input')} not tied ({', '.join(untied[:3])})" if untied
+                  else "every unused input tied",
+                  f"{counted(len(driving), 'unused output')} connected ({', '.join(driving[:3])})" if driving
+                  else "unused outputs open"]
+        if unknown:
+            faults.append(f"{counted(len(unknown), 'mapped spare')} not in the layout ({', '.join(unknown[:3])})")
+    report.item(not on_chain and not untied and not driving and not still_tied and not unknown, "spare cells",
                 f"{counted(len(spares), 'cell')}, {counted(spare_flops, 'flop')}, {area:,.0f} um2, "
                 + ", ".join(faults))
+    if eco_spares is not None:
+        print_spare_table(logic, used, masters)
+
+
+def print_spare_table(logic, used, masters):
+    """Spares used and left by region and kind."""
+    kinds = sorted({masters[name] for name in logic}, key=lambda master: (FLOP.match(master) is not None, master))
+    regions = sorted({spare_region(name) for name in logic})
+    print("  " + f"{'region':10s}{'spares':7s}" + "".join(f"{kind.replace('sg13g2_', ''):>10s}" for kind in kinds))
+    for region in regions:
+        for label, wanted in (("used", True), ("left", False)):
+            counts = [sum(1 for name in logic if spare_region(name) == region and masters[name] == kind
+                          and (name in used) == wanted) for kind in kinds]
+            print("  " + f"{region:10s}{label:7s}" + "".join(f"{count:>10d}" for count in counts))
+
+
+def spare_region(name):
+    match = re.match(SPARE_PREFIX + r"([a-z]+)_", name)
+    return match.group(1) if match else "other"
 
 
 def check_pin_copy(report, design, reference, reference_name):
@@ -587,6 +644,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of cells and SRAMs")
     parser.add_argument("--pins-from", metavar="DEF", help="layout whose signal pins the placed DEF must keep")
+    parser.add_argument("--eco-map", metavar="JSON", help="ECO map that lists the spares in use")
     args = parser.parse_args()
 
     report = Report()
@@ -601,7 +659,7 @@ def main():
         check_macros(report, placed, sizes, settings)
         check_pins(report, placed, sizes)
         check_layers(report, placed, settings)
-        check_scan(report, placed, lef_pins, sizes)
+        check_scan(report, placed, lef_pins, sizes, read_eco_spares(args.eco_map) if args.eco_map else None)
         if args.pins_from:
             check_pin_copy(report, placed, read_def(args.pins_from), args.pins_from)
     except (OSError, KeyError, ValueError, IndexError, TypeError) as error:

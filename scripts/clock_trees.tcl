@@ -296,4 +296,129 @@ foreach line $macro_lines {
 }
 close $handle
 
+# ------------------------------------------------------------------------------
+# ECO flops on the trees
+# ------------------------------------------------------------------------------
+
+# With CHECK_ECO_MAP, each flop of the ECO map gets a row with its clock path
+# from the root. A clock gate on the path stops the flop whenever the gate is
+# closed, so it is a fault, and so is a root other than the flop's own clock:
+# rckN for lane N's toggle flop, clk_core for the others. A spare flop whose
+# clock is no longer tied but that the map does not list is a fault too.
+proc clock_path { inst } {
+  set cells {}
+  set gates 0
+  set net   [[$inst findITerm CLK] getNet]
+  for { set hops 0 } { $hops < 64 } { incr hops } {
+    if { $net eq "NULL" } {
+      return [list "" $cells $gates]
+    }
+    set ports [$net getBTerms]
+    if { [llength $ports] } {
+      return [list [[lindex $ports 0] getName] $cells $gates]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      return [list "" $cells $gates]
+    }
+    set cell   [$driver getInst]
+    set master [[$cell getMaster] getName]
+    set cells  [linsert $cells 0 [string map {\\ ""} [$cell getName]]]
+    if { [[$driver getMTerm] getName] eq "GCLK" } {
+      incr gates [regexp {^sg13g2_s?lgcp} $master]
+      set input CLK
+    } elseif { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+      set input A
+    } else {
+      return [list "" $cells $gates]
+    }
+    set net [[$cell findITerm $input] getNet]
+  }
+  error "clock path of [$inst getName] runs past 64 cells"
+}
+
+# Cells of the tree that a flop's clock net drives besides its sinks; a leaf
+# net drives none
+proc tree_loads { inst } {
+  set count 0
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} $master] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc tied_clock { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net eq "NULL" } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+if { [info exists ::env(CHECK_ECO_MAP)] && [string trim $::env(CHECK_ECO_MAP)] ne "" } {
+  package require json
+  set handle  [open [check_file $::env(CHECK_ECO_MAP)]]
+  set eco_map [json::json2dict [read $handle]]
+  close $handle
+  set eco_flops {}
+  foreach cell [dict get $eco_map cells] {
+    if { [string match sg13g2_*df* [dict get $cell master]] } {
+      dict set eco_flops [dict get $cell spare] [dict get $cell cell]
+    }
+  }
+  if { [dict size $eco_flops] == 0 } {
+    error "no flop in the ECO map $::env(CHECK_ECO_MAP)"
+  }
+
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if { [string match spare_* $name] && [string match sg13g2_*df* [[$inst getMaster] getName]]
+         && ![dict exists $eco_flops $name] && ![tied_clock $inst] } {
+      lappend check_rows [list $check_corner "eco $name" "path faults" 1.000 1 FAIL "clocked, not in the ECO map"]
+    }
+  }
+
+  set good  0
+  set trunk 0
+  foreach spare [lsort -dictionary [dict keys $eco_flops]] {
+    set cell [dict get $eco_flops $spare]
+    regsub {\$_\w+$} $cell "" label
+    set root clk_core
+    if { [regexp {^rck_toggle\[(\d)\]} $cell -> lane] } {
+      set root rck$lane
+    }
+    set inst [$block findInst $spare]
+    if { $inst eq "NULL" } {
+      lappend check_rows [list $check_corner "eco $label" "path faults" 1.000 1 FAIL "spare $spare missing"]
+      continue
+    }
+    lassign [clock_path $inst] port cells gates
+    set faults  [expr { $gates + ($port ne $root) }]
+    set verdict [expr { $faults ? "FAIL" : "PASS" }]
+    set from    [expr { $port eq "" ? "no clock port" : $port }]
+    set leaf    [[$inst findITerm CLK] getNet]
+    set net     [expr { $leaf eq "NULL" ? "none" : [$leaf getName] }]
+    set loads   [expr { $port eq "" ? 0 : [tree_loads $inst] }]
+    set kind    [expr { $loads ? "trunk net $net, driving $loads tree cells" : "leaf net $net" }]
+    set note    "$spare, root $from (wants $root), [llength $cells] cells, $gates gates, $kind: [join [concat [list $from] $cells] { > }]"
+    incr trunk  [expr { $loads > 0 }]
+    lappend check_rows [list $check_corner "eco $label" "path faults" [format %.3f $faults] 1 $verdict $note]
+    incr good [expr { !$faults }]
+  }
+  puts "Check: ECO flops [dict size $eco_flops], [expr { [dict size $eco_flops] - $good }] with a faulty clock path, $trunk on a trunk net"
+}
+
 check_write_table

@@ -14,6 +14,14 @@ import sys
 TIMEOUT_S = 900
 CONTROLS = 28
 
+# Release 2.1's registers are the flops of the ECO's map. Each is found by
+# its name in the lane monitor or the read path of the RTL; the two
+# synchroniser stages keep the names of the synchroniser's own flops.
+WATCH = "dut.u_rpath.u_watch"
+READ_PATH = "dut.u_rpath"
+RENAMED = {"toggle_stage1": f"{WATCH}.u_toggle_sync.sync_stage1",
+           "toggle_core": f"{WATCH}.u_toggle_sync.sync_stage2"}
+
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(SCRIPTS)
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -31,10 +39,57 @@ KIT_LIBRARIES = [
 ]
 
 
+def lane_dead_registers(map_path, rtl, out):
+    """Writes the bench's list of the ECO's registers; returns their names."""
+    widths = {}
+    for cell in json.load(open(map_path))["cells"]:
+        if re.match(r"sg13g2_s?df", cell["master"]):
+            match = re.fullmatch(r"([A-Za-z_]\w*)(?:\[(\d+)\])?\$\w+", cell["cell"])
+            if not match:
+                raise ValueError(f"ECO flop name not understood: {cell['cell']}")
+            name, bit = match.group(1), int(match.group(2) or 0)
+            widths[name] = max(widths.get(name, 0), bit + 1)
+    if not widths:
+        raise ValueError(f"no flop in the ECO map {map_path}")
+
+    # Registers of the two modules that hold them, the monitor's own first
+    declared = {}
+    for module, scope in (("mctl_rpath.sv", READ_PATH), ("mctl_lane_watch.sv", WATCH)):
+        text = open(os.path.join(rtl, module)).read()
+        pattern = r"^\s*(?:output\s+)?logic\s*(?:\[(\d+):0\])?\s*(\w+)\s*[;,)]"
+        for high, name in re.findall(pattern, text, re.M):
+            if re.search(rf"^\s*{name}(\[[^\]]*\])?\s*<=", text, re.M):
+                declared[name] = (f"{scope}.{name}", int(high or 0) + 1)
+
+    lines = []
+    for index, name in enumerate(sorted(widths)):
+        if name in RENAMED:
+            path = RENAMED[name]
+        elif name in declared and declared[name][1] == widths[name]:
+            path = declared[name][0]
+        elif name in declared:
+            raise ValueError(f"ECO register {name} has {widths[name]} bits in the map, "
+                             f"{declared[name][1]} in the RTL")
+        else:
+            raise ValueError(f"ECO register {name} is no register of the lane monitor or the read path")
+        lines.append((index, name, path))
+    with open(os.path.join(out, "lane_dead_registers.svh"), "w") as handle:
+        handle.write(f"// Written by reset_xcheck.py from {map_path}\n")
+        handle.write(f"`define LANE_DEAD_REGISTERS {len(lines)}\n")
+        handle.write("`define LANE_DEAD_VALUES " + " ".join(
+            f"values[CONTROLS + {index}] = 13'({path});" for index, _, path in lines) + "\n")
+        handle.write("`define LANE_DEAD_NAMES " + " ".join(
+            f'names[CONTROLS + {index}] = "{name}";' for index, name, _ in lines) + "\n")
+    return [name for _, name, _ in lines]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, help="simulator command, from tools/tools.mk")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design file with the file list")
+    parser.add_argument("--lane-dead", metavar="MAP",
+                        help="ECO map of release 2.1, whose registers and STATUS.LANE_DEAD are also checked")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -42,16 +97,28 @@ def main():
     print(f"reset_xcheck on {rtl}")
 
     # File list, in design.json's order, from the chosen folder
-    design = json.load(open(os.path.join(ROOT, "design.json")))
+    design = json.load(open(args.design))
     sources = [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]
     missing = [path for path in KIT_LIBRARIES + sources if not os.path.exists(path)]
     if missing:
         print(f"ERROR missing {missing[0]}")
         print("reset_xcheck: 0 passed, 1 failed")
         return 1
+    registers = []
+    if args.lane_dead:
+        try:
+            registers = lane_dead_registers(args.lane_dead, rtl, args.out)
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"ERROR {error}")
+            print("reset_xcheck: 0 passed, 1 failed")
+            return 1
+        print(f"ECO registers from {os.path.abspath(args.lane_dead)}: {', '.join(registers)}")
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write("-DFUNCTIONAL\n")
+        if args.lane_dead:
+            handle.write("-DXCHECK_LANE_DEAD\n")
+            handle.write(f"+incdir+{os.path.abspath(args.out)}\n")
         for path in KIT_LIBRARIES:
             handle.write(f"-v {path}\n")
         for path in sources + [os.path.join(SCRIPTS, "reset_xcheck_tb.sv")]:
@@ -86,8 +153,11 @@ def main():
             print(f"ERROR result line not understood: {line}")
             done = False
             break
-    if not done or len(rows) != CONTROLS or samples == 0:
-        print(f"ERROR simulation ended with {status}, {len(rows)} of {CONTROLS} outputs reported, see {log}")
+    expected = CONTROLS + (len(registers) + 1 if args.lane_dead else 0)
+    if args.lane_dead and {name for name, _, _ in rows[CONTROLS:]} != set(registers) | {"status_lane_dead"}:
+        done = False
+    if not done or len(rows) != expected or samples == 0:
+        print(f"ERROR simulation ended with {status}, {len(rows)} of {expected} outputs reported, see {log}")
         print("reset_xcheck: 0 passed, 1 failed")
         return 1
 

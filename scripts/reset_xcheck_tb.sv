@@ -4,9 +4,21 @@
 
 `timescale 1ns/1ps
 
+// Release 2.1's registers, listed by reset_xcheck.py from the ECO's map
+`ifdef XCHECK_LANE_DEAD
+`include "lane_dead_registers.svh"
+`endif
+
 module reset_xcheck_tb;
 
   localparam int CONTROLS      = 28;
+`ifdef XCHECK_LANE_DEAD
+  localparam int ECO_REGISTERS = `LANE_DEAD_REGISTERS;
+`else
+  localparam int ECO_REGISTERS = 0;
+`endif
+  localparam int SAMPLED       = CONTROLS + ECO_REGISTERS;
+  localparam int AHB_WAIT      = 64;
   localparam int SETTLE_CYCLES = 8;
   localparam int IDLE_CYCLES   = 600;
   localparam int ALONE_CYCLES  = 200;
@@ -80,6 +92,12 @@ module reset_xcheck_tb;
   logic [12:0] sd_a;
   logic [7:0]  scan_out;
 
+  // AHB master, idle but for the STATUS reads of release 2.1
+  logic        ahb_sel   = 1'b0;
+  logic [11:0] ahb_addr  = '0;
+  logic [1:0]  ahb_trans = '0;
+  logic [2:0]  ahb_size  = '0;
+
   mctl dut (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
@@ -116,11 +134,11 @@ module reset_xcheck_tb;
     .axi_rlast    (axi_rlast),
     .axi_rvalid   (axi_rvalid),
     .axi_rready   (1'b1),
-    .ahb_sel      (1'b0),
-    .ahb_addr     ('0),
-    .ahb_trans    ('0),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
     .ahb_write    (1'b0),
-    .ahb_size     ('0),
+    .ahb_size     (ahb_size),
     .ahb_wdata    ('0),
     .ahb_ready    (1'b1),
     .ahb_rdata    (ahb_rdata),
@@ -164,10 +182,10 @@ module reset_xcheck_tb;
 
   // Every output but the data buses (axi_rdata, axi_rid, axi_bid, ahb_rdata,
   // laneN_dq_o)
-  string       names   [CONTROLS];
-  logic [12:0] values  [CONTROLS];
-  int          misses  [CONTROLS];
-  realtime     first   [CONTROLS];
+  string       names   [SAMPLED];
+  logic [12:0] values  [SAMPLED];
+  int          misses  [SAMPLED];
+  realtime     first   [SAMPLED];
   logic        checking = 1'b0;
   int          samples  = 0;
 
@@ -200,15 +218,26 @@ module reset_xcheck_tb;
     values[25] = {9'b0, lane2_dqm};
     values[26] = {12'b0, lane2_ck};
     values[27] = {5'b0, scan_out};
+`ifdef XCHECK_LANE_DEAD
+    `LANE_DEAD_VALUES
+`endif
   end
 
+  string control_names [CONTROLS];
+
   initial begin
-    names = '{"axi_awready", "axi_wready", "axi_bresp", "axi_bvalid", "axi_arready",
-              "axi_rresp", "axi_rlast", "axi_rvalid", "ahb_readyout", "ahb_resp",
-              "ahb_irq", "sd_cke", "sd_cs_n", "sd_ras_n", "sd_cas_n", "sd_we_n",
-              "sd_ba", "sd_a", "lane0_dq_oe", "lane0_dqm", "lane0_ck", "lane1_dq_oe",
-              "lane1_dqm", "lane1_ck", "lane2_dq_oe", "lane2_dqm", "lane2_ck",
-              "scan_out"};
+    control_names = '{"axi_awready", "axi_wready", "axi_bresp", "axi_bvalid", "axi_arready",
+                      "axi_rresp", "axi_rlast", "axi_rvalid", "ahb_readyout", "ahb_resp",
+                      "ahb_irq", "sd_cke", "sd_cs_n", "sd_ras_n", "sd_cas_n", "sd_we_n",
+                      "sd_ba", "sd_a", "lane0_dq_oe", "lane0_dqm", "lane0_ck", "lane1_dq_oe",
+                      "lane1_dqm", "lane1_ck", "lane2_dq_oe", "lane2_dqm", "lane2_ck",
+                      "scan_out"};
+    foreach (control_names[index]) begin
+      names[index] = control_names[index];
+    end
+`ifdef XCHECK_LANE_DEAD
+    `LANE_DEAD_NAMES
+`endif
     foreach (misses[index]) begin
       misses[index] = 0;
       first[index]  = 0;
@@ -219,7 +248,7 @@ module reset_xcheck_tb;
   always @(clk_core or clk_mem or hclk or rck0 or rck1 or rck2) begin
     if (checking) begin
       samples++;
-      for (int index = 0; index < CONTROLS; index++) begin
+      for (int index = 0; index < SAMPLED; index++) begin
         if ($isunknown(values[index])) begin
           if (misses[index] == 0) begin
             first[index] = $realtime;
@@ -229,6 +258,44 @@ module reset_xcheck_tb;
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // STATUS reads
+  // ---------------------------------------------------------------------------
+
+  // LANE_DEAD is STATUS[9:7]. A read that is not taken (readyout stays
+  // high), does not end, ends with ERROR or returns an unknown field counts
+  // as a miss.
+  int      status_reads  = 0;
+  int      status_misses = 0;
+  realtime status_first  = 0;
+
+  task automatic read_status();
+    int   waited = 0;
+    logic taken;
+    @(negedge hclk);
+    ahb_sel   = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_addr  = mctl_pkg::REG_STATUS;
+    ahb_size  = 3'd2;
+    @(negedge hclk);
+    ahb_sel   = 1'b0;
+    ahb_trans = 2'b00;
+    taken     = (ahb_readyout === 1'b0);
+    while (ahb_readyout !== 1'b1 && waited < AHB_WAIT) begin
+      @(negedge hclk);
+      waited++;
+    end
+    status_reads++;
+    $display("STATUS read at %0.1f ns: taken %b, readyout %b, resp %b, word %h, LANE_DEAD %b", $realtime,
+             taken, ahb_readyout, ahb_resp, ahb_rdata, ahb_rdata[9:7]);
+    if (!taken || ahb_readyout !== 1'b1 || ahb_resp !== 1'b0 || $isunknown(ahb_rdata[9:7])) begin
+      if (status_misses == 0) begin
+        status_first = $realtime;
+      end
+      status_misses++;
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
   // Reset sequence
@@ -248,27 +315,42 @@ module reset_xcheck_tb;
     hresetn = 1'b1;
     checking = 1'b1;
     repeat (IDLE_CYCLES) @(posedge clk_core);
+`ifdef XCHECK_LANE_DEAD
+    read_status();
+`endif
 
     rst_mem_n = 1'b0;
     repeat (SETTLE_CYCLES) @(posedge clk_mem);
     rst_mem_n = 1'b1;
     repeat (ALONE_CYCLES) @(posedge clk_core);
+`ifdef XCHECK_LANE_DEAD
+    read_status();
+`endif
 
     rst_core_n = 1'b0;
     repeat (SETTLE_CYCLES) @(posedge clk_core);
     rst_core_n = 1'b1;
     repeat (ALONE_CYCLES) @(posedge clk_core);
+`ifdef XCHECK_LANE_DEAD
+    read_status();
+`endif
 
     hresetn = 1'b0;
     repeat (SETTLE_CYCLES) @(posedge hclk);
     hresetn = 1'b1;
     repeat (ALONE_CYCLES) @(posedge clk_core);
+`ifdef XCHECK_LANE_DEAD
+    read_status();
+`endif
 
     // Result lines for the script that runs this bench
     checking = 1'b0;
-    for (int index = 0; index < CONTROLS; index++) begin
+    for (int index = 0; index < SAMPLED; index++) begin
       $display("XCHECK %s %0d %0.1f", names[index], misses[index], first[index]);
     end
+`ifdef XCHECK_LANE_DEAD
+    $display("XCHECK status_lane_dead %0d %0.1f", status_misses + (status_reads == 4 ? 0 : 1), status_first);
+`endif
     $display("XCHECK samples %0d", samples);
     $display("XCHECK DONE");
     $finish;

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import os
 import random
 import re
@@ -20,6 +21,7 @@ PASS_CELL = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 END_GATE = re.compile(r"sg13g2_and2_\d+$")
 FLOP = re.compile(r"sg13g2_s?df\w+$")
+TIE_CELL = re.compile(r"sg13g2_tie(lo|hi)$")
 SPARE_PREFIX = "spare_"
 PHYSICAL = ["sg13g2_fill_1", "sg13g2_fill_2", "sg13g2_fill_4", "sg13g2_fill_8",
             "sg13g2_decap_4", "sg13g2_decap_8"]
@@ -204,24 +206,27 @@ class Netlist:
         return self.output(name, ends[0]), parity
 
     def next_stops(self, net, end_nets):
+        # Only the pass cells on the way to a stop belong to the chain. Others
+        # may load a chain net, such as ECO cells that read a flop's output.
         stops = []
-        stack = [(net, 0)]
+        stack = [(net, 0, ())]
         seen = set()
         while stack:
-            current, parity = stack.pop()
+            current, parity, path = stack.pop()
             if current in seen:
                 continue
             seen.add(current)
             if current in end_nets:
                 stops.append(("end", end_nets[current], parity))
+                self.chain_cells.update(path)
             for name, pin in self.loads.get(current, []):
                 master = self.instances[name][0]
                 if SCAN_FLOP.match(master) and pin == "SCD":
                     stops.append(("flop", name, parity))
+                    self.chain_cells.update(path)
                 elif PASS_CELL.match(master):
-                    self.chain_cells.add(name)
                     stack.append((self.output(name, "X" if "X" in self.instances[name][1] else "Y"),
-                                  parity ^ bool(INVERTER.match(master))))
+                                  parity ^ bool(INVERTER.match(master)), path + (name,)))
         return stops
 
     def trace(self):
@@ -305,6 +310,40 @@ def simulate(args, files, chains):
     return results
 
 
+# ------------------------------------------------------------------------------
+# ECO flops
+# ------------------------------------------------------------------------------
+
+def owner_of(chains):
+    return {flop for flops, _ in chains.values() for flop in flops}
+
+
+def eco_flops(netlist, spares, chained, map_path):
+    """Spare flops whose clock is no longer tied, against the flops of the map."""
+    try:
+        cells = json.load(open(map_path))["cells"]
+        mapped = {cell["spare"] for cell in cells if FLOP.match(cell["master"])}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return False, f"ECO flops not read from {map_path}: {error}"
+    in_use = set()
+    for name in spares:
+        master, pins = netlist.instances[name]
+        if not FLOP.match(master) or "CLK" not in pins:
+            continue
+        driver = netlist.drivers.get(netlist.resolve(pins["CLK"]))
+        if driver and not TIE_CELL.match(netlist.instances[driver[0]][0]):
+            in_use.add(name)
+    on_chains = sorted(in_use & (chained | netlist.chain_cells))
+    unlisted = sorted(in_use - mapped)
+    missing = sorted(mapped - in_use)
+    text = f"ECO flops {len(in_use)}, in the map {len(mapped)}, on chains {len(on_chains)}"
+    for label, names in (("on chain", on_chains), ("clocked, not in the map", unlisted),
+                         ("in the map, clock tied or missing", missing)):
+        if names:
+            text += f", {label}: {', '.join(names[:5])}"
+    return bool(in_use) and not on_chains and not unlisted and not missing, text
+
+
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
@@ -317,6 +356,7 @@ def main():
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--eco-map", help="ECO map whose flops are spares in use")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -370,6 +410,13 @@ def main():
         print(f"  spare on chain: {name}")
     passed += good
     failed += not good
+
+    # ECO flops are spare flops in use, held to the ECO's map
+    if args.eco_map:
+        good, text = eco_flops(netlist, spares, owner_of(chains), args.eco_map)
+        print(f"{text}: {'PASS' if good else 'FAIL'}")
+        passed += good
+        failed += not good
     print(f"scan_shift: {passed} passed, {failed} failed")
     return 1 if failed else 0
 

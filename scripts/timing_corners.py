@@ -52,8 +52,9 @@ def run_corner(args, name, corner, libs):
 
     rows = []
     for line in lines[:-1]:
+        # A seventh field is a note, such as the clock path of an ECO flop
         fields = line.split("\t")
-        if len(fields) != 6 or fields[5] not in ("PASS", "FAIL", "INFO"):
+        if len(fields) not in (6, 7) or fields[5] not in ("PASS", "FAIL", "INFO"):
             return None, f"{corner}: result line not understood: {line}"
         rows.append(fields)
     if not rows:
@@ -98,8 +99,9 @@ def main():
     print(f"{'corner':8s}{'item':18s}{'measure':12s}{'value ns':>10s}{'limit ns':>10s}  result")
     passed = failed = 0
     for corner, (rows, _) in results:
-        for _, item, measure, value, limit, verdict in rows:
-            print(f"{corner:8s}{item:18s}{measure:12s}{value:>10s}{limit:>10s}  {verdict}")
+        for _, item, measure, value, limit, verdict, *note in rows:
+            print(f"{corner:8s}{item:17s} {measure:12s}{value:>10s}{limit:>10s}  {verdict}"
+                  + (f"  {note[0]}" if note else ""))
             passed += verdict == "PASS"
             failed += verdict == "FAIL"
     for problem in problems:

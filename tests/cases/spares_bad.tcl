@@ -7,6 +7,8 @@
 #              around it, with its scan data tied low
 #   untied     one input of a spare NAND2 left unconnected
 #   pin_moved  one signal pin moved 2 um along its edge
+#   used_tied  one input of a spare NAND2 that an ECO uses moved back onto
+#              its group's tie net
 foreach name { SPARES_BAD_CASE SPARES_LEFS SPARES_DEF_IN SPARES_DEF_OUT } {
   if { ![info exists ::env($name)] } {
     error "setting $name is missing"
@@ -83,6 +85,40 @@ switch $::env(SPARES_BAD_CASE) {
     set spare [$block findInst [lindex $spares 0]]
     [$spare findITerm B] disconnect
     puts "Untied: [lindex $spares 0] B"
+  }
+
+  used_tied {
+    # A NAND2 spare is in use when its output drives a cell
+    set used {}
+    foreach inst [$block getInsts] {
+      if { ![string match spare_*_nand2* [$inst getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1 } {
+        lappend used [$inst getName]
+      }
+    }
+    set used [lsort -dictionary $used]
+    if { [llength $used] == 0 } {
+      error "no spare NAND2 in use in $::env(SPARES_DEF_IN)"
+    }
+    set spare [$block findInst [lindex $used 0]]
+    regexp {^(spare_[a-z]+_[0-9]+)_} [$spare getName] -> group
+    set tie [$block findInst ${group}_tie0]
+    if { $tie eq "NULL" } {
+      error "no tie cell ${group}_tie0"
+    }
+    set low [[$tie findITerm L_LO] getNet]
+    if { $low eq "NULL" } {
+      set low [odb::dbNet_create $block ${group}_lo_used]
+      [$tie findITerm L_LO] connect $low
+    }
+    set input [$spare findITerm B]
+    set was [[$input getNet] getName]
+    $input disconnect
+    $input connect $low
+    puts "Tied: [lindex $used 0] B from $was to [$low getName]"
   }
 
   pin_moved {
