@@ -17,6 +17,7 @@ include grade160/grade160.mk
 include eco/eco2.mk
 include eco/eco2_bench.mk
 include eco/eco2_formal.mk
+include eco/eco2_checks.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/model_check.mk
@@ -60,21 +61,42 @@ signoff-mutants:
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --early $(FLOW_BUILD)/place.def --out $(BUILD)/signoff/early
 
-# The whole sign-off of release 1.0's layout, ECO 1's and the 160 MHz
-# grade's, each followed by the project's own checks on the same layout
-signoff: gds eco1-gds eco1-config g160-gds g160-src g160-config
+# The whole sign-off of each level's layout, each followed by the project's
+# own checks on the same layout: release 1.0, ECO 1 (release 1.1), the 160
+# MHz grade (release 2.0) and ECO 2 (release 2.1). The levels are targets of
+# their own, so that make -j2 -k signoff runs two at a time.
+SIGNOFF_LEVELS = signoff-mctl signoff-mctl-eco1 signoff-mctl-160 signoff-mctl-160-eco2
+
+.PHONY: $(SIGNOFF_LEVELS)
+signoff: $(SIGNOFF_LEVELS)
+
+signoff-mctl: gds
 	status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl || status=1; \
 	  $(MAKE) --no-print-directory checks FLOW_THREADS=$(THREADS) || status=1; \
+	  exit $$status
+
+signoff-mctl-eco1: eco1-gds eco1-config
+	status=0; \
 	  $(SIGNOFF) run $(ECO1_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_eco1 || status=1; \
 	  $(MAKE) --no-print-directory eco1-checks || status=1; \
+	  exit $$status
+
+signoff-mctl-160: g160-gds g160-src g160-config
+	status=0; \
 	  $(SIGNOFF) run $(G160_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_160 || status=1; \
 	  $(MAKE) --no-print-directory g160-checks || status=1; \
 	  exit $$status
 
-# The release bars on the layout of the latest release, the 160 MHz grade's
-release: g160-gds g160-src g160-config
-	$(SIGNOFF) run $(G160_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
+signoff-mctl-160-eco2: eco2-gds eco2-src eco2-config
+	status=0; \
+	  $(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_160_eco2 || status=1; \
+	  $(MAKE) --no-print-directory eco2-checks || status=1; \
+	  exit $$status
+
+# The release bars on the layout of the latest release, 2.1 (ECO 2)
+release: eco2-gds eco2-src eco2-config
+	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -385,3 +385,70 @@ wrong figure, and both were settled in the plan before the layout work.
        ``build/eco1/design.json`` (7.5 ns) it gives 98 (97.9%, 95.0%). Each window is 31.7 us with
        four patrol lines. Command: ``python3 scripts/run_bench.py --sim "$(SIM_CMD)" --design
        DESIGN --only test=workload --out DIR``.
+
+6 Review of release 2.1, reads end when a return clock stops
+============================================================
+
+The plan of release 2.1 (specification, section 16) was reviewed against the requirements and the
+rest of the plan before the patch was written. The review found five faults, and all five were
+settled in the plan and the specification. Each has its test below; the bench scenarios named
+here run as part of the level's bench (``build/eco2/design.json``), and each dead-lane scenario
+also fails on release 2.0's RTL (``make eco2-bench-fails``).
+
+.. list-table:: Findings of the release 2.1 review
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - No
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+   * - W1
+     - rck2 stops for 200 ns, under LANE_WAIT, while sequential reads issue every 80 ns. Two READs'
+       token toggles cancel, so lane 2 comes back two lines out of step. E0 keeps popping, so the
+       occupancy count never runs, and a misaligned beat that decodes as a wrong correction in
+       both codewords leaves with OKAY.
+     - high
+     - A per-lane rck activity monitor (toggle flop on rck, two-flop synchroniser, RCK_WAIT = 2
+       cycles without a change) declares the lane dead; the occupancy count stays as a backstop.
+       A stop of one edge at 7.5 ns stays open (sections 16.2, 16.9).
+     - Bench scenario lane_short: 20 missing edges with two READs inside the stop. On release
+       2.0's RTL slipped data leaves with OKAY ("R data matches no version").
+   * - W2
+     - After power-up or a memory reset with rck2 dead, lane 2's rck-domain reset never releases.
+       A count held during a memory reset, or AXI ready waiting on the lane's reset, leaves reads
+       hanging as in release 2.0.
+     - high
+     - The monitors are armed from CAL_DONE, which a memory reset does not clear, and use neither
+       the lane's reset nor AXI ready (section 16.4).
+     - Bench scenario lane_start: power-up with rck1 stopped, then a memory reset left with rck2
+       stopped; every read ends with SLVERR within the bound.
+   * - W3
+     - Dead-lane beats forced into DE make every patrol read a scrub UE, so every region is
+       retired and logged, and the 256-entry log loses the record of earlier faults.
+     - high
+     - A class of its own, LOST: SLVERR without a retry, no CE count, no retirement, one log entry
+       for the first LOST line, patrol and hotspot visits stopped while a flag is set (section
+       16.5).
+     - Every dead-lane scenario checks RETIRED_COUNT 0, CE_COUNT 0, DE_COUNT 1, exactly one new log
+       entry, and that patrol and SCRUB_COUNT do not move over three refresh intervals.
+   * - W4
+     - With lane 2 dead, AR to line L then a full-line AW to L: a read of the new class that is
+       never done for ordering keeps the write from issuing, and the queue fills.
+     - medium
+     - A LOST read, RMW or scrub is done for ordering, as a read that ends in UE is in release 2.0
+       (sections 13.5, 16.5).
+     - Bench scenario lane_dead: a read, a full-line write and a read to one line give SLVERR,
+       OKAY and SLVERR, and the write is driven.
+   * - W5
+     - A watchdog flop on a gated clk_core leaf (a read tag's or an R-order slot's) ticks only when
+       that gate opens. With a dead lane the tags stay taken, so the count freezes and the hang
+       remains.
+     - medium
+     - Every clk_core ECO flop takes a leaf with no clock gate between it and the root, and each
+       toggle flop a leaf of its own lane's rck tree (section 16.8).
+     - The ECO stage picks only ungated leaves (``scripts/eco_spares.py``). The clock tree check of
+       ``make eco2-checks`` reports each ECO flop's clock path and fails on a gate, with its failing
+       case in ``make eco2-checks-fails``. The level's gate-level bench runs on the ECO netlist in
+       sign-off.

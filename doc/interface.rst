@@ -817,6 +817,10 @@ synchroniser.
      - DLINE_FAIL
      - CAL_DONE and the master delay line failed (stuck, or no code up to 251 spans a period), so
        the lanes took the typical corner's select
+   * - 9:7
+     - LANE_DEAD
+     - release 2.1: bit 7 + N is set when lane N's return clock stopped or the lane stopped
+       delivering beats (section 8); read-only, 0 after rst_core_n, cleared only by rst_core_n
 
 The fields of the timing registers are listed below. A field of 0 acts as 1.
 
@@ -967,7 +971,8 @@ ahb_irq is the OR of IRQ_STATUS AND IRQ_ENABLE, reaching the pin two or three hc
      - a log entry is lost or dropped
    * - 4
      - CAL_FAIL
-     - calibration finishes with a failed lane or a failed delay line
+     - calibration finishes with a failed lane or a failed delay line, or (release 2.1) a
+       LANE_DEAD bit sets, one cycle after it
    * - 5
      - HOTSPOT
      - a region becomes hot for the first time
@@ -1308,3 +1313,68 @@ Counters, the log and the CE table may change between two register reads. LOG_PO
 clear and CE_INDEX take effect before their access completes, and the next access sees their
 result.
 Changing INJECT while INJ_ARM is 1 is outside this specification.
+
+8 Dead lanes (release 2.1)
+==========================
+
+Release 2.1 detects a lane whose return clock rckN stops, or that stops delivering read beats,
+and ends the reads that need it with an error instead of waiting for it. Release 2.0 has none of
+this, and its reads wait for the lane forever.
+
+8.1 Detection
+-------------
+
+A lane is declared dead when, after calibration has finished (STATUS.CAL_DONE), its rck misses two
+or more consecutive rising edges, or when another lane has held a read beat for 32 clk_core cycles
+while this lane has none and no beat is popped. A running rck within its period and jitter is never
+declared dead, and a stop of a single edge may not be seen at 133 MHz. STATUS.LANE_DEAD shows the
+lanes, and IRQ_STATUS.CAL_FAIL is set one clk_core cycle after each LANE_DEAD bit sets. A flag
+stays set until rst_core_n, whatever the lane does afterwards; rst_mem_n and hresetn leave it.
+
+8.2 What the ports show
+-----------------------
+
+.. list-table:: Requests with a lane dead
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Request
+     - Outcome
+   * - AXI read
+     - Every beat not yet sent when the lane died, and every beat of every later read, has RRESP
+       SLVERR; its RDATA carries no meaning. Beats that left before carry correct data with OKAY.
+       A read outstanding at the stop, or accepted later, ends within 10 us of the later of the
+       stop and its AR handshake while RREADY is high. Reads are done for ordering as usual.
+   * - AXI write, full line
+     - Completes with BRESP OKAY, and the data is written to the SDRAM.
+   * - AXI write, partial (RMW)
+     - Cancelled with BRESP SLVERR; the line is not written.
+   * - Patrol and hotspot scrubbing
+     - No visit is issued while a flag is set; SCRUB_COUNT and PATROL_POS hold still.
+   * - Counters and event log
+     - The first read-type line that ends after a flag sets is logged once, as a DE of a first
+       read (class DE, source READ, action RETRY) of that line's region, and counts once in
+       DE_COUNT; it also sets IRQ_STATUS.LOG. No other line of a dead lane is logged or counted,
+       no CE is counted, no region is retired or marked hot, and the CE table is not written.
+   * - All three lanes dead
+     - No read beat is popped, and reads wait as in release 2.0. The flags and the interrupts are
+       still set.
+
+8.3 Software procedure
+----------------------
+
+On IRQ_STATUS.CAL_FAIL, software reads STATUS. With a LANE_DEAD bit set, it treats the memory as
+degraded: reads return SLVERR, and the event log and the CE table keep the record from before the
+failure. It should then:
+
+1. Clear IRQ_STATUS.CAL_FAIL, and stop issuing reads that it cannot afford to lose; full-line
+   writes still complete.
+2. Check the board's clock for the lane (LANE_DEAD bit 7 + N names lane N, the devices of DQ
+   bits 32N to 32N + 31).
+3. Once the clock is back, assert rst_core_n and run the start-up sequence of section 5 without
+   COLD and FILL. Calibration runs again, LANE_DEAD reads 0, and reads return data as before. The
+   SDRAM content written before and during the failure is kept.
+
+A lane that is dead again after the core reset (LANE_DEAD set again, or CAL_FAIL from calibration
+with that lane's fail bit in CAL_RESULT) is a fault of the board.
+

@@ -2262,8 +2262,8 @@ inverted, so its output changes on every rising rck edge. Its reset is ``lane_ca
 lane's copy of rst_core_n (section 2.3), so a lane whose rck never starts after a core reset keeps
 it at 0. Its output crosses into clk_core through a two-flop synchroniser, and a third flop holds the
 synchronised value of the cycle before. A cycle in which the second and third flops are equal is a
-cycle without a change. The lane is declared dead when RCK_WAIT = 2 consecutive clk_core cycles
-without a change pass while the monitor is armed.
+cycle without a change. The lane is declared dead one cycle after RCK_WAIT = 2 consecutive
+clk_core cycles without a change have passed while the monitor is armed.
 
 The rck period T_r is clk_mem's, 10 ns in func, with the 0.3 ns jitter allowance of section 13.6.
 The toggle flop samples rising edges only, so rck's duty cycle does not enter: the interval between
@@ -2315,17 +2315,20 @@ monitor, with 2.2 ns of margin on the rck period at 6.25 ns, and a stop of two o
 always does. A stop of one edge is seen at 6.25 ns and may be missed at 7.5 ns; such a stop can
 still slip a lane, as in release 2.0, and stays open (section 16.9).
 
-The flag is set at the latest five clk_core cycles after the first missing edge was due: the
-synchroniser takes two cycles, the compare one and the two cycles without a change two more. That
-is 31 ns at 6.25 ns and 38 ns at 7.5 ns, within four rck periods.
+The flag is set at the latest six clk_core cycles after the first missing edge was due: the
+synchroniser takes two cycles, the compare one, the two cycles without a change two more and their
+register one. That is 38 ns at 6.25 ns and 45 ns at 7.5 ns, within five rck periods.
 
 16.3 Occupancy backstop and LANE_WAIT
 -------------------------------------
 
 One count in clk_core counts the consecutive cycles in which a live lane's FIFO held a beat, no beat
-was popped and no memory reset is under way. It reads the FIFO levels and the pop (E0's valid) one
-cycle late, from registers, so that its logic starts from flops. When it reaches LANE_WAIT = 32,
-every live lane whose FIFO was empty in that cycle is declared dead. FIFOs fill only between pops,
+was popped and no memory reset was under way. It runs two cycles behind the FIFO levels and the pop
+(E0's valid), and declares a lane dead one cycle after it runs out, so that each of its steps
+starts from registers. The count is a five-bit linear feedback count (the XNOR of bits 4 and 2
+shifted in), whose 31 states from zero set LANE_WAIT = 31; each of its bits then takes one gate
+where a binary count takes a carry chain. When it reaches LANE_WAIT, every live lane whose FIFO was
+empty in that cycle is declared dead. FIFOs fill only between pops,
 so a lane that is empty at the end of such a run was empty all through it while another held a
 beat, and one count serves all three lanes. Any pop, a memory reset or a cycle in which no live lane
 held a beat clears it.
@@ -2341,7 +2344,7 @@ less at the fast one. Refresh and the launcher's gaps between READs delay the be
 lanes alike, and a gap empties every lane, so they do not widen the spread; neither do the
 back-to-back windows of READs eight cycles apart, since each beat's spread is bounded as above.
 
-.. list-table:: LANE_WAIT = 32 cycles
+.. list-table:: LANE_WAIT = 31 cycles
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -2361,15 +2364,15 @@ back-to-back windows of READs eight cycles apart, since each beat's spread is bo
      - 6.4
      - 6.4
    * - LANE_WAIT over the spread
-     - 4.3
-     - 4.3
-     - 5.0
-     - 5.0
-   * - Time to declare
-     - 200 ns
-     - 200 ns
-     - 240 ns
-     - 240 ns
+     - 4.1
+     - 4.2
+     - 4.8
+     - 4.8
+   * - Time to declare, with the three cycles of registers
+     - 213 ns
+     - 213 ns
+     - 255 ns
+     - 255 ns
 
 LANE_WAIT is thus at least four times the largest legal spread at both corners and both grades.
 The backstop catches a lane that stops pushing while its rck runs, such as a lane that failed
@@ -2413,13 +2416,15 @@ whose clock comes back has missed tokens, so it may open windows out of step and
 the brim; those beats are dropped or popped as LOST, and release 2.0's checks of window order and
 FIFO overflow leave a dead lane out.
 
-A beat is LOST when a flag is set at the clk_core edge at which it enters E3. Both codewords of a
-LOST beat take the class DE whatever the decoder found, because four replaced symbols can decode
-as a wrong correction, and the beat counts as a retry beat. A line is LOST when its last beat is
-LOST. Flags are sticky, so every beat popped after a flag sets is LOST; so are up to three beats
-popped before it, which are in E0 to E2 when it sets. A beat that left E3 before the flag was
-assembled from live lanes only, since E0 popped it with every lane's beat. The actions are listed
-below.
+The flag delayed by one cycle has a copy beside each unit that reads it: the decoder, the return
+unit and the scrub walk, and the line result register one cycle later still. A beat is LOST when
+the delayed flag is set at the clk_core edge at which it enters E3. Both codewords of a LOST beat
+take the class DE whatever the decoder found, because four replaced symbols can decode as a wrong
+correction, and the beat counts as a retry beat. A line is LOST when its last beat is LOST. Flags are
+sticky, and a beat popped after a flag sets enters E3 four cycles later, when the delayed flag has
+been set for three, so every such beat is LOST; so are up to two beats popped before it. A beat that
+left E3 before was assembled from live lanes only, since E0 popped it with every lane's beat. The
+actions are listed below.
 
 .. list-table:: LOST
    :header-rows: 1
@@ -2454,8 +2459,8 @@ below.
    * - Write path
      - Full-line AXI writes go on: they use the forwarded clocks, not rck.
 
-A line result registered in the cycle in which a flag sets is LOST whenever its last beat was,
-because both use the flag as it stood at the edge at which that beat entered E3.
+A line result is LOST exactly when its last beat was, because the line result register takes the
+delayed flag as it stood at the edge at which that beat entered E3.
 
 16.6 Register and interrupt
 ---------------------------
@@ -2508,8 +2513,8 @@ The requirements ask that every flop be on a scan chain. The ECO's registers are
 spare flops have no scan input, and stitching them would change the chains and the base layers.
 They are listed below by their function; the run record of the ECO layout names the spare
 instance that holds each. Scan cannot set or observe them, so the stuck-at faults of the monitors,
-the backstop, the flags and the gates that use them are not covered by the scan patterns: 33 flops
-and 107 gates, under 0.4% of the block's cells. The bench covers their function, and
+the backstop, the flags and the gates that use them are not covered by the scan patterns: 44 flops
+and 155 gates, under 0.6% of the block's cells (run r19). The bench covers their function, and
 the scan shift check counts them on a line of their own while every other flop must still be on
 a chain.
 
@@ -2538,15 +2543,22 @@ a chain.
    * - LANE_DEAD delayed, one per lane
      - clk_core
      - the event of a flag that sets
+   * - any flag delayed, one copy each for the decoder, the return unit and the scrub walk
+     - clk_core
+     - the LOST decision beside each unit
    * - FIFO level, one per lane
      - clk_core
      - the backstop's view of the FIFO, one cycle late
-   * - backstop count, five bits, and its last value
+   * - two quiet cycles, one per lane
+     - clk_core
+     - the monitor's verdict, registered
+   * - backstop run, FIFO empty (one per lane), count (five bits), last state, verdict (one per
+       lane)
      - clk_core
      - LANE_WAIT
-   * - flag delayed
+   * - any flag delayed twice
      - clk_core
-     - the LOST decision of the line result, and the flag event
+     - the LOST decision of the line result
    * - line result LOST
      - clk_core
      - the scrubber's view of the registered line result
@@ -2569,8 +2581,8 @@ a chain.
 16.10 Equivalence with release 2.0
 ----------------------------------
 
-In every state in which no flag is set and the backstop count is below LANE_WAIT - 1 and no monitor
-has counted a cycle without a change, the patched RTL's next state and outputs equal release
+In every state in which no flag and no delayed copy of one is set, and neither the monitors' nor
+the backstop's verdict is about to set one, the patched RTL's next state and outputs equal release
 2.0's: E0's pop, the decoder's classes, the line results, the scrub requests, the register reads
 and the interrupts are release 2.0's. The project's proof of this is ``make eco2-formal``, with its
 failing case ``make eco2-formal-fails``.
@@ -2580,7 +2592,7 @@ failing case ``make eco2-formal-fails``.
 
 With RREADY held high, every AXI read that is outstanding when a lane stops, or that is accepted
 later, ends within 10 us of the later of the stop and its AR handshake. Detection takes at most
-0.24 us (section 16.3, the backstop at 7.5 ns, or 38 ns by the monitor). The queue holds at most
+0.26 us (section 16.3, the backstop at 7.5 ns, or 45 ns by the monitor). The queue holds at most
 QUEUE_DEPTH = 8 requests and the read tags eight READs; each READ takes at most about 0.4 us on
 the pins with a row change and a REFRESH before it (tRP + tRCD + tRFC + CL + 8 beats at the
 timing fields' largest legal values of section 3.4's defaults), so the sixteen lines ahead of a
