@@ -446,9 +446,11 @@ also fails on release 2.0's RTL (``make eco2-bench-fails``).
        that gate opens. With a dead lane the tags stay taken, so the count freezes and the hang
        remains.
      - medium
-     - Every clk_core ECO flop takes a leaf with no clock gate between it and the root, and each
-       toggle flop a leaf of its own lane's rck tree (section 16.8).
-     - The ECO stage picks only ungated leaves (``scripts/eco_spares.py``). The clock tree check of
+     - Every clk_core ECO flop takes a net of the clk_core tree with no clock gate between it and
+       the root, and each toggle flop a net of its own lane's rck tree (section 16.8). Where no leaf
+       near the spare has room under the fan-out limit of 8, the net of the buffer level above the
+       leaves serves.
+     - The ECO stage picks only ungated tree nets (``scripts/eco_spares.py``). The clock tree check of
        ``make eco2-checks`` reports each ECO flop's clock path and fails on a gate, with its failing
        case in ``make eco2-checks-fails``. The level's gate-level bench runs on the ECO netlist in
        sign-off.

@@ -2503,9 +2503,13 @@ that sets gives one event. The interface specification gives what software sees 
 The change is made on release 2.0's routed layout from its spare cells alone: spares are connected
 in the metal and via layers and nets are routed again, and no cell is added, removed, moved or
 resized. Tie cells that lose their loads stay. The ECO's registers are spare flops
-(sg13g2_dfrbpq_1, reset flops with no scan input). Those in clk_core take a leaf net of the clk_core
+(sg13g2_dfrbpq_1, reset flops with no scan input). Those in clk_core take a net of the clk_core
 tree with no clock gate between it and the root, because a gated leaf would stop the counts while
-the tags stay taken. Each toggle flop takes a leaf of its own lane's rck tree. Their resets come
+the tags stay taken. Each toggle flop takes a net of its own lane's rck tree. A flop takes the
+nearest leaf within 120 um that has room for another load. The kit's fan-out limit of 8, which
+sign-off holds on clocks too, leaves 177 of the 194 ungated clk_core leaves of release 2.0 full,
+and the others lie away from most spares, so most ECO flops take the net of the buffer level just
+above the leaves, one buffer earlier than the leaves' sinks (run r19 gives the count). Their resets come
 from the resets of their domains: core_rst_n for clk_core, lane_cal_rst_n[N] for lane N's toggle
 flop. Hold and antenna repairs of the new routes use spare buffers and layer changes only.
 
@@ -2513,8 +2517,8 @@ The requirements ask that every flop be on a scan chain. The ECO's registers are
 spare flops have no scan input, and stitching them would change the chains and the base layers.
 They are listed below by their function; the run record of the ECO layout names the spare
 instance that holds each. Scan cannot set or observe them, so the stuck-at faults of the monitors,
-the backstop, the flags and the gates that use them are not covered by the scan patterns: 44 flops
-and 155 gates, under 0.6% of the block's cells (run r19). The bench covers their function, and
+the backstop, the flags and the gates that use them are not covered by the scan patterns: 46 flops
+and 153 gates, under 0.6% of the block's cells (run r19). The bench covers their function, and
 the scan shift check counts them on a line of their own while every other flop must still be on
 a chain.
 

@@ -193,3 +193,66 @@ eco2-config:
 	    { rm $(ECO2_ROOT)/$(ECO2_CFG).new; echo "eco2-config: no line $$line"; exit 1; }; done
 	@if cmp -s $(ECO2_ROOT)/$(ECO2_CFG).new $(ECO2_ROOT)/$(ECO2_CFG); then rm $(ECO2_ROOT)/$(ECO2_CFG).new; \
 	  else mv $(ECO2_ROOT)/$(ECO2_CFG).new $(ECO2_ROOT)/$(ECO2_CFG); echo "eco2-config: $(ECO2_CFG) written"; fi
+
+# ------------------------------------------------------------------------------
+# Extra DRC rules
+# ------------------------------------------------------------------------------
+
+# The kit's extra DRC rules on the ECO layout, as for release 2.0, with the
+# time-out doubled
+ECO2_EXTRA_CFG = build/eco2/mctl_160_eco2_extra_rules.toml
+
+.PHONY: eco2-drc-extra
+eco2-drc-extra: eco2-gds eco2-src eco2-config
+	sed -e '/^# Over 10,000 cells/,/^extra_rules = false$$/c # The kit'"'"'s extra rules, run with drc alone\n[decks]\nextra_rules = true' \
+	    -e '/^design  = /a patience = 2' \
+	    $(ECO2_ROOT)/$(ECO2_CFG) > $(ECO2_ROOT)/$(ECO2_EXTRA_CFG)
+	@grep -qx 'extra_rules = true' $(ECO2_ROOT)/$(ECO2_EXTRA_CFG) || { echo "eco2-drc-extra: no [decks] block to turn"; exit 1; }
+	@grep -qx 'patience = 2' $(ECO2_ROOT)/$(ECO2_EXTRA_CFG) || { echo "eco2-drc-extra: no patience set"; exit 1; }
+	cd $(ECO2_ROOT) && $(SIGNOFF) run $(ECO2_EXTRA_CFG) -j $(CHECKS_THREADS) --only drc --out build/signoff/eco2_drc_extra
+
+# ------------------------------------------------------------------------------
+# Sign-off of the level
+# ------------------------------------------------------------------------------
+
+.PHONY: eco2-signoff-function eco2-signoff
+
+# The lock, design and bench groups, for every landing
+eco2-signoff-function: eco2-src eco2-config
+	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco2_function
+
+eco2-signoff: eco2-src eco2-config eco2-gds
+	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_160_eco2
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# flow.mk's hand-off rules on the ECO layout, with the level's constraints,
+# release 2.0's lane check and model budgets. The layout is read as it
+# stands and never rebuilt here. The abstract's pins are held to release
+# 2.0's abstract, so release 2.0's views (make g160-handoff) must be made first.
+ECO2_HANDOFF   = $(ECO2_BUILD)/handoff
+ECO2_PINS_REF ?= $(ECO2_ROOT)/build/g160/handoff/$(FLOW_TOP).lef
+
+ECO2_HANDOFF_MAKE = $(MAKE) --no-print-directory HANDOFF_SOURCE=$(ECO2_FLOW) HANDOFF_BUILD=$(ECO2_HANDOFF) \
+                    HANDOFF_SDC_SUFFIX=_160_eco2 HANDOFF_CORE_PERIOD=6.25 \
+                    HANDOFF_PINS_EQUAL=1 HANDOFF_PINS_REF=$(ECO2_PINS_REF) \
+                    CHECKS_SDC=$(ECO2_ROOT)/constraints/func_160_eco2.sdc \
+                    MODEL_CHECK_BUILD=$(ECO2_HANDOFF)/work/model_check
+
+define eco2_handoff_inputs
+	@test -f $(ECO2_FLOW)/final.def || { echo "$@: no layout $(ECO2_FLOW)/final.def (make eco2-gds)"; exit 1; }
+	@test -f $(ECO2_PINS_REF) || { echo "$@: no release 2.0 abstract $(ECO2_PINS_REF) (make g160-handoff)"; exit 1; }
+endef
+
+.PHONY: eco2-handoff eco2-handoff-fails
+
+eco2-handoff:
+	$(eco2_handoff_inputs)
+	$(ECO2_HANDOFF_MAKE) handoff
+
+# The failing case of each hand-off check, on the level's views
+eco2-handoff-fails:
+	$(eco2_handoff_inputs)
+	$(ECO2_HANDOFF_MAKE) handoff-views-fails handoff-models-fails model-check-fails handoff-pins-equal-fails

@@ -47,7 +47,8 @@ figure = "cells_resized"
 max    = 0
 
 # The ECO's nets, the released nets whose pins move, the spares' tie nets and
-# the clock and reset leaves that the spare flops join (run r19: 326)
+# the clock, reset and input nets that the spares join (the ECO stage's count
+# on the final layout: 357, run r19)
 [[goal]]
 figure = "nets_rerouted"
-max    = 330
+max    = 360

@@ -29,6 +29,10 @@ STEPS = [
     "g160-scan-shift-fails",
     "g160-equivalence",
     "g160-signoff-early",
+    "eco2-signoff-function",
+    "eco2-bench-fails",
+    "eco2-formal",
+    "eco2-formal-fails",
 ]
 
 
