@@ -2409,12 +2409,14 @@ The backstop needs no arming. It counts only while a live lane holds a beat, whi
 --------------------------
 
 While any lane is dead, E0 pops a beat when every live lane's FIFO holds one; with all three lanes
-dead it pops nothing. The same pop goes to all three FIFOs, and a FIFO pops only when it holds a beat
-(section 3.5), so the FIFO of a dead lane is drained at the live lanes' pace if its clock comes
-back, and is otherwise left as it is. With every lane live this is release 2.0's pop. A dead lane
-whose clock comes back has missed tokens, so it may open windows out of step and fill its FIFO to
-the brim; those beats are dropped or popped as LOST, and release 2.0's checks of window order and
-FIFO overflow leave a dead lane out.
+dead it pops nothing. With every lane live this is release 2.0's pop. The same pop goes to all
+three FIFOs. In release 2.0 a pop implied that every FIFO held a beat, so the capture FIFOs'
+read sides carry no guard of their own (the 2.0 layout has none), and each advances its read
+pointer on every pop. A dead lane's FIFO is therefore popped with the live lanes, and its read
+pointer runs past its writes; its pointers and words mean nothing until the next flush or core
+reset clears them. Its words are only ever part of LOST beats. A dead lane whose clock comes back
+has missed tokens, so it may open windows out of step and fill its FIFO; release 2.0's checks of
+window order and FIFO overflow leave a dead lane out.
 
 The flag delayed by one cycle has a copy beside each unit that reads it: the decoder, the return
 unit and the scrub walk, and the line result register one cycle later still. A beat is LOST when

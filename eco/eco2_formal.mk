@@ -7,14 +7,14 @@ FORMAL_JOBS           ?= 4
 ECO2_FORMAL            = $(ECO2_BUILD)/formal
 ECO2_FORMAL_FAILS      = $(ECO2_BUILD)/formal_fails
 ECO2_FORMAL_JOB        = eco2_equiv
-ECO2_FORMAL_TASKS      = codeword lane return rpath regs walk scrub top
+ECO2_FORMAL_TASKS      = codeword fifo lane return rpath regs walk scrub top
 ECO2_FORMAL_FILES      = $(addprefix $(ECO2_ROOT)/eco/formal/,$(ECO2_FORMAL_JOB).sby eco2_miter.tcl \
                          eco2_macros.sv eco2_gate_props.sv eco2_trace_diff.py sg13g2_slgcp_1.sv)
 ECO2_FORMAL_PATCH      = $(ECO2_ROOT)/eco/mctl_eco2_rtl.patch
 ECO2_FORMAL_RELEASE    = $(filter-out $(ECO2_FORMAL_PATCH),$(filter %_rtl.patch,$(ECO2_PATCHES)))
 
 # Every file that the patch changes must be a module that a task proves
-ECO2_FORMAL_PROVED     = mctl.sv mctl_lane_watch.sv mctl_regs.sv mctl_rpath.sv mctl_rpath_lane.sv mctl_rpath_return.sv \
+ECO2_FORMAL_PROVED     = mctl.sv mctl_async_fifo.sv mctl_lane_watch.sv mctl_regs.sv mctl_rpath.sv mctl_rpath_lane.sv mctl_rpath_return.sv \
                          mctl_rs_codeword.sv mctl_scrub.sv mctl_scrub_walk.sv
 
 # Broken patch, in which E0 also pops during a memory reset

@@ -52,6 +52,28 @@ diff -ruN a/rtl/mctl.sv b/rtl/mctl.sv
      .dline_code       (dline_code),
      .dline_fail       (dline_fail),
      .reg_log_pop      (reg_log_pop),
+diff -ruN a/rtl/mctl_async_fifo.sv b/rtl/mctl_async_fifo.sv
+--- a/rtl/mctl_async_fifo.sv
++++ b/rtl/mctl_async_fifo.sv
+@@ -4,7 +4,8 @@
+ 
+ module mctl_async_fifo #(
+   parameter int WIDTH      = 32,
+-  parameter int DEPTH_LOG2 = 3
++  parameter int DEPTH_LOG2 = 3,
++  parameter bit READ_GUARD = 1'b1
+ ) (
+   input  logic                  clock_gate_test,
+ 
+@@ -104,7 +105,7 @@
+     if (!rd_rst_n) begin
+       rd_pointer      <= '0;
+       rd_pointer_gray <= '0;
+-    end else if (rd_en && !rd_empty) begin
++    end else if (rd_en && (!rd_empty || !READ_GUARD)) begin
+       rd_pointer      <= rd_pointer + 1'b1;
+       rd_pointer_gray <= to_gray(rd_pointer + 1'b1);
+     end
 diff -ruN a/rtl/mctl_lane_watch.sv b/rtl/mctl_lane_watch.sv
 --- a/rtl/mctl_lane_watch.sv
 +++ b/rtl/mctl_lane_watch.sv
@@ -460,7 +482,22 @@ diff -ruN a/rtl/mctl_rpath_lane.sv b/rtl/mctl_rpath_lane.sv
    output logic [31:0] beat_data,
    output logic        beat_empty
  );
-@@ -333,13 +334,15 @@
+@@ -187,9 +188,13 @@
+   // Capture FIFO
+   // ---------------------------------------------------------------------------
+ 
++  // E0 pops only when every live lane holds a beat, so release 2.0's layout
++  // carries no read guard here. A dead lane's FIFO is popped with the live
++  // lanes and runs past its writes until the next flush (release 2.1).
+   mctl_async_fifo #(
+     .WIDTH      (32),
+-    .DEPTH_LOG2 (3)
++    .DEPTH_LOG2 (3),
++    .READ_GUARD (1'b0)
+   ) u_capture_fifo (
+     .clock_gate_test (clock_gate_test),
+     .wr_clk          (rck),
+@@ -333,13 +338,15 @@
    // Checks
    // ---------------------------------------------------------------------------
  

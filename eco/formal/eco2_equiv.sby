@@ -8,6 +8,7 @@
 
 [tasks]
 codeword
+fifo
 lane
 return
 rpath
@@ -30,6 +31,7 @@ smtbmc yices
 
 [script]
 codeword: tcl eco2_miter.tcl codeword
+fifo:     tcl eco2_miter.tcl fifo
 lane:     tcl eco2_miter.tcl lane
 return:   tcl eco2_miter.tcl return
 rpath:    tcl eco2_miter.tcl rpath

@@ -39,6 +39,8 @@ bind mctl_lane_watch eco2_watch_props u_eco2_props (.*);
 
 // lost_logged stays free, since it acts only together with lres_lost
 module eco2_rpath_props (
+  input logic       beat_pop,
+  input logic [2:0] lane_beat_empty,
   input logic lane_dead_decoder,
   input logic lane_dead_return,
   input logic lane_dead_line,
@@ -50,6 +52,9 @@ module eco2_rpath_props (
   always_comb assume (!lane_dead_return);
   always_comb assume (!lane_dead_line);
   always_comb assume (!lres_lost);
+
+  // E0 pops only with a beat in every lane, which the fifo task assumes
+  always_comb assert (!(beat_pop && (lane_beat_empty != 3'd0)));
 
 endmodule
 
@@ -68,3 +73,19 @@ module eco2_walk_props (
 endmodule
 
 bind mctl_scrub_walk eco2_walk_props u_eco2_props (.*);
+
+// -----------------------------------------------------------------------------
+// Capture FIFO
+// -----------------------------------------------------------------------------
+
+// The rpath task asserts this of E0's pop while no flag is set
+module eco2_fifo_props (
+  input logic rd_en,
+  input logic rd_empty
+);
+
+  always_comb assume (!(rd_en && rd_empty));
+
+endmodule
+
+bind mctl_async_fifo eco2_fifo_props u_eco2_props (.*);

@@ -31,12 +31,22 @@ set gate_free  {}
 set gold_const {}
 set gold_alias {}
 set gate_skip  {}
+set gold_parameters {}
+set gate_parameters {}
 
 switch $task {
   codeword {
     # force_de is lane_dead_any, which the rpath task holds at 0
     set top      mctl_rs_codeword
     set gate_tie {force_de 1'b0}
+  }
+  fifo {
+    # The capture FIFO without its read guard: every pop comes with a beat
+    # in every lane while no flag is set, which the rpath task asserts and
+    # eco2_gate_props.sv assumes here
+    set top             mctl_async_fifo
+    set gold_parameters {-G WIDTH=32 -G DEPTH_LOG2=3}
+    set gate_parameters {-G WIDTH=32 -G DEPTH_LOG2=3 -G READ_GUARD=0}
   }
   lane {
     # lane_dead serves the lane's own checks alone, which the miter removes;
@@ -100,7 +110,7 @@ switch $task {
 # -----------------------------------------------------------------------------
 
 proc build_copy {side} {
-  global top cut
+  global top cut gold_parameters gate_parameters
 
   # The lane's checks use $stable, which the front end does not read; the
   # miter removes the RTL's checks anyway, so they are left out of its text
@@ -132,7 +142,11 @@ proc build_copy {side} {
     lappend blackboxes --blackboxed-module $module
   }
 
-  yosys read_slang -G QUEUE_DEPTH=8 {*}$blackboxes --top $top {*}$sources
+  set parameters [expr {$side eq "gate" ? $gate_parameters : $gold_parameters}]
+  if {![llength $parameters]} {
+    set parameters {-G QUEUE_DEPTH=8}
+  }
+  yosys read_slang {*}$parameters {*}$blackboxes --top $top {*}$sources
   yosys hierarchy -top $top
 
   # The RTL's own checks presume the rest of the block, so only the
