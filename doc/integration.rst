@@ -1009,3 +1009,101 @@ one sg13g2_mux2_1, one sg13g2_buf_2, one sg13g2_dfrbpq_1 and three sg13g2_tielo.
 Every spare, with its master and place, is in the netlist and the final DEF of release 2.0 under
 its ``spare_`` name, and the project's floorplan check prints their count. A metal-only change
 that uses a spare flop connects its clock to a nearby clk_core leaf.
+
+12 Release 2.1, reads end when a return clock stops
+===================================================
+
+Release 2.1 is release 2.0 with one change: a lane whose return clock stops, or that stops
+delivering read beats, is declared dead, and the reads that need it end with SLVERR instead of
+waiting for it (specification, section 16; interface specification, section 8). It is made in the
+metal and via layers of release 2.0's layout alone, from its spare cells, so every base-layer mask
+of release 2.0 stays, and the block drops into release 2.0's place in the chip top with no change
+there. Everything in section 11 holds for release 2.1 except the items below.
+
+12.1 Changes from release 2.0
+-----------------------------
+
+The items that change for the chip are listed below.
+
+.. list-table:: Release 2.1 against release 2.0
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - A lane's rck stops after calibration
+     - every read waits for the lane, and the AXI read channel stops
+     - the lane is declared dead within six clk_core cycles, and reads end with SLVERR
+   * - STATUS[9:7]
+     - reads 0
+     - LANE_DEAD[2:0], one bit per lane, cleared only by rst_core_n
+   * - IRQ_STATUS.CAL_FAIL
+     - set when calibration fails
+     - also set one cycle after each LANE_DEAD bit sets
+   * - Base layers, outline, pins, abstract
+     - as in section 11
+     - unchanged; the pins of the 2.1 LEF equal those of release 2.0's LEF
+   * - Timing models, SDC and SPEF
+     - written from the layout of release 2.0
+     - written from the ECO layout; the SDC names the ECO's three rck synchronisers by their
+       spare flops (crossings bounded as all others)
+
+12.2 Software
+-------------
+
+Bring-up is that of section 11.2. Software that enables IRQ_STATUS.CAL_FAIL is told of a dead lane
+by the interrupt; it then reads STATUS.LANE_DEAD and follows the procedure of the interface
+specification (section 8.3). In short, reads return SLVERR and their data must not be used, writes
+of whole lines still complete, and the event log and the CE table keep the record from before the
+failure, with one new log entry (a DE of a first read) for the first lost line. Once the board's
+clock is back, software asserts rst_core_n and runs the start-up sequence without COLD and FILL:
+calibration runs again, LANE_DEAD reads 0, and the SDRAM content is kept.
+
+12.3 Spare cells used and left
+------------------------------
+
+The change uses 199 of release 2.0's spare cells (run r19). The spares left, by region and kind,
+are listed below; each region also keeps its tie cells.
+
+.. list-table:: Spare cells left in release 2.1
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Region
+     - inv_1
+     - nand2_1
+     - nor2_1
+     - a21oi_1
+     - mux2_1
+     - buf_2
+     - dfrbpq_1
+   * - South arm
+     - 49
+     - 52
+     - 45
+     - 25
+     - 22
+     - 12
+     - 5
+   * - Corridor
+     - 28
+     - 35
+     - 35
+     - 20
+     - 21
+     - 11
+     - 9
+   * - Narrow arm
+     - 36
+     - 38
+     - 38
+     - 19
+     - 19
+     - 17
+     - 15
+
+551 spares are left, 29 of them flops. The south arm, where the lanes, E0 and the decoder lie, has
+five spare flops left, so a further metal-only change there has little room for registers. The
+ECO's flops are outside the scan chains, which costs the scan test the stuck-at faults of the
+dead-lane logic (46 flops and 153 gates); section 9 holds for every other cell.
