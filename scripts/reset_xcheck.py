@@ -14,14 +14,8 @@ import sys
 TIMEOUT_S = 900
 CONTROLS = 28
 
-# Release 2.1's registers are the flops of the ECO's map. Each is found by
-# its name in the lane monitor or the read path of the RTL; the two
-# synchroniser stages keep the names of the synchroniser's own flops.
-WATCH = "dut.u_rpath.u_watch"
-READ_PATH = "dut.u_rpath"
-RENAMED = {"toggle_stage1": f"{WATCH}.u_toggle_sync.sync_stage1",
-           "toggle_core": f"{WATCH}.u_toggle_sync.sync_stage2"}
-
+# Release 2.1's registers are the flops of the ECO's map. The ECO's register
+# table names the RTL register that each holds.
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(SCRIPTS)
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -39,40 +33,32 @@ KIT_LIBRARIES = [
 ]
 
 
-def lane_dead_registers(map_path, rtl, out):
+def lane_dead_registers(map_path, table_path, out):
     """Writes the bench's list of the ECO's registers; returns their names."""
+    table = {}
+    for line in open(table_path):
+        words = line.split("#", 1)[0].split()
+        if words:
+            if len(words) != 2:
+                raise ValueError(f"line of {table_path} not understood: {line.strip()}")
+            table[words[0]] = words[1]
     widths = {}
     for cell in json.load(open(map_path))["cells"]:
         if re.match(r"sg13g2_s?df", cell["master"]):
-            match = re.fullmatch(r"([A-Za-z_]\w*)(?:\[(\d+)\])?\$\w+", cell["cell"])
+            base = cell["cell"].split("$")[0]
+            if base not in table:
+                raise ValueError(f"ECO flop {cell['cell']} is not in {table_path}")
+            match = re.fullmatch(r"([\w.]+?)(?:\[(\d+)\])?", table[base])
             if not match:
-                raise ValueError(f"ECO flop name not understood: {cell['cell']}")
+                raise ValueError(f"RTL register name not understood: {table[base]}")
             name, bit = match.group(1), int(match.group(2) or 0)
             widths[name] = max(widths.get(name, 0), bit + 1)
     if not widths:
         raise ValueError(f"no flop in the ECO map {map_path}")
 
-    # Registers of the two modules that hold them, the monitor's own first
-    declared = {}
-    for module, scope in (("mctl_rpath.sv", READ_PATH), ("mctl_lane_watch.sv", WATCH)):
-        text = open(os.path.join(rtl, module)).read()
-        pattern = r"^\s*(?:output\s+)?logic\s*(?:\[(\d+):0\])?\s*(\w+)\s*[;,)]"
-        for high, name in re.findall(pattern, text, re.M):
-            if re.search(rf"^\s*{name}(\[[^\]]*\])?\s*<=", text, re.M):
-                declared[name] = (f"{scope}.{name}", int(high or 0) + 1)
-
     lines = []
-    for index, name in enumerate(sorted(widths)):
-        if name in RENAMED:
-            path = RENAMED[name]
-        elif name in declared and declared[name][1] == widths[name]:
-            path = declared[name][0]
-        elif name in declared:
-            raise ValueError(f"ECO register {name} has {widths[name]} bits in the map, "
-                             f"{declared[name][1]} in the RTL")
-        else:
-            raise ValueError(f"ECO register {name} is no register of the lane monitor or the read path")
-        lines.append((index, name, path))
+    for index, path in enumerate(sorted(widths)):
+        lines.append((index, path.split(".")[-1], f"dut.{path}"))
     with open(os.path.join(out, "lane_dead_registers.svh"), "w") as handle:
         handle.write(f"// Written by reset_xcheck.py from {map_path}\n")
         handle.write(f"`define LANE_DEAD_REGISTERS {len(lines)}\n")
@@ -90,6 +76,8 @@ def main():
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design file with the file list")
     parser.add_argument("--lane-dead", metavar="MAP",
                         help="ECO map of release 2.1, whose registers and STATUS.LANE_DEAD are also checked")
+    parser.add_argument("--registers", default=os.path.join(ROOT, "eco", "mctl_eco2_registers.txt"),
+                        help="ECO register table: each ECO register and the RTL register it holds")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -107,7 +95,7 @@ def main():
     registers = []
     if args.lane_dead:
         try:
-            registers = lane_dead_registers(args.lane_dead, rtl, args.out)
+            registers = lane_dead_registers(args.lane_dead, args.registers, args.out)
         except (OSError, ValueError, KeyError, TypeError) as error:
             print(f"ERROR {error}")
             print("reset_xcheck: 0 passed, 1 failed")
