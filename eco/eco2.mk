@@ -96,7 +96,9 @@ $(ECO2_WORK)/logic.v: $(ECO2_STAMPS)/logic.sum
 	$(call SYNTH_CELLS_CMD,mctl_eco2_logic,$(firstword $(SYNTH_LIBS_SLOW)),$(ECO2_BARRED),$(firstword $(SYNTH_LEF_FILES)),$@,$(ECO2_LOGIC)) \
 	  > $(ECO2_WORK)/logic.log 2>&1 || { tail -20 $(ECO2_WORK)/logic.log; exit 1; }
 
-$(ECO2_STAMPS)/map.sum: $(ECO2_WORK)/logic.v flow-always
+# Release 2.0's layout is built first, in the same make, so that make -j2
+# signoff builds it once for both levels that read it
+$(ECO2_STAMPS)/map.sum: $(ECO2_WORK)/logic.v g160-gds flow-always
 	$(call eco2_stamp,$(ECO2_WORK)/logic.v $(ECO2_HOOKS) $(G160_RESULTS)/6_final.v $(G160_FLOW)/final.def $(ECO2_SCRIPTS) \
 	  $(ECO2_ROOT)/constraints/crossings_eco2.tcl $(ECO2_ROOT)/eco/mctl_eco2_frozen.toml,)
 
