@@ -66,7 +66,7 @@ ECO1_WORK      = $(ECO1_FLOW)/eco
 ECO1_REGISTERS = $(ECO1_ROOT)/eco/mctl_eco1_registers.txt
 ECO1_SCRIPTS   = $(ECO1_ROOT)/scripts/eco_cones.py $(ECO1_ROOT)/flow/eco_functional.tcl $(ECO1_ROOT)/flow/fastroute.tcl
 
-ECO1_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO1_ORFS_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(ECO1_FLOW) \
                  OPENROAD_EXE=$(OPENROAD_EXE) \

@@ -121,7 +121,7 @@ eco2-map: $(ECO2_WORK)/edits.tcl
 # again; the stage stops if any cell was added, removed, moved or resized.
 # The result takes the place of the fill stage, so that the stock finishing
 # writes the final database, netlist and GDS.
-ECO2_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO2_ORFS_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(ECO2_ROOT)/flow/config_160.mk \
                  WORK_HOME=$(ECO2_FLOW) \
                  OPENROAD_EXE=$(OPENROAD_EXE) \

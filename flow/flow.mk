@@ -62,8 +62,10 @@ FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
 FLOW_SDC_ENTRY = $(FLOW_BUILD)/constraints.sdc
 
 # The stock flow, run one stage at a time through its do- targets, which
-# redo a step unconditionally; whether a stage runs is decided here.
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# redo a step unconditionally; whether a stage runs is decided here. Its
+# steps run in order (-j1) also under make -j, since the goals of one call
+# read each other's results.
+ORFS_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(FLOW_CONFIG) \
             WORK_HOME=$(FLOW_BUILD) \
             OPENROAD_EXE=$(OPENROAD_EXE) \
