@@ -147,34 +147,79 @@ global_route -start_incremental
 source $::env(ECO_EDITS)
 puts "ECO: [llength $::used_spares] spare cells used"
 
-# Tie nets left with no load lose their net, so the tie's output is open like
-# that of an unused spare
-set untied 0
-foreach name [dict keys $::touched] {
-  set net [$block findNet $name]
-  set loads 0
+# A tie net left with no load takes one unused spare input from another tie
+# of its cluster (the one with the most loads, the input nearest the tie),
+# or else the nearest unused input of any tie with loads to spare, so that
+# every tie cell keeps driving a load and no cell is left unconnected
+proc tie_loads { net } {
+  set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
-      incr loads
+      lappend loads $iterm
     }
   }
-  if { $loads == 0 && [llength [$net getBTerms]] == 0 } {
-    if { ![string match spare_*_lo* $name] } {
-      error "ECO: net $name has no load after the edits"
-    }
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-      disconnect_pin $iterm
-    }
-    dict unset ::touched $name
-    $net setDoNotTouch 0
-    odb::dbNet_destroy $net
-    incr untied
-  }
+  return $loads
 }
-puts "ECO: $untied tie nets left with no load removed"
+
+proc tie_place { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "ECO: tie net [$net getName] has no driver"
+}
+
+proc nearest_load { donors place } {
+  set best {}
+  foreach donor $donors {
+    foreach iterm [tie_loads $donor] {
+      lassign [[$iterm getInst] getLocation] x y
+      set d [expr { abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) }]
+      if { $best eq {} || $d < [lindex $best 0] } {
+        set best [list $d $iterm]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+set retied 0
+foreach name [lsort [dict keys $::touched]] {
+  set net [$block findNet $name]
+  if { [llength [tie_loads $net]] > 0 || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  if { ![string match spare_*_lo* $name] } {
+    error "ECO: net $name has no load after the edits"
+  }
+  regsub {_lo[0-9]+$} $name {} cluster
+  set place [tie_place $net]
+  set donors {}
+  set most 1
+  for { set tie 0 } { [set other [$block findNet ${cluster}_lo$tie]] ne "NULL" } { incr tie } {
+    set count [llength [tie_loads $other]]
+    if { [$other getName] ne $name && $count > $most } {
+      set donors [list $other]
+      set most $count
+    }
+  }
+  if { $donors eq {} } {
+    foreach other [$block getNets] {
+      if { [string match spare_*_lo* [$other getName]] && [llength [tie_loads $other]] > 1 } {
+        lappend donors $other
+      }
+    }
+  }
+  set iterm [nearest_load $donors $place]
+  if { $iterm eq {} } {
+    error "ECO: no unused spare input left for tie net $name"
+  }
+  puts "ECO retie: [[$iterm getInst] getName] [[$iterm getMTerm] getName] from [[$iterm getNet] getName] to $name"
+  move_pin $iterm $net
+  incr retied
+}
+puts "ECO: $retied tie nets left with no load given an unused spare input"
 
 # ------------------------------------------------------------------------------
 # Routing
