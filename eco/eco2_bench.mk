@@ -77,3 +77,36 @@ eco2-bench-fails:
 	done < $(ECO2_RELEASED)/runs.txt; \
 	if [ $$failed -ne 0 ]; then echo "eco2-bench-fails: a run did not act as it should on release 2.0's RTL"; exit 1; fi
 	@echo "eco2-bench-fails: the dead-lane scenarios fail on release 2.0's RTL and the others pass"
+
+# ------------------------------------------------------------------------------
+# The lone-read bypass check on a mutant of the patched RTL
+# ------------------------------------------------------------------------------
+
+# The mutant of tests/cases/eco2_bypass_cut_inverted.patch cuts the bypass
+# of every line, so reads stay correct and only leave R later. The lane_live
+# runs must fail on it with the bypass message, at both periods.
+ECO2_BYPASS_BAD     = $(ECO2_BUILD)/bypass_cut
+ECO2_BYPASS_MESSAGE = ^BENCH ERROR .*: lone read of line [0-9a-f]+ left R over .* when it bypasses
+
+.PHONY: eco2-bypass-fails
+eco2-bypass-fails: $(ECO2_DESIGN)
+	rm -rf $(ECO2_BYPASS_BAD)
+	mkdir -p $(ECO2_BYPASS_BAD)/bench
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_BYPASS_BAD)/
+	patch -s -d $(ECO2_BYPASS_BAD) -p1 --no-backup-if-mismatch < $(ECO2_ROOT)/tests/cases/eco2_bypass_cut_inverted.patch
+	python3 $(ECO2_ROOT)/scripts/eco_design.py --design $(ECO2_ROOT)/design.json \
+	  --prefix $(patsubst $(ECO2_ROOT)/%,%,$(ECO2_BYPASS_BAD)) --clock clk_core=6.25 \
+	  --sdc constraints/func_160.sdc --flow-config flow/config_160.mk \
+	  --add-file rtl/mctl_lane_watch.sv --runs $(ECO2_RUNS) --out $(ECO2_BYPASS_BAD)/design.json
+	-cd $(ECO2_ROOT) && python3 scripts/run_bench.py --sim "$(SIM_CMD)" --design $(ECO2_BYPASS_BAD)/design.json \
+	  --out $(ECO2_BYPASS_BAD)/bench --only +then=lane_live > $(ECO2_BYPASS_BAD)/bench/result.txt 2>&1
+	@failed=0; runs=0; \
+	for log in $(ECO2_BYPASS_BAD)/bench/*lane_live*.log; do \
+	  test -f $$log || continue; runs=$$((runs + 1)); \
+	  if [ "$$($(ECO2_VERDICT))" = "BENCH PASS" ]; then echo "FAIL  $$(basename $$log .log) passed the mutant"; failed=1; \
+	  elif ! grep -qE '$(ECO2_BYPASS_MESSAGE)' $$log; then echo "FAIL  $$(basename $$log .log) failed the mutant without the bypass message"; failed=1; \
+	  else echo "PASS  $$(basename $$log .log) fails the mutant: $$(grep -m1 -E '$(ECO2_BYPASS_MESSAGE)' $$log | cut -c1-110)"; fi; \
+	done; \
+	if [ $$runs -ne 2 ]; then echo "eco2-bypass-fails: $$runs lane_live runs, 2 expected"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "eco2-bypass-fails: the bypass check did not fail as it should"; exit 1; fi
+	@echo "eco2-bypass-fails: both lane_live runs fail the mutant with the bypass message"

@@ -31,6 +31,7 @@ STEPS = [
     "g160-signoff-early",
     "eco2-signoff-function",
     "eco2-bench-fails",
+    "eco2-bypass-fails",
     "eco2-formal",
     "eco2-formal-fails",
 ]
