@@ -1064,7 +1064,11 @@ calibration runs again, LANE_DEAD reads 0, and the SDRAM content is kept.
 ------------------------------
 
 The change uses 199 of release 2.0's spare cells (run r19). The spares left, by region and kind,
-are listed below; each region also keeps its tie cells.
+are listed below; each region also keeps its tie cells. Where the change took every input that a
+tie cell drove, that tie was given one unused spare input from another tie (47 ties, run r20), so
+every tie still drives a load. Five of those inputs come from the next cluster of the same region
+(south arm, clusters 20 to 22 and 30), which lie 110 to 140 um away; every unused
+spare input is still tied low.
 
 .. list-table:: Spare cells left in release 2.1
    :header-rows: 1

@@ -2504,7 +2504,8 @@ that sets gives one event. The interface specification gives what software sees 
 
 The change is made on release 2.0's routed layout from its spare cells alone: spares are connected
 in the metal and via layers and nets are routed again, and no cell is added, removed, moved or
-resized. Tie cells that lose their loads stay. The ECO's registers are spare flops
+resized. A tie cell whose every load the change takes is given one unused spare input from another
+tie, so that every cell of release 2.0 keeps a connection. The ECO's registers are spare flops
 (sg13g2_dfrbpq_1, reset flops with no scan input). Those in clk_core take a net of the clk_core
 tree with no clock gate between it and the root, because a gated leaf would stop the counts while
 the tags stay taken. Each toggle flop takes a net of its own lane's rck tree. A flop takes the
