@@ -258,3 +258,29 @@ eco2-handoff:
 eco2-handoff-fails:
 	$(eco2_handoff_inputs)
 	$(ECO2_HANDOFF_MAKE) handoff-views-fails handoff-models-fails model-check-fails handoff-pins-equal-fails
+
+# ------------------------------------------------------------------------------
+# ECO paths
+# ------------------------------------------------------------------------------
+
+# E0's pop, the monitors' crossings and settling, and the ECO flops' paths,
+# in func at one corner, with sign-off's parasitics of that corner (a sign-off
+# run's folder under build/signoff): make eco2-paths ECO2_PATH_RUN=NAME CORNER=slow
+ECO2_PATH_RUN ?= mctl_160_eco2
+ECO2_PATH_SPEF_slow = slow_1p08V_125C.spef
+ECO2_PATH_SPEF_fast = fast_1p32V_m40C.spef
+
+.PHONY: eco2-paths
+eco2-paths:
+	@mkdir -p $(ECO2_FLOW)/timing
+	@test -f $(ECO2_ROOT)/build/signoff/$(ECO2_PATH_RUN)/parasitics/$(ECO2_PATH_SPEF_$(CORNER)) || \
+	  { echo "eco2-paths: no $(CORNER) parasitics in build/signoff/$(ECO2_PATH_RUN)"; exit 1; }
+	python3 -c 'import json, re, sys; [print(re.sub(r"\$$.*", "", c["cell"]), c["spare"]) for c in json.load(open(sys.argv[1]))["cells"] if c["master"] == "sg13g2_dfrbpq_1"]' \
+	  $(ECO2_WORK)/map.json > $(ECO2_FLOW)/timing/eco2_spares.txt
+	ECO_PATH_LIBS="$(if $(filter fast,$(CORNER)),$(SYNTH_LIBS_FAST),$(SYNTH_LIBS_SLOW))" \
+	ECO_PATH_DB=$(ECO2_RESULTS)/6_final.odb ECO_PATH_SDC=$(ECO2_ROOT)/constraints/func_160_eco2.sdc \
+	ECO_PATH_SPEF=$(ECO2_ROOT)/build/signoff/$(ECO2_PATH_RUN)/parasitics/$(ECO2_PATH_SPEF_$(CORNER)) \
+	ECO_PATH_SPARES=$(ECO2_FLOW)/timing/eco2_spares.txt ECO_PATH_REPORT=$(ECO2_FLOW)/timing/eco2_paths_$(CORNER).rpt \
+	$(PNR_CMD) $(ECO2_ROOT)/flow/eco2_paths.tcl > $(ECO2_FLOW)/timing/eco2_paths_$(CORNER).log 2>&1 \
+	  || { tail -20 $(ECO2_FLOW)/timing/eco2_paths_$(CORNER).log; exit 1; }
+	@cat $(ECO2_FLOW)/timing/eco2_paths_$(CORNER).rpt
