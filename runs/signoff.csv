@@ -37,6 +37,25 @@ mctl_160,setup_slack_ns,0.171102
 mctl_160,synth_cells,25873
 mctl_160,timed_endpoints,40231
 mctl_160,wire_length_um,2.48902e+06
+mctl_160_eco2,bench_seq_read_end_ns,151704
+mctl_160_eco2,bench_seq_read_pct,97
+mctl_160_eco2,bench_seq_read_pct_failed_device,95
+mctl_160_eco2,bench_seq_read_start_ns,120034
+mctl_160_eco2,bench_token_margin_fast_ps,2504
+mctl_160_eco2,bench_token_margin_slow_ps,2380
+mctl_160_eco2,cell_area_um2,724220
+mctl_160_eco2,core_area_um2,2.71371e+06
+mctl_160_eco2,die_area_um2,2.83924e+06
+mctl_160_eco2,excepted_endpoints,17826
+mctl_160_eco2,exceptions,55
+mctl_160_eco2,hold_slack_ns,0.04658
+mctl_160_eco2,max_delays_ns,6.25
+mctl_160_eco2,period_ns,6.25
+mctl_160_eco2,power_mw,30.0191
+mctl_160_eco2,setup_slack_ns,0.192344
+mctl_160_eco2,synth_cells,25981
+mctl_160_eco2,timed_endpoints,40415
+mctl_160_eco2,wire_length_um,2.5416e+06
 mctl_eco1,bench_seq_read_end_ns,151685
 mctl_eco1,bench_seq_read_pct,98
 mctl_eco1,bench_seq_read_pct_failed_device,95
