@@ -101,7 +101,8 @@ parasitics, corners, routing and coverage passed.
 4 Final layout
 ==============
 
-The final DEF's md5 is a58d4fc3764df4436c1d75218b4d7588. The ECO used 199 spare cells: 46 flops
+The final DEF's md5 is a58d4fc3764df4436c1d75218b4d7588. Run r20 later kept every tie cell on a
+load, which changed this layout's tie nets alone (runs/r20_eco2_signoff.rst). The ECO used 199 spare cells: 46 flops
 (43 registers of the logic and three copies of the delayed flag), 37 inverters, 35 buffers (34
 repeaters and one for fan-out), 32 NOR2, 25 NAND2, 13 MUX2 and 11 A21OI. It moved 24 released pins
 (15 D pins of changed registers, the AND gate's 4 inputs, 5 loads of the line result's valid at
@@ -145,5 +146,5 @@ the leaves, because no leaf within 120 um of their spare has room for another lo
      - 2 (17)
      - 4 (15)
 
-551 of the 750 logic spares are left, 29 of them flops, and so are the 225 tie cells (the ties that
-lost every load keep their place with their output open).
+551 of the 750 logic spares are left, 29 of them flops, and so are the 225 tie cells (in this run the
+ties that lost every load kept their place with their output open; run r20 gave each of them a load).

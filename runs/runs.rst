@@ -192,6 +192,33 @@ the kit's deck.
      - 0
      - 724,220
      - ``r18_g160_release.rst``
+   * - r19
+     - release 2.1, metal-only ECO 2 on release 2.0's routed layout, nine attempts
+     - +0.192
+     - 0
+     - +0.047
+     - 
+     - 0
+     - 724,220
+     - ``r19_eco2_layout.rst``
+   * - r20
+     - release 2.1, every tie kept on a load, sign-off PASS
+     - +0.192
+     - 0
+     - +0.047
+     - 
+     - 0
+     - 724,220
+     - ``r20_eco2_signoff.rst``
+   * - r21
+     - release 2.1 from clean clones, sign-off PASS with the release bars; extra DRC rules
+     - +0.192
+     - 0
+     - +0.047
+     - 
+     - 0
+     - 724,220
+     - ``r21_eco2_release.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
@@ -204,6 +231,11 @@ byte for byte from a clean clone for release 1.0. Run r13 changes that layout by
 release 1.1's, and r14 rebuilds both layouts from clean clones for release 1.1. Runs r15 to r18 are the 160 MHz grade (clk_core at 6.25 ns): r15 times release
 1.1's layout with the grade's constraints, r16 builds the grade's layout (its WNS and hold are the
 flow's extraction), r17 signs it off, and r18 releases it from clean clones; the picture of its
-layout is ``route_r17.png``. ``signoff.csv`` holds
-the figures of r10's sign-off run under ``mctl``, of r13's under ``mctl_eco1`` and of r17's under
-``mctl_160``, against which the record check holds later runs of each level.
+layout is ``route_r17.png``. Runs r19 to r21 are release 2.1, ECO 2 made in the metal and via layers
+of release 2.0's routed layout from its spare cells: r19 maps and routes the change (its figures are
+sign-off's on its final attempt, in r20's first run), r20 keeps every tie cell on a load and signs
+the layout off, and r21 releases it from clean clones; the picture of its layout is
+``route_r20.png``. The ECO runs route only the touched nets, so they have no overflow figure of
+their own. ``signoff.csv`` holds the figures of r10's sign-off run under ``mctl``, of r13's under
+``mctl_eco1``, of r17's under ``mctl_160`` and of r20's under ``mctl_160_eco2``, against which the
+record check holds later runs of each level.
