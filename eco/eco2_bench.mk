@@ -110,3 +110,49 @@ eco2-bypass-fails: $(ECO2_DESIGN)
 	if [ $$runs -ne 2 ]; then echo "eco2-bypass-fails: $$runs lane_live runs, 2 expected"; exit 1; fi; \
 	if [ $$failed -ne 0 ]; then echo "eco2-bypass-fails: the bypass check did not fail as it should"; exit 1; fi
 	@echo "eco2-bypass-fails: both lane_live runs fail the mutant with the bypass message"
+
+# ------------------------------------------------------------------------------
+# The dead-lane checks on mutants of the patched RTL
+# ------------------------------------------------------------------------------
+
+# Release 2.0's RTL fails every dead-lane run at its first check, the read
+# bound, so the later checks of a dead lane are seen to fail here, each on a
+# mutant of the patched RTL (tests/cases/eco2_NAME.patch) in the lane_dead
+# run of lane 0, with its own message: LANE_DEAD not shown in STATUS, no
+# interrupt when a flag sets, patrol going on while a flag is set, and every
+# LOST line reaching the bookkeeping.
+ECO2_DEAD_BAD  = $(ECO2_BUILD)/dead_checks
+ECO2_DEAD_RUN  = +test=errors +seed=1 +then=lane_dead +lane=0
+ECO2_DEAD_CASES = status_no_lane_dead:': STATUS [0-9a-f]+, LANE_DEAD [01]+ and READY expected' \
+                  irq_no_lane_dead:': IRQ_STATUS [0-9a-f]+, only [0-9a-f]+ expected' \
+                  walk_not_stopped:': patrol moved from line' \
+                  lost_every_line:': [0-9]+ unexpected log entries'
+
+.PHONY: eco2-dead-checks-fails
+eco2-dead-checks-fails: $(ECO2_DESIGN)
+	rm -rf $(ECO2_DEAD_BAD)
+	@for case in $(ECO2_DEAD_CASES); do \
+	  name=$${case%%:*}; dir=$(ECO2_DEAD_BAD)/$$name; \
+	  mkdir -p $$dir/bench && cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $$dir/ && \
+	  patch -s -d $$dir -p1 --no-backup-if-mismatch < $(ECO2_ROOT)/tests/cases/eco2_$$name.patch && \
+	  python3 $(ECO2_ROOT)/scripts/eco_design.py --design $(ECO2_ROOT)/design.json \
+	    --prefix $(patsubst $(ECO2_ROOT)/%,%,$(ECO2_DEAD_BAD))/$$name --clock clk_core=6.25 \
+	    --sdc constraints/func_160.sdc --flow-config flow/config_160.mk \
+	    --add-file rtl/mctl_lane_watch.sv --runs $(ECO2_RUNS) --out $$dir/design.json > /dev/null || exit 1; \
+	done
+	@for case in $(ECO2_DEAD_CASES); do \
+	  name=$${case%%:*}; dir=$(ECO2_DEAD_BAD)/$$name; \
+	  (cd $(ECO2_ROOT) && python3 scripts/run_bench.py --sim "$(SIM_CMD)" --design $$dir/design.json \
+	    --out $$dir/bench --only "$(ECO2_DEAD_RUN)" > $$dir/bench/result.txt 2>&1) & \
+	done; wait
+	@failed=0; \
+	for case in $(ECO2_DEAD_CASES); do \
+	  name=$${case%%:*}; message=$${case#*:}; logs=$$(ls $(ECO2_DEAD_BAD)/$$name/bench/*.log 2>/dev/null); \
+	  if [ $$(echo "$$logs" | grep -c .) -ne 1 ]; then echo "FAIL  $$name: $$(echo "$$logs" | grep -c .) runs, 1 expected"; failed=1; continue; fi; \
+	  log=$$logs; \
+	  if [ "$$($(ECO2_VERDICT))" = "BENCH PASS" ]; then echo "FAIL  $$name: the lane_dead run passed the mutant"; failed=1; \
+	  elif ! grep -qE "^BENCH ERROR .*$$message" $$log; then echo "FAIL  $$name: the run failed without '$$message'"; failed=1; \
+	  else echo "PASS  $$name fails: $$(grep -m1 -E "^BENCH ERROR .*$$message" $$log | cut -c1-110)"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eco2-dead-checks-fails: a dead-lane check did not fail as it should"; exit 1; fi
+	@echo "eco2-dead-checks-fails: each dead-lane check fails on its mutant with its message"

@@ -32,6 +32,7 @@ STEPS = [
     "eco2-signoff-function",
     "eco2-bench-fails",
     "eco2-bypass-fails",
+    "eco2-dead-checks-fails",
     "eco2-formal",
     "eco2-formal-fails",
 ]
