@@ -432,7 +432,10 @@ also fails on release 2.0's RTL (``make eco2-bench-fails``).
        for the first LOST line, patrol and hotspot visits stopped while a flag is set (section
        16.5).
      - Every dead-lane scenario checks RETIRED_COUNT 0, CE_COUNT 0, DE_COUNT 1, exactly one new log
-       entry, and that patrol and SCRUB_COUNT do not move over three refresh intervals.
+       entry, and that patrol and SCRUB_COUNT do not move over three refresh intervals. The log and
+       patrol checks, and those of LANE_DEAD and the interrupt, fail on mutants of the patched RTL
+       (``make eco2-dead-checks-fails``): every LOST line logged gives 88 unexpected entries, and
+       patrol left running moves its line.
    * - W4
      - With lane 2 dead, AR to line L then a full-line AW to L: a read of the new class that is
        never done for ordering keeps the write from issuing, and the queue fills.
