@@ -1048,6 +1048,17 @@ The items that change for the chip are listed below.
      - written from the layout of release 2.0
      - written from the ECO layout; the SDC names the ECO's three rck synchronisers by their
        spare flops (crossings bounded as all others)
+   * - Clock insertion and skew, slow corner
+     - clk_core 1.272 and 0.172 ns, clk_mem 1.692 and 0.434 ns, rck 0.755 to 0.923 and 0.077 to
+       0.271 ns (run r17)
+     - clk_core 1.277 and 0.313 ns, clk_mem 1.706 and 0.439 ns, rck 0.757 to 0.923 and 0.077 to
+       0.271 ns (run r20); the ECO's flops on the level above the leaves widen clk_core's skew
+   * - Power at the workload, static IR drop
+     - 29.34 mW, clock 9.98 mW; 0.12%
+     - 30.02 mW, clock 10.12 mW; 0.12% (run r20)
+   * - Model check of the timing views
+     - 72 rows in func and 84 in shift passed
+     - 72 rows in func and 84 in shift passed (run r20)
 
 12.2 Software
 -------------
