@@ -88,14 +88,14 @@ signoff-mctl-160: g160-gds g160-src g160-config
 	  $(MAKE) --no-print-directory g160-checks || status=1; \
 	  exit $$status
 
-signoff-mctl-160-eco2: eco2-gds eco2-src eco2-config
+signoff-mctl-160-eco2: eco2-gds eco2-synth eco2-src eco2-config
 	status=0; \
 	  $(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_160_eco2 || status=1; \
 	  $(MAKE) --no-print-directory eco2-checks || status=1; \
 	  exit $$status
 
 # The release bars on the layout of the latest release, 2.1 (ECO 2)
-release: eco2-gds eco2-src eco2-config
+release: eco2-gds eco2-synth eco2-src eco2-config
 	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 
 # ------------------------------------------------------------------------------

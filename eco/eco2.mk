@@ -223,7 +223,7 @@ eco2-drc-extra: eco2-gds eco2-src eco2-config
 eco2-signoff-function: eco2-src eco2-config
 	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco2_function
 
-eco2-signoff: eco2-src eco2-config eco2-gds
+eco2-signoff: eco2-src eco2-config eco2-gds eco2-synth
 	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_160_eco2
 
 # ------------------------------------------------------------------------------
