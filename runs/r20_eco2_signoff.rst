@@ -18,9 +18,9 @@ tie cell keeps a load. The build folder was then made again from the committed f
 gave the final layout of release 2.1 (final DEF md5 e336c5eebe41c127576b9e8d002bd393). It was
 signed off with ``signoff run signoff/mctl_160_eco2.toml -j 6 --record --out
 build/signoff/eco2_r3`` on commit 342c58a, in 43 minutes beside other runs. The later commits up to
-the release (ed377a5) add two make targets with a report script, a failing case and its CI step,
-this run's record rows and documents, and leave the design, the bench, the layout and the
-configuration as they were.
+the release (01af51c) add make targets with a report script, failing cases with their CI steps,
+this run's record rows, documents and the make prerequisites of run r21, and leave the design, the
+bench, the layout and the configuration as they were.
 
 On the same layout ran the project's own checks (``make eco2-checks``) and their failing cases
 (``make eco2-checks-fails``), the equivalence of the final netlist with the resynthesised patched
