@@ -322,9 +322,9 @@ shift), a used spare input left tied, an unused spare untied and a mapped spare 
 (floorplan), and LANE_DEAD left without a reset (four-state reset).
 
 ``make eco2-equivalence`` proved the final netlist, its spare flops named after the RTL's registers,
-equal to the resynthesised patched RTL: "Verdict: EQUIVALENT (exit 0)". ``make eco2-bench-fails``
-ran the scenario runs on release 2.0's RTL: the five dead-lane runs failed with the read bound's
-message, the short stop with slipped data leaving with OKAY, and both lane_live runs passed, the new
+equal to the resynthesised patched RTL (its verdict is in tools/log_excerpts.rst). ``make
+eco2-bench-fails`` ran the scenario runs on release 2.0's RTL: the five dead-lane runs failed with
+the read bound's message, the short stop with slipped data leaving with OKAY, and both lane_live runs passed, the new
 bypass check included.
 
 6 Hand-off views
