@@ -80,8 +80,9 @@ Lines from the reports:
 .. code-block:: text
 
    Place check: constraints, macros and supplies pass
-   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
-     assuming inputs held at constants: scan_en=0, test_mode=0
+
+The equivalence job proved the placed netlist equal to the RTL with scan_en and test_mode held at 0;
+the same job's verdict on run r07's placement stands in tools/log_excerpts.rst.
 
 Each new check was seen to fail once. A bad SDC with a query for a missing
 port stopped placement (``the constraints' query matches nothing: get_ports
