@@ -12,12 +12,12 @@ Run r06: fuller clock leaves, sign-off run
 In r05 the clock trees held 1,593 buffers, 1,282 of them on clk_core for
 4,892 registers, and the clock took 16.3 of the block's 54.0 mW. The tree
 builder aimed at the libraries' own slew of 84 ps at the registers, so most
-clk_core leaves drove four or five registers although eight are allowed:
+clk_core leaves drove four or five registers although eight are allowed. The
+tree step's log gave a target slew of 83.6 ps at the registers, with at most 8
+pins a leaf, and this fan-out distribution:
 
 .. code-block:: text
 
-   [INFO LPN-0154] ... leaves of the tree aim at a slew of 83.6 ps at the registers
-   (the libraries' pace and -load_ratio; -max_slew sets another) and drive 8 pin(s) at most
    [INFO CTS-0016] Fanout distribution for the current clock = 1:10, 2:34, 3:83, 4:470, 5:408, 6:48, 7:35, 8:14..
 
 The stamp of the clock tree stage also missed its own settings: a section
