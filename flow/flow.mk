@@ -15,8 +15,11 @@ RTL_FILES ?= $(FLOW_ROOT)/rtl/mctl_pkg.sv \
              $(filter-out %/mctl_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 FLOW_SDC  ?= $(FLOW_ROOT)/constraints/flow.sdc
 
-# The constraints source their neighbours, which count as inputs too
-FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+# The constraints source their neighbours, which count as inputs too.
+# Release 2.2's own files (*_lp.tcl) count only for its constraints, so that
+# they leave the stamps of the earlier levels as they were.
+FLOW_SDC_SKIP  = $(if $(filter %_lp.sdc,$(FLOW_SDC)),,%_lp.tcl)
+FLOW_SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC_SKIP),$(wildcard $(dir $(FLOW_SDC))*.tcl))
 
 PLATFORM_DIR_IHP = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
