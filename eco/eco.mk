@@ -145,11 +145,15 @@ eco1-config:
 # Checks of the level
 # ------------------------------------------------------------------------------
 
-.PHONY: eco1-signoff-function eco1-signoff eco1-checks eco1-bench-fails
+.PHONY: eco1-signoff-function eco1-signoff eco1-signoff-early eco1-checks eco1-bench-fails
 
 # The lock, design and bench groups, for every landing
 eco1-signoff-function: eco1-src eco1-config
 	$(SIGNOFF) run $(ECO1_CFG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco1_function
+
+# Constraints and taps on the ECO layout, which is the level's placed database
+eco1-signoff-early: eco1-gds eco1-config
+	$(SIGNOFF) run $(ECO1_CFG) -j $(THREADS) --early $(ECO1_FLOW)/final.def --out $(BUILD)/signoff/eco1_early
 
 eco1-signoff: eco1-gds eco1-config
 	$(SIGNOFF) run $(ECO1_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_eco1

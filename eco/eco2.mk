@@ -217,11 +217,16 @@ eco2-drc-extra: eco2-gds eco2-src eco2-config
 # Sign-off of the level
 # ------------------------------------------------------------------------------
 
-.PHONY: eco2-signoff-function eco2-signoff
+.PHONY: eco2-signoff-function eco2-signoff eco2-signoff-early
 
 # The lock, design and bench groups, for every landing
 eco2-signoff-function: eco2-src eco2-config
 	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco2_function
+
+# Constraints and taps on the ECO stage's layout, which is the level's placed
+# database
+eco2-signoff-early: eco2-src eco2-config $(ECO2_FLOW)/eco.def
+	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --early $(ECO2_FLOW)/eco.def --out $(BUILD)/signoff/eco2_early
 
 eco2-signoff: eco2-src eco2-config eco2-gds eco2-synth
 	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_160_eco2
