@@ -1,0 +1,8 @@
+# ==============================================================================
+# flow_160_lp.sdc : layout constraints of release 2.2
+# ==============================================================================
+
+# The 160 MHz grade's constraints, with the crossings of the rck activity
+# monitors, which are RTL registers in this release
+source [file join [file dirname [file normalize [info script]]] flow_160.sdc]
+source [file join [file dirname [file normalize [info script]]] crossings_160_lp.tcl]

@@ -1,0 +1,8 @@
+# ==============================================================================
+# func_160_lp.sdc : functional mode constraints of release 2.2
+# ==============================================================================
+
+# The 160 MHz grade's constraints, with the crossings of the rck activity
+# monitors, which are RTL registers in this release
+source [file join [file dirname [file normalize [info script]]] func_160.sdc]
+source [file join [file dirname [file normalize [info script]]] crossings_160_lp.tcl]
