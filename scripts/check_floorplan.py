@@ -46,6 +46,12 @@ PASS_THROUGH = {"A": ("X", "Y"), "CLK": ("GCLK",)}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 SPARE_PREFIX = "spare_"
+SPARE_CLUSTER = re.compile(SPARE_PREFIX + r"([a-z]+)_(\d+)_")
+SPARE_REGIONS = ("south", "corridor", "arm")
+
+# Cells of one spare cluster, as release 2.0 places them
+SPARE_MIX = {"sg13g2_inv_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 1,
+             "sg13g2_mux2_1": 1, "sg13g2_buf_2": 1, "sg13g2_dfrbpq_1": 1, "sg13g2_tielo": 3}
 FLOP = re.compile(r"sg13g2_s?df")
 TIE_OUTPUTS = {("sg13g2_tielo", "L_LO"), ("sg13g2_tiehi", "L_HI")}
 
@@ -54,12 +60,14 @@ TIE_OUTPUTS = {("sg13g2_tielo", "L_LO"), ("sg13g2_tiehi", "L_HI")}
 # Readers
 # ------------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
+    """Exported settings of one or more files; a later file overrides."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -586,6 +594,52 @@ def spare_region(name):
     return match.group(1) if match else "other"
 
 
+def check_spare_clusters(report, design, wanted):
+    """Spare clusters by number, mix and region."""
+    die = design["die"]
+    width = max(x for x, _ in die)
+    height = max(y for _, y in die)
+    clusters = {}
+    for name, (master, place) in design["components"].items():
+        match = SPARE_CLUSTER.match(name)
+        if name.startswith(SPARE_PREFIX):
+            key = match.group(0)[:-1] if match else name
+            clusters.setdefault(key, []).append((master, place, match.group(1) if match else None))
+
+    # The regions of the spare placement: south arm below 0.4 H, narrow arm
+    # east of the notch wall, corridor between
+    def region_at(place):
+        x, y, _ = place
+        if y < NOTCH_HEIGHT_SHARE * height:
+            return "south"
+        return "arm" if x >= (1 - NOTCH_WIDTH_SHARE) * width else "corridor"
+
+    mixed, misplaced, regions = [], [], {region: 0 for region in SPARE_REGIONS}
+    for key, cells in sorted(clusters.items()):
+        mix = {}
+        for master, _, _ in cells:
+            mix[master] = mix.get(master, 0) + 1
+        if mix != SPARE_MIX:
+            mixed.append(key)
+        named = cells[0][2]
+        flops = [place for master, place, _ in cells if FLOP.match(master) and place]
+        where = {region_at(place) for _, place, _ in cells if place}
+        if named not in regions or where != {named} or not flops:
+            misplaced.append(key)
+        else:
+            regions[named] += 1
+    empty = [region for region, number in regions.items() if number == 0]
+    good = len(clusters) == wanted and not mixed and not misplaced and not empty
+    report.item(good, "spare clusters",
+                f"{len(clusters)} of {wanted}, "
+                + ", ".join(f"{region} {number}" for region, number in regions.items())
+                + (f", {counted(len(mixed), 'cluster')} not of the mix ({', '.join(mixed[:3])})" if mixed
+                   else ", every cluster of the mix")
+                + (f", {counted(len(misplaced), 'cluster')} outside its region or without a placed flop "
+                   f"({', '.join(misplaced[:3])})" if misplaced else ", every cluster in its region")
+                + (f", no cluster in {', '.join(empty)}" if empty else ""))
+
+
 def check_pin_copy(report, design, reference, reference_name):
     """Signal pins and their order against a reference layout."""
     def signal_pins(layout):
@@ -639,12 +693,15 @@ def check_pin_copy(report, design, reference, reference_name):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a layout to its floorplan and scan targets.")
-    parser.add_argument("--settings", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="flow settings (config.mk), then any files that override them")
     parser.add_argument("--floorplan", required=True, help="DEF at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of cells and SRAMs")
     parser.add_argument("--pins-from", metavar="DEF", help="layout whose signal pins the placed DEF must keep")
     parser.add_argument("--eco-map", metavar="JSON", help="ECO map that lists the spares in use")
+    parser.add_argument("--spare-clusters", metavar="COUNT", type=int,
+                        help="spare clusters of release 2.0's mix that the placed DEF must hold")
     args = parser.parse_args()
 
     report = Report()
@@ -660,6 +717,8 @@ def main():
         check_pins(report, placed, sizes)
         check_layers(report, placed, settings)
         check_scan(report, placed, lef_pins, sizes, read_eco_spares(args.eco_map) if args.eco_map else None)
+        if args.spare_clusters is not None:
+            check_spare_clusters(report, placed, args.spare_clusters)
         if args.pins_from:
             check_pin_copy(report, placed, read_def(args.pins_from), args.pins_from)
     except (OSError, KeyError, ValueError, IndexError, TypeError) as error:

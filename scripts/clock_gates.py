@@ -72,6 +72,8 @@ def trace(net, drivers, inputs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--skip-spares", action="store_true",
+                        help="leave out spare cells, whose clocks are tied")
     args = parser.parse_args()
 
     inputs, cells = read_netlist(args.netlist)
@@ -90,6 +92,8 @@ def main():
     unit_gates = collections.Counter()
 
     for cell, instance, pins in cells:
+        if args.skip_spares and instance.startswith("spare_"):
+            continue
         if REGISTER_CELL.match(cell):
             clock, gates = trace(pins["CLK"], drivers, inputs)
             registers[clock] += 1

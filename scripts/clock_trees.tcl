@@ -421,4 +421,186 @@ if { [info exists ::env(CHECK_ECO_MAP)] && [string trim $::env(CHECK_ECO_MAP)] n
   puts "Check: ECO flops [dict size $eco_flops], [expr { [dict size $eco_flops] - $good }] with a faulty clock path, $trunk on a trunk net"
 }
 
+# ------------------------------------------------------------------------------
+# ECO registers of the RTL
+# ------------------------------------------------------------------------------
+
+# With CHECK_ECO_REGISTERS, the ECO's registers are flops of the RTL, found
+# by the RTL names of the ECO's register table, and held to the same clock
+# paths as the flops of the map: no clock gate on the way at any time, and
+# the flop's own root. A register that the layout lacks is a fault.
+if { [info exists ::env(CHECK_ECO_REGISTERS)] && [string trim $::env(CHECK_ECO_REGISTERS)] ne "" } {
+  set table_path [check_file $::env(CHECK_ECO_REGISTERS)]
+  set handle [open $table_path]
+  set eco_registers {}
+  foreach line [split [read $handle] "\n"] {
+    set words [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
+    if { [llength $words] == 0 } {
+      continue
+    }
+    if { [llength $words] != 2 } {
+      error "line of $table_path not understood: $line"
+    }
+    lappend eco_registers {*}$words
+  }
+  close $handle
+  if { [llength $eco_registers] == 0 } {
+    error "no register in $table_path"
+  }
+
+  # Flops by their RTL name, which is the instance name before the flop type
+  set rtl_flops {}
+  foreach inst [$block getInsts] {
+    if { [string match sg13g2_*df* [[$inst getMaster] getName]] } {
+      set name [string map {\\ ""} [$inst getName]]
+      dict lappend rtl_flops [lindex [split $name "\$"] 0] $inst
+    }
+  }
+
+  set count 0
+  set good  0
+  set trunk 0
+  foreach { label register } $eco_registers {
+    set root clk_core
+    if { [regexp {(^|\.)rck_toggle\[(\d)\]$} $register -> _ lane] } {
+      set root rck$lane
+    }
+    if { ![dict exists $rtl_flops $register] } {
+      lappend check_rows [list $check_corner "eco $label" "path faults" 1.000 1 FAIL "$register not in the layout"]
+      incr count
+      continue
+    }
+    foreach inst [dict get $rtl_flops $register] {
+      lassign [clock_path $inst] port cells gates
+      set faults  [expr { $gates + ($port ne $root) }]
+      set verdict [expr { $faults ? "FAIL" : "PASS" }]
+      set from    [expr { $port eq "" ? "no clock port" : $port }]
+      set leaf    [[$inst findITerm CLK] getNet]
+      set net     [expr { $leaf eq "NULL" ? "none" : [$leaf getName] }]
+      set loads   [expr { $port eq "" ? 0 : [tree_loads $inst] }]
+      set kind    [expr { $loads ? "trunk net $net, driving $loads tree cells" : "leaf net $net" }]
+      set note    "[string map {\\ ""} [$inst getName]], root $from (wants $root), [llength $cells] cells, $gates gates, $kind: [join [concat [list $from] $cells] { > }]"
+      lappend check_rows [list $check_corner "eco $label" "path faults" [format %.3f $faults] 1 $verdict $note]
+      incr count
+      incr good  [expr { !$faults }]
+      incr trunk [expr { $loads > 0 }]
+    }
+  }
+  puts "Check: ECO registers [expr { [llength $eco_registers] / 2 }], flops $count, [expr { $count - $good }] with a faulty clock path, $trunk on a trunk net"
+}
+
+# ------------------------------------------------------------------------------
+# Clock room at the spare clusters
+# ------------------------------------------------------------------------------
+
+# With CHECK_SPARE_ROOM, a distance in um, each spare cluster needs a free
+# load within that distance on a clk_core leaf with no clock gate above it,
+# so that a later metal-only change can clock the cluster's flop from a
+# running leaf. A leaf is a net of the tree that drives flop clock pins, and
+# its free loads are those below the kit's fan-out limit of 8, which
+# sign-off holds on clock nets too. The distance is taken from the spare
+# flop to the nearest sink of the leaf.
+set spare_fanout_limit 8
+
+if { [info exists ::env(CHECK_SPARE_ROOM)] && [string trim $::env(CHECK_SPARE_ROOM)] ne "" } {
+  set reach [string trim $::env(CHECK_SPARE_ROOM)]
+  if { ![string is double -strict $reach] || $reach <= 0 } {
+    error "CHECK_SPARE_ROOM must be a distance in um, not $reach"
+  }
+  set micron [$block getDbUnitsPerMicron]
+
+  # Ungated leaves of clk_core: free loads and sink places
+  set leaves {}
+  set queue  [list [[$block findBTerm clk_core] getNet]]
+  set seen   {}
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set sinks {}
+    set loads 0
+    foreach pin [$net getITerms] {
+      if { ![$pin isInputSignal] } {
+        continue
+      }
+      incr loads
+      set inst   [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+        foreach output {X Y} {
+          set out [$inst findITerm $output]
+          if { $out ne "NULL" } {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif { [[$pin getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"
+                 && ![[$inst getMaster] isBlock] } {
+        lappend sinks [$inst getLocation]
+      }
+    }
+    if { [llength $sinks] && $loads < $spare_fanout_limit } {
+      dict set leaves [$net getName] [list [expr { $spare_fanout_limit - $loads }] $sinks]
+    }
+  }
+
+  # Clusters by name, each with its flop
+  set clusters {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if { [regexp {^(spare_[a-z]+_\d+)_} $name -> cluster] } {
+      if { ![dict exists $clusters $cluster] } {
+        dict set clusters $cluster ""
+      }
+      if { [string match sg13g2_*df* [[$inst getMaster] getName]] } {
+        dict set clusters $cluster $inst
+      }
+    }
+  }
+  if { [dict size $clusters] == 0 } {
+    error "CHECK_SPARE_ROOM is set, but the layout has no spare cluster"
+  }
+
+  set short 0
+  foreach cluster [lsort -dictionary [dict keys $clusters]] {
+    set flop [dict get $clusters $cluster]
+    if { $flop eq "" } {
+      lappend check_rows [list $check_corner "spare $cluster" "room faults" 1.000 1 FAIL "no spare flop in the cluster"]
+      incr short
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set free    0
+    set near    0
+    set nearest -1
+    set nearest_net ""
+    foreach { net item } $leaves {
+      lassign $item room sinks
+      set gap -1
+      foreach place $sinks {
+        set distance [expr { (abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($micron) }]
+        if { $gap < 0 || $distance < $gap } {
+          set gap $distance
+        }
+      }
+      if { $gap <= $reach } {
+        incr free $room
+        incr near
+      }
+      if { $nearest < 0 || $gap < $nearest } {
+        set nearest $gap
+        set nearest_net $net
+      }
+    }
+    set fault   [expr { $free == 0 }]
+    set verdict [expr { $fault ? "FAIL" : "PASS" }]
+    set closest [expr { $nearest < 0 ? "no leaf with room" : [format "nearest leaf with room %.1f um (%s)" $nearest $nearest_net] }]
+    lappend check_rows [list $check_corner "spare $cluster" "room faults" [format %.3f $fault] 1 $verdict \
+                          "$free free loads on $near ungated clk_core leaves within $reach um, $closest"]
+    incr short $fault
+  }
+  puts "Check: spare clusters [dict size $clusters], [expr { [dict size $clusters] - $short }] with clock room within $reach um, [dict size $leaves] ungated clk_core leaves with room"
+}
+
 check_write_table

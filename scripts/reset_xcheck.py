@@ -15,7 +15,8 @@ TIMEOUT_S = 900
 CONTROLS = 28
 
 # Release 2.1's registers are the flops of the ECO's map. The ECO's register
-# table names the RTL register that each holds.
+# table names the RTL register that each holds, and release 2.2's RTL holds
+# every register of the table.
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(SCRIPTS)
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -34,7 +35,8 @@ KIT_LIBRARIES = [
 
 
 def lane_dead_registers(map_path, table_path, out):
-    """Writes the bench's list of the ECO's registers; returns their names."""
+    """Writes the bench's list of the ECO's registers; returns their names.
+    Without a map, every register of the table is listed."""
     table = {}
     for line in open(table_path):
         words = line.split("#", 1)[0].split()
@@ -42,25 +44,30 @@ def lane_dead_registers(map_path, table_path, out):
             if len(words) != 2:
                 raise ValueError(f"line of {table_path} not understood: {line.strip()}")
             table[words[0]] = words[1]
+    if map_path:
+        bases = []
+        for cell in json.load(open(map_path))["cells"]:
+            if re.match(r"sg13g2_s?df", cell["master"]):
+                bases.append(cell["cell"].split("$")[0])
+    else:
+        bases = list(table)
     widths = {}
-    for cell in json.load(open(map_path))["cells"]:
-        if re.match(r"sg13g2_s?df", cell["master"]):
-            base = cell["cell"].split("$")[0]
-            if base not in table:
-                raise ValueError(f"ECO flop {cell['cell']} is not in {table_path}")
-            match = re.fullmatch(r"([\w.]+?)(?:\[(\d+)\])?", table[base])
-            if not match:
-                raise ValueError(f"RTL register name not understood: {table[base]}")
-            name, bit = match.group(1), int(match.group(2) or 0)
-            widths[name] = max(widths.get(name, 0), bit + 1)
+    for base in bases:
+        if base not in table:
+            raise ValueError(f"ECO flop {base} is not in {table_path}")
+        match = re.fullmatch(r"([\w.]+?)(?:\[(\d+)\])?", table[base])
+        if not match:
+            raise ValueError(f"RTL register name not understood: {table[base]}")
+        name, bit = match.group(1), int(match.group(2) or 0)
+        widths[name] = max(widths.get(name, 0), bit + 1)
     if not widths:
-        raise ValueError(f"no flop in the ECO map {map_path}")
+        raise ValueError(f"no flop in the ECO map {map_path}" if map_path else f"no register in {table_path}")
 
     lines = []
     for index, path in enumerate(sorted(widths)):
         lines.append((index, path.split(".")[-1], f"dut.{path}"))
     with open(os.path.join(out, "lane_dead_registers.svh"), "w") as handle:
-        handle.write(f"// Written by reset_xcheck.py from {map_path}\n")
+        handle.write(f"// Written by reset_xcheck.py from {map_path or table_path}\n")
         handle.write(f"`define LANE_DEAD_REGISTERS {len(lines)}\n")
         handle.write("`define LANE_DEAD_VALUES " + " ".join(
             f"values[CONTROLS + {index}] = 13'({path});" for index, _, path in lines) + "\n")
@@ -76,6 +83,9 @@ def main():
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design file with the file list")
     parser.add_argument("--lane-dead", metavar="MAP",
                         help="ECO map of release 2.1, whose registers and STATUS.LANE_DEAD are also checked")
+    parser.add_argument("--lane-dead-rtl", action="store_true",
+                        help="the RTL holds every register of the ECO register table, which is checked with "
+                             "STATUS.LANE_DEAD as with --lane-dead")
     parser.add_argument("--registers", default=os.path.join(ROOT, "eco", "mctl_eco2_registers.txt"),
                         help="ECO register table: each ECO register and the RTL register it holds")
     parser.add_argument("--out", required=True)
@@ -93,18 +103,19 @@ def main():
         print("reset_xcheck: 0 passed, 1 failed")
         return 1
     registers = []
-    if args.lane_dead:
+    lane_dead = bool(args.lane_dead or args.lane_dead_rtl)
+    if lane_dead:
         try:
             registers = lane_dead_registers(args.lane_dead, args.registers, args.out)
         except (OSError, ValueError, KeyError, TypeError) as error:
             print(f"ERROR {error}")
             print("reset_xcheck: 0 passed, 1 failed")
             return 1
-        print(f"ECO registers from {os.path.abspath(args.lane_dead)}: {', '.join(registers)}")
+        print(f"ECO registers from {os.path.abspath(args.lane_dead or args.registers)}: {', '.join(registers)}")
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as handle:
         handle.write("-DFUNCTIONAL\n")
-        if args.lane_dead:
+        if lane_dead:
             handle.write("-DXCHECK_LANE_DEAD\n")
             handle.write(f"+incdir+{os.path.abspath(args.out)}\n")
         for path in KIT_LIBRARIES:
@@ -141,8 +152,8 @@ def main():
             print(f"ERROR result line not understood: {line}")
             done = False
             break
-    expected = CONTROLS + (len(registers) + 1 if args.lane_dead else 0)
-    if args.lane_dead and {name for name, _, _ in rows[CONTROLS:]} != set(registers) | {"status_lane_dead"}:
+    expected = CONTROLS + (len(registers) + 1 if lane_dead else 0)
+    if lane_dead and {name for name, _, _ in rows[CONTROLS:]} != set(registers) | {"status_lane_dead"}:
         done = False
     if not done or len(rows) != expected or samples == 0:
         print(f"ERROR simulation ended with {status}, {len(rows)} of {expected} outputs reported, see {log}")

@@ -344,6 +344,32 @@ def eco_flops(netlist, spares, chained, map_path):
     return bool(in_use) and not on_chains and not unlisted and not missing, text
 
 
+def eco_registers(netlist, chained, table_path):
+    """RTL registers of an ECO table, each to be a flop on a chain."""
+    try:
+        wanted = []
+        for line in open(table_path):
+            words = line.split("#", 1)[0].split()
+            if words:
+                if len(words) != 2:
+                    raise ValueError(f"line not understood: {line.strip()}")
+                wanted.append(words[1])
+    except (OSError, ValueError) as error:
+        return False, f"ECO registers not read from {table_path}: {error}"
+    flops = {}
+    for name, (master, _) in netlist.instances.items():
+        if FLOP.match(master):
+            flops.setdefault(name.split("$", 1)[0], []).append(name)
+    missing = [register for register in wanted if register not in flops]
+    found = [flop for register in wanted for flop in flops.get(register, [])]
+    off_chains = [flop for flop in found if flop not in chained]
+    text = f"ECO registers {len(wanted)}, flops {len(found)}, on chains {len(found) - len(off_chains)}"
+    for label, names in (("not in the layout", missing), ("off chains", off_chains)):
+        if names:
+            text += f", {label}: {', '.join(names[:5])}"
+    return bool(wanted) and not missing and not off_chains, text
+
+
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
@@ -357,6 +383,8 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--eco-map", help="ECO map whose flops are spares in use")
+    parser.add_argument("--eco-registers", metavar="TABLE",
+                        help="ECO register table whose RTL registers must be flops on the chains")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -414,6 +442,13 @@ def main():
     # ECO flops are spare flops in use, held to the ECO's map
     if args.eco_map:
         good, text = eco_flops(netlist, spares, owner_of(chains), args.eco_map)
+        print(f"{text}: {'PASS' if good else 'FAIL'}")
+        passed += good
+        failed += not good
+
+    # ECO registers that the RTL now holds are ordinary flops on the chains
+    if args.eco_registers:
+        good, text = eco_registers(netlist, owner_of(chains), args.eco_registers)
         print(f"{text}: {'PASS' if good else 'FAIL'}")
         passed += good
         failed += not good

@@ -4,7 +4,8 @@
 
 # SPARES_BAD_CASE picks the fault:
 #   off_chain  one functional scan flop taken off its chain, which is closed
-#              around it, with its scan data tied low
+#              around it, with its scan data tied low; a scheduler flop, or
+#              one whose name matches SPARES_OFF_CHAIN_CELLS
 #   untied     one input of a spare NAND2 left unconnected
 #   pin_moved  one signal pin moved 2 um along its edge
 #   used_tied  one input of a spare NAND2 that an ECO uses moved back onto
@@ -31,10 +32,14 @@ proc plain_name { inst } {
 switch $::env(SPARES_BAD_CASE) {
   off_chain {
     # A scheduler flop whose output feeds the next flop's scan data directly
+    set cells u_sched.*
+    if { [info exists ::env(SPARES_OFF_CHAIN_CELLS)] && $::env(SPARES_OFF_CHAIN_CELLS) ne "" } {
+      set cells $::env(SPARES_OFF_CHAIN_CELLS)
+    }
     set found {}
     foreach inst [$block getInsts] {
       set name [plain_name $inst]
-      if { ![string match u_sched.* $name] || ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+      if { ![string match $cells $name] || ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
         continue
       }
       set output [[$inst findITerm Q] getNet]
@@ -52,7 +57,7 @@ switch $::env(SPARES_BAD_CASE) {
       }
     }
     if { [llength $found] == 0 } {
-      error "no scheduler scan flop feeds the next one directly"
+      error "no scan flop of $cells feeds the next one directly"
     }
     lassign [lindex [lsort -dictionary -index 0 $found] 0] name flop next
 
