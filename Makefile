@@ -18,6 +18,12 @@ include eco/eco2.mk
 include eco/eco2_bench.mk
 include eco/eco2_formal.mk
 include eco/eco2_checks.mk
+include lp160/lp160.mk
+include lp160/lp160_flow.mk
+include lp160/lp160_power.mk
+include lp160/lp160_bench.mk
+include lp160/lp160_checks.mk
+include lp160/lp160_formal.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/model_check.mk
@@ -63,12 +69,14 @@ signoff-early: place
 
 # The whole sign-off of each level's layout, each followed by the project's
 # own checks on the same layout: release 1.0, ECO 1 (release 1.1), the 160
-# MHz grade (release 2.0) and ECO 2 (release 2.1). The levels are targets of
-# their own, so that make -j2 -k signoff runs two at a time.
-SIGNOFF_LEVELS = signoff-mctl signoff-mctl-eco1 signoff-mctl-160 signoff-mctl-160-eco2
+# MHz grade (release 2.0), ECO 2 (release 2.1) and the low-power layout
+# (release 2.2). The levels are targets of their own, so that make -j3 -k
+# signoff runs three at a time. The sustained-read power target compares
+# releases 2.1 and 2.2 once both are signed off.
+SIGNOFF_LEVELS = signoff-mctl signoff-mctl-eco1 signoff-mctl-160 signoff-mctl-160-eco2 signoff-mctl-160-lp
 
-.PHONY: $(SIGNOFF_LEVELS)
-signoff: $(SIGNOFF_LEVELS)
+.PHONY: $(SIGNOFF_LEVELS) signoff-lp-power
+signoff: $(SIGNOFF_LEVELS) signoff-lp-power
 
 signoff-mctl: gds
 	status=0; \
@@ -94,13 +102,28 @@ signoff-mctl-160-eco2: eco2-gds eco2-synth eco2-src eco2-config
 	  $(MAKE) --no-print-directory eco2-checks || status=1; \
 	  exit $$status
 
-# The release bars on the layout of the latest release, 2.1 (ECO 2)
-release: eco2-gds eco2-synth eco2-src eco2-config
-	$(SIGNOFF) run $(ECO2_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
+signoff-mctl-160-lp: lp-gds lp-src lp-config eco2-src
+	status=0; \
+	  $(SIGNOFF) run $(LP_CFG) -j $(THREADS) --out $(BUILD)/signoff/mctl_160_lp || status=1; \
+	  $(MAKE) --no-print-directory lp-checks CHECKS_THREADS=$(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory lp-lockstep || status=1; \
+	  exit $$status
+
+signoff-lp-power: signoff-mctl-160-eco2 signoff-mctl-160-lp
+	$(MAKE) --no-print-directory eco2-power-window lp-power-runs POWER_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory lp-power-target
+
+# The release bars on the layout of the latest release, 2.2
+release: lp-gds lp-src lp-config
+	$(SIGNOFF) run $(LP_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
+# Steps run side by side within CI_THREADS threads, each at its own pinned
+# count; their logs go to build/ci
+CI_THREADS ?= 15
+
 ci:
-	python3 scripts/ci_steps.py THREADS=$(THREADS)
+	python3 scripts/ci_steps.py --threads $(CI_THREADS) --logs $(BUILD)/ci

@@ -96,3 +96,16 @@ lp-drc-extra: lp-gds lp-src lp-config
 	@grep -qx 'extra_rules = true' $(LP_ROOT)/$(LP_EXTRA_CFG) || { echo "lp-drc-extra: no [decks] block to turn"; exit 1; }
 	@grep -qx 'patience = 2' $(LP_ROOT)/$(LP_EXTRA_CFG) || { echo "lp-drc-extra: no patience set"; exit 1; }
 	cd $(LP_ROOT) && $(SIGNOFF) run $(LP_EXTRA_CFG) -j $(CHECKS_THREADS) --only drc --out build/signoff/lp_drc_extra
+
+# ------------------------------------------------------------------------------
+# Sign-off groups of the level
+# ------------------------------------------------------------------------------
+
+.PHONY: lp-signoff-function lp-signoff-early
+
+# The lock, design and bench groups, for every landing
+lp-signoff-function: lp-src lp-config
+	$(SIGNOFF) run $(LP_CFG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/lp_function
+
+lp-signoff-early: lp-src lp-config lp-place
+	$(SIGNOFF) run $(LP_CFG) -j $(THREADS) --early $(LP_FLOW)/place.def --out $(BUILD)/signoff/lp_early

@@ -54,9 +54,9 @@ define lp_hook_stamps
 	@$(foreach stage,$(LP_HOOKS),$(call lp_hook_stamp,$(stage)))
 endef
 
-# Release 2.1's final layout gives the pins; it is built only if missing
-lp-pins:
-	@test -f $(LP_PINS) || $(MAKE) --no-print-directory eco2-gds
+# Release 2.1's final layout gives the pins. It is a prerequisite in the
+# same make, so that make -j signoff builds it once for both levels.
+lp-pins: eco2-gds
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -110,6 +110,13 @@ lp-check-floorplan: lp-place
 # The final netlist, scan chains and spare cells included, against the
 # level's RTL, guided by the stages of the level's own synthesis
 LP_EQUIVALENCE = $(LP_FLOW)/equivalence
+
+# The placement's netlist, scan chains and spare cells included, for CI
+LP_EQUIVALENCE_PLACED = $(LP_FLOW)/equivalence_placed
+
+.PHONY: lp-equivalence-placed
+lp-equivalence-placed: lp-place
+	$(call EQUIVALENCE_RUN,$(LP_EQUIVALENCE_PLACED),$(LP_FLOW)/place.v,$(LP_FLOW)/synth/stages,$(LP_RTL))
 
 lp-equivalence: lp-gds
 	FLOW_DB=$(LP_RESULTS)/6_final.odb FLOW_DEF=$(LP_FLOW)/final_netlist.def FLOW_VERILOG=$(LP_FLOW)/final.v \
