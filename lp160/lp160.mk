@@ -109,3 +109,36 @@ lp-signoff-function: lp-src lp-config
 
 lp-signoff-early: lp-src lp-config lp-place
 	$(SIGNOFF) run $(LP_CFG) -j $(THREADS) --early $(LP_FLOW)/place.def --out $(BUILD)/signoff/lp_early
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# flow.mk's hand-off rules on the level's layout, with its constraints and
+# release 2.0's lane check and model budgets. The layout is read as it stands
+# and never rebuilt here. The abstract's pins are held to release 2.0's
+# abstract, so release 2.0's views (make g160-handoff) must be made first.
+LP_HANDOFF   = $(LP_BUILD)/handoff
+LP_PINS_REF ?= $(LP_ROOT)/build/g160/handoff/$(FLOW_TOP).lef
+
+LP_HANDOFF_MAKE = $(MAKE) --no-print-directory HANDOFF_SOURCE=$(LP_FLOW) HANDOFF_BUILD=$(LP_HANDOFF) \
+                  HANDOFF_SDC_SUFFIX=_160_lp HANDOFF_CORE_PERIOD=6.25 \
+                  HANDOFF_PINS_EQUAL=1 HANDOFF_PINS_REF=$(LP_PINS_REF) \
+                  CHECKS_SDC=$(LP_ROOT)/constraints/func_160_lp.sdc \
+                  MODEL_CHECK_BUILD=$(LP_HANDOFF)/work/model_check
+
+define lp_handoff_inputs
+	@test -f $(LP_FLOW)/final.def || { echo "$@: no layout $(LP_FLOW)/final.def (make lp-gds)"; exit 1; }
+	@test -f $(LP_PINS_REF) || { echo "$@: no release 2.0 abstract $(LP_PINS_REF) (make g160-handoff)"; exit 1; }
+endef
+
+.PHONY: lp-handoff lp-handoff-fails
+
+lp-handoff:
+	$(lp_handoff_inputs)
+	$(LP_HANDOFF_MAKE) handoff
+
+# The failing case of each hand-off check, on the level's views
+lp-handoff-fails:
+	$(lp_handoff_inputs)
+	$(LP_HANDOFF_MAKE) handoff-views-fails handoff-models-fails model-check-fails handoff-pins-equal-fails

@@ -1,0 +1,6 @@
+# ==============================================================================
+# model_budgets_func_160_lp.sdc : functional port budgets of release 2.2
+# ==============================================================================
+
+# Release 2.0's budgets: the power changes change no port
+source [file join [file dirname [file normalize [info script]]] model_budgets_func_160.sdc]
