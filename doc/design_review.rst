@@ -457,3 +457,79 @@ also fails on release 2.0's RTL (``make eco2-bench-fails``).
        ``make eco2-checks`` reports each ECO flop's clock path and fails on a gate, with its failing
        case in ``make eco2-checks-fails``. The level's gate-level bench runs on the ECO netlist in
        sign-off.
+
+7 Review of release 2.2, power recovery at 160 MHz
+==================================================
+
+The plan of release 2.2 (specification, section 17) was reviewed against the requirements, the
+rest of the plan, the level's locked limits and the records of release 2.1 before the patch was
+written. The review found four serious faults and one weak check, and all five were settled in
+the plan and the specification. Each has its test below. The lockstep runs every run of the
+level's bench (``build/lp160/design.json``) on releases 2.1 and 2.2 side by side
+(``make lp-lockstep``).
+
+.. list-table:: Findings of the release 2.2 review
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - No
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+   * - X1
+     - With the read path idle, a coarse gate stops clk_core to an rck monitor's synchroniser and
+       count while rck0 runs. When a read opens the gate, the first compares mix samples from
+       before and after the gap, so about 30% of wake-ups set LANE_DEAD[0], and every later read
+       ends in SLVERR until rst_core_n.
+     - high
+     - ECO 2's clk_core registers (synchronisers, counts, backstop, flags and their copies) stay
+       on clock nets with no gate above them at any time (section 17.7).
+     - The clock-tree check of ``make lp-checks`` holds each of ECO 2's 46 registers to an
+       ungated path from its own root (46 of 46), and fails with a monitor synchroniser moved to
+       a gated leaf (``make lp-checks-fails``). The lockstep's workload run wakes the read path
+       from idle 205 times with no difference.
+   * - X2
+     - After rst_core_n mid-traffic, the AXI slices' ready_q is set on the first edges after the
+       release; a gate enabled from the channel's valid and busy state never passes that edge, so
+       the block never accepts again. hresetn, the CE table and log clearing, and an AR accepted
+       during rst_mem_n fail the same way.
+     - high
+     - Every enable follows the next state of its registers. The registered readies, the
+       clearing sequences and the registers that rst_mem_n or the lane clear change stay
+       ungated, or their gate is held open from the reset's assertion until the post-reset
+       state (section 17.7).
+     - Lockstep of all 12 runs, each reset alone mid-traffic and an access in the first cycle
+       after each reset included: 0 differences at every output on both edges of every clock.
+       The formal comparison proves the scheduler, scrubber, write path, B queue and launcher
+       equal to release 2.1 from any reset sequence (``make lp-formal``).
+   * - X3
+     - The locked goals are taken over the whole run, about 62% of which is the power-up wait
+       with the clk_core logic idle, so gates that close only there meet 26.0 mW with the
+       sustained-read power unchanged.
+     - medium-high
+     - The goals stay on the whole run; the same check also runs over the sustained-read window
+       for releases 2.1 and 2.2, with the project's own target of 10% less power and 15% less
+       clock power there (section 17.1).
+     - ``make eco2-power-window``, ``make lp-power-runs`` and ``make lp-power-target``:
+       release 2.2 draws 19.3% less power and 24.6% less clock power than release 2.1 in the
+       window (runs r23 and r33).
+   * - X4
+     - A larger leaf fan-out breaks sign-off's fan-out limit of 8 on clock nets, and with coarse
+       gates over most units the restored spare flops find no ungated clk_core leaf within
+       120 um.
+     - medium
+     - Clock nets keep fan-out 8. Spare clusters sit beside ungated clk_core registers, and full
+       leaves are split, so that each cluster has free loads within 120 um (section 17.11).
+     - The clock-tree check counts free loads per cluster: 75 of 75 clusters have room, 1 to 15
+       free loads each. It fails with the leaves near one cluster filled
+       (``make lp-checks-fails``). Sign-off's electrical group holds fan-out on every clock net.
+   * - X5
+     - A wake-up cycle adds latency, not throughput, and the throughput figure is a whole
+       percent, so a gate that opens a cycle late passes the throughput floor.
+     - low
+     - The lockstep over every run is the test of each gate's wake-up; the throughput floor of
+       96% stays as the guard against power bought with bandwidth.
+     - ``make lp-lockstep-fails``: the scheduler's age-matrix enable delayed by one cycle
+       differs at the ports in 11 of 12 runs, of which the bench alone passes 10. The formal
+       comparison fails on the same mutant (``make lp-formal-fails``).
