@@ -2605,3 +2605,1125 @@ the pins with a row change and a REFRESH before it (tRP + tRCD + tRFC + CL + 8 b
 timing fields' largest legal values of section 3.4's defaults), so the sixteen lines ahead of a
 read end within about 6.4 us, and the R generator sends a line's beats in eight cycles. The bench
 checks the 10 us bound in every dead-lane run.
+
+17 Release 2.2, power recovery at 160 MHz
+=========================================
+
+Release 2.2 keeps the function of release 2.1 cycle for cycle at every port and cuts the power
+that the clk_core logic draws while it has nothing to do. Release 2.1 draws 30.02 mW at the
+workload (typical corner, clk_core at 6.25 ns), 10.12 mW of it in the clock network. Most of that
+power is spent on clock edges that load no new value: 1,563 of the 4,926 clk_core registers of
+release 2.1 take every edge, at about 7 uW each, and the clock buffers above them switch on every
+cycle too, although about 62% of the run is the power-up wait and calibration with the clk_core
+logic idle. The power changes are coarse clock gates over the units and stages that held those
+registers, gates on the SRAM read-data registers, clock gates on the launcher's bank counters,
+decoder inputs that hold still between beats, and data writes to the write buffer that are no
+longer sent when they would change no byte.
+
+Every gate is an ``mctl_clock_gate``, whose test enable is ``clock_gate_test`` (scan_en), so that
+every gate passes in scan shift. No pipeline changes: decode still takes at most five clk_core
+cycles from the crossing FIFO to the AXI R register, the hazard match still resolves in the
+accepting cycle, and the capture FIFOs keep their behaviour of release 2.1.
+
+17.1 Power of release 2.1
+-------------------------
+
+Release 2.1 draws 30.02 mW over the whole workload run and 41.01 mW over the sustained-read window,
+typical corner, with clk_core at 6.25 ns. The clock network takes 10.12 and 10.63 mW of that, and
+the clock pins of flops about 13.9 and 14.5 mW more, so clocking is about 80% of the whole-run power
+and 61% of the window's. Release 2.2 is held to at most 26.0 mW and 8.0 mW of clock network power
+over the whole run, and to 10% less power and 15% less clock network power than release 2.1 over the
+window, that is at most 36.91 mW and 9.03 mW.
+
+Both figures come from sign-off's power check on release 2.1's final layout (level
+``mctl_160_eco2``). The check simulates the workload run of the bench on the final netlist, annotates
+every pin's activity and computes each instance's power with the extracted parasitics at the typical
+corner. The runs are listed below.
+
+.. list-table:: Baseline runs of release 2.1
+   :header-rows: 1
+
+   * - Run
+     - Span (ns)
+     - Folder
+     - Made by
+   * - Whole run (run r20)
+     - 0 to 189,817
+     - build/signoff/eco2_r3
+     - the level's sign-off run
+   * - Sustained reads
+     - 120,034 to 151,704
+     - build/signoff/eco2_power_window
+     - make eco2-power-window
+
+The window run is the same check with only a ``[power]`` table added to the level's configuration.
+Its from_ns and to_ns are the bench figures seq_read_start_ns and seq_read_end_ns of the whole run,
+so both runs average one and the same simulation. The window changes only the span over which
+toggles and high time are counted. ``--only power`` brings its own layout export, extraction and
+workload simulation, and took 6 minutes with four threads. Release 2.2 is measured the same way
+(make lp-power-runs), and make lp-power-target compares the two windows.
+
+The breakdown (the generated document Power of release 2.1) classifies every instance from the
+netlist's connectivity. A clock cell lies on a net traced from a clock port, and a gated flop has a
+clock gate between it and its port. The traced clock cells are exactly sign-off's clock group. The
+internal power of each flop's clock pin is estimated from its clock rate and the Liberty energy of
+the pin, and is taken out of sign-off's sequential figure. On ungated flops whose output never
+toggles, the estimate is 79% to 99% of sign-off's internal power (median 98%). Every table sums to
+sign-off's totals within 1%.
+
+.. list-table:: Release 2.1 by kind (mW)
+   :header-rows: 1
+
+   * - Kind
+     - Whole run
+     - Sustained reads
+   * - Clock network (buffers, inverters, gates)
+     - 10.12
+     - 10.63
+   * - Clock pins of flops (estimate)
+     - 13.94
+     - 14.48
+   * - Sequential, data side
+     - 3.85
+     - 6.25
+   * - Combinational
+     - 1.26
+     - 2.70
+   * - Macros (sign-off)
+     - 0.85
+     - 6.95
+   * - Leakage
+     - 0.01
+     - 0.01
+   * - Total
+     - 30.02
+     - 41.01
+
+The clock pins of the 1,563 ungated clk_core flops are the largest single item, 9.85 mW over the
+whole run and 9.66 mW over the window, against 0.35 and 0.71 mW for the 3,363 gated ones. The
+ungated clk_core flops lie mostly in the read path (693 flops, 3.87 mW in the window), the
+scheduler (342, 2.22 mW), the scrubber (218, 1.46 mW), the AXI front end (134, 0.90 mW), the
+register port (59, 0.40 mW) and the write path (56, 0.34 mW). ECO 2's 43 clk_core flops add
+0.37 mW, and they stay ungated. The 602 ungated clk_mem flops draw 2.31 and 2.46 mW, 516 of them in
+the launcher.
+
+The clock network power goes almost wholly into trees above the gates, which toggle on every edge.
+The clk_core tree above the gates draws 6.81 mW in both spans, the clk_mem tree 1.53 mW and the three
+rck trees about 0.87 mW. The clk_core clock gates draw 0.44 and 0.47 mW, and the small trees below
+them 0.19 and 0.45 mW. Of the clk_core tree, 3.49 mW drives branches shared by several units and cannot
+be given to one of them. In the clk_core buffers about half of the power is internal and half is the
+switching of the leaf nets and clock pins.
+
+By unit, the read path is the largest, 13.55 mW over the whole run and 22.90 mW over the window.
+Its window figure holds 6.95 mW of return buffer accesses, 5.48 mW of flop clock pins and 5.08 mW
+on the data side of its flops. The launcher, scheduler, scrubber and AXI front end draw 2.1 to
+3.5 mW each, and most of it is clock pins and clock tree, which toggle whether the unit works or
+not. The return buffer takes 7.77 writes and 7.77 reads per line in the window (7.54 over the
+whole run), so nearly every beat is buffered.
+
+The data side of the read path's flops draws 2.34 mW over the whole run in the three lanes'
+capture registers and FIFO words, although the lanes capture only eight beats per READ. The bench
+drives every DQ input at about one toggle per rck cycle whether a read is under way or not, and
+each ungated capture register passes that to the D pins of the gated FIFO words.
+
+17.2 Choice of the power changes
+--------------------------------
+
+The levers are ranked below by the gain that the table allows in the sustained-read window. A gain
+is reached only in the cycles in which the gate is closed or the toggle is removed, so each figure
+is an upper bound, and over the whole run, where the clk_core logic is idle for about 62% of the
+time, most of it is reached.
+
+.. list-table:: Levers and the gain the table allows (mW)
+   :header-rows: 1
+
+   * - Lever
+     - Upper bound in the window
+     - Upper bound over the whole run
+     - Notes
+   * - Coarse gates on the ungated flops of each unit
+     - 9.25 for the clk_core flops of the seven units, of which the write path, scrubber and
+       register port, idle in the window, give about 2.2 (2.5 with the write path's clk_mem flops)
+     - 9.44
+     - The scheduler and the read path are busy in sustained reads, so most of their 6.1 mW stays
+       in the window. The AXI front end gains only on its AW, W and B slices. ECO 2's flops, the
+       registered readies and the reset synchronisers stay ungated.
+   * - Clock buffers below those gates
+     - about 1.2 for the write path, scrubber and register port branches (0.41, 0.64 and 0.13)
+     - up to 6.63 in branches that feed one unit (every clock), while the 3.49 of shared
+       branches stay
+     - This is the lever that moves sign-off's clock figure. The window target needs 1.6 mW, so the
+       gated branches must start high in the tree, or the tree must also be rebuilt for power.
+   * - Clock tree for power (fewer levels, smaller buffers, gates at their sinks)
+     - up to about 3.3 (internal power of the clk_core buffers), realistically a fraction
+     - same
+     - The fan-out limit of 8 and the skew and insertion limits bound it.
+   * - Idle datapath (capture registers held while no window is open)
+     - small, because the lanes capture nearly all the time in sustained reads
+     - about 2.1 in the capture registers and FIFO words of the three lanes
+     - The capture FIFOs keep their 2.1 behaviour, so this needs the capture register held, not
+       the FIFO. The gain rests on the bench's idle DQ toggling.
+   * - Memory accesses
+     - under 0.1 (32 write-buffer writes in the window, four patrol lines of eight beats, with no
+       read of them in the window)
+     - under 0.1
+     - Every return buffer access carries a beat that is used, and the bypass cannot widen
+       without changing R timing.
+   * - Sizing (power recovery off critical paths)
+     - a fraction of the 2.70 mW combinational power
+     - a fraction of 1.26
+     - Held to +0.15 ns worst setup and +0.040 ns worst hold at the slow corner.
+
+17.3 Power changes and expected gain
+------------------------------------
+
+The gains below are estimates. Each gate's saving is the number of registers behind it, from the
+synthesized netlist, times about 7 uW for a clk_core register and 4 uW for a clk_mem register
+(release 2.1's per-register power at the workload, run r20), times the fraction of cycles in
+which its enable is low. The fractions were measured in simulation of the workload run
+(+test=workload +seed=1), over the whole run and over the sustained-read window that the bench
+prints (seq_read_start_ns 120,034 to seq_read_end_ns 151,704). The clock buffers and inverters
+below a closed gate stop as well, which the register estimate leaves out, and the 33 gate cells and
+24 registers that the change adds cost about 0.4 mW. Layout power from sign-off replaces
+these figures.
+
+.. list-table:: Expected gain of each power change (estimate)
+   :header-rows: 1
+   :widths: 44 10 12 12 11 11
+
+   * - Change
+     - Registers
+     - Enable high, whole run
+     - Enable high, sustained reads
+     - Saving, whole run (mW)
+     - Saving, sustained reads (mW)
+   * - Decoder stages E0 to E3 (four gates)
+     - 398
+     - 20.5%
+     - 61.3%
+     - 2.20
+     - 1.08
+   * - Line report of the read path
+     - 35
+     - 2.6%
+     - 7.7%
+     - 0.24
+     - 0.23
+   * - R generator and head copies of the return unit
+     - 88
+     - 33.8%
+     - 99.9%
+     - 0.41
+     - 0.00
+   * - Return buffer read-data registers
+     - 64
+     - 19.1%
+     - 58.7%
+     - 0.36
+     - 0.18
+   * - Scheduler age matrix, dependency matrix, entry state, write issue order
+     - 148
+     - 0 to 12.6%
+     - 0 to 35.6%
+     - 0.98
+     - 0.89
+   * - Write-buffer line flags of the scheduler
+     - 64
+     - 0.1%
+     - 0.2%
+     - 0.45
+     - 0.45
+   * - Scrubber walk, event log control, log and CE table read data
+     - 181
+     - 0 to 1.3%
+     - 0 to 0.2%
+     - 1.27
+     - 1.27
+   * - Write results of the B queue
+     - 64
+     - 0.0%
+     - 0.0%
+     - 0.45
+     - 0.45
+   * - Write path clearing, done report, tag pipeline, tag read data
+     - 59
+     - 0 to 0.5%
+     - 0 to 1.2%
+     - 0.42
+     - 0.42
+   * - Write buffer read data on clk_mem
+     - 72
+     - 0.2%
+     - 0.0%
+     - 0.29
+     - 0.29
+   * - Launcher bank counters and open rows on clk_mem
+     - 124
+     - 37.4% and 0.2%
+     - 99.8% and 0.4%
+     - 0.39
+     - 0.21
+   * - Partial bytes of the configuration registers
+     - 38
+     - written only
+     - written only
+     - 0.27
+     - 0.27
+   * - All changes, registers only, less the added cells
+     - 1,335
+     -
+     -
+     - 7.3
+     - 5.3
+
+After the change 442 of the 4,944 clk_core registers and 412 of the 729 clk_mem registers take
+every edge. The register saving alone would bring the whole run from 30.02 mW to about 22.7 mW,
+under the limit of 26.0 mW. The limit of 8.0 mW of clock power rests on the buffers below the new
+gates, which the estimate leaves out, and on the clock tree of the layout. In the sustained-read
+window the register saving alone is about 5.3 mW, against the project's target of 10% of that
+window's power in release 2.1.
+
+17.4 Coarse clock gates
+-----------------------
+
+Each gate passes the edge that ends a cycle in which its enable is high, and its latch holds the
+enable through the high phase of the clock. Every enable is a function of the next state of the
+registers behind the gate: it is high in every cycle at whose end one of them would load a value
+other than its own. A gate therefore needs no wake-up cycle, and the first load after an idle
+period happens at the same edge as in release 2.1. The enables come from registers, from the
+valid and event signals that the registers' own load conditions already use, or from a few gates
+on both, and none of them adds logic to the SRAM read path or the hazard match. An input channel's
+gate includes the pin's valid where a pin starts the load.
+
+The gates, their clocks and their enables are listed below. The wake-up column gives the cycle
+relation between the enable and the first load.
+
+.. list-table:: Coarse clock gates
+   :header-rows: 1
+   :widths: 30 8 7 37 18
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+     - Wake-up
+   * - u_rpath.u_e0_gate
+     - clk_core
+     - 96
+     - beat_pop
+     - loads e0_word at the pop edge
+   * - u_rpath.u_e1_gate
+     - clk_core
+     - 96
+     - e0_valid or the decoder wake count
+     - loads E1 at the edge after the pop
+   * - u_rpath.u_e2_gate
+     - clk_core
+     - 110
+     - e1_valid or the decoder wake count
+     - one stage later
+   * - u_rpath.u_e3_gate
+     - clk_core
+     - 96
+     - e2_valid, the decoder wake count, or lane_dead_decoder differing from lane_dead_line
+     - one stage later; the edge after a dead-lane flag changes
+   * - u_rpath.u_report_gate
+     - clk_core
+     - 35
+     - line_done
+     - loads the line result with lres_valid
+   * - u_rpath.u_return.u_generator_gate
+     - clk_core
+     - 88
+     - a line held (head_valid), a buffer read in either read stage, a beat arriving, or an AR
+       pushed
+     - same edge
+   * - u_rpath.u_return.u_rbuf_lo.u_b_rdata_gate, u_rbuf_hi.u_b_rdata_gate
+     - clk_core
+     - 32 each
+     - a read at the previous edge, or the first edge after reset
+     - the edge after the read
+   * - u_sched.u_age_gate
+     - clk_core
+     - 28
+     - allocate
+     - same edge
+   * - u_sched.u_depend_gate
+     - clk_core
+     - 56
+     - allocate, or any entry blocked
+     - same edge
+   * - u_sched.u_state_gate
+     - clk_core
+     - 40
+     - allocate, mem_rst_core_n low, wdone_valid, lres_valid, driven_pop, or any entry ready to
+       issue
+     - same edge
+   * - u_sched.u_wif_gate
+     - clk_core
+     - 24
+     - append_write
+     - same edge
+   * - u_sched.u_wblines.u_line_gate
+     - clk_core
+     - 64
+     - an allocation, a B sent, a burst driven, or a write-back cancelled
+     - same edge
+   * - u_scrub.u_walk.u_walk_gate
+     - clk_core
+     - 39
+     - refresh_tick, a request taken, a table scan granted or answered, a region retired or made
+       hot, or patrol disabled while its count or due flag is set
+     - same edge
+   * - u_scrub.u_log.u_log_gate
+     - clk_core
+     - 78
+     - a pop requested or pending, a prefetch under way, an entry offered, or a logged or dropped
+       pulse to clear
+     - same edge
+   * - u_scrub.u_event_log.u_rdata_gate, u_scrub.u_ce_table.u_rdata_gate
+     - clk_core
+     - 48 and 16
+     - a read at the previous edge, or the first edge after reset
+     - the edge after the read
+   * - u_axi.u_bqueue.u_line_gate
+     - clk_core
+     - 64
+     - bdone_valid, or a ready head
+     - same edge
+   * - u_wpath.u_done_gate
+     - clk_core
+     - 21
+     - the last W beat of a burst accepted, clearing under way, or wdone_valid to clear
+     - same edge
+   * - u_wpath.u_delay_gate
+     - clk_core
+     - 30
+     - a tag read or set, or any of them in the three-cycle pipeline
+     - same edge
+   * - u_wpath.u_wbuf_tag.u_a_rdata_gate
+     - clk_core
+     - 8
+     - a read at the previous edge, or the first edge after reset
+     - the edge after the read
+   * - u_wpath.u_wbuf_lo.u_b_rdata_gate, u_wbuf_hi.u_b_rdata_gate, u_wbuf_tag.u_b_rdata_gate
+     - clk_mem
+     - 32, 32 and 8
+     - a read at the previous edge, or the first edge after rst_mem_n
+     - the edge after the read
+   * - u_launch.u_exec.u_timer_gate
+     - clk_mem
+     - 72
+     - any bank or command counter above zero, an operation held (current_valid), or
+       banks_unknown
+     - same edge
+   * - u_launch.u_exec.u_row_gate
+     - clk_mem
+     - 52
+     - issue_active
+     - same edge
+
+Three enables cover more edges than the exact next state, so that a pin or a deep term stays off
+them. Every pop of the B queue has a ready head, so the ready head stands for the pop and
+axi_bready is not on the enable. A dependency bit clears only once set, so any blocked entry stands
+for the bits that clear. A pick needs an entry ready to issue, so a ready entry stands for the
+pick in u_state_gate. In the launcher every command needs an operation in hand, and the counters
+stop at zero, so current_valid and a running counter stand for the commands.
+
+The SRAM wrappers hold one flop per port that records a read (en and not write) and one wake flop
+that a port's reset sets and the first edge clears. A macro's output changes only on a read, so
+its read-data register loads a new value only on the edge after a read, or on the first edge
+after a reset, which cleared the register but not the macro output. The gate adds its delay to the
+DOUT registers' clock, which only moves their capture later than the macro's clock, so the rule of
+release 2.0 that a macro's clock arrives no later than its DOUT registers still holds.
+
+The launcher's DQ output registers (lane_dq_o) load only with stage2_valid and would save about
+0.35 mW behind a gate. They are left on the clk_mem leaves of their lanes, because the forwarded
+clocks are matched to those leaves and a gate in the DQ registers' clock alone would move the
+write window against them.
+
+17.5 Decoder inputs held still
+------------------------------
+
+In release 2.1 the E0 word loaded the capture FIFOs' head words on every edge, and the decoder
+stages computed on whatever the FIFOs held. In release 2.2 e0_word loads only on a pop and holds
+between beats, so the inputs of the syndrome, locator and search stages change only on the edge
+after their valid was set. The words are qualified by their valid bits all the way to the line
+result, the return buffer and the write buffer, so nothing outside the read path sees the held
+values. The line result (lres_entry to lres_count) loads only with lres_valid for the same reason.
+The inputs of the write path's encoder already change only with a write beat and need no change.
+
+The stage registers reset with core_rst_n, while e0_word resets with the crossing (xing_rst_n).
+A two-bit wake count, set by xing_rst_n and by mem_rst_core_n, holds all three stage gates open
+through either reset and for three edges after it, so that the reset word reaches E3 as it did in
+release 2.1. E3 also takes the edge after the dead-lane flag changes, because the flag forces the
+error class in E3 (section 16.5).
+
+17.6 Memory accesses
+--------------------
+
+The write path no longer enables the write-buffer data macros for a data write whose byte mask is
+all zero: a merge beat that the AXI burst wrote whole, or a W beat with no strobe. Such a write
+left the macro unchanged. Every other access of release 2.1 carries data that is used, so the
+access counts below are otherwise equal. The counts were measured in simulation, per macro port,
+and agree with release 2.1 except where stated.
+
+.. list-table:: Macro accesses per run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro port
+     - Workload run
+     - Partial-write run
+   * - Write buffer data, port A writes (each of two macros)
+     - 80
+     - 3,824 (4,009 in release 2.1)
+   * - Write buffer data and tags, port B reads
+     - 40
+     - 3,125
+   * - Write buffer tags, port A reads and writes
+     - 0 and 80
+     - 1,696 and 3,504
+   * - Return buffer, writes and reads (each of two macros)
+     - 5,792 and 5,792
+     - 2,641 and 2,635
+   * - CE table, reads and writes
+     - 392 and 661
+     - 40 and 1,177
+   * - Event log, writes
+     - 273
+     - 1,169
+
+The workload has no merge, so this change saves nothing there. The CE table's and the log's
+256 clearing writes after each core reset are needed, because the macros have no reset. Return
+buffer reads that the R register drops are issued again as in release 2.1, since removing them
+would change the generator's pipeline.
+
+17.7 Enable rule and resets
+---------------------------
+
+A gate whose enable follows its registers' next state keeps every edge that follows a reset
+release. The registers that another domain's reset changes, or whose post-reset values differ from
+their next state, are kept on ungated clocks or behind an enable that holds open, as listed below.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Clock
+   * - Registered readies of the AXI slices (ready_q) and of the AHB port
+     - ungated, as in release 2.1
+   * - CE table and event log clearing (clearing, clear_index)
+     - ungated; the read-data gates open on the first edge after core_rst_n
+   * - Decoder stages after xing_rst_n or mem_rst_core_n
+     - held open by the wake count from the reset's assertion until three edges after its release
+   * - Queue entry state after mem_rst_core_n
+     - u_state_gate is open while mem_rst_core_n is low, and later changes are events of its enable
+   * - Return unit's abort count, the scheduler's replay pointer, driven count and xing_hold,
+       the tag FIFO pointers and the capture FIFOs' core side
+     - ungated
+   * - Write buffer read data after rst_mem_n
+     - the wake flop opens the gate on the first clk_mem edge after the reset
+
+ECO 2's clk_core registers (the rck monitors' synchronisers and counts, the backstop count and
+LANE_DEAD flags in mctl_lane_watch, the flag copies lane_dead_decoder, lane_dead_return and
+lane_dead_line, lres_lost, lost_logged and the scrubber's lane_dead_seen) stay on clock nets with
+no gate above them, because the monitor's two-cycle wait holds only if every clk_core edge samples
+the toggle. On the synthesized netlist all 46 of ECO 2's registers trace back to their clock
+roots through buffers and inverters alone.
+
+17.8 Scan
+---------
+
+Every coarse gate is an ``mctl_clock_gate`` with its test enable on clock_gate_test, so every gate
+passes in scan shift and shift timing is that of release 2.1. Capture cycles use the functional
+enables. ECO 2's registers are now ordinary flops of the RTL, which scan replacement and stitching
+take onto the chains like any other, so the scan exception is back to the spare cells alone.
+
+17.9 Idle bounds
+----------------
+
+The activity check counts, for each coarse gate, the rising edges of its gated clock in the idle
+stretches of the workload run and fails beyond the gate's bound. An idle stretch is an interval
+of at least 64 clk_core cycles between the release of rst_core_n and the end of the run in which
+no arvalid, awvalid, wvalid or AHB transfer is asserted, and a bound applies to the sum over all
+stretches. The run has 205 stretches with 18,755 clk_core cycles (11,722 clk_mem cycles), the
+longest of 609 cycles. Refresh, patrol scrubbing and calibration go on in them, and each bound
+counts what a gate's unit does there.
+
+The bounds are built from three counts:
+
+- P = 20 patrol lines. The idle cycles hold at most 19 refresh intervals at TIMING1's default of
+  1,040 cycles, with one patrol line per interval at the default PATROL_DIV, and one more for a
+  partial interval.
+- D = 20 read lines. The workload's two read phases end in idle stretches, and each drains at
+  most the eight queue entries and the two ARs held in the AR slice.
+- W = 16 write lines. Each of those stretches drains at most eight write entries.
+
+A line takes eight beats, and calibration issues one WRITE and 32 READs of the reserved line. The
+bounds and the edges measured in simulation on release 2.2 are given below. With an enable stuck
+at 1 a clk_core gate passes 18,755 edges and a clk_mem gate 11,722, far beyond every bound.
+
+.. list-table:: Idle bounds
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Gate
+     - Derivation
+     - Bound
+     - Measured
+   * - u_e0_gate to u_e3_gate
+     - 8 beats x (P + D), and 3 wake edges
+     - 323
+     - 158 to 162
+   * - u_rpath.u_report_gate
+     - one per line, P + D
+     - 40
+     - 21
+   * - u_return.u_generator_gate
+     - 32 cycles per read line held, 32 x D
+     - 640
+     - 254
+   * - u_rbuf_lo and u_rbuf_hi read data
+     - two reads per beat, one of them dropped, 16 x D, and 1 wake edge
+     - 321
+     - 160
+   * - u_sched.u_age_gate
+     - one per allocation, P + D
+     - 40
+     - 5
+   * - u_sched.u_depend_gate, u_sched.u_state_gate
+     - 8 cycles per line, 8 x (P + D)
+     - 320
+     - 5 and 36
+   * - u_sched.u_wif_gate
+     - one per write append, P + W
+     - 36
+     - 0
+   * - u_sched.u_wblines.u_line_gate
+     - three events per write-buffer line, 3 x (P + W)
+     - 108
+     - 2
+   * - u_scrub.u_walk.u_walk_gate
+     - tick, request and two scan edges per refresh interval, 4 x P, and one hotspot search of
+       256 regions at two edges each
+     - 592
+     - 5
+   * - u_scrub.u_log.u_log_gate
+     - four edges per logged event, 4 x (P + D)
+     - 160
+     - 0
+   * - u_scrub.u_event_log read data
+     - one prefetch per event, P + D, and 1 wake edge
+     - 41
+     - 0
+   * - u_scrub.u_ce_table read data
+     - two reads per line, 2 x (P + D), 256 hotspot scan reads and 1 wake edge
+     - 337
+     - 12
+   * - u_axi.u_bqueue.u_line_gate
+     - result and pop per write, 2 x W
+     - 32
+     - 0
+   * - u_wpath.u_done_gate
+     - ten edges per burst, 10 x W
+     - 160
+     - 0
+   * - u_wpath.u_delay_gate
+     - ten edges per merge or scrub line, 10 x (P + W)
+     - 360
+     - 16
+   * - u_wpath.u_wbuf_tag tag read data
+     - one read per merge beat, 8 x W, and 1 wake edge
+     - 129
+     - 0
+   * - u_wbuf_lo, u_wbuf_hi and u_wbuf_tag read data (clk_mem)
+     - 8 beats x (P + W), and 1 wake edge
+     - 289
+     - 0
+   * - u_launch.u_exec.u_timer_gate (clk_mem)
+     - 24 cycles per line and per calibration command, 24 x (P + D + 33), and 16 per refresh,
+       16 x 20
+     - 2,072
+     - 785
+   * - u_launch.u_exec.u_row_gate (clk_mem)
+     - one ACTIVE per line and calibration command, P + D + W + 33, rounded up
+     - 90
+     - 3
+
+The longest counter that a command loads at the TIMING defaults is the landing wait after a READ,
+CL + 14 and so at most 17 clk_mem cycles, and 24 cycles per command leave room for the tRC wait
+before a line's ACTIVE. A refresh holds the counters for tRP and tRFC, under 16 cycles.
+
+17.10 Timing of the enables
+---------------------------
+
+A coarse gate drives a whole subtree, so its clock arrives 0.5 to 1 ns ahead of the leaves, and
+its enable must settle before that earlier edge. Every enable above starts at registers and passes
+at most the few gates of an OR of valid and event terms. The deepest are beat_pop (the capture
+FIFOs' empty flags through the dead-lane select), allocate (the grants of the accepting cycle,
+without the hazard match) and issue_active in clk_mem, whose period is 10 ns.
+
+Synthesis of the 2.2 RTL with the 160 MHz constraints gives 26,057 cells against 25,988 for
+release 2.1, and 6,867 registers and 239 clock gates against 6,843 and 206. Timed on that netlist
+at the slow corner with ideal clocks, the clock-gating setup slack of the new clk_core enables is
+3.5 ns (u_scrub.u_walk.u_walk_gate) to 5.4 ns, and of the clk_mem enables 5.8 to 9.1 ns. Release
+2.1's tightest gate enable, u_axi.u_bqueue.u_head_gate with 2.1 ns, is unchanged. These are
+estimates before the clock tree, and the clock-gating checks of the layout decide the margins.
+
+17.11 Layout and clock tree
+---------------------------
+
+Release 2.2 is a new base-layer layout on release 2.0's floorplan, macro places and channels,
+with release 2.1's outline, pins and pin order, which the level's frozen table holds against
+release 2.1's final DEF. ECO 2's registers are ordinary flops of the RTL, so scan replacement and
+stitching take them onto the chains. The spare cells return as in release 2.0: 75 clusters of
+the same mix over the three logic regions (32 in the south arm, 24 in the corridor and 19 in the
+narrow arm, 975 cells), placed after stitching with every input tied.
+
+The clock tree is built for power where the limits allow it, and each change was kept only where
+a run measured a gain (runs r24 to r32):
+
+- The tree aims at 0.19 ns of slew at the slow corner, against 0.12 ns in release 2.0. The
+  clk_core tree then has 10 levels instead of 12 and the tree's own estimate falls by 17%. The
+  kit's flops draw the same clock pin energy for any edge up to about 0.3 ns, and the typical
+  corner's clock slew is 112.6 ps against sign-off's limit of 150 ps.
+- Sinks are clustered eight to a leaf, which is the kit's fan-out limit on every clock net.
+- The coarse gates put most DOUT registers behind a gate, which made their clock later than
+  the placement estimate. Each macro clock pin takes a buffer from a net with room, so that it
+  leads its DOUT registers by 0.4 ns at placement. The lead is 0.36 to 1.06 ns at the slow
+  corner on the routed layout.
+- A spare cluster with no register on the ungated clk_core within 100 um of its flop moves to
+  the nearest one, and a leaf with no free load near a cluster is split. Each of the 75
+  clusters then has one to fifteen free loads on an ungated clk_core leaf within 120 um. Of
+  the 75 clusters, 36 are no longer on release 2.0's even grid and moved up to 291 um, because
+  the coarse gates leave no ungated clk_core register near the rest.
+- Hold is repaired to 0.07 ns, not 0.03 ns, in the routed ECO stage, because sign-off read hold
+  into the write buffers' data pins 17 ps under the flow's extraction.
+
+Four levers gained nothing and were taken out: clock nets held to Metal4 and Metal5 (the clock
+routes already lay there), clock gates moved to the centroid of their sinks (0.2 mW more on the
+ungated tree), a tree skew bound of 0.5 ns, and a tree without the 16x cells. The flow's power
+recovery after timing closure (downsizing off critical paths) found no move with the setup
+margin of 0.15 ns kept, and without a margin it spent 0.27 ns of setup for about 0.01 mW, so it
+is not applied (run r28). The stock recovery step of the flow stops at once when more than one
+corner is loaded, so the router's own recovery command was used for that trial.
+
+The layout and its clock trees are summarized below against release 2.1, from the level's
+sign-off run (run r33) and the project's clock-tree check.
+
+.. list-table:: Layout and clock trees of release 2.2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.2
+     - Release 2.1
+   * - Placed cells, cell area
+     - 35,757, 731,604 um2
+     - 35,476, 724,220 um2
+   * - Utilization, spares included
+     - 51.5%
+     - 51.2%
+   * - Clock gates, clk_core registers behind a gate
+     - 239, 4,502 of 4,944
+     - 206, 3,363 of 4,926
+   * - Skew and insertion, clk_core, slow corner (ns)
+     - 0.349 and 1.254
+     - 0.313 and 1.277
+   * - Skew and insertion, clk_mem, slow corner (ns)
+     - 0.299 and 1.536
+     - 0.439 and 1.706
+   * - Skew and insertion, rck, slow corner (ns)
+     - 0.156 to 0.230 and 0.770 to 0.922
+     - 0.077 to 0.271 and 0.757 to 0.923
+   * - Lane spread, lanes 0 to 2, slow corner (ns)
+     - 0.371, 0.583, 0.515
+     - 0.439, 0.326, 0.274
+   * - Worst setup, func and shift, slow corner (ns)
+     - +0.352, +0.550
+     - +0.192, +0.644
+   * - Worst hold, func and shift, fast corner (ns)
+     - +0.087, +0.080
+     - +0.047, +0.047
+
+17.12 Lockstep with release 2.1
+-------------------------------
+
+Release 2.2 is held to release 2.1 by simulating both RTLs together under the
+locked testbench. A top module named ``mctl``, with the block's ports and
+parameter, takes the block's place in the testbench. It contains the 2.2 RTL,
+which drives every output back to the testbench, and the 2.1 RTL (release 1.0
+with the ECO 1 and ECO 2 patches), whose outputs go to the comparison alone.
+Both instances receive every input. The modules and packages of each release
+are copied and prefixed at build time (``v21_`` and ``v22_``), so that both
+compile into one simulation, while the kit's cell and SRAM models are shared.
+The testbench reaches no signal inside the block, so it runs unchanged.
+
+Every output port (35 ports, 268 bits) is compared in four states 1 ps after
+both edges of each of the six clocks (clk_core, clk_mem, hclk, rck0, rck1 and
+rck2). By then the zero-delay logic of the edge has settled, whereas a sample at
+the edge itself would race with the gated registers of release 2.2, which load a
+few delta cycles after their ungated counterparts. An unknown value must meet an
+unknown value. The first 20 differences of a run are reported as errors with
+the port, the time, the edge and both values, and the run ends with the number
+of samples and the differences per port. A run passes when the testbench passes
+on release 2.2, samples were taken and no sample differs. Before any run, the
+runner checks that the comparison covers exactly the output ports of both
+releases.
+
+The lockstep covers every run of the design file, listed below with the result
+on the power patch under test (sha256 f3b6be2c) and the gate list (sha256
+4b5772e1).
+
+==================================================================== ======= ========= ===========
+Run                                                                  Bench   Samples   Differences
+==================================================================== ======= ========= ===========
+``+test=workload +seed=1``                                           pass    231,507   0
+``+test=partial +seed=1 +then=lane_live``                            pass    285,817   0
+``+test=errors +seed=1 +then=lane_dead +lane=0``                     pass    310,063   0
+``+test=reset_core +seed=1``                                         pass    718,607   0
+``+test=reset_mem +seed=1 +then=lane_short``                         pass    222,059   0
+``+test=reset_ahb +seed=1 +then=lane_start +rck_stopped=1``          pass    192,272   0
+``+test=calibration +seed=1``                                        pass    328,358   0
+``+test=drift +seed=1 +then=lane_dead +lane=1``                      pass    187,393   0
+``+test=fill +seed=1``                                               pass    240,123   0
+``+test=retry +seed=1 +then=lane_two``                               pass    215,674   0
+``+test=axi +seed=1 +then=lane_live +then_period_ns=7.5``            pass    256,677   0
+``+test=random +seed=1 +then=lane_dead +lane=2 +then_period_ns=7.5`` pass    265,886   0
+==================================================================== ======= ========= ===========
+
+The twelve runs, three at a time, took between 35 and 76 s of wall time,
+depending on the other load of the machine, and 47 s in the last set. The
+reset_core run is the longest, at 17 to 35 s.
+
+17.13 Gate activity in idle stretches
+-------------------------------------
+
+A gate stuck open passes every functional test, so each coarse gate is also held
+to a bound on the edges that it passes while the block has nothing to do. An
+idle stretch is an interval of at least 64 clk_core cycles of the workload run
+(``+test=workload +seed=1``), after the first release of rst_core_n, in which no
+clk_core edge samples arvalid, awvalid or wvalid asserted, nor an AHB transfer
+(ahb_sel with a NONSEQ or SEQ ahb_trans). An unknown valid counts as asserted.
+For each gate of the gate list, the rising edges of its gated clock inside the
+stretches are summed and held against the gate's bound. The check runs inside
+the lockstep's workload run and reaches the gates of release 2.2 by their
+instance paths.
+
+The check fails when a count exceeds its bound, when the list names a gate that
+release 2.2 does not have, when the list is missing or has a line that cannot be
+read, and when the run has no idle stretch. The gate paths are elaborated
+against release 2.2 on their own before the runs, so that a wrong path is named
+in the result.
+
+The workload run has 205 idle stretches, with 18,755 clk_core cycles (117.2 us)
+in all and 609 cycles in the longest. The counts below were measured on the
+same patch as the lockstep.
+
+============================================== ======== ========== ======= ==========
+Gate                                           Clock    Idle edges Bound   All edges
+============================================== ======== ========== ======= ==========
+u_rpath.u_e0_gate                              clk_core 158        323     6,225
+u_rpath.u_e1_gate                              clk_core 160        323     6,253
+u_rpath.u_e2_gate                              clk_core 161        323     6,253
+u_rpath.u_e3_gate                              clk_core 162        323     6,253
+u_rpath.u_report_gate                          clk_core 21         40      779
+u_rpath.u_return.u_generator_gate              clk_core 254        640     10,272
+u_rpath.u_return.u_rbuf_lo.u_b_rdata_gate      clk_core 160        321     5,810
+u_rpath.u_return.u_rbuf_hi.u_b_rdata_gate      clk_core 160        321     5,810
+u_sched.u_age_gate                             clk_core 5          40      779
+u_sched.u_depend_gate                          clk_core 5          320     779
+u_sched.u_state_gate                           clk_core 36         320     3,830
+u_sched.u_wif_gate                             clk_core 0          36      6
+u_sched.u_wblines.u_line_gate                  clk_core 2          108     21
+u_scrub.u_walk.u_walk_gate                     clk_core 5          592     24
+u_scrub.u_log.u_log_gate                       clk_core 0          160     5
+u_scrub.u_event_log.u_rdata_gate               clk_core 0          41      18
+u_scrub.u_ce_table.u_rdata_gate                clk_core 12         337     410
+u_axi.u_bqueue.u_line_gate                     clk_core 0          32      1
+u_wpath.u_done_gate                            clk_core 0          160     1
+u_wpath.u_delay_gate                           clk_core 16         360     154
+u_wpath.u_wbuf_tag.u_a_rdata_gate              clk_core 0          129     18
+u_wpath.u_wbuf_lo.u_b_rdata_gate               clk_mem  0          289     49
+u_wpath.u_wbuf_hi.u_b_rdata_gate               clk_mem  0          289     49
+u_wpath.u_wbuf_tag.u_b_rdata_gate              clk_mem  0          289     49
+u_launch.u_exec.u_timer_gate                   clk_mem  791        2,072   7,088
+u_launch.u_exec.u_row_gate                     clk_mem  3          90      34
+============================================== ======== ========== ======= ==========
+
+Every gate is within its bound. A gate stuck open would pass one edge in every
+idle cycle of its clock (18,755 on clk_core and about 11,700 on clk_mem), far
+above every bound.
+
+Each check was seen to fail on a bad input, listed below. The RTL cases are
+patches applied to the 2.2 copy.
+
+=================================== ============================================ =================================================
+Case                                Input                                        Result
+=================================== ============================================ =================================================
+Enable one cycle late               u_sched.u_age_gate enabled from a register   11 of 12 runs differ, 10 of them pass the
+                                    of its enable                                testbench alone; first difference sd_a at
+                                                                                 126,387.701 ns of the workload run (60 against 68)
+Enable stuck at 1                   u_rpath.u_e1_gate enable tied high           18,755 idle edges against a bound of 323
+Unknown gate                        a list naming u_axi.u_w_slice.u_coarse_gate  the gate is reported missing
+Missing list                        a list path that does not exist              the list is reported unreadable
+No idle stretch                     shortest stretch raised to 10^8 cycles       no stretch is reported
+Output not compared                 an output port added to release 2.2          the runs do not start
+=================================== ============================================ =================================================
+
+The late enable shows why the lockstep is needed. The age matrix then loads a
+cycle after its entry is allocated, so the scheduler picks another order of
+commands. Reads still return correct data in a legal order, and the testbench
+passes the workload, while the lockstep fails on the command address.
+
+The lockstep proves equality only along the bench's runs and seeds, and only at
+its sample points, so a glitch between two samples or an unknown value on both
+sides is not seen. The activity check uses one seed of the workload run, and
+its bounds are the gate list's, which lie far above some measured counts (592
+against 5 for u_scrub.u_walk.u_walk_gate, 160 against 0 for u_wpath.u_done_gate),
+so a gate that opens too often, but not in every idle cycle, can still pass. Four read-data gates of the buffer SRAMs (the A ports of
+u_rbuf_lo, u_rbuf_hi, u_wbuf_lo and u_wbuf_hi) and the byte gates of the
+register fields are not in the gate list and have no bound.
+
+17.14 Formal comparison with release 2.1
+----------------------------------------
+
+Release 2.2's RTL (release 2.1's patched RTL with the power patch) is compared
+with release 2.1's RTL module by module. Each task builds one module that the
+power patch changes in both versions, flattens it, drives both copies with the
+same inputs from a common all-zero state and asserts on every step that their
+outputs and every register that both copies hold are equal. Resets are free
+inputs, so every reset sequence, each reset alone included, is covered. The
+proof is by k-induction at depth 8, which is four clock edges, and at depth 1
+for the decoder codeword. A task runs in 12 to 130 s, and the whole check
+(``make lp-formal``, three threads) takes about 130 s of wall time.
+
+Clock gates keep the latch model of the kit cell (sg13g2_slgcp_1) in
+multiclock mode, so a closed gate holds the registers behind it exactly as the
+cell does, and clocks are free and asynchronous to each other. Submodules that
+the patch leaves unchanged are cut, so their inputs are compared and their
+outputs are shared.
+
+SRAM macros are modelled at their read data. The output takes a free value
+that both copies share on each read and holds it until the next read, as the
+kit's model does. The macros' effects are compared instead of their pins: a
+read and its address, and a write's bit mask, address and masked data. A write
+with no mask bit set counts as no access, which is the form in which the patch
+removes such writes.
+
+Registers that the patch holds where release 2.1 loads on every cycle are not
+compared. Their uses are compared through views qualified by the valid bit
+that goes with them.
+
+.. list-table:: Registers held by release 2.2 and their compared views
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Task
+     - Held registers
+     - Compared while
+   * - rpath
+     - e0_word, the codeword stage registers, the line report (lres_*)
+     - e0_valid, e1_valid to e3_valid, lres_valid
+   * - rpath
+     - dside_data, and the R beat outputs (r_id, r_data, r_resp, r_last)
+     - dside_wr, r_load
+   * - return, rpath
+     - read_stage1_last and _resp, read_stage2_last and _resp
+     - read_stage1_valid, read_stage2_valid
+   * - wpath
+     - port_a_data_en, dside_addr_delayed
+     - the macro write effects, and each delay stage's pending flag
+
+The table gives the result of each task in the run on the released patch.
+
+.. list-table:: Results of make lp-formal
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Task
+     - Modules
+     - Result
+   * - bqueue, exec, wblines, log, walk
+     - mctl_axi_bqueue, mctl_launch_exec, mctl_sched_wblines, mctl_scrub_log,
+       mctl_scrub_walk
+     - proved by induction
+   * - launch, scrub, regs
+     - mctl_launch, mctl_scrub, every mctl_regs_field in mctl_regs
+     - proved by induction
+   * - sched
+     - mctl_sched (QUEUE_DEPTH 8)
+     - proved by induction
+   * - return, wpath
+     - mctl_rpath_return, mctl_wpath
+     - proved by induction
+   * - sram1p16, sram1p48, sram2p16, sram2p32
+     - the four SRAM wrappers
+     - proved by induction
+   * - codeword
+     - mctl_rs_codeword, on one ungated clock
+     - proved by induction
+   * - rpath
+     - mctl_rpath with the return unit and both codewords
+     - bounded to depth 4, not closed
+
+The rpath task does not close. Its induction did not finish in ten minutes,
+and its base case stalls at step 5, where both decoders first take a word from
+registers that are no longer shared. It is therefore run to depth 4 alone,
+which covers at most two clk_core edges, and it is not counted as a proof.
+
+Three broken patches must fail (``make lp-formal-fails``), and each does with
+a counterexample:
+
+- the age matrix gate enabled one cycle late (tests/cases/lp_enable_late.patch)
+  fails the sched task in the age matrix,
+- the single-port SRAMs' read-data gate opened after a write instead of a read
+  (tests/cases/lp_formal_rdata_write.sed) fails the sram1p16 task,
+- the write path's delay gate closed before a tag access reaches its last
+  stage (tests/cases/lp_formal_delay_short.sed) fails the wpath task.
+
+The check does not cover the following:
+
+- Scan shift. The test enable of every gate is held at 0, because in shift the
+  netlist's scan multiplexers take every flop and the RTL has none.
+- The read path as a whole. The gating of e0_word, the decoder stages and the
+  line report is checked only to two clk_core edges.
+- The consumers of the qualified outputs. That mctl_sched and mctl_scrub read
+  the line report only with lres_valid, mctl_wpath reads dside_data only with
+  dside_wr and the R slice of mctl_axi loads the R beat only on r_load is read
+  from the unchanged RTL, not proved.
+- The environment of two tasks. The wpath task assumes that a decoder-side
+  data write comes three edges after its own tag access with no core reset
+  between, which the rpath task asserts only to its bound. The rpath task
+  assumes that the scheduler sends no tag of the fourth kind and no tag while
+  the tags are full, and that xing_rst_n is low whenever core_rst_n is, as
+  mctl drives it.
+- SRAM contents. A read returns any value, the same in both copies, which is
+  sound while both copies make the same accesses, and those are compared.
+- The queue depth. Tasks with QUEUE_DEPTH are run at the block's value of 8.
+- The top. mctl is unchanged by the patch, and so is every cut submodule that
+  has no task of its own. The make rule fails when the patch changes a file
+  that no task covers.
+- Timing. The gates' enable setup and the glitch-free behaviour of the latch
+  are left to static timing and the clock-gating checks.
+
+17.15 Caveats of the power figures
+----------------------------------
+
+Sign-off gives one power figure per macro and weights the Liberty energy per access by the duties
+of the enable pins as if they were independent. The return buffer's MEN and WEN (or REN) switch
+together, so the accesses are undercounted. Counted accesses times the Liberty energy give 3.84 mW
+over the whole run and 11.26 mW over the window, against sign-off's 0.85 and 6.95 mW. The split of
+each macro's figure by port and operation is an estimate, and so is the clock pin power of flops.
+The window figures rest on the bench's workload, in which the DQ inputs toggle while the bus is
+idle.
+
+17.16 Measured power of release 2.2
+-----------------------------------
+
+Release 2.2's layout was measured by the same power check as release 2.1, over the whole run
+(the level's sign-off run, run r33) and over the sustained-read window (``make lp-power-runs``),
+which the bench gives as the same 120,034 to 151,704 ns. The generated document Power of
+releases 2.1 and 2.2 holds every table of the breakdown for both releases. The main figures are
+listed below.
+
+.. list-table:: Power of releases 2.1 and 2.2 by kind (mW)
+   :header-rows: 1
+
+   * - Kind
+     - 2.1, whole run
+     - 2.2, whole run
+     - 2.1, sustained reads
+     - 2.2, sustained reads
+   * - Total
+     - 30.02
+     - 19.16
+     - 41.01
+     - 33.10
+   * - Clock network
+     - 10.12
+     - 6.36
+     - 10.63
+     - 8.01
+   * - clk_core tree above the gates
+     - 6.81
+     - 2.92
+     - 6.81
+     - 2.92
+   * - clk_core trees below the gates
+     - 0.19
+     - 0.72
+     - 0.45
+     - 2.00
+   * - Clock pins of flops (estimate)
+     - 13.94
+     - 7.00
+     - 14.48
+     - 9.29
+   * - Sequential, data side
+     - 3.85
+     - 3.71
+     - 6.25
+     - 6.17
+   * - Combinational
+     - 1.26
+     - 1.24
+     - 2.70
+     - 2.67
+   * - Macros
+     - 0.85
+     - 0.85
+     - 6.95
+     - 6.96
+
+By unit, the largest changes are in the scheduler (2.85 to 1.17 mW over the whole run, 3.07 to
+1.53 mW in the window), the scrubber (2.28 to 0.75 and 2.36 to 0.81 mW), the write path (1.25 to
+0.37 and 1.32 to 0.41 mW), the AXI front end (2.08 to 1.33 and 3.02 to 2.31 mW) and the shared
+clk_core branches at the top level (3.49 to 2.19 mW in both). The read path falls from 13.55 to
+10.22 mW over the whole run but only from 22.90 to 22.18 mW in the window, where its decoder
+stages and return unit are busy and its return buffer accesses (6.96 mW) are unchanged.
+
+The gain of each lever, measured by the power check, is listed below. The gates and the tree are
+the only levers with a measurable gain. The memory access change removes no access of the
+workload, which writes no partial line, and the power recovery was not applied (section 17.11).
+
+.. list-table:: Measured gain of each lever (mW)
+   :header-rows: 1
+
+   * - Lever
+     - Run
+     - Whole run
+     - Clock network, whole run
+     - Sustained reads
+     - Clock network, sustained reads
+   * - RTL power changes, on release 2.0's layout settings
+     - r31
+     - 30.02 to 20.05
+     - 10.12 to 7.19
+     - 41.01 to 33.97
+     - 10.63 to 8.83
+   * - Clock tree for power
+     - r31, r33
+     - 20.05 to 19.16
+     - 7.19 to 6.36
+     - 33.97 to 33.10
+     - 8.83 to 8.01
+   * - No write of an unchanged word
+     - r33
+     - none in the workload
+     - none
+     - none
+     - none
+   * - Power recovery by downsizing
+     - r28
+     - about 0.01, not applied
+     - none
+     - not measured
+     - not measured
+
+Against the limits, release 2.2 draws 19.16 mW with 6.36 mW of clock power over the whole run
+(at most 26.0 and 8.0 mW), and 19.3% less power and 24.6% less clock power than release 2.1 in
+the sustained-read window (the project's target is 10% and 15%; ``make lp-power-target``). The
+sequential reads stay at 97% at 6.25 ns (at least 96%).
