@@ -1122,3 +1122,283 @@ spare input is still tied low.
 five spare flops left, so a further metal-only change there has little room for registers. The
 ECO's flops are outside the scan chains, which costs the scan test the stuck-at faults of the
 dead-lane logic (46 flops and 153 gates); section 9 holds for every other cell.
+
+13 Release 2.2, power recovery at 160 MHz
+=========================================
+
+Release 2.2 has release 2.1's function, cycle for cycle at every port, on a new base-layer layout
+that draws about a third less power (specification, section 17). Its outline, notch, pins, pin
+order and supply pins are those of releases 1.1 to 2.1, and the pins of its LEF equal release
+2.0's, so it drops into their place in the chip top with no change there. Everything in sections
+11 and 12 holds for release 2.2 except the items below.
+
+13.1 Changes from release 2.1
+-----------------------------
+
+The items that change for the chip are listed below.
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - Function at the ports and registers
+     - as in section 12
+     - unchanged (the lockstep of every bench run with release 2.1 shows no difference)
+   * - Base layers, outline, pins, abstract
+     - release 2.0's
+     - new base layers; outline, pins and pin order unchanged; 605 LEF pins equal release 2.0's
+   * - Power at the workload, whole run (typical corner)
+     - 30.02 mW, clock network 10.12 mW
+     - 19.16 mW, clock network 6.36 mW (run r33)
+   * - Power in the sustained-read window
+     - 41.01 mW, clock network 10.63 mW
+     - 33.10 mW, clock network 8.01 mW
+   * - Clock insertion and skew, slow corner
+     - clk_core 1.277 and 0.313 ns, clk_mem 1.706 and 0.439 ns, rck 0.757 to 0.923 and 0.077 to
+       0.271 ns
+     - clk_core 1.254 and 0.349 ns, clk_mem 1.536 and 0.299 ns, rck 0.770 to 0.922 and 0.156 to
+       0.230 ns
+   * - Clock gates, clk_core registers behind a gate
+     - 206, 3,363 of 4,926
+     - 239, 4,502 of 4,944
+   * - Scan chains
+     - 6,797 scan flops on 8 chains; ECO 2's 46 spare flops off the chains
+     - 6,867 scan flops on 8 chains, ECO 2's registers among them; only the spare cells are off
+       the chains
+   * - Timing views
+     - written from the ECO layout
+     - written from the 2.2 layout; the SDC names the rck monitors' synchronisers by their RTL
+       registers
+   * - Model check of the timing views
+     - 72 rows in func and 84 in shift passed
+     - 71 of 72 in func and 83 of 84 in shift; axi_wdata[8] setup at the slow corner is 31.3 ps
+       pessimistic in the model, against the check's 30 ps (section 7.4)
+   * - Static IR drop
+     - 0.12%
+     - 0.11% (run r33)
+
+The chip's supply current falls with the power: about 16 mA on each rail at the workload, against
+25 mA in release 2.1. Note that the block's power now depends on its traffic far more than
+before, because most of its registers are clocked only while their unit works: the whole-run
+figure, of a run that is mostly the power-up wait, is 42% under the sustained-read figure, where
+release 2.1's was 27% under. A chip-level power budget must therefore take the sustained-read
+figure.
+
+13.2 Power by unit and kind
+---------------------------
+
+The block's power at the workload is listed below by kind and by unit, for releases 2.1 and 2.2,
+over the whole workload run and over the sustained-read window (run r33; the generated document
+Power of releases 2.1 and 2.2 gives every table). Macro power is sign-off's, which weights each
+access's energy by the duties of the enable pins, and the clock pins of flops are an estimate
+from the Liberty energy of the pin.
+
+.. list-table:: Power by kind (mW)
+   :header-rows: 1
+
+   * - Kind
+     - 2.1, whole run
+     - 2.2, whole run
+     - 2.1, sustained reads
+     - 2.2, sustained reads
+   * - Clock network
+     - 10.12
+     - 6.36
+     - 10.63
+     - 8.01
+   * - Clock pins of flops
+     - 13.94
+     - 7.00
+     - 14.48
+     - 9.29
+   * - Sequential, data side
+     - 3.85
+     - 3.71
+     - 6.25
+     - 6.17
+   * - Combinational
+     - 1.26
+     - 1.24
+     - 2.70
+     - 2.67
+   * - Macros
+     - 0.85
+     - 0.85
+     - 6.95
+     - 6.96
+   * - Leakage
+     - 0.01
+     - 0.01
+     - 0.01
+     - 0.01
+   * - Total
+     - 30.02
+     - 19.16
+     - 41.01
+     - 33.10
+
+.. list-table:: Power by unit (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 2.1, whole run
+     - 2.2, whole run
+     - 2.1, sustained reads
+     - 2.2, sustained reads
+   * - Read path (u_rpath)
+     - 13.55
+     - 10.22
+     - 22.90
+     - 22.18
+   * - Launcher (u_launch)
+     - 3.28
+     - 2.75
+     - 3.51
+     - 3.27
+   * - Scheduler (u_sched)
+     - 2.85
+     - 1.17
+     - 3.07
+     - 1.53
+   * - Scrubber (u_scrub)
+     - 2.28
+     - 0.75
+     - 2.36
+     - 0.81
+   * - AXI front end (u_axi)
+     - 2.08
+     - 1.33
+     - 3.02
+     - 2.31
+   * - Write path (u_wpath)
+     - 1.25
+     - 0.37
+     - 1.32
+     - 0.41
+   * - Register port (u_regs)
+     - 0.56
+     - 0.26
+     - 0.57
+     - 0.27
+   * - Reset synchronisers
+     - 0.12
+     - 0.12
+     - 0.12
+     - 0.12
+   * - Spare cells (ECO 2's logic in 2.1)
+     - 0.55
+     - 0.00
+     - 0.64
+     - 0.00
+   * - Shared clock branches
+     - 3.49
+     - 2.19
+     - 3.50
+     - 2.20
+
+13.3 Coarse clock gates
+-----------------------
+
+Release 2.2 adds 26 coarse clock gates ahead of the existing bank gates. Each is an
+``mctl_clock_gate`` whose test enable is scan_en, so every gate passes in scan shift, and each
+enable is high in every cycle at whose end a register behind it would load a new value, so no
+gate adds a cycle of latency. The gates are listed below with their enables. Wake-up "same edge"
+means that the register loads at the first edge after the enable rises, as in release 2.1.
+
+.. list-table:: Coarse clock gates of release 2.2
+   :header-rows: 1
+   :widths: 34 10 36 20
+
+   * - Gate
+     - Clock
+     - Enable
+     - Wake-up
+   * - u_rpath.u_e0_gate
+     - clk_core
+     - a beat popped from the capture FIFOs
+     - same edge
+   * - u_rpath.u_e1_gate, u_e2_gate, u_e3_gate
+     - clk_core
+     - the previous stage's valid, or the decoder wake count after a reset (E3 also on a change
+       of a dead-lane flag)
+     - one stage after the previous
+   * - u_rpath.u_report_gate
+     - clk_core
+     - a line done
+     - same edge
+   * - u_rpath.u_return.u_generator_gate
+     - clk_core
+     - a line held, a buffer read, a beat arriving or an AR pushed
+     - same edge
+   * - u_rpath.u_return.u_rbuf_lo and u_rbuf_hi read data, u_scrub.u_event_log and u_ce_table
+       read data, u_wpath.u_wbuf_tag A-port read data
+     - clk_core
+     - a read at the previous edge, or the first edge after reset
+     - the edge after the read
+   * - u_sched.u_age_gate, u_depend_gate, u_state_gate, u_wif_gate
+     - clk_core
+     - an allocation, a blocked entry, an entry event or an entry ready to issue, a write append
+     - same edge
+   * - u_sched.u_wblines.u_line_gate
+     - clk_core
+     - an allocation, a B sent, a burst driven or a write-back cancelled
+     - same edge
+   * - u_scrub.u_walk.u_walk_gate, u_scrub.u_log.u_log_gate
+     - clk_core
+     - a refresh tick, a request, a table scan or a retire; a log pop, prefetch or entry
+     - same edge
+   * - u_axi.u_bqueue.u_line_gate
+     - clk_core
+     - a write result, or a ready head
+     - same edge
+   * - u_wpath.u_done_gate, u_delay_gate
+     - clk_core
+     - the last W beat, clearing, a done report; a tag access in its pipeline
+     - same edge
+   * - u_wpath.u_wbuf_lo, u_wbuf_hi and u_wbuf_tag B-port read data
+     - clk_mem
+     - a read at the previous edge, or the first edge after rst_mem_n
+     - the edge after the read
+   * - u_launch.u_exec.u_timer_gate, u_row_gate
+     - clk_mem
+     - a bank or command counter running, an operation held; a command issued
+     - same edge
+
+The AXI and AHB readies, the CE table and log clearing, the capture FIFOs, the rck monitors and
+every register that another domain's reset changes stay on ungated clocks. For the chip this
+means that the block's clock load on clk_core changes from cycle to cycle with its traffic; the
+clock pin's capacitance and the insertion delay do not.
+
+13.4 Spare cells
+----------------
+
+Release 2.2 carries the spare cells of release 2.0 again, all of them unused: 75 clusters of the
+mix of section 11.3 (975 cells), with every input tied and every output open, outside the scan
+chains. They are listed below by region. Each cluster has free loads on a clk_core leaf with no
+clock gate above it within 120 um of its flop, so that a later metal-only change can clock a
+spare flop from a running clock. To give every cluster that room, 36 clusters stand beside
+ungated clk_core registers rather than on release 2.0's even grid, up to 291 um from it.
+
+.. list-table:: Spare cells of release 2.2 by region
+   :header-rows: 1
+   :widths: 22 22 12 44
+
+   * - Region
+     - Name prefix
+     - Clusters
+     - Free loads on ungated clk_core leaves within 120 um, per cluster
+   * - South arm
+     - ``spare_south_``
+     - 32
+     - 1 to 15, median 7
+   * - Corridor
+     - ``spare_corridor_``
+     - 24
+     - 3 to 14, median 7
+   * - Narrow arm
+     - ``spare_arm_``
+     - 19
+     - 1 to 12, median 4
