@@ -219,6 +219,123 @@ the kit's deck.
      - 0
      - 724,220
      - ``r21_eco2_release.rst``
+   * - r22
+     - release 2.1, one clean make signoff of all four levels at the tag, SIGNOFF PASS
+     - +0.192
+     - 0
+     - +0.047
+     - 
+     - 0
+     - 724,220
+     - ``r22_v21_signoff.rst``
+   * - r23
+     - release 2.1, sign-off's power check over the sustained-read window
+     - +0.192
+     - 0
+     - +0.047
+     - 
+     - 0
+     - 724,220
+     - ``r23_power_baseline.rst``
+   * - r24
+     - release 2.2, flow brought up on 2.1's RTL and on the first power patch
+     - +0.139
+     - 0
+     - +0.072
+     - 
+     - 0
+     - 
+     - ``r24_lp_bringup.rst``
+   * - r25
+     - release 2.2, clock tree slew aim and clock layers
+     - +0.181
+     - 0
+     - +0.048
+     - 1
+     - 0
+     - 
+     - ``r25_lp_clock_slew.rst``
+   * - r26
+     - release 2.2, clock room at the spare clusters
+     - +0.124
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 
+     - ``r26_lp_spare_room.rst``
+   * - r27
+     - release 2.2, macro clock lead and hold margin, sign-off slack
+     - +0.352 (s)
+     - 0
+     - +0.087 (s)
+     - 1
+     - 0
+     - 
+     - ``r27_lp_macro_lead.rst``
+   * - r28
+     - release 2.2, power recovery by downsizing, on the tree database (estimate)
+     - +0.394
+     - 0
+     - +0.20
+     - 
+     - 
+     - 
+     - ``r28_lp_power_recovery.rst``
+   * - r29
+     - release 2.2, clock gates at their loads and looser skew
+     - +0.369
+     - 0
+     - +0.054
+     - 
+     - 0
+     - 
+     - ``r29_lp_gates_and_skew.rst``
+   * - r30
+     - release 2.2, sign-off power of layout H in both windows
+     - +0.352 (s)
+     - 0
+     - +0.087 (s)
+     - 1
+     - 0
+     - 
+     - ``r30_lp_power_h.rst``
+   * - r31
+     - release 2.2, the clock tree's share of the saving (release 2.0's settings)
+     - +0.094
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - ``r31_lp_tree_share.rst``
+   * - r32
+     - release 2.2, layout for sign-off
+     - +0.352 (s)
+     - 0
+     - +0.080 (s)
+     - 1
+     - 0
+     - 731,604
+     - ``r32_lp_final.rst``
+   * - r33
+     - release 2.2, sign-off PASS, own checks, power in both windows, hand-off views
+     - +0.352
+     - 0
+     - +0.080
+     - 1
+     - 0
+     - 731,604
+     - ``r33_lp_signoff.rst``
+   * - r34
+     - release 2.2 from clean clones, release bars, extra DRC rules, CI
+     - +0.352
+     - 0
+     - +0.080
+     - 1
+     - 0
+     - 731,604
+     - ``r34_lp_release.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
@@ -236,6 +353,12 @@ of release 2.0's routed layout from its spare cells: r19 maps and routes the cha
 sign-off's on its final attempt, in r20's first run), r20 keeps every tie cell on a load and signs
 the layout off, and r21 releases it from clean clones; the picture of its layout is
 ``route_r20.png``. The ECO runs route only the touched nets, so they have no overflow figure of
-their own. ``signoff.csv`` holds the figures of r10's sign-off run under ``mctl``, of r13's under
-``mctl_eco1``, of r17's under ``mctl_160`` and of r20's under ``mctl_160_eco2``, against which the
-record check holds later runs of each level.
+their own. Run r22 is release 2.1's one clean ``make signoff`` at its tag, and r23
+measures release 2.1's power over the sustained-read window. Runs r24 to r34 are release 2.2, a
+new base-layer layout of release 2.1's function with power changes: r24 to r31 try one lever of
+the layout each (their WNS and hold are the flow's extraction, or sign-off's slack group where
+marked (s); r28 is a placement estimate on the tree database), r32 is the layout handed to
+sign-off, r33 signs it off and r34 releases it from clean clones; the picture of its layout is
+``route_r33.png``. ``signoff.csv`` holds the figures of r10's sign-off run under ``mctl``, of r13's under
+``mctl_eco1``, of r17's under ``mctl_160``, of r20's under ``mctl_160_eco2`` and of r33's under
+``mctl_160_lp``, against which the record check holds later runs of each level.
