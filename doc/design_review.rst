@@ -487,8 +487,8 @@ level's bench (``build/lp160/design.json``) on releases 2.1 and 2.2 side by side
        on clock nets with no gate above them at any time (section 17.7).
      - The clock-tree check of ``make lp-checks`` holds each of ECO 2's 46 registers to an
        ungated path from its own root (46 of 46), and fails with a monitor synchroniser moved to
-       a gated leaf (``make lp-checks-fails``). The lockstep's workload run wakes the read path
-       from idle 205 times with no difference.
+       a gated leaf (``make lp-checks-fails``). The lockstep's workload run leaves 205 idle
+       stretches for traffic again with no difference at the ports.
    * - X2
      - After rst_core_n mid-traffic, the AXI slices' ready_q is set on the first edges after the
        release; a gate enabled from the channel's valid and busy state never passes that edge, so
