@@ -3140,6 +3140,11 @@ Every coarse gate is an ``mctl_clock_gate`` with its test enable on clock_gate_t
 passes in scan shift and shift timing is that of release 2.1. Capture cycles use the functional
 enables. ECO 2's registers are now ordinary flops of the RTL, which scan replacement and stitching
 take onto the chains like any other, so the scan exception is back to the spare cells alone.
+The scan coverage that release 2.1 gave up (section 16.8), the stuck-at faults of ECO 2's 46
+registers and of the logic between them (153 gates in release 2.1's ECO netlist), is regained:
+the layout's 8 chains hold 6,867 scan flops, ECO 2's 46 registers among them, and only the 975
+spare cells stay off the chains (scan shift check of run r33), against 6,797 scan flops in
+release 2.1.
 
 17.9 Idle bounds
 ----------------
