@@ -48,6 +48,9 @@ Clean clones ran the README's commands with an empty ``build/``, as listed below
    * - ``.ci/run`` on commit 03c2c57, empty HOME
      - 39 of 39 steps passed; beside the end of section 2's ``make signoff`` and the release run
      - 11 min 30 s
+   * - ``.ci/run`` on commit e721c26, empty HOME
+     - 39 of 39 steps passed, on an otherwise idle machine; the draw of mutants took 392 s
+     - 10 min 34 s
    * - ``make -k -j5 signoff THREADS=3`` on commit 635ed49, own HOME
      - SIGNOFF PASS at all five levels (29, 30, 30, 30 and 30 checks passed), every own check of
        each layout, release 2.2's lockstep (12 of 12 runs, activity check passed) and the
