@@ -110,3 +110,43 @@ lp-formal-fails:
 	done
 	$(foreach edit,$(LP_FORMAL_BAD_EDITS),$(call lp_formal_edit,$(firstword $(subst :, ,$(edit))),$(lastword $(subst :, ,$(edit)))))
 	@echo "lp-formal-fails: the proof fails on every broken patch as it should"
+
+# ------------------------------------------------------------------------------
+# The line report's entry is used only with its valid
+# ------------------------------------------------------------------------------
+
+# Release 2.2 loads the line report only with lres_valid, so a report
+# register without its reset holds a stale value until the first line (the
+# survivor of run r33's mutant draw, u_rpath.lres_entry never reset). The
+# scheduler is its only reader; the task proves it equal to release 2.1's
+# with the entry free whenever lres_valid is low, and must fail with the
+# entry always free.
+LP_FORMAL_ENTRY       = $(LP_BUILD)/formal_entry
+LP_FORMAL_ENTRY_EDIT  = $(LP_FORMAL_DIR)/lres_entry_free.sed
+LP_FORMAL_ENTRY_BAD   = $(LP_ROOT)/tests/cases/lp_formal_entry_always_free.sed
+
+# $(1) folder, $(2) edit of the patched scheduler
+define lp_formal_entry_run
+	rm -rf $(1)
+	$(call lp_formal_sources,$(1),$(LP_PATCH))
+	sed -f $(2) $(1)/gate/mctl_sched.sv > $(1)/gate/mctl_sched.sv.new
+	@test $$(grep -c 'lres_entry_used' $(1)/gate/mctl_sched.sv.new) -eq 7 || \
+	  { echo "$@: $(notdir $(2)) did not apply to mctl_sched.sv"; exit 1; }
+	mv $(1)/gate/mctl_sched.sv.new $(1)/gate/mctl_sched.sv
+	cd $(1) && $(SBY) -f $(LP_FORMAL_JOB).sby sched_entry > sby.log 2>&1 || true
+	cd $(1) && { python3 lp_results.py $(LP_FORMAL_JOB) sched_entry > results.txt || true; } && cat results.txt
+endef
+
+.PHONY: lp-formal-entry lp-formal-entry-fails
+
+lp-formal-entry:
+	$(call lp_formal_entry_run,$(LP_FORMAL_ENTRY),$(LP_FORMAL_ENTRY_EDIT))
+	@cd $(LP_FORMAL_ENTRY) && python3 lp_results.py $(LP_FORMAL_JOB) sched_entry > /dev/null || \
+	  { echo "lp-formal-entry: the proof failed"; exit 1; }
+	@echo "lp-formal-entry: the scheduler uses the line report's entry only with lres_valid"
+
+lp-formal-entry-fails:
+	$(call lp_formal_entry_run,$(LP_FORMAL_ENTRY)_fails,$(LP_FORMAL_ENTRY_BAD))
+	@cd $(LP_FORMAL_ENTRY)_fails/$(LP_FORMAL_JOB)_sched_entry && test -f FAIL && test -f engine_0/trace.vcd || \
+	  { echo "lp-formal-entry-fails: the task ended without a counterexample on $(notdir $(LP_FORMAL_ENTRY_BAD))"; exit 1; }
+	@echo "lp-formal-entry-fails: the entry always free fails the task as it should"

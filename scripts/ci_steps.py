@@ -67,6 +67,8 @@ STEPS = [
     ("lp-lockstep-fails",          "lp-lockstep-fails", 3, ["lp-lockstep"], []),
     ("lp-formal",                  "lp-formal", 3, [], []),
     ("lp-formal-fails",            "lp-formal-fails", 3, ["lp-formal"], []),
+    ("lp-formal-entry",            "lp-formal-entry", 1, ["lp-formal-fails"], []),
+    ("lp-formal-entry-fails",      "lp-formal-entry-fails", 1, ["lp-formal-entry"], []),
     ("lp-check-floorplan",         "lp-check-floorplan", 4, ["eco2-gds"], ["eco2-gds"]),
     ("lp-equivalence-placed",      "lp-equivalence-placed", 4, ["lp-check-floorplan"], ["lp-place"]),
     ("lp-signoff-early",           "lp-signoff-early", 3, ["lp-check-floorplan"], ["lp-place"]),

@@ -11,6 +11,7 @@ codeword
 rpath
 return
 sched
+sched_entry
 wblines
 scrub
 log
@@ -48,6 +49,7 @@ codeword: tcl lp_miter.tcl codeword
 rpath:    tcl lp_miter.tcl rpath
 return:   tcl lp_miter.tcl return
 sched:    tcl lp_miter.tcl sched
+sched_entry: tcl lp_miter.tcl sched_entry
 wblines:  tcl lp_miter.tcl wblines
 scrub:    tcl lp_miter.tcl scrub
 log:      tcl lp_miter.tcl log

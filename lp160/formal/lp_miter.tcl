@@ -70,6 +70,16 @@ switch $task {
     set top  mctl_rpath_return
     set held {read_stage1_last read_stage1_resp read_stage2_last read_stage2_resp}
   }
+  sched_entry {
+    # The patched copy's line report entry is a free input while lres_valid
+    # is low (lres_entry_free.sed), so the task proves that the scheduler
+    # never uses the entry without its valid. The write-buffer lines are
+    # elaborated, because their cancel line is read only with its valid.
+    set top        mctl_sched
+    set cut        {mctl_sync}
+    set parameters {-G QUEUE_DEPTH=8}
+    set gate_free  {lres_entry_free}
+  }
   sched {
     set top        mctl_sched
     set cut        {mctl_sched_wblines mctl_sync}
