@@ -3595,10 +3595,14 @@ The check does not cover the following:
   netlist's scan multiplexers take every flop and the RTL has none.
 - The read path as a whole. The gating of e0_word, the decoder stages and the
   line report is checked only to two clk_core edges.
-- The consumers of the qualified outputs. That mctl_sched and mctl_scrub read
-  the line report only with lres_valid, mctl_wpath reads dside_data only with
-  dside_wr and the R slice of mctl_axi loads the R beat only on r_load is read
-  from the unchanged RTL, not proved.
+- The consumers of the qualified outputs. That mctl_scrub reads the line
+  report only with lres_valid, mctl_wpath reads dside_data only with dside_wr
+  and the R slice of mctl_axi loads the R beat only on r_load is read from the
+  unchanged RTL, not proved. For the scheduler's use of the line report's entry
+  a task of its own gives the proof: ``make lp-formal-entry`` proves
+  mctl_sched of release 2.2, with lres_entry a free input whenever lres_valid
+  is low, equal to release 2.1's by induction, and fails with the entry always
+  free (``make lp-formal-entry-fails``).
 - The environment of two tasks. The wpath task assumes that a decoder-side
   data write comes three edges after its own tag access with no core reset
   between, which the rpath task asserts only to its bound. The rpath task

@@ -90,9 +90,12 @@ are release 1.0's survivors 9 and 15 (runs/r10_signoff.rst), and a new one, muta
 ``u_rpath.lres_entry`` never reset. In release 2.2 the line report loads only with lres_valid
 behind its coarse gate, and every reader of it takes it only with lres_valid, which is reset, so
 a line report that holds an unknown value or the value from before a core reset until the first
-line is never used. No bench run can see it at the ports. A proof of this would need the formal
-comparison's read-path task, which does not close (specification, section 17.14), so the mutant
-stays listed without a proof.
+line is never used, and no bench run can see it at the ports. The better test is a proof of that
+reading, ``make lp-formal-entry``: the scheduler, the line report's only reader, proved by
+induction equal to release 2.1's with the entry a free input whenever lres_valid is low (26 s).
+In the read path, lres_valid is set only at an edge at which the gated report registers load, so
+the mutant's entry equals the released one whenever it is valid. With the entry always free the
+task fails with a counterexample (``make lp-formal-entry-fails``).
 
 The static IR drop is 0.11% (VSS) and 0.09% (VDD). DRC (590 rules of the main deck), LVS, the
 router's rules, opens, shorts and antennas found nothing. The rtl check proved 6,853 of 6,860
