@@ -51,13 +51,19 @@ Clean clones ran the README's commands with an empty ``build/``, as listed below
    * - ``.ci/run`` on commit e721c26, empty HOME
      - 39 of 39 steps passed, on an otherwise idle machine; the draw of mutants took 392 s
      - 10 min 34 s
+   * - ``.ci/run`` on commit 8cf9369, empty HOME
+     - 41 of 41 steps passed, with the proof of the line report's entry and its failing case, on an
+       otherwise idle machine
+     - 9 min 34 s
    * - ``make -k -j5 signoff THREADS=3`` on commit 635ed49, own HOME
      - SIGNOFF PASS at all five levels (29, 30, 30, 30 and 30 checks passed), every own check of
        each layout, release 2.2's lockstep (12 of 12 runs, activity check passed) and the
        sustained-read target (power 19.3% and clock power 24.6% under release 2.1)
      - 68 min
 
-Between 635ed49 and the tag the commits change documents and records only. The first try of the
+Between 635ed49 and the tag the commits change documents and records, and add the proof of the
+line report's entry (``make lp-formal-entry``) with its failing case and their two CI steps,
+which ``make signoff`` does not run. The first try of the
 clean ``make signoff`` ran on commit 0e3a6b7 and was stopped after four minutes, because that
 commit lacked release 2.2's row in runs/signoff.csv, which the level's record check needs. An
 earlier CI try on commit e9e241d failed one step: two steps evaluated release 1.0's layout stamps
