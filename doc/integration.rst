@@ -804,7 +804,9 @@ the fail flag and the devices that matched, so a dead device shows at once.
 After rst_core_n software repeats steps 3 to 6 with COLD clear, which runs a warm initialization
 and calibration, and leaves FILL clear unless the data is to be discarded. After rst_mem_n or
 hresetn alone software does nothing, because the block recovers by itself and the configuration
-is kept. Clearing ENABLE is allowed only while no AXI request is outstanding, and setting it again
+is kept. The one exception is a memory reset during a start-up with FILL: when STATUS.FILL_DONE
+reads 0 once READY returns, software asserts rst_core_n and repeats the start-up with FILL, because
+the patrol retires the regions of lines that were never filled. Clearing ENABLE is allowed only while no AXI request is outstanding, and setting it again
 runs a warm initialization without calibration or fill.
 
 9 Scan and test

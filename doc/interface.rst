@@ -448,7 +448,9 @@ and its ready falls once its stage is full.
      - an R-order slot
 
 A write-buffer line is held until its burst has been driven to the SDRAM and its B has been taken
-by the master. A master that holds bready low therefore stops AW acceptance after 32 writes. An
+by the master. A master that holds bready low therefore stops AW acceptance after 32 writes. With
+illegal bursts, which need no write-buffer line, it gets 39 AW handshakes (36 in the B queue, one
+in the B output register and two in the stage). An
 R-order slot is held until the last R transfer of its burst has been taken, and a master that holds
 rready low stops AR acceptance after 32 reads. When AW and AR both wait, they are accepted in turn.
 
@@ -572,7 +574,7 @@ the master did not touch and all zeros otherwise. A partial line thus rewrites w
 hold a written byte and masks the rest. The beats hold the encoded words of section 8 of the
 specification, with the error injection of INJECT applied when armed.
 
-For a READ, laneN_dqm is low from the READ cycle until CL + 8 cycles after it. The block expects
+For a READ, laneN_dqm is low from the READ cycle through cycle READ + CL + 7. The block expects
 beat 0 CL cycles after the READ at the devices, and it finds the lane's return delay by
 calibration. The time from the device's CL edge to the rckN edge that captures beat 0, taken at
 the pins, may be up to 27.5 ns for CL 3 and up to 37.5 ns for CL 2 at every rck phase (derived). Outside a write
@@ -582,8 +584,11 @@ laneN_dq_oe is low, and outside a read window DQM is high.
 ----------------------------------------------------
 
 Setting CTRL.ENABLE starts the sequence below, and the end of a memory reset starts it again while
-ENABLE is set. The launcher issues AUTO REFRESH every TIMING2[31:16] cycles during calibration and
-fill.
+ENABLE is set. The launcher issues AUTO REFRESH every TIMING2[31:16] + 1 cycles during calibration
+and fill (781 cycles, 7.81 us, by default). A memory reset before step 2 of the first enable after
+a core reset has finished repeats the sequence whole, the power-up wait of a cold start included.
+A memory reset in calibration or fill restarts warm, calibrates again if calibration had not
+finished, and runs no fill, so STATUS.FILL_DONE stays 0 until the next core reset.
 
 1. sd_cke rises. A cold start (CTRL.COLD in the first enable after a core reset) then waits
    TIMING2[15:0] cycles (default 10,000, 100 us). Any other start waits 256 cycles.
@@ -822,7 +827,8 @@ synchroniser.
      - release 2.1: bit 7 + N is set when lane N's return clock stopped or the lane stopped
        delivering beats (section 8); read-only, 0 after rst_core_n, cleared only by rst_core_n
 
-The fields of the timing registers are listed below. A field of 0 acts as 1.
+The fields of the timing registers are listed below. A field of 0 acts as 1, except in the two
+refresh intervals, whose rows give their rule.
 
 .. list-table:: TIMING0 (0x00C), TIMING1 (0x010), TIMING2 (0x014)
    :header-rows: 1
@@ -868,7 +874,11 @@ The fields of the timing registers are listed below. A field of 0 acts as 1.
      - tREFI
      - 1040
      - refresh interval in RUN, in clk_core cycles. The default is 7.8 us at 133 MHz and 6.5 us
-       at 160 MHz (release 2.0). Software sets 1248 for 7.8 us at 160 MHz.
+       at 160 MHz (release 2.0). Software sets 1248 for 7.8 us at 160 MHz. The interval must hold
+       one REFRESH, (tRP + tRFC) clk_mem cycles, so the smallest legal value is 12 at 133 MHz and
+       15 at 160 MHz with the default tRP and tRFC. Smaller values are outside the specification:
+       refresh then takes the SDRAM from AXI, and with 0 AXI stops until a larger value is
+       written.
    * - TIMING2 [15:0]
      - power-up wait
      - 10000
@@ -876,7 +886,8 @@ The fields of the timing registers are listed below. A field of 0 acts as 1.
    * - TIMING2 [31:16]
      - tREFI
      - 780
-     - refresh interval during calibration and fill (7.8 us)
+     - refresh interval during calibration and fill, the field plus one (781 cycles, 7.81 us). A
+       field of 0 gives an interval of one cycle.
 
 The fields of SCHED, SCRUB, FILL_LINES and INJECT are listed below.
 
@@ -988,7 +999,7 @@ The fields of CE_DATA and CAL_RESULT are listed below.
      - Meaning
    * - CE_DATA [9:0]
      - count
-     - corrected symbols of the region, saturating at 1023
+     - corrected symbols of the region's CE lines, saturating at 1023
    * - CE_DATA [10]
      - hot
      - the region is hot
@@ -1119,7 +1130,10 @@ Software starts the block as listed below.
 After rst_core_n, software writes the registers again and sets ENABLE without COLD, which runs a
 warm initialization and calibration. FILL is left clear unless the data is to be discarded. After
 rst_mem_n alone, software does nothing. The block runs FLUSH, a warm initialization and the replay
-by itself, and READY returns.
+by itself, and READY returns. The one exception is a start-up with FILL that the memory reset cut
+short: when STATUS.FILL_DONE reads 0 once READY returns, software asserts rst_core_n and runs the
+start-up again with FILL, because the patrol retires the regions of lines that were never
+filled.
 
 6 Resets in mid-traffic
 =======================
@@ -1149,7 +1163,8 @@ ports of its domain go to their reset values at once.
      - Normal.
      - At once sd_cke low, DESELECT, dq_oe low, DQM high, dq_o 0, sd_ba and sd_a 0. The forwarded
        clocks keep running.
-     - Warm initialization, replay of unreported writes, then READY. No calibration, no fill.
+     - Warm initialization, replay of unreported writes, then READY. Calibration and fill as
+       section 3.3 gives for a memory reset.
    * - hresetn
      - Normal.
      - readyout low, resp OKAY, rdata 0, irq low.
@@ -1168,14 +1183,17 @@ only if ENABLE is set again within about 59 us of the reset's start, because no 
 meanwhile.
 
 rst_mem_n. A request handshaken at the first two clk_core edges after rst_mem_n falls is held and
-served after recovery. Every outstanding AR, issued or not, gets SLVERR with zero data on every
+served after recovery. An AR handshaken before the fall that is still in the two-deep stage, not
+yet in the queue, is served after recovery with its data. Every other outstanding AR, issued or
+not, gets SLVERR with zero data on every
 transfer not yet sent, in R order, except the up to two transfers that were already fetched from
 the return buffer, which keep their data and OKAY. Every write that got B OKAY, or gets it during
 the recovery, is in the SDRAM afterwards, provided the reset lasts less than about 59 us. A burst
 cut by the reset is written again whole. Partial writes waiting for their old line read it again
 after recovery. An AXI valid held from the first cycle after release is taken when STATUS.READY
-returns. A memory reset during calibration repeats calibration. A memory reset during fill ends the
-fill, and FILL_DONE stays 0.
+returns. A memory reset before the first initialization after a core reset has finished repeats
+it with calibration and the fill, a memory reset during calibration repeats calibration, and a
+memory reset during fill ends the fill, so FILL_DONE stays 0 (section 3.3).
 
 hresetn. A register access in flight either completed in clk_core or never started. ahb_readyout
 stays low at the first two rising hclk edges after hresetn rises, so an address phase driven there

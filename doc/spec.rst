@@ -536,8 +536,13 @@ normally run.
 The launcher keeps three flags that only rst_core_n clears, which record that the first
 initialization, the calibration and the fill are done. A cold start (power-up wait) and a fill
 run only in the first initialization after a core reset, and only when CTRL.COLD or CTRL.FILL asks
-for them. In CAL and FILL the launcher issues its own AUTO REFRESH every TIMING2[31:16] clk_mem
-cycles. In RUN refresh comes only as REFRESH operations from the scheduler.
+for them. A memory reset before that initialization has finished repeats it whole, the power-up
+wait of a cold start included, and calibration and the fill follow. A memory reset after it, in
+CAL or FILL, restarts warm, calibrates again if calibration had not finished, and runs no fill,
+so FILL_DONE stays 0 until the next core reset. In CAL and FILL the launcher issues its own AUTO
+REFRESH every TIMING2[31:16] + 1 clk_mem cycles (781 cycles, 7.81 us, by default), because its
+timer counts the field down to 0 inclusive. A field of 0 gives an interval of one cycle. In RUN
+refresh comes only as REFRESH operations from the scheduler.
 
 Each READ or WRITE becomes a PRECHARGE if another row of its bank is open, an ACTIVE if the bank is
 closed, and then the column command. Rows stay open after an access (open page). A REFRESH is a
@@ -588,7 +593,7 @@ A WRITE is committed three cycles before its command, when its column and turnar
 allow. The launcher then reads port B one beat per cycle, and the encoded beat is registered into
 the DQ output registers two cycles later. Beat 0 leaves with the WRITE command and beats 1 to 7
 follow in the next seven cycles. The output enables are high for exactly those eight cycles. DQM
-carries the beat's mask during a write. It is low from a READ command until CL + 8 cycles after it,
+carries the beat's mask during a write. It is low from a READ command through cycle READ + CL + 7,
 and high otherwise, because the read DQM latency is two cycles. A burst counts as driven one cycle
 after its last beat has left, and the count crosses to the scheduler as a 6-bit Gray code. Only
 WRITE operations from the FIFO count, never calibration or fill writes.
@@ -811,14 +816,18 @@ An RMW or scrub result is reported only after its last write into the write buff
 
 The patrol walk visits lines 0 to 22'h3FFFFE in order and wraps. One line becomes due every
 SCRUB.PATROL_DIV refresh intervals (0 acts as 1), at the refresh tick that ends the period. A due
-line takes the next free queue slot ahead of AR, and load cannot starve it. It stays due until the
+line takes the next free queue slot ahead of AR, and load cannot starve it while the master takes
+its write responses. A scrub is accepted only with a free write-buffer line, and a master that
+holds bready low keeps all 32, so no patrol or hotspot line is accepted until it takes them. A
+due line stays due until the
 scheduler accepts it, in any cycle, a refresh tick included. A line accepted on the tick that
 makes the next line due settles the earlier line, and the next line is due at once. At most one
 line is due at a time. Each period runs from the cycle after one period-ending tick up to and
 including the next, and accepts at most one patrol line. A write to PATROL_DIV acts at the next
 tick, and a period whose count has already reached the new value ends there. The walk reads the CE
-table once per region and skips a retired region whole. Patrol starts only while the controller
-runs (STATUS.READY).
+table once per region and skips a retired region whole. A region that retires while the walk is
+in it is left at once, and the walk goes on at the first line of the next region that is not
+retired. Patrol starts only while the controller runs (STATUS.READY).
 
 The hotspot walk gives hot regions extra visits. Hot regions take turns line by line, one line of a
 region and then the next hot region in table order at the same offset. The offset moves on when the
@@ -852,8 +861,9 @@ The budget counts hotspot lines by windows of refresh ticks:
   budget is kept.
 
 Line results enter a two-entry queue. The bookkeeping takes one line at a time. A CE or UE line
-reads the region's table entry, adds the line's corrected-symbol count, sets the hot or retired
-bit, and writes the entry back. This takes six clk_core cycles, or four when the previous line was
+reads the region's table entry and writes it back. A CE line adds its corrected-symbol count,
+records its device and sets the hot bit at the threshold. A UE line sets the retired bit and leaves
+the count and the device as they were. This takes six clk_core cycles, or four when the previous line was
 in the same region and its entry is taken from a bypass register. A DE line is only logged. The
 table entry holds a 10-bit saturating CE count, a hot bit, a retired bit and the device of the
 last CE. The retired state is kept only in this bit, which the walks read once per region. The
@@ -1038,8 +1048,9 @@ accepts a transfer.
    * - rst_mem_n
      - The launcher, output registers and lanes are cleared. The outputs go idle at once (CKE
        low, cs_n high, dq_oe low, DQM high). The core keeps every write that got B until its burst
-       is reported driven, answers every outstanding AXI read in R order with SLVERR for the beats
-       not yet sent, sends merge and scrub READs again later, and holds AXI ready low. After
+       is reported driven, answers every outstanding AXI read in the queue in R order with SLVERR
+       for the beats not yet sent, serves an AR still in the two-deep stage after recovery with its
+       data, sends merge and scrub READs again later, and holds AXI ready low. After
        release the launcher runs FLUSH and a warm initialization, the scheduler replays the
        unreported writes in their original order, and AXI is accepted again. The calibration
        results and the clk_core registers are kept.
@@ -1052,8 +1063,9 @@ picker issues nothing new until the replay has been pushed.
 
 No refresh is issued while rst_core_n or rst_mem_n is asserted, nor while the launcher idles, so
 the data is kept only if the time without refresh stays under eight refresh intervals (section
-12.10). A memory reset during FILL ends the fill. FILL_DONE then stays 0 and the fill is not
-resumed until the next core reset.
+12.10). A memory reset before the first initialization after a core reset has finished repeats
+that initialization, and calibration and the fill follow. A memory reset during CAL or FILL ends the
+fill. FILL_DONE then stays 0 and the fill is not resumed until the next core reset (section 3.4).
 
 A warm initialization waits 256 clk_mem cycles with CKE high, then issues PRECHARGE ALL, eight AUTO
 REFRESH and LOAD MODE REGISTER, without the power-up wait.
@@ -1132,8 +1144,10 @@ walks. AXI requests to it are still served.
 -----------------------------------------
 
 Patrol scrubbing visits every line outside retired regions at one line every PATROL_DIV refresh
-intervals, by default one line per 7.8 us. Load cannot lower the rate, because a due line takes the
-next free queue slot ahead of AR and is accepted long before its period ends. A line still waiting
+intervals, by default one line per 7.8 us. Load cannot lower the rate while the master takes its
+write responses, because a due line takes the next free queue slot ahead of AR and is accepted
+long before its period ends. A master that holds bready low holds every write-buffer line, and no
+scrub is accepted until it takes its responses (section 3.7). A line still waiting
 when the next period ends is merged with the next one. A whole pass of 4,194,303 lines
 then takes about 32.7 s (derived). A region becomes hot when its CE count reaches HOT_THRESHOLD
 (16 by default). Its hot bit then stays set until a core reset, and IRQ_STATUS.HOTSPOT is raised
@@ -1687,8 +1701,9 @@ and prints it as ``FIGURE seq_read_pct``, with patrol on and, in one phase, a fa
 12.10 Refresh retention
 -----------------------
 
-The SDRAM needs 8192 refreshes in 64 ms, one per 7.81 us. The defaults give 7.8 us, as 1,040
-clk_core cycles (TIMING1[23:8]) in RUN and 780 clk_mem cycles (TIMING2[31:16]) in CAL and FILL. Up
+The SDRAM needs 8192 refreshes in 64 ms, one per 7.81 us. The defaults give 7.8 us in RUN, as
+1,040 clk_core cycles (TIMING1[23:8]), and 7.81 us in CAL and FILL, as 781 clk_mem cycles
+(TIMING2[31:16] of 780, plus one). Up
 to eight AUTO REFRESH may be postponed, and the eight AUTO REFRESH of a warm initialization make
 them up. The time without refresh must therefore stay under 8 x 7.8 = 62.4 us. After rst_mem_n
 the recovery until the first AUTO REFRESH (reset synchroniser, FLUSH, handshake, 256-cycle wait,
@@ -1762,7 +1777,9 @@ software of a dead device at once.
 After a cold start the SDRAM holds random data, which would decode as DE and UE on first reads and
 under patrol. With CTRL.FILL set in the first enable after a core reset, the launcher writes zero
 codewords (zero data has zero parity) to lines 0 to FILL_LINES - 1 after calibration and before AXI
-or patrol starts. The default FILL_LINES is 22'h3FFFFF, every line but the reserved one. A full
+or patrol starts. A memory reset before the first initialization has finished repeats it, and the
+fill follows. A memory reset in calibration or fill runs no fill, and FILL_DONE stays 0 until the
+next core reset (section 3.4). The default FILL_LINES is 22'h3FFFFF, every line but the reserved one. A full
 fill takes about 0.35 s (4,194,303 bursts of 8 cycles, plus refresh and bank changes, derived).
 STATUS.READY rises only after the fill.
 
@@ -2112,7 +2129,7 @@ same-region bypass take 31%. One failed device therefore leaves more room than i
 
 The refresh counter counts clk_core cycles (TIMING1[23:8]). Its default of 1,040 cycles is
 1,040 x 6.25 = 6.5 us at 160 MHz, against 7.8 us at 133 MHz. Software sets 1,248 cycles for 7.8 us
-at 160 MHz. The interval in CAL and FILL (TIMING2[31:16], 780 clk_mem cycles) does not change.
+at 160 MHz. The interval in CAL and FILL (781 clk_mem cycles, from TIMING2[31:16]) does not change.
 
 The default is safe, because the SDRAM is refreshed more often than it needs. A patrol line
 follows each refresh tick at PATROL_DIV 1, so patrol comes more often as well. The losses of
