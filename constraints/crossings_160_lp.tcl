@@ -11,3 +11,13 @@
 # never a value in step with clk_core.
 ::mctl::crossing [get_clocks {rck0 rck1 rck2}] \
   [::mctl::cells u_rpath.u_watch.u_toggle_sync.sync_stage1*]
+
+# ------------------------------------------------------------------------------
+# Reset levels read as data in another domain
+# ------------------------------------------------------------------------------
+
+# A domain reads another domain's reset only as that domain's reset level,
+# through a two-flop synchroniser whose first stage takes the crossing.
+::mctl::crossing [get_clocks clk_mem] [::mctl::cells u_mem_up_sync.sync_stage1*]
+::mctl::crossing [get_clocks hclk] [::mctl::cells u_regs.u_up_sync.sync_stage1*]
+::mctl::crossing [get_clocks clk_core] [::mctl::cells u_regs.u_ahb.u_core_up_sync.sync_stage1*]

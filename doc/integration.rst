@@ -479,9 +479,11 @@ layout, not from the abstract.
 6 Resets
 ========
 
-The three reset inputs are active low. Each is asserted asynchronously, which acts at once in
-every domain that it reaches and needs no clock, and each is released through a two-flop reset
-synchroniser in every such domain. The domains of each reset are listed below.
+The three reset inputs are active low. Each is asserted asynchronously in every domain whose
+registers it clears, which acts at once and needs no clock, and is released there through a
+two-flop reset synchroniser. A domain that only needs to know of another domain's reset sees it two
+or three of its own clock edges later, through a two-flop synchroniser. The domains of each reset
+are listed below.
 
 .. list-table:: Reset ports
    :header-rows: 1
@@ -490,12 +492,15 @@ synchroniser in every such domain. The domains of each reset are listed below.
    * - Port
      - Domains
    * - rst_core_n
-     - clk_core, and through their own synchronisers the launcher's flush and flags on clk_mem,
-       the register port's ERROR response on hclk, and the calibration results in each rck domain
+     - clk_core, the launcher's flags on clk_mem and the calibration results in each rck domain,
+       and through synchronised levels the launcher's flush on clk_mem and the register port's
+       ERROR response on hclk
    * - rst_mem_n
-     - clk_mem and, through the launcher's lane clears, the three rck domains
+     - clk_mem and, through the launcher's lane clears, the three rck domains, and through a
+       synchronised level the core's hold and replay on clk_core
    * - hresetn
-     - hclk (the AHB front end)
+     - hclk (the AHB front end), and through a synchronised level the register request on
+       clk_core
 
 The resets may be released in any order (interface, section 5). A domain leaves reset at the
 second edge of its own clock after the release, and the clk_core side of the crossings then waits
@@ -513,8 +518,9 @@ interface (section 6). The rules that concern the chip are these.
 - No refresh is issued while rst_core_n or rst_mem_n is asserted, nor after rst_core_n until
   software enables the controller again. The SDRAM keeps its data only within the retention time
   of the specification (section 12.10).
-- Read calibration runs only in the first enable after rst_core_n, so a board whose return clock
-  phase has drifted beyond the allowance of section 4.3 needs rst_core_n and a new enable.
+- Read calibration runs only in the first enable after rst_core_n and in an enable that changes
+  CL, so a board whose return clock phase has drifted beyond the allowance of section 4.3 needs
+  rst_core_n and a new enable.
 - In test_mode every reset synchroniser is bypassed, and the reset ports reach the registers
   directly (section 9).
 
@@ -785,8 +791,9 @@ the SDRAM pins in section 3.3.
      - STATUS.INIT_DONE, CAL_DONE, FILL_DONE, READY
      - STATUS.READY is 1
    * - 6
-     - Check calibration. A failed lane leaves its data unprotected, and a lane without rck
-       stops reads, so software treats CAL_FAIL as a fault of the board.
+     - Check calibration. A lane that failed, with or without rck, is declared dead by the end
+       of calibration or at the first read, and its reads then end with SLVERR, so software treats
+       CAL_FAIL as a fault of the board.
      - STATUS.CAL_FAIL, STATUS.DLINE_FAIL, CAL_RESULT
      - CAL_FAIL is 0 and every lane's fail bit is 0
    * - 7
@@ -807,7 +814,8 @@ hresetn alone software does nothing, because the block recovers by itself and th
 is kept. The one exception is a memory reset during a start-up with FILL: when STATUS.FILL_DONE
 reads 0 once READY returns, software asserts rst_core_n and repeats the start-up with FILL, because
 the patrol retires the regions of lines that were never filled. Clearing ENABLE is allowed only while no AXI request is outstanding, and setting it again
-runs a warm initialization without calibration or fill.
+runs a warm initialization without fill, which calibrates again only when TIMING0 now gives
+another CL (interface, section 4.3).
 
 9 Scan and test
 ===============

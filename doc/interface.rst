@@ -593,10 +593,11 @@ finished, and runs no fill, so STATUS.FILL_DONE stays 0 until the next core rese
 1. sd_cke rises. A cold start (CTRL.COLD in the first enable after a core reset) then waits
    TIMING2[15:0] cycles (default 10,000, 100 us). Any other start waits 256 cycles.
 2. PRECHARGE ALL, eight AUTO REFRESH tRFC apart, LOAD MODE REGISTER, then tMRD.
-3. Calibration, in the first enable after a core reset, and again when a memory reset cut it short:
-   ACTIVE and one WRITE of the pattern to bank 3, row 8191, column 1016, then 64 token steps
-   without commands, then four trials of eight READs of that line. This takes about 15 us
-   (estimate).
+3. Calibration, in the first enable after a core reset, in an enable whose CL differs from the CL
+   of the last calibration (TIMING0[1:0], where values other than 3 count as 2), and again when a
+   memory reset cut it short: ACTIVE and one WRITE of the pattern to bank 3, row 8191, column
+   1016, then 64 token steps without commands, then four trials of eight READs of that line. This
+   takes about 15 us (estimate).
 4. Fill, when CTRL.FILL is set in the first enable after a core reset, with one WRITE of zero words
    (DQM low) to every line 0 to FILL_LINES - 1 in line order.
 5. RUN. STATUS.READY rises, and AXI is accepted.
@@ -808,7 +809,8 @@ synchroniser.
      - the SDRAM initialization has finished, cleared when the launcher leaves RUN or flushes
    * - 2
      - CAL_DONE
-     - calibration has finished since the last core reset
+     - calibration has finished since the last core reset, and no calibration at another CL has
+       started since (section 4.3)
    * - 3
      - CAL_FAIL
      - CAL_DONE, and at least one lane found no passing delay or the delay line failed
@@ -1017,8 +1019,8 @@ The fields of CE_DATA and CAL_RESULT are listed below.
      - token of lanes 0 to 2, 1 for the falling clk_mem launch
    * - CAL_RESULT [11:9]
      - fail
-     - lanes 0 to 2 found no passing delay (their delay is then 0). Set by a core reset, so a lane
-       that never calibrates reads 1
+     - lanes 0 to 2 found no passing delay (their delay is then 0). Set by a core reset and when a
+       calibration starts its phase measurement, so a lane that never calibrates reads 1
    * - CAL_RESULT [23:12]
      - match
      - bit 12 + d is set when device d matched at its lane's chosen delay
@@ -1047,10 +1049,15 @@ address. The rules below apply to particular registers.
      - Act at once.
    * - INJECT
      - Must be written only while CTRL.INJ_ARM is 0. The arm state is taken at beat 0 of each
-       burst, so a burst is injected whole or not at all.
+       burst, so a burst is injected whole or not at all, also when rst_core_n clears INJ_ARM and
+       INJECT during the burst.
    * - CTRL.ENABLE
      - Must be cleared only while no AXI request is outstanding. Setting it again runs a warm
-       initialization without calibration or fill.
+       initialization without fill. It calibrates again only when TIMING0[1:0] now gives another
+       CL than the last calibration ran at, because the lane delays follow CL. From the end of
+       that initialization until the calibration ends, STATUS.CAL_DONE, CAL_FAIL and DLINE_FAIL
+       read 0 and CAL_RESULT changes. Then they show the new calibration. A LANE_DEAD bit that is
+       set stays set.
    * - IRQ_STATUS
      - Write 1 to clear, with byte 0 written.
    * - LOG_POP
@@ -1124,8 +1131,9 @@ Software starts the block as listed below.
 3. Write CTRL = ENABLE | COLD, with FILL, PATROL and HOTSPOT as wanted.
 4. Poll STATUS.READY, which rises after initialization, calibration and fill. AXI ready stays low
    until then.
-5. Read STATUS.CAL_FAIL and CAL_RESULT. A failed lane leaves its data unprotected, so software
-   treats CAL_FAIL as a fault of the board.
+5. Read STATUS.CAL_FAIL and CAL_RESULT. A lane whose fail bit is set is declared dead no later than
+   the first read (section 8.1), and every read beat then ends with SLVERR, so software treats
+   CAL_FAIL as a fault of the board.
 
 After rst_core_n, software writes the registers again and sets ENABLE without COLD, which runs a
 warm initialization and calibration. FILL is left clear unless the data is to be discarded. After
@@ -1139,7 +1147,10 @@ filled.
 =======================
 
 Each reset acts on the ports as listed below. Every reset is asserted asynchronously, and the
-ports of its domain go to their reset values at once.
+ports of its domain go to their reset values at once. Another domain sees the reset through a
+two-flop synchroniser. Its edges are counted below from the fall of the reset pin, edge 1 being the
+first rising edge of that domain's clock after it, and each such figure is one edge later when the
+fall comes within a setup time of edge 1.
 
 .. list-table:: Resets as seen at the ports
    :header-rows: 1
@@ -1153,13 +1164,13 @@ ports of its domain go to their reset values at once.
    * - rst_core_n
      - All outputs low, ready low. Transactions in flight get no response.
      - Accesses end with ERROR and have no lasting effect.
-     - The burst in progress completes, reads in flight land, then PRECHARGE ALL and DESELECT.
-       No refresh until ENABLE.
+     - The launcher runs on until clk_mem edge 2. The burst in progress completes, reads in flight
+       land, then PRECHARGE ALL and DESELECT. No refresh until ENABLE.
      - Registers, counters, log and CE table at reset values. AXI ready low until STATUS.READY
        after software enables.
    * - rst_mem_n
-     - Ready falls at the second clk_core edge after rst_mem_n falls. Remaining beats of every
-       outstanding read are SLVERR. Bs continue.
+     - Ready falls at clk_core edge 2. Remaining beats of every outstanding read are SLVERR. Bs
+       continue.
      - Normal.
      - At once sd_cke low, DESELECT, dq_oe low, DQM high, dq_o 0, sd_ba and sd_a 0. The forwarded
        clocks keep running.
@@ -1175,25 +1186,28 @@ ports of its domain go to their reset values at once.
 The details and the first access after each reset follow.
 
 rst_core_n. A write whose B was OKAY but whose burst had not been driven is lost, and its line keeps
-its old content. No line holds a mix of old and new beats. An AXI valid held from the first cycle
-after release waits, because ready stays low, and is taken once STATUS.READY is 1. An AHB access
-whose launch falls before the hclk side sees the core out of reset (about four hclk cycles after
-rst_core_n rises) ends with a two-cycle ERROR response. The SDRAM keeps its data
-only if ENABLE is set again within about 59 us of the reset's start, because no refresh is issued
-meanwhile.
+its old content. No line holds a mix of old and new beats. Commands of the operation under way, or
+of one that the launcher takes from its queue up to clk_mem edge 2, may leave at edges 1 to 3. A
+WRITE committed up to edge 2 is driven whole, its command at edge 5 at the latest and its last beat
+at edge 12. An AXI valid held from the first cycle after release waits, because ready stays low,
+and is taken once STATUS.READY is 1. An AHB access whose launch falls before the hclk side sees the
+core out of reset (two or three hclk cycles after rst_core_n rises) ends with a two-cycle ERROR
+response. The SDRAM keeps its data only if ENABLE is set again within about 59 us of the reset's
+start, because no refresh is issued meanwhile.
 
-rst_mem_n. A request handshaken at the first two clk_core edges after rst_mem_n falls is held and
-served after recovery. An AR handshaken before the fall that is still in the two-deep stage, not
-yet in the queue, is served after recovery with its data. Every other outstanding AR, issued or
-not, gets SLVERR with zero data on every
-transfer not yet sent, in R order, except the up to two transfers that were already fetched from
-the return buffer, which keep their data and OKAY. Every write that got B OKAY, or gets it during
-the recovery, is in the SDRAM afterwards, provided the reset lasts less than about 59 us. A burst
-cut by the reset is written again whole. Partial writes waiting for their old line read it again
-after recovery. An AXI valid held from the first cycle after release is taken when STATUS.READY
-returns. A memory reset before the first initialization after a core reset has finished repeats
-it with calibration and the fill, a memory reset during calibration repeats calibration, and a
-memory reset during fill ends the fill, so FILL_DONE stays 0 (section 3.3).
+rst_mem_n. AW, W and AR ready are high at clk_core edges 1 and 2 at most and low from edge 3. A
+request handshaken at edge 1 or 2 is held and served after recovery, and so is an AR handshaken
+before the fall that is still in the two-deep stage at edge 2, not yet in the queue. Every AR that
+the queue took up to edge 2, issued or not, gets SLVERR with zero data on every transfer not yet
+sent, in R order, except those fetched from the return buffer before the abort, which keep their
+data and OKAY. These are at most six transfers, which leave at edges 1 to 6 while rready is high.
+Every write that got B OKAY, or gets it during the recovery, is in the SDRAM afterwards, provided
+the reset lasts less than about 59 us. A burst cut by the reset is written again whole. Partial
+writes waiting for their old line read it again after recovery. An AXI valid held from the first
+cycle after release is taken when STATUS.READY returns. A memory reset before the first
+initialization after a core reset has finished repeats it with calibration and the fill, a memory
+reset during calibration repeats calibration, and a memory reset during fill ends the fill, so
+FILL_DONE stays 0 (section 3.3).
 
 hresetn. A register access in flight either completed in clk_core or never started. ahb_readyout
 stays low at the first two rising hclk edges after hresetn rises, so an address phase driven there
@@ -1343,11 +1357,15 @@ this, and its reads wait for the lane forever.
 -------------
 
 A lane is declared dead when, after calibration has finished (STATUS.CAL_DONE), its rck misses two
-or more consecutive rising edges, or when another lane has held a read beat for 32 clk_core cycles
-while this lane has none and no beat is popped. A running rck within its period and jitter is never
-declared dead, and a stop of a single edge may not be seen at 133 MHz. STATUS.LANE_DEAD shows the
-lanes, and IRQ_STATUS.CAL_FAIL is set one clk_core cycle after each LANE_DEAD bit sets. A flag
-stays set until rst_core_n, whatever the lane does afterwards; rst_mem_n and hresetn leave it.
+or more consecutive rising edges, when another lane holds eight read beats while this lane has none,
+or when another lane has held a read beat for 32 clk_core cycles while this lane has none and no
+beat is popped. A lane that failed calibration (its fail bit in CAL_RESULT) delivers no read beats,
+so it is declared dead no later than the first READ after calibration, whether an AXI read, a merge
+read or a patrol read. A lane whose rck runs within its period and jitter and whose round trip lies
+in the capture delay range (specification, section 12.7) is never declared dead, and a stop of a
+single edge may not be seen at 133 MHz. STATUS.LANE_DEAD shows the lanes, and IRQ_STATUS.CAL_FAIL is
+set one clk_core cycle after each LANE_DEAD bit sets. A flag stays set until rst_core_n, whatever
+the lane does afterwards; rst_mem_n and hresetn leave it.
 
 8.2 What the ports show
 -----------------------
@@ -1361,6 +1379,7 @@ stays set until rst_core_n, whatever the lane does afterwards; rst_mem_n and hre
    * - AXI read
      - Every beat not yet sent when the lane died, and every beat of every later read, has RRESP
        SLVERR; its RDATA carries no meaning. Beats that left before carry correct data with OKAY.
+       With a lane that failed calibration, every beat of every read has SLVERR.
        A read outstanding at the stop, or accepted later, ends within 10 us of the later of the
        stop and its AR handshake while RREADY is high. Reads are done for ordering as usual.
    * - AXI write, full line

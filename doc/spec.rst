@@ -182,8 +182,8 @@ directly.
 
 There are three reset inputs, each active low. rst_core_n serves clk_core, rst_mem_n clk_mem and
 the rck domains, and hresetn hclk. Each is asserted asynchronously and released through a two-flop
-reset synchroniser (``mctl_reset_sync``) in every domain that needs it. The synchronisers of the
-top are listed below.
+reset synchroniser (``mctl_reset_sync``) in every domain whose registers it clears. The
+synchronisers of the top are listed below.
 
 .. list-table:: Reset synchronisers
    :header-rows: 1
@@ -203,17 +203,8 @@ top are listed below.
      - hresetn, for the AHB front end
    * - core_rst_mem_n
      - clk_mem
-     - rst_core_n as seen by clk_mem. It flushes the launcher and clears its cold, calibration
-       and fill flags, the delay code and the lane select.
-   * - mem_rst_core_n
-     - clk_core
-     - rst_mem_n as seen by clk_core. It holds the crossings and starts the replay.
-   * - h_rst_core_n
-     - clk_core
-     - hresetn as seen by clk_core. It restarts the register request toggles.
-   * - core_rst_h_n
-     - hclk
-     - rst_core_n as seen by hclk. It ends register accesses with ERROR.
+     - rst_core_n as seen by clk_mem. It clears the launcher's cold, calibration and fill flags,
+       the delay code and the lane select.
    * - lane_rst_n[N]
      - rckN
      - lane_clear_n, a clk_mem register of the launcher. It clears lane N's window and FIFO write
@@ -221,6 +212,51 @@ top are listed below.
    * - lane_cal_rst_n[N]
      - rckN
      - rst_core_n. It clears lane N's calibration results and sets its fail flag.
+
+A reset's asynchronous assertion reaches reset pins only. A domain that reads another domain's
+reset as data, as a select or as a clock-gate enable reads a level that a two-flop synchroniser
+(``mctl_sync``) takes from that domain's own reset, so that the level rises and falls at its own
+clock edges and every register that reads it sees the same edge. These levels are listed below.
+
+.. list-table:: Reset levels read as data
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Level
+     - Clock
+     - Source and use
+   * - mem_up_core
+     - clk_core
+     - mem_rst_n. Low, it holds the crossings, starts the replay, ends every outstanding AXI read,
+       sends merge and scrub READs back and keeps AXI ready low. It reads 1 during a core reset.
+   * - u_regs.h_up
+     - clk_core
+     - h_rst_n. Low, it drops a pending register request.
+   * - u_regs.core_up
+     - clk_core
+     - core_rst_n, the domain's own reset, for the register toggles, which have no reset. Low, it
+       drops a pending register request.
+   * - u_regs.u_ahb.core_up
+     - hclk
+     - core_rst_n. Low, it ends register accesses with ERROR.
+   * - core_hold_mem
+     - clk_mem
+     - xing_hold, which either reset sets in clk_core. High, it flushes the launcher and stops it
+       taking operations.
+
+Each level changes at the second edge of its clock after the reset asserts, or at the third when
+the reset comes within a setup time of the first. The register request and acknowledge toggles have
+no reset, and while either side is in reset the acknowledge follows the request (section 3.8).
+
+The derived resets xing_rst_n (core_rst_n with xing_hold) and the operation FIFO's read-side reset
+(mem_rst_n with the launcher's fifo_read_release) need no synchroniser, because the term that joins
+the domain's own reset is a register of that domain. Of the registers that core_rst_mem_n clears,
+the sequencer reads the first-initialization and calibration flags through a two-flop
+synchroniser, and the delay-line results are read only through synchronisers or after the next
+calibration has set them. lane_cal_rst_n
+stays asynchronous because a lane's rck may not run. What a lane captures after it asserts is
+discarded, since the core side of the capture FIFO is in reset until the flush has cleared the
+lane.
 
 A crossing FIFO is cleared on both sides when either side is reset. The clk_mem side of the
 operation FIFO and the clk_core sides of the operation FIFO, the three capture FIFOs and the read
@@ -248,8 +284,8 @@ A bank is gated when at least eight flops share the enable. The gated banks are 
      - Enable
    * - u_rpath
      - rckN
-     - capture FIFO words, 8 of 32 bits per lane
-     - 8 per lane
+     - capture FIFO words, 16 of 32 bits per lane
+     - 16 per lane
      - push to that word
    * - u_rpath
      - clk_core
@@ -515,16 +551,17 @@ normally run.
    * - Mode
      - Action and exit
    * - FLUSH
-     - Entered at a memory reset and whenever the core is in reset or holds the crossings, after
-       the burst in progress. Waits until the data of its last READ has landed (CL + 14 cycles),
-       issues PRECHARGE ALL if a bank is open, clears the WRITE count, then sets flush_done and
-       clears the lanes. Leaves when the core is out of reset and no longer holds the crossings.
+     - Entered at a memory reset and whenever the synchronised crossing hold is set, which the
+       core does from a core reset on, after the burst in progress. Waits until the data of its
+       last READ has landed (CL + 14 cycles), issues PRECHARGE ALL if a bank is open, clears the
+       WRITE count, then sets flush_done and clears the lanes. Leaves when the hold has fallen.
    * - IDLE
      - Waits for the synchronised CTRL.ENABLE, then goes to INIT.
    * - INIT
      - Raises CKE. Waits TIMING2[15:0] cycles for a cold start, or 256 cycles otherwise. Then
        PRECHARGE ALL, eight AUTO REFRESH tRFC apart, and LOAD MODE REGISTER (BL8, sequential, CL).
-       Goes to CAL unless calibration is done, else to FILL when a fill is due, else to RUN.
+       Goes to CAL unless calibration is done at the CL now set, else to FILL when a fill is due,
+       else to RUN.
    * - CAL
      - Read calibration (section 3.5). Then FILL when a fill is due, else RUN.
    * - FILL
@@ -533,8 +570,11 @@ normally run.
      - Executes the operation FIFO strictly in order. Clearing CTRL.ENABLE returns it to IDLE once
        the FIFO is empty and the last command has finished.
 
-The launcher keeps three flags that only rst_core_n clears, which record that the first
-initialization, the calibration and the fill are done. A cold start (power-up wait) and a fill
+The launcher keeps three flags, cleared by rst_core_n, which record that the first initialization,
+the calibration and the fill are done, and it keeps the CL at which the calibration ran (values of
+TIMING0[1:0] other than 3 count as 2). The lane delays follow CL (section 12.7), so an
+initialization at the other CL also clears the calibration flag when it ends, and calibrates
+again. STATUS.CAL_DONE reads 0 until that calibration ends. A cold start (power-up wait) and a fill
 run only in the first initialization after a core reset, and only when CTRL.COLD or CTRL.FILL asks
 for them. A memory reset before that initialization has finished repeats it whole, the power-up
 wait of a cold start included, and calibration and the fill follow. A memory reset after it, in
@@ -605,19 +645,21 @@ The launcher and the write path keep clk_mem copies of TIMING0, TIMING1[7:0], TI
 CTRL.COLD and CTRL.FILL. The copies load in every clk_mem cycle in which the launcher is in IDLE or
 has finished its FLUSH, and they are frozen from INIT to the end of the next FLUSH. rst_core_n does
 not clear them, so a core reset cannot change a setting under a running burst. The INJECT copy
-loads whenever the synchronised CTRL.INJ_ARM is 0 or the launcher idles.
+loads whenever the synchronised CTRL.INJ_ARM is 0 or the launcher idles, except while an armed beat
+is being read from port B, so a burst keeps its injection when a core reset clears INJ_ARM and
+INJECT under it.
 
 3.5 Read capture and calibration
 --------------------------------
 
 Each lane has a capture register on every rising rck edge, four token synchronisers and a capture
-FIFO of eight 32-bit words. All four synchronisers sample on the rising rck edge. They take
-tok_rise, tok_fall, and copies of tok_rise and tok_fall that pass the lane's two delay segments
-(rise_delayed and fall_delayed, section 3.5.1). The delayed copies serve the phase measurement
-alone. Each lane has its own pair of token registers in the launcher (tok_rise[N] on the rising
-clk_mem edge, tok_fall[N] on the falling one), placed beside the lane's synchronisers, so that a
-token and its delayed copy share their launch and route and differ by the segment alone. After a
-lane reset, toggles are ignored for three rck cycles.
+FIFO of sixteen 32-bit words, whose depth section 16.3 derives. All four synchronisers sample on the
+rising rck edge. They take tok_rise, tok_fall, and copies of tok_rise and tok_fall that pass the
+lane's two delay segments (rise_delayed and fall_delayed, section 3.5.1). The delayed copies serve
+the phase measurement alone. Each lane has its own pair of token registers in the launcher
+(tok_rise[N] on the rising clk_mem edge, tok_fall[N] on the falling one), placed beside the lane's
+synchronisers, so that a token and its delayed copy share their launch and route and differ by the
+segment alone. After a lane reset, toggles are ignored for three rck cycles.
 
 A READ's toggle of the chosen token opens the lane's capture window. The first beat pushed is the
 DQ sampled 2 + d rck edges after the edge at which the first synchroniser stage sampled the
@@ -625,8 +667,8 @@ toggle, where d (0 to 3) is the lane delay. A window is exactly eight beats, and
 start right after the eighth beat, which lets READs come eight cycles apart. E0 pops a beat when all
 three FIFOs hold one.
 
-Read calibration runs after the first initialization that follows a core reset. Its steps are
-listed below.
+Read calibration runs after the first initialization that follows a core reset, and after an
+initialization at another CL than the last calibration (section 3.4). Its steps are listed below.
 
 .. list-table:: Calibration steps
    :header-rows: 1
@@ -656,13 +698,18 @@ listed below.
    * - Choice
      - A delay passes when it saw reads and at least two of the lane's four devices matched all
        eight beats of every read. The lane takes the smallest passing delay. When none passes, the
-       lane keeps delay 0 and its fail flag, and raises CAL_FAIL.
+       lane keeps delay 0 and its fail flag, opens no capture window, and raises CAL_FAIL.
 
 The results (delay, edge, fail flag and the devices that matched) are registers in the lane's rck
-domain. Only rst_core_n clears them, and they are read as static values after CAL_DONE. The fail
-flag is set by rst_core_n and cleared only when a delay passes at the choice, so a lane whose rck is
-missing reports a failure and raises CAL_FAIL. Reads need the beats of every lane, so such a lane
-stops reads, and software treats a lane failure with no matching device as fatal.
+domain. Only rst_core_n clears them, a later calibration replaces them, and they are read as static
+values while CAL_DONE is 1. The fail flag is set by rst_core_n and when the phase measurement
+starts, and cleared only when a delay passes at the choice, so a lane whose rck is missing reports
+a failure and raises CAL_FAIL. A failed lane pushes no beat and is declared dead (section 16). Its
+monitor declares a lane without rck when calibration ends, and the backstop declares a lane whose
+rck runs at the first read, before any beat of that read leaves. Its reads end with SLVERR, and
+software treats a lane failure as a fault of the board. A lane whose rck stops before a later
+calibration keeps its earlier results, and its rck monitor declares it dead once CAL_DONE is 1
+again (section 16.2).
 
 A slipped lane replaces four symbols in each codeword, and about a fifth of such patterns decode
 as a wrong correction, so calibration margin, not the code, protects against slips. Section 13.6
@@ -882,7 +929,11 @@ for hclk. The AHB data phase takes wait states until the acknowledge arrives, si
 the nominal clocks. A register write has taken effect in clk_core before its access completes.
 IDLE and BUSY transfers get a zero-wait OKAY. While the core is in reset, an access is not launched
 and ends with a two-cycle ERROR, and a core reset during the wait also ends the access with ERROR,
-so the bus never hangs. The interrupt is a clk_core level, synchronised into hclk.
+so the bus never hangs. The request and acknowledge toggles have no reset. While either side is in
+reset, as clk_core sees it through its synchronised levels, the core performs no access and sets
+the acknowledge equal to the request, which drops a pending request, so neither side sees a toggle
+that a reset made. That acknowledge reaches hclk no earlier than hclk's own copy of the core reset,
+which then ends the access with ERROR. The interrupt is a clk_core level, synchronised into hclk.
 
 4 Memories
 ==========
@@ -956,7 +1007,8 @@ arrive within 1.0 ns of each other.
      - Gray synchroniser
    * - clk_mem
      - clk_core
-     - flush_done, launcher status levels (run, init, calibration, fill, idle)
+     - flush_done, launcher status levels (run, init, calibration, fill, idle), memory reset
+       level (mem_rst_n)
      - two-flop synchroniser
    * - clk_core
      - clk_mem
@@ -982,9 +1034,13 @@ arrive within 1.0 ns of each other.
      - clk_core
      - register request toggle, held address, direction, strobes and write data
      - toggle synchroniser, words qualified
+   * - hclk
+     - clk_core
+     - AHB reset level (h_rst_n)
+     - two-flop synchroniser
    * - clk_core
      - hclk
-     - acknowledge toggle, held read data, interrupt level
+     - acknowledge toggle, held read data, interrupt level, core reset level (core_rst_n)
      - toggle synchroniser with qualified words, level synchroniser
    * - clk_core
      - clk_mem, rckN
@@ -1011,7 +1067,7 @@ arrive within 1.0 ns of each other.
      - lane delay, for the read-to-write turnaround
      - static, taken only while the launcher is outside RUN, after calibration has chosen
    * - reset ports
-     - every domain
+     - every domain whose registers they clear
      - reset release
      - reset synchroniser
 
@@ -1038,20 +1094,23 @@ accepts a transfer.
      - Effect
    * - rst_core_n
      - The queue, buffers, registers, counters, CE table and log are cleared and AXI ready is low.
-       The launcher finishes the burst in progress, drops operations that have not started, waits
-       for its last READ to land, precharges all banks and idles. Only then does it acknowledge,
-       so the core sides of the crossing FIFOs are cleared after the last beat has landed. The
-       calibration results and the launcher's flags are cleared. Writes that had B but whose burst
-       had not been driven are lost, and every line holds either its old or its new content. After
-       release software must configure and enable again, which runs a warm initialization and
-       calibration.
+       The launcher sees the reset as the synchronised crossing hold (section 2.3) and runs on
+       until it rises, so the operation under way, or one taken from the operation FIFO by then,
+       may still issue commands, and a WRITE committed by then is driven whole. It then finishes
+       the burst in progress, drops operations that have not started, waits for its last READ to
+       land, precharges all banks and idles. Only then does it acknowledge, so the core sides of the
+       crossing FIFOs are cleared after the last beat has landed. The calibration results and the
+       launcher's flags are cleared. Writes that had B but whose burst had not been driven are
+       lost, and every line holds either its old or its new content. After release software must
+       configure and enable again, which runs a warm initialization and calibration.
    * - rst_mem_n
      - The launcher, output registers and lanes are cleared. The outputs go idle at once (CKE
-       low, cs_n high, dq_oe low, DQM high). The core keeps every write that got B until its burst
-       is reported driven, answers every outstanding AXI read in the queue in R order with SLVERR
-       for the beats not yet sent, serves an AR still in the two-deep stage after recovery with its
-       data, sends merge and scrub READs again later, and holds AXI ready low. After
-       release the launcher runs FLUSH and a warm initialization, the scheduler replays the
+       low, cs_n high, dq_oe low, DQM high). The core sees the reset as its synchronised level
+       mem_up_core (section 2.3) and runs on until it falls. It then keeps every write that got B
+       until its burst is reported driven, answers every AXI read that the queue has taken in R
+       order with SLVERR for the beats not yet sent, serves an AR still in the two-deep stage after
+       recovery with its data, sends merge and scrub READs again later, and holds AXI ready low.
+       After release the launcher runs FLUSH and a warm initialization, the scheduler replays the
        unreported writes in their original order, and AXI is accepted again. The calibration
        results and the clk_core registers are kept.
    * - hresetn
@@ -1652,6 +1711,10 @@ with e between 0 and 2.5 ns, depending on the phase. CL 2 therefore takes round 
 A longer return path would need a delay of 4, which the lanes do not have, and calibration would
 then report a failed lane. This range is derived, not simulated across board delays.
 
+Because d follows CL, the delays chosen at one CL are one cycle off at the other, and each lane
+would then capture a neighbouring beat, which is a valid codeword and decodes without error. An
+initialization at another CL than the last calibration therefore calibrates again (section 3.4).
+
 12.8 CE bookkeeping
 -------------------
 
@@ -1767,7 +1830,8 @@ This section states how the design answers the open review cases.
 
 Each device of a lane is compared separately, and a delay passes when at least two of the four
 devices matched all eight beats of every read at that delay. One dead device, or two, therefore do
-not stop calibration. The pattern differs between beats and devices, and a wrong delay never makes
+not stop calibration. With three, no delay passes and the lane is declared dead at the first read
+(section 3.5). The pattern differs between beats and devices, and a wrong delay never makes
 two devices match. CAL_RESULT shows the devices that matched at the chosen delay, which tells
 software of a dead device at once.
 
@@ -1790,7 +1854,8 @@ The launcher and the write path use clk_mem copies of their settings, loaded onl
 launcher idles and frozen from INIT to the end of the next FLUSH (section 3.4). A core reset
 therefore cannot change a setting under a running burst. The calibration results and the
 calibration-done flag are cleared by rst_core_n, and calibration runs again in the next enable after
-every core reset. A memory reset alone keeps them, and the block recovers without calibrating.
+every core reset and in an enable at another CL (section 3.4). A memory reset alone keeps them,
+and the block recovers without calibrating.
 
 13.4 No beat returned twice after a retry
 -----------------------------------------
@@ -2097,7 +2162,7 @@ setup slack from its first to its second stage, is given in the run record of th
      - launcher idle, init, calibration and fill done
    * - u_rpath.g_lane[N].u_lane.u_capture_fifo.u_wr_pointer_sync
      - rck0 to rck2
-     - 4 each
+     - 5 each
      - capture FIFO write pointer of lane N, Gray
    * - u_regs.u_req_sync
      - hclk
@@ -2107,14 +2172,14 @@ setup slack from its first to its second stage, is given in the run record of th
      - rst_core_n
      - 1
      - release of core_rst_n
-   * - u_mem_core_reset_sync
-     - rst_mem_n
+   * - u_mem_up_sync
+     - clk_mem
      - 1
-     - release of mem_rst_core_n
-   * - u_h_core_reset_sync
-     - hresetn
-     - 1
-     - release of h_rst_core_n
+     - memory reset level mem_rst_n
+   * - u_regs.u_up_sync
+     - hclk, clk_core
+     - 2
+     - AHB reset level h_rst_n, and clk_core's own reset level
 
 15.9 CE bookkeeping
 -------------------
@@ -2339,27 +2404,107 @@ register one. That is 38 ns at 6.25 ns and 45 ns at 7.5 ns, within five rck peri
 16.3 Occupancy backstop and LANE_WAIT
 -------------------------------------
 
-One count in clk_core counts the consecutive cycles in which a live lane's FIFO held a beat, no beat
-was popped and no memory reset was under way. It runs two cycles behind the FIFO levels and the pop
-(E0's valid), and declares a lane dead one cycle after it runs out, so that each of its steps
-starts from registers. The count is a five-bit linear feedback count (the XNOR of bits 4 and 2
-shifted in), whose 31 states from zero set LANE_WAIT = 31; each of its bits then takes one gate
-where a binary count takes a carry chain. When it reaches LANE_WAIT, every live lane whose FIFO was
-empty in that cycle is declared dead. FIFOs fill only between pops,
-so a lane that is empty at the end of such a run was empty all through it while another held a
-beat, and one count serves all three lanes. Any pop, a memory reset or a cycle in which no live lane
-held a beat clears it.
+The backstop declares a lane dead that stops pushing while its rck runs, such as a lane that failed
+calibration (it opens no window, section 3.5) or a window logic fault. A stopped rck is usually
+caught first by the monitor. The backstop has two rules, which act only among live lanes and only
+while no memory reset is under way. Both declare the live lanes that are empty, through one verdict
+register per lane, so that each step starts from registers.
 
-The largest legal arrival spread between the lanes of one beat is the time for which one lane can
+- Level. Each capture FIFO reports in clk_core when it holds eight beats or more, half its depth.
+  A live lane whose FIFO is empty in a cycle in which another live lane's FIFO holds eight or more
+  is declared dead. The levels and the empty flags are registered once, so the flag sets three
+  cycles after the level was seen. This rule catches a lane that stops while its partners stream.
+- Count. One count counts the consecutive cycles in which a live lane's FIFO held a beat and no
+  beat was popped. It runs two cycles behind the FIFO levels and the pop (E0's valid), and declares
+  a lane dead one cycle after it runs out. The count is a five-bit linear feedback count (the XNOR
+  of bits 4 and 2 shifted in), whose 31 states from zero set LANE_WAIT = 31; each of its bits then
+  takes one gate where a binary count takes a carry chain. When it reaches LANE_WAIT, every live
+  lane whose FIFO was empty in that cycle is declared dead. FIFOs fill only between pops, so a lane
+  that is empty at the end of such a run was empty all through it while another held a beat, and
+  one count serves all three lanes. Any pop, a memory reset or a cycle in which no live lane held a
+  beat clears it. This rule catches a lane that stops when its partners hold fewer than eight
+  beats and no more come.
+
+The largest legal arrival spread S between the lanes of one beat is the time for which one lane can
 hold a beat that another has not received. Lane N pushes each beat 2 + d rck edges after its first
 token synchroniser sampled the READ's toggle, with d from 0 to 3 (section 3.5), and the board
 phase of rck is anything within one period. The pushes of one beat in two lanes are therefore at
-most (3 + 1) T_r = 40 ns apart. Each FIFO's write pointer reaches clk_core through a two-flop Gray
-synchroniser, which adds up to one clk_core cycle between lanes, and the capture and pointer paths
-of the lanes differ by up to 0.5 ns at the slow corner (their lane and Gray spreads, run r17),
-less at the fast one. Refresh and the launcher's gaps between READs delay the beats of all three
-lanes alike, and a gap empties every lane, so they do not widen the spread; neither do the
-back-to-back windows of READs eight cycles apart, since each beat's spread is bounded as above.
+most (3 + 1) T_r = 40 ns apart at calibration. After it the phase of each lane may drift by 1 ns
+(section 13.6), which the chosen delay absorbs, and each rck edge has 0.3 ns of jitter, so two
+lanes may move 2.6 ns further apart. Their capture and pointer paths differ by up to 0.5 ns at the
+slow corner (their lane and Gray spreads, run r17) and 0.3 ns at the fast one. Refresh and the
+launcher's gaps between READs delay the beats of all three lanes alike, and a gap empties every
+lane, so they do not widen the spread; neither do the back-to-back windows of READs eight cycles
+apart, since each beat's spread is bounded as above.
+
+A push is seen in clk_core after the second stage of its Gray synchroniser, between one and two
+clk_core cycles later, plus the settling of the first stage (w, under 0.1 ns, section 16.2). While a
+live lane X is empty, every beat that X has shown in clk_core has been popped, so the level of
+another live lane A counts the beats that A has shown and X has not. A pushed them at most S before
+X and shows each of them up to T_c + 2w earlier, and beats come at most one per T_r, so A holds at
+most ceil((S + T_c + 0.2 ns) / T_r) beats while X is empty. A legal lane is therefore never
+declared by the level rule while S + T_c + 0.2 ns stays under 70 ns. The count's longest legal run
+is (S + T_c) / T_c cycles.
+
+A FIFO's write side sees a pop through its two-flop Gray synchroniser on rck, so a word freed by a
+pop at time t can take a push only at an rck edge at least 2 T_r + 0.6 ns later (two periods, the
+first stage's setup and the rck jitter). With the lanes in step, beat i is popped at most
+S + 3 T_c + w after the leading lane pushed it (seen in two cycles, popped in the next), and the
+leading lane must hold all that it pushes until then: ceil((S + 3 T_c + w + 2 T_r + 0.6 ns) / T_r)
+words, which is 9 at both grades. Eight words would thus not hold even the legal lead. When a lane
+stops, the level rule sees another lane's eighth beat at most 2 T_c + w after its push, and E0 pops
+at most 4 T_c later, one cycle after the flag. That lane's ninth push after the eighth beat comes
+90 ns after it and needs the pop 2 T_r + 0.6 ns earlier, which leaves 69.4 ns. Sixteen words hold
+both cases. From then on E0 pops a beat in every cycle in which every live lane holds one, faster
+than one per T_r, so the FIFOs drain. The figures are listed below.
+
+.. list-table:: Level rule at eight beats, FIFO of sixteen words
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Item
+     - 6.25 ns, slow
+     - 6.25 ns, fast
+     - 7.5 ns, slow
+     - 7.5 ns, fast
+   * - Largest spread S, 42.6 ns + on-chip
+     - 43.1 ns
+     - 42.9 ns
+     - 43.1 ns
+     - 42.9 ns
+   * - Most beats held while another live lane is empty
+     - 5
+     - 5
+     - 6
+     - 6
+   * - Spread that eight beats would need, 70 ns - T_c - 0.2 ns
+     - 63.55 ns
+     - 63.55 ns
+     - 62.3 ns
+     - 62.3 ns
+   * - Words held for the legal lead, at most
+     - 9
+     - 9
+     - 9
+     - 9
+   * - Eighth beat's push to the pop, 6 T_c + w
+     - 37.6 ns
+     - 37.6 ns
+     - 45.1 ns
+     - 45.1 ns
+   * - Margin on the pop, 69.4 ns less the row above
+     - 31.8 ns
+     - 31.8 ns
+     - 24.3 ns
+     - 24.3 ns
+   * - Words held when a lane stops, at most
+     - 14
+     - 14
+     - 15
+     - 15
+
+The level rule thus keeps at least 19 ns of spread from declaring a live lane and at least 24 ns
+of time from the loss of a beat at both corners and both grades.
 
 .. list-table:: LANE_WAIT = 31 cycles
    :header-rows: 1
@@ -2370,31 +2515,31 @@ back-to-back windows of READs eight cycles apart, since each beat's spread is bo
      - 6.25 ns, fast
      - 7.5 ns, slow
      - 7.5 ns, fast
-   * - Largest spread, 40 ns + T_c + on-chip
-     - 46.75 ns
-     - 46.55 ns
-     - 48.0 ns
-     - 47.8 ns
-   * - Largest spread in cycles
-     - 7.5
-     - 7.4
-     - 6.4
-     - 6.4
-   * - LANE_WAIT over the spread
-     - 4.1
-     - 4.2
-     - 4.8
-     - 4.8
+   * - Longest legal run, S + T_c
+     - 49.35 ns
+     - 49.15 ns
+     - 50.6 ns
+     - 50.4 ns
+   * - Longest legal run in cycles
+     - 7.9
+     - 7.9
+     - 6.7
+     - 6.7
+   * - LANE_WAIT over the longest run
+     - 3.9
+     - 3.9
+     - 4.6
+     - 4.6
    * - Time to declare, with the three cycles of registers
      - 213 ns
      - 213 ns
      - 255 ns
      - 255 ns
 
-LANE_WAIT is thus at least four times the largest legal spread at both corners and both grades.
-The backstop catches a lane that stops pushing while its rck runs, such as a lane that failed
-calibration (it never pushes, section 3.5) or a window logic fault; a stopped rck is caught first
-by the monitor.
+LANE_WAIT is thus nearly four times the longest legal run at both corners and both grades. The
+count cannot protect the FIFOs against a lane that stops while its partners stream, because a
+legal lane may already lag by S when the other stops, so the count would start S late and end
+after the partners had received more than sixteen beats; the level rule does.
 
 16.4 Arming
 -----------
@@ -2420,7 +2565,7 @@ memory reset does not disarm. The lane's rck-domain resets (lane_rst_n, lane_cal
 never end without rck, hold neither a count nor a flag nor AXI ready: the monitors do not use
 lane_rst_n, the toggle flop's reset only stops its changes, and E0 ignores the FIFO of a dead lane.
 
-The backstop needs no arming. It counts only while a live lane holds a beat, which needs READs.
+The backstop needs no arming. Its rules act only while a live lane holds a beat, which needs READs.
 
 16.5 E0 and the LOST class
 --------------------------
@@ -2503,10 +2648,10 @@ that sets gives one event. The interface specification gives what software sees 
        Disarms the monitors until calibration ends again, and reruns calibration. The toggle flops are
        held while lane_cal_rst_n is asserted.
    * - rst_mem_n
-     - Changes nothing of release 2.1's logic. The backstop count holds at zero during the memory
-       reset. Reads in flight end with SLVERR as in release 2.0, and the flush clears the FIFOs.
-       The monitors stay armed (CAL_DONE), so a lane whose rck stops or never starts again is
-       declared dead.
+     - Changes nothing of release 2.1's logic. The backstop count holds at zero, and its level rule
+       is off, during the memory reset. Reads in flight end with SLVERR as in release 2.0, and the
+       flush clears the FIFOs. The monitors stay armed (CAL_DONE), so a lane whose rck stops or
+       never starts again is declared dead.
    * - Flush
      - Clears the lanes (lane_rst_n) and the clk_core sides of the FIFOs as in release 2.0. A dead
        lane's lane_rst_n may never end; its FIFO then stays empty, which E0 ignores.
@@ -2973,7 +3118,7 @@ relation between the enable and the first load.
    * - u_sched.u_state_gate
      - clk_core
      - 40
-     - allocate, mem_rst_core_n low, wdone_valid, lres_valid, driven_pop, or any entry ready to
+     - allocate, mem_up_core low, wdone_valid, lres_valid, driven_pop, or any entry ready to
        issue
      - same edge
    * - u_sched.u_wif_gate
@@ -3071,7 +3216,7 @@ values. The line result (lres_entry to lres_count) loads only with lres_valid fo
 The inputs of the write path's encoder already change only with a write beat and need no change.
 
 The stage registers reset with core_rst_n, while e0_word resets with the crossing (xing_rst_n).
-A two-bit wake count, set by xing_rst_n and by mem_rst_core_n, holds all three stage gates open
+A two-bit wake count, set by xing_rst_n and by mem_up_core low, holds all three stage gates open
 through either reset and for three edges after it, so that the reset word reaches E3 as it did in
 release 2.1. E3 also takes the edge after the dead-lane flag changes, because the flag forces the
 error class in E3 (section 16.5).
@@ -3133,10 +3278,10 @@ their next state, are kept on ungated clocks or behind an enable that holds open
      - ungated, as in release 2.1
    * - CE table and event log clearing (clearing, clear_index)
      - ungated; the read-data gates open on the first edge after core_rst_n
-   * - Decoder stages after xing_rst_n or mem_rst_core_n
+   * - Decoder stages after xing_rst_n or mem_up_core
      - held open by the wake count from the reset's assertion until three edges after its release
-   * - Queue entry state after mem_rst_core_n
-     - u_state_gate is open while mem_rst_core_n is low, and later changes are events of its enable
+   * - Queue entry state after mem_up_core falls
+     - u_state_gate is open while mem_up_core is low, and later changes are events of its enable
    * - Return unit's abort count, the scheduler's replay pointer, driven count and xing_hold,
        the tag FIFO pointers and the capture FIFOs' core side
      - ungated

@@ -2,8 +2,11 @@
 # lp160.mk : sources of the low-power 160 MHz layout (level mctl_160_lp)
 # ==============================================================================
 #
-# Release 2.2 is release 2.1's function (ECO 1's and ECO 2's patches) with the
-# power changes of lp160/mctl_lp_rtl.patch, laid out afresh at 6.25 ns.
+# Release 2.3 is release 2.1's function (ECO 1's and ECO 2's patches) with the
+# power changes of lp160/mctl_lp_rtl.patch and the repairs of
+# lp160/mctl_fix_rtl.patch, laid out afresh at 6.25 ns. Release 2.2's RTL,
+# without the repairs, is built beside it for the lockstep against release
+# 2.1 and for the repairs' failing cases.
 
 LP_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LP_BUILD    ?= $(LP_ROOT)/build/lp160
@@ -12,7 +15,12 @@ LP_FLOW      = $(LP_BUILD)/flow
 LP_DESIGN    = $(LP_BUILD)/design.json
 LP_CFG       = signoff/mctl_160_lp.toml
 LP_PATCH     = $(LP_ROOT)/lp160/mctl_lp_rtl.patch
-LP_PATCHES   = $(ECO2_PATCHES) $(LP_PATCH)
+LP_FIX_PATCHES ?= $(LP_ROOT)/lp160/mctl_fix_rtl.patch
+LP_PATCHES   = $(ECO2_PATCHES) $(LP_PATCH) $(LP_FIX_PATCHES)
+LP22_BUILD   = $(LP_BUILD)/rel22
+LP22_SRC     = $(LP22_BUILD)/src
+LP22_DESIGN  = $(LP22_BUILD)/design.json
+LP22_PATCHES = $(ECO2_PATCHES) $(LP_PATCH)
 LP_ADDED     = mctl_lane_watch.sv $(LP_ADDED_RTL)
 LP_RTL       = $(LP_SRC)/rtl/mctl_pkg.sv \
                $(filter-out %/mctl_pkg.sv,$(patsubst $(LP_ROOT)/rtl/%,$(LP_SRC)/rtl/%,$(sort $(wildcard $(LP_ROOT)/rtl/*.sv)))) \
@@ -21,7 +29,7 @@ LP_RTL       = $(LP_SRC)/rtl/mctl_pkg.sv \
 # RTL files that the power patch adds, from rtl/
 LP_ADDED_RTL ?=
 
-.PHONY: lp-src
+.PHONY: lp-src lp22-src
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -33,19 +41,29 @@ $(LP_BUILD)/src.sum: flow-always
 	  $(LP_PATCHES:$(LP_ROOT)/%=%) $(ECO2_RUNS:$(LP_ROOT)/%=%) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lp160: sources changed"; fi
 
-# The level runs at 6.25 ns with its own constraints and settings
-$(LP_DESIGN): $(LP_BUILD)/src.sum
-	rm -rf $(LP_SRC)
-	mkdir -p $(LP_SRC)
-	cp -r $(LP_ROOT)/rtl $(LP_ROOT)/tb $(LP_SRC)/
-	for patch in $(LP_PATCHES); do test -s $$patch || { echo "lp160: $$patch is empty"; exit 1; }; \
-	  patch -s -d $(LP_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+# $(1) source folder, $(2) patches, $(3) design file. The level runs at 6.25 ns
+# with its own constraints and settings.
+define lp_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(LP_ROOT)/rtl $(LP_ROOT)/tb $(1)/
+	for patch in $(2); do test -s $$patch || { echo "lp160: $$patch is empty"; exit 1; }; \
+	  patch -s -d $(1) -p1 --no-backup-if-mismatch < $$patch; done
 	python3 $(LP_ROOT)/scripts/eco_design.py --design $(LP_ROOT)/design.json \
-	  --prefix $(patsubst $(LP_ROOT)/%,%,$(LP_SRC)) --clock clk_core=6.25 \
+	  --prefix $(patsubst $(LP_ROOT)/%,%,$(1)) --clock clk_core=6.25 \
 	  --sdc constraints/func_160_lp.sdc --flow-config lp160/config.mk \
-	  $(foreach file,$(LP_ADDED),--add-file rtl/$(file)) --runs $(ECO2_RUNS) --out $@
+	  $(foreach file,$(LP_ADDED),--add-file rtl/$(file)) --runs $(ECO2_RUNS) --out $(3)
+endef
+
+$(LP_DESIGN): $(LP_BUILD)/src.sum
+	$(call lp_sources,$(LP_SRC),$(LP_PATCHES),$@)
+
+$(LP22_DESIGN): $(LP_BUILD)/src.sum
+	$(call lp_sources,$(LP22_SRC),$(LP22_PATCHES),$@)
 
 lp-src: $(LP_DESIGN)
+
+lp22-src: $(LP22_DESIGN)
 
 # ------------------------------------------------------------------------------
 # Sign-off configuration of the level
@@ -53,13 +71,18 @@ lp-src: $(LP_DESIGN)
 
 # Written from the released configuration, with the level's limits, design,
 # layout and modes and the [frozen] table of lp160/mctl_160_lp_frozen.toml.
-# It is committed, compared by content on every make, and never edited by hand.
+# The released entry that lets the three reset ports reach every domain's
+# synchroniser is left out, since the level's own entries name each reset's
+# synchronisers. It is committed, compared by content on every make, and
+# never edited by hand.
 LP_CFG_FROM = $(LP_ROOT)/signoff/mctl.toml $(LP_ROOT)/lp160/mctl_160_lp_frozen.toml
+LP_CFG_DROPPED = every domain that uses them"$$
 
 .PHONY: lp-config
 lp-config:
-	@sed -e '2s/.*/# mctl_160_lp.toml : sign-off configuration of release 2.2/' \
+	@sed -e '2s/.*/# mctl_160_lp.toml : sign-off configuration of release 2.3/' \
 	    -e '3a #\n# Written from mctl.toml and lp160/mctl_160_lp_frozen.toml by lp160/lp160.mk.' \
+	    -e '/^\[\[crossing\]\]$$/{N;/\nscheme = "reset"$$/{N;/\nfrom   = \["rst_core_n", "rst_mem_n", "hresetn"\]$$/{N;/\nmodes  = \["func"\]$$/{N;N;d}}}}' \
 	    -e 's|^include = "signoff/mctl.limits.toml"|include = "signoff/mctl_160_lp.limits.toml"|' \
 	    -e 's|^design  = "design.json"|design  = "build/lp160/design.json"|' \
 	    -e 's|^synth = "build/flow/synth/mctl.v"|synth = "build/lp160/flow/synth/mctl.v"|' \
@@ -77,6 +100,8 @@ lp-config:
 	    '^sdc  = \["constraints/shift_160_lp.sdc"\]$$' '^\[frozen\]$$'; do \
 	  grep -q "$$line" $(LP_ROOT)/$(LP_CFG).new || \
 	    { rm $(LP_ROOT)/$(LP_CFG).new; echo "lp-config: no line $$line"; exit 1; }; done
+	@! grep -q '$(LP_CFG_DROPPED)' $(LP_ROOT)/$(LP_CFG).new || \
+	  { rm $(LP_ROOT)/$(LP_CFG).new; echo "lp-config: the released reset entry is still there"; exit 1; }
 	@if cmp -s $(LP_ROOT)/$(LP_CFG).new $(LP_ROOT)/$(LP_CFG); then rm $(LP_ROOT)/$(LP_CFG).new; \
 	  else mv $(LP_ROOT)/$(LP_CFG).new $(LP_ROOT)/$(LP_CFG); echo "lp-config: $(LP_CFG) written"; fi
 

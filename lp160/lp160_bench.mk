@@ -10,13 +10,13 @@ LP_SIM_JOBS ?= 3
 LP_WORKLOAD  = +test=workload +seed=1
 
 LP_LOCKSTEP_CMD = python3 $(LP_ROOT)/lp160/lockstep.py --sim "$(SIM_CMD)" --reference $(ECO2_DESIGN) \
-                  --design $(LP_DESIGN) --jobs $(LP_SIM_JOBS) --activity-run "$(LP_WORKLOAD)"
+                  --design $(LP22_DESIGN) --jobs $(LP_SIM_JOBS) --activity-run "$(LP_WORKLOAD)"
 
 # ------------------------------------------------------------------------------
 # Every bench run on both releases, and the activity of each coarse gate
 # ------------------------------------------------------------------------------
 
-lp-lockstep: $(LP_DESIGN) $(ECO2_DESIGN)
+lp-lockstep: $(LP22_DESIGN) $(ECO2_DESIGN)
 	$(LP_LOCKSTEP_CMD) --gates $(LP_GATES) --out $(LP_LOCKSTEP)/all
 
 # ------------------------------------------------------------------------------
@@ -31,7 +31,7 @@ lp-lockstep: $(LP_DESIGN) $(ECO2_DESIGN)
 # runs before they start.
 LP_FAILS = $(LP_LOCKSTEP)/fails
 
-lp-lockstep-fails: $(LP_DESIGN) $(ECO2_DESIGN)
+lp-lockstep-fails: $(LP22_DESIGN) $(ECO2_DESIGN)
 	@failed=0; \
 	run() { name=$$1; shift; \
 	  if $(LP_LOCKSTEP_CMD) --out $(LP_FAILS)/$$name "$$@" > $(LP_FAILS)/$$name.log 2>&1; \

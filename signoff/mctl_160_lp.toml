@@ -1,5 +1,5 @@
 # ==============================================================================
-# mctl_160_lp.toml : sign-off configuration of release 2.2
+# mctl_160_lp.toml : sign-off configuration of release 2.3
 # ==============================================================================
 #
 # Written from mctl.toml and lp160/mctl_160_lp_frozen.toml by lp160/lp160.mk.
@@ -85,12 +85,6 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_mem_n", "hresetn"]
-modes  = ["func"]
-reason = "asserted asynchronously and released through a two-flop reset synchroniser in every domain that uses them"
 
 [[crossing]]
 scheme = "reset"
@@ -221,14 +215,14 @@ reason    = "synthesis rests their next state on the read-tag pointers' relation
 # Drop-in for releases 1.1, 2.0 and 2.1
 # ------------------------------------------------------------------------------
 
-# Release 2.2 is a new base-layer layout that takes the place of release 2.1
-# in the chip top, so its outline and notch, every pin's shape, layer, place
-# and order stay those of release 2.1's final layout, which keeps release
-# 1.1's.
+# Releases 2.2 and 2.3 are new base-layer layouts that take the place of
+# release 2.1 in the chip top, so its outline and notch, every pin's shape,
+# layer, place and order stay those of release 2.1's final layout, which keeps
+# release 1.1's.
 [frozen]
 start  = "build/eco2/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 drops into the chip top in place of releases 1.1, 2.0 and 2.1, whose abstract must still fit it"
+reason = "the release drops into the chip top in place of releases 1.1, 2.0 and 2.1, whose abstract must still fit it"
 
 # ------------------------------------------------------------------------------
 # rck activity monitors
@@ -239,3 +233,54 @@ reason = "release 2.2 drops into the chip top in place of releases 1.1, 2.0 and 
 scheme = "synchroniser"
 from   = ["u_rpath.u_watch.rck_toggle"]
 reason = "rck activity monitors: a toggle that changes on every rising rck edge, read by clk_core through a two-flop synchroniser, whose value only has to change, never to be sampled in step"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Each reset port reaches only its own domain's synchronisers, and rst_core_n
+# also those of the launcher's flags and the lanes' calibration results,
+# which only a core reset clears. Another domain reads a reset only as the
+# owning domain's synchronised level, through a level synchroniser.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.sync_stage*", "u_core_mem_reset_sync.sync_stage*",
+          "g_lane_reset*.u_lane_cal_reset_sync.sync_stage*"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchroniser in clk_core, and in clk_mem and each rck domain for the launcher's flags and the calibration results that it clears"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mem_n"]
+to     = ["u_mem_reset_sync.sync_stage*"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchroniser in clk_mem; the rck domains take it through the launcher's lane clear"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_h_reset_sync.sync_stage*"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchroniser in hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mem_reset_sync.sync_stage2", "u_h_reset_sync.sync_stage2", "u_core_reset_sync.sync_stage2"]
+to     = ["u_mem_up_sync.sync_stage1", "u_regs.u_up_sync.sync_stage1*", "u_regs.u_ahb.u_core_up_sync.sync_stage1"]
+reason = "a domain's own reset level, read as data in another domain only through a two-flop level synchroniser, so that it changes there at a clock edge"
+
+# ------------------------------------------------------------------------------
+# Repair tests
+# ------------------------------------------------------------------------------
+
+# The port tests of the repairs of release 2.3 count in the coverage and the
+# mutant draw beside the locked bench
+[[extra_bench]]
+top      = "mctl_tb_repair"
+files    = ["build/lp160/src/tb/mctl_tb_ref_pkg.sv", "build/lp160/src/tb/mctl_tb_memory_pkg.sv",
+            "build/lp160/src/tb/mctl_tb_score_pkg.sv", "build/lp160/src/tb/mctl_tb_sdram.sv",
+            "build/lp160/src/tb/mctl_tb_board.sv", "build/lp160/src/tb/mctl_tb_axi.sv",
+            "build/lp160/src/tb/mctl_tb_ahb.sv", "build/lp160/src/tb/mctl_tb_repair.sv"]
+plusargs = ["+test=lane_cal_fail +seed=1", "+test=cl_change +seed=1", "+test=inject_core_reset +seed=1",
+            "+test=twr_zero +seed=1"]
