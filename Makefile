@@ -24,6 +24,7 @@ include lp160/lp160_power.mk
 include lp160/lp160_bench.mk
 include lp160/lp160_checks.mk
 include lp160/lp160_formal.mk
+include lp160/lp160_repair.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/model_check.mk

@@ -17,11 +17,12 @@ import time
 # that no two make calls rewrite one stamp or product at once. A step runs
 # even after a failure of the steps it follows, as the serial list did.
 SOURCES = ["build/eco1/design.json", "build/eco2/design.json", "build/g160/design.json",
-           "build/lp160/design.json", "eco1-config", "g160-config", "eco2-config", "lp-config"]
+           "build/lp160/design.json", "build/lp160/rel22/design.json", "eco1-config", "g160-config",
+           "eco2-config", "lp-config"]
 
 STEPS = [
     # Sources and configurations
-    ("sources",                    "eco1-src eco2-src g160-src lp-src", 1, [], None),
+    ("sources",                    "eco1-src eco2-src g160-src lp-src lp22-src", 1, [], None),
     ("configs",                    "eco1-config g160-config eco2-config lp-config", 1, [], None),
 
     # Release 1.0
@@ -61,8 +62,11 @@ STEPS = [
     ("eco2-gds",                   "eco2-gds", 4, ["g160-check-floorplan"], ["build/eco1/flow/final.def"]),
     ("eco2-signoff-early",         "eco2-signoff-early", 3, ["eco2-gds"], ["build/eco2/flow/eco.def"]),
 
-    # Release 2.2 (the low-power layout)
+    # Release 2.2's power patch against release 2.1, and release 2.3 (the
+    # low-power layout with the repairs)
     ("lp-signoff-function",        "lp-signoff-function", 3, [], []),
+    ("lp-repair-bench",            "lp-repair-bench", 1, [], []),
+    ("lp-repair-bench-fails",      "lp-repair-bench-fails", 1, [], []),
     ("lp-lockstep",                "lp-lockstep", 3, [], []),
     ("lp-lockstep-fails",          "lp-lockstep-fails", 3, ["lp-lockstep"], []),
     ("lp-formal",                  "lp-formal", 3, [], []),
