@@ -21,10 +21,10 @@ LP_CHECKS_CASES      = $(LP_CHECKS_ROOT)/tests/cases
 # ECO 2's register table
 LP_CHECKS_REGISTERS  = $(LP_CHECKS_ROOT)/eco/mctl_eco2_registers.txt
 
-# Release 2.1's pins, and release 2.0's 75 spare clusters with clock room
+# Release 2.1's pins, and 76 spare clusters (1.5% of the cell area) with clock room
 # within 120 um of each
 LP_CHECKS_PINS      ?= $(ECO2_FLOW)/final.def
-LP_SPARE_CLUSTERS    = 75
+LP_SPARE_CLUSTERS    = 76
 LP_SPARE_ROOM_UM     = 120
 
 LP_SCAN_SHIFT      = $(SCAN_SHIFT) --eco-registers $(LP_CHECKS_REGISTERS)

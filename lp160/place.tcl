@@ -8,8 +8,8 @@ source [file join [file dirname [file normalize [info script]]] .. flow place_16
 # The coarse gates leave whole areas of the block with no register on an
 # ungated clk_core leaf, so a spare flop on release 2.0's grid can be far
 # from any running clock. A cluster whose flop has no ungated clk_core
-# register within SPARE_PLACE_REACH moves, whole and within its own region,
-# to the nearest such register. The tree step then makes room on that
+# register within SPARE_PLACE_REACH, or that lies too close to its region's
+# edge, moves, whole and within its own region, to the nearest such register. The tree step then makes room on that
 # register's leaf (post_cts.tcl).
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -58,18 +58,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A cluster stands well inside its region, since the detailed placer spreads
+# its row by up to about 30 um and the floorplan check counts every cell
+set margin [expr { 20 * $micron }]
+
+proc ::spare_fits { region box fx fy margin } {
+  lassign $box x0 y0 x1 y1
+  foreach sx [list [expr { $fx + $x0 - $margin }] [expr { $fx + $x1 + $margin }]] {
+    foreach sy [list [expr { $fy + $y0 - $margin }] [expr { $fy + $y1 + $margin }]] {
+      if { [::spare_region $sx $sy] ne $region } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set moved 0
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set cells [dict get $clusters $cluster]
   set flop  [lsearch -inline -glob [lmap cell $cells { $cell getName }] *_flop0]
   lassign [[$block findInst $flop] getLocation] x y
-  set region [::spare_region $x $y]
+  set region [lindex [split $cluster _] 1]
+
+  # Cells' extent from the flop
+  set x0 0
+  set y0 0
+  set x1 0
+  set y1 0
+  foreach cell $cells {
+    lassign [$cell getLocation] cx cy
+    set x0 [expr { min($x0, $cx - $x) }]
+    set y0 [expr { min($y0, $cy - $y) }]
+    set x1 [expr { max($x1, $cx - $x) }]
+    set y1 [expr { max($y1, $cy - $y) }]
+  }
+  set box [list $x0 $y0 $x1 $y1]
 
   # Nearest register on the running clock in the cluster's region
   set best -1
   foreach place $running {
     lassign $place px py
-    if { [::spare_region $px $py] ne $region } {
+    if { ![::spare_fits $region $box $px $py $margin] } {
       continue
     }
     set distance [expr { abs($px - $x) + abs($py - $y) }]
@@ -78,7 +108,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
       set target $place
     }
   }
-  if { $best < 0 || $best <= $reach } {
+  if { $best < 0 || ($best <= $reach && [::spare_fits $region $box $x $y $margin]) } {
     continue
   }
 
