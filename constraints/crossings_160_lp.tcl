@@ -21,3 +21,11 @@
 ::mctl::crossing [get_clocks clk_mem] [::mctl::cells u_mem_up_sync.sync_stage1*]
 ::mctl::crossing [get_clocks hclk] [::mctl::cells u_regs.u_up_sync.sync_stage1*]
 ::mctl::crossing [get_clocks clk_core] [::mctl::cells u_regs.u_ahb.u_core_up_sync.sync_stage1*]
+
+# ------------------------------------------------------------------------------
+# clk_core to hclk
+# ------------------------------------------------------------------------------
+
+# Whether the core carried out an access loads with the acknowledge toggle,
+# as the read data does, and hclk reads it only behind the synchronised toggle.
+::mctl::crossing [::mctl::cells u_regs.ack_taken*] [get_clocks hclk]

@@ -1190,9 +1190,10 @@ its old content. No line holds a mix of old and new beats. Commands of the opera
 of one that the launcher takes from its queue up to clk_mem edge 2, may leave at edges 1 to 3. A
 WRITE committed up to edge 2 is driven whole, its command at edge 5 at the latest and its last beat
 at edge 12. An AXI valid held from the first cycle after release waits, because ready stays low,
-and is taken once STATUS.READY is 1. An AHB access whose launch falls before the hclk side sees the
-core out of reset (two or three hclk cycles after rst_core_n rises) ends with a two-cycle ERROR
-response. The SDRAM keeps its data only if ENABLE is set again within about 59 us of the reset's
+and is taken once STATUS.READY is 1. An AHB access ends with OKAY when the core carried it out and
+with a two-cycle ERROR response when the reset dropped it, whatever the length of the reset pulse.
+An access whose launch falls before the hclk side sees the core out of reset (two or three hclk
+cycles after rst_core_n rises) ends with ERROR. The SDRAM keeps its data only if ENABLE is set again within about 59 us of the reset's
 start, because no refresh is issued meanwhile.
 
 rst_mem_n. AW, W and AR ready are high at clk_core edges 1 and 2 at most and low from edge 3. A

@@ -238,7 +238,7 @@ clock edges and every register that reads it sees the same edge. These levels ar
        drops a pending register request.
    * - u_regs.u_ahb.core_up
      - hclk
-     - core_rst_n. Low, it ends register accesses with ERROR.
+     - core_rst_n. Low at launch, it ends the access with ERROR and sends no request.
    * - core_hold_mem
      - clk_mem
      - xing_hold, which either reset sets in clk_core. High, it flushes the launcher and stops it
@@ -259,9 +259,12 @@ discarded, since the core side of the capture FIFO is in reset until the flush h
 lane.
 
 A crossing FIFO is cleared on both sides when either side is reset. The clk_mem side of the
-operation FIFO and the clk_core sides of the operation FIFO, the three capture FIFOs and the read
-tag FIFO stay in reset until the launcher has finished its flush (section 3.4). Section 6 gives
-what a reset of one domain alone does.
+operation FIFO and the clk_core sides of the three capture FIFOs and the read tag FIFO stay in
+reset until the launcher has finished its flush (section 3.4). The operation FIFO's clk_core side
+has no functional reset. Its write pointer is cleared at the clk_core edge that ends the hold,
+while the launcher still holds the read side in reset, so that a core reset never moves the
+pointer that the launcher reads. In test_mode rst_core_n clears it. Section 6 gives what a reset
+of one domain alone does.
 
 2.4 Clock gates
 ---------------
@@ -927,13 +930,16 @@ held words are stable while clk_core samples them. In clk_core the register file
 access one cycle after the toggle is seen and toggles an acknowledge back, with read data held
 for hclk. The AHB data phase takes wait states until the acknowledge arrives, six in a unit test at
 the nominal clocks. A register write has taken effect in clk_core before its access completes.
-IDLE and BUSY transfers get a zero-wait OKAY. While the core is in reset, an access is not launched
-and ends with a two-cycle ERROR, and a core reset during the wait also ends the access with ERROR,
-so the bus never hangs. The request and acknowledge toggles have no reset. While either side is in
-reset, as clk_core sees it through its synchronised levels, the core performs no access and sets
-the acknowledge equal to the request, which drops a pending request, so neither side sees a toggle
-that a reset made. That acknowledge reaches hclk no earlier than hclk's own copy of the core reset,
-which then ends the access with ERROR. The interrupt is a clk_core level, synchronised into hclk.
+IDLE and BUSY transfers get a zero-wait OKAY. While the core is in reset as hclk sees it, an access
+is not launched and ends with a two-cycle ERROR. The request and acknowledge toggles have no reset.
+While either side is in reset, as clk_core sees it through its synchronised levels, the core
+performs no access and sets the acknowledge equal to the request, which drops a pending request,
+so neither side sees a toggle that a reset made. With each acknowledge the core returns a taken
+bit (ack_taken), loaded where the toggle moves and held like the read data. A launched access
+always waits for the acknowledge and ends with OKAY when the core carried it out and with a
+two-cycle ERROR when a reset dropped it, so a core reset of any length, also one that hclk's copy
+of the core reset misses, never ends an access with the wrong response. The bus hangs only while
+clk_core is stopped. The interrupt is a clk_core level, synchronised into hclk.
 
 4 Memories
 ==========
@@ -1040,7 +1046,8 @@ arrive within 1.0 ns of each other.
      - two-flop synchroniser
    * - clk_core
      - hclk
-     - acknowledge toggle, held read data, interrupt level, core reset level (core_rst_n)
+     - acknowledge toggle, held read data and taken bit, interrupt level, core reset level
+       (core_rst_n)
      - toggle synchroniser with qualified words, level synchroniser
    * - clk_core
      - clk_mem, rckN

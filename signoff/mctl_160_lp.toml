@@ -235,6 +235,15 @@ from   = ["u_rpath.u_watch.rck_toggle"]
 reason = "rck activity monitors: a toggle that changes on every rising rck edge, read by clk_core through a two-flop synchroniser, whose value only has to change, never to be sampled in step"
 
 # ------------------------------------------------------------------------------
+# Register access result
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_taken"]
+reason = "whether the core carried out a register access, loaded with the acknowledge toggle and held until the next request, taken by hclk only behind the synchronised toggle"
+
+# ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
 
