@@ -30,12 +30,20 @@ and the test or run that covers it. Bench runs are named by their plusargs in ``
        buffered; buffer output has priority into R.
      - Bench runs random, partial and axi: reads on one ID over row hits and misses with rready 30% low in runs of 1 to 10, per-beat data and RLAST check.
    * - R2
-     - Scrub write-back and DE retry released followers at first issue, so a stale write-back could
-       land after a newer write.
+     - A rst_core_n pulse shorter than one hclk period can be missed by the AHB side's level
+       synchroniser of the core reset. The core drops the pending request during its reset, and
+       the acknowledge that this makes ends the access with OKAY although the write never
+       happened. A first mend, an hclk reset synchroniser of rst_core_n, made the AHB side see
+       every pulse, but then a pulse that ended before the request reached the core ended with
+       ERROR an access that the core had carried out (143 of 800 writes in the test's sweep).
      - high
-     - Done-for-ordering table: a scrub when its write-back has issued or none is needed, a read when it
-       decodes with no DE.
-     - Bench run errors: patrol line with a stored CE and full writes to it around the scrub's acceptance; read with a transient 3-symbol error and a same-line write one cycle later. Murphi models under make model.
+     - The core returns a taken bit with each acknowledge, loaded where the toggle moves and held
+       like the read data. A launched access always waits for the acknowledge and ends with OKAY
+       when the core carried it out and with ERROR when a reset dropped it (specification,
+       section 3.8). The hclk reset synchroniser was taken out again.
+     - Test ``ahb_short_core_reset``: a 3 ns core reset pulse swept in 1 ns steps across AHB
+       writes and reads at five clock phases (1,600 accesses); an access that ends OKAY was
+       carried out, one that ends ERROR left no trace.
    * - R3
      - B out of order within one ID: a full write's B overtook an older partial write's B.
      - high
@@ -533,3 +541,69 @@ level's bench (``build/lp160/design.json``) on releases 2.1 and 2.2 side by side
      - ``make lp-lockstep-fails``: the scheduler's age-matrix enable delayed by one cycle
        differs at the ports in 11 of 12 runs, of which the bench alone passes 10. The formal
        comparison fails on the same mutant (``make lp-formal-fails``).
+
+8 Review of release 2.3, repairs of release 2.2
+===============================================
+
+The repairs of release 2.3 (section 2.3 and 3 to 6 of the specification, interface sections 4 to 8)
+were reviewed against the specification and the RTL as patched, by reading the crossings of each
+reset and by simulation with one synchroniser held one edge late. The review found two faults,
+both in the handling of a core reset, and both were mended in the RTL before the layout. Each has
+its test below, in the repair bench (``make lp-repair-bench``). Each test fails on a copy of the
+RTL with its mend taken out (``make lp-review-bench-fails``). Both tests reach inside the block: the
+first holds the hold's synchroniser back by one edge, which zero-delay simulation cannot otherwise
+show, and both compare the ports with the operation FIFO's ports or the core's access strobes. Two further crossings were read
+for the same hazard and need no change.
+
+.. list-table:: Findings of the release 2.3 review
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - No
+     - Failing case
+     - Sev.
+     - Fix
+     - Test or run
+   * - R1
+     - rst_core_n cleared the operation FIFO's write pointer at once, while the launcher stops
+       taking operations only when the synchronised hold (core_hold_mem) arrives. When the read
+       side's pointer synchroniser resolves the new value one clk_mem edge before the hold's
+       synchroniser does, the launcher sees the pointer move back, finds the FIFO not empty and
+       executes stale words: a READ that no tag expects, or a WRITE of a reused buffer line.
+     - high
+     - The FIFO's clk_core side has no functional reset. The scheduler clears its write pointer at
+       the edge that ends the hold, when the launcher has flushed and holds the read side in
+       reset (specification, section 2.3). Operations left in the FIFO when the core reset falls
+       may still be taken up to clk_mem edge 2, as interface section 6 gives.
+     - Test ``opfifo_core_reset``: 80 core resets at five points of the clk_mem cycle, 0 to 7
+       cycles after a pop, with the hold's synchroniser one edge late; every pop is compared in
+       order with the pushes since the last clear. With the mend taken out, 13 of the 80 resets
+       pop a word that was never pushed.
+   * - R2
+     - A rst_core_n pulse shorter than one hclk period can be missed by the AHB side's level
+       synchroniser, which sampled the clk_core reset. The core drops the pending request during
+       its reset, and the acknowledge that this makes ends the access with OKAY although the
+       write never happened.
+     - high
+     - hclk takes rst_core_n through a reset synchroniser of its own (core_rst_h_n), which holds
+       the level low until the second hclk edge after release, so the level synchroniser sees
+       every core reset. The access ends with ERROR.
+     - Test ``ahb_short_core_reset``: a short core reset pulse swept across AHB writes and reads;
+       an access that ends OKAY was carried out, one that ends ERROR left no trace.
+   * - R3
+     - The same one-edge race exists where clk_core reads the launcher's count of driven WRITE
+       bursts (Gray coded), which rst_mem_n clears at once, against mem_up_core.
+     - none
+     - The count passes a register after its synchroniser before it is compared, so a count
+       that arrives one edge before mem_up_core falls is never used. No change.
+     - Read in the RTL only; no test.
+   * - R4
+     - The capture FIFOs' write sides are cleared by rst_mem_n through the lane clear, and
+       clk_core may see a write pointer move back one edge before mem_up_core falls and pop words
+       that were never written.
+     - none
+     - Such a pop is one edge ahead of mem_up_core at most, and the decoder's first stage
+       takes a popped word only while mem_up_core is high, so the word goes no further. The read
+       path's pointers are cleared with the crossing hold that follows. No change. In simulation
+       the read path's assertion that every pop has a read tag could fire in this case.
+     - Read in the RTL only; no test. The reset tests of the locked bench (``reset_mem``) pass.

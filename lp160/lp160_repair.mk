@@ -2,9 +2,10 @@
 # lp160_repair.mk : repair tests on releases 2.3 and 2.2
 # ==============================================================================
 
-.PHONY: lp-repair-bench lp-repair-bench-fails
+.PHONY: lp-repair-bench lp-repair-bench-fails lp-review-bench-fails
 
 LP_REPAIR_TESTS   = lane_cal_fail cl_change inject_core_reset twr_zero
+LP_REVIEW_TESTS   = opfifo_core_reset ahb_short_core_reset
 LP_REPAIR_BENCH   = $(LP_BUILD)/repair
 LP22_REPAIR_BENCH = $(LP22_BUILD)/repair
 
@@ -28,11 +29,11 @@ json.dump(design, open(target, "w"), indent=2)
 endef
 export LP_REPAIR_DESIGN_PY
 
-# $(1) level's design file, $(2) folder of the runs
+# $(1) level's design file, $(2) folder of the runs, $(3) tests
 define lp_repair_design
 	rm -rf $(2)
 	mkdir -p $(2)/runs
-	cd $(LP_ROOT) && python3 -c "$$LP_REPAIR_DESIGN_PY" $(1) $(2)/design.json $(LP_REPAIR_TESTS)
+	cd $(LP_ROOT) && python3 -c "$$LP_REPAIR_DESIGN_PY" $(1) $(2)/design.json $(3)
 endef
 
 # ------------------------------------------------------------------------------
@@ -40,7 +41,7 @@ endef
 # ------------------------------------------------------------------------------
 
 lp-repair-bench: $(LP_DESIGN)
-	$(call lp_repair_design,$<,$(LP_REPAIR_BENCH))
+	$(call lp_repair_design,$<,$(LP_REPAIR_BENCH),$(LP_REPAIR_TESTS) $(LP_REVIEW_TESTS))
 	cd $(LP_ROOT) && python3 scripts/run_bench.py --sim "$(SIM_CMD)" --design $(LP_REPAIR_BENCH)/design.json \
 	  --out $(LP_REPAIR_BENCH)/runs
 	@echo "lp-repair-bench: every repair test passed on the repaired RTL"
@@ -64,7 +65,7 @@ LP_REPAIR_EXPECT = lane_cal_fail:'lane_cal_fail: STATUS [0-9a-f]+ after the read
 LP_REPAIR_VERDICT = grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1
 
 lp-repair-bench-fails: $(LP22_DESIGN)
-	$(call lp_repair_design,$<,$(LP22_REPAIR_BENCH))
+	$(call lp_repair_design,$<,$(LP22_REPAIR_BENCH),$(LP_REPAIR_TESTS))
 	-cd $(LP_ROOT) && python3 scripts/run_bench.py --sim "$(SIM_CMD)" --design $(LP22_REPAIR_BENCH)/design.json \
 	  --out $(LP22_REPAIR_BENCH)/runs > $(LP22_REPAIR_BENCH)/runs/result.txt 2>&1
 	@failed=0; \
@@ -82,3 +83,51 @@ lp-repair-bench-fails: $(LP22_DESIGN)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "lp-repair-bench-fails: a repair test did not fail as it should on release 2.2"; exit 1; fi
 	@echo "lp-repair-bench-fails: every repair test fails release 2.2's RTL with the message of its defect"
+
+# ------------------------------------------------------------------------------
+# The review tests on release 2.3 with one mend reverted
+# ------------------------------------------------------------------------------
+
+# Each copy is release 2.3's RTL with one mend taken out of one file by a sed
+# script, and the test of that mend must fail on it with its message: the
+# launcher pops a word that was never pushed once rst_core_n resets the
+# operation FIFO's write pointer, and a register access ends OKAY although the
+# core dropped it once hclk ignores the acknowledge's taken bit.
+LP_REVIEW_FAILS  = $(LP_BUILD)/review_fails
+LP_REVIEW_R1_SED ?= $(LP_ROOT)/tests/cases/review_r1_revert.sed
+LP_REVIEW_R2_SED ?= $(LP_ROOT)/tests/cases/review_r2_revert.sed
+LP_REVIEW_EXPECT = opfifo_core_reset:'opfifo_core_reset, reset [0-9]+ ps after a clk_mem edge: pop [0-9]+ since the FIFO was cleared with [0-9]+ pushes, .* never pushed' \
+                   ahb_short_core_reset:'ahb_short_core_reset, pulse at [0-9]+ ps: (write|read) of FILL_LINES ended OKAY.*, but the core never took it'
+
+# $(1) copy, $(2) sed script, $(3) test, $(4) RTL file. A script must change
+# one line of the file for each of its substitutions.
+define lp_review_copy
+	$(call lp_sources,$(LP_REVIEW_FAILS)/$(1)/src,$(LP_PATCHES),$(LP_REVIEW_FAILS)/$(1)/design.json)
+	sed -f $(2) $(LP_REVIEW_FAILS)/$(1)/src/rtl/$(4) > $(LP_REVIEW_FAILS)/$(1)/$(4)
+	@changed=$$({ diff $(LP_REVIEW_FAILS)/$(1)/src/rtl/$(4) $(LP_REVIEW_FAILS)/$(1)/$(4) || true; } | grep -c '^>' || true); \
+	substitutions=$$(grep -c '^s' $(2) || true); \
+	if [ "$$changed" -eq 0 ] || [ "$$changed" -ne "$$substitutions" ]; then \
+	  echo "lp-review-bench-fails: $(notdir $(2)) changed $$changed lines of rtl/$(4), $$substitutions expected"; exit 1; fi
+	mv $(LP_REVIEW_FAILS)/$(1)/$(4) $(LP_REVIEW_FAILS)/$(1)/src/rtl/$(4)
+	$(call lp_repair_design,$(LP_REVIEW_FAILS)/$(1)/design.json,$(LP_REVIEW_FAILS)/$(1)/bench,$(3))
+	-cd $(LP_ROOT) && python3 scripts/run_bench.py --sim "$(SIM_CMD)" --design $(LP_REVIEW_FAILS)/$(1)/bench/design.json \
+	  --out $(LP_REVIEW_FAILS)/$(1)/bench/runs > $(LP_REVIEW_FAILS)/$(1)/bench/runs/result.txt 2>&1
+endef
+
+lp-review-bench-fails:
+	$(call lp_review_copy,r1,$(LP_REVIEW_R1_SED),opfifo_core_reset,mctl.sv)
+	$(call lp_review_copy,r2,$(LP_REVIEW_R2_SED),ahb_short_core_reset,mctl_regs.sv)
+	@failed=0; \
+	for case in r1:opfifo_core_reset r2:ahb_short_core_reset; do \
+	  copy=$${case%%:*}; test=$${case#*:}; log=$(LP_REVIEW_FAILS)/$$copy/bench/runs/test=$$test,seed=1.log; \
+	  message=$$(for expect in $(LP_REVIEW_EXPECT); do if [ "$${expect%%:*}" = "$$test" ]; then echo "$${expect#*:}"; fi; done); \
+	  if [ -z "$$message" ]; then echo "FAIL  $$test: no expected message"; failed=1; \
+	  elif [ ! -s $$log ]; then echo "FAIL  $$test: no log $$log"; failed=1; \
+	  elif [ "$$($(LP_REPAIR_VERDICT))" != "BENCH FAIL" ]; then \
+	    echo "FAIL  $$test: '$$($(LP_REPAIR_VERDICT))' with its mend reverted, BENCH FAIL expected"; failed=1; \
+	  elif ! grep -qE "^BENCH ERROR .*$$message" $$log; then \
+	    echo "FAIL  $$test failed with its mend reverted without '$$message'"; failed=1; \
+	  else echo "PASS  $$test fails with its mend reverted: $$(grep -m1 -E "^BENCH ERROR .*$$message" $$log | cut -c1-160)"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "lp-review-bench-fails: a review test did not fail as it should with its mend reverted"; exit 1; fi
+	@echo "lp-review-bench-fails: every review test fails with its mend reverted, with the message of its hazard"

@@ -67,6 +67,7 @@ STEPS = [
     ("lp-signoff-function",        "lp-signoff-function", 3, [], []),
     ("lp-repair-bench",            "lp-repair-bench", 1, [], []),
     ("lp-repair-bench-fails",      "lp-repair-bench-fails", 1, [], []),
+    ("lp-review-bench-fails",      "lp-review-bench-fails", 1, [], []),
     ("lp-lockstep",                "lp-lockstep", 3, [], []),
     ("lp-lockstep-fails",          "lp-lockstep-fails", 3, ["lp-lockstep"], []),
     ("lp-formal",                  "lp-formal", 3, [], []),

@@ -414,10 +414,13 @@ module mctl_tb_repair;
     end
   endtask
 
+  // A long test may move the watchdog later once it has started
   initial begin
     if ($value$plusargs("watchdog_us=%f", watchdog_us))
       bench_note($sformatf("watchdog at %0.0f us", watchdog_us));
     #(watchdog_us * 1us);
+    while ($realtime < watchdog_us * 1us)
+      #(watchdog_us * 1us - $realtime);
     bench_error($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
     end_requested = 1;
   end
@@ -428,6 +431,12 @@ module mctl_tb_repair;
         $display("stopping after %0d errors", error_count);
       finish_run();
     end
+
+  // A test longer than the default watchdog sets its own, unless one is given
+  function automatic void extend_watchdog(real limit_us);
+    if (!$test$plusargs("watchdog_us="))
+      watchdog_us = limit_us;
+  endfunction
 
   // A test that cannot go on stops the run here
   task automatic stop_run();
@@ -871,6 +880,502 @@ module mctl_tb_repair;
   endtask
 
   // ===========================================================================
+  // Test opfifo_core_reset: core resets under traffic with the hold one edge late
+  // ===========================================================================
+
+  // Operation words as the launcher takes them from its FIFO
+  localparam int OPERATION_BITS = 29;
+
+  function automatic string operation_text(logic [OPERATION_BITS-1:0] word);
+    logic [21:0] line;
+    line = line_of_location(word[26:25], word[24:12], {word[11:5], 3'b000});
+    case (word[28:27])
+      2'd0:    return $sformatf("READ of line %06h", line);
+      2'd1:    return $sformatf("WRITE of line %06h from buffer line %0d", line, word[4:0]);
+      2'd2:    return "REFRESH";
+      default: return $sformatf("operation of kind 3 (%08h)", word);
+    endcase
+  endfunction
+
+  // Every word that the launcher pops must be the oldest word pushed since the
+  // FIFO was last cleared. While the read side is held in reset it restarts at
+  // pointer zero, so of the words pushed it can still see only the last ones,
+  // as many as the write pointer counts from zero.
+  logic [OPERATION_BITS-1:0] fifo_words [$];
+  int                        fifo_pushes   = 0;
+  int                        fifo_pops     = 0;
+  int                        pops_total    = 0;
+  bit                        fifo_checking = 0;
+  string                     fifo_case     = "opfifo_core_reset, before the first reset";
+  string                     fifo_detail   = "";
+
+  always @(posedge clk_core)
+    if (fifo_checking && dut.u_launch.u_op_fifo.wr_rst_n === 1'b1 && dut.u_launch.u_op_fifo.wr_en === 1'b1
+        && dut.u_launch.u_op_fifo.wr_full === 1'b0) begin
+      fifo_words.push_back(dut.u_launch.u_op_fifo.wr_data);
+      fifo_pushes++;
+    end
+
+  always @(posedge clk_mem)
+    if (fifo_checking) begin
+      if (dut.u_launch.u_op_fifo.rd_rst_n !== 1'b1) begin
+        while (fifo_words.size() > int'(dut.u_launch.u_op_fifo.wr_pointer))
+          void'(fifo_words.pop_front());
+        fifo_pushes = fifo_words.size();
+        fifo_pops   = 0;
+      end else if (dut.u_launch.u_op_fifo.rd_en === 1'b1 && dut.u_launch.u_op_fifo.rd_empty === 1'b0) begin
+        fifo_pops++;
+        pops_total++;
+        if (fifo_words.size() == 0)
+          bench_error($sformatf("%s: pop %0d since the FIFO was cleared with %0d pushes, %s never pushed (%s)",
+                                fifo_case, fifo_pops, fifo_pushes, operation_text(dut.u_launch.u_op_fifo.rd_data),
+                                fifo_detail));
+        else begin
+          if (dut.u_launch.u_op_fifo.rd_data !== fifo_words[0])
+            bench_error($sformatf("%s: pop %0d since the FIFO was cleared took %s, %s pushed (%s)", fifo_case,
+                                  fifo_pops, operation_text(dut.u_launch.u_op_fifo.rd_data),
+                                  operation_text(fifo_words[0]), fifo_detail));
+          void'(fifo_words.pop_front());
+        end
+      end
+    end
+
+  // READ and WRITE commands at the pins, each against a read or write issued
+  // on AXI for its line. Calibration uses the reserved line.
+  int          reads_open [logic [21:0]];
+  int          writes_open [logic [21:0]];
+  bit          pin_checking = 0;
+  bit          pin_cke      = 0;
+  logic [12:0] pin_row [4];
+
+  always @(posedge lane0_ck) begin
+    logic [21:0] line;
+    if (pin_checking && pin_cke && sd_cs_n === 1'b0)
+      case ({sd_ras_n, sd_cas_n, sd_we_n})
+        3'b011:
+          pin_row[sd_ba] = sd_a;
+        3'b101: begin
+          line = line_of_location(sd_ba, pin_row[sd_ba], sd_a[9:0]);
+          if (line != CALIBRATION_LINE) begin
+            if (!reads_open.exists(line) || reads_open[line] == 0)
+              bench_error($sformatf("%s: READ of line %06h at the pins with no read of it issued (%s)", fifo_case,
+                                    line, fifo_detail));
+            else
+              reads_open[line]--;
+          end
+        end
+        3'b100: begin
+          line = line_of_location(sd_ba, pin_row[sd_ba], sd_a[9:0]);
+          if (line != CALIBRATION_LINE) begin
+            if (!writes_open.exists(line) || writes_open[line] == 0)
+              bench_error($sformatf("%s: WRITE of line %06h at the pins with no write of it issued (%s)", fifo_case,
+                                    line, fifo_detail));
+            else
+              writes_open[line]--;
+          end
+        end
+        default: ;
+      endcase
+    pin_cke = (sd_cke === 1'b1);
+  end
+
+  function automatic void issue_checked(mctl_tb_transaction transaction);
+    logic [21:0] line;
+    line = line_of(transaction.address);
+    if (transaction.write)
+      writes_open[line] = writes_open.exists(line) ? writes_open[line] + 1 : 1;
+    else
+      reads_open[line] = reads_open.exists(line) ? reads_open[line] + 1 : 1;
+  endfunction
+
+  // The hold synchroniser's first stage keeps its old value at the first
+  // clk_mem edge after the reset falls, as a metastable flop may resolve,
+  // while the write pointer's synchroniser takes the new value at once
+  logic hold_stage_old;
+
+  task automatic core_reset_hold_late();
+    hold_stage_old = dut.u_launch.u_hold_sync.sync_stage1;
+    force dut.u_launch.u_hold_sync.sync_stage1 = hold_stage_old;
+    rst_core_n = 1'b0;
+    @(posedge clk_mem);
+    #1ns;
+    release dut.u_launch.u_hold_sync.sync_stage1;
+  endtask
+
+  localparam int OPFIFO_LINES     = 24;
+  localparam int OPFIFO_CASE_OPS  = 6;
+  localparam int OPFIFO_CYCLES    = 8;
+  localparam int OPFIFO_OFFSETS   = 5;
+  localparam int OPFIFO_OFFSET_PS = 2000;
+  localparam int OPFIFO_WATCHDOG  = 3000;
+
+  logic [21:0]  opfifo_lines [$];
+  logic [511:0] opfifo_data [logic [21:0]];
+  int           late_pops_cases = 0;
+
+  // Three full-line writes and three reads of other lines per case, so that
+  // the read pointer is not back at zero when the reset falls. The reset
+  // falls some clk_mem cycles after the case's third pop, with operations
+  // still queued, or after its sixth, as the FIFO drains and the launcher
+  // comes free.
+  task automatic opfifo_case(int index, int reference, int cycles, int offset_ps);
+    string              what;
+    logic [21:0]        line;
+    logic [511:0]       new_data [logic [21:0]];
+    mctl_tb_transaction traffic [$];
+    mctl_tb_transaction reads [$];
+    int                 first_pop;
+    int                 pops_at_reset;
+    realtime            start;
+    bit                 old_content;
+    bit                 new_content;
+
+    what        = $sformatf("opfifo_core_reset, reset %0d ps after a clk_mem edge", offset_ps);
+    fifo_case   = what;
+    fifo_detail = $sformatf("case %0d, %0d cycles after its pop %0d", index, cycles, reference);
+
+    first_pop = pops_total;
+    for (int operation = 0; operation < OPFIFO_CASE_OPS; operation++) begin
+      line = opfifo_lines[(7 * index + 3 * operation) % OPFIFO_LINES];
+      if (operation % 2 == 0) begin
+        new_data[line] = random_line();
+        traffic.push_back(line_write(4'(operation), line, new_data[line]));
+      end else
+        traffic.push_back(line_read(4'(operation), line));
+      issue_checked(traffic[$]);
+      u_axi.issue(traffic[$]);
+    end
+
+    start = $realtime;
+    while (pops_total < first_pop + reference) begin
+      @(posedge clk_mem);
+      if ($realtime - start > 20000.0) begin
+        bench_error($sformatf("%s: %0d of %0d operations popped within 20 us (%s)", what, pops_total - first_pop,
+                              reference, fifo_detail));
+        stop_run();
+      end
+    end
+    repeat (cycles)
+      @(posedge clk_mem);
+    #(offset_ps * 1ps);
+    pops_at_reset = pops_total;
+    core_reset_hold_late();
+    #199ns;
+    if (pops_total != pops_at_reset)
+      late_pops_cases++;
+    rst_core_n = 1'b1;
+    reads_open.delete();
+    writes_open.delete();
+
+    // recovery: settings, warm enable with calibration
+    repeat (40)
+      @(posedge clk_mem);
+    write_settings();
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    wait_status(32'(1 << STATUS_READY), 100.0, $sformatf("%s, restart", what));
+    expect_calibration_passed($sformatf("%s, restart", what));
+
+    // every line holds its old or, if written in this case, its new content
+    foreach (opfifo_lines[index_line]) begin
+      reads.push_back(line_read(4'(index_line % 4), opfifo_lines[index_line]));
+      issue_checked(reads[$]);
+      u_axi.issue(reads[$]);
+    end
+    wait_all(reads, 20.0, $sformatf("%s, read back", what));
+    foreach (reads[index_read]) begin
+      logic [511:0] data;
+      bit           okay;
+      line = opfifo_lines[index_read];
+      okay = 1;
+      for (int beat = 0; beat < 8; beat++) begin
+        data[64 * beat +: 64] = reads[index_read].rdata[beat];
+        if (reads[index_read].rresp[beat] !== RESP_OKAY)
+          okay = 0;
+      end
+      old_content = okay && data === opfifo_data[line];
+      new_content = okay && new_data.exists(line) && data === new_data[line];
+      if (new_content)
+        opfifo_data[line] = new_data[line];
+      else if (!old_content)
+        bench_error($sformatf("%s: line %06h read back %s after recovery, its %s expected (%s)", what, line,
+                              okay ? "with other data" : "with an error response",
+                              new_data.exists(line) ? "old or new content" : "old content", fifo_detail));
+    end
+  endtask
+
+  task automatic test_opfifo_core_reset();
+    int      index;
+    int      bursts;
+    realtime start;
+
+    extend_watchdog(OPFIFO_WATCHDOG);
+    fifo_checking = 1;
+    pin_checking  = 1;
+    start_controller(32'h0, 1, "opfifo_core_reset");
+    expect_calibration_passed("opfifo_core_reset");
+    for (int line = 0; line < OPFIFO_LINES; line++)
+      opfifo_lines.push_back(22'(1024 + 97 * line));
+    foreach (opfifo_lines[line])
+      writes_open[opfifo_lines[line]] = 1;
+    bursts = write_bursts;
+    write_lines(opfifo_lines, opfifo_data, "opfifo_core_reset, lines before the resets");
+
+    // B comes before the burst, and a core reset loses a write not yet driven
+    start = $realtime;
+    while (write_bursts < bursts + OPFIFO_LINES) begin
+      @(posedge clk_mem);
+      if ($realtime - start > 20000.0) begin
+        bench_error($sformatf("opfifo_core_reset: %0d of %0d WRITE bursts driven within 20 us",
+                              write_bursts - bursts, OPFIFO_LINES));
+        stop_run();
+      end
+    end
+
+    index = 0;
+    for (int reference = OPFIFO_CASE_OPS / 2; reference <= OPFIFO_CASE_OPS; reference += OPFIFO_CASE_OPS / 2)
+      for (int cycles = 0; cycles < OPFIFO_CYCLES; cycles++)
+        for (int offset = 0; offset < OPFIFO_OFFSETS; offset++) begin
+          opfifo_case(index, reference, cycles, 1000 + OPFIFO_OFFSET_PS * offset);
+          index++;
+        end
+    bench_note($sformatf("opfifo_core_reset: %0d resets, %0d with a pop after the reset fell, %0d pops in all",
+                         index, late_pops_cases, pops_total));
+  endtask
+
+  // ===========================================================================
+  // Test ahb_short_core_reset: a core reset pulse of 3 ns across AHB accesses
+  // ===========================================================================
+
+  localparam real         CORE_PULSE_NS    = 3.0;
+  localparam int          PULSE_WATCHDOG   = 2500;
+  localparam int          PULSE_STEPS      = 160;
+  localparam int          PULSE_STEP_PS    = 1000;
+  localparam int          HCLK_PHASES      = 5;
+  localparam logic [31:0] FILL_LINES_RESET = 32'h003F_FFFF;
+  localparam logic [31:0] SCHED_RESET      = 32'h0000_0004;
+  localparam logic [31:0] SCHED_SET        = 32'h0000_0009;
+
+  // The register file's access strobes, with the time of the last one
+  bit      strobe_watch  = 0;
+  int      write_strobes = 0;
+  int      read_strobes  = 0;
+  realtime write_strobe_time;
+  realtime read_strobe_time;
+  longint  hclk_edges    = 0;
+
+  always @(posedge hclk)
+    hclk_edges++;
+
+  always @(posedge clk_core)
+    if (strobe_watch) begin
+      if (dut.u_regs.access_write === 1'b1) begin
+        write_strobes++;
+        write_strobe_time = $realtime;
+      end
+      if (dut.u_regs.access_read === 1'b1) begin
+        read_strobes++;
+        read_strobe_time = $realtime;
+      end
+    end
+
+  // Outcomes over the sweep: write and read, OKAY and ERROR, taken or not
+  int outcome_count [2][2][2];
+
+  // Failures by rule, the first few of each in full
+  localparam int PULSE_RULES      = 4;
+  localparam int PULSE_RULE_SHOWN = 3;
+
+  int    rule_failures [PULSE_RULES] = '{0, 0, 0, 0};
+  string rule_text [PULSE_RULES]     = '{"ended OKAY without the core taking them",
+                                         "ended OKAY with the wrong register value",
+                                         "ended ERROR with a lasting effect",
+                                         "broke the response form or the reset"};
+
+  function automatic void pulse_error(int rule, string message);
+    rule_failures[rule]++;
+    if (rule_failures[rule] <= PULSE_RULE_SHOWN)
+      bench_error(message);
+  endfunction
+
+  // One access to FILL_LINES driven at the pins, with the pulse placed from
+  // the edge that takes its address phase
+  task automatic cut_access(bit write, logic [31:0] value, int pulse_ps, output bit error,
+                            output logic [31:0] read_data, output realtime pulse_fall, output bit form_bad);
+    int waited;
+    bit error_first;
+    bit pulse_done;
+
+    #2ns;
+    u_ahb.ahb_sel   = 1'b1;
+    u_ahb.ahb_trans = 2'b10;
+    u_ahb.ahb_addr  = REG_FILL_LINES;
+    u_ahb.ahb_write = write;
+    u_ahb.ahb_size  = 3'd2;
+    @(posedge hclk);
+    while (ahb_readyout !== 1'b1)
+      @(posedge hclk);
+
+    pulse_fall = $realtime + pulse_ps * 1ps;
+    pulse_done = 0;
+    fork
+      begin
+        #(pulse_ps * 1ps);
+        rst_core_n = 1'b0;
+        #(CORE_PULSE_NS * 1ns);
+        rst_core_n = 1'b1;
+        pulse_done = 1;
+      end
+    join_none
+
+    #2ns;
+    u_ahb.ahb_sel   = 1'b0;
+    u_ahb.ahb_trans = 2'b00;
+    if (write)
+      u_ahb.ahb_wdata = value;
+    waited      = 0;
+    error_first = 0;
+    @(posedge hclk);
+    while (ahb_readyout !== 1'b1 && waited < 200) begin
+      if (ahb_resp === 1'b1)
+        error_first = 1;
+      waited++;
+      @(posedge hclk);
+    end
+    if (waited >= 200) begin
+      bench_error($sformatf("ahb_short_core_reset, pulse at %0d ps: access to FILL_LINES never completed", pulse_ps));
+      stop_run();
+    end
+    error     = (ahb_resp === 1'b1);
+    read_data = ahb_rdata;
+    form_bad  = (error != error_first);
+    wait (pulse_done);
+  endtask
+
+  task automatic short_pulse_case(bit write, int phase, int pulse_ps);
+    string       what;
+    string       after_text;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] after;
+    logic [31:0] sched;
+    realtime     pulse_fall;
+    realtime     strobe_time;
+    int          strobes;
+    bit          error;
+    bit          form_bad;
+    bit          taken_before;
+
+    what     = $sformatf("ahb_short_core_reset, pulse at %0d ps", pulse_ps);
+    previous = 32'h0011_0000 | 32'(pulse_ps / PULSE_STEP_PS);
+    value    = 32'h0022_0000 | 32'(pulse_ps / PULSE_STEP_PS);
+    reg_write(REG_SCHED, SCHED_SET);
+    reg_write(REG_FILL_LINES, previous);
+
+    // the access starts at an hclk edge of the given phase against clk_core
+    do begin
+      @(posedge hclk);
+      #1ns;
+    end while (hclk_edges % HCLK_PHASES != phase);
+    write_strobes = 0;
+    read_strobes  = 0;
+    strobe_watch  = 1;
+    cut_access(write, value, pulse_ps, error, read_data, pulse_fall, form_bad);
+    repeat (4)
+      @(posedge hclk);
+    strobe_watch = 0;
+
+    strobes      = write ? write_strobes : read_strobes;
+    strobe_time  = write ? write_strobe_time : read_strobe_time;
+    taken_before = (strobes > 0 && strobe_time < pulse_fall);
+    outcome_count[write][error][strobes > 0]++;
+    what       = $sformatf("%s: %s of FILL_LINES", what, write ? "write" : "read");
+    after_text = $sformatf("after the %s of FILL_LINES", write ? "write" : "read");
+    if (form_bad)
+      pulse_error(3, $sformatf("%s ended %s without the two-cycle form (phase %0d)", what, error ? "ERROR" : "OKAY",
+                               phase));
+    if (strobes > 1)
+      pulse_error(3, $sformatf("%s taken %0d times by the core (phase %0d)", what, strobes, phase));
+
+    // the core is out of reset with its registers at their reset values
+    reg_read(REG_SCHED, sched);
+    reg_read(REG_FILL_LINES, after);
+    if (sched !== SCHED_RESET)
+      pulse_error(3, $sformatf("ahb_short_core_reset, pulse at %0d ps: SCHED %08h %s, reset value %08h expected (phase %0d)",
+                               pulse_ps, sched, after_text, SCHED_RESET, phase));
+
+    if (write) begin
+      if (!error && strobes == 0)
+        pulse_error(0, $sformatf("%s ended OKAY, but the core never took it and FILL_LINES reads %08h (phase %0d)", what,
+                                 after, phase));
+      else if (!error && !taken_before && after !== value)
+        pulse_error(1, $sformatf("%s ended OKAY and was taken after the pulse, but FILL_LINES reads %08h, %08h expected (phase %0d)",
+                                 what, after, value, phase));
+      else if (!error && taken_before && after !== FILL_LINES_RESET)
+        pulse_error(1, $sformatf("%s ended OKAY and was taken before the pulse, but FILL_LINES reads %08h, reset value expected (phase %0d)",
+                                 what, after, phase));
+      else if (error && after !== FILL_LINES_RESET)
+        pulse_error(2, $sformatf("%s ended ERROR, but FILL_LINES reads %08h after the pulse, reset value %08h expected (%s, phase %0d)",
+                                 what, after, FILL_LINES_RESET,
+                                 strobes > 0 ? $sformatf("taken %0.3f ns after the pulse fell", (strobe_time - pulse_fall) / 1ns)
+                                             : "never taken", phase));
+    end else begin
+      if (!error && strobes == 0)
+        pulse_error(0, $sformatf("%s ended OKAY with %08h, but the core never took it (phase %0d)", what, read_data,
+                                 phase));
+      else if (!error && taken_before && read_data !== previous)
+        pulse_error(1, $sformatf("%s ended OKAY with %08h, taken before the pulse, %08h expected (phase %0d)", what,
+                                 read_data, previous, phase));
+      else if (!error && !taken_before && read_data !== FILL_LINES_RESET)
+        pulse_error(1, $sformatf("%s ended OKAY with %08h, taken after the pulse, reset value %08h expected (phase %0d)",
+                                 what, read_data, FILL_LINES_RESET, phase));
+      if (after !== FILL_LINES_RESET)
+        pulse_error(3, $sformatf("ahb_short_core_reset, pulse at %0d ps: FILL_LINES reads %08h %s, reset value %08h expected (phase %0d)",
+                                 pulse_ps, after, after_text, FILL_LINES_RESET, phase));
+    end
+  endtask
+
+  // The sweep covers the whole data phase at every hclk phase against
+  // clk_core, then the controller starts and serves AXI
+  task automatic test_ahb_short_core_reset();
+    logic [21:0]        lines [$];
+    logic [511:0]       data [logic [21:0]];
+    mctl_tb_transaction reads [$];
+    string              kind [2] = '{"read", "write"};
+
+    extend_watchdog(PULSE_WATCHDOG);
+    for (int write = 1; write >= 0; write--)
+      for (int phase = 0; phase < HCLK_PHASES; phase++)
+        for (int step = 0; step < PULSE_STEPS; step++)
+          short_pulse_case(write[0], phase, step * PULSE_STEP_PS);
+    for (int rule = 0; rule < PULSE_RULES; rule++)
+      if (rule_failures[rule] > PULSE_RULE_SHOWN)
+        bench_note($sformatf("ahb_short_core_reset: %0d accesses %s, the first %0d shown", rule_failures[rule],
+                             rule_text[rule], PULSE_RULE_SHOWN));
+    for (int write = 0; write < 2; write++)
+      bench_note($sformatf("ahb_short_core_reset, %ss: %0d OKAY and taken, %0d ERROR and never taken, %0d ERROR and taken, %0d OKAY and never taken",
+                           kind[write], outcome_count[write][0][1], outcome_count[write][1][0],
+                           outcome_count[write][1][1], outcome_count[write][0][0]));
+
+    start_controller(32'h0, 1, "ahb_short_core_reset, start after the pulses");
+    expect_calibration_passed("ahb_short_core_reset, start after the pulses");
+    for (int index = 0; index < 8; index++)
+      lines.push_back(22'(300 + 11 * index));
+    write_lines(lines, data, "ahb_short_core_reset, start after the pulses");
+    foreach (lines[index]) begin
+      reads.push_back(line_read(4'(index % 4), lines[index]));
+      u_axi.issue(reads[$]);
+    end
+    wait_all(reads, 20.0, "ahb_short_core_reset, start after the pulses");
+    foreach (reads[index])
+      for (int beat = 0; beat < 8; beat++)
+        if (reads[index].rresp[beat] !== RESP_OKAY || reads[index].rdata[beat] !== data[lines[index]][64 * beat +: 64])
+          bench_error($sformatf("ahb_short_core_reset, start after the pulses: line %06h beat %0d response %0d data %016h, OKAY with %016h expected",
+                                lines[index], beat, reads[index].rresp[beat], reads[index].rdata[beat],
+                                data[lines[index]][64 * beat +: 64]));
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
 
@@ -881,17 +1386,20 @@ module mctl_tb_repair;
       seed = 1;
     random_seed(seed);
     $display("test %s seed %0d", test_name, seed);
-    if (!(test_name inside {"lane_cal_fail", "cl_change", "inject_core_reset", "twr_zero"})) begin
+    if (!(test_name inside {"lane_cal_fail", "cl_change", "inject_core_reset", "twr_zero", "opfifo_core_reset",
+                            "ahb_short_core_reset"})) begin
       bench_error($sformatf("unknown test '%s'", test_name));
       end_requested = 1;
     end else begin
       lane1_floating = (test_name == "lane_cal_fail");
       release_resets();
       case (test_name)
-        "lane_cal_fail":     test_lane_cal_fail();
-        "cl_change":         test_cl_change();
-        "inject_core_reset": test_inject_core_reset();
-        default:             test_twr_zero();
+        "lane_cal_fail":        test_lane_cal_fail();
+        "cl_change":            test_cl_change();
+        "inject_core_reset":    test_inject_core_reset();
+        "opfifo_core_reset":    test_opfifo_core_reset();
+        "ahb_short_core_reset": test_ahb_short_core_reset();
+        default:                test_twr_zero();
       endcase
       end_requested = 1;
     end
