@@ -292,4 +292,5 @@ files    = ["build/lp160/src/tb/mctl_tb_ref_pkg.sv", "build/lp160/src/tb/mctl_tb
             "build/lp160/src/tb/mctl_tb_board.sv", "build/lp160/src/tb/mctl_tb_axi.sv",
             "build/lp160/src/tb/mctl_tb_ahb.sv", "build/lp160/src/tb/mctl_tb_repair.sv"]
 plusargs = ["+test=lane_cal_fail +seed=1", "+test=cl_change +seed=1", "+test=inject_core_reset +seed=1",
-            "+test=twr_zero +seed=1", "+test=opfifo_core_reset +seed=1", "+test=ahb_short_core_reset +seed=1"]
+            "+test=twr_zero +seed=1"]
+defines  = ["MCTL_TB_PORTS_ONLY"]

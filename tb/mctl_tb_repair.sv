@@ -879,6 +879,10 @@ module mctl_tb_repair;
     end
   endtask
 
+  // The review tests read the operation FIFO's ports, the hold synchroniser and
+  // the register strobes inside the block, so a netlist bench leaves them out
+`ifndef MCTL_TB_PORTS_ONLY
+
   // ===========================================================================
   // Test opfifo_core_reset: core resets under traffic with the hold one edge late
   // ===========================================================================
@@ -1375,6 +1379,8 @@ module mctl_tb_repair;
                                 data[lines[index]][64 * beat +: 64]));
   endtask
 
+`endif
+
   // ===========================================================================
   // Run selection
   // ===========================================================================
@@ -1397,8 +1403,13 @@ module mctl_tb_repair;
         "lane_cal_fail":        test_lane_cal_fail();
         "cl_change":            test_cl_change();
         "inject_core_reset":    test_inject_core_reset();
+`ifndef MCTL_TB_PORTS_ONLY
         "opfifo_core_reset":    test_opfifo_core_reset();
         "ahb_short_core_reset": test_ahb_short_core_reset();
+`else
+        "opfifo_core_reset", "ahb_short_core_reset":
+          bench_error($sformatf("test '%s' needs the RTL's hierarchy", test_name));
+`endif
         default:                test_twr_zero();
       endcase
       end_requested = 1;
