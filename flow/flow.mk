@@ -207,11 +207,16 @@ $(FLOW_BUILD)/route.def: $(FLOW_STAMPS)/route.sum
 # timing passes through unchanged.
 ECO_HOLD_MARGIN ?= 0.03
 
+# Nets that a level routes again after the repair (flow/eco_reroute.tcl),
+# each with its reason where the level sets it
+ECO_REROUTE ?=
+
 .PHONY: eco
 eco: $(FLOW_BUILD)/eco.def
 
 $(FLOW_STAMPS)/eco.sum: $(FLOW_BUILD)/route.def flow-always
-	$(call flow_stamp,$(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_SDC_FILES),Libraries Routing,$(ECO_HOLD_MARGIN))
+	$(call flow_stamp,$(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_SDC_FILES) \
+	  $(if $(ECO_REROUTE),$(FLOW_ROOT)/flow/eco_reroute.tcl),Libraries Routing,$(ECO_HOLD_MARGIN)$(if $(ECO_REROUTE), $(ECO_REROUTE)))
 
 $(FLOW_BUILD)/eco.def: $(FLOW_STAMPS)/eco.sum
 	ECO_SLOW_LIBS="$(SYNTH_LIBS_SLOW)" ECO_FAST_LIBS="$(SYNTH_LIBS_FAST)" \
@@ -221,6 +226,11 @@ $(FLOW_BUILD)/eco.def: $(FLOW_STAMPS)/eco.sum
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	$(PNR_CMD) $(FLOW_ROOT)/flow/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
 	@grep "^ECO" $(FLOW_LOGS)/5_4_eco.log
+	$(if $(ECO_REROUTE),ECO_DB=$(FLOW_RESULTS)/5_route.odb ECO_REROUTE="$(ECO_REROUTE)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR_IHP) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(PNR_CMD) $(FLOW_ROOT)/flow/eco_reroute.tcl > $(FLOW_LOGS)/5_5_reroute.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_reroute.log; exit 1; })
+	$(if $(ECO_REROUTE),@grep "^ECO reroute" $(FLOW_LOGS)/5_5_reroute.log)
 	FLOW_DB=$(FLOW_RESULTS)/5_route.odb FLOW_DEF=$@ $(PNR_CMD) $(FLOW_ROOT)/flow/write_def.tcl > $(FLOW_LOGS)/5_write_eco_def.log
 
 # ------------------------------------------------------------------------------

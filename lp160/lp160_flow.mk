@@ -22,8 +22,13 @@ LP_CONFIG  ?= $(LP_ROOT)/lp160/config.mk
 # 0.07 ns, not 0.03 ns, for a worst hold of at least 0.04 ns at sign-off
 LP_ECO_HOLD_MARGIN = 0.07
 
+# Sign-off's extraction left net7684 (scan enable of lane 2's capture FIFO
+# words) in two parts, where LVS and the router's own extraction connect it
+# (run r36), so the ECO stage routes it again
+LP_ECO_REROUTE = net7684
+
 LP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(LP_FLOW) RTL_FILES="$(LP_RTL)" \
-          ECO_HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN) \
+          ECO_HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN) ECO_REROUTE="$(LP_ECO_REROUTE)" \
           FLOW_SDC=$(LP_SDC) \
           FLOW_CONFIG=$(LP_CONFIG) \
           FLOW_CONFIG_FILES="$(sort $(LP_ROOT)/flow/config.mk $(LP_ROOT)/flow/config_160.mk $(LP_CONFIG))" \

@@ -125,3 +125,69 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   puts [format "Spare places: %s moved %.0f um to a running clk_core register" $cluster [expr { $best / double($micron) }]]
 }
 puts "Spare places: $moved of [dict size $clusters] clusters moved, [llength $running] registers on the ungated clk_core"
+
+# ------------------------------------------------------------------------------
+# Gates of the 0.5 ns clocks
+# ------------------------------------------------------------------------------
+
+# clk_mem and the rck clocks keep their skew within 0.5 ns. A gate that the
+# placer pulls towards its enable logic, far from its bank, leaves a long
+# subtree of its own that the tree cannot balance (the write buffers' port B
+# read-data gates came 300 to 400 um from their registers, and clk_mem skew
+# to 0.76 ns). Each such gate moves to the centre of its registers.
+proc ::gate_root { inst } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set pin  [expr { [$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A] }]
+    set net  [$pin getNet]
+    if { [llength [$net getBTerms]] } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+set gate_reach [expr { 50 * $micron }]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$inst getName]] } {
+    continue
+  }
+  if { [lsearch -exact {clk_mem rck0 rck1 rck2} [::gate_root $inst]] < 0 } {
+    continue
+  }
+  set sx 0
+  set sy 0
+  set sinks 0
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$pin isInputSignal] && ![[[$pin getInst] getMaster] isBlock] } {
+      lassign [[$pin getInst] getLocation] px py
+      set sx [expr { $sx + $px }]
+      set sy [expr { $sy + $py }]
+      incr sinks
+    }
+  }
+  if { !$sinks } {
+    continue
+  }
+  set cx [expr { $sx / $sinks }]
+  set cy [expr { $sy / $sinks }]
+  lassign [$inst getLocation] gx gy
+  set distance [expr { abs($gx - $cx) + abs($gy - $cy) }]
+  if { $distance > $gate_reach } {
+    $inst setLocation $cx $cy
+    incr gates_moved
+    puts [format "Gate places: %s moved %.0f um to its %d registers" [$inst getName] \
+            [expr { $distance / double($micron) }] $sinks]
+  }
+}
+puts "Gate places: $gates_moved gates of clk_mem and the rck clocks moved to their registers"
