@@ -62,19 +62,19 @@ mctl_160_lp,bench_seq_read_pct_failed_device,95
 mctl_160_lp,bench_seq_read_start_ns,120034
 mctl_160_lp,bench_token_margin_fast_ps,2504
 mctl_160_lp,bench_token_margin_slow_ps,2380
-mctl_160_lp,cell_area_um2,731604
+mctl_160_lp,cell_area_um2,799960
 mctl_160_lp,core_area_um2,2.71371e+06
 mctl_160_lp,die_area_um2,2.83924e+06
-mctl_160_lp,excepted_endpoints,17940
-mctl_160_lp,exceptions,55
-mctl_160_lp,hold_slack_ns,0.079835
+mctl_160_lp,excepted_endpoints,15036
+mctl_160_lp,exceptions,63
+mctl_160_lp,hold_slack_ns,0.053987
 mctl_160_lp,max_delays_ns,6.25
 mctl_160_lp,period_ns,6.25
-mctl_160_lp,power_mw,19.1599
-mctl_160_lp,setup_slack_ns,0.35246
-mctl_160_lp,synth_cells,26046
-mctl_160_lp,timed_endpoints,40701
-mctl_160_lp,wire_length_um,2.48406e+06
+mctl_160_lp,power_mw,22.1905
+mctl_160_lp,setup_slack_ns,0.170156
+mctl_160_lp,synth_cells,27410
+mctl_160_lp,timed_endpoints,44011
+mctl_160_lp,wire_length_um,2.7276e+06
 mctl_eco1,bench_seq_read_end_ns,151685
 mctl_eco1,bench_seq_read_pct,98
 mctl_eco1,bench_seq_read_pct_failed_device,95
