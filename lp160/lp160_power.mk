@@ -1,5 +1,5 @@
 # ==============================================================================
-# lp160_power.mk : power runs of releases 2.1 and 2.2
+# lp160_power.mk : power runs of releases 2.1 and 2.3
 # ==============================================================================
 
 POWER_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -131,24 +131,24 @@ lp-power-target-fails:
 power_release = --$(1)release $(2) --$(1)netlist $(3) --$(1)whole $(4) --$(1)window $(5)
 
 ECO2_POWER_ARGS = $(call power_release,,2.1,$(ECO2_POWER_NETLIST),$(ECO2_POWER_WHOLE),$(ECO2_POWER_WIN))
-LP_POWER_ARGS   = $(call power_release,,2.2,$(LP_POWER_NETLIST),$(LP_POWER_WHOLE),$(LP_POWER_WIN))
-LP_AGAINST_ARGS = $(call power_release,against-,2.2,$(LP_POWER_NETLIST),$(LP_POWER_WHOLE),$(LP_POWER_WIN))
+LP_POWER_ARGS   = $(call power_release,,2.3,$(LP_POWER_NETLIST),$(LP_POWER_WHOLE),$(LP_POWER_WIN))
+LP_AGAINST_ARGS = $(call power_release,against-,2.3,$(LP_POWER_NETLIST),$(LP_POWER_WHOLE),$(LP_POWER_WIN))
 
 $(POWER_ROOT)/doc/power_2_1.rst: $(POWER_ROOT)/scripts/power_breakdown.py \
                                  $(ECO2_POWER_WHOLE)/report.json $(ECO2_POWER_WIN)/report.json
 	$(POWER_TABLE) table $(ECO2_POWER_ARGS) --out $@
 
-$(POWER_ROOT)/doc/power_2_2.rst: $(POWER_ROOT)/scripts/power_breakdown.py \
+$(POWER_ROOT)/doc/power_2_3.rst: $(POWER_ROOT)/scripts/power_breakdown.py \
                                  $(LP_POWER_WHOLE)/report.json $(LP_POWER_WIN)/report.json
 	$(POWER_TABLE) table $(LP_POWER_ARGS) --out $@
 
-$(POWER_ROOT)/doc/power_2_1_2_2.rst: $(POWER_ROOT)/scripts/power_breakdown.py \
+$(POWER_ROOT)/doc/power_2_1_2_3.rst: $(POWER_ROOT)/scripts/power_breakdown.py \
                                      $(ECO2_POWER_WIN)/report.json $(LP_POWER_WIN)/report.json
 	$(POWER_TABLE) compare $(ECO2_POWER_ARGS) $(LP_AGAINST_ARGS) --out $@
 
 power-tables: $(POWER_ROOT)/doc/power_2_1.rst
 
-lp-power-tables: $(POWER_ROOT)/doc/power_2_2.rst $(POWER_ROOT)/doc/power_2_1_2_2.rst
+lp-power-tables: $(POWER_ROOT)/doc/power_2_3.rst $(POWER_ROOT)/doc/power_2_1_2_3.rst
 
 power-fails: power-breakdown-fails power-window-fails lp-power-target-fails
 
