@@ -1412,3 +1412,95 @@ ungated clk_core registers rather than on release 2.0's even grid, up to 291 um 
      - ``spare_arm_``
      - 19
      - 1 to 12, median 4
+
+14 Release 2.3, repairs of release 2.2
+======================================
+
+Release 2.3 is release 2.2 with seven repairs of its RTL, laid out afresh with release 2.2's
+floorplan, settings and pins (runs r35 and r36). Its outline, notch, pins, pin order and supply
+pins are those of releases 1.1 to 2.2, and the pins of its LEF equal release 2.0's, so it drops
+into their place in the chip top with no change there. Everything in sections 11 to 13 holds for
+release 2.3 except the items below.
+
+14.1 Changes from release 2.2
+-----------------------------
+
+The items that change for the chip and its software are listed below. Interface section 6 gives
+the reset figures in full.
+
+.. list-table:: Release 2.3 against release 2.2
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - A lane that fails calibration while its rck runs
+     - never declared dead; 6 to 10 of 128 read beats leave OKAY with wrong data
+     - declared dead (STATUS.LANE_DEAD, IRQ_STATUS.CAL_FAIL); every beat that needs it ends with
+       SLVERR
+   * - ENABLE again after TIMING0.CL changed
+     - warm initialization keeps the old lane delays, and every read beat leaves OKAY with the
+       data of another beat
+     - the warm initialization calibrates again at the new CL; STATUS.CAL_DONE reads 0 until it
+       ends
+   * - rst_core_n early in an armed WRITE burst
+     - the burst may leave partly injected
+     - the burst is injected whole
+   * - TIMING0 tWR field 0
+     - PRECHARGE 7 clk_mem cycles after the WRITE
+     - acts as 1, PRECHARGE at least 8 cycles after the WRITE
+   * - rst_mem_n or rst_core_n alone in mid-traffic
+     - the other domain read the reset's assertion as data, so one reset edge could lose an AR,
+       misroute later R bursts or let the launcher execute stale operations
+     - each domain reads the other's reset only as a synchronised level; the figures of
+       interface section 6 hold at every reset time
+   * - AHB access cut by a core reset
+     - a pulse shorter than an hclk period could end a dropped access with OKAY
+     - OKAY exactly when the core carried the access out, ERROR when a reset dropped it, for a
+       reset of any length
+   * - Capture FIFOs
+     - 8 words of 32 bits per lane
+     - 16 words per lane, for the backstop's level rule (specification, section 16.3)
+   * - Base layers, outline, pins, abstract
+     - release 2.2's layout
+     - new base layers; outline, pins and pin order unchanged; 605 LEF pins equal release 2.0's
+   * - Power at the workload, whole run (typical corner)
+     - 19.16 mW, clock network 6.36 mW
+     - 22.19 mW, clock network 7.11 mW (run r36)
+   * - Power in the sustained-read window
+     - 33.10 mW, clock network 8.01 mW
+     - 36.19 mW, clock network 8.70 mW
+   * - Clock insertion and skew, slow corner
+     - clk_core 1.254 and 0.349 ns, clk_mem 1.536 and 0.299 ns, rck 0.770 to 0.922 and 0.156 to
+       0.230 ns
+     - clk_core 1.421 and 0.372 ns, clk_mem 1.954 and 0.445 ns, rck 0.955 to 1.443 and 0.080 to
+       0.330 ns
+   * - Scan chains
+     - 6,867 scan flops on 8 chains
+     - 7,671 scan flops on 8 chains; only the spare cells are off the chains
+   * - Spare cells
+     - 75 clusters, 975 cells
+     - 76 clusters, 988 cells (1.5% of the larger standard-cell area)
+   * - Model check of the timing views
+     - 71 of 72 rows in func and 83 of 84 in shift
+     - 72 of 72 in func and 84 of 84 in shift (run r36)
+   * - Static IR drop
+     - 0.11%
+     - 0.10% (run r36)
+
+The supply current rises with the power, to about 18.5 mA on each rail at the workload and 30 mA
+under sustained reads. The rest of section 13, including the coarse gates of section 13.3, holds
+for release 2.3. The clock gates of clk_mem and the rck clocks now stand at their registers, which
+changes no enable and no wake-up.
+
+14.2 Software
+-------------
+
+Bring-up is that of section 11.2, with three differences. A lane that fails calibration now sets
+its STATUS.LANE_DEAD bit and IRQ_STATUS.CAL_FAIL, so software handles it as a dead lane (interface
+specification, section 8). Software that changes TIMING0's CL writes it while STATUS.LAUNCH_IDLE is
+1 and sets ENABLE again, and the warm initialization then calibrates again, so STATUS.READY comes
+later than after a warm initialization at the same CL. An AHB access that ends with ERROR during a
+core reset had no effect and may be repeated once the core is out of reset, and one that ends with
+OKAY took effect, whatever the length of the reset pulse.

@@ -336,6 +336,34 @@ the kit's deck.
      - 0
      - 731,604
      - ``r34_lp_release.rst``
+   * - r35
+     - release 2.3, first layouts of the repairs, sign-off of the first
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``r35_lp_repair_layout.rst``
+   * - r36
+     - release 2.3, review mends, gates at their registers, one net routed again, sign-off,
+       own checks, power in both windows, hand-off views
+     - +0.170
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 799,960
+     - ``r36_lp_repairs.rst``
+   * - r37
+     - release 2.3, release bars, clean clones, CI
+     - +0.170
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 799,960
+     - ``r37_lp_release.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
@@ -359,6 +387,10 @@ new base-layer layout of release 2.1's function with power changes: r24 to r31 t
 the layout each (their WNS and hold are the flow's extraction, or sign-off's slack group where
 marked (s); r28 is a placement estimate on the tree database), r32 is the layout handed to
 sign-off, r33 signs it off and r34 releases it from clean clones; the picture of its layout is
-``route_r33.png``. ``signoff.csv`` holds the figures of r10's sign-off run under ``mctl``, of r13's under
-``mctl_eco1``, of r17's under ``mctl_160``, of r20's under ``mctl_160_eco2`` and of r33's under
-``mctl_160_lp``, against which the record check holds later runs of each level.
+``route_r33.png``. Runs r35 to r37 are release 2.3, the repairs of release 2.2's RTL laid out
+afresh: r35 lays out the first repair patch, r36 the review's mends and the layout changes, and
+signs the last layout off, and r37 releases it;
+the picture of its layout is ``route_r36.png``. ``signoff.csv`` holds the figures of r10's sign-off
+run under ``mctl``, of r13's under ``mctl_eco1``, of r17's under ``mctl_160``, of r20's under
+``mctl_160_eco2`` and of r36's under ``mctl_160_lp``, against which the record check holds later
+runs of each level; r33's row for release 2.2 is at tag ``v2.2``.
