@@ -3475,10 +3475,15 @@ a run measured a gain (runs r24 to r32):
   the coarse gates leave no ungated clk_core register near the rest.
 - Hold is repaired to 0.07 ns, not 0.03 ns, in the routed ECO stage, because sign-off read hold
   into the write buffers' data pins 17 ps under the flow's extraction.
+- In release 2.3, each clock gate of clk_mem and the rck clocks whose registers' centre lies more
+  than 50 um from it moves there before detailed placement. These clocks keep their skew within
+  0.5 ns, and a gate that placement pulls towards its enable logic leaves a subtree of its own
+  that the tree cannot balance (the write buffers' read-data gates gave 0.76 ns of clk_mem skew,
+  run r36). The clk_core gates stay where placement puts them.
 
 Four levers gained nothing and were taken out: clock nets held to Metal4 and Metal5 (the clock
-routes already lay there), clock gates moved to the centroid of their sinks (0.2 mW more on the
-ungated tree), a tree skew bound of 0.5 ns, and a tree without the 16x cells. The flow's power
+routes already lay there), clk_core's clock gates moved to the centroid of their sinks (0.2 mW
+more on the ungated tree), a tree skew bound of 0.5 ns, and a tree without the 16x cells. The flow's power
 recovery after timing closure (downsizing off critical paths) found no move with the setup
 margin of 0.15 ns kept, and without a margin it spent 0.27 ns of setup for about 0.01 mW, so it
 is not applied (run r28). The stock recovery step of the flow stops at once when more than one
