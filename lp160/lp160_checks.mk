@@ -95,11 +95,13 @@ $(LP_CHECKS_BAD)/spare_room_full.def: $(LP_CHECKS_CASES)/lp_spare_room_full.tcl 
 	$(CHECKS_OPENROAD) -no_init -exit $< > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 	@grep "^Filled:" $(basename $@).log
 
-# An ECO 2 flop off its chain, an untied spare input and a moved pin
+# An ECO 2 flop off its chain (an rck monitor's toggle or synchroniser stage,
+# not one of the lane watch's other registers), an untied spare input and a
+# moved pin
 $(LP_CHECKS_BAD)/spares_%.def: $(LP_CHECKS_CASES)/spares_bad.tcl lp-checks-always
 	$(lp_checks_inputs)
 	@mkdir -p $(dir $@)
-	SPARES_BAD_CASE=$* SPARES_OFF_CHAIN_CELLS='u_rpath.u_watch.*' SPARES_LEFS="$(CHECKS_LEFS)" \
+	SPARES_BAD_CASE=$* SPARES_OFF_CHAIN_CELLS='u_rpath.u_watch.*toggle*' SPARES_LEFS="$(CHECKS_LEFS)" \
 	SPARES_DEF_IN=$(LP_CHECKS_DEF) SPARES_DEF_OUT=$@ \
 	$(CHECKS_OPENROAD) -no_init -exit $< > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 
