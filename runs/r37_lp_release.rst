@@ -32,3 +32,23 @@ holds no row.
 ``make lp-checks-fails`` and ``make lp-handoff-fails`` passed every failing case on release 2.3's
 layout and views, and ``make lp-repair-bench``, ``make lp-repair-bench-fails`` and ``make
 lp-review-bench-fails`` passed (run r36).
+
+2 Clean clones
+==============
+
+A clean clone of commit bf0f791 ran ``make -k -j5 signoff THREADS=3`` with an empty ``build/``,
+beside the kit's extra DRC rules on the main tree's layout. It ended with exit 0 in 69 minutes::
+
+   SIGNOFF PASS mctl: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS mctl_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS mctl_160: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS mctl_160_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS mctl_160_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+   lockstep: 12 of 12 runs pass, activity check passes, wall time 17 s
+   power_breakdown: sustained-read targets met
+
+Every own check of the five layouts passed, and the final DEFs equal the main tree's byte for
+byte: 1.0 fa325c26e1115dec3d749016cdc7a07f, 1.1 3c9b4fab1552ee422b2840cce1043044, 2.0
+3e3280b327603a1c9e40967e7df829b4, 2.1 e336c5eebe41c127576b9e8d002bd393, 2.3
+18efa8cf7556123ec47478845c12c7ca. The lock group is not applicable in a clone, which has no locked
+copy beside it; the release run of section 1 compared it.
