@@ -52,3 +52,7 @@ byte: 1.0 fa325c26e1115dec3d749016cdc7a07f, 1.1 3c9b4fab1552ee422b2840cce1043044
 3e3280b327603a1c9e40967e7df829b4, 2.1 e336c5eebe41c127576b9e8d002bd393, 2.3
 18efa8cf7556123ec47478845c12c7ca. The lock group is not applicable in a clone, which has no locked
 copy beside it; the release run of section 1 compared it.
+
+A second clean clone, of commit a4fae2e (documents only after bf0f791), ran ``.ci/run`` with an
+empty HOME beside the extra DRC rules: ``ci: 44 passed, 0 failed in 700 s``, 11 minutes 43 s in
+all, exit 0.
