@@ -30,20 +30,12 @@ and the test or run that covers it. Bench runs are named by their plusargs in ``
        buffered; buffer output has priority into R.
      - Bench runs random, partial and axi: reads on one ID over row hits and misses with rready 30% low in runs of 1 to 10, per-beat data and RLAST check.
    * - R2
-     - A rst_core_n pulse shorter than one hclk period can be missed by the AHB side's level
-       synchroniser of the core reset. The core drops the pending request during its reset, and
-       the acknowledge that this makes ends the access with OKAY although the write never
-       happened. A first mend, an hclk reset synchroniser of rst_core_n, made the AHB side see
-       every pulse, but then a pulse that ended before the request reached the core ended with
-       ERROR an access that the core had carried out (143 of 800 writes in the test's sweep).
+     - Scrub write-back and DE retry released followers at first issue, so a stale write-back could
+       land after a newer write.
      - high
-     - The core returns a taken bit with each acknowledge, loaded where the toggle moves and held
-       like the read data. A launched access always waits for the acknowledge and ends with OKAY
-       when the core carried it out and with ERROR when a reset dropped it (specification,
-       section 3.8). The hclk reset synchroniser was taken out again.
-     - Test ``ahb_short_core_reset``: a 3 ns core reset pulse swept in 1 ns steps across AHB
-       writes and reads at five clock phases (1,600 accesses); an access that ends OKAY was
-       carried out, one that ends ERROR left no trace.
+     - Done-for-ordering table: a scrub when its write-back has issued or none is needed, a read when it
+       decodes with no DE.
+     - Bench run errors: patrol line with a stored CE and full writes to it around the scrub's acceptance; read with a transient 3-symbol error and a same-line write one cycle later. Murphi models under make model.
    * - R3
      - B out of order within one ID: a full write's B overtook an older partial write's B.
      - high
@@ -585,11 +577,13 @@ for the same hazard and need no change.
        its reset, and the acknowledge that this makes ends the access with OKAY although the
        write never happened.
      - high
-     - hclk takes rst_core_n through a reset synchroniser of its own (core_rst_h_n), which holds
-       the level low until the second hclk edge after release, so the level synchroniser sees
-       every core reset. The access ends with ERROR.
-     - Test ``ahb_short_core_reset``: a short core reset pulse swept across AHB writes and reads;
-       an access that ends OKAY was carried out, one that ends ERROR left no trace.
+     - The core returns a taken bit (ack_taken) with each acknowledge, loaded where the toggle
+       moves and held like the read data. A launched access always waits for the acknowledge and
+       ends with OKAY when the core carried it out and with ERROR when a reset dropped it
+       (specification, section 3.8).
+     - Test ``ahb_short_core_reset``: a 3 ns core reset pulse swept in 1 ns steps across AHB
+       writes and reads at five hclk phases (1,600 accesses); an access that ends OKAY was
+       carried out, one that ends ERROR left no trace.
    * - R3
      - The same one-edge race exists where clk_core reads the launcher's count of driven WRITE
        bursts (Gray coded), which rst_mem_n clears at once, against mem_up_core.
