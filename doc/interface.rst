@@ -41,7 +41,8 @@ The clock and reset ports are listed below.
      - in
      - 1
      - async
-     - core reset, asserted asynchronously, released through a synchroniser in each domain
+     - core reset, asserted asynchronously, released through a reset synchroniser in clk_core,
+       clk_mem and each rck domain; hclk sees it as a synchronised level
    * - clk_mem
      - in
      - 1
@@ -1133,7 +1134,8 @@ Software starts the block as listed below.
    until then.
 5. Read STATUS.CAL_FAIL and CAL_RESULT. A lane whose fail bit is set is declared dead no later than
    the first read (section 8.1), and every read beat then ends with SLVERR, so software treats
-   CAL_FAIL as a fault of the board.
+   CAL_FAIL as a fault of the board. If all three lanes failed, no lane is declared and reads wait
+   (section 8.2).
 
 After rst_core_n, software writes the registers again and sets ENABLE without COLD, which runs a
 warm initialization and calibration. FILL is left clear unless the data is to be discarded. After
@@ -1163,7 +1165,7 @@ fall comes within a setup time of edge 1.
      - After release
    * - rst_core_n
      - All outputs low, ready low. Transactions in flight get no response.
-     - Accesses end with ERROR and have no lasting effect.
+     - An access ends with OKAY if the core carried it out, otherwise with ERROR and no effect.
      - The launcher runs on until clk_mem edge 2. The burst in progress completes, reads in flight
        land, then PRECHARGE ALL and DESELECT. No refresh until ENABLE.
      - Registers, counters, log and CE table at reset values. AXI ready low until STATUS.READY
@@ -1347,12 +1349,14 @@ clear and CE_INDEX take effect before their access completes, and the next acces
 result.
 Changing INJECT while INJ_ARM is 1 is outside this specification.
 
-8 Dead lanes (release 2.1)
-==========================
+8 Dead lanes (releases 2.1 and later)
+=====================================
 
 Release 2.1 detects a lane whose return clock rckN stops, or that stops delivering read beats,
 and ends the reads that need it with an error instead of waiting for it. Release 2.0 has none of
-this, and its reads wait for the lane forever.
+this, and its reads wait for the lane forever. This section describes release 2.3. In releases 2.1
+and 2.2 a lane that failed calibration still delivers beats, and the rule of eight beats is not
+there.
 
 8.1 Detection
 -------------
@@ -1362,7 +1366,7 @@ or more consecutive rising edges, when another lane holds eight read beats while
 or when another lane has held a read beat for 32 clk_core cycles while this lane has none and no
 beat is popped. A lane that failed calibration (its fail bit in CAL_RESULT) delivers no read beats,
 so it is declared dead no later than the first READ after calibration, whether an AXI read, a merge
-read or a patrol read. A lane whose rck runs within its period and jitter and whose round trip lies
+read or a patrol read, unless all three lanes failed (section 8.2). A lane whose rck runs within its period and jitter and whose round trip lies
 in the capture delay range (specification, section 12.7) is never declared dead, and a stop of a
 single edge may not be seen at 133 MHz. STATUS.LANE_DEAD shows the lanes, and IRQ_STATUS.CAL_FAIL is
 set one clk_core cycle after each LANE_DEAD bit sets. A flag stays set until rst_core_n, whatever
@@ -1395,8 +1399,9 @@ the lane does afterwards; rst_mem_n and hresetn leave it.
        DE_COUNT; it also sets IRQ_STATUS.LOG. No other line of a dead lane is logged or counted,
        no CE is counted, no region is retired or marked hot, and the CE table is not written.
    * - All three lanes dead
-     - No read beat is popped, and reads wait as in release 2.0. The flags and the interrupts are
-       still set.
+     - No read beat is popped, and reads wait as in release 2.0. A lost clock still sets the flags
+       and the interrupts; three lanes that failed calibration with their rck running set none.
+       STATUS.CAL_FAIL and CAL_RESULT show that case.
 
 8.3 Software procedure
 ----------------------

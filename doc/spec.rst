@@ -203,8 +203,9 @@ synchronisers of the top are listed below.
      - hresetn, for the AHB front end
    * - core_rst_mem_n
      - clk_mem
-     - rst_core_n as seen by clk_mem. It clears the launcher's cold, calibration and fill flags,
-       the delay code and the lane select.
+     - rst_core_n as seen by clk_mem. It clears the launcher's first-initialization, calibration
+       and fill flags, the CL of the last calibration, the delay code, the lane select and the
+       delay-line fail flag.
    * - lane_rst_n[N]
      - rckN
      - lane_clear_n, a clk_mem register of the launcher. It clears lane N's window and FIFO write
@@ -234,19 +235,22 @@ clock edges and every register that reads it sees the same edge. These levels ar
      - h_rst_n. Low, it drops a pending register request.
    * - u_regs.core_up
      - clk_core
-     - core_rst_n, the domain's own reset, for the register toggles, which have no reset. Low, it
-       drops a pending register request.
+     - core_rst_n, the domain's own reset, for the clk_core side of the register crossing, which
+       has no reset. Low, it drops a pending register request.
    * - u_regs.u_ahb.core_up
      - hclk
      - core_rst_n. Low at launch, it ends the access with ERROR and sends no request.
    * - core_hold_mem
      - clk_mem
      - xing_hold, which either reset sets in clk_core. High, it flushes the launcher and stops it
-       taking operations.
+       taking operations. During a memory reset it is held low with the launcher, which is in
+       FLUSH from its own reset, and it follows xing_hold from the second clk_mem edge after
+       mem_rst_n is released.
 
 Each level changes at the second edge of its clock after the reset asserts, or at the third when
-the reset comes within a setup time of the first. The register request and acknowledge toggles have
-no reset, and while either side is in reset the acknowledge follows the request (section 3.8).
+the reset comes within a setup time of the first; core_hold_mem does so after rst_core_n. The
+clk_core side of the register crossing has no reset, and while either side is in reset the
+acknowledge follows the request (section 3.8).
 
 The derived resets xing_rst_n (core_rst_n with xing_hold) and the operation FIFO's read-side reset
 (mem_rst_n with the launcher's fifo_read_release) need no synchroniser, because the term that joins
@@ -630,7 +634,8 @@ listed below, in clk_mem cycles.
      - max(CL + 9, d_max + 11)
      - section 12.6
 
-A timing field of 0 acts as 1. CL is 3 when TIMING0[1:0] is 3 and 2 for any other value.
+A field of 0 in the distances above acts as 1; the two refresh intervals follow their own rules
+(above, and interface specification, section 4.2). CL is 3 when TIMING0[1:0] is 3 and 2 for any other value.
 
 A WRITE is committed three cycles before its command, when its column and turnaround distances
 allow. The launcher then reads port B one beat per cycle, and the encoded beat is registered into
@@ -701,7 +706,8 @@ initialization at another CL than the last calibration (section 3.4). Its steps 
    * - Choice
      - A delay passes when it saw reads and at least two of the lane's four devices matched all
        eight beats of every read. The lane takes the smallest passing delay. When none passes, the
-       lane keeps delay 0 and its fail flag, opens no capture window, and raises CAL_FAIL.
+       lane keeps delay 0 and its fail flag, pushes no beat into its capture FIFO, and raises
+       CAL_FAIL.
 
 The results (delay, edge, fail flag and the devices that matched) are registers in the lane's rck
 domain. Only rst_core_n clears them, a later calibration replaces them, and they are read as static
@@ -931,10 +937,12 @@ access one cycle after the toggle is seen and toggles an acknowledge back, with 
 for hclk. The AHB data phase takes wait states until the acknowledge arrives, six in a unit test at
 the nominal clocks. A register write has taken effect in clk_core before its access completes.
 IDLE and BUSY transfers get a zero-wait OKAY. While the core is in reset as hclk sees it, an access
-is not launched and ends with a two-cycle ERROR. The request and acknowledge toggles have no reset.
-While either side is in reset, as clk_core sees it through its synchronised levels, the core
-performs no access and sets the acknowledge equal to the request, which drops a pending request,
-so neither side sees a toggle that a reset made. With each acknowledge the core returns a taken
+is not launched and ends with a two-cycle ERROR. The acknowledge toggle and the taken bit in
+clk_core have no reset; the request toggle and the hclk side of the acknowledge are cleared by
+hresetn. While either side is in reset, as clk_core sees it through its synchronised levels, the
+core sets the acknowledge equal to the request, which drops a pending request. A request toggle
+that hresetn makes can reach clk_core one edge before h_up falls, and starts no register access,
+since an access is carried out only while h_up is high. With each acknowledge the core returns a taken
 bit (ack_taken), loaded where the toggle moves and held like the read data. A launched access
 always waits for the acknowledge and ends with OKAY when the core carried it out and with a
 two-cycle ERROR when a reset dropped it, so a core reset of any length, also one that hclk's copy
@@ -1821,9 +1829,9 @@ The cell budget is about 31,000 placed cells, listed below with the synthesized 
      - about 31,000
      - 32,294 synthesized and 39,725 placed at QUEUE_DEPTH 8 (final sign-off run)
 
-The read path exceeds its share because it holds about 2,600 storage flops (capture FIFOs 768,
-R-order bursts 704, slot state 384, tags, pipeline about 420), and without clock gating each enabled
-flop costs two more cells. These banks and the other wide enabled banks are clock gated
+The read path exceeds its share because it holds about 2,600 storage flops in release 1.0 (capture
+FIFOs 768, 1,536 in release 2.3, R-order bursts 704, slot state 384, tags, pipeline about 420), and
+without clock gating each enabled flop costs two more cells. These banks and the other wide enabled banks are clock gated
 (section 2.4), which removes the hold path of each gated flop. The choice of depth is recorded in
 runs/queue_depth.rst.
 
@@ -1838,7 +1846,7 @@ This section states how the design answers the open review cases.
 Each device of a lane is compared separately, and a delay passes when at least two of the four
 devices matched all eight beats of every read at that delay. One dead device, or two, therefore do
 not stop calibration. With three, no delay passes and the lane is declared dead at the first read
-(section 3.5). The pattern differs between beats and devices, and a wrong delay never makes
+(section 3.5), unless every lane failed (section 16.9). The pattern differs between beats and devices, and a wrong delay never makes
 two devices match. CAL_RESULT shows the devices that matched at the chosen delay, which tells
 software of a dead device at once.
 
@@ -1861,8 +1869,9 @@ The launcher and the write path use clk_mem copies of their settings, loaded onl
 launcher idles and frozen from INIT to the end of the next FLUSH (section 3.4). A core reset
 therefore cannot change a setting under a running burst. The calibration results and the
 calibration-done flag are cleared by rst_core_n, and calibration runs again in the next enable after
-every core reset and in an enable at another CL (section 3.4). A memory reset alone keeps them,
-and the block recovers without calibrating.
+every core reset and in an enable at another CL (section 3.4). A memory reset after calibration
+has finished keeps them, and the block recovers without calibrating; a memory reset before then
+calibrates again (section 3.4).
 
 13.4 No beat returned twice after a retry
 -----------------------------------------
@@ -2329,8 +2338,10 @@ patch ``eco/mctl_eco2_rtl.patch``, applied after ECO 1's; the bench's tests of t
 ``eco/mctl_eco2_tb.patch``, applied after ECO 1's bench patch, and the bench of release 1.1 is
 otherwise unchanged.
 
-Nothing in this section changes while no flag is set and no monitor count has run out: the patched
-RTL then acts as release 2.0's, cycle for cycle at the ports (section 16.10).
+In release 2.1's RTL nothing in this section changes while no flag is set and no monitor count has
+run out: it then acts as release 2.0's, cycle for cycle at the ports (section 16.10). Release 2.3
+keeps the design with three changes: a lane that failed calibration pushes no beat (section 3.5),
+the backstop has the level rule, and the capture FIFOs hold sixteen words (section 16.3).
 
 16.1 Dead lanes
 ---------------
@@ -2412,7 +2423,7 @@ register one. That is 38 ns at 6.25 ns and 45 ns at 7.5 ns, within five rck peri
 -------------------------------------
 
 The backstop declares a lane dead that stops pushing while its rck runs, such as a lane that failed
-calibration (it opens no window, section 3.5) or a window logic fault. A stopped rck is usually
+calibration (it pushes no beat, section 3.5) or a window logic fault. A stopped rck is usually
 caught first by the monitor. The backstop has two rules, which act only among live lanes and only
 while no memory reset is under way. Both declare the live lanes that are empty, through one verdict
 register per lane, so that each step starts from registers.
@@ -2554,8 +2565,9 @@ after the partners had received more than sixteen beats; the level rule does.
 The monitors are armed while the forwarded clocks run and every lane is expected to return them.
 The forwarded clocks are clk_mem inverted with no gate (section 2.1), so they run whenever clk_mem
 runs, and calibration needs every lane's rck. The monitors are armed from the end of calibration
-after a core reset until the next core reset, by STATUS.CAL_DONE as clk_core sees it. CAL_DONE is
-cleared at once by rst_core_n and set when the launcher leaves CAL, and nothing else clears it, so a
+until the next core reset, or until an initialization at another CL starts a new calibration
+(section 3.4), by STATUS.CAL_DONE as clk_core sees it. CAL_DONE is cleared at once by rst_core_n
+and at the end of an initialization at another CL, and set when the launcher leaves CAL, so a
 memory reset, its flush and the INIT that follows do not disarm the monitors. Disarmed, a monitor's
 run count is held at zero.
 
@@ -2747,6 +2759,9 @@ a chain.
 
 - All three lanes dead at once, as with a lost clk_mem or board clock: no live lane holds a beat,
   so no beat is popped and reads wait as in release 2.0. The flags and the interrupt are still set.
+- All three lanes failed calibration while their rck clocks run: no lane pushes, both backstop
+  rules need a live lane that holds a beat, and the monitors see the clocks run, so no flag sets
+  and reads wait. CAL_FAIL and CAL_RESULT show the failure.
 - A stop of one rck edge at the 7.5 ns grade (section 16.2), and a stop of any length that ends
   before it is seen: such a stop can slip a lane, whose beats may then decode as a wrong
   correction, as in release 2.0.
@@ -3478,8 +3493,7 @@ a run measured a gain (runs r24 to r32):
 - In release 2.3, each clock gate of clk_mem and the rck clocks whose registers' centre lies more
   than 50 um from it moves there before detailed placement. These clocks keep their skew within
   0.5 ns, and a gate that placement pulls towards its enable logic leaves a subtree of its own
-  that the tree cannot balance (the write buffers' read-data gates gave 0.76 ns of clk_mem skew,
-  run r36). The clk_core gates stay where placement puts them.
+  that the tree cannot balance. The clk_core gates stay where placement puts them.
 
 Four levers gained nothing and were taken out: clock nets held to Metal4 and Metal5 (the clock
 routes already lay there), clk_core's clock gates moved to the centroid of their sinks (0.2 mW
