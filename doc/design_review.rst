@@ -537,15 +537,16 @@ level's bench (``build/lp160/design.json``) on releases 2.1 and 2.2 side by side
 8 Review of release 2.3, repairs of release 2.2
 ===============================================
 
-The repairs of release 2.3 (section 2.3 and 3 to 6 of the specification, interface sections 4 to 8)
-were reviewed against the specification and the RTL as patched, by reading the crossings of each
-reset and by simulation with one synchroniser held one edge late. The review found two faults,
-both in the handling of a core reset, and both were mended in the RTL before the layout. Each has
+The repairs of release 2.3 (specification, sections 2.3 and 3 to 6; interface specification,
+sections 4 to 8) were reviewed against the specification and the RTL as patched, by reading the
+crossings of each reset and by simulation with one synchroniser held one edge late. The review
+found two faults (Y1 and Y2), both in the handling of a core reset, and both were mended in the RTL
+before the layout that was signed off (run r36). Each has
 its test below, in the repair bench (``make lp-repair-bench``). Each test fails on a copy of the
 RTL with its mend taken out (``make lp-review-bench-fails``). Both tests reach inside the block: the
 first holds the hold's synchroniser back by one edge, which zero-delay simulation cannot otherwise
-show, and both compare the ports with the operation FIFO's ports or the core's access strobes. Two further crossings were read
-for the same hazard and need no change.
+show, and both compare the ports with the operation FIFO's ports or the core's access strobes.
+Two further crossings were read for the same hazard and need no change (Y3 and Y4).
 
 .. list-table:: Findings of the release 2.3 review
    :header-rows: 1
@@ -556,7 +557,7 @@ for the same hazard and need no change.
      - Sev.
      - Fix
      - Test or run
-   * - R1
+   * - Y1
      - rst_core_n cleared the operation FIFO's write pointer at once, while the launcher stops
        taking operations only when the synchronised hold (core_hold_mem) arrives. When the read
        side's pointer synchroniser resolves the new value one clk_mem edge before the hold's
@@ -571,7 +572,7 @@ for the same hazard and need no change.
        cycles after a pop, with the hold's synchroniser one edge late; every pop is compared in
        order with the pushes since the last clear. With the mend taken out, 13 of the 80 resets
        pop a word that was never pushed.
-   * - R2
+   * - Y2
      - A rst_core_n pulse shorter than one hclk period can be missed by the AHB side's level
        synchroniser, which sampled the clk_core reset. The core drops the pending request during
        its reset, and the acknowledge that this makes ends the access with OKAY although the
@@ -584,14 +585,14 @@ for the same hazard and need no change.
      - Test ``ahb_short_core_reset``: a 3 ns core reset pulse swept in 1 ns steps across AHB
        writes and reads at five hclk phases (1,600 accesses); an access that ends OKAY was
        carried out, one that ends ERROR left no trace.
-   * - R3
+   * - Y3
      - The same one-edge race exists where clk_core reads the launcher's count of driven WRITE
        bursts (Gray coded), which rst_mem_n clears at once, against mem_up_core.
      - none
      - The count passes a register after its synchroniser before it is compared, so a count
        that arrives one edge before mem_up_core falls is never used. No change.
      - Read in the RTL only; no test.
-   * - R4
+   * - Y4
      - The capture FIFOs' write sides are cleared by rst_mem_n through the lane clear, and
        clk_core may see a write pointer move back one edge before mem_up_core falls and pop words
        that were never written.

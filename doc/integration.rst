@@ -1201,8 +1201,8 @@ figure.
 ---------------------------
 
 The block's power at the workload is listed below by kind and by unit, for releases 2.1 and 2.2,
-over the whole workload run and over the sustained-read window (run r33; the generated document
-Power of releases 2.1 and 2.2 gives every table). Macro power is sign-off's, which weights each
+over the whole workload run and over the sustained-read window (run r33; at tag v2.2 the
+generated document Power of releases 2.1 and 2.2 gives every table). Macro power is sign-off's, which weights each
 access's energy by the duties of the enable pins, and the clock pins of flops are an estimate
 from the Liberty energy of the pin.
 
@@ -1417,10 +1417,14 @@ ungated clk_core registers rather than on release 2.0's even grid, up to 291 um 
 ======================================
 
 Release 2.3 is release 2.2 with seven repairs of its RTL, laid out afresh with release 2.2's
-floorplan, settings and pins (runs r35 and r36). Its outline, notch, pins, pin order and supply
-pins are those of releases 1.1 to 2.2, and the pins of its LEF equal release 2.0's, so it drops
-into their place in the chip top with no change there. Everything in sections 11 to 13 holds for
-release 2.3 except the items below.
+floorplan, pins and settings, but for the clock gates of clk_mem and the rck clocks, which stand at
+their registers (runs r35 and r36). Its outline, notch, pins, pin order and supply pins are those
+of releases 1.1 to 2.2, and the pins of its LEF equal release 2.0's, so it drops into their place
+in the chip top with no change there. Everything in sections 11 to 13 holds for release 2.3 except
+the items below and the figures of sections 13.2 and 13.4, which are release 2.2's. The generated
+document Power of releases 2.1 and 2.3 gives release 2.3's power by unit and kind in every table
+of section 13.2, and section 14.3 gives its spare cells. ``make lp-handoff`` writes release 2.3's
+views into ``build/lp160/handoff/``.
 
 14.1 Changes from release 2.2
 -----------------------------
@@ -1490,9 +1494,8 @@ the reset figures in full.
      - 0.10% (run r36)
 
 The supply current rises with the power, to about 18.5 mA on each rail at the workload and 30 mA
-under sustained reads. The rest of section 13, including the coarse gates of section 13.3, holds
-for release 2.3. The clock gates of clk_mem and the rck clocks now stand at their registers, which
-changes no enable and no wake-up.
+under sustained reads. The clock gates of clk_mem and the rck clocks now stand at their registers,
+which changes no enable and no wake-up of section 13.3.
 
 14.2 Software
 -------------

@@ -94,8 +94,8 @@ lp-repair-bench-fails: $(LP22_DESIGN)
 # operation FIFO's write pointer, and a register access ends OKAY although the
 # core dropped it once hclk ignores the acknowledge's taken bit.
 LP_REVIEW_FAILS  = $(LP_BUILD)/review_fails
-LP_REVIEW_R1_SED ?= $(LP_ROOT)/tests/cases/review_r1_revert.sed
-LP_REVIEW_R2_SED ?= $(LP_ROOT)/tests/cases/review_r2_revert.sed
+LP_REVIEW_Y1_SED ?= $(LP_ROOT)/tests/cases/review_y1_revert.sed
+LP_REVIEW_Y2_SED ?= $(LP_ROOT)/tests/cases/review_y2_revert.sed
 LP_REVIEW_EXPECT = opfifo_core_reset:'opfifo_core_reset, reset [0-9]+ ps after a clk_mem edge: pop [0-9]+ since the FIFO was cleared with [0-9]+ pushes, .* never pushed' \
                    ahb_short_core_reset:'ahb_short_core_reset, pulse at [0-9]+ ps: (write|read) of FILL_LINES ended OKAY.*, but the core never took it'
 
@@ -115,10 +115,10 @@ define lp_review_copy
 endef
 
 lp-review-bench-fails:
-	$(call lp_review_copy,r1,$(LP_REVIEW_R1_SED),opfifo_core_reset,mctl.sv)
-	$(call lp_review_copy,r2,$(LP_REVIEW_R2_SED),ahb_short_core_reset,mctl_regs.sv)
+	$(call lp_review_copy,y1,$(LP_REVIEW_Y1_SED),opfifo_core_reset,mctl.sv)
+	$(call lp_review_copy,y2,$(LP_REVIEW_Y2_SED),ahb_short_core_reset,mctl_regs.sv)
 	@failed=0; \
-	for case in r1:opfifo_core_reset r2:ahb_short_core_reset; do \
+	for case in y1:opfifo_core_reset y2:ahb_short_core_reset; do \
 	  copy=$${case%%:*}; test=$${case#*:}; log=$(LP_REVIEW_FAILS)/$$copy/bench/runs/test=$$test,seed=1.log; \
 	  message=$$(for expect in $(LP_REVIEW_EXPECT); do if [ "$${expect%%:*}" = "$$test" ]; then echo "$${expect#*:}"; fi; done); \
 	  if [ -z "$$message" ]; then echo "FAIL  $$test: no expected message"; failed=1; \

@@ -10,7 +10,7 @@ Run r36: layouts and sign-off of release 2.3
 =========
 
 Four layouts of the repaired RTL were made with ``make lp-gds`` (5 to 6 minutes from synthesis
-each). Each changed one thing, for the reason in the table, and the last one was signed off.
+each). Each changed what its row gives, for the reason there, and the last one was signed off.
 
 .. list-table:: Layouts of run r36
    :header-rows: 1
@@ -20,14 +20,14 @@ each). Each changed one thing, for the reason in the table, and the last one was
      - Change
      - Result
    * - A
-     - Review finding R1 mended (operation FIFO write side cleared after the flush); R2 with an
+     - Review finding Y1 mended (operation FIFO write side cleared after the flush); Y2 with an
        hclk reset synchroniser of rst_core_n
      - Sign-off 29 passed, record open; crossings failed once, since the level's synchroniser
        entry still listed the AHB side's level, now an hclk-to-hclk path, and passed 23 of 23 with
        the entry corrected. Own checks: read token margin 1.999 ns on lane 1 (limit 2.0), every
        other check passed. Lockstep 12 of 12.
    * - B
-     - R2 mended again with the acknowledge's taken bit, the hclk reset synchroniser removed
+     - Y2 mended again with the acknowledge's taken bit, the hclk reset synchroniser removed
        (the first mend ended with ERROR accesses that the core had carried out)
      - clk_mem skew 0.759 ns at the slow corner (limit 0.5): the write buffers' port B read-data
        gates stood 319 and 375 um from their registers, fed from the launcher's trunk
