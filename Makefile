@@ -71,9 +71,9 @@ signoff-early: place
 # The whole sign-off of each level's layout, each followed by the project's
 # own checks on the same layout: release 1.0, ECO 1 (release 1.1), the 160
 # MHz grade (release 2.0), ECO 2 (release 2.1) and the low-power layout
-# (release 2.2). The levels are targets of their own, so that make -j3 -k
+# (release 2.3). The levels are targets of their own, so that make -j3 -k
 # signoff runs three at a time. The sustained-read power target compares
-# releases 2.1 and 2.2 once both are signed off.
+# releases 2.1 and 2.3 once both are signed off.
 SIGNOFF_LEVELS = signoff-mctl signoff-mctl-eco1 signoff-mctl-160 signoff-mctl-160-eco2 signoff-mctl-160-lp
 
 .PHONY: $(SIGNOFF_LEVELS) signoff-lp-power
@@ -114,7 +114,7 @@ signoff-lp-power: signoff-mctl-160-eco2 signoff-mctl-160-lp
 	$(MAKE) --no-print-directory eco2-power-window lp-power-runs POWER_THREADS=$(THREADS)
 	$(MAKE) --no-print-directory lp-power-target
 
-# The release bars on the layout of the latest release, 2.2
+# The release bars on the layout of the latest release, 2.3
 release: lp-gds lp-src lp-config
 	$(SIGNOFF) run $(LP_CFG) -j $(THREADS) --release --out $(BUILD)/signoff/release
 

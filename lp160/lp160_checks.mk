@@ -1,5 +1,5 @@
 # ==============================================================================
-# lp160_checks.mk : project checks on release 2.2's layout
+# lp160_checks.mk : project checks on release 2.3's layout
 # ==============================================================================
 
 # The layout is read as found and never rebuilt from here (the level's flow

@@ -2,7 +2,7 @@
 # lp160_flow.mk : layout stages of the low-power 160 MHz layout
 # ==============================================================================
 #
-# Release 2.2 is laid out afresh through flow.mk's stages in a build folder of
+# Release 2.3 is laid out afresh through flow.mk's stages in a build folder of
 # its own, with the level's constraints (constraints/*_160_lp.sdc) and
 # settings (lp160/config.mk). It keeps release 2.1's outline, pins and pin
 # order, which the level's [frozen] table holds against release 2.1's final

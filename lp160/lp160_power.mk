@@ -66,7 +66,7 @@ eco2-power-window: eco2-src eco2-config
 	$(call power_run,$(ECO2_WINDOW_CFG),$(ECO2_POWER_WIN))
 
 # ------------------------------------------------------------------------------
-# Release 2.2
+# Release 2.3
 # ------------------------------------------------------------------------------
 
 # The layout and its sources are read as they stand and never rebuilt here.
@@ -105,7 +105,7 @@ lp-power-runs:
 # Sustained-read target
 # ------------------------------------------------------------------------------
 
-# Release 2.2 against 2.1, both in the sustained-read window
+# Release 2.3 against 2.1, both in the sustained-read window
 lp-power-target:
 	$(POWER_TABLE) target --baseline $(ECO2_POWER_WIN)/report.json --candidate $(LP_POWER_WIN)/report.json
 
