@@ -2554,7 +2554,9 @@ of time from the loss of a beat at both corners and both grades.
      - 255 ns
      - 255 ns
 
-LANE_WAIT is thus nearly four times the longest legal run at both corners and both grades. The
+LANE_WAIT is thus 3.9 times the longest legal run at 6.25 ns and 4.6 times at 7.5 ns, at both
+corners: under the plan's factor of four at 6.25 ns, once the spread counts the lanes' phase drift
+and the rck jitter. No release has changed the count; the shortfall is listed as open. The
 count cannot protect the FIFOs against a lane that stops while its partners stream, because a
 legal lane may already lag by S when the other stops, so the count would start S late and end
 after the partners had received more than sixteen beats; the level rule does.
