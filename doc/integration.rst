@@ -1502,8 +1502,39 @@ which changes no enable and no wake-up of section 13.3.
 
 Bring-up is that of section 11.2, with three differences. A lane that fails calibration now sets
 its STATUS.LANE_DEAD bit and IRQ_STATUS.CAL_FAIL, so software handles it as a dead lane (interface
-specification, section 8). Software that changes TIMING0's CL writes it while STATUS.LAUNCH_IDLE is
+specification, section 8); if all three lanes fail, none is declared and reads wait, so software
+reads STATUS.CAL_FAIL before it starts traffic. Software that changes TIMING0's CL writes it while STATUS.LAUNCH_IDLE is
 1 and sets ENABLE again, and the warm initialization then calibrates again, so STATUS.READY comes
 later than after a warm initialization at the same CL. An AHB access that ends with ERROR during a
 core reset had no effect and may be repeated once the core is out of reset, and one that ends with
 OKAY took effect, whatever the length of the reset pulse.
+
+14.3 Spare cells
+----------------
+
+Release 2.3 carries 76 spare clusters of the mix of section 11.3 (988 cells, 1.5% of the larger
+standard-cell area), all unused, with every input tied and every output open, outside the scan
+chains. Each has free loads on an ungated clk_core leaf within 120 um of its flop. To give every
+cluster that room, 34 clusters stand beside ungated clk_core registers rather than on release
+2.0's even grid, up to 372 um from it (run r38).
+
+.. list-table:: Spare cells of release 2.3 by region
+   :header-rows: 1
+   :widths: 22 22 12 44
+
+   * - Region
+     - Name prefix
+     - Clusters
+     - Free loads on ungated clk_core leaves within 120 um, per cluster
+   * - South arm
+     - ``spare_south_``
+     - 28
+     - 1 to 16, median 7.5
+   * - Corridor
+     - ``spare_corridor_``
+     - 30
+     - 1 to 17, median 8
+   * - Narrow arm
+     - ``spare_arm_``
+     - 18
+     - 3 to 14, median 8

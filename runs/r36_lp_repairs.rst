@@ -151,6 +151,6 @@ lp-review-bench-fails`` each review test on its copy with the mend taken out::
 5 Not run or open
 =================
 
-The kit's extra DRC rules were not run on this layout. ``make lp-checks-fails`` first failed its
+The kit's extra DRC rules were not run on this layout in this run (run r38 ran them: no marker). ``make lp-checks-fails`` first failed its
 own case for the scan check, which took the lane watch's new ``backlog[0]`` register off its chain,
 not an ECO 2 register; the case now picks an rck monitor's toggle or synchroniser stage.

@@ -338,12 +338,12 @@ the kit's deck.
      - ``r34_lp_release.rst``
    * - r35
      - release 2.3, first layouts of the repairs, sign-off of the first
-     - 
-     - 
-     - 
-     - 
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
      - 0
-     - 
+     - not recorded
      - ``r35_lp_repair_layout.rst``
    * - r36
      - release 2.3, review mends, gates at their registers, one net routed again, sign-off,
@@ -364,6 +364,16 @@ the kit's deck.
      - 0
      - 799,960
      - ``r37_lp_release.rst``
+   * - r38
+     - release 2.3 rebuilt on a new machine, extra DRC rules, sign-off and release run again,
+       failing side of defect 1's test
+     - +0.170
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 799,960
+     - ``r38_lp_rebuild.rst``
 
 Runs r01 to r04 are at QUEUE_DEPTH 16, r05 to r07 at 8. The WNS of r05 and r06 is that of
 the crossings bounded by ``set_max_delay``; clk_core's own is in brackets.
@@ -389,7 +399,8 @@ marked (s); r28 is a placement estimate on the tree database), r32 is the layout
 sign-off, r33 signs it off and r34 releases it from clean clones; the picture of its layout is
 ``route_r33.png``. Runs r35 to r37 are release 2.3, the repairs of release 2.2's RTL laid out
 afresh: r35 lays out the first repair patch, r36 the review's mends and the layout changes, and
-signs the last layout off, and r37 releases it;
+signs the last layout off, r37 releases it, and r38 rebuilds it on a new machine, runs the kit's
+extra DRC rules on it and signs it off again after a comment of the repair patch was corrected;
 the picture of its layout is ``route_r36.png``. ``signoff.csv`` holds the figures of r10's sign-off
 run under ``mctl``, of r13's under ``mctl_eco1``, of r17's under ``mctl_160``, of r20's under
 ``mctl_160_eco2`` and of r36's under ``mctl_160_lp``, against which the record check holds later
