@@ -131,7 +131,16 @@ Release 2.2's three cross-domain reset synchronisers, whose outputs its RTL read
 outside every reset entry, and the entries for release 2.3's levels and taken bit find nothing.
 On release 2.3 the same configuration passes 24 of 24 (section 4).
 
-7 Not run
+7 CI
+====
+
+A clean clone of commit 6c61a5d ran ``.ci/run`` with an empty HOME on an otherwise idle machine:
+``ci: 44 passed, 0 failed in 598 s``, 10 minutes 1 s in all, exit 0. A first attempt started the
+script with an emptied environment (``env -i``), which also drops the machine's tool settings
+(FLOW_HOME); 16 steps then failed at once on a missing cell library path, and that attempt says
+nothing of the repository.
+
+8 Not run
 =========
 
 The whole ``make signoff`` of all five levels was not run again at this commit; run r37 did so at
