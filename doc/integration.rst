@@ -1421,7 +1421,8 @@ floorplan, pins and settings, but for the clock gates of clk_mem and the rck clo
 their registers (runs r35 and r36). Its outline, notch, pins, pin order and supply pins are those
 of releases 1.1 to 2.2, and the pins of its LEF equal release 2.0's, so it drops into their place
 in the chip top with no change there. Everything in sections 11 to 13 holds for release 2.3 except
-the items below and the figures of sections 13.2 and 13.4, which are release 2.2's. The generated
+the items below; the figures of section 13 (counts of cells and registers, power, spare clusters)
+are release 2.2's, and section 14.1 gives release 2.3's where they were measured. The generated
 document Power of releases 2.1 and 2.3 gives release 2.3's power by unit and kind in every table
 of section 13.2, and section 14.3 gives its spare cells. ``make lp-handoff`` writes release 2.3's
 views into ``build/lp160/handoff/``.
