@@ -877,11 +877,13 @@ refresh intervals, whose rows give their rule.
      - tREFI
      - 1040
      - refresh interval in RUN, in clk_core cycles. The default is 7.8 us at 133 MHz and 6.5 us
-       at 160 MHz (release 2.0). Software sets 1248 for 7.8 us at 160 MHz. The interval must hold
-       one REFRESH, (tRP + tRFC) clk_mem cycles, so the smallest legal value is 12 at 133 MHz and
-       15 at 160 MHz with the default tRP and tRFC. Smaller values are outside the specification:
-       refresh then takes the SDRAM from AXI, and with 0 AXI stops until a larger value is
-       written.
+       at 160 MHz (release 2.0). Software sets 1248 for 7.8 us at 160 MHz. A tick's REFRESH
+       waits for one operation to leave the full operation FIFO: up to 15 clk_mem cycles (150 ns,
+       a WRITE after a WRITE to another row of its bank, with clk_mem at 10 ns and the default
+       TIMING0 and tRFC) and one clk_core cycle of pointer crossing. The smallest legal value is
+       therefore 21 at 133 MHz and 25 at 160 MHz. Smaller values are outside the specification: a
+       tick that finds the last REFRESH still pending is merged with it, refresh takes the SDRAM
+       from AXI, and with 0 or 1 AXI stops until a larger value is written.
    * - TIMING2 [15:0]
      - power-up wait
      - 10000
@@ -889,8 +891,11 @@ refresh intervals, whose rows give their rule.
    * - TIMING2 [31:16]
      - tREFI
      - 780
-     - refresh interval during calibration and fill, the field plus one (781 cycles, 7.81 us). A
-       field of 0 gives an interval of one cycle.
+     - refresh interval during calibration and fill, the field plus one (781 cycles, 7.81 us).
+       The field must be at least tRFC (TIMING1[7:0]) and at least 2, so the smallest legal value
+       is 7 with the default tRFC. Smaller values are outside the specification: the timer runs
+       on while a REFRESH executes, so the next REFRESH is due whenever the executor is free, and
+       calibration and the fill never end.
 
 The fields of SCHED, SCRUB, FILL_LINES and INJECT are listed below.
 
@@ -943,11 +948,11 @@ The fields of SCHED, SCRUB, FILL_LINES and INJECT are listed below.
      - 0
      - beats of the burst that are injected, bit b for beat b
 
-The scrub rates are bounds that the SDRAM pins show. Each refresh tick in RUN sends one AUTO
-REFRESH, and the scheduler stops picking at the tick, so every READ that goes out before the AUTO
-REFRESH of a tick belongs to a line accepted before that tick. The ticks of initialization,
-calibration and fill are not counted, and a scrub READ sent again after a memory reset is not a new
-line. Counted from a core reset:
+The scrub rates are bounds that the SDRAM pins show. At a legal TIMING1[23:8] each refresh tick in
+RUN sends one AUTO REFRESH, and the scheduler stops picking at the tick, so every READ that goes out
+before the AUTO REFRESH of a tick belongs to a line accepted before that tick. The ticks of
+initialization, calibration and fill are not counted, and a scrub READ sent again after a memory
+reset is not a new line. Counted from a core reset:
 
 * The hotspot READs before the AUTO REFRESH of the n-th reload tick are at most the sum of the
   HOT_QUOTA values loaded at reload ticks 1 to n - 1. A reload tick is every HOT_WINDOW-th tick,

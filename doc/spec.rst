@@ -514,8 +514,11 @@ result. The scheduler keeps a copy of the open row of each bank, updated at each
 READ or WRITE opens its row and REFRESH closes all banks.
 
 The refresh counter reloads from TIMING1[23:8] (clk_core cycles). It runs while the launcher is in
-RUN and no crossing is held. Each expiry sends one REFRESH operation and one refresh tick to the
-scrubber.
+RUN and no crossing is held. Each expiry sends one refresh tick to the scrubber and sets the one
+pending REFRESH, which enters the operation register once one operation has left the full
+operation FIFO. At a legal TIMING1[23:8] (interface specification, section 4.2) each expiry
+therefore sends one REFRESH operation. Below the smallest legal value an expiry that finds the last
+REFRESH still pending is merged with it.
 
 A write-buffer line has two flags, waiting for B (AXI writes only) and waiting for drive. The
 launcher returns a Gray count of WRITE bursts driven. Each step of it frees the oldest issued write
@@ -588,8 +591,11 @@ wait of a cold start included, and calibration and the fill follow. A memory res
 CAL or FILL, restarts warm, calibrates again if calibration had not finished, and runs no fill,
 so FILL_DONE stays 0 until the next core reset. In CAL and FILL the launcher issues its own AUTO
 REFRESH every TIMING2[31:16] + 1 clk_mem cycles (781 cycles, 7.81 us, by default), because its
-timer counts the field down to 0 inclusive. A field of 0 gives an interval of one cycle. In RUN
-refresh comes only as REFRESH operations from the scheduler.
+timer counts the field down to 0 inclusive. The field must be at least tRFC and at least 2
+(interface specification, section 4.2). Smaller values are outside the specification: the timer
+runs on while a REFRESH executes, so the next REFRESH is due whenever the executor is free, the
+sequencer never issues, and calibration and the fill never end. In RUN refresh comes only as
+REFRESH operations from the scheduler.
 
 Each READ or WRITE becomes a PRECHARGE if another row of its bank is open, an ACTIVE if the bank is
 closed, and then the column command. Rows stay open after an access (open page). A REFRESH is a
