@@ -585,11 +585,14 @@ laneN_dq_oe is low, and outside a read window DQM is high.
 ----------------------------------------------------
 
 Setting CTRL.ENABLE starts the sequence below, and the end of a memory reset starts it again while
-ENABLE is set. The launcher issues AUTO REFRESH every TIMING2[31:16] + 1 cycles during calibration
-and fill (781 cycles, 7.81 us, by default). A memory reset before step 2 of the first enable after
-a core reset has finished repeats the sequence whole, the power-up wait of a cold start included.
-A memory reset in calibration or fill restarts warm, calibrates again if calibration had not
-finished, and runs no fill, so STATUS.FILL_DONE stays 0 until the next core reset.
+ENABLE is set. During calibration and fill the launcher's refresh timer expires every
+TIMING2[31:16] + 1 cycles (781 cycles, 7.81 us, by default). Each expiry issues one AUTO REFRESH at
+fields from the bound that section 4.2 gives. Below it, an expiry that finds the last REFRESH still
+waiting is merged with it, so AUTO REFRESH come less often. A memory reset before step 2 of the
+first enable after a core reset has finished repeats the sequence whole, the power-up wait of a
+cold start included. A memory reset in calibration or fill restarts warm, calibrates again if
+calibration had not finished, and runs no fill, so STATUS.FILL_DONE stays 0 until the next core
+reset.
 
 1. sd_cke rises. A cold start (CTRL.COLD in the first enable after a core reset) then waits
    TIMING2[15:0] cycles (default 10,000, 100 us). Any other start waits 256 cycles.
@@ -893,9 +896,14 @@ refresh intervals, whose rows give their rule.
      - 780
      - refresh interval during calibration and fill, the field plus one (781 cycles, 7.81 us).
        The field must be at least tRFC (TIMING1[7:0]) and at least 2, so the smallest legal value
-       is 7 with the default tRFC. Smaller values are outside the specification: the timer runs
-       on while a REFRESH executes, so the next REFRESH is due whenever the executor is free, and
-       calibration and the fill never end.
+       is 7 with the default tRFC. An expiry's REFRESH waits for the executor to finish its
+       operation, and an expiry that finds the last REFRESH still waiting, or that comes in the
+       cycle that sends it, is merged with it. With the default TIMING0 no expiry is merged from
+       a field of the larger of 10 and tRFC + 4 on, 11 with the default tRFC (derived). At
+       smaller legal fields AUTO REFRESH therefore come less often than every field plus one
+       cycles. Values below the smallest legal value are outside the specification: the timer
+       runs on while a REFRESH executes, so the next REFRESH is due whenever the executor is
+       free, and calibration and the fill never end.
 
 The fields of SCHED, SCRUB, FILL_LINES and INJECT are listed below.
 

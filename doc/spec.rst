@@ -589,13 +589,16 @@ run only in the first initialization after a core reset, and only when CTRL.COLD
 for them. A memory reset before that initialization has finished repeats it whole, the power-up
 wait of a cold start included, and calibration and the fill follow. A memory reset after it, in
 CAL or FILL, restarts warm, calibrates again if calibration had not finished, and runs no fill,
-so FILL_DONE stays 0 until the next core reset. In CAL and FILL the launcher issues its own AUTO
-REFRESH every TIMING2[31:16] + 1 clk_mem cycles (781 cycles, 7.81 us, by default), because its
-timer counts the field down to 0 inclusive. The field must be at least tRFC and at least 2
-(interface specification, section 4.2). Smaller values are outside the specification: the timer
-runs on while a REFRESH executes, so the next REFRESH is due whenever the executor is free, the
-sequencer never issues, and calibration and the fill never end. In RUN refresh comes only as
-REFRESH operations from the scheduler.
+so FILL_DONE stays 0 until the next core reset. In CAL and FILL the launcher's own refresh timer
+expires every TIMING2[31:16] + 1 clk_mem cycles (781 cycles, 7.81 us, by default), because it
+counts the field down to 0 inclusive. An expiry sets the one pending REFRESH, which goes to the
+executor ahead of the sequencer's next operation once the executor is free. An expiry that finds it
+still pending, or that comes in the cycle that sends it, is merged with it, so each expiry issues
+one AUTO REFRESH only at fields from the bound that the interface specification, section 4.2,
+gives. The field must be at least tRFC and at least 2 (same section). Smaller values are outside
+the specification: the timer runs on while a REFRESH executes, so the next REFRESH is due whenever
+the executor is free, the sequencer never issues, and calibration and the fill never end. In RUN
+refresh comes only as REFRESH operations from the scheduler.
 
 Each READ or WRITE becomes a PRECHARGE if another row of its bank is open, an ACTIVE if the bank is
 closed, and then the column command. Rows stay open after an access (open page). A REFRESH is a
